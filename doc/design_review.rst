@@ -1,0 +1,143 @@
+Vault restore engine: design review
+===================================
+
+The implementation plan was reviewed against the requirements before any
+design work. Concrete cases were worked through it step by step (area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards), and its budgets were
+recomputed. Only faults that could be shown with a failing case were kept.
+The plan was then fixed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - Overflow tears images under DRAM back-pressure. With ``wready`` low
+       for 180 us, the six chunks of buffering fill in 15.4 us, later chunks
+       overflow, are re-read once into the same stall and fail again, and
+       their images are torn.
+     - high
+     - The boundary FIFO carries each chunk's header even when its data
+       overflows. An overflow requests the chunk again at once without using
+       its retry. New requests are held while staging is full or the elastic
+       buffer holds more than one chunk.
+     - ``+test=backpressure``, which expects no torn image and every chunk
+       in DRAM
+   * - DR-2
+     - A late or duplicate return reports a chunk twice or spends its retry.
+       A re-read that waits behind full staging times out again and the chunk
+       is reported bad, then good when the copy passes. A late bad original
+       after the second request counts as the second failure, and the good re-read is
+       dropped as a stray.
+     - high
+     - A header match puts the entry in check and stops its timer. A verdict
+       counts only for an entry in check for that stamp, and a failure only
+       when no other return is due. The first good return frees the entry.
+       The tracker keeps a 128-bit mask per image and tears an image on a
+       second report.
+     - ``chunk_protocol`` model, ``+test=errors``
+   * - DR-3
+     - During a core reset alone, AXI4-Lite accepts accesses to logic in
+       reset. A window read accepted as the reset begins never gets
+       ``RVALID``, and a START written during the reset is lost or fires after
+       it.
+     - high
+     - The core reset state is synchronized into ``cfg_clk``. While it is set,
+       no access to core-side registers or the window is accepted, and one
+       already passed to the core side ends with SLVERR. START is a write-one
+       pulse.
+     - ``+test=core_reset``, with accesses during the reset and in the first
+       cycle after it
+   * - DR-4
+     - The reorder table as planned does not fit the partition. 64 entries of
+       an 81-bit descriptor need 5,184 scan flops, about 329,000 um2 on their
+       own, against 442,000 um2 for all standard cells of a 900 x 1,300 um
+       partition at 54%. With the rest of the logic the partition starts at
+       58% to 66%.
+     - high
+     - An entry keeps only its chunk number and state, and flash address,
+       stamp, slot and chunk index are computed from them. Each entry has its
+       own clock gate. The outline follows the measured cells. If 96 entries
+       still fall short of 16,000 cells, the planned size is corrected, not
+       padded.
+     - cell count of the first synthesis, floorplan check of partition
+       utilization
+   * - DR-5
+     - Four tracker entries stall every channel after one retry. A slot holds
+       its entry for about 95 chunk times, and a CRC retry near its end holds
+       it 65 chunk times longer. The sequencer waits about 40 us for a free
+       entry, and with one retry in ten images the rate falls to about
+       763 MB/s.
+     - medium
+     - Six tracker entries, and a 3-bit image tag on the command and report
+       ports.
+     - ``+test=retry_load``, which must report at least 800 MB/s
+   * - DR-6
+     - Staging writes cap the output at 82% of cycles. With writes winning, a
+       partition streams a chunk on at most 82% of cycles, and with the DRAM
+       accepting 72% the top delivers about 706 MB/s.
+     - medium
+     - Output reads win over staging writes. The elastic buffer gathers at
+       most 23 words during a 64-word output.
+     - ``+test=workload`` with the DRAM model accepting 72% of cycles
+   * - DR-7
+     - AXI write errors are ignored. A burst answered with SLVERR after its
+       chunk passed the CRC leaves the directory naming a slot whose 512 bytes
+       were never written, and the restore ends as a success. DONE does not
+       wait for the flush's last response.
+     - medium
+     - The write master keeps the slot and chunk of each outstanding burst,
+       counts non-OKAY responses, holds the first failing address and slot,
+       and ends the restore with the error flag and ``irq``. DONE waits for
+       the last B response.
+     - ``+test=axi_error``, with one SLVERR and DONE checked after the last
+       response
+   * - DR-8
+     - Back-to-back updates to one directory entry run at half rate. Six
+       newer updates to segment 12, one a cycle, each wait for the previous
+       D4 write, so the bank takes three updates in six cycles.
+     - medium
+     - The D1 read is skipped when D2, D3 or D4 holds the same index, so
+       updates to one entry go at one a cycle, and a queue of eight absorbs
+       bursts. No fix for distinct entries of one bank, which stay at one per
+       two cycles because the kit has no two-port 256x64 macro. The interface
+       specification states the limit.
+     - ``directory_pipeline`` model, ``+test=images``, the D3 path in placed
+       timing of ``vre_top``
+   * - DR-9
+     - A long channel reset times out every outstanding entry. With
+       ``ch1_rst_n`` held for longer than two timeouts, the core-side timers
+       run on, all 64 entries spend their retry and are reported bad, and the
+       slots in flight are torn.
+     - medium
+     - A channel's timers stop while it is in reset, and its entries are
+       requested again without using the retry when the reset ends.
+     - ``+test=ch_reset``, with one channel reset for more than two timeouts
+       mid-traffic
+   * - DR-10
+     - The directory read window has no access slot. A window read of bank 1
+       in the cycle that an update writes bank 1 makes two accesses to a
+       single-port macro, and a read of an entry with an update in D2 to D4
+       returns the old value.
+     - low
+     - Window reads enter at D0 with the same stall and forwarding as
+       updates. The interface specification states what a read returns
+       during a restore.
+     - ``directory_pipeline`` model, ``+test=images``
+   * - DR-11
+     - The Gray-bus bound used an option that the timer rejects.
+       ``set_max_delay -datapath_only`` stops OpenSTA with STA-0563, so no
+       mode's SDC loads.
+     - low
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+     - the early sign-off run (``signoff run --early``) of every level in
+       CI, which reads every mode's SDC
+
+Later changes to the architecture get the same review, and their findings are
+added to this table.

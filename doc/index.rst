@@ -1,0 +1,19 @@
+Vault restore engine
+====================
+
+The vault restore engine reads the vault images of a power-loss dump back from
+four flash channels, checks every chunk, writes the good ones to DRAM and
+rebuilds the cache directory. It is built in IHP SG13G2 as four channel
+partitions and a top.
+
+* The `implementation plan <plan.rst>`_ gives the design with its clocks,
+  floorplan, power grid, budgets and verification plan.
+* The `interface specification <interface.rst>`_ gives the ports, registers
+  and behaviour, fully enough to verify the block from.
+* The `design review <design_review.rst>`_ lists the faults found in the plan,
+  their fixes and the tests that cover them.
+* The `models <../model/>`_ are the Murphi models of the chunk protocol and the
+  directory pipeline, run by ``make model``.
+* The `constraints <../constraints/>`_ hold the SDC of each level by mode.
+* The `flow <../flow/>`_ holds the Tcl scripts of each level, from synthesis to
+  routing and ECOs.

@@ -1,0 +1,445 @@
+Vault restore engine: interface specification
+==============================================
+
+The vault restore engine (``vre_top``) reads back the vault images that a
+power-loss dump wrote to flash, checks every 512-byte chunk, writes the good
+chunks to DRAM over AXI4 and rebuilds the cache directory. Four copies of the
+channel partition ``vre_channel`` (``u_ch0`` to ``u_ch3``) each serve one flash
+channel. This document gives what is seen at the ports and registers, fully
+enough to verify the block from. Sizes, clocks and floorplan are in the
+implementation plan.
+
+Terms
+-----
+
+====================  ================================================================
+term                  meaning
+====================  ================================================================
+segment               a 64 KiB cache frame, 1024 of them (``segment[9:0]``)
+slot                  the place of one vault image in flash and in DRAM, 12 bits
+image                 one copy of one segment, 128 chunks of 512 bytes
+chunk index ``c``     0 to 127, the chunk's place in its image
+channel               ``c mod 4``, so chunk ``c`` of every image is on channel ``c mod 4``
+chunk number ``n``    ``32 * slot + c / 4``, the chunk's place on its channel (17 bits)
+stamp                 ``n mod 65536``
+generation            24-bit version of a segment, where 0 is never valid
+====================  ================================================================
+
+Vault and chunk format
+----------------------
+
+Chunk ``c`` of slot ``s`` lies on channel ``c mod 4`` at flash byte address
+``VAULT_BASE + 512 * n`` with ``n = 32 * s + c / 4``. A chunk is 64
+little-endian 64-bit words. Word 0 is the header and word 63 the trailer.
+
+.. table:: Header word (word 0)
+
+   ======  ===========  ======================================================
+   bits    field        rule
+   ======  ===========  ======================================================
+   9:0     segment      any value
+   16:10   chunk index  must equal ``c`` of the request
+   40:17   generation   must lie in ``1 .. GEN_LIMIT``
+   56:41   stamp        must equal ``n mod 65536`` of an outstanding request
+   63:57   format       carried, not checked
+   ======  ===========  ======================================================
+
+Words 1 to 62 are payload. Word 63 holds reserved bytes 504 to 507 in bits
+31:0 and the CRC in bits 63:32. The CRC is CRC-32 as in IEEE 802.3 (reflected,
+polynomial 0x04C11DB7, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF) over
+bytes 0 to 507 in address order. Over the 512 bytes of a good chunk, that CRC
+therefore leaves the residue 0x2144DF1C.
+
+On the PHY a chunk is 256 beats of 16 bits, beat ``b`` carrying bytes ``2b``
+and ``2b + 1`` (bits 15:0 of word 0 first). ``phy_start`` is high on beat 0
+only.
+
+A chunk passes when all of these hold: it has exactly 256 beats, it was not
+dropped for overflow, the stamp matches an entry that is waiting for a return,
+the chunk index equals that entry's, the generation lies in ``1 ..
+GEN_LIMIT``, and the CRC matches. The segment and generation of the image are
+judged by the top.
+
+A good chunk is written unchanged to ``FRAME_BASE + 65536 * s + 512 * c``
+(modulo 2^32) as one AXI4 burst of 64 beats.
+
+Framing
+~~~~~~~
+
+A chunk is opened by a valid beat with ``phy_start`` high and closed at its
+256th beat. ``phy_valid`` may drop between beats of a chunk.
+
+* A ``phy_start`` before the 256th beat closes the open chunk as short, and
+  opens a new one.
+* A chunk is long when the first ``ch_rclk`` cycle after its 256th beat has
+  ``phy_valid`` high and ``phy_start`` low. Such a beat and every later beat
+  without ``phy_start`` are dropped until the next ``phy_start``.
+* Valid beats with no open chunk are dropped.
+
+Short and long chunks fail with a framing error. A chunk whose header beats
+(0 to 3) are incomplete cannot be matched and is dropped as a stray.
+
+Ports of ``vre_top``
+--------------------
+
+All wide ports are on the south edge, in this order from west to east:
+channel 0, channel 1, AXI4 write, channel 2, channel 3. Each channel's
+``ch_rclkN`` and ``chN_rst_n`` sit with its group. AXI4-Lite, ``core_clk``,
+``cfg_clk``, ``core_rst_n``, ``cfg_rst_n`` and the test ports are on the west
+edge.
+
+.. table:: Clocks and resets
+
+   ================  ===  ========================================================
+   port              dir  description
+   ================  ===  ========================================================
+   ``core_clk``      in   140 MHz core clock
+   ``cfg_clk``       in   70 MHz, synchronous to ``core_clk`` at 1:2, rising edges aligned
+   ``ch_rclk0..3``   in   100 MHz recovered clock of each channel PHY, asynchronous to all others
+   ``scan_clk``      in   25 MHz scan shift clock
+   ``core_rst_n``    in   core reset, active low, asserted asynchronously
+   ``cfg_rst_n``     in   AXI4-Lite reset, active low, asserted asynchronously
+   ``ch0_rst_n..3``  in   channel PHY resets, active low, asserted asynchronously
+   ================  ===  ========================================================
+
+.. table:: Channel ``N`` (N = 0 to 3)
+
+   ========================  ===  =====  ==========================================
+   port                      dir  clock  description
+   ========================  ===  =====  ==========================================
+   ``chN_phy_data[15:0]``    in   rclkN  PHY beat
+   ``chN_phy_valid``         in   rclkN  beat valid
+   ``chN_phy_start``         in   rclkN  first beat of a chunk
+   ``chN_req_valid``         out  core   read request valid
+   ``chN_req_ready``         in   core   read request accepted
+   ``chN_req_addr[31:0]``    out  core   flash byte address of one chunk, 512-byte aligned
+   ========================  ===  =====  ==========================================
+
+A read request asks the PHY for one 512-byte chunk. Requests of one channel
+may return in any order, and any request may return late, twice, corrupted or
+never. ``chN_req_valid`` stays high with ``chN_req_addr`` stable until
+``chN_req_ready`` is seen high on a rising edge of ``core_clk``.
+
+.. table:: AXI4 write master (``m_axi_``), ``core_clk``
+
+   ===================  ===  =================================================
+   port                 dir  value
+   ===================  ===  =================================================
+   ``awaddr[31:0]``     out  burst address, bits 8:0 always 0
+   ``awlen[7:0]``       out  always 63
+   ``awsize[2:0]``      out  always 3 (8 bytes)
+   ``awburst[1:0]``     out  always 1 (INCR)
+   ``awcache[3:0]``     out  always 4'b0011
+   ``awprot[2:0]``      out  always 0
+   ``awvalid``          out
+   ``awready``          in
+   ``wdata[63:0]``      out
+   ``wstrb[7:0]``       out  always 8'hFF
+   ``wlast``            out  on beat 63 of each burst
+   ``wvalid``           out
+   ``wready``           in
+   ``bresp[1:0]``       in   OKAY (0) or EXOKAY (1) count as success
+   ``bvalid``           in
+   ``bready``           out  always high outside reset
+   ===================  ===  =================================================
+
+Every write is a 64-beat burst of one 512-byte chunk or one 512-byte part of
+the directory. At most 8 bursts are outstanding (address accepted, response not
+yet received). The write data of a burst may be offered before, with or after
+its address; bursts complete their data in address order. The engine has no
+AXI ID, so responses return in address order.
+
+.. table:: AXI4-Lite slave (``s_axil_``), ``cfg_clk``
+
+   =======================================================  ===  ===================================================
+   ports                                                    dir  description
+   =======================================================  ===  ===================================================
+   ``awaddr[15:0]``, ``awvalid``                            in   write address
+   ``awready``                                              out
+   ``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``              in   write data, strobes other than 4'hF taken as 4'hF
+   ``wready``                                               out
+   ``bresp[1:0]``, ``bvalid``                               out  write response
+   ``bready``                                               in
+   ``araddr[15:0]``, ``arvalid``                            in   read address
+   ``arready``                                              out
+   ``rdata[31:0]``, ``rresp[1:0]``, ``rvalid``              out  read data
+   ``rready``                                               in
+   ``irq`` (no prefix)                                      out  level interrupt
+   =======================================================  ===  ===================================================
+
+The slave handles one access at a time. A write needs both its address and
+data, and a read and a write that are both offered in one cycle are taken
+write first. Address bits 1:0 are ignored.
+
+.. table:: Test ports
+
+   =====================  ===  ============================================
+   port                   dir  description
+   =====================  ===  ============================================
+   ``scan_mode``          in   1 in every test mode: clock muxes select ``scan_clk``
+   ``scan_en``            in   1 while shifting
+   ``scan_in[11:0]``      in   chain inputs: 0 to 7 are the partitions' (two each), 8 to 11 the top's
+   ``scan_out[11:0]``     out  chain outputs, same numbering
+   =====================  ===  ============================================
+
+``scan_mode`` and ``scan_en`` are 0 in functional use. Before scan insertion the
+scan outputs are tied low.
+
+Registers
+---------
+
+Addresses are byte addresses on the AXI4-Lite port. Registers marked *core* are
+held in the ``core_clk`` domain. While the core is in reset (see Resets), an
+access to them or to the directory window is not accepted (ready stays low)
+until the reset ends. An access that was accepted before the core reset began
+ends with SLVERR and read data 0. Other registers answer at any time outside
+``cfg_rst_n``. Reads of unused addresses return 0 with OKAY, writes to them and
+to read-only registers are ignored with OKAY.
+
+.. table:: Register map
+
+   ===========  ==================  ====  ======  =============================================
+   address      name                side  access  fields
+   ===========  ==================  ====  ======  =============================================
+   0x0000       CTRL                core  W       bit 0 START: writing 1 starts a restore
+   0x0004       STATUS              core  R       bit 0 BUSY, bit 1 DONE, bit 2 ERROR
+   0x0008       IRQ_STATUS          cfg   R/W1C   bit 0 DONE, bit 1 ERROR
+   0x000C       IRQ_ENABLE          cfg   R/W     bit 0 DONE, bit 1 ERROR
+   0x0010       VAULT_BASE          cfg   R/W     flash byte address of slot 0, bits 8:0 read 0
+   0x0014       FRAME_BASE          cfg   R/W     DRAM byte address of slot 0, bits 8:0 read 0
+   0x0018       DIR_BASE            cfg   R/W     DRAM byte address of the directory copy, bits 8:0 read 0
+   0x001C       FIRST_SLOT          cfg   R/W     bits 11:0
+   0x0020       LAST_SLOT           cfg   R/W     bits 11:0
+   0x0024       GEN_LIMIT           cfg   R/W     bits 23:0, newest generation accepted
+   0x0028       TIMEOUT             cfg   R/W     bits 7:0, request timeout in ticks of 1024 core cycles, 0 disables it
+   0x0040       IMAGES_GOOD         core  R       images that reached the directory merge
+   0x0044       IMAGES_TORN         core  R
+   0x0048       IMAGES_WRITTEN      core  R       merges that wrote the directory
+   0x004C       IMAGES_DUPLICATE    core  R
+   0x0050       IMAGES_STALE        core  R
+   0x0054       AXI_ERRORS          core  R       bursts with SLVERR or DECERR
+   0x0058       AXI_ERROR_ADDR      core  R       awaddr of the first failing burst
+   0x005C       AXI_ERROR_SLOT      core  R       bits 11:0 slot, bit 31 set for a directory burst
+   0x0080+16N   CHN_RETRIES         core  R       chunk re-issues that used the retry, channel N
+   0x0084+16N   CHN_BAD             core  R       chunks given up as bad
+   0x0088+16N   CHN_STRAYS          core  R       returns that matched no entry
+   0x008C+16N   CHN_OVERFLOWS       core  R       chunks dropped by the elastic buffer
+   0x2000       DIR_WINDOW          core  R       8 KiB: entry ``e`` at 0x2000 + 8e (bits 31:0) and + 8e + 4 (bits 63:32)
+   ===========  ==================  ====  ======  =============================================
+
+Counters are 16 bits wide in bits 15:0, stop at 0xFFFF and clear at START.
+STATUS.ERROR and AXI_ERROR_* clear at START.
+
+The parameters VAULT_BASE to TIMEOUT are captured by the core at START, so they
+can be written during a restore for the next one without effect on this one.
+START while BUSY is ignored. The interrupt output is ``irq = |(IRQ_STATUS &
+IRQ_ENABLE)``. IRQ_STATUS.DONE is set when a restore ends, and IRQ_STATUS.ERROR
+when it ends with STATUS.ERROR set.
+
+Restore sequence
+----------------
+
+1. START sets BUSY, clears DONE, ERROR and the counters, and clears all 1024
+   directory entries (256 cycles).
+2. Slots ``FIRST_SLOT`` to ``LAST_SLOT`` are walked in order (none if
+   ``LAST_SLOT < FIRST_SLOT``). Each slot takes one of six image entries and
+   sends one command to each channel, which reads its 32 chunks
+   (``c = 4k + N``, ``k = 0 .. 31``). With six slots in flight, the next one
+   waits.
+3. Each chunk ends good or bad. A good chunk is written to DRAM. When all 128
+   chunks of an image are in, the image is merged into the directory, or
+   counted as torn.
+4. When every slot is finished and every chunk written, the directory is
+   copied to ``DIR_BASE`` as 16 bursts: burst ``b`` holds the entries of
+   segments ``64b`` to ``64b + 63`` in order.
+5. When the last write response is in, BUSY falls and DONE rises.
+
+Chunk requests and returns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel keeps a table of up to ``REORDER_DEPTH`` chunks in flight
+(planned 64).
+Requests are issued in chunk order as entries are free. A return is matched to
+its entry by the stamp in its header.
+
+* A return whose stamp matches no entry that is waiting, or whose entry is
+  already checking another return, is a stray. It is dropped and counted, and
+  the entry is untouched.
+* The first good return ends the entry. Any later return with that stamp is a
+  stray.
+* A failed return (CRC, header or framing) re-issues the chunk once, if no
+  other return of that chunk is still due. If another return is due, the
+  failure is not counted and the entry waits for it.
+* A chunk that is not returned within TIMEOUT ticks of its issue is re-issued
+  once, under the same rule.
+* A second failure or timeout gives the chunk up as bad: it is reported bad
+  and counted in CHN_BAD.
+* A chunk dropped for overflow, and every chunk outstanding when a channel
+  reset ends, is re-issued without using its retry. So is a chunk that times
+  out after an overflow on its channel since its issue.
+* Timers stop while the channel is in reset and while the entry checks a
+  return.
+
+A report for each chunk (good or bad) goes to the image tracker exactly once.
+
+Images and the directory
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An image is torn when any chunk is bad, when the segment or generation of a
+chunk differs from the image's first reported chunk, or when a chunk is
+reported twice. A torn image is counted and never reaches the directory. A
+complete good image is merged into its segment's entry:
+
+.. table:: Directory entry (64 bits)
+
+   ======  ==========  ============================================
+   bits    field       value
+   ======  ==========  ============================================
+   23:0    generation  generation of the newest good image
+   35:24   slot        slot of that image
+   62:36   spare       0
+   63      valid       1 once a good image was merged
+   ======  ==========  ============================================
+
+.. table:: Directory merge
+
+   ==========================================  ======================  ==================
+   entry before                                 image                   outcome
+   ==========================================  ======================  ==================
+   not valid                                    any generation          written, IMAGES_WRITTEN
+   valid, generation ``g``                      generation > ``g``      written, IMAGES_WRITTEN
+   valid, generation ``g``                      generation = ``g``      dropped, IMAGES_DUPLICATE
+   valid, generation ``g``                      generation < ``g``      dropped, IMAGES_STALE
+   ==========================================  ======================  ==================
+
+Generations compare as unsigned 24-bit numbers. Every merge also counts in
+IMAGES_GOOD.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+=====================================  ====================================================
+case                                   outcome
+=====================================  ====================================================
+two images of one segment complete     merged in the order they complete; the result is the
+                                       newest generation whatever the order, and the slot of
+                                       the one merged first among equal generations
+updates to one entry in consecutive    each sees the result of the one before (forwarding),
+cycles                                 one a cycle
+updates to distinct entries of one     one per two cycles; a queue of eight absorbs bursts
+bank
+window read and update of one entry    the read returns the entry after every update that
+                                       entered the directory queue before the read, and
+                                       before any later one; the order of a read against an
+                                       image completing in the same cycle is free
+two returns of one chunk               the first that passes ends it; see above
+chunk output and staging write         the output read wins; the check waits
+four channels and the directory copy   round robin by whole burst
+for the write master
+START and a restore in progress        START is ignored
+=====================================  ====================================================
+
+During a restore, a window read returns the directory as merged so far. Between
+restores, it returns the last restore's result.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in each domain that it clears. While a domain is in reset, its
+ports accept nothing: ready and valid outputs are low.
+
+.. table:: What each reset alone does
+
+   ==============  ==================================================================
+   reset           effect
+   ==============  ==================================================================
+   ``core_rst_n``  clears every ``core_clk`` register of the top and the partitions,
+                   and every channel's ``ch_rclk`` side; ends a restore; the directory
+                   content is lost. AXI4 write outputs go low, so the DRAM controller
+                   must be reset with it. AXI4-Lite stays up, holds core-side
+                   accesses and ends an accepted one with SLVERR.
+   ``chN_rst_n``   clears channel N's ``ch_rclk`` side (capture, elastic buffer write
+                   side). The core side fails the chunk in progress, empties the
+                   elastic buffer's read side, stops that channel's timers and holds
+                   ``chN_req_valid`` low. When the reset ends, every outstanding chunk
+                   of the channel is re-issued without using its retry. The restore
+                   goes on.
+   ``cfg_rst_n``   clears the AXI4-Lite slave and the cfg-side registers (parameters,
+                   IRQ_ENABLE, IRQ_STATUS). A restore in progress goes on with the
+                   parameters captured at its start.
+   ==============  ==================================================================
+
+.. table:: Minimum reset length
+
+   ==============  =======  ==============================================================
+   reset           minimum  reason
+   ==============  =======  ==============================================================
+   ``core_rst_n``  40 ns    two ``ch_rclk`` cycles seen by each channel's reset synchronizer,
+                            with a cycle of margin, and two ``cfg_clk`` cycles (28.6 ns)
+                            for the core reset state to reach the AXI4-Lite side
+   ``chN_rst_n``   40 ns    two ``ch_rclk`` cycles and two ``core_clk`` cycles for the core
+                            side to see the channel reset, with margin
+   ``cfg_rst_n``   43 ns    three ``cfg_clk`` cycles
+   ==============  =======  ==============================================================
+
+All clocks run during a reset. After a reset ends, the first access may come in
+the first cycle: a port that is ready in that cycle takes it, and one that is
+not yet out of its synchronizer holds ready low.
+
+Ports of ``vre_channel``
+------------------------
+
+The partition ports are for integration. Every ``core_clk`` port is registered
+inside the partition, and the top registers its side too.
+
+.. table:: Partition ports
+
+   ===========================  ===  ======  ==================================================
+   port                         dir  clock   description
+   ===========================  ===  ======  ==================================================
+   ``ch_rclk``                  in           recovered clock
+   ``ch_rst_n``                 in           channel reset, asynchronous
+   ``phy_data[15:0]``           in   rclk
+   ``phy_valid``                in   rclk
+   ``phy_start``                in   rclk
+   ``req_valid``                out  core
+   ``req_ready``                in   core
+   ``req_addr[31:0]``           out  core
+   ``core_clk``                 in           core clock (``scan_clk`` in test modes)
+   ``core_rst_n``               in           core reset, asynchronous
+   ``cmd_valid``                in   core    one slot to read
+   ``cmd_ready``                out  core
+   ``cmd_slot[11:0]``           in   core
+   ``cmd_tag[2:0]``             in   core    image entry of the slot
+   ``rpt_valid``                out  core    one chunk report a cycle at most, no back-pressure
+   ``rpt_tag[2:0]``             out  core
+   ``rpt_chunk[6:0]``           out  core    chunk index ``c``
+   ``rpt_good``                 out  core
+   ``rpt_segment[9:0]``         out  core    from the header, valid when ``rpt_good``
+   ``rpt_generation[23:0]``     out  core    from the header, valid when ``rpt_good``
+   ``out_valid``                out  core    good chunk data, 64 beats a chunk
+   ``out_ready``                in   core
+   ``out_data[63:0]``           out  core
+   ``out_last``                 out  core    beat 63
+   ``out_slot[11:0]``           out  core    stable through the chunk
+   ``out_chunk[6:0]``           out  core    stable through the chunk
+   ``cfg_channel[1:0]``         in   static  channel number, tied at the top
+   ``cfg_vault_base[31:0]``     in   static  VAULT_BASE as captured at START
+   ``cfg_gen_limit[23:0]``      in   static
+   ``cfg_timeout[7:0]``         in   static
+   ``sts_idle``                 out  core    no command pending, no entry in use, staging empty
+   ``sts_retry``                out  core    one-cycle pulse per counted event
+   ``sts_bad``                  out  core
+   ``sts_stray``                out  core
+   ``sts_overflow``             out  core
+   ``scan_mode``                in           selects ``core_clk`` for the ``ch_rclk`` side
+   ``scan_en``                  in
+   ``scan_in[1:0]``             in
+   ``scan_out[1:0]``            out
+   ===========================  ===  ======  ==================================================
+
+``cfg_*`` inputs change only while ``sts_idle`` is high and no command is
+offered. A report for chunk ``c`` of a slot always follows the command for
+that slot. A good chunk's data follows its report. ``cmd_ready`` is high when
+the partition can take the next slot.
