@@ -191,8 +191,8 @@ Registers
 Addresses are byte addresses on the AXI4-Lite port. Registers marked *core* are
 held in the ``core_clk`` domain. While the core is in reset (see Resets), an
 access to them or to the directory window is not accepted (ready stays low)
-until the reset ends. An access that was accepted before the core reset began
-ends with SLVERR and read data 0. Other registers answer at any time outside
+until the reset ends. An access that was accepted and not yet answered when the core reset began
+ends with SLVERR and read data 0. A response already presented is kept. Other registers answer at any time outside
 ``cfg_rst_n``. Reads of unused addresses return 0 with OKAY, writes to them and
 to read-only registers are ignored with OKAY.
 
@@ -219,7 +219,7 @@ to read-only registers are ignored with OKAY.
    0x0050       IMAGES_STALE        core  R
    0x0054       AXI_ERRORS          core  R       bursts with SLVERR or DECERR
    0x0058       AXI_ERROR_ADDR      core  R       awaddr of the first failing burst
-   0x005C       AXI_ERROR_SLOT      core  R       bits 11:0 slot, bit 31 set for a directory burst
+   0x005C       AXI_ERROR_SLOT      core  R       bits 11:0 slot, or burst number for a directory burst (bit 31 set)
    0x0080+16N   CHN_RETRIES         core  R       chunk re-issues that used the retry, channel N
    0x0084+16N   CHN_BAD             core  R       chunks given up as bad
    0x0088+16N   CHN_STRAYS          core  R       returns that matched no entry
@@ -282,6 +282,21 @@ its entry by the stamp in its header.
 
 A report for each chunk (good or bad) goes to the image tracker exactly once.
 
+The rules above need a count of returns due in each entry. It rises by one when
+a request or re-issue is decided, falls by one at each header match and never
+goes below zero. A timeout does not clear it, and a channel reset keeps it,
+because a copy requested before the reset can still come back. A failure counts
+only when the count is zero, while a timeout always counts, so that a lost copy
+cannot hold an entry forever. A duplicate from the flash counts as one of the
+returns due, so a duplicated failing return can use the retry while the re-read
+is still on its way. The engine cannot tell copies apart, and this is accepted.
+A re-issue that has not yet been offered on the request port is dropped when its
+entry ends. First requests leave in chunk order, and re-issues may go between
+them.
+
+With TIMEOUT at 0 a return lost whole (for example behind a full boundary FIFO)
+is never requested again, so a restore can hang. TIMEOUT 0 is meant for tests.
+
 Images and the directory
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -340,7 +355,8 @@ START and a restore in progress        START is ignored
 =====================================  ====================================================
 
 During a restore, a window read returns the directory as merged so far. Between
-restores, it returns the last restore's result.
+restores, it returns the last restore's result. After a core reset and before the
+first START, the content is undefined.
 
 Resets
 ------
@@ -391,7 +407,8 @@ Ports of ``vre_channel``
 ------------------------
 
 The partition ports are for integration. Every ``core_clk`` port is registered
-inside the partition, and the top registers its side too.
+inside the partition, and the top registers its side too. A valid/ready pair
+transfers on a rising edge of ``core_clk`` where both are high.
 
 .. table:: Partition ports
 
