@@ -138,6 +138,27 @@ The plan was then fixed as the table says.
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
      - the early sign-off run (``signoff run --early``) of every level in
        CI, which reads every mode's SDC
+   * - DR-12
+     - The D1 skip on a D4 match loses an update. Index 0, index 1, an idle
+       cycle, then index 0 again: the third op skips its read because the
+       first is in D4, and by the time it reaches D3 the first has left the
+       only write register.
+     - high
+     - D3 forwards from D4 and from the last two results that left D4, so
+       every op that skipped its read still finds its source.
+     - ``directory_pipeline`` model (following the RTL's rule), bench case
+       of updates to one entry with gaps of one and two cycles
+   * - DR-13
+     - Returns-due counting. A timeout that clears the count lets a late
+       corrupted original count as the second failure while the re-read is
+       still due, and a count set to one at a channel reset lets a copy from
+       before the reset use up the retry.
+     - high
+     - The count rises when a request is decided, falls at each header match,
+       is kept across timeouts and channel resets, and a failure counts only
+       at zero (the interface specification, section Chunk requests and
+       returns).
+     - ``chunk_protocol`` model, ``+test=errors``
 
 Later changes to the architecture get the same review, and their findings are
 added to this table.

@@ -76,6 +76,10 @@ A chunk is opened by a valid beat with ``phy_start`` high and closed at its
   without ``phy_start`` are dropped until the next ``phy_start``.
 * Valid beats with no open chunk are dropped.
 
+The PHY must end every chunk it starts, with its 256th beat or a later
+``phy_start``. A chunk left open holds its entry in check, with its timer
+stopped, until the next ``phy_start``.
+
 Short and long chunks fail with a framing error. A chunk whose header beats
 (0 to 3) are incomplete cannot be matched and is dropped as a stray.
 
@@ -270,13 +274,15 @@ its entry by the stamp in its header.
 * A failed return (CRC, header or framing) re-issues the chunk once, if no
   other return of that chunk is still due. If another return is due, the
   failure is not counted and the entry waits for it.
-* A chunk that is not returned within TIMEOUT ticks of its issue is re-issued
-  once, under the same rule.
+* A chunk that is not returned within TIMEOUT ticks of its issue is re-issued.
+  A timeout always counts, whether or not another return is due.
 * A second failure or timeout gives the chunk up as bad: it is reported bad
   and counted in CHN_BAD.
 * A chunk dropped for overflow, and every chunk outstanding when a channel
   reset ends, is re-issued without using its retry. So is a chunk that times
-  out after an overflow on its channel since its issue.
+  out after an overflow on its channel since its issue. When the boundary FIFO
+  has no free entry, a chunk is dropped without its stamp (lost). It counts in
+  CHN_OVERFLOWS and is requested again at its timeout.
 * Timers stop while the channel is in reset and while the entry checks a
   return.
 
@@ -376,7 +382,7 @@ ports accept nothing: ready and valid outputs are low.
                    must be reset with it. AXI4-Lite stays up, holds core-side
                    accesses and ends an accepted one with SLVERR.
    ``chN_rst_n``   clears channel N's ``ch_rclk`` side (capture, elastic buffer write
-                   side). The core side fails the chunk in progress, empties the
+                   side). Good chunks already in staging still go out. The core side fails the chunk in progress, empties the
                    elastic buffer's read side, stops that channel's timers and holds
                    ``chN_req_valid`` low. When the reset ends, every outstanding chunk
                    of the channel is re-issued without using its retry. The restore

@@ -1,0 +1,298 @@
+// AXI4-Lite register block on cfg_clk.
+module vre_axil_regs (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  core_rst_n,
+  input  logic                  scan_mode,
+
+  // AXI4-LITE SLAVE
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]           s_axil_awaddr,     // bits 1:0 are ignored
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                  s_axil_awvalid,
+  output logic                  s_axil_awready,
+  input  logic [31:0]           s_axil_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]            s_axil_wstrb,      // every write is taken as a full word
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                  s_axil_wvalid,
+  output logic                  s_axil_wready,
+  output logic [1:0]            s_axil_bresp,
+  output logic                  s_axil_bvalid,
+  input  logic                  s_axil_bready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]           s_axil_araddr,     // bits 1:0 are ignored
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                  s_axil_arvalid,
+  output logic                  s_axil_arready,
+  output logic [31:0]           s_axil_rdata,
+  output logic [1:0]            s_axil_rresp,
+  output logic                  s_axil_rvalid,
+  input  logic                  s_axil_rready,
+  output logic                  irq,
+
+  // PARAMETERS TO THE CORE
+  output logic                  start_request,
+  output logic [22:0]           vault_base,        // [31:9]
+  output logic [22:0]           frame_base,
+  output logic [22:0]           dir_base,
+  output logic [11:0]           first_slot,
+  output logic [11:0]           last_slot,
+  output logic [23:0]           gen_limit,
+  output logic [7:0]            timeout,
+
+  // CORE REGISTERS
+  input  logic                  busy,
+  input  logic                  done,
+  input  logic                  error,
+  input  logic [15:0]           images_good,
+  input  logic [15:0]           images_torn,
+  input  logic [15:0]           images_written,
+  input  logic [15:0]           images_duplicate,
+  input  logic [15:0]           images_stale,
+  input  logic [15:0]           axi_errors,
+  input  logic [31:0]           axi_error_address,
+  input  logic [31:0]           axi_error_slot,
+  input  logic [3:0][3:0][15:0] channel_counters,
+
+  // DIRECTORY WINDOW
+  output logic                  window_request,
+  output logic [9:0]            window_entry,
+  output logic                  window_half,
+  input  logic                  window_ack,
+  input  logic [31:0]           window_data
+);
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_WRITE_ACCEPT,
+    STATE_WRITE_RESPONSE,
+    STATE_READ_ACCEPT,
+    STATE_READ_WAIT,
+    STATE_READ_RESPONSE
+  } state_t;
+
+  // CORE RESET STATE
+  // Asserted at once when core_rst_n falls and released two cfg_clk cycles
+  // after it rises, later than the core's own release.
+  logic core_active;
+
+  vre_reset_sync u_core_state_sync (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (scan_mode),
+    .rst_n_sync (core_active)
+  );
+
+  // ADDRESS DECODE
+  function automatic logic core_side(input logic [13:0] word);
+    return word == 14'd0
+        || word == 14'd1
+        || (word >= 14'd16 && word <= 14'd23)
+        || (word >= 14'd32 && word <= 14'd47)
+        || word[13:11] == 3'b001;
+  endfunction
+
+  state_t      state_q;
+  logic [15:2] address_q;
+  logic        address_core;
+  logic        window_access;
+  logic        write_blocked;
+  logic        read_blocked;
+
+  assign address_core  = core_side(address_q[15:2]);
+  assign window_access = address_q[15:13] == 3'b001;
+  assign write_blocked = core_side(s_axil_awaddr[15:2]) && !core_active;
+  assign read_blocked  = core_side(s_axil_araddr[15:2]) && !core_active;
+
+  // CFG REGISTERS
+  logic [1:0] irq_status_q;
+  logic [1:0] irq_enable_q;
+  logic       done_seen_q;
+  logic       done_rise;
+  logic       write_fire;
+  logic [13:0] write_word;
+
+  assign write_fire = state_q == STATE_WRITE_ACCEPT;
+  assign write_word = address_q[15:2];
+  assign done_rise  = done && !done_seen_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_request <= 1'b0;
+      irq_enable_q  <= '0;
+      vault_base    <= '0;
+      frame_base    <= '0;
+      dir_base      <= '0;
+      first_slot    <= '0;
+      last_slot     <= '0;
+      gen_limit     <= '0;
+      timeout       <= '0;
+    end else begin
+      start_request <= write_fire && write_word == 14'd0 && s_axil_wdata[0] && core_active;
+      if (write_fire) begin
+        case (write_word)
+          14'd3:   irq_enable_q <= s_axil_wdata[1:0];
+          14'd4:   vault_base   <= s_axil_wdata[31:9];
+          14'd5:   frame_base   <= s_axil_wdata[31:9];
+          14'd6:   dir_base     <= s_axil_wdata[31:9];
+          14'd7:   first_slot   <= s_axil_wdata[11:0];
+          14'd8:   last_slot    <= s_axil_wdata[11:0];
+          14'd9:   gen_limit    <= s_axil_wdata[23:0];
+          14'd10:  timeout      <= s_axil_wdata[7:0];
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // A cfg reset alone must not raise DONE for a restore that ended before
+  // it, so the last seen DONE resets to one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_seen_q  <= 1'b1;
+      irq_status_q <= '0;
+      irq          <= 1'b0;
+    end else begin
+      done_seen_q <= done;
+      if (write_fire && write_word == 14'd2) begin
+        irq_status_q <= irq_status_q & ~s_axil_wdata[1:0];
+      end
+      if (done_rise) begin
+        irq_status_q[0] <= 1'b1;
+        if (error) begin
+          irq_status_q[1] <= 1'b1;
+        end
+      end
+      irq <= |(irq_status_q & irq_enable_q);
+    end
+  end
+
+  // READ MULTIPLEXER
+  logic [31:0] read_data;
+
+  always_comb begin
+    read_data = '0;
+    case (address_q[15:2])
+      14'd1:   read_data = {29'd0, error, done, busy};
+      14'd2:   read_data = {30'd0, irq_status_q};
+      14'd3:   read_data = {30'd0, irq_enable_q};
+      14'd4:   read_data = {vault_base, 9'd0};
+      14'd5:   read_data = {frame_base, 9'd0};
+      14'd6:   read_data = {dir_base, 9'd0};
+      14'd7:   read_data = {20'd0, first_slot};
+      14'd8:   read_data = {20'd0, last_slot};
+      14'd9:   read_data = {8'd0, gen_limit};
+      14'd10:  read_data = {24'd0, timeout};
+      14'd16:  read_data = {16'd0, images_good};
+      14'd17:  read_data = {16'd0, images_torn};
+      14'd18:  read_data = {16'd0, images_written};
+      14'd19:  read_data = {16'd0, images_duplicate};
+      14'd20:  read_data = {16'd0, images_stale};
+      14'd21:  read_data = {16'd0, axi_errors};
+      14'd22:  read_data = axi_error_address;
+      14'd23:  read_data = axi_error_slot;
+      default: begin
+        if (address_q[15:6] == 10'd2) begin
+          read_data = {16'd0, channel_counters[address_q[5:4]][address_q[3:2]]};
+        end
+      end
+    endcase
+  end
+
+  // ACCESS SEQUENCE
+  // Ready is raised one cycle after valid, once the address is known to be
+  // open. An access that is still unanswered when the core reset begins ends
+  // with SLVERR and data 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q        <= STATE_IDLE;
+      address_q      <= '0;
+      s_axil_awready <= 1'b0;
+      s_axil_wready  <= 1'b0;
+      s_axil_arready <= 1'b0;
+      s_axil_bvalid  <= 1'b0;
+      s_axil_bresp   <= RESP_OKAY;
+      s_axil_rvalid  <= 1'b0;
+      s_axil_rresp   <= RESP_OKAY;
+      s_axil_rdata   <= '0;
+      window_request <= 1'b0;
+    end else begin
+      case (state_q)
+        STATE_IDLE: begin
+          if (s_axil_awvalid && s_axil_wvalid && !write_blocked) begin
+            state_q        <= STATE_WRITE_ACCEPT;
+            address_q      <= s_axil_awaddr[15:2];
+            s_axil_awready <= 1'b1;
+            s_axil_wready  <= 1'b1;
+          end else if (s_axil_arvalid && !read_blocked) begin
+            state_q        <= STATE_READ_ACCEPT;
+            address_q      <= s_axil_araddr[15:2];
+            s_axil_arready <= 1'b1;
+          end
+        end
+        STATE_WRITE_ACCEPT: begin
+          state_q        <= STATE_WRITE_RESPONSE;
+          s_axil_awready <= 1'b0;
+          s_axil_wready  <= 1'b0;
+          s_axil_bvalid  <= 1'b1;
+          s_axil_bresp   <= (address_core && !core_active) ? RESP_SLVERR : RESP_OKAY;
+        end
+        STATE_WRITE_RESPONSE: begin
+          if (s_axil_bready) begin
+            state_q       <= STATE_IDLE;
+            s_axil_bvalid <= 1'b0;
+          end
+        end
+        STATE_READ_ACCEPT: begin
+          s_axil_arready <= 1'b0;
+          if (address_core && !core_active) begin
+            state_q       <= STATE_READ_RESPONSE;
+            s_axil_rvalid <= 1'b1;
+            s_axil_rresp  <= RESP_SLVERR;
+            s_axil_rdata  <= '0;
+          end else if (window_access) begin
+            state_q        <= STATE_READ_WAIT;
+            window_request <= 1'b1;
+          end else begin
+            state_q       <= STATE_READ_RESPONSE;
+            s_axil_rvalid <= 1'b1;
+            s_axil_rresp  <= RESP_OKAY;
+            s_axil_rdata  <= read_data;
+          end
+        end
+        STATE_READ_WAIT: begin
+          if (!core_active) begin
+            state_q        <= STATE_READ_RESPONSE;
+            window_request <= 1'b0;
+            s_axil_rvalid  <= 1'b1;
+            s_axil_rresp   <= RESP_SLVERR;
+            s_axil_rdata   <= '0;
+          end else if (window_ack) begin
+            state_q        <= STATE_READ_RESPONSE;
+            window_request <= 1'b0;
+            s_axil_rvalid  <= 1'b1;
+            s_axil_rresp   <= RESP_OKAY;
+            s_axil_rdata   <= window_data;
+          end
+        end
+        STATE_READ_RESPONSE: begin
+          if (s_axil_rready) begin
+            state_q       <= STATE_IDLE;
+            s_axil_rvalid <= 1'b0;
+          end
+        end
+        default: begin
+          state_q <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign window_entry = address_q[12:3];
+  assign window_half  = address_q[2];
+
+endmodule

@@ -1,0 +1,248 @@
+// Tracker of the six images in flight, fed by the four channels' chunk reports.
+module vre_image_tracker (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             counter_clear,
+
+  // ALLOCATION
+  input  logic             alloc_valid,
+  input  logic [2:0]       alloc_tag,
+  input  logic [11:0]      alloc_slot,
+  output logic [5:0]       entry_free,
+  output logic             empty,
+
+  // CHUNK REPORTS
+  input  logic [3:0]       rpt_valid,
+  input  logic [3:0][2:0]  rpt_tag,
+  input  logic [3:0][6:0]  rpt_chunk,
+  input  logic [3:0]       rpt_good,
+  input  logic [3:0][9:0]  rpt_segment,
+  input  logic [3:0][23:0] rpt_generation,
+
+  // DIRECTORY UPDATE
+  output logic             update_valid,
+  input  logic             update_ready,
+  output logic [9:0]       update_segment,
+  output logic [23:0]      update_generation,
+  output logic [11:0]      update_slot,
+
+  output logic [15:0]      images_torn
+);
+
+  // REPORT REGISTERS
+  logic [3:0]       report_valid_q;
+  logic [3:0][2:0]  report_tag_q;
+  logic [3:0][4:0]  report_stripe_q;     // chunk index c / 4
+  logic [3:0]       report_good_q;
+  logic [3:0][33:0] report_image_q;      // segment and generation
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_valid_q <= '0;
+    end else begin
+      report_valid_q <= rpt_valid;
+    end
+  end
+
+  // Chunk c always arrives from channel c mod 4, so only c / 4 is kept.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      report_tag_q[n]    <= rpt_tag[n];
+      report_stripe_q[n] <= rpt_chunk[n][6:2];
+      report_good_q[n]   <= rpt_good[n];
+      report_image_q[n]  <= {rpt_segment[n], rpt_generation[n]};
+    end
+  end
+
+  // COMMON DECODE
+  logic [3:0][31:0] stripe_bit;
+  logic [3:0][3:0]  pair_differs;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      stripe_bit[n] = 32'd1 << report_stripe_q[n];
+      for (int m = 0; m < 4; m++) begin
+        pair_differs[n][m] = report_good_q[n] && report_good_q[m]
+                          && report_image_q[n] != report_image_q[m];
+      end
+    end
+  end
+
+  // ENTRIES
+  logic [5:0]        in_use;
+  logic [5:0]        complete;
+  logic [5:0]        torn;
+  logic [5:0][33:0]  image;
+  logic [5:0][11:0]  slot;
+  logic [5:0]        release_entry;
+
+  for (genvar e = 0; e < 6; e++) begin : g_entry
+    logic         in_use_q;
+    logic         complete_q;
+    logic         torn_q;
+    logic [127:0] mask_q;
+    logic         first_q;
+    logic [33:0]  image_q;
+    logic [11:0]  slot_q;
+    logic [3:0]   hit;
+    logic [127:0] set_bits;
+    logic [127:0] mask_next;
+    logic         tear;
+    logic         first_found;
+    logic [33:0]  first_image;
+    logic         allocate;
+
+    assign allocate = alloc_valid && alloc_tag == 3'(e);
+
+    always_comb begin
+      for (int n = 0; n < 4; n++) begin
+        hit[n] = report_valid_q[n] && report_tag_q[n] == 3'(e);
+      end
+    end
+
+    // mask bit 4k + n belongs to chunk k of channel n
+    always_comb begin
+      for (int k = 0; k < 32; k++) begin
+        for (int n = 0; n < 4; n++) begin
+          set_bits[4 * k + n] = hit[n] && stripe_bit[n][k];
+        end
+      end
+    end
+
+    assign mask_next = mask_q | set_bits;
+
+    // torn by a bad chunk, a repeated chunk or a different segment or generation
+    always_comb begin
+      tear = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        if (hit[n]) begin
+          if (!report_good_q[n]) begin
+            tear = 1'b1;
+          end
+          if (mask_q[{report_stripe_q[n], 2'(n)}]) begin
+            tear = 1'b1;
+          end
+          if (report_good_q[n] && first_q && report_image_q[n] != image_q) begin
+            tear = 1'b1;
+          end
+          for (int m = n + 1; m < 4; m++) begin
+            if (hit[m] && pair_differs[n][m]) begin
+              tear = 1'b1;
+            end
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      first_found = 1'b0;
+      first_image = report_image_q[0];
+      for (int n = 3; n >= 0; n--) begin
+        if (hit[n] && report_good_q[n]) begin
+          first_found = 1'b1;
+          first_image = report_image_q[n];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_use_q   <= 1'b0;
+        complete_q <= 1'b0;
+        torn_q     <= 1'b0;
+        first_q       <= 1'b0;
+        mask_q        <= '0;
+      end else if (allocate) begin
+        in_use_q   <= 1'b1;
+        complete_q <= 1'b0;
+        torn_q     <= 1'b0;
+        first_q       <= 1'b0;
+        mask_q        <= '0;
+      end else begin
+        if (release_entry[e]) begin
+          in_use_q <= 1'b0;
+        end
+        complete_q <= &mask_next;
+        mask_q        <= mask_next;
+        if (tear) begin
+          torn_q <= 1'b1;
+        end
+        if (first_found) begin
+          first_q <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate) begin
+        slot_q <= alloc_slot;
+      end
+      if (!first_q && first_found) begin
+        image_q <= first_image;
+      end
+    end
+
+    assign in_use[e]   = in_use_q;
+    assign complete[e] = complete_q;
+    assign torn[e]     = torn_q;
+    assign image[e]    = image_q;
+    assign slot[e]     = slot_q;
+  end
+
+  // COMPLETION
+  // One finished image is taken a cycle, lowest entry first.
+  logic [5:0] finished;
+  logic [5:0] chosen;
+  logic       output_free;
+  logic       torn_event;
+
+  assign finished    = in_use & complete;
+  assign output_free = !update_valid || update_ready;
+
+  always_comb begin
+    chosen = '0;
+    for (int e = 5; e >= 0; e--) begin
+      if (finished[e]) begin
+        chosen = 6'd1 << e;
+      end
+    end
+  end
+
+  assign torn_event    = |(chosen & torn);
+  assign release_entry = (torn_event || output_free) ? chosen : 6'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else if (|chosen && !torn_event && output_free) begin
+      update_valid <= 1'b1;
+    end else if (update_ready) begin
+      update_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      for (int e = 0; e < 6; e++) begin
+        if (chosen[e]) begin
+          {update_segment, update_generation} <= image[e];
+          update_slot <= slot[e];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      images_torn <= '0;
+    end else if (counter_clear) begin
+      images_torn <= '0;
+    end else if (torn_event && images_torn != 16'hFFFF) begin
+      images_torn <= images_torn + 16'd1;
+    end
+  end
+
+  assign entry_free = ~in_use;
+  assign empty      = !(|in_use) && !update_valid;
+
+endmodule

@@ -1,0 +1,65 @@
+// Flash read request port with a registered output and one skid stage.
+module vre_request_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ch_running,
+  /* verilator lint_off UNUSEDSIGNAL */ input  logic [31:0] cfg_vault_base, /* verilator lint_on UNUSEDSIGNAL */ // bits 8:0 are zero
+
+  input  logic        issue_valid,
+  input  logic [16:0] issue_number,
+  output logic        issue_ready,
+
+  output logic        req_valid,
+  input  logic        req_ready,
+  output logic [31:0] req_addr
+);
+
+  logic        skid_valid_q;
+  logic [16:0] skid_number_q;
+  logic        req_valid_q;
+  logic [22:0] req_chunk_addr_q;             // address bits 31:9
+  logic        advance;
+
+  // Hazard: req_ready comes straight from the pin, so it only steers the two registers here.
+  assign advance     = skid_valid_q & (~req_valid_q | req_ready);
+  assign issue_ready = ~skid_valid_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid_q <= 1'b0;
+      req_valid_q  <= 1'b0;
+    end else if (!ch_running) begin
+      skid_valid_q <= 1'b0;
+      req_valid_q  <= 1'b0;
+    end else begin
+      if (issue_valid) begin
+        skid_valid_q <= 1'b1;
+      end else if (advance) begin
+        skid_valid_q <= 1'b0;
+      end
+      if (advance) begin
+        req_valid_q <= 1'b1;
+      end else if (req_ready) begin
+        req_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      skid_number_q <= issue_number;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_chunk_addr_q <= 23'd0;
+    end else if (advance) begin
+      req_chunk_addr_q <= cfg_vault_base[31:9] + {6'd0, skid_number_q};
+    end
+  end
+
+  assign req_valid = req_valid_q;
+  assign req_addr  = {req_chunk_addr_q, 9'd0};
+
+endmodule
