@@ -16,7 +16,8 @@ its ``No error found`` summary. The generated C is built with ``cc -O2
 Results
 -------
 
-Measured on 15 hardware threads. The state size is rumur's packed size.
+The protocol runs were measured on 15 hardware threads and the pipeline run
+on 4. The state size is rumur's packed size.
 
 ====================  ==========================  ===========  ==========  =========
 run                   size                        states       state bits  time
@@ -25,11 +26,12 @@ chunk_protocol        2 images of 1 chunk,        7,474,520    116         62 s
                       2 entries
 chunk_protocol_reuse  1 image of 2 chunks,        333,804      92          2 s
                       1 entry
-directory_pipeline    1 bank, 2 indices,          3,944,965    115         12 s
+directory_pipeline    1 bank, 2 indices,          5,327,299    115         42 s
                       queue of 3
 ====================  ==========================  ===========  ==========  =========
 
-Every run ends with no error. The whole ``make -C model`` takes about 80 s.
+Every run ends with no error. The whole ``make -C model`` takes about two
+minutes.
 
 Chunk protocol model
 --------------------
@@ -93,30 +95,46 @@ generation mismatch. Two images of two chunks with two entries passed 8 x
 Directory pipeline model
 ------------------------
 
-The model runs one bank of ``vre_directory`` with two indices, one rule firing
-per ``core_clk`` cycle. In each cycle an update, a window read, both in either
-order, or nothing enters the D0 queue. The stages are:
+The model follows ``vre_directory_bank`` as written, with two indices and one
+rule per ``core_clk`` edge. In each cycle an update, a window read or nothing
+is pushed, one op at most, as ``vre_directory`` gives a bank one push a cycle.
+The indices form a scalarset, so rumur folds states that differ only by
+their names. The stages are:
 
-* D0, a queue of three (eight in the design), which holds its sources while
-  it is full
-* D1, the bank read, skipped when D2 or D3 holds the same index
-* D2, the registered read data
-* D3, the merge decision, with the entry taken from D4 when it holds the same
-  index, else from the write register when it holds the same index, else
-  from D2's data
-* D4, the bank write when the entry changed, after which the op's index and
-  entry move to the write register, which keeps them until the next op leaves
-  D4
+* D0, a queue of three (eight in the design). A push is taken while the count
+  is below the depth, and the op can move to D1 one cycle later at the
+  earliest
+* D1, which compares its index with D2, D3 and D4 and reads the bank only
+  when none of them holds it. A read waits while D4 writes, which holds D0
+  and D1 and puts a bubble into D2. The three match bits go along with the op
+* the SRAM port, where a read sets the macro output and the wrapper register
+  takes that output every cycle, so D3 sees the data of the read two edges
+  back
+* D3, the merge, which takes the old entry by the op's match bits, newest
+  first. A D2 match takes D4's result, a D3 match takes E1, a D4 match takes
+  E2, and no match takes the read data
+* D4, the bank write when the merge made the entry newer (a clear always
+  writes)
+* E1 and E2, the results one and two cycles past D4, which shift every cycle
+  whether D4 held an op or a bubble
 
-A D1 read and a D4 write stall D0 and D1 for one cycle and put a bubble into
-D2. There are no other stalls or bypasses.
+D2 to D4 never stall, so the op that matched in D1 is in D4, E1 or E2 when
+the matching op reaches D3. A stalled op makes its match again in the next
+cycle.
 
 Every op takes with it the entry of an abstract directory that is updated in
-D0 order, and D3 checks that the entry it sees is that one. This covers
+D0 order, and D3 checks that the entry it takes is that one. This covers
 window reads and merges alike. When the queue and pipeline are empty, the bank
-must equal the abstract directory, so no update is lost. An op must leave D1
-within three stalled cycles, which with the free D2 to D4 stages bounds every
-op's latency.
+must equal the abstract directory, so no update is lost. D1 may stall at most
+three cycles in a row, which with the free D2 to D4 stages bounds every op's
+latency. A register that holds no op's value in the RTL (a bubble's entry in
+D4, E1 or E2, or the read data before the first read) is undefined in the
+model, and rumur stops the run if D3 takes it.
+
+The run ends with no error. Skipping the read on a D4 match is safe in the
+RTL because E2 still holds that op's result when the skipping op reaches D3.
+The plan's rule, with one write register in place of E1 and E2, fails as DP-1
+and DP-2 show.
 
 What the models leave out
 -------------------------
@@ -130,7 +148,16 @@ What the models leave out
 * The exact timer. A timeout can come at any time, which covers any TIMEOUT
   value but 0.
 * Six tracker entries and their reuse. Each image has its own entry.
-* Directory clear and flush, the other three banks, and the segment field.
+* Clears in the pipeline run. The stages handle them, but a push of a clear
+  in any cycle multiplies the states by about eight. That run ended with no
+  error after 44,348,533 states in 13 minutes on two threads, too long for
+  ``make -C model``.
+* The clear and copy sequences of ``vre_directory``, its choice among clear,
+  copy, update and window pushes, the other three banks and the segment
+  field. A copy read passes a bank like a window read.
+* The macro output in a write cycle. The model keeps it unchanged, as the
+  simulation model of the SRAM does.
+* The result flags and the counters.
 * A second slot value in the pipeline model. The slot tie among equal
   generations is checked in the protocol model's merge, and with two slot
   values the pipeline run passed five minutes.
@@ -167,12 +194,13 @@ with the choices below.
 * With TIMEOUT = 0 a restore can hang even when the flash answers every
   request (CP-4 and CP-5 below). The specification must say so, or forbid 0
   during a restore.
-* The D1 read is skipped only when D2 or D3 holds the same index. When only
-  D4 holds it, the bank is read and the one-cycle stall applies if D4 writes.
-  Skipping on D4 as well loses updates (DP-1).
-* The write register takes every op that leaves D4, written or not, and keeps
-  it until the next one. Loading it on writes only loses the entry for an op
-  that skipped its read on a D3 match (DP-2). D4 wins over the write register.
+* The D1 read is skipped when D2, D3 or D4 holds the same index, as in
+  ``vre_directory_bank``, and D3 then takes that op's result from D4, E1 or
+  E2, newest first. The plan's rule, with one write register in place of E1
+  and E2, loses updates when it skips on D4 as well (DP-1).
+* E1 and E2 take every result, written or not. The plan's write register lost
+  the entry of an op that skipped its read on a D3 match when it was loaded on
+  writes only (DP-2).
 * The skip and the read are decided in the cycle the op leaves D1, so a stall
   makes the decision again.
 * A full D0 queue holds the tracker's update and the window read. Nothing is
@@ -181,9 +209,12 @@ with the choices below.
 Counterexamples
 ---------------
 
-Each counterexample below is a bench case. CP and DP cases that come from a
-choice left out of the final models were found by changing the rule named,
-and the models now pass with the rule as given under Decisions.
+Each counterexample below is a bench case. CP cases that come from a choice
+left out of the final models were found by changing the rule named, and the
+models now pass with the rule as given under Decisions. DP-1 and DP-2 were
+found with the plan's pipeline, which has one write register that keeps the
+last op to leave D4. They hold for that rule only. The RTL has E1 and E2 in
+its place, and its model passes.
 
 =====  ============================================  ==================================================  ===============================
 case   rule tried                                    trace                                               bench case
@@ -234,7 +265,8 @@ failure counted with other returns due    failure counted while a requested     
                                           copy is still on its way
 timer runs while the entry is in check    chunk in check is its entry's (bad    1,464
                                           report while the good copy waits)
-no forwarding from D4                     skipped read has no forwarding        1,856
-                                          source (two updates of one entry
-                                          back to back)
+no forwarding from E2                     entry seen is not the one after all   172,749
+                                          earlier updates (window read of
+                                          index 1, update of index 0, two
+                                          idle cycles, update of index 0)
 ========================================  ====================================  ===============
