@@ -1,0 +1,108 @@
+include = "signoff/vre_channel.limits.toml"
+design = "designs/vre_channel.json"
+
+[files]
+synth = "build/vre_channel/synth/synth.v"
+odb = "build/vre_channel/results/ihp-sg13g2/vre_channel/base/6_final.odb"
+gds = "build/vre_channel/results/ihp-sg13g2/vre_channel/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/vre_channel.func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/vre_channel.scan.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["phy_*"]
+modes = ["func"]
+input_ns = [0.1, 4.3]
+
+[[timing.port]]
+name = ["req_*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["cmd_*", "rpt_*", "out_*", "cfg_*", "sts_*", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.57]
+output_ns = [0.0, 3.57]
+
+[[timing.port]]
+name = ["phy_*", "req_*", "cmd_*", "rpt_*", "out_*", "cfg_*", "sts_*", "scan_*", "ch_rst_n", "core_rst_n"]
+modes = ["scan"]
+input_ns = [0.0, 12.5]
+output_ns = [0.0, 12.5]
+
+# PIN TIMING
+[[timing.offset]]
+name = ["u_phy_capture.beat_data_q", "u_phy_capture.beat_valid_q", "u_phy_capture.beat_start_q"]
+reason = "PHY inputs are source synchronous and timed against the clock at the pin, so their capture registers sit on a short branch of ch_rclk at the south edge, ahead of the mean arrival"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ch_rst_n"]
+modes = ["func"]
+reason = "resets asserted asynchronously and released through u_core_reset_sync and u_ch_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer.*write_gray*"]
+to = ["u_elastic_buffer.u_write_gray_sync.sync_stage1_q"]
+reason = "Gray write pointer from ch_rclk into core_clk; synthesis names its register after the synchronizer input"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer.lost_*_q"]
+to = ["u_elastic_buffer.u_lost_gray_sync.sync_stage1_q"]
+reason = "Gray count of chunks lost without a boundary entry, ch_rclk into core_clk; synthesis merges its top bit with the binary count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer.u_boundary_fifo.*write_count*"]
+to = ["u_elastic_buffer.u_boundary_fifo.u_write_count_sync.sync_stage1_q"]
+reason = "Gray count of boundary FIFO entries written, ch_rclk into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer.read_*_q"]
+to = ["u_elastic_buffer.u_read_gray_sync.sync_stage1_q"]
+reason = "Gray read pointer from core_clk into ch_rclk; synthesis merges its top bit with the binary pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer.u_boundary_fifo.read_count_gray_q"]
+to = ["u_elastic_buffer.u_boundary_fifo.u_read_count_sync.sync_stage1_q"]
+reason = "Gray count of boundary FIFO entries read, core_clk into ch_rclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ch_reset_sync.reset_stage2_q"]
+to = ["u_ch_state_sync.sync_stage1_q"]
+gated_by = ["scan_mode"]
+reason = "channel reset level into core_clk; the reset bypass mux under scan_mode sits in front of the first stage"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_buffer.u_boundary_fifo.entry_q"]
+reason = "boundary FIFO words, written a ch_rclk cycle before the Gray count that covers them and read only under that count after u_write_count_sync"
+
+# SCAN
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "chains are stitched after placement; the RTL ties the scan outputs low"
