@@ -92,9 +92,28 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "vre_tb",
+    "files": [
+      "tb/vre_probe_pkg.sv",
+      "tb/vre_ref_pkg.sv",
+      "tb/vre_flash_model.sv",
+      "tb/vre_dram_model.sv",
+      "tb/vre_axil_master.sv",
+      "tb/vre_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=errors",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/vre_ref_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",

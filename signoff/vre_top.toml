@@ -22,6 +22,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/vre_sram_model_1p_256x64.sv"]
 
 [[macro]]
 name = "vre_channel"
@@ -61,3 +62,9 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "chains are stitched after placement; the RTL ties the top's scan outputs low"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

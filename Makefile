@@ -1,0 +1,131 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+
+NUM_CORES ?= 8
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SOURCES = $(sort $(wildcard rtl/*.sv))
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+  WORK_HOME=build/$(1) NUM_CORES=$(NUM_CORES) $(if $($(1)_SDC),SDC_FILE=$($(1)_SDC))
+results = build/$(1)/results/ihp-sg13g2/$(1)/base
+
+.PHONY: all ci-flow test-checks
+all: vre_top-place
+
+# SYNTHESIS
+SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+vre_top_BLACKBOXES = vre_channel
+vre_top_BLACKBOX_PARAMS = REORDER_DEPTH
+
+build/%/synth/synth.v: $(SOURCES) flow/synth.tcl
+	mkdir -p $(@D)
+	DESIGN_NAME=$* SYNTH_DIR=$(@D) SYNTH_SOURCES="$(SOURCES)" \
+	SYNTH_PARAMS="$($*_PARAMS)" SYNTH_BLACKBOXES="$($*_BLACKBOXES)" SYNTH_BLACKBOX_PARAMS="$($*_BLACKBOX_PARAMS)" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_PERIOD_PS=7143 PLATFORM_DIR=$(PLATFORM_DIR) \
+	yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	cat $(@D)/synth_cells.txt
+
+# FLOW STAGES
+# The installed flow's own dependencies rerun synthesis on every call when the
+# netlist comes from outside, so its steps are called by their do- targets
+# and the dependencies are kept here.
+
+vre_channel_RESULTS = $(call results,vre_channel)
+vre_top_RESULTS = $(call results,vre_top)
+FLOW_SCRIPTS = flow/util.tcl flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl
+PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
+
+define LEVEL_STAGES
+$(1)_SDC ?= constraints/$(1).func.sdc
+
+$$($(1)_RESULTS)/1_synth.odb: build/$(1)/synth/synth.v flow/$(1)/config.mk $$($(1)_SDC)
+	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+
+$$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/connect_supplies.tcl
+	$$(call orfs,$(1)) $(PLACE_STEPS)
+
+$$($(1)_RESULTS)/placed_checks.txt: $$($(1)_RESULTS)/3_4_place_resized.odb flow/check_placed.tcl
+	$$(call orfs,$(1)) run RUN_SCRIPT=flow/check_placed.tcl RUN_LOG_NAME_STEM=3_9_placed_checks
+	cp build/$(1)/logs/ihp-sg13g2/$(1)/base/3_9_placed_checks.log $$@
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place
+$(1)-synth: $$($(1)_RESULTS)/1_synth.odb
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
+$(1)-place: $$($(1)_RESULTS)/placed_checks.txt
+endef
+$(foreach level,vre_channel vre_top,$(eval $(call LEVEL_STAGES,$(level))))
+
+$(vre_channel_RESULTS)/2_floorplan.odb: $(vre_channel_RESULTS)/1_synth.odb $(wildcard flow/vre_channel/*) $(FLOW_SCRIPTS)
+	$(call orfs,vre_channel) do-floorplan
+
+# ABSTRACTS
+# Each corner's timing view is written in a session of its own, since with
+# both corners loaded the fast view takes the slow clock-to-output.
+ABSTRACT_SOURCE = 3_4_place_resized
+PARTITION_VIEWS = $(addprefix $(vre_channel_RESULTS)/,vre_channel.lef vre_channel_slow.lib vre_channel_fast.lib)
+
+$(PARTITION_VIEWS) &: $(vre_channel_RESULTS)/3_4_place_resized.odb
+	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow
+	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast
+
+.PHONY: vre_channel-abstract
+vre_channel-abstract: $(PARTITION_VIEWS)
+
+# The macro placer stops on the top with MPL-0065 although every macro is
+# fixed by then, so its step is passed over by a copy of the floorplan.
+$(vre_top_RESULTS)/2_floorplan.odb: $(vre_top_RESULTS)/1_synth.odb $(PARTITION_VIEWS) $(wildcard flow/vre_top/*) $(FLOW_SCRIPTS)
+	$(call orfs,vre_top) do-2_1_floorplan
+	cp $(vre_top_RESULTS)/2_1_floorplan.odb $(vre_top_RESULTS)/2_2_floorplan_macro.odb
+	$(call orfs,vre_top) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# FLOORPLAN CHECK
+%-check-floorplan: build/%/synth/synth.v
+	$(MAKE) --no-print-directory $*-place
+	CHECK_LEVEL=$* CHECK_CONFIG=flow/$*/config.mk CHECK_START_ODB=$(call results,$*)/2_floorplan.odb \
+	CHECK_ODB=$(call results,$*)/3_4_place_resized.odb \
+	openroad -no_init -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
+
+# LAYOUT PICTURE
+IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $(call results,vre_channel)/vre_channel.lef
+
+%-image: build/%/synth/synth.v
+	$(MAKE) --no-print-directory $(call results,$*)/3_4_place_resized.odb
+	IMAGE_ODB=$(call results,$*)/3_4_place_resized.odb IMAGE_DEF=build/$*/placed.def \
+	openroad -no_init -exit flow/write_def.tcl
+	klayout -zz -r flow/layout_image.py -rd def_file=build/$*/placed.def -rd lefs="$(IMAGE_LEFS)" \
+	  -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp -rd image=runs/$*_placed.png -rd width=900 -rd height=900
+
+# CONTINUOUS INTEGRATION
+ci-flow: vre_channel-check-floorplan
+
+# CHECKS ON BAD INPUTS
+# Each check must fail on its case in tests/cases. A run that passes, or
+# fails for another reason, stops the target.
+expect_failure = if $(1) > $(2) 2>&1; then echo "$(3) passed on a bad input"; exit 1; fi; \
+  for item in $(4); do grep -q "FAIL $$item" $(2) || { echo "$(3) missed $$item"; exit 1; }; done
+
+test-checks: $(vre_channel_RESULTS)/3_4_place_resized.odb
+	mkdir -p build/tests
+	PLACED_ODB=$(call results,vre_channel)/3_4_place_resized.odb BROKEN_ODB=build/tests/placed_broken.odb \
+	openroad -no_init -exit tests/cases/placed_broken.tcl > build/tests/placed_broken.log
+	$(call expect_failure,$(call orfs,vre_channel) run RUN_SCRIPT=flow/check_placed.tcl \
+	  PLACED_ODB=build/tests/placed_broken.odb,build/tests/check_placed_broken.log,check_placed,macro supply)
+	$(call expect_failure,$(call orfs,vre_channel) run RUN_SCRIPT=flow/check_placed.tcl \
+	  SDC_FILE=tests/cases/placed_unmatched.sdc,build/tests/check_placed_sdc.log,check_placed,sdc check_setup)
+	$(call expect_failure,CHECK_LEVEL=vre_channel CHECK_CONFIG=flow/vre_channel/config.mk \
+	  CHECK_START_ODB=$(call results,vre_channel)/2_floorplan.odb CHECK_ODB=build/tests/placed_broken.odb \
+	  openroad -no_init -exit scripts/check_floorplan.tcl,build/tests/check_floorplan_broken.log,check_floorplan,\
+	  orientation_u_staging south_pins staging_position)
+	$(call expect_failure,CHECK_LEVEL=vre_channel CHECK_CONFIG=tests/cases/floorplan_bad_layers.mk \
+	  CHECK_START_ODB=$(call results,vre_channel)/2_floorplan.odb CHECK_ODB=$(call results,vre_channel)/3_4_place_resized.odb \
+	  openroad -no_init -exit scripts/check_floorplan.tcl,build/tests/check_floorplan_settings.log,check_floorplan,\
+	  routing_layers keep_out_u_elastic)
+	echo "every check failed on its bad input"

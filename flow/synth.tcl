@@ -1,0 +1,80 @@
+yosys -import
+
+set design $::env(DESIGN_NAME)
+set out_dir $::env(SYNTH_DIR)
+file mkdir $out_dir
+
+# LIBRARIES
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# ELABORATION
+set slang_args [list -D SYNTHESIS --ignore-assertions --top $design]
+foreach param [split [string trim $::env(SYNTH_PARAMS)]] {
+  lappend slang_args -G $param
+}
+foreach module [string trim $::env(SYNTH_BLACKBOXES)] {
+  lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(SYNTH_SOURCES)
+setattr -unset init
+hierarchy -check -top $design
+
+# GENERIC SYNTHESIS
+synth -flatten -top $design -run :fine
+synth -top $design -run fine:
+opt -purge
+
+# MAPPING
+techmap -map $::env(PLATFORM_DIR)/cells_latch.v
+
+set dont_use {}
+foreach cell $::env(SYNTH_DONT_USE) {
+  lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty $::env(SYNTH_CELL_LIB) {*}$dont_use
+opt
+setundef -zero
+
+# The installed flow's area script is used, since it maps for delay against
+# the core period given by -D.
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $::env(SYNTH_CELL_LIB) \
+  {*}$dont_use -D $::env(SYNTH_PERIOD_PS)
+
+splitnets
+opt_clean -purge
+
+# The hardened partition carries its parameters in its own netlist, and the
+# timer's netlist reader takes none on an instance.
+foreach param [string trim $::env(SYNTH_BLACKBOX_PARAMS)] {
+  setparam -unset $param t:[join $::env(SYNTH_BLACKBOXES) " t:"]
+}
+
+# Registers take the name of the signal they drive, for timing reports and
+# scan tracing.
+yosys rename -wire -suffix _reg t:sg13g2_dfrbp*
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+
+# CHECKS AND REPORTS
+tee -o $out_dir/synth_check.txt check -assert -mapped
+
+set lib_args {}
+foreach lib $::env(SYNTH_LIBS) {
+  lappend lib_args -liberty $lib
+}
+tee -o $out_dir/synth_stat.txt stat {*}$lib_args
+
+# Buffers that ABC inserted are removed at the floorplan, so the count that
+# the plan's cell budget is held to leaves them out.
+set cells [llength [split [string trim [tee -q -s result.string select -list t:*]] "\n"]]
+set buffers [llength [split [string trim [tee -q -s result.string select -list t:sg13g2_buf_*]] "\n"]]
+set counts [open $out_dir/synth_cells.txt w]
+puts $counts "design $design"
+puts $counts "cells $cells"
+puts $counts "buffers $buffers"
+puts $counts "cells_without_buffers [expr { $cells - $buffers }]"
+close $counts
+
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v

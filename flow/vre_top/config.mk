@@ -1,0 +1,60 @@
+export DESIGN_NAME = vre_top
+export PLATFORM = ihp-sg13g2
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = build/vre_top/synth/synth.v
+export SDC_FILE ?= constraints/vre_top.func.sdc
+export REMOVE_ABC_BUFFERS = 1
+
+# LIBRARIES AND MACROS
+# The partitions enter as the abstracts of their placed database, one
+# timing view for each corner.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+PARTITION_DIR = build/vre_channel/results/ihp-sg13g2/vre_channel/base
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_DIR)/vre_channel.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_DIR)/vre_channel_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_DIR)/vre_channel_fast.lib
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# FLOORPLAN
+# Four partitions of 911.04 um and three 40 um channels leave 40 um at
+# each end. The height keeps the outline at 2:1.
+export CORE_AREA = 5.28 7.56 3839.04 1924.02
+export DIE_AREA = 0 0 3844.32 1931.58
+export MAKE_TRACKS = flow/tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+export FOOTPRINT_TCL = flow/vre_top/floorplan.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = flow/rows.tcl
+export PDN_TCL = flow/vre_top/pdn.tcl
+export PARTITION_SPACING = 40
+export PARTITION_SOUTH_GAP = 30.24
+export DIRECTORY_NORTH_GAP = 20
+export SRAM_KEEP_OUT = 5
+export PARTITION_KEEP_OUT = 5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = flow/connect_supplies.tcl
+export POST_RESIZE_TCL = flow/connect_supplies.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+
+# ROUTING
+# Signals stay on Metal1 to Metal5 as in the partitions, and TopMetal2
+# carries only the grid.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

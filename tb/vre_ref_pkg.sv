@@ -1,0 +1,393 @@
+package vre_ref_pkg;
+
+  // RETURN FAULTS
+  typedef enum int {
+    FAULT_NONE,
+    FAULT_CRC,         // payload bit flipped after the CRC
+    FAULT_SHORT,       // 100 beats, closed by the next start
+    FAULT_LONG,        // six extra beats without a start
+    FAULT_STAMP,       // stamp of no waiting entry, so the chunk also times out
+    FAULT_INDEX,       // wrong chunk index, good CRC
+    FAULT_GEN_ZERO,
+    FAULT_GEN_HIGH,    // GEN_LIMIT + 1
+    FAULT_FRAGMENT,    // two beats only, header incomplete
+    FAULT_DROP,        // never returned
+    FAULT_LATE_BAD,    // held until the re-read is requested, then sent with a CRC error
+    FAULT_DUP_BACK,    // good, sent twice back to back
+    FAULT_DUP_LATE,    // good, second copy 4 us later
+    FAULT_JUNK,        // good, then valid beats with no chunk open
+    FAULT_GAPS,        // good, with phy_valid gaps
+    FAULT_HOLD         // good, held until its hold group is opened
+  } fault_t;
+
+  function automatic bit fault_fails(fault_t kind);
+    return kind inside {FAULT_CRC, FAULT_SHORT, FAULT_LONG, FAULT_STAMP, FAULT_INDEX,
+                        FAULT_GEN_ZERO, FAULT_GEN_HIGH, FAULT_FRAGMENT, FAULT_DROP, FAULT_LATE_BAD};
+  endfunction
+
+  typedef logic [63:0] chunk_t [64];
+
+  // RUN CONTROL
+  int errors = 0;
+  int seed = 1;
+  bit armed = 0;
+  bit core_in_reset = 1;
+  bit channel_in_reset [4] = '{1, 1, 1, 1};
+
+  // PARAMETERS OF THE RESTORE IN PROGRESS
+  logic [31:0] vault_base = 32'h1000_0000;
+  logic [31:0] frame_base = 32'h8000_0000;
+  logic [31:0] dir_base = 32'h7000_0000;
+  int first_slot = 0;
+  int last_slot = -1;
+  logic [23:0] gen_limit = 24'hFFFFFF;
+  int content_seed = 1;
+
+  // FLASH CONTENT
+  int slot_segment [4096];
+  int slot_generation [4096];
+  int chunk_segment [int];       // overrides by chunk id (128 * slot + c)
+  int chunk_generation [int];
+
+  // FLASH MODEL SETTINGS
+  real flash_latency_min_ns = 1000.0;
+  real flash_latency_max_ns = 3000.0;
+  int flash_queue_limit = 12;
+  bit hold_open [8];
+  fault_t fault_plan [int][$];
+  int hold_group [int];
+  int requests [int];            // requests seen per chunk id
+  real last_beat_ns [int];       // capturing edge of beat 255, per chunk id
+  int returns_sent [4];
+  int requests_taken [4];
+  int returns_waiting [4];
+
+  // DRAM MODEL SETTINGS
+  int wready_percent = 100;
+  int awready_percent = 100;
+  real stall_from_ns = -1.0;
+  real stall_to_ns = -1.0;
+  logic [1:0] error_response [logic [31:0]];   // bresp by burst address
+  real hold_last_b_ns = 0.0;
+
+  // DRAM MODEL RECORDS
+  int chunk_writes [int];
+  int dir_writes [16];
+  logic [63:0] dir_copy [1024];
+  real chunk_accept_ns [$];      // wlast handshake of every chunk burst
+  int bursts_responded = 0;
+  int bursts_accepted = 0;
+  real last_b_ns = 0.0;
+  int axi_error_bursts = 0;
+  logic [31:0] first_error_addr = 0;
+
+  // REPORTING
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("[%0t] MISMATCH %s", $time, text);
+  endfunction
+
+  // CRC-32 OF IEEE 802.3
+  function automatic logic [31:0] crc_byte(logic [31:0] crc, logic [7:0] data);
+    crc = crc ^ {24'h0, data};
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] chunk_crc(const ref chunk_t words);
+    logic [31:0] crc = 32'hFFFFFFFF;
+    for (int byte_index = 0; byte_index < 508; byte_index++)
+      crc = crc_byte(crc, words[byte_index / 8][8 * (byte_index % 8) +: 8]);
+    return ~crc;
+  endfunction
+
+  function automatic logic [31:0] chunk_residue(const ref chunk_t words);
+    logic [31:0] crc = 32'hFFFFFFFF;
+    for (int byte_index = 0; byte_index < 512; byte_index++)
+      crc = crc_byte(crc, words[byte_index / 8][8 * (byte_index % 8) +: 8]);
+    return ~crc;
+  endfunction
+
+  // CONTENT
+  function automatic logic [63:0] mix(logic [63:0] value);
+    value = value + 64'h9E3779B97F4A7C15;
+    value = (value ^ (value >> 30)) * 64'hBF58476D1CE4E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D049BB133111EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  function automatic int chunk_id(int slot, int chunk);
+    return 128 * slot + chunk;
+  endfunction
+
+  function automatic int segment_of(int slot, int chunk);
+    int id = chunk_id(slot, chunk);
+    return chunk_segment.exists(id) ? chunk_segment[id] : slot_segment[slot];
+  endfunction
+
+  function automatic int generation_of(int slot, int chunk);
+    int id = chunk_id(slot, chunk);
+    return chunk_generation.exists(id) ? chunk_generation[id] : slot_generation[slot];
+  endfunction
+
+  function automatic logic [63:0] header_word(int slot, int chunk, int segment, int generation, int stamp);
+    logic [63:0] word;
+    word[9:0] = segment[9:0];
+    word[16:10] = chunk[6:0];
+    word[40:17] = generation[23:0];
+    word[56:41] = stamp[15:0];
+    word[63:57] = 7'(slot + 3 * chunk);
+    return word;
+  endfunction
+
+  // A chunk as stored in flash, with the header faults applied before the CRC.
+  function automatic void build_chunk(int slot, int chunk, fault_t kind, output chunk_t words);
+    int number = 32 * slot + chunk / 4;
+    int stamp = number % 65536;
+    int index = chunk;
+    int generation = generation_of(slot, chunk);
+    logic [63:0] salt = {32'(content_seed), 32'(chunk_id(slot, chunk))};
+    if (kind == FAULT_STAMP)
+      stamp = (stamp + 32768) % 65536;
+    if (kind == FAULT_INDEX)
+      index = chunk ^ 4;
+    if (kind == FAULT_GEN_ZERO)
+      generation = 0;
+    if (kind == FAULT_GEN_HIGH)
+      generation = int'(gen_limit) + 1;
+    words[0] = header_word(slot, index, segment_of(slot, chunk), generation, stamp);
+    for (int word_index = 1; word_index < 64; word_index++)
+      words[word_index] = mix(salt ^ (64'(word_index) << 48));
+    words[63][63:32] = chunk_crc(words);
+    if (kind inside {FAULT_CRC, FAULT_LATE_BAD})
+      words[17][5] = ~words[17][5];
+  endfunction
+
+  function automatic logic [31:0] chunk_address(int slot, int chunk);
+    return frame_base + 32'(65536 * slot) + 32'(512 * chunk);
+  endfunction
+
+  // EXPECTED CHUNK OUTCOME
+  typedef struct {
+    bit good;
+    int retries;
+    int strays;
+  } chunk_outcome_t;
+
+  function automatic chunk_outcome_t chunk_outcome(int id);
+    chunk_outcome_t outcome = '{good: 1, retries: 0, strays: 0};
+    int failures = 0;
+    fault_t kind;
+    if (!fault_plan.exists(id))
+      return outcome;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      kind = attempt < fault_plan[id].size() ? fault_plan[id][attempt] : FAULT_NONE;
+      if (fault_fails(kind)) begin
+        failures++;
+        if (kind inside {FAULT_STAMP, FAULT_FRAGMENT})
+          outcome.strays++;
+        if (failures == 2) begin
+          outcome.good = 0;
+          break;
+        end
+      end else begin
+        if (kind inside {FAULT_DUP_BACK, FAULT_DUP_LATE})
+          outcome.strays++;
+        break;
+      end
+    end
+    outcome.retries = failures > 0 ? 1 : 0;
+    return outcome;
+  endfunction
+
+  function automatic bit image_good(int slot);
+    for (int chunk = 0; chunk < 128; chunk++) begin
+      chunk_outcome_t outcome = chunk_outcome(chunk_id(slot, chunk));
+      if (!outcome.good)
+        return 0;
+      if (segment_of(slot, chunk) != slot_segment[slot])
+        return 0;
+      if (generation_of(slot, chunk) != slot_generation[slot])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // EXPECTED DIRECTORY
+  // Images of one segment may complete in either order, so the merge counters and
+  // the slot among equal generations are given as ranges over every order.
+  typedef struct {
+    int good;
+    int torn;
+    int written_min;
+    int written_max;
+    int duplicate_min;
+    int duplicate_max;
+    int stale_min;
+    int stale_max;
+    int retries [4];
+    int bad [4];
+    int strays [4];
+  } expected_t;
+
+  int expected_generation [1024];
+  int expected_slots [1024][$];
+
+  function automatic void merge_counts(int generations [$], output int written, output int duplicate,
+                                       output int stale);
+    int newest = -1;
+    written = 0;
+    duplicate = 0;
+    stale = 0;
+    foreach (generations[index]) begin
+      if (generations[index] > newest) begin
+        written++;
+        newest = generations[index];
+      end else if (generations[index] == newest)
+        duplicate++;
+      else
+        stale++;
+    end
+  endfunction
+
+  // Every merge order of one segment's images, in lexicographic order of their positions.
+  function automatic void order_bounds(int items [$], inout int bounds [6]);
+    int order [$];
+    int ordered [$];
+    int written, duplicate, stale;
+    int pivot, swap, value;
+    foreach (items[index])
+      order.push_back(index);
+    forever begin
+      ordered.delete();
+      foreach (order[index])
+        ordered.push_back(items[order[index]]);
+      merge_counts(ordered, written, duplicate, stale);
+      bounds[0] = written < bounds[0] ? written : bounds[0];
+      bounds[1] = written > bounds[1] ? written : bounds[1];
+      bounds[2] = duplicate < bounds[2] ? duplicate : bounds[2];
+      bounds[3] = duplicate > bounds[3] ? duplicate : bounds[3];
+      bounds[4] = stale < bounds[4] ? stale : bounds[4];
+      bounds[5] = stale > bounds[5] ? stale : bounds[5];
+
+      // NEXT PERMUTATION
+      pivot = order.size() - 2;
+      while (pivot >= 0 && order[pivot] > order[pivot + 1])
+        pivot--;
+      if (pivot < 0)
+        break;
+      swap = order.size() - 1;
+      while (order[swap] < order[pivot])
+        swap--;
+      value = order[pivot];
+      order[pivot] = order[swap];
+      order[swap] = value;
+      for (int low = pivot + 1, high = order.size() - 1; low < high; low++, high--) begin
+        value = order[low];
+        order[low] = order[high];
+        order[high] = value;
+      end
+    end
+  endfunction
+
+  function automatic expected_t expect_restore();
+    expected_t result;
+    int by_segment [1024][$];
+    result = '{default: 0};
+    for (int segment = 0; segment < 1024; segment++) begin
+      expected_generation[segment] = -1;
+      expected_slots[segment].delete();
+    end
+    for (int slot = first_slot; slot <= last_slot; slot++) begin
+      for (int chunk = 0; chunk < 128; chunk++) begin
+        chunk_outcome_t outcome = chunk_outcome(chunk_id(slot, chunk));
+        result.retries[chunk % 4] += outcome.retries;
+        result.strays[chunk % 4] += outcome.strays;
+        result.bad[chunk % 4] += outcome.good ? 0 : 1;
+      end
+      if (image_good(slot)) begin
+        int segment = slot_segment[slot];
+        result.good++;
+        by_segment[segment].push_back(slot_generation[slot]);
+        if (slot_generation[slot] > expected_generation[segment]) begin
+          expected_generation[segment] = slot_generation[slot];
+          expected_slots[segment].delete();
+        end
+        if (slot_generation[slot] == expected_generation[segment])
+          expected_slots[segment].push_back(slot);
+      end else
+        result.torn++;
+    end
+    for (int segment = 0; segment < 1024; segment++) begin
+      int bounds [6] = '{1 << 20, 0, 1 << 20, 0, 1 << 20, 0};
+      if (by_segment[segment].size() == 0)
+        continue;
+      order_bounds(by_segment[segment], bounds);
+      result.written_min += bounds[0];
+      result.written_max += bounds[1];
+      result.duplicate_min += bounds[2];
+      result.duplicate_max += bounds[3];
+      result.stale_min += bounds[4];
+      result.stale_max += bounds[5];
+    end
+    return result;
+  endfunction
+
+  function automatic bit entry_matches(int segment, logic [63:0] entry);
+    if (expected_generation[segment] < 0)
+      return entry == 64'h0;
+    if (entry[63] !== 1'b1 || entry[62:36] !== 27'h0 || entry[23:0] !== 24'(expected_generation[segment]))
+      return 0;
+    foreach (expected_slots[segment][index])
+      if (entry[35:24] == 12'(expected_slots[segment][index]))
+        return 1;
+    return 0;
+  endfunction
+
+  // SCENARIO SETUP
+  function automatic void clear_content();
+    chunk_segment.delete();
+    chunk_generation.delete();
+    fault_plan.delete();
+    hold_group.delete();
+    requests.delete();
+    last_beat_ns.delete();
+    foreach (hold_open[group])
+      hold_open[group] = 0;
+  endfunction
+
+  function automatic void plan(int slot, int chunk, fault_t first, fault_t second = FAULT_NONE);
+    int id = chunk_id(slot, chunk);
+    fault_plan[id].delete();
+    fault_plan[id].push_back(first);
+    if (second != FAULT_NONE)
+      fault_plan[id].push_back(second);
+  endfunction
+
+  // Every attempt is held, so that a re-read after a channel reset is held too.
+  function automatic void hold(int slot, int chunk, int group);
+    int id = chunk_id(slot, chunk);
+    fault_plan[id].delete();
+    repeat (4)
+      fault_plan[id].push_back(FAULT_HOLD);
+    hold_group[id] = group;
+  endfunction
+
+  function automatic void reset_records();
+    chunk_writes.delete();
+    foreach (dir_writes[burst])
+      dir_writes[burst] = 0;
+    foreach (dir_copy[entry])
+      dir_copy[entry] = 'x;
+    chunk_accept_ns.delete();
+    axi_error_bursts = 0;
+    first_error_addr = 0;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+endpackage

@@ -1,0 +1,1063 @@
+module vre_tb;
+  import vre_ref_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [15:0] CTRL = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0004;
+  localparam logic [15:0] IRQ_STATUS = 16'h0008;
+  localparam logic [15:0] IRQ_ENABLE = 16'h000C;
+  localparam logic [15:0] VAULT_BASE = 16'h0010;
+  localparam logic [15:0] FRAME_BASE = 16'h0014;
+  localparam logic [15:0] DIR_BASE = 16'h0018;
+  localparam logic [15:0] FIRST_SLOT = 16'h001C;
+  localparam logic [15:0] LAST_SLOT = 16'h0020;
+  localparam logic [15:0] GEN_LIMIT = 16'h0024;
+  localparam logic [15:0] TIMEOUT = 16'h0028;
+  localparam logic [15:0] IMAGES_GOOD = 16'h0040;
+  localparam logic [15:0] IMAGES_TORN = 16'h0044;
+  localparam logic [15:0] IMAGES_WRITTEN = 16'h0048;
+  localparam logic [15:0] IMAGES_DUPLICATE = 16'h004C;
+  localparam logic [15:0] IMAGES_STALE = 16'h0050;
+  localparam logic [15:0] AXI_ERRORS = 16'h0054;
+  localparam logic [15:0] AXI_ERROR_ADDR = 16'h0058;
+  localparam logic [15:0] AXI_ERROR_SLOT = 16'h005C;
+  localparam logic [15:0] CHANNEL_RETRIES = 16'h0080;
+  localparam logic [15:0] CHANNEL_BAD = 16'h0084;
+  localparam logic [15:0] CHANNEL_STRAYS = 16'h0088;
+  localparam logic [15:0] CHANNEL_OVERFLOWS = 16'h008C;
+  localparam logic [15:0] DIR_WINDOW = 16'h2000;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  // CLOCKS
+  real core_period = 7.1428;
+  real rclk_phase [4] = '{1.3, 2.1, 2.9, 3.7};
+  logic core_clk = 0;
+  logic cfg_clk = 0;
+  logic ch_rclk [4] = '{0, 0, 0, 0};
+  logic scan_clk = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1;
+      cfg_clk = ~cfg_clk;
+      #(core_period / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_rclk
+    initial begin
+      #(rclk_phase[channel]);
+      forever begin
+        ch_rclk[channel] = 1;
+        #5.0;
+        ch_rclk[channel] = 0;
+        #5.0;
+      end
+    end
+  end
+
+
+
+  // RESETS
+  logic core_rst_n = 0;
+  logic cfg_rst_n = 0;
+  logic ch_rst_n [4] = '{0, 0, 0, 0};
+
+  // DUT PORTS
+  logic [15:0] phy_data [4];
+  logic        phy_valid [4];
+  logic        phy_start [4];
+  logic        req_valid [4];
+  logic        req_ready [4];
+  logic [31:0] req_addr [4];
+
+  logic [31:0] m_axi_awaddr;
+  logic [7:0]  m_axi_awlen;
+  logic [2:0]  m_axi_awsize;
+  logic [1:0]  m_axi_awburst;
+  logic [3:0]  m_axi_awcache;
+  logic [2:0]  m_axi_awprot;
+  logic        m_axi_awvalid;
+  logic        m_axi_awready;
+  logic [63:0] m_axi_wdata;
+  logic [7:0]  m_axi_wstrb;
+  logic        m_axi_wlast;
+  logic        m_axi_wvalid;
+  logic        m_axi_wready;
+  logic [1:0]  m_axi_bresp;
+  logic        m_axi_bvalid;
+  logic        m_axi_bready;
+
+  logic [15:0] s_axil_awaddr;
+  logic        s_axil_awvalid;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_wvalid;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready;
+  logic [15:0] s_axil_araddr;
+  logic        s_axil_arvalid;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready;
+  logic        irq;
+
+  logic [11:0] scan_out;
+
+  vre_top dut (
+    .core_clk          (core_clk),
+    .cfg_clk           (cfg_clk),
+    .ch_rclk0          (ch_rclk[0]),
+    .ch_rclk1          (ch_rclk[1]),
+    .ch_rclk2          (ch_rclk[2]),
+    .ch_rclk3          (ch_rclk[3]),
+    .scan_clk          (scan_clk),
+    .core_rst_n        (core_rst_n),
+    .cfg_rst_n         (cfg_rst_n),
+    .ch0_rst_n         (ch_rst_n[0]),
+    .ch1_rst_n         (ch_rst_n[1]),
+    .ch2_rst_n         (ch_rst_n[2]),
+    .ch3_rst_n         (ch_rst_n[3]),
+    .ch0_phy_data      (phy_data[0]),
+    .ch0_phy_valid     (phy_valid[0]),
+    .ch0_phy_start     (phy_start[0]),
+    .ch0_req_valid     (req_valid[0]),
+    .ch0_req_ready     (req_ready[0]),
+    .ch0_req_addr      (req_addr[0]),
+    .ch1_phy_data      (phy_data[1]),
+    .ch1_phy_valid     (phy_valid[1]),
+    .ch1_phy_start     (phy_start[1]),
+    .ch1_req_valid     (req_valid[1]),
+    .ch1_req_ready     (req_ready[1]),
+    .ch1_req_addr      (req_addr[1]),
+    .ch2_phy_data      (phy_data[2]),
+    .ch2_phy_valid     (phy_valid[2]),
+    .ch2_phy_start     (phy_start[2]),
+    .ch2_req_valid     (req_valid[2]),
+    .ch2_req_ready     (req_ready[2]),
+    .ch2_req_addr      (req_addr[2]),
+    .ch3_phy_data      (phy_data[3]),
+    .ch3_phy_valid     (phy_valid[3]),
+    .ch3_phy_start     (phy_start[3]),
+    .ch3_req_valid     (req_valid[3]),
+    .ch3_req_ready     (req_ready[3]),
+    .ch3_req_addr      (req_addr[3]),
+    .m_axi_awaddr      (m_axi_awaddr),
+    .m_axi_awlen       (m_axi_awlen),
+    .m_axi_awsize      (m_axi_awsize),
+    .m_axi_awburst     (m_axi_awburst),
+    .m_axi_awcache     (m_axi_awcache),
+    .m_axi_awprot      (m_axi_awprot),
+    .m_axi_awvalid     (m_axi_awvalid),
+    .m_axi_awready     (m_axi_awready),
+    .m_axi_wdata       (m_axi_wdata),
+    .m_axi_wstrb       (m_axi_wstrb),
+    .m_axi_wlast       (m_axi_wlast),
+    .m_axi_wvalid      (m_axi_wvalid),
+    .m_axi_wready      (m_axi_wready),
+    .m_axi_bresp       (m_axi_bresp),
+    .m_axi_bvalid      (m_axi_bvalid),
+    .m_axi_bready      (m_axi_bready),
+    .s_axil_awaddr     (s_axil_awaddr),
+    .s_axil_awvalid    (s_axil_awvalid),
+    .s_axil_awready    (s_axil_awready),
+    .s_axil_wdata      (s_axil_wdata),
+    .s_axil_wstrb      (s_axil_wstrb),
+    .s_axil_wvalid     (s_axil_wvalid),
+    .s_axil_wready     (s_axil_wready),
+    .s_axil_bresp      (s_axil_bresp),
+    .s_axil_bvalid     (s_axil_bvalid),
+    .s_axil_bready     (s_axil_bready),
+    .s_axil_araddr     (s_axil_araddr),
+    .s_axil_arvalid    (s_axil_arvalid),
+    .s_axil_arready    (s_axil_arready),
+    .s_axil_rdata      (s_axil_rdata),
+    .s_axil_rresp      (s_axil_rresp),
+    .s_axil_rvalid     (s_axil_rvalid),
+    .s_axil_rready     (s_axil_rready),
+    .irq               (irq),
+    .scan_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           (12'h000),
+    .scan_out          (scan_out)
+  );
+
+  // MODELS
+  for (genvar channel = 0; channel < 4; channel++) begin : g_flash
+    vre_flash_model #(.CHANNEL(channel)) u_flash (
+      .core_clk   (core_clk),
+      .ch_rclk    (ch_rclk[channel]),
+      .core_rst_n (core_rst_n),
+      .ch_rst_n   (ch_rst_n[channel]),
+      .req_valid  (req_valid[channel]),
+      .req_ready  (req_ready[channel]),
+      .req_addr   (req_addr[channel]),
+      .phy_data   (phy_data[channel]),
+      .phy_valid  (phy_valid[channel]),
+      .phy_start  (phy_start[channel])
+    );
+  end
+
+  vre_dram_model u_dram (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .awaddr     (m_axi_awaddr),
+    .awlen      (m_axi_awlen),
+    .awsize     (m_axi_awsize),
+    .awburst    (m_axi_awburst),
+    .awcache    (m_axi_awcache),
+    .awprot     (m_axi_awprot),
+    .awvalid    (m_axi_awvalid),
+    .awready    (m_axi_awready),
+    .wdata      (m_axi_wdata),
+    .wstrb      (m_axi_wstrb),
+    .wlast      (m_axi_wlast),
+    .wvalid     (m_axi_wvalid),
+    .wready     (m_axi_wready),
+    .bresp      (m_axi_bresp),
+    .bvalid     (m_axi_bvalid),
+    .bready     (m_axi_bready)
+  );
+
+  vre_axil_master u_host (
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (cfg_rst_n),
+    .awaddr     (s_axil_awaddr),
+    .awvalid    (s_axil_awvalid),
+    .awready    (s_axil_awready),
+    .wdata      (s_axil_wdata),
+    .wstrb      (s_axil_wstrb),
+    .wvalid     (s_axil_wvalid),
+    .wready     (s_axil_wready),
+    .bresp      (s_axil_bresp),
+    .bvalid     (s_axil_bvalid),
+    .bready     (s_axil_bready),
+    .araddr     (s_axil_araddr),
+    .arvalid    (s_axil_arvalid),
+    .arready    (s_axil_arready),
+    .rdata      (s_axil_rdata),
+    .rresp      (s_axil_rresp),
+    .rvalid     (s_axil_rvalid),
+    .rready     (s_axil_rready)
+  );
+
+  // PORT RULES
+  // Each reset is asserted asynchronously, so the valid outputs behind it must be low at the next edge.
+  always @(posedge core_clk)
+    if (armed && !core_rst_n)
+      for (int channel = 0; channel < 4; channel++)
+        if (req_valid[channel])
+          fail($sformatf("ch%0d_req_valid high during the core reset", channel));
+
+  always @(posedge scan_clk)
+    if (armed && scan_out !== 12'h000)
+      fail($sformatf("scan_out %h before scan insertion", scan_out));
+
+  // REGISTER ACCESS
+  logic [31:0] irq_enable_value = 0;
+
+  task automatic reg_write(logic [15:0] addr, logic [31:0] data);
+    logic [1:0] resp;
+    u_host.write(addr, data, resp);
+    if (resp !== OKAY)
+      fail($sformatf("write of %h to %h answered %b", data, addr, resp));
+  endtask
+
+  task automatic reg_read(logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    u_host.read(addr, data, resp);
+    if (resp !== OKAY)
+      fail($sformatf("read of %h answered %b", addr, resp));
+  endtask
+
+  task automatic expect_reg(logic [15:0] addr, logic [31:0] expected, string name);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s reads %h, expected %h", name, data, expected));
+  endtask
+
+  task automatic expect_range(logic [15:0] addr, int low, int high, string name);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data === 'x || int'(data) < low || int'(data) > high)
+      fail($sformatf("%s reads %0d, expected %0d..%0d", name, data, low, high));
+  endtask
+
+  task automatic read_entry(int segment, output logic [63:0] entry);
+    logic [31:0] low, high;
+    reg_read(DIR_WINDOW + 16'(8 * segment), low);
+    reg_read(DIR_WINDOW + 16'(8 * segment + 4), high);
+    entry = {high, low};
+  endtask
+
+  // RESET CONTROL
+  // Each reset starts 0.25 ns after the call, because a caller often returns on a clock edge.
+  task automatic core_reset(real length_ns);
+    #0.25;
+    core_rst_n = 0;
+    core_in_reset = 1;
+    #(length_ns);
+    core_rst_n = 1;
+    core_in_reset = 0;
+  endtask
+
+  task automatic cfg_reset(real length_ns);
+    #0.25;
+    cfg_rst_n = 0;
+    #(length_ns);
+    cfg_rst_n = 1;
+    irq_enable_value = 0;
+  endtask
+
+  task automatic channel_reset(int channel, real length_ns);
+    #0.25;
+    ch_rst_n[channel] = 0;
+    channel_in_reset[channel] = 1;
+    #(length_ns);
+    ch_rst_n[channel] = 1;
+    channel_in_reset[channel] = 0;
+  endtask
+
+  // All resets together, each at the length given.
+  task automatic reset_all(real core_ns, real cfg_ns, real channel_ns);
+    #0.25;
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    core_in_reset = 1;
+    for (int channel = 0; channel < 4; channel++) begin
+      ch_rst_n[channel] = 0;
+      channel_in_reset[channel] = 1;
+    end
+    fork
+      begin
+        #(core_ns);
+        core_rst_n = 1;
+        core_in_reset = 0;
+      end
+      begin
+        #(cfg_ns);
+        cfg_rst_n = 1;
+      end
+      begin
+        #(channel_ns);
+        for (int channel = 0; channel < 4; channel++) begin
+          ch_rst_n[channel] = 1;
+          channel_in_reset[channel] = 0;
+        end
+      end
+    join
+    irq_enable_value = 0;
+  endtask
+
+  // A reset that ends 0.4 ns before a cfg_clk edge, so that an access can follow in the first cycle.
+  task automatic reset_before_cfg_edge(string which, real length_ns, int channel = 1);
+    @(posedge cfg_clk);
+    #(8.0 * core_period - 0.65 - length_ns);
+    case (which)
+      "core": core_reset(length_ns);
+      "cfg": cfg_reset(length_ns);
+      default: channel_reset(channel, length_ns);
+    endcase
+  endtask
+
+  // RESTORE CONTROL
+  task automatic define_slots(int first, int last, int segment_base);
+    for (int slot = first; slot <= last; slot++) begin
+      slot_segment[slot] = (segment_base + 37 * (slot - first)) % 1024;
+      slot_generation[slot] = random_range(1, int'(gen_limit));
+    end
+  endtask
+
+  task automatic configure(logic [31:0] vault, logic [31:0] frame, logic [31:0] directory, int first, int last,
+                           int limit, int timeout_ticks);
+    vault_base = {vault[31:9], 9'h0};
+    frame_base = {frame[31:9], 9'h0};
+    dir_base = {directory[31:9], 9'h0};
+    first_slot = first;
+    last_slot = last;
+    gen_limit = 24'(limit);
+    reg_write(VAULT_BASE, vault);
+    reg_write(FRAME_BASE, frame);
+    reg_write(DIR_BASE, directory);
+    reg_write(FIRST_SLOT, 32'(first));
+    reg_write(LAST_SLOT, 32'(last));
+    reg_write(GEN_LIMIT, 32'(limit));
+    reg_write(TIMEOUT, 32'(timeout_ticks));
+  endtask
+
+  task automatic start_restore();
+    reset_records();
+    reg_write(IRQ_STATUS, 32'h3);
+    reg_write(CTRL, 32'h1);
+  endtask
+
+  task automatic wait_done(real limit_us, real poll_ns = 2000.0);
+    logic [31:0] status;
+    real deadline = $realtime + 1000.0 * limit_us;
+    forever begin
+      reg_read(STATUS, status);
+      if (status[1])
+        break;
+      if (!status[0])
+        fail($sformatf("STATUS %h during a restore", status));
+      if ($realtime > deadline) begin
+        fail($sformatf("restore not done within %0.0f us", limit_us));
+        report_progress();
+        break;
+      end
+      #(poll_ns);
+    end
+  endtask
+
+  // Where a restore stands, printed when it does not finish.
+  task automatic report_progress();
+    for (int channel = 0; channel < 4; channel++)
+      $display("ch%0d: %0d requests taken, %0d returns sent, %0d waiting in flash", channel,
+               requests_taken[channel], returns_sent[channel], returns_waiting[channel]);
+    for (int slot = first_slot; slot <= last_slot; slot++)
+      for (int chunk = 0; chunk < 128; chunk++) begin
+        int id = chunk_id(slot, chunk);
+        if (!chunk_writes.exists(id) && chunk_outcome(id).good)
+          $display("slot %0d chunk %0d not in DRAM after %0d requests", slot, chunk,
+                   requests.exists(id) ? requests[id] : 0);
+      end
+  endtask
+
+  task automatic wait_chunks(int slot, int count, real limit_us);
+    real deadline = $realtime + 1000.0 * limit_us;
+    forever begin
+      int written = 0;
+      for (int chunk = 0; chunk < 128; chunk++)
+        if (chunk_writes.exists(chunk_id(slot, chunk)))
+          written++;
+      if (written >= count)
+        break;
+      if ($realtime > deadline) begin
+        fail($sformatf("slot %0d has %0d chunks in DRAM, expected %0d", slot, written, count));
+        report_progress();
+        break;
+      end
+      #500.0;
+    end
+  endtask
+
+  // Checks every register, the DRAM content and the directory after DONE.
+  task automatic check_restore(string label, bit overflows_zero = 1);
+    expected_t expected = expect_restore();
+    logic [31:0] data;
+    logic [63:0] entry;
+    int segments [$];
+    bit errored = axi_error_bursts > 0;
+    $display("[%0t] checking %s: %0d good, %0d torn images", $time, label, expected.good, expected.torn);
+    expect_reg(STATUS, {29'h0, errored, 2'b10}, {label, " STATUS"});
+    expect_reg(IRQ_STATUS, {30'h0, errored, 1'b1}, {label, " IRQ_STATUS"});
+    if (irq !== |({30'h0, errored, 1'b1} & irq_enable_value))
+      fail($sformatf("%s irq %b with IRQ_ENABLE %h", label, irq, irq_enable_value));
+    expect_reg(IMAGES_GOOD, 32'(expected.good), {label, " IMAGES_GOOD"});
+    expect_reg(IMAGES_TORN, 32'(expected.torn), {label, " IMAGES_TORN"});
+    expect_range(IMAGES_WRITTEN, expected.written_min, expected.written_max, {label, " IMAGES_WRITTEN"});
+    expect_range(IMAGES_DUPLICATE, expected.duplicate_min, expected.duplicate_max, {label, " IMAGES_DUPLICATE"});
+    expect_range(IMAGES_STALE, expected.stale_min, expected.stale_max, {label, " IMAGES_STALE"});
+    expect_reg(AXI_ERRORS, 32'(axi_error_bursts), {label, " AXI_ERRORS"});
+    if (errored)
+      expect_reg(AXI_ERROR_ADDR, first_error_addr, {label, " AXI_ERROR_ADDR"});
+    for (int channel = 0; channel < 4; channel++) begin
+      logic [15:0] base = 16'(16 * channel);
+      string name = $sformatf("%s CH%0d", label, channel);
+      expect_reg(CHANNEL_RETRIES + base, 32'(expected.retries[channel]), {name, "_RETRIES"});
+      expect_reg(CHANNEL_BAD + base, 32'(expected.bad[channel]), {name, "_BAD"});
+      expect_reg(CHANNEL_STRAYS + base, 32'(expected.strays[channel]), {name, "_STRAYS"});
+      reg_read(CHANNEL_OVERFLOWS + base, data);
+      if (overflows_zero && data !== 0)
+        fail($sformatf("%s_OVERFLOWS reads %0d, expected 0", name, data));
+      else if (data !== 0)
+        $display("[%0t] %s_OVERFLOWS %0d", $time, name, data);
+    end
+
+    // DRAM
+    for (int slot = first_slot; slot <= last_slot; slot++)
+      for (int chunk = 0; chunk < 128; chunk++) begin
+        int id = chunk_id(slot, chunk);
+        if (chunk_outcome(id).good && !chunk_writes.exists(id))
+          fail($sformatf("%s: chunk %0d of slot %0d never written", label, chunk, slot));
+      end
+    for (int burst = 0; burst < 16; burst++)
+      if (dir_writes[burst] != 1)
+        fail($sformatf("%s: directory burst %0d written %0d times", label, burst, dir_writes[burst]));
+    for (int segment = 0; segment < 1024; segment++)
+      if (!entry_matches(segment, dir_copy[segment]))
+        fail($sformatf("%s: DRAM copy of entry %0d is %h, expected generation %0d", label, segment,
+                       dir_copy[segment], expected_generation[segment]));
+
+    // DIRECTORY WINDOW
+    for (int slot = first_slot; slot <= last_slot; slot++)
+      segments.push_back(slot_segment[slot]);
+    for (int index = 0; index < 4; index++)
+      segments.push_back($urandom_range(1023));
+    segments.push_back(0);
+    segments.push_back(1023);
+    foreach (segments[index]) begin
+      read_entry(segments[index], entry);
+      if (!entry_matches(segments[index], entry))
+        fail($sformatf("%s: window entry %0d is %h, expected generation %0d", label, segments[index], entry,
+                       expected_generation[segments[index]]));
+    end
+  endtask
+
+  // Figure of the workload: chunk bytes into DRAM per microsecond over whole chunks.
+  task automatic report_throughput(int skip_head, int skip_tail, real floor_mbps);
+    int count = chunk_accept_ns.size();
+    int first = skip_head;
+    int last = count - 1 - skip_tail;
+    real rate;
+    if (last - first < 64) begin
+      fail($sformatf("only %0d chunks for the throughput window", count));
+      return;
+    end
+    rate = 512.0 * real'(last - first) / ((chunk_accept_ns[last] - chunk_accept_ns[first]) / 1000.0);
+    $display("steady-state window: chunks %0d to %0d of %0d, %0.1f us", first, last, count,
+             (chunk_accept_ns[last] - chunk_accept_ns[first]) / 1000.0);
+    $display("FIGURE restore_mbps %0.1f", rate);
+    if (rate < floor_mbps)
+      fail($sformatf("restore rate %0.1f MB/s below %0.1f MB/s", rate, floor_mbps));
+  endtask
+
+  // TESTS
+  task automatic power_on(real core_ns, real cfg_ns, real channel_ns);
+    core_rst_n = 1;
+    cfg_rst_n = 1;
+    for (int channel = 0; channel < 4; channel++)
+      ch_rst_n[channel] = 1;
+    #0.5;
+
+    // Checks start 30 ns into the reset, because from a random state a register behind a
+    // synchronized reset that was already low is only cleared at its first clock edge.
+    fork
+      reset_all(core_ns, cfg_ns, channel_ns);
+      #30.0 armed = 1;
+    join
+    #200.0;
+  endtask
+
+  // Reset values, field widths, strobes, unused addresses and a write beside a read.
+  task automatic test_registers();
+    logic [31:0] data;
+    bit write_first;
+    $display("[%0t] registers", $time);
+    expect_reg(VAULT_BASE, 0, "VAULT_BASE after reset");
+    expect_reg(FRAME_BASE, 0, "FRAME_BASE after reset");
+    expect_reg(DIR_BASE, 0, "DIR_BASE after reset");
+    expect_reg(FIRST_SLOT, 0, "FIRST_SLOT after reset");
+    expect_reg(LAST_SLOT, 0, "LAST_SLOT after reset");
+    expect_reg(GEN_LIMIT, 0, "GEN_LIMIT after reset");
+    expect_reg(TIMEOUT, 0, "TIMEOUT after reset");
+    expect_reg(IRQ_STATUS, 0, "IRQ_STATUS after reset");
+    expect_reg(IRQ_ENABLE, 0, "IRQ_ENABLE after reset");
+    expect_reg(STATUS, 0, "STATUS after reset");
+    expect_reg(IMAGES_GOOD, 0, "IMAGES_GOOD after reset");
+    expect_reg(AXI_ERRORS, 0, "AXI_ERRORS after reset");
+    expect_reg(CHANNEL_BAD + 16'h30, 0, "CH3_BAD after reset");
+
+    // FIELD WIDTHS
+    reg_write(VAULT_BASE, 32'hFFFF_FFFF);
+    reg_write(FRAME_BASE, 32'hFFFF_FFFF);
+    reg_write(DIR_BASE, 32'hFFFF_FFFF);
+    reg_write(FIRST_SLOT, 32'hFFFF_FFFF);
+    reg_write(LAST_SLOT, 32'hFFFF_FFFF);
+    reg_write(GEN_LIMIT, 32'hFFFF_FFFF);
+    reg_write(TIMEOUT, 32'hFFFF_FFFF);
+    reg_write(IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_reg(VAULT_BASE, 32'hFFFF_FE00, "VAULT_BASE width");
+    expect_reg(FRAME_BASE, 32'hFFFF_FE00, "FRAME_BASE width");
+    expect_reg(DIR_BASE, 32'hFFFF_FE00, "DIR_BASE width");
+    expect_reg(FIRST_SLOT, 32'h0000_0FFF, "FIRST_SLOT width");
+    expect_reg(LAST_SLOT, 32'h0000_0FFF, "LAST_SLOT width");
+    expect_reg(GEN_LIMIT, 32'h00FF_FFFF, "GEN_LIMIT width");
+    expect_reg(TIMEOUT, 32'h0000_00FF, "TIMEOUT width");
+    expect_reg(IRQ_ENABLE, 32'h0000_0003, "IRQ_ENABLE width");
+    if (irq !== 1'b0)
+      fail("irq high with IRQ_STATUS clear");
+
+    // STROBES AND LOW ADDRESS BITS
+    begin
+      logic [1:0] resp;
+      u_host.write(VAULT_BASE, 32'h1234_5600, resp, 4'h1);
+      expect_reg(VAULT_BASE, 32'h1234_5600, "VAULT_BASE after a write with strobes 4'h1");
+      u_host.write(LAST_SLOT + 16'h2, 32'h0000_0ABC, resp, 4'h0);
+    end
+    expect_reg(LAST_SLOT, 32'h0000_0ABC, "LAST_SLOT written at address bits 1:0 = 2");
+    expect_reg(VAULT_BASE + 16'h3, 32'h1234_5600, "VAULT_BASE read at address bits 1:0 = 3");
+
+    // UNUSED AND READ-ONLY
+    expect_reg(16'h0030, 0, "unused 0x0030");
+    expect_reg(16'h00C0, 0, "unused 0x00C0");
+    expect_reg(16'h1FFC, 0, "unused 0x1FFC");
+    reg_write(16'h0034, 32'hFFFF_FFFF);
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    reg_write(IMAGES_GOOD, 32'hFFFF_FFFF);
+    reg_write(CHANNEL_STRAYS + 16'h10, 32'hFFFF_FFFF);
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    expect_reg(STATUS, 0, "STATUS after a write");
+    expect_reg(IMAGES_GOOD, 0, "IMAGES_GOOD after a write");
+    expect_reg(CHANNEL_STRAYS + 16'h10, 0, "CH1_STRAYS after a write");
+    expect_reg(IRQ_STATUS, 0, "IRQ_STATUS after writing ones");
+    expect_reg(16'h0034, 0, "unused 0x0034 after a write");
+
+    // WRITE AND READ IN ONE CYCLE
+    u_host.write_and_read(IRQ_ENABLE, 32'h1, IRQ_ENABLE, data, write_first);
+    if (!write_first || data !== 32'h1)
+      fail($sformatf("write and read in one cycle: write first %b, read %h", write_first, data));
+    reg_write(IRQ_ENABLE, 32'h0);
+  endtask
+
+  // Holds released together, with the window read of that entry until every merge is in.
+  // Each low word read must be the result of some prefix of the merges, and never go back.
+  task automatic release_and_watch(int group, int segment, int slots [$], real watch_ns);
+    logic [31:0] data;
+    int newest = -1;
+    real release_ns;
+    hold_open[group] = 1;
+    release_ns = $realtime;
+    while ($realtime < release_ns + watch_ns) begin
+      bit known = 0;
+      reg_read(DIR_WINDOW + 16'(8 * segment), data);
+      if (data == 0 && newest < 0)
+        known = 1;
+      foreach (slots[index])
+        if (data == {8'(slots[index]), 24'(slot_generation[slots[index]])}) begin
+          known = 1;
+          if (int'(data[23:0]) < newest)
+            fail($sformatf("window entry %0d went back from generation %0d to %0d", segment, newest, data[23:0]));
+          newest = int'(data[23:0]);
+        end
+      if (!known)
+        fail($sformatf("window entry %0d low word %h is no merge result", segment, data));
+      reg_read(DIR_WINDOW + 16'(8 * segment + 4), data);
+      known = data == 0;
+      foreach (slots[index])
+        known |= data == {1'b1, 27'h0, 4'(slots[index] >> 8)};
+      if (!known)
+        fail($sformatf("window entry %0d high word %h is no merge result", segment, data));
+    end
+  endtask
+
+  // Sustained four-channel restore: random write back-pressure, CRC retries, a 180 us write
+  // stall, and the two images of one segment merged back to back at the end.
+  task automatic test_workload();
+    int first = 12'h0FF;
+    int stall_at = 160;
+    logic [31:0] data;
+    wready_percent = 72;
+    awready_percent = 90;
+    flash_queue_limit = 16;
+    gen_limit = 24'h00F000;
+    for (int slot = first; slot <= first + 1; slot++) begin
+      slot_segment[slot] = 12;
+      slot_generation[slot] = 24'h00ABCD;
+    end
+    plan(first, 37, FAULT_CRC);
+    plan(first + 1, 90, FAULT_CRC);
+    hold(first, 124, 0);
+    hold(first + 1, 125, 0);
+    irq_enable_value = 3;
+    reg_write(IRQ_ENABLE, 32'h3);
+    configure(32'h2000_0000, 32'h8000_0000, 32'h7000_0000, first, first + 1, 24'h00F000, 0);
+    start_restore();
+
+    // START and parameters for the next restore, written while busy
+    #20_000.0;
+    reg_write(CTRL, 32'h1);
+    reg_write(VAULT_BASE, 32'h3000_0000);
+    reg_write(FRAME_BASE, 32'h9000_0000);
+    reg_write(LAST_SLOT, 32'h3);
+    expect_reg(FRAME_BASE, 32'h9000_0000, "FRAME_BASE written during a restore");
+
+    // Write stall once the steady-state window is over
+    while (chunk_accept_ns.size() < stall_at)
+      #500.0;
+    stall_from_ns = $realtime;
+    stall_to_ns = $realtime + 180_000.0;
+    report_throughput(32, chunk_accept_ns.size() - stall_at + 2, 790.0);
+    $display("FIGURE power_from_ns %0.0f", chunk_accept_ns[32]);
+    $display("FIGURE power_to_ns %0.0f", chunk_accept_ns[stall_at - 2]);
+    #180_000.0;
+
+    wait_chunks(first, 127, 80.0);
+    wait_chunks(first + 1, 127, 20.0);
+    #1000.0;
+    release_and_watch(0, 12, '{first, first + 1}, 6000.0);
+    wait_done(40.0, 2000.0);
+    check_restore("workload", 0);
+  endtask
+
+  // Failed, stray, late and duplicate returns on channels 0, 2 and 3, and resets of channel 1.
+  task automatic test_errors();
+    int first = 12'h0FE;
+    logic [31:0] data;
+    flash_queue_limit = 2;
+    flash_latency_max_ns = 2000.0;
+    gen_limit = 24'h000800;
+
+    // Image A: every transient fault, and a generation at GEN_LIMIT
+    slot_segment[first] = 1023;
+    slot_generation[first] = 2048;
+    plan(first, 2, FAULT_CRC);
+    plan(first, 3, FAULT_SHORT);
+    plan(first, 4, FAULT_LONG);
+    plan(first, 6, FAULT_STAMP);
+    plan(first, 7, FAULT_INDEX);
+    plan(first, 8, FAULT_GEN_ZERO);
+    plan(first, 10, FAULT_GEN_HIGH);
+    plan(first, 11, FAULT_FRAGMENT);
+    plan(first, 12, FAULT_DROP);
+    plan(first, 14, FAULT_LATE_BAD);
+    plan(first, 15, FAULT_DUP_BACK);
+    plan(first, 16, FAULT_DUP_LATE);
+    plan(first, 18, FAULT_JUNK);
+    plan(first, 19, FAULT_GAPS);
+    plan(first, 20, FAULT_INDEX, FAULT_DUP_BACK);
+    plan(first, 22, FAULT_LONG, FAULT_GAPS);
+    plan(first, 127, FAULT_CRC);
+
+    // Image B: two chunks given up as bad
+    slot_segment[first + 1] = 5;
+    slot_generation[first + 1] = 7;
+    plan(first + 1, 3, FAULT_CRC, FAULT_CRC);
+    plan(first + 1, 80, FAULT_DROP, FAULT_SHORT);
+
+    configure(32'h2340_0000, 32'hFEFF_0000, 32'h4000_0000, first, first + 1, 24'h000800, 3);
+    start_restore();
+
+    // Longer than two timeouts
+    #15_000.0;
+    channel_reset(1, 50_000.0);
+
+    // Minimum length
+    #5_000.0;
+    channel_reset(1, 40.0);
+
+    // Over the last beats of a chunk and the start of the next
+    for (int offset = 0; offset < 8; offset++) begin
+      #2_000.0;
+      wait_beat(1, 251 + offset);
+      #(0.3 + 1.1 * offset);
+      channel_reset(1, 40.0);
+    end
+
+    // An access in the first cycle after the reset
+    reset_before_cfg_edge("channel", 40.0);
+    reg_read(CHANNEL_RETRIES + 16'h10, data);
+    if (data !== 0)
+      fail($sformatf("CH1_RETRIES %0d right after a channel reset", data));
+
+    wait_done(200.0, 5000.0);
+    check_restore("errors");
+  endtask
+
+  // Waits until a given beat on a channel is next to be captured.
+  // Beats are counted from a phy_start on, across the chunks that follow it.
+  task automatic wait_beat(int channel, int target);
+    int count = -1;
+    real deadline = $realtime + 40_000.0;
+    forever begin
+      @(negedge ch_rclk[channel]);
+      if ($realtime > deadline) begin
+        fail($sformatf("no chunk on ch%0d for 40 us: %0d requests taken, %0d returns sent, %0d waiting", channel,
+                       requests_taken[channel], returns_sent[channel], returns_waiting[channel]));
+        break;
+      end
+      if (phy_valid[channel] && (phy_start[channel] || count >= 0))
+        count++;
+      if (count == target)
+        break;
+    end
+  endtask
+
+  // Resets from a random start, with the directory latency and AXI4 errors measured on the way.
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [63:0] entry;
+    int slot = 12'h1A3;
+    int held = 126;
+    int id = chunk_id(slot, held);
+    int segment;
+    int cut = 0;
+    real write_ns = -1.0;
+    real bound_ns = -1.0;
+    test_registers();
+    gen_limit = 24'hFFFFFF;
+    flash_queue_limit = 8;
+
+    // CORE RESET IN A RESTORE
+    define_slots(12'h040, 12'h040, 700);
+    configure(32'h0800_0000, 32'h0900_0000, 32'h0A00_0000, 12'h040, 12'h040, 24'hFFFFFF, 0);
+    irq_enable_value = 3;
+    reg_write(IRQ_ENABLE, 32'h3);
+    start_restore();
+    #15_000.0;
+    fork
+      core_reset(2000.0);
+      begin
+        #100.0;
+        u_host.read(VAULT_BASE, data, resp);
+        if (resp !== OKAY || data !== 32'h0800_0000 || !core_in_reset)
+          fail($sformatf("VAULT_BASE during the core reset: %b %h, done in reset %b", resp, data, core_in_reset));
+        // CTRL is core side, so START waits for the end of the reset
+        u_host.write(CTRL, 32'h1, resp);
+        if (resp !== OKAY || core_in_reset)
+          fail($sformatf("START during the core reset answered %b before its end", resp));
+        u_host.read(STATUS, data, resp);
+        if (resp !== OKAY || data[0] !== 1'b1)
+          fail($sformatf("STATUS after a START held through the core reset: %b %h", resp, data));
+      end
+    join
+
+    // End the restore that the held START began
+    core_reset(2000.0);
+    u_host.read(DIR_WINDOW, data, resp);
+    if (resp !== OKAY)
+      fail($sformatf("window read after the core reset answered %b", resp));
+    #3_000.0;
+    expect_reg(STATUS, 0, "STATUS 3 us after a core reset with START written during it");
+    expect_reg(IMAGES_GOOD, 0, "IMAGES_GOOD after a core reset");
+    expect_reg(CHANNEL_RETRIES, 0, "CH0_RETRIES after a core reset");
+    expect_reg(VAULT_BASE, 32'h0800_0000, "VAULT_BASE kept through a core reset");
+    expect_reg(IRQ_ENABLE, 32'h3, "IRQ_ENABLE kept through a core reset");
+
+    // First cycle after a core reset
+    reset_before_cfg_edge("core", 40.0);
+    u_host.read(STATUS, data, resp);
+    if (resp !== OKAY || data !== 0)
+      fail($sformatf("STATUS in the first cycle after a core reset: %b %h", resp, data));
+    reset_before_cfg_edge("core", 40.0);
+    u_host.read(DIR_WINDOW + 16'h10, data, resp);
+    if (resp !== OKAY)
+      fail($sformatf("window read in the first cycle after a core reset answered %b", resp));
+
+    // UNCONTENDED RESTORE WITH A CFG RESET AND AXI4 ERRORS
+    clear_content();
+    define_slots(slot, slot, 300);
+    segment = slot_segment[slot];
+    hold(slot, held, 0);
+    configure(32'h0400_0000, 32'hC000_0000, 32'hB000_0000, slot, slot, 24'hFFFFFF, 0);
+    error_response[chunk_address(slot, 9)] = SLVERR;
+    error_response[dir_base + 32'd1536] = DECERR;
+    hold_last_b_ns = 3000.0;
+    start_restore();
+    #15_000.0;
+    cfg_reset(200.0);
+    expect_reg(VAULT_BASE, 0, "VAULT_BASE after a cfg reset");
+    expect_reg(FRAME_BASE, 0, "FRAME_BASE after a cfg reset");
+    expect_reg(DIR_BASE, 0, "DIR_BASE after a cfg reset");
+    expect_reg(FIRST_SLOT, 0, "FIRST_SLOT after a cfg reset");
+    expect_reg(LAST_SLOT, 0, "LAST_SLOT after a cfg reset");
+    expect_reg(GEN_LIMIT, 0, "GEN_LIMIT after a cfg reset");
+    expect_reg(TIMEOUT, 0, "TIMEOUT after a cfg reset");
+    expect_reg(IRQ_ENABLE, 0, "IRQ_ENABLE after a cfg reset");
+    expect_reg(STATUS, 32'h1, "STATUS after a cfg reset during a restore");
+    irq_enable_value = 3;
+    reg_write(IRQ_ENABLE, 32'h3);
+    wait_chunks(slot, 127, 200.0);
+    #2000.0;
+
+    // Directory latency from the last beat of the held chunk
+    vre_probe_pkg::bank_writes.delete();
+    vre_probe_pkg::recording = 1;
+    hold_open[0] = 1;
+    repeat (400) begin
+      reg_read(DIR_WINDOW + 16'(8 * segment), data);
+      if (data == {8'(slot), 24'(slot_generation[slot])} && last_beat_ns.exists(id)) begin
+        bound_ns = $realtime - last_beat_ns[id];
+        break;
+      end
+    end
+    vre_probe_pkg::recording = 0;
+    foreach (vre_probe_pkg::bank_writes[index])
+      if (write_ns < 0.0 && vre_probe_pkg::bank_writes[index].addr == 8'(segment >> 2)
+          && vre_probe_pkg::bank_writes[index].data == {1'b1, 27'h0, 12'(slot), 24'(slot_generation[slot])})
+        write_ns = vre_probe_pkg::bank_writes[index].time_ns;
+    if (bound_ns < 0.0)
+      fail("held chunk never reached the directory window");
+    else if (write_ns < 0.0) begin
+      $display("no directory bank write recorded, so the figure is the bound through the window");
+      $display("FIGURE dir_latency_ns %0.1f", bound_ns);
+    end else begin
+      $display("last beat %0.1f ns, bank write %0.1f ns, window read %0.1f ns after the beat", last_beat_ns[id],
+               write_ns, bound_ns);
+      $display("FIGURE dir_latency_ns %0.1f", write_ns - last_beat_ns[id]);
+    end
+
+    // DONE only after the last write response
+    begin
+      real deadline = $realtime + 100_000.0;
+      while (dir_writes[15] == 0 && $realtime < deadline)
+        #200.0;
+      while (bursts_responded < bursts_accepted && $realtime < deadline) begin
+        reg_read(STATUS, data);
+        if (bursts_responded < bursts_accepted && (data[1] || irq)) begin
+          fail($sformatf("STATUS %h and irq %b with %0d write responses outstanding", data, irq,
+                         bursts_accepted - bursts_responded));
+          break;
+        end
+      end
+    end
+    wait_done(100.0, 500.0);
+    check_restore("uncontended");
+    expect_reg(AXI_ERROR_SLOT, 32'(slot), "AXI_ERROR_SLOT of a chunk burst");
+
+    // Interrupt clearing
+    reg_write(IRQ_STATUS, 32'h1);
+    expect_reg(IRQ_STATUS, 32'h2, "IRQ_STATUS after clearing DONE");
+    if (irq !== 1'b1)
+      fail("irq low with IRQ_STATUS.ERROR enabled");
+    reg_write(IRQ_ENABLE, 32'h1);
+    irq_enable_value = 1;
+    #100.0;
+    if (irq !== 1'b0)
+      fail("irq high with only ERROR pending and DONE enabled");
+    reg_write(IRQ_STATUS, 32'h2);
+    expect_reg(IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing ERROR");
+
+    // CFG RESETS AFTER THE RESTORE
+    reset_before_cfg_edge("cfg", 43.0);
+    irq_enable_value = 0;
+    u_host.read(IMAGES_GOOD, data, resp);
+    if (resp !== OKAY || data !== 32'h1)
+      fail($sformatf("IMAGES_GOOD in the first cycle after a cfg reset: %b %h", resp, data));
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        begin
+          if (offset % 2 == 0)
+            u_host.read(DIR_WINDOW + 16'(8 * segment), data, resp);
+          else
+            u_host.write(IRQ_ENABLE, 32'h3, resp);
+        end
+        begin
+          @(posedge cfg_clk);
+          #(core_period * offset + 0.3);
+          cfg_reset(43.0);
+        end
+      join
+      #100.0;
+      expect_reg(STATUS, 32'h6, "STATUS after a cfg reset");
+      expect_reg(IMAGES_GOOD, 32'h1, "IMAGES_GOOD after a cfg reset");
+      expect_reg(IRQ_ENABLE, 0, "IRQ_ENABLE after a minimum-length cfg reset");
+      read_entry(segment, entry);
+      if (!entry_matches(segment, entry))
+        fail($sformatf("window entry %0d after a cfg reset is %h", segment, entry));
+    end
+
+    // EMPTY RESTORE WITH A FAILING DIRECTORY BURST
+    clear_content();
+    error_response.delete();
+    hold_last_b_ns = 0.0;
+    configure(32'h0800_0000, 32'h0900_0000, 32'h0A00_0000, 1, 0, 24'hFFFFFF, 0);
+    error_response[dir_base] = SLVERR;
+    start_restore();
+    expect_reg(AXI_ERRORS, 0, "AXI_ERRORS after START");
+    wait_done(100.0, 1000.0);
+    check_restore("empty restore");
+    reg_read(AXI_ERROR_SLOT, data);
+    if (data[31] !== 1'b1)
+      fail($sformatf("AXI_ERROR_SLOT %h of a directory burst", data));
+    error_response.delete();
+
+    // Minimum-length core reset swept over a core-side access
+    for (int offset = 0; offset < 8; offset++) begin
+      bit reading = offset % 3 != 2;
+      start_restore();
+      wait_done(100.0, 1000.0);
+      fork
+        if (reading)
+          u_host.read(STATUS, data, resp);
+        else
+          u_host.write(IMAGES_GOOD, 32'h5, resp);
+        begin
+          @(posedge cfg_clk);
+          #(core_period * offset + 0.3);
+          core_reset(40.0);
+        end
+      join
+      if (resp === SLVERR) begin
+        cut++;
+        if (reading && data !== 0)
+          fail($sformatf("SLVERR read returned %h", data));
+      end else if (resp !== OKAY)
+        fail($sformatf("access cut by a core reset at offset %0d answered %b", offset, resp));
+      else if (reading && data !== 32'h2 && data !== 32'h0)
+        fail($sformatf("STATUS read cut by a core reset at offset %0d returned %h", offset, data));
+      #200.0;
+      expect_reg(STATUS, 0, "STATUS after a minimum-length core reset");
+    end
+    $display("[%0t] %0d of 8 accesses ended with SLVERR", $time, cut);
+    if (cut == 0)
+      fail("no access was cut by the core reset sweep");
+
+    // ALL RESETS TOGETHER AT THEIR MINIMUM LENGTHS
+    reset_all(40.0, 43.0, 40.0);
+    #100.0;
+    expect_reg(STATUS, 0, "STATUS after all resets");
+    expect_reg(VAULT_BASE, 0, "VAULT_BASE after all resets");
+    configure(32'h0800_0000, 32'h0900_0000, 32'h0A00_0000, 1, 0, 24'hFFFFFF, 0);
+    start_restore();
+    wait_done(100.0, 1000.0);
+    check_restore("after all resets");
+  endtask
+
+  task automatic run_test(string name);
+    watchdog_us = name == "workload" ? 700.0 : 500.0;
+    if (name == "resets")
+      power_on(40.0, 43.0, 40.0);
+    else
+      power_on(200.0, 200.0, 200.0);
+    case (name)
+      "workload": test_workload();
+      "errors":   test_errors();
+      "resets":   test_resets();
+      default:    fail({"unknown test ", name});
+    endcase
+    #1000.0;
+  endtask
+
+  // RUN
+  string test_name = "workload";
+  real watchdog_us = 3000.0;
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d mismatches", errors);
+    $finish(0);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    content_seed = seed;
+    run_test(test_name);
+    finish_run();
+  end
+
+  initial begin
+    #1.0;
+    #(1000.0 * watchdog_us);
+    fail($sformatf("watchdog at %0.0f us", watchdog_us));
+    finish_run();
+  end
+
+endmodule
