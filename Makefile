@@ -73,6 +73,7 @@ PARTITION_VIEWS = $(addprefix $(vre_channel_RESULTS)/,vre_channel.lef vre_channe
 $(PARTITION_VIEWS) &: $(vre_channel_RESULTS)/3_4_place_resized.odb
 	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow
 	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast
+	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=
 
 .PHONY: vre_channel-abstract
 vre_channel-abstract: $(PARTITION_VIEWS)
@@ -105,6 +106,28 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
 
 # CONTINUOUS INTEGRATION
 ci-flow: vre_channel-check-floorplan
+
+# Function of both levels, the partition through placement with its checks,
+# the early sign-off run of each level and the checks on their bad inputs.
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci ci-function ci-early
+ci: ci-function ci-flow ci-early test-checks
+
+ci-function:
+	signoff run signoff/vre_channel.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_channel
+	signoff run signoff/vre_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_top
+
+ci-early: vre_channel-abstract vre_top-synth
+	signoff run signoff/vre_channel.toml --early $(call results,vre_channel)/3_4_place_resized.odb \
+	  -j $(SIGNOFF_CORES) --out build/signoff/early_vre_channel
+	signoff run signoff/vre_top.toml --early build/vre_top/synth/synth.v \
+	  -j $(SIGNOFF_CORES) --out build/signoff/early_vre_top
+
+# MODELS
+.PHONY: model
+model:
+	$(MAKE) -C model
 
 # CHECKS ON BAD INPUTS
 # Each check must fail on its case in tests/cases. A run that passes, or

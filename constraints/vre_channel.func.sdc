@@ -14,6 +14,10 @@ set_timing_derate -late 1.05
 # scan_mode is low in functional mode, so u_ch_clock_mux passes ch_rclk and
 # the reset synchronizers drive their outputs.
 set_case_analysis 0 [get_ports scan_mode]
+# The mux cell's Liberty arcs carry no select condition, so the case analysis
+# alone leaves core_clk on the ch_rclk side as well. Its A1 arc is cut to time
+# that side on ch_rclk only.
+set_disable_timing -from A1 -to X [get_cells u_ch_clock_mux.u_cell]
 # Scan enable is low in functional mode, so clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 

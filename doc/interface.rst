@@ -232,7 +232,8 @@ to read-only registers are ignored with OKAY.
    ===========  ==================  ====  ======  =============================================
 
 Counters are 16 bits wide in bits 15:0, stop at 0xFFFF and clear at START.
-STATUS.ERROR and AXI_ERROR_* clear at START.
+STATUS.ERROR is set by the first write response that is neither OKAY nor
+EXOKAY, and it clears at START together with AXI_ERROR_*.
 
 The parameters VAULT_BASE to TIMEOUT are captured by the core at START, so they
 can be written during a restore for the next one without effect on this one.

@@ -867,7 +867,8 @@ module vre_tb;
     expect_reg(GEN_LIMIT, 0, "GEN_LIMIT after a cfg reset");
     expect_reg(TIMEOUT, 0, "TIMEOUT after a cfg reset");
     expect_reg(IRQ_ENABLE, 0, "IRQ_ENABLE after a cfg reset");
-    expect_reg(STATUS, 32'h1, "STATUS after a cfg reset during a restore");
+    // The SLVERR burst of chunk 9 has been answered by now
+    expect_reg(STATUS, 32'h5, "STATUS after a cfg reset during a restore");
     irq_enable_value = 3;
     reg_write(IRQ_ENABLE, 32'h3);
     wait_chunks(slot, 127, 200.0);
