@@ -20,12 +20,11 @@ SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 vre_top_BLACKBOXES = vre_channel
-vre_top_BLACKBOX_PARAMS = REORDER_DEPTH
 
 build/%/synth/synth.v: $(SOURCES) flow/synth.tcl
 	mkdir -p $(@D)
 	DESIGN_NAME=$* SYNTH_DIR=$(@D) SYNTH_SOURCES="$(SOURCES)" \
-	SYNTH_PARAMS="$($*_PARAMS)" SYNTH_BLACKBOXES="$($*_BLACKBOXES)" SYNTH_BLACKBOX_PARAMS="$($*_BLACKBOX_PARAMS)" \
+	SYNTH_PARAMS="$($*_PARAMS)" SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_PERIOD_PS=7143 PLATFORM_DIR=$(PLATFORM_DIR) \
 	yosys -q -l $(@D)/synth.log -c flow/synth.tcl

@@ -25,10 +25,13 @@ The plan was then fixed as the table says.
      - high
      - The boundary FIFO carries each chunk's header even when its data
        overflows. An overflow requests the chunk again at once without using
-       its retry. New requests are held while staging is full or the elastic
-       buffer holds more than one chunk.
-     - ``+test=backpressure``, which expects no torn image and every chunk
-       in DRAM
+       its retry. New first requests are held while staging is full or the
+       elastic buffer holds more than one chunk, and re-issues still go. A
+       chunk waiting for staging while three boundary entries are pending is
+       dropped for overflow too, so the entries behind it never fill the
+       boundary FIFO and no return loses its stamp.
+     - ``+test=workload``, whose 180 us stall expects no torn image and
+       every chunk in DRAM
    * - DR-2
      - A late or duplicate return reports a chunk twice or spends its retry.
        A re-read that waits behind full staging times out again and the chunk
@@ -52,7 +55,7 @@ The plan was then fixed as the table says.
        no access to core-side registers or the window is accepted, and one
        already passed to the core side ends with SLVERR. START is a write-one
        pulse.
-     - ``+test=core_reset``, with accesses during the reset and in the first
+     - ``+test=resets``, with accesses during the reset and in the first
        cycle after it
    * - DR-4
      - The reorder table as planned does not fit the partition. 64 entries of
@@ -77,7 +80,7 @@ The plan was then fixed as the table says.
      - medium
      - Six tracker entries, and a 3-bit image tag on the command and report
        ports.
-     - ``+test=retry_load``, which must report at least 800 MB/s
+     - ``+test=workload``, which must report at least 800 MB/s
    * - DR-6
      - Staging writes cap the output at 82% of cycles. With writes winning, a
        partition streams a chunk on at most 82% of cycles, and with the DRAM
@@ -96,7 +99,7 @@ The plan was then fixed as the table says.
        counts non-OKAY responses, holds the first failing address and slot,
        and ends the restore with the error flag and ``irq``. DONE waits for
        the last B response.
-     - ``+test=axi_error``, with one SLVERR and DONE checked after the last
+     - ``+test=resets``, with one SLVERR and DONE checked after the last
        response
    * - DR-8
      - Back-to-back updates to one directory entry run at half rate. Six
@@ -108,7 +111,7 @@ The plan was then fixed as the table says.
        bursts. No fix for distinct entries of one bank, which stay at one per
        two cycles because the kit has no two-port 256x64 macro. The interface
        specification states the limit.
-     - ``directory_pipeline`` model, ``+test=images``, the D3 path in placed
+     - ``directory_pipeline`` model, ``+test=workload``, the D3 path in placed
        timing of ``vre_top``
    * - DR-9
      - A long channel reset times out every outstanding entry. With
@@ -118,7 +121,7 @@ The plan was then fixed as the table says.
      - medium
      - A channel's timers stop while it is in reset, and its entries are
        requested again without using the retry when the reset ends.
-     - ``+test=ch_reset``, with one channel reset for more than two timeouts
+     - ``+test=errors``, with one channel reset for more than two timeouts
        mid-traffic
    * - DR-10
      - The directory read window has no access slot. A window read of bank 1
@@ -129,7 +132,7 @@ The plan was then fixed as the table says.
      - Window reads enter at D0 with the same stall and forwarding as
        updates. The interface specification states what a read returns
        during a restore.
-     - ``directory_pipeline`` model, ``+test=images``
+     - ``directory_pipeline`` model, ``+test=workload``
    * - DR-11
      - The Gray-bus bound used an option that the timer rejects.
        ``set_max_delay -datapath_only`` stops OpenSTA with STA-0563, so no

@@ -283,7 +283,11 @@ its entry by the stamp in its header.
   reset ends, is re-issued without using its retry. So is a chunk that times
   out after an overflow on its channel since its issue. When the boundary FIFO
   has no free entry, a chunk is dropped without its stamp (lost). It counts in
-  CHN_OVERFLOWS and is requested again at its timeout.
+  CHN_OVERFLOWS and is requested again at its timeout. To keep that rare, a
+  chunk that waits for staging while three boundary entries are pending is
+  dropped for overflow as well.
+* New first requests are held while staging is full or the elastic buffer
+  holds more than one chunk. Re-issues are not held.
 * Timers stop while the channel is in reset and while the entry checks a
   return.
 

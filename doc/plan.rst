@@ -556,32 +556,35 @@ specification, independently of the RTL. It tests each partition where it
 stands. The sign-off command takes at most twelve runs, which must finish
 within 40 s together.
 
-========================  ===================================================
-run                       checks
-========================  ===================================================
-``+test=workload``        sustained four-channel restore with the DRAM model
-                          accepting 72% of cycles, prints ``FIGURE
-                          restore_mbps`` (at least 800) and gives the activity
-                          for power
-``+test=latency``         uncontended chunk, prints ``FIGURE dir_latency_ns``
-                          (at most 175)
-``+test=errors``          CRC, header and framing errors, timeouts, late and
-                          duplicate returns, strays
-``+test=images``          directory merge cases, back-to-back updates to one
-                          entry, window reads during updates
-``+test=backpressure``    ``wready`` held low for 180 us mid-workload
-``+test=axi_error``       a non-OKAY write response, DONE after the last
-                          response
-``+test=core_reset``      core reset alone mid-traffic, AXI4-Lite accesses
-                          during it and in its first cycle after
-``+test=ch_reset``        one channel reset for more than two timeouts
-                          mid-traffic, first access after it
-``+test=cfg_reset``       AXI4-Lite reset alone mid-restore, first access after
-``+test=reset_min``       every reset at its minimum length, alone and together,
-                          from a random state and in each cycle of a crossing
-``+test=retry_load``      workload with CRC failures injected, still 800 MB/s
-``+test=random``          random traffic, errors and stalls against the model
-========================  ===================================================
+The bench has three runs, since the design simulates at about 27 us of
+core time a second and each run must cover many cases.
+
+=================================  ==================================================
+run                                checks
+=================================  ==================================================
+``+test=workload``                 sustained four-channel restore over two slots with
+                                   out-of-order returns, the DRAM model taking write
+                                   data on 72 of every 100 cycles and one CRC failure
+                                   per image (DR-5, DR-6); prints ``FIGURE
+                                   restore_mbps`` and gives the activity for power;
+                                   then ``wready`` low for 180 us (DR-1); two images of
+                                   one segment merged back to back while the window
+                                   reads that entry (DR-8, DR-10)
+``+test=errors``                   CRC, short, long, stamp, index and generation
+                                   errors, fragments, drops, a late bad original
+                                   before a good re-read and duplicates (DR-2), torn
+                                   images; one channel reset longer than two timeouts
+                                   (DR-9), at its minimum length and swept over
+                                   consecutive beats across a chunk end
+``+test=resets`` (random start)    every reset at its minimum length alone and
+                                   together, AXI4-Lite accesses during a core reset
+                                   and in the first cycle after each reset (DR-3), a
+                                   cfg reset mid-restore, resets swept over the cycles
+                                   of a window read and a core-side access, an
+                                   uncontended image that prints ``FIGURE
+                                   dir_latency_ns``, write errors and DONE after the
+                                   last response (DR-7)
+=================================  ==================================================
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
 ``vre_channel`` and for ``vre_top``. On every landing CI runs ``signoff run

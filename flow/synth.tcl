@@ -46,9 +46,22 @@ splitnets
 opt_clean -purge
 
 # The hardened partition carries its parameters in its own netlist, and the
-# timer's netlist reader takes none on an instance.
-foreach param [string trim $::env(SYNTH_BLACKBOX_PARAMS)] {
-  setparam -unset $param t:[join $::env(SYNTH_BLACKBOXES) " t:"]
+# timer's netlist reader takes none on an instance, so every parameter that
+# the front end recorded there is taken off, localparams included.
+foreach module [string trim $::env(SYNTH_BLACKBOXES)] {
+  set dump_file $::env(SYNTH_DIR)/blackbox_$module.il
+  yosys tee -q -o $dump_file dump t:$module
+  set dump [open $dump_file]
+  set params {}
+  foreach line [split [read $dump] "\n"] {
+    if { [regexp {^\s*parameter \\(\S+)} $line -> param] } {
+      lappend params $param
+    }
+  }
+  close $dump
+  foreach param [lsort -unique $params] {
+    setparam -unset $param t:$module
+  }
 }
 
 # Registers take the name of the signal they drive, for timing reports and

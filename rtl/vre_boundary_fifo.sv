@@ -24,9 +24,11 @@ module vre_boundary_fifo #(
   logic [2:0]       read_count_q;
   logic [2:0]       read_count_gray_q;
   logic [2:0]       read_count_next;
+  logic [3:0]       head_select_q;
   logic [2:0]       read_gray_write_side;
   logic [2:0]       read_count_write_side;
   logic [2:0]       write_gray_read_side;
+  logic [2:0]       write_gray_held_q;
   logic [2:0]       write_count_read_side_q;
 
   // WRITE SIDE
@@ -68,34 +70,49 @@ module vre_boundary_fifo #(
     .q     (write_gray_read_side)
   );
 
-  // One more stage so that the count is never seen before the channel reset level.
+  // Two more stages so that the count is never seen before the channel reset level,
+  // which is registered once after its own synchronizer.
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      write_gray_held_q       <= 3'd0;
       write_count_read_side_q <= 3'd0;
     end else begin
-      write_count_read_side_q <= {write_gray_read_side[2],
-                                  ^write_gray_read_side[2:1],
-                                  ^write_gray_read_side[2:0]};
+      write_gray_held_q       <= write_gray_read_side;
+      write_count_read_side_q <= {write_gray_held_q[2],
+                                  ^write_gray_held_q[2:1],
+                                  ^write_gray_held_q[2:0]};
     end
   end
 
   assign read_count_next = read_count_q + {2'b00, pop};
 
+  // The head entry is selected by a one-hot copy of the two low count bits.
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_count_q      <= 3'd0;
       read_count_gray_q <= 3'd0;
+      head_select_q     <= 4'b0001;
     end else if (read_clear) begin
       read_count_q      <= 3'd0;
       read_count_gray_q <= 3'd0;
+      head_select_q     <= 4'b0001;
     end else begin
       read_count_q      <= read_count_next;
       read_count_gray_q <= read_count_next ^ (read_count_next >> 1);
+      if (pop) begin
+        head_select_q <= {head_select_q[2:0], head_select_q[3]};
+      end
+    end
+  end
+
+  always_comb begin
+    head_data = '0;
+    for (int k = 0; k < 4; k++) begin
+      head_data = head_data | (entry_q[k] & {WIDTH{head_select_q[k]}});
     end
   end
 
   assign read_side_used = write_count_read_side_q - read_count_q;
   assign head_valid     = ~read_clear & (read_side_used != 3'd0) & (read_side_used <= 3'd4);
-  assign head_data      = entry_q[read_count_q[1:0]];
 
 endmodule

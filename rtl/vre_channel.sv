@@ -47,6 +47,7 @@ module vre_channel #(
   logic ch_clk;
   logic core_reset_n;
   /* verilator lint_off SYNCASYNCNET */ logic ch_reset_n; /* verilator lint_on SYNCASYNCNET */ // also the reset level seen by the core side
+  logic ch_state;
   logic ch_running;
 
   vre_clock_mux u_ch_clock_mux (
@@ -75,8 +76,46 @@ module vre_channel #(
     .clk   (core_clk),
     .rst_n (core_reset_n),
     .d     (ch_reset_n),
-    .q     (ch_running)
+    .q     (ch_state)
   );
+
+  // CHANNEL STATE COPIES
+  // The synchronized state is registered once more, in one copy for each block
+  // and one for each group of eight reorder entries, so that no copy drives a
+  // large tree. The keep attribute stops synthesis from merging the copies. The
+  // elastic buffer gives its pointers the same extra stage, so that they still
+  // trail the state. The request port takes the state straight from the
+  // synchronizer, so that a request is withdrawn as early as before: an issue
+  // that it drops in the first reset cycle is re-issued by the table.
+  localparam int TABLE_COPIES   = (REORDER_DEPTH + 7) / 8 + 1;
+  localparam int RUNNING_COPIES = TABLE_COPIES + 4;
+
+  logic [RUNNING_COPIES-1:0] running_copy;
+  logic                      buffer_running;
+  logic                      check_running;
+  logic                      staging_running;
+  logic [TABLE_COPIES-1:0]   table_running;
+
+  for (genvar c = 0; c < RUNNING_COPIES; c++) begin : g_running
+    logic running_q;
+
+    (* keep *)
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        running_q <= 1'b0;
+      end else begin
+        running_q <= ch_state;
+      end
+    end
+
+    assign running_copy[c] = running_q;
+  end
+
+  assign ch_running      = running_copy[0];
+  assign buffer_running  = running_copy[1];
+  assign check_running   = running_copy[2];
+  assign staging_running = running_copy[3];
+  assign table_running   = running_copy[RUNNING_COPIES-1:4];
 
   // PHY CAPTURE
   logic        word_valid;
@@ -106,6 +145,7 @@ module vre_channel #(
 
   // ELASTIC BUFFER
   logic        read_enable;
+  logic        read_window;
   logic        word_available;
   logic [31:0] read_data;
   logic        entry_valid;
@@ -115,6 +155,7 @@ module vre_channel #(
   logic        entry_long;
   logic        entry_overflow;
   logic [7:0]  entry_words;
+  logic        boundary_nearly_full;
   logic        entry_pop;
   logic        lost_pending;
   logic        lost_ack;
@@ -133,8 +174,9 @@ module vre_channel #(
     .stamp           (capture_stamp),
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
-    .ch_running      (ch_running),
+    .ch_running      (buffer_running),
     .read_enable     (read_enable),
+    .read_window     (read_window),
     .word_available  (word_available),
     .read_data       (read_data),
     .entry_valid     (entry_valid),
@@ -144,6 +186,7 @@ module vre_channel #(
     .entry_long      (entry_long),
     .entry_overflow  (entry_overflow),
     .entry_words     (entry_words),
+    .boundary_nearly_full (boundary_nearly_full),
     .entry_pop       (entry_pop),
     .lost_pending    (lost_pending),
     .lost_ack        (lost_ack),
@@ -176,12 +219,13 @@ module vre_channel #(
   vre_chunk_check u_chunk_check (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
-    .ch_running         (ch_running),
+    .ch_running         (check_running),
     .cfg_channel        (cfg_channel),
     .cfg_gen_limit      (cfg_gen_limit),
     .word_available     (word_available),
     .read_data          (read_data),
     .read_enable        (read_enable),
+    .read_window        (read_window),
     .entry_valid        (entry_valid),
     .entry_stamp        (entry_stamp),
     .entry_header_ok    (entry_header_ok),
@@ -189,6 +233,7 @@ module vre_channel #(
     .entry_long         (entry_long),
     .entry_overflow     (entry_overflow),
     .entry_words        (entry_words),
+    .boundary_nearly_full (boundary_nearly_full),
     .entry_pop          (entry_pop),
     .slot_available     (slot_available),
     .row_queue_count    (row_queue_count),
@@ -227,7 +272,7 @@ module vre_channel #(
   vre_staging u_staging (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
-    .ch_running      (ch_running),
+    .ch_running      (staging_running),
     .slot_available  (slot_available),
     .chunk_start     (chunk_start),
     .row_valid       (row_valid),
@@ -284,7 +329,7 @@ module vre_channel #(
     .clk                (core_clk),
     .rst_n              (core_reset_n),
     .scan_en            (scan_en),
-    .ch_running         (ch_running),
+    .ch_running         (table_running),
     .cfg_channel        (cfg_channel),
     .cfg_timeout        (cfg_timeout),
     .cmd_valid          (cmd_valid),
@@ -338,7 +383,7 @@ module vre_channel #(
   vre_request_port u_request_port (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
-    .ch_running     (ch_running),
+    .ch_running     (ch_state),
     .cfg_vault_base (cfg_vault_base),
     .issue_valid    (issue_valid),
     .issue_number   (issue_number),

@@ -9,6 +9,7 @@ module vre_chunk_check (
   input  logic        word_available,
   input  logic [31:0] read_data,
   output logic        read_enable,
+  output logic        read_window,
   input  logic        entry_valid,
   input  logic [15:0] entry_stamp,
   input  logic        entry_header_ok,
@@ -16,6 +17,7 @@ module vre_chunk_check (
   input  logic        entry_long,
   input  logic        entry_overflow,
   input  logic [7:0]  entry_words,
+  input  logic        boundary_nearly_full,
   output logic        entry_pop,
 
   input  logic        slot_available,
@@ -77,9 +79,11 @@ module vre_chunk_check (
   logic         stray_q;
   logic         overflow_q;
   logic         done_q;
+  logic         discard_q;
 
   logic         no_data_chunk;
   logic         starting;
+  logic         discarding;
   logic [7:0]   word_limit;
   logic [2:0]   words_pending;
   logic         space_ok;
@@ -97,15 +101,23 @@ module vre_chunk_check (
   assign space_ok      = (words_pending <= 3'd3) & ~row_queue_count[1];
   assign word_limit    = entry_valid ? entry_words : 8'd128;
   assign read_enable   = (state_q == CHECK_READ) & word_available & (issued_q < word_limit) & space_ok;
+  assign read_window   = state_q == CHECK_READ;
 
   // CHUNK START
   assign no_data_chunk = entry_valid & (entry_words == 8'd0);
   assign starting      = (state_q == CHECK_IDLE) & ch_running & ~no_data_chunk & word_available & slot_available;
   assign chunk_start   = starting;
 
+  // CHUNK DISCARD
+  // A chunk that waits for a staging slot blocks the boundary FIFO behind it. Before the
+  // FIFO fills and a later return is lost whole, the waiting chunk is read out unstaged
+  // and dropped for overflow, so that its header still re-issues it.
+  assign discarding = (state_q == CHECK_IDLE) & ch_running & entry_valid & ~no_data_chunk
+                    & ~slot_available & boundary_nearly_full;
+
   // CRC
   vre_crc32 u_crc32 (
-    .crc_in  ((received_q == 8'd0) ? 32'hFFFF_FFFF : crc_q),
+    .crc_in  (crc_q),
     .data_in (read_data),
     .crc_out (crc_next)
   );
@@ -134,6 +146,7 @@ module vre_chunk_check (
       stray_q           <= 1'b0;
       overflow_q        <= 1'b0;
       done_q            <= 1'b0;
+      discard_q         <= 1'b0;
     end else if (!ch_running) begin
       state_q           <= CHECK_IDLE;
       issued_q          <= 8'd0;
@@ -149,6 +162,7 @@ module vre_chunk_check (
       stray_q           <= 1'b0;
       overflow_q        <= 1'b0;
       done_q            <= 1'b0;
+      discard_q         <= 1'b0;
     end else begin
       read_stage1_q    <= read_enable;
       read_stage2_q    <= read_stage1_q;
@@ -180,6 +194,13 @@ module vre_chunk_check (
             found_q           <= 1'b0;
             lookup_overflow_q <= 1'b0;
             state_q           <= CHECK_READ;
+          end else if (discarding) begin
+            issued_q          <= 8'd0;
+            received_q        <= 8'd0;
+            found_q           <= 1'b0;
+            lookup_overflow_q <= 1'b1;
+            discard_q         <= 1'b1;
+            state_q           <= CHECK_READ;
           end
         end
 
@@ -199,10 +220,12 @@ module vre_chunk_check (
         end
 
         CHECK_FINISH: begin
-          verdict_valid_q <= ~chunk_is_stray;
-          verdict_good_q  <= chunk_passes;
-          stray_q         <= chunk_is_stray;
-          done_q          <= 1'b1;
+          verdict_valid_q <= ~chunk_is_stray & ~discard_q;
+          verdict_good_q  <= chunk_passes & ~discard_q;
+          stray_q         <= chunk_is_stray & ~discard_q;
+          overflow_q      <= discard_q;
+          done_q          <= ~discard_q;
+          discard_q       <= 1'b0;
           state_q         <= CHECK_IDLE;
         end
 
@@ -222,7 +245,13 @@ module vre_chunk_check (
   assign entry_pop = ch_running & (((state_q == CHECK_IDLE) & no_data_chunk) | (state_q == CHECK_FINISH));
 
   // WORD DATA
+  // The CRC register is preset while no word of the chunk has arrived, which keeps
+  // the start value out of the CRC logic. The first word comes two cycles after the
+  // chunk starts at the earliest.
   always_ff @(posedge clk) begin
+    if (~read_stage2_q & (received_q == 8'd0)) begin
+      crc_q <= 32'hFFFF_FFFF;
+    end
     if (read_stage2_q) begin
       crc_q <= crc_next;
       if (~received_q[0]) begin
@@ -248,7 +277,7 @@ module vre_chunk_check (
   end
 
   // STAGING ROWS
-  assign row_valid = (state_q == CHECK_READ) & read_stage2_q & received_q[0];
+  assign row_valid = (state_q == CHECK_READ) & read_stage2_q & received_q[0] & ~discard_q;
   assign row_index = received_q[6:1];
   assign row_data  = {read_data, even_word_q};
 

@@ -126,37 +126,78 @@ module vre_chunk_out (
   end
 
   // OUTPUT REGISTER
+  // out_ready comes from the pin, so it only steers the output register and a
+  // skid register behind it. The FIFO pops whenever the skid register is empty;
+  // a beat popped while the output stalls waits in the skid register.
   logic        out_valid_q;
   logic [63:0] out_data_q;
   logic        out_last_q;
   logic [11:0] out_slot_q;
   logic [6:0]  out_chunk_q;
+  logic        skid_valid_q;
+  logic        skid_select_q;
+  logic [63:0] skid_data_q;
+  logic [1:0]  skid_flags_q;
+  logic [11:0] skid_slot_q;
+  logic [6:0]  skid_chunk_q;
   logic [2:0]  head_flags;
+  logic        out_free;
+  logic [63:0] next_data;
+  logic [1:0]  next_flags;
+  logic [11:0] next_slot;
+  logic [6:0]  next_chunk;
 
   assign head_flags = fifo_flags_q[fifo_head_q];
-  assign fifo_pop   = (fifo_count_q != 3'd0) & (~out_valid_q | out_ready);
+  assign fifo_pop   = (fifo_count_q != 3'd0) & ~skid_valid_q;
+  assign out_free   = ~out_valid_q | out_ready;
+  assign next_data  = skid_select_q ? skid_data_q : fifo_data_q[fifo_head_q];
+  assign next_flags = skid_select_q ? skid_flags_q : head_flags[1:0];
+  assign next_slot  = skid_select_q ? skid_slot_q : meta_slot_q[head_flags[2]];
+  assign next_chunk = skid_select_q ? skid_chunk_q : meta_chunk_q[head_flags[2]];
+
+  // A copy of the skid flag steers the wide data select, apart from the control.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_select_q <= 1'b0;
+    end else if (out_free) begin
+      skid_select_q <= 1'b0;
+    end else if (fifo_pop) begin
+      skid_select_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid_q <= 1'b0;
-      out_last_q  <= 1'b0;
-      out_slot_q  <= 12'd0;
-      out_chunk_q <= 7'd0;
-    end else if (fifo_pop) begin
-      out_valid_q <= 1'b1;
-      out_last_q  <= head_flags[0];
-      if (head_flags[1]) begin
-        out_slot_q  <= meta_slot_q[head_flags[2]];
-        out_chunk_q <= meta_chunk_q[head_flags[2]];
+      out_valid_q  <= 1'b0;
+      out_last_q   <= 1'b0;
+      out_slot_q   <= 12'd0;
+      out_chunk_q  <= 7'd0;
+      skid_valid_q <= 1'b0;
+    end else if (out_free) begin
+      out_valid_q  <= skid_valid_q | fifo_pop;
+      skid_valid_q <= 1'b0;
+      if (skid_valid_q | fifo_pop) begin
+        out_last_q <= next_flags[0];
+        if (next_flags[1]) begin
+          out_slot_q  <= next_slot;
+          out_chunk_q <= next_chunk;
+        end
       end
-    end else if (out_ready) begin
-      out_valid_q <= 1'b0;
+    end else if (fifo_pop) begin
+      skid_valid_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      out_data_q <= fifo_data_q[fifo_head_q];
+    if (out_free & (skid_valid_q | fifo_pop)) begin
+      out_data_q <= next_data;
+    end
+    if (~out_free & fifo_pop) begin
+      skid_data_q  <= fifo_data_q[fifo_head_q];
+      skid_flags_q <= head_flags[1:0];
+      skid_slot_q  <= meta_slot_q[head_flags[2]];
+      skid_chunk_q <= meta_chunk_q[head_flags[2]];
     end
   end
 
@@ -166,6 +207,7 @@ module vre_chunk_out (
   assign out_slot  = out_slot_q;
   assign out_chunk = out_chunk_q;
 
-  assign empty = (queue_count_q == 3'd0) & (fifo_count_q == 3'd0) & ~stage1_q[0] & ~stage2_q[0] & ~out_valid_q;
+  assign empty = (queue_count_q == 3'd0) & (fifo_count_q == 3'd0) & ~stage1_q[0] & ~stage2_q[0] & ~skid_valid_q
+               & ~out_valid_q;
 
 endmodule

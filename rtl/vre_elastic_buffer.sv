@@ -15,6 +15,7 @@ module vre_elastic_buffer (
   input  logic        core_rst_n,
   input  logic        ch_running,
   input  logic        read_enable,
+  input  logic        read_window,
   output logic        word_available,
   output logic [31:0] read_data,
   output logic        entry_valid,
@@ -24,6 +25,7 @@ module vre_elastic_buffer (
   output logic        entry_long,
   output logic        entry_overflow,
   output logic [7:0]  entry_words,
+  output logic        boundary_nearly_full,
   input  logic        entry_pop,
   output logic        lost_pending,
   input  logic        lost_ack,
@@ -162,27 +164,36 @@ module vre_elastic_buffer (
   assign entry_words     = head_data[7:0];
 
   // SRAM
-
+  // The macro reads at the read pointer in every cycle of a chunk read, so that its
+  // enable stays off the read decision. Only the data of a counted read is used, two
+  // cycles later at the output register, so the extra reads are never seen.
   vre_sram_2p_256x32 u_sram (
     .wr_clk  (ch_clk),
     .wr_en   (write_enable),
     .wr_addr (write_bin_q[7:0]),
     .wr_data (word_data),
     .rd_clk  (core_clk),
-    .rd_en   (read_enable),
+    .rd_en   (read_window),
     .rd_addr (read_bin_q[7:0]),
     .rd_data (read_data)
   );
 
   // CORE SIDE
   logic [8:0] write_gray_core_side;
+  logic [8:0] write_gray_held_q;
   logic [8:0] write_bin_core_q;
+  logic [8:0] write_bin_core_next;
   logic [8:0] read_bin_next;
   logic [8:0] words_held;
+  logic [8:0] held_after_idle;
+  logic [8:0] held_after_read;
+  logic       available_q;
   logic [2:0] lost_gray_core_side;
+  logic [2:0] lost_gray_held_q;
   logic [2:0] lost_bin_core_q;
   logic [2:0] lost_seen_q;
   logic       busy_q;
+  logic       nearly_full_q;
 
   vre_sync #(.WIDTH(9)) u_write_gray_sync (
     .clk   (core_clk),
@@ -198,24 +209,47 @@ module vre_elastic_buffer (
     .q     (lost_gray_core_side)
   );
 
-  // The extra stage keeps the pointers behind the channel reset level, so an asynchronous
-  // pointer reset on the channel side is never read as data.
+  // The two extra stages keep the pointers behind the channel reset level, which is
+  // registered once after its own synchronizer, so an asynchronous pointer reset on the
+  // channel side is never read as data.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      write_bin_core_q <= 9'd0;
-      lost_bin_core_q  <= 3'd0;
+      write_gray_held_q <= 9'd0;
+      write_bin_core_q  <= 9'd0;
+      lost_gray_held_q  <= 3'd0;
+      lost_bin_core_q   <= 3'd0;
     end else begin
-      write_bin_core_q <= gray_to_binary(write_gray_core_side);
-      lost_bin_core_q  <= {lost_gray_core_side[2],
-                           ^lost_gray_core_side[2:1],
-                           ^lost_gray_core_side[2:0]};
+      write_gray_held_q <= write_gray_core_side;
+      write_bin_core_q  <= write_bin_core_next;
+      lost_gray_held_q  <= lost_gray_core_side;
+      lost_bin_core_q   <= {lost_gray_held_q[2],
+                            ^lost_gray_held_q[2:1],
+                            ^lost_gray_held_q[2:0]};
     end
   end
 
+  assign write_bin_core_next = gray_to_binary(write_gray_held_q);
+
   // Read pointer
-  assign read_bin_next  = read_bin_q + {8'd0, read_enable};
-  assign words_held     = write_bin_core_q - read_bin_q;
-  assign word_available = ch_running & (words_held != 9'd0) & (words_held <= 9'd256);
+  // Whether a word is held is registered from the next pointers, with the read of
+  // this cycle chosen last, so that the read decision starts from a register.
+  assign read_bin_next   = read_bin_q + {8'd0, read_enable};
+  assign words_held      = write_bin_core_q - read_bin_q;
+  assign held_after_idle = write_bin_core_next - read_bin_q;
+  assign held_after_read = write_bin_core_next - read_bin_q - 9'd1;
+  assign word_available  = ch_running & available_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      available_q <= 1'b0;
+    end else if (!ch_running) begin
+      available_q <= (write_bin_core_next != 9'd0) & (write_bin_core_next <= 9'd256);
+    end else if (read_enable) begin
+      available_q <= (held_after_read != 9'd0) & (held_after_read <= 9'd256);
+    end else begin
+      available_q <= (held_after_idle != 9'd0) & (held_after_idle <= 9'd256);
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -235,17 +269,21 @@ module vre_elastic_buffer (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      lost_seen_q <= 3'd0;
-      busy_q      <= 1'b0;
+      lost_seen_q   <= 3'd0;
+      busy_q        <= 1'b0;
+      nearly_full_q <= 1'b0;
     end else if (!ch_running) begin
-      lost_seen_q <= 3'd0;
-      busy_q      <= 1'b0;
+      lost_seen_q   <= 3'd0;
+      busy_q        <= 1'b0;
+      nearly_full_q <= 1'b0;
     end else begin
-      lost_seen_q <= lost_seen_q + {2'b00, lost_ack};
-      busy_q      <= (words_held > 9'd128) | (entries_pending >= 3'd2);
+      lost_seen_q   <= lost_seen_q + {2'b00, lost_ack};
+      busy_q        <= (words_held > 9'd128) | (entries_pending >= 3'd2);
+      nearly_full_q <= entries_pending >= 3'd3;
     end
   end
 
-  assign busy = busy_q;
+  assign busy                 = busy_q;
+  assign boundary_nearly_full = nearly_full_q;
 
 endmodule

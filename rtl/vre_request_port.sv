@@ -18,6 +18,7 @@ module vre_request_port (
   logic [16:0] skid_number_q;
   logic        req_valid_q;
   logic [22:0] req_chunk_addr_q;             // address bits 31:9
+  logic [22:0] vault_base_q;
   logic        advance;
 
   // Hazard: req_ready comes straight from the pin, so it only steers the two registers here.
@@ -51,11 +52,22 @@ module vre_request_port (
     end
   end
 
+  // The base changes only while the channel is idle with no command offered, and
+  // a request follows a command by two cycles at least, so the added register
+  // stage is never seen. It keeps the pin out of the address adder.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vault_base_q <= 23'd0;
+    end else begin
+      vault_base_q <= cfg_vault_base[31:9];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_chunk_addr_q <= 23'd0;
     end else if (advance) begin
-      req_chunk_addr_q <= cfg_vault_base[31:9] + {6'd0, skid_number_q};
+      req_chunk_addr_q <= vault_base_q + {6'd0, skid_number_q};
     end
   end
 

@@ -68,14 +68,18 @@ module vre_staging (
         if (fill_active_q) begin
           busy_q[fill_slot_q] <= 1'b0;
         end
-      end else if (chunk_start) begin
-        fill_active_q     <= 1'b1;
-        fill_slot_q       <= free_slot;
-        busy_q[free_slot] <= 1'b1;
-      end else if (chunk_done) begin
-        fill_active_q <= 1'b0;
-        if (!chunk_good) begin
+      end else begin
+        // A chunk may start in the cycle that the previous one is done, so a failed
+        // chunk frees its slot whatever else happens in that cycle.
+        if (chunk_done & ~chunk_good) begin
           busy_q[fill_slot_q] <= 1'b0;
+        end
+        if (chunk_start) begin
+          fill_active_q     <= 1'b1;
+          fill_slot_q       <= free_slot;
+          busy_q[free_slot] <= 1'b1;
+        end else if (chunk_done) begin
+          fill_active_q <= 1'b0;
         end
       end
     end

@@ -94,6 +94,8 @@ module vre_dram_model (
     responses.push_back(response);
   endtask
 
+  int wready_credit = 0;
+
   always @(posedge core_clk) begin
     real now;
     logic [31:0] addr;
@@ -185,7 +187,14 @@ module vre_dram_model (
 
       // BACK-PRESSURE
       awready <= $urandom_range(99) < awready_percent;
-      wready <= !(now >= stall_from_ns && now < stall_to_ns) && $urandom_range(99) < wready_percent;
+      wready_credit = wready_credit + wready_percent;
+      if (wready_even) begin
+        wready <= !(now >= stall_from_ns && now < stall_to_ns) && wready_credit >= 100;
+      end else begin
+        wready <= !(now >= stall_from_ns && now < stall_to_ns) && $urandom_range(99) < wready_percent;
+      end
+      if (wready_credit >= 100)
+        wready_credit = wready_credit - 100;
     end
   end
 

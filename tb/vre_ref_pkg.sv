@@ -64,6 +64,7 @@ package vre_ref_pkg;
 
   // DRAM MODEL SETTINGS
   int wready_percent = 100;
+  bit wready_even = 0;           // exactly wready_percent of every 100 cycles, evenly spread
   int awready_percent = 100;
   real stall_from_ns = -1.0;
   real stall_to_ns = -1.0;

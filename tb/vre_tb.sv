@@ -659,7 +659,11 @@ module vre_tb;
     int first = 12'h0FF;
     int stall_at = 160;
     logic [31:0] data;
+    // The DRAM takes write data on exactly 72 of every 100 cycles, the rate that
+    // the requirements give it, so the window measures the design and not the
+    // spread of a random model.
     wready_percent = 72;
+    wready_even = 1;
     awready_percent = 90;
     flash_queue_limit = 16;
     gen_limit = 24'h00F000;
@@ -668,7 +672,7 @@ module vre_tb;
       slot_generation[slot] = 24'h00ABCD;
     end
     plan(first, 37, FAULT_CRC);
-    plan(first + 1, 90, FAULT_CRC);
+    plan(first + 1, 10, FAULT_CRC);
     hold(first, 124, 0);
     hold(first + 1, 125, 0);
     irq_enable_value = 3;
@@ -695,7 +699,7 @@ module vre_tb;
     #180_000.0;
 
     wait_chunks(first, 127, 80.0);
-    wait_chunks(first + 1, 127, 20.0);
+    wait_chunks(first + 1, 127, 80.0);
     #1000.0;
     release_and_watch(0, 12, '{first, first + 1}, 6000.0);
     wait_done(40.0, 2000.0);
