@@ -433,7 +433,7 @@ transfers on a rising edge of ``core_clk`` where both are high.
    ``phy_start``                in   rclk
    ``req_valid``                out  core
    ``req_ready``                in   core
-   ``req_addr[31:0]``           out  core
+   ``req_addr[31:9]``           out  core    bits 31:9 of the chunk's flash address
    ``core_clk``                 in           core clock (``scan_clk`` in test modes)
    ``core_rst_n``               in           core reset, asynchronous
    ``cmd_valid``                in   core    one slot to read

@@ -501,17 +501,19 @@ From the last PHY beat of a chunk to its directory write, uncontended:
 step                                      cycles           ns
 ========================================  ===============  ========
 capture, pack and elastic write           3 ``ch_rclk``    30.0
-write pointer synchronizer                up to 3 core     21.4
+write pointer synchronizer                up to 4 core     28.6
 elastic read and read register            2 core           14.3
 CRC and verdict                           2 core           14.3
 report, boundary registers and tracker    3 core           21.4
 directory queue (D0)                      1 core           7.1
 directory D1 to D4                        4 core           28.6
-total                                                      137.1
+total                                                      144.3
 limit                                                      175.0
 ========================================  ===============  ========
 
-The margin of 38 ns is about five core cycles. The total is an estimate until
+The write pointer takes two stages after its synchronizer, since the channel
+state that it must trail is registered once more for its copies (see
+``vre_channel``). The margin of 31 ns is about four core cycles. The total is an estimate until
 the latency run measures it.
 
 Cells
@@ -529,8 +531,17 @@ total                79,000
 that brings the partition nearest 16,000 cells. The table keeps no field that
 can be computed, so the partition may come out smaller. If 96 entries still
 fall short, the planned size is corrected to the measured count, and the
-design is neither padded nor cut. All cell counts here are planned figures
-until the first synthesis counts them.
+design is neither padded nor cut.
+
+The flow's synthesis (``flow/synth.tcl``, slow corner, ABC buffers left out)
+counted the partition at 15,767 cells with 48 entries, 16,129 with 49, 17,360
+with 56 and 19,407 with 66, about 200 cells an entry. ``REORDER_DEPTH`` is
+therefore 49. With 49 entries in flight a channel covers 125 us of flash
+latency at 200 MB/s, against the 164 us that the plan assumed for 64. The top
+counts about 33,000 cells of its own, twice its planned 15,000, mostly in the
+directory queues and pipelines (about 10,900), the image tracker (7,800) and
+the arbiter's per-channel buffers (5,000). The total is about 97,500 against
+the planned 79,000. The top is not cut to reach its figure.
 
 Verification
 ------------

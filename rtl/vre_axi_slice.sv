@@ -12,42 +12,55 @@ module vre_axi_slice #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             main_valid_q;
-  logic [WIDTH-1:0] main_data_q;
-  logic             skid_valid_q;
-  logic [WIDTH-1:0] skid_data_q;
-  logic             main_load;
-  logic             skid_load;
+  logic [1:0][WIDTH-1:0] entry_data_q;
+  logic                  write_q;
+  logic                  read_q;
+  logic                  empty_q;
+  logic                  full_q;
+  logic                  push;
+  logic                  pop;
 
-  assign in_ready  = !skid_valid_q;
-  assign out_valid = main_valid_q;
-  assign out_data  = main_data_q;
+  // The entries stay put and a read pointer selects the output, so the
+  // ready input from the pin loads only the pointer and the fill flags, not
+  // every data flop.
+  assign in_ready  = !full_q;
+  assign out_valid = !empty_q;
+  assign out_data  = entry_data_q[read_q];
 
-  assign main_load = !main_valid_q || out_ready;
-  assign skid_load = in_valid && !skid_valid_q && !main_load;
+  assign push = in_valid && !full_q;
+  assign pop  = out_ready && !empty_q;
 
-  // MAIN STAGE
+  // ENTRIES
   // The data flops are reset as well, so the AXI outputs are low in reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      main_valid_q <= 1'b0;
-      main_data_q  <= '0;
-    end else if (main_load) begin
-      main_valid_q <= skid_valid_q || in_valid;
-      main_data_q  <= skid_valid_q ? skid_data_q : in_data;
+      entry_data_q <= '0;
+    end else if (push) begin
+      entry_data_q[write_q] <= in_data;
     end
   end
 
-  // SKID STAGE
+  // POINTERS AND FILL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_valid_q <= 1'b0;
-      skid_data_q  <= '0;
-    end else if (main_load) begin
-      skid_valid_q <= 1'b0;
-    end else if (skid_load) begin
-      skid_valid_q <= 1'b1;
-      skid_data_q  <= in_data;
+      write_q <= 1'b0;
+      read_q  <= 1'b0;
+      empty_q <= 1'b1;
+      full_q  <= 1'b0;
+    end else begin
+      if (push) begin
+        write_q <= !write_q;
+      end
+      if (pop) begin
+        read_q <= !read_q;
+      end
+      if (push && !pop) begin
+        empty_q <= 1'b0;
+        full_q  <= !empty_q;
+      end else if (pop && !push) begin
+        full_q  <= 1'b0;
+        empty_q <= !full_q;
+      end
     end
   end
 

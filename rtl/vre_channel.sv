@@ -1,6 +1,6 @@
 // Channel partition: PHY capture to checked chunks, reports and read requests.
 module vre_channel #(
-  parameter int REORDER_DEPTH = 66
+  parameter int REORDER_DEPTH = 49
 ) (
   input  logic        ch_rclk,
   input  logic        ch_rst_n,
@@ -9,7 +9,7 @@ module vre_channel #(
   input  logic        phy_start,
   output logic        req_valid,
   input  logic        req_ready,
-  output logic [31:0] req_addr,
+  output logic [31:9] req_addr,          // chunk aligned, bits 8:0 tied at the top
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        cmd_valid,

@@ -11,7 +11,7 @@ module vre_request_port (
 
   output logic        req_valid,
   input  logic        req_ready,
-  output logic [31:0] req_addr
+  output logic [31:9] req_addr
 );
 
   logic        skid_valid_q;
@@ -72,6 +72,6 @@ module vre_request_port (
   end
 
   assign req_valid = req_valid_q;
-  assign req_addr  = {req_chunk_addr_q, 9'd0};
+  assign req_addr  = req_chunk_addr_q;
 
 endmodule

@@ -164,7 +164,7 @@ module vre_top (
     .phy_start      (ch0_phy_start),
     .req_valid      (ch0_req_valid),
     .req_ready      (ch0_req_ready),
-    .req_addr       (ch0_req_addr),
+    .req_addr       (ch0_req_addr[31:9]),
     .core_clk       (core_clock),
     .core_rst_n     (core_rst_n),
     .cmd_valid      (cmd_valid[0]),
@@ -206,7 +206,7 @@ module vre_top (
     .phy_start      (ch1_phy_start),
     .req_valid      (ch1_req_valid),
     .req_ready      (ch1_req_ready),
-    .req_addr       (ch1_req_addr),
+    .req_addr       (ch1_req_addr[31:9]),
     .core_clk       (core_clock),
     .core_rst_n     (core_rst_n),
     .cmd_valid      (cmd_valid[1]),
@@ -248,7 +248,7 @@ module vre_top (
     .phy_start      (ch2_phy_start),
     .req_valid      (ch2_req_valid),
     .req_ready      (ch2_req_ready),
-    .req_addr       (ch2_req_addr),
+    .req_addr       (ch2_req_addr[31:9]),
     .core_clk       (core_clock),
     .core_rst_n     (core_rst_n),
     .cmd_valid      (cmd_valid[2]),
@@ -290,7 +290,7 @@ module vre_top (
     .phy_start      (ch3_phy_start),
     .req_valid      (ch3_req_valid),
     .req_ready      (ch3_req_ready),
-    .req_addr       (ch3_req_addr),
+    .req_addr       (ch3_req_addr[31:9]),
     .core_clk       (core_clock),
     .core_rst_n     (core_rst_n),
     .cmd_valid      (cmd_valid[3]),
@@ -609,5 +609,11 @@ module vre_top (
   assign m_axi_awcache = 4'b0011;
   assign m_axi_awprot  = 3'b000;
   assign m_axi_wstrb   = 8'hFF;
+
+  // Chunk aligned request addresses
+  assign ch0_req_addr[8:0] = 9'd0;
+  assign ch1_req_addr[8:0] = 9'd0;
+  assign ch2_req_addr[8:0] = 9'd0;
+  assign ch3_req_addr[8:0] = 9'd0;
 
 endmodule
