@@ -231,7 +231,9 @@ to read-only registers are ignored with OKAY.
    0x2000       DIR_WINDOW          core  R       8 KiB: entry ``e`` at 0x2000 + 8e (bits 31:0) and + 8e + 4 (bits 63:32)
    ===========  ==================  ====  ======  =============================================
 
-Counters are 16 bits wide in bits 15:0, stop at 0xFFFF and clear at START.
+Every register reads 0 after the reset of its domain, the directory window
+aside. Counters are 16 bits wide in bits 15:0, stop at 0xFFFF and clear at
+START.
 STATUS.ERROR is set by the first write response that is neither OKAY nor
 EXOKAY, and it clears at START together with AXI_ERROR_*.
 
