@@ -108,14 +108,14 @@ ci-flow: vre_channel-check-floorplan
 
 # Function of both levels, the partition through placement with its checks,
 # the early sign-off run of each level and the checks on their bad inputs.
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 12
 
 .PHONY: ci ci-function ci-early
 ci: ci-function ci-flow ci-early test-checks
 
 ci-function:
-	signoff run signoff/vre_channel.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_channel
-	signoff run signoff/vre_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_top
+	signoff run signoff/vre_channel.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_channel
+	signoff run signoff/vre_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_top
 
 ci-early: vre_channel-abstract vre_top-synth
 	signoff run signoff/vre_channel.toml --early $(call results,vre_channel)/3_4_place_resized.odb \

@@ -107,26 +107,24 @@ Core size
 
 The partition starts at 54% utilization, counted as standard-cell area after
 scan insertion plus macro area over the core area. From the synthesis of
-``vre_channel`` with ``REORDER_DEPTH`` = 66:
+``vre_channel`` with ``REORDER_DEPTH`` = 49, as the floorplan check counts it
+on the floorplan database (ABC buffers removed, tie cells added):
 
 ==============================================  ============
 item                                            area (um2)
 ==============================================  ============
-synthesized standard cells                      341,206
-less ABC buffers removed at the floorplan       -7,700
-tie cells, one for each flop without reset      +24,600
-scan growth, 3,878 flops at 63.50 - 48.99 um2   +56,290
+standard cells at the floorplan                 323,364
+scan growth, 14.5 um2 for each flop             +55,550
 SRAMs, 96,267 + 93,181                          189,447
-total                                           603,850
-core area at 54%                                1,118,240
+total                                           568,361
+core area at 54%                                1,052,520
 ==============================================  ============
 
 The core is 900.48 um wide (1,876 sites), which is the staging SRAM's
-784.48 um and two 58 um channels. Its height is then 1,241.8 um, rounded up
-to 329 rows of 3.78 um (1,243.62 um), so the core area is 1,119,850 um2. The
-die adds one site and two rows of margin on each side for the pins, which
-gives 911.04 x 1,258.74 um. The floorplan check measures 53.9% on the
-floorplan database.
+784.48 um and two 58 um channels. Its height is then 1,168.9 um, rounded up
+to 310 rows of 3.78 um (1,171.80 um), so the core area is 1,055,180 um2 and
+the start utilization 53.9%. The die adds one site and two rows of margin on
+each side for the pins, which gives 911.04 x 1,186.92 um.
 
 The table must be redone when the RTL changes its size.
 

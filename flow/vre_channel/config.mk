@@ -23,8 +23,8 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 # The core is 900 um wide for the staging SRAM and its two side channels, and
 # as tall as 54% utilization needs (derived in the flow notes). Its corner
 # sits on the site and row grid, one site and two rows in from the die.
-export CORE_AREA = 5.28 7.56 905.76 1251.18
-export DIE_AREA = 0 0 911.04 1258.74
+export CORE_AREA = 5.28 7.56 905.76 1179.36
+export DIE_AREA = 0 0 911.04 1186.92
 export MAKE_TRACKS = flow/tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export FOOTPRINT_TCL = flow/vre_channel/pins.tcl
