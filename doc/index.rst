@@ -12,8 +12,10 @@ partitions and a top.
   and behaviour, fully enough to verify the block from.
 * The `design review <design_review.rst>`_ lists the faults found in the plan,
   their fixes and the tests that cover them.
-* The `models <../model/>`_ are the Murphi models of the chunk protocol and the
-  directory pipeline, run by ``make model``.
-* The `constraints <../constraints/>`_ hold the SDC of each level by mode.
-* The `flow <../flow/>`_ holds the Tcl scripts of each level, from synthesis to
-  routing and ECOs.
+* The `models <models.rst>`_ note describes the Murphi models of the chunk
+  protocol and the directory pipeline, run by ``make model``.
+* The `constraints <constraints.rst>`_ note gives the clocks, modes, port
+  budgets and every timing exception of each level.
+* The `flow <flow.rst>`_ note gives the make targets, the stages and the
+  floorplan sizes.
+* The run records are in ``runs/``, with their table in ``runs/index.rst``.
