@@ -4,7 +4,8 @@ SHELL = /bin/bash
 NUM_CORES ?= 8
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SOURCES = $(sort $(wildcard rtl/*.sv))
+vre_top_SOURCES = $(sort $(wildcard rtl/*.sv))
+vre_channel_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vre_channel.json"))["files"]))')
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
   WORK_HOME=build/$(1) NUM_CORES=$(NUM_CORES) $(if $($(1)_SDC),SDC_FILE=$($(1)_SDC))
@@ -21,9 +22,10 @@ SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 vre_top_BLACKBOXES = vre_channel
 
-build/%/synth/synth.v: $(SOURCES) flow/synth.tcl
+.SECONDEXPANSION:
+build/%/synth/synth.v: $$($$*_SOURCES) flow/synth.tcl
 	mkdir -p $(@D)
-	DESIGN_NAME=$* SYNTH_DIR=$(@D) SYNTH_SOURCES="$(SOURCES)" \
+	DESIGN_NAME=$* SYNTH_DIR=$(@D) SYNTH_SOURCES="$($*_SOURCES)" \
 	SYNTH_PARAMS="$($*_PARAMS)" SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_PERIOD_PS=7143 PLATFORM_DIR=$(PLATFORM_DIR) \

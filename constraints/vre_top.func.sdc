@@ -85,7 +85,8 @@ set_output_delay {*}$cfg_outside -min 0.0 $axil_outputs
 
 # RESETS
 # core_rst_n is asserted asynchronously and released through
-# u_core_reset_sync and u_regs.u_core_state_sync, so it gets one core period
+# u_core_reset_sync, u_directory_reset_sync, u_arbiter_reset_sync,
+# u_write_reset_sync and u_regs.u_core_state_sync, so it gets one core period
 # to reach them and no hold check.
 set_max_delay 7.1428 -ignore_clock_latency -from [get_ports core_rst_n]
 # Asynchronous assertion: no hold relation to any clock.

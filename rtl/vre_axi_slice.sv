@@ -12,20 +12,38 @@ module vre_axi_slice #(
   output logic [WIDTH-1:0] out_data
 );
 
+  localparam int LANES = (WIDTH + 7) / 8;
+
   logic [1:0][WIDTH-1:0] entry_data_q;
   logic                  write_q;
-  logic                  read_q;
+  logic [LANES-1:0]      lane_read_q;
   logic                  empty_q;
   logic                  full_q;
   logic                  push;
   logic                  pop;
 
   // The entries stay put and a read pointer selects the output, so the
-  // ready input from the pin loads only the pointer and the fill flags, not
-  // every data flop.
+  // ready input from the pin loads only the pointers and the fill flags, not
+  // every data flop. Each lane of eight bits has its own copy of the read
+  // pointer, so that no select net fans out to the whole bus.
   assign in_ready  = !full_q;
   assign out_valid = !empty_q;
-  assign out_data  = entry_data_q[read_q];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int LOW  = 8 * lane;
+    localparam int HIGH = (8 * lane + 7 < WIDTH) ? 8 * lane + 7 : WIDTH - 1;
+
+    assign out_data[HIGH:LOW] = lane_read_q[lane] ? entry_data_q[1][HIGH:LOW] : entry_data_q[0][HIGH:LOW];
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_read_q[lane] <= 1'b0;
+      end else if (pop) begin
+        lane_read_q[lane] <= !lane_read_q[lane];
+      end
+    end
+  end
 
   assign push = in_valid && !full_q;
   assign pop  = out_ready && !empty_q;
@@ -44,15 +62,11 @@ module vre_axi_slice #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_q <= 1'b0;
-      read_q  <= 1'b0;
       empty_q <= 1'b1;
       full_q  <= 1'b0;
     end else begin
       if (push) begin
         write_q <= !write_q;
-      end
-      if (pop) begin
-        read_q <= !read_q;
       end
       if (push && !pop) begin
         empty_q <= 1'b0;

@@ -54,16 +54,41 @@ module vre_image_tracker (
     end
   end
 
+  // ARRIVAL REGISTERS
+  // The report registers stand beside each partition's pins, up to 1.4 mm
+  // from the entries, so a second stage beside the entries takes that wire.
+  // It adds one cycle to the directory latency.
+  logic [3:0]       arrival_valid_q;
+  logic [3:0][2:0]  arrival_tag_q;
+  logic [3:0][4:0]  arrival_stripe_q;
+  logic [3:0]       arrival_good_q;
+  logic [3:0][33:0] arrival_image_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_valid_q <= '0;
+    end else begin
+      arrival_valid_q <= report_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_tag_q    <= report_tag_q;
+    arrival_stripe_q <= report_stripe_q;
+    arrival_good_q   <= report_good_q;
+    arrival_image_q  <= report_image_q;
+  end
+
   // COMMON DECODE
   logic [3:0][31:0] stripe_bit;
   logic [3:0][3:0]  pair_differs;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      stripe_bit[n] = 32'd1 << report_stripe_q[n];
+      stripe_bit[n] = 32'd1 << arrival_stripe_q[n];
       for (int m = 0; m < 4; m++) begin
-        pair_differs[n][m] = report_good_q[n] && report_good_q[m]
-                          && report_image_q[n] != report_image_q[m];
+        pair_differs[n][m] = arrival_good_q[n] && arrival_good_q[m]
+                          && arrival_image_q[n] != arrival_image_q[m];
       end
     end
   end
@@ -96,7 +121,7 @@ module vre_image_tracker (
 
     always_comb begin
       for (int n = 0; n < 4; n++) begin
-        hit[n] = report_valid_q[n] && report_tag_q[n] == 3'(e);
+        hit[n] = arrival_valid_q[n] && arrival_tag_q[n] == 3'(e);
       end
     end
 
@@ -116,13 +141,13 @@ module vre_image_tracker (
       tear = 1'b0;
       for (int n = 0; n < 4; n++) begin
         if (hit[n]) begin
-          if (!report_good_q[n]) begin
+          if (!arrival_good_q[n]) begin
             tear = 1'b1;
           end
-          if (mask_q[{report_stripe_q[n], 2'(n)}]) begin
+          if (mask_q[{arrival_stripe_q[n], 2'(n)}]) begin
             tear = 1'b1;
           end
-          if (report_good_q[n] && first_q && report_image_q[n] != image_q) begin
+          if (arrival_good_q[n] && first_q && arrival_image_q[n] != image_q) begin
             tear = 1'b1;
           end
           for (int m = n + 1; m < 4; m++) begin
@@ -136,11 +161,11 @@ module vre_image_tracker (
 
     always_comb begin
       first_found = 1'b0;
-      first_image = report_image_q[0];
+      first_image = arrival_image_q[0];
       for (int n = 3; n >= 0; n--) begin
-        if (hit[n] && report_good_q[n]) begin
+        if (hit[n] && arrival_good_q[n]) begin
           first_found = 1'b1;
-          first_image = report_image_q[n];
+          first_image = arrival_image_q[n];
         end
       end
     end

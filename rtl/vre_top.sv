@@ -121,6 +121,34 @@ module vre_top (
     .rst_n_sync (core_reset_n)
   );
 
+  // The core reset is released by one synchronizer for each region of the
+  // band, so that no release net crosses the whole die. Each register is
+  // cleared by exactly one of them.
+  logic directory_reset_n;
+  logic arbiter_reset_n;
+  logic write_reset_n;
+
+  vre_reset_sync u_directory_reset_sync (
+    .clk        (core_clock),
+    .rst_n      (core_rst_n),
+    .test_mode  (scan_mode),
+    .rst_n_sync (directory_reset_n)
+  );
+
+  vre_reset_sync u_arbiter_reset_sync (
+    .clk        (core_clock),
+    .rst_n      (core_rst_n),
+    .test_mode  (scan_mode),
+    .rst_n_sync (arbiter_reset_n)
+  );
+
+  vre_reset_sync u_write_reset_sync (
+    .clk        (core_clock),
+    .rst_n      (core_rst_n),
+    .test_mode  (scan_mode),
+    .rst_n_sync (write_reset_n)
+  );
+
   vre_reset_sync u_cfg_reset_sync (
     .clk        (cfg_clock),
     .rst_n      (cfg_rst_n),
@@ -153,6 +181,28 @@ module vre_top (
   logic [31:0]            cfg_vault_base;
   logic [23:0]            cfg_gen_limit;
   logic [7:0]             cfg_timeout;
+  logic [3:0][31:0]       partition_vault_base;
+  logic [3:0][23:0]       partition_gen_limit;
+  logic [3:0][7:0]        partition_timeout;
+
+  // PARTITION CONFIGURATION REGISTERS
+  // One copy of the captured parameters stands beside each partition's pins.
+  // The parameters are captured at START and read by the partitions only
+  // after the directory clear, so the extra cycle is not seen.
+  for (genvar n = 0; n < 4; n++) begin : g_partition_cfg
+    (* keep *)
+    always_ff @(posedge core_clock or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        partition_vault_base[n] <= '0;
+        partition_gen_limit[n]  <= '0;
+        partition_timeout[n]    <= '0;
+      end else begin
+        partition_vault_base[n] <= cfg_vault_base;
+        partition_gen_limit[n]  <= cfg_gen_limit;
+        partition_timeout[n]    <= cfg_timeout;
+      end
+    end
+  end
 
   // CHANNEL PARTITIONS
 
@@ -184,9 +234,9 @@ module vre_top (
     .out_slot       (out_slot[0]),
     .out_chunk      (out_chunk[0]),
     .cfg_channel    (2'd0),
-    .cfg_vault_base (cfg_vault_base),
-    .cfg_gen_limit  (cfg_gen_limit),
-    .cfg_timeout    (cfg_timeout),
+    .cfg_vault_base (partition_vault_base[0]),
+    .cfg_gen_limit  (partition_gen_limit[0]),
+    .cfg_timeout    (partition_timeout[0]),
     .sts_idle       (sts_idle[0]),
     .sts_retry      (sts_retry[0]),
     .sts_bad        (sts_bad[0]),
@@ -226,9 +276,9 @@ module vre_top (
     .out_slot       (out_slot[1]),
     .out_chunk      (out_chunk[1]),
     .cfg_channel    (2'd1),
-    .cfg_vault_base (cfg_vault_base),
-    .cfg_gen_limit  (cfg_gen_limit),
-    .cfg_timeout    (cfg_timeout),
+    .cfg_vault_base (partition_vault_base[1]),
+    .cfg_gen_limit  (partition_gen_limit[1]),
+    .cfg_timeout    (partition_timeout[1]),
     .sts_idle       (sts_idle[1]),
     .sts_retry      (sts_retry[1]),
     .sts_bad        (sts_bad[1]),
@@ -268,9 +318,9 @@ module vre_top (
     .out_slot       (out_slot[2]),
     .out_chunk      (out_chunk[2]),
     .cfg_channel    (2'd2),
-    .cfg_vault_base (cfg_vault_base),
-    .cfg_gen_limit  (cfg_gen_limit),
-    .cfg_timeout    (cfg_timeout),
+    .cfg_vault_base (partition_vault_base[2]),
+    .cfg_gen_limit  (partition_gen_limit[2]),
+    .cfg_timeout    (partition_timeout[2]),
     .sts_idle       (sts_idle[2]),
     .sts_retry      (sts_retry[2]),
     .sts_bad        (sts_bad[2]),
@@ -310,9 +360,9 @@ module vre_top (
     .out_slot       (out_slot[3]),
     .out_chunk      (out_chunk[3]),
     .cfg_channel    (2'd3),
-    .cfg_vault_base (cfg_vault_base),
-    .cfg_gen_limit  (cfg_gen_limit),
-    .cfg_timeout    (cfg_timeout),
+    .cfg_vault_base (partition_vault_base[3]),
+    .cfg_gen_limit  (partition_gen_limit[3]),
+    .cfg_timeout    (partition_timeout[3]),
     .sts_idle       (sts_idle[3]),
     .sts_retry      (sts_retry[3]),
     .sts_bad        (sts_bad[3]),
@@ -505,7 +555,7 @@ module vre_top (
 
   vre_directory u_directory (
     .clk               (core_clock),
-    .rst_n             (core_reset_n),
+    .rst_n             (directory_reset_n),
     .counter_clear     (counter_clear),
     .update_valid      (update_valid),
     .update_ready      (update_ready),
@@ -545,7 +595,7 @@ module vre_top (
 
   vre_write_arbiter u_arbiter (
     .clk             (core_clock),
-    .rst_n           (core_reset_n),
+    .rst_n           (arbiter_reset_n),
     .clear           (counter_clear),
     .frame_base      (restore_frame_base),
     .dir_base        (restore_dir_base),
@@ -574,7 +624,7 @@ module vre_top (
   // AXI4 WRITE MASTER
   vre_axi_write u_axi_write (
     .clk             (core_clock),
-    .rst_n           (core_reset_n),
+    .rst_n           (write_reset_n),
     .clear           (counter_clear),
     .alloc_valid     (burst_valid),
     .alloc_address   (burst_address),

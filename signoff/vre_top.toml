@@ -48,7 +48,7 @@ output_ns = [0.0, 10.0]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "resets asserted asynchronously and released through u_core_reset_sync, u_cfg_reset_sync and, for the core reset state on the AXI4-Lite side, u_regs.u_core_state_sync"
+reason = "resets asserted asynchronously and released through u_core_reset_sync, u_directory_reset_sync, u_arbiter_reset_sync, u_write_reset_sync, u_cfg_reset_sync and, for the core reset state on the AXI4-Lite side, u_regs.u_core_state_sync"
 
 [[crossing]]
 scheme = "other"

@@ -46,7 +46,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = flow/connect_supplies.tcl
-export POST_RESIZE_TCL = flow/connect_supplies.tcl
+export POST_RESIZE_TCL = flow/vre_top/resize.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8

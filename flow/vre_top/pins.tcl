@@ -18,7 +18,13 @@ foreach n {0 1 2 3} {
     ch${n}_req_valid ch${n}_req_ready ch${n}_req_addr*]]
   foreach port $ports {
     set pin [string map [list ch_rclk$n ch_rclk ch${n}_rst_n ch_rst_n ch${n}_ ""] $port]
-    set x [partition_pin_x u_ch$n $pin]
+    if { [regexp {^req_addr\[([0-8])\]$} $pin -> bit] } {
+      # The partition drives only bits 31:9. The tied bits sit just west of
+      # bit 9, at the pin pitch.
+      set x [expr { [partition_pin_x u_ch$n {req_addr[9]}] - 1.92 - 0.96 * (8 - $bit) }]
+    } else {
+      set x [partition_pin_x u_ch$n $pin]
+    }
     place_pin -pin_name $port -layer Metal2 -location [list $x [expr { [$die yMin] / double($dbu) }]] \
       -pin_size {0.26 0.78} -force_to_die_boundary
   }
