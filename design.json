@@ -109,7 +109,8 @@
     "plusargs": [
       "+test=workload",
       "+test=errors",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=table"
     ]
   },
   "spec": "doc/interface.rst",

@@ -35,6 +35,7 @@ module vre_flash_model #(
   // REQUEST SIDE
   bit waiting = 0;
   logic [31:0] waiting_addr;
+  real offered_ns = 0.0;   // first cycle of the request now on the port
   int reset_cycles = 0;
   int waiting_returns;   // held, late and short returns left out, as they wait for others
 
@@ -73,6 +74,9 @@ module vre_flash_model #(
     end
     attempt = requests.exists(id) ? requests[id] : 0;
     requests[id] = attempt + 1;
+    request_ns[id].push_back(offered_ns);
+    if (attempt == 0)
+      first_requests[CHANNEL]++;
     kind = fault_plan.exists(id) && attempt < fault_plan[id].size() ? fault_plan[id][attempt] : FAULT_NONE;
     if (trace_channel == CHANNEL)
       $display("[%0t] ch%0d request slot %0d chunk %0d attempt %0d %s", $time, CHANNEL, slot, chunk, attempt, kind.name());
@@ -112,6 +116,8 @@ module vre_flash_model #(
         fail($sformatf("ch%0d_req_valid high during the channel reset", CHANNEL));
       if (waiting && !(req_valid && req_addr == waiting_addr) && !channel_in_reset[CHANNEL])
         fail($sformatf("ch%0d request %h withdrawn or changed before ready", CHANNEL, waiting_addr));
+      if (!waiting)
+        offered_ns = $realtime;
       waiting = 0;
       if (req_valid && req_ready) begin
         requests_taken[CHANNEL]++;

@@ -57,6 +57,8 @@ package vre_ref_pkg;
   fault_t fault_plan [int][$];
   int hold_group [int];
   int requests [int];            // requests seen per chunk id
+  real request_ns [int][$];      // first cycle on the port of every request, per chunk id
+  int first_requests [4];        // first requests seen per channel
   real last_beat_ns [int];       // capturing edge of beat 255, per chunk id
   int returns_sent [4];
   int requests_taken [4];
@@ -354,6 +356,7 @@ package vre_ref_pkg;
     fault_plan.delete();
     hold_group.delete();
     requests.delete();
+    request_ns.delete();
     last_beat_ns.delete();
     foreach (hold_open[group])
       hold_open[group] = 0;

@@ -551,6 +551,27 @@ module vre_tb;
     #200.0;
   endtask
 
+  // Every core register that a core reset clears, the directory window aside.
+  task automatic expect_core_cleared(string label);
+    expect_reg(STATUS, 0, {"STATUS ", label});
+    expect_reg(IMAGES_GOOD, 0, {"IMAGES_GOOD ", label});
+    expect_reg(IMAGES_TORN, 0, {"IMAGES_TORN ", label});
+    expect_reg(IMAGES_WRITTEN, 0, {"IMAGES_WRITTEN ", label});
+    expect_reg(IMAGES_DUPLICATE, 0, {"IMAGES_DUPLICATE ", label});
+    expect_reg(IMAGES_STALE, 0, {"IMAGES_STALE ", label});
+    expect_reg(AXI_ERRORS, 0, {"AXI_ERRORS ", label});
+    expect_reg(AXI_ERROR_ADDR, 0, {"AXI_ERROR_ADDR ", label});
+    expect_reg(AXI_ERROR_SLOT, 0, {"AXI_ERROR_SLOT ", label});
+    for (int channel = 0; channel < 4; channel++) begin
+      logic [15:0] base = 16'(16 * channel);
+      string name = $sformatf("CH%0d", channel);
+      expect_reg(CHANNEL_RETRIES + base, 0, {name, "_RETRIES ", label});
+      expect_reg(CHANNEL_BAD + base, 0, {name, "_BAD ", label});
+      expect_reg(CHANNEL_STRAYS + base, 0, {name, "_STRAYS ", label});
+      expect_reg(CHANNEL_OVERFLOWS + base, 0, {name, "_OVERFLOWS ", label});
+    end
+  endtask
+
   // Reset values, field widths, strobes, unused addresses and a write beside a read.
   task automatic test_registers();
     logic [31:0] data;
@@ -568,7 +589,7 @@ module vre_tb;
     expect_reg(STATUS, 0, "STATUS after reset");
     expect_reg(IMAGES_GOOD, 0, "IMAGES_GOOD after reset");
     expect_reg(AXI_ERRORS, 0, "AXI_ERRORS after reset");
-    expect_reg(CHANNEL_BAD + 16'h30, 0, "CH3_BAD after reset");
+    expect_core_cleared("after reset");
 
     // FIELD WIDTHS
     reg_write(VAULT_BASE, 32'hFFFF_FFFF);
@@ -653,6 +674,20 @@ module vre_tb;
     end
   endtask
 
+  // Once a write stall has filled staging, new first requests are held; re-issues may still go.
+  localparam real HOLD_SETTLE_NS = 40_000.0;
+
+  task automatic check_request_hold(real length_ns);
+    int seen [4];
+    for (int channel = 0; channel < 4; channel++)
+      seen[channel] = first_requests[channel];
+    #(length_ns);
+    for (int channel = 0; channel < 4; channel++)
+      if (first_requests[channel] != seen[channel])
+        fail($sformatf("ch%0d: %0d first requests while staging was full in a write stall", channel,
+                       first_requests[channel] - seen[channel]));
+  endtask
+
   // Sustained four-channel restore: random write back-pressure, CRC retries, a 180 us write
   // stall, and the two images of one segment merged back to back at the end.
   task automatic test_workload();
@@ -666,10 +701,10 @@ module vre_tb;
     wready_even = 1;
     awready_percent = 90;
     flash_queue_limit = 16;
-    gen_limit = 24'h00F000;
+    gen_limit = 24'hFFFFFF;
     for (int slot = first; slot <= first + 1; slot++) begin
       slot_segment[slot] = 12;
-      slot_generation[slot] = 24'h00ABCD;
+      slot_generation[slot] = 24'hFFFFFF;
     end
     plan(first, 37, FAULT_CRC);
     plan(first + 1, 10, FAULT_CRC);
@@ -677,7 +712,7 @@ module vre_tb;
     hold(first + 1, 125, 0);
     irq_enable_value = 3;
     reg_write(IRQ_ENABLE, 32'h3);
-    configure(32'h2000_0000, 32'h8000_0000, 32'h7000_0000, first, first + 1, 24'h00F000, 0);
+    configure(32'h2000_0000, 32'h8000_0000, 32'h7000_0000, first, first + 1, 24'hFFFFFF, 0);
     start_restore();
 
     // START and parameters for the next restore, written while busy
@@ -696,7 +731,8 @@ module vre_tb;
     report_throughput(32, chunk_accept_ns.size() - stall_at + 2, 790.0);
     $display("FIGURE power_from_ns %0.0f", chunk_accept_ns[32]);
     $display("FIGURE power_to_ns %0.0f", chunk_accept_ns[stall_at - 2]);
-    #180_000.0;
+    #(HOLD_SETTLE_NS);
+    check_request_hold(180_000.0 - HOLD_SETTLE_NS);
 
     wait_chunks(first, 127, 80.0);
     wait_chunks(first + 1, 127, 80.0);
@@ -862,6 +898,11 @@ module vre_tb;
     hold_last_b_ns = 3000.0;
     start_restore();
     #15_000.0;
+    begin
+      real deadline = $realtime + 20_000.0;
+      while (axi_error_bursts == 0 && $realtime < deadline)
+        #200.0;
+    end
     cfg_reset(200.0);
     expect_reg(VAULT_BASE, 0, "VAULT_BASE after a cfg reset");
     expect_reg(FRAME_BASE, 0, "FRAME_BASE after a cfg reset");
@@ -871,7 +912,7 @@ module vre_tb;
     expect_reg(GEN_LIMIT, 0, "GEN_LIMIT after a cfg reset");
     expect_reg(TIMEOUT, 0, "TIMEOUT after a cfg reset");
     expect_reg(IRQ_ENABLE, 0, "IRQ_ENABLE after a cfg reset");
-    // The SLVERR burst of chunk 9 has been answered by now
+    // The SLVERR burst of chunk 9 was answered before the cfg reset
     expect_reg(STATUS, 32'h5, "STATUS after a cfg reset during a restore");
     irq_enable_value = 3;
     reg_write(IRQ_ENABLE, 32'h3);
@@ -980,6 +1021,11 @@ module vre_tb;
       fail($sformatf("AXI_ERROR_SLOT %h of a directory burst", data));
     error_response.delete();
 
+    // Error record and counters cleared by a core reset
+    core_reset(40.0);
+    #200.0;
+    expect_core_cleared("after a core reset that followed a failing burst");
+
     // Minimum-length core reset swept over a core-side access
     for (int offset = 0; offset < 8; offset++) begin
       bit reading = offset % 3 != 2;
@@ -1020,6 +1066,107 @@ module vre_tb;
     start_restore();
     wait_done(100.0, 1000.0);
     check_restore("after all resets");
+
+    // TIMEOUT TIMING
+    check_timeout(2, 2.0 * 2.0 * TICK_NS + 3000.0, 2);
+    check_timeout(8'h81, 20_000.0, 1);
+  endtask
+
+  // TIMEOUT TIMING
+  localparam real TICK_NS = 1024.0 * 7.1428;
+
+  // Requests of a chunk never returned: the first, then one re-issue per timeout. Timers run
+  // in whole ticks, so a timeout lands between TIMEOUT - 1 and TIMEOUT + 1 ticks after the issue.
+  // The slack covers the time that a request can wait behind others before it reaches the port.
+  task automatic expect_reissue(int id, int count, int timeout_ticks, real slack_ns, string label);
+    real interval;
+    if (!requests.exists(id) || requests[id] != count) begin
+      fail($sformatf("%s: slot %0d chunk %0d requested %0d times, expected %0d", label, id / 128, id % 128,
+                     requests.exists(id) ? requests[id] : 0, count));
+      return;
+    end
+    for (int index = 1; index < count; index++) begin
+      interval = request_ns[id][index] - request_ns[id][index - 1];
+      if (interval < TICK_NS * real'(timeout_ticks - 1) - slack_ns
+          || interval > TICK_NS * real'(timeout_ticks + 1) + slack_ns)
+        fail($sformatf("%s: slot %0d chunk %0d re-issued %0.0f ns after its request, TIMEOUT %0d", label,
+                       id / 128, id % 128, interval, timeout_ticks));
+    end
+  endtask
+
+  // One lost chunk on each channel, the restore ended by a core reset once the timeouts are seen.
+  task automatic check_timeout(int timeout_ticks, real watch_ns, int count);
+    int slot = 12'h2C0;
+    clear_content();
+    define_slots(slot, slot, 500);
+    for (int chunk = 0; chunk < 4; chunk++)
+      plan(slot, chunk, FAULT_DROP, FAULT_DROP);
+    configure(32'h0C00_0000, 32'h0D00_0000, 32'h0E00_0000, slot, slot, 24'hFFFFFF, timeout_ticks);
+    start_restore();
+    #(watch_ns);
+    for (int chunk = 0; chunk < 4; chunk++)
+      expect_reissue(chunk_id(slot, chunk), count, timeout_ticks, 1500.0,
+                     $sformatf("TIMEOUT %0d", timeout_ticks));
+    core_reset(40.0);
+    #200.0;
+    expect_reg(STATUS, 0, "STATUS after a core reset that ended a restore");
+  endtask
+
+  // Every reorder entry of every channel in use, with lost, late, failed and duplicated returns.
+  // The first slot loses every chunk twice, so the next slot's chunks take the high entries
+  // while its chunks wait out two timeouts.
+  task automatic test_table();
+    int first = 12'h300;
+    int timeout_ticks = 5;
+    fault_t kinds [8][2] = '{'{FAULT_DROP, FAULT_NONE}, '{FAULT_DROP, FAULT_NONE}, '{FAULT_LATE_BAD, FAULT_NONE},
+                             '{FAULT_CRC, FAULT_NONE}, '{FAULT_DUP_BACK, FAULT_NONE}, '{FAULT_DROP, FAULT_DROP},
+                             '{FAULT_NONE, FAULT_NONE}, '{FAULT_CRC, FAULT_DROP}};
+    flash_queue_limit = 4;
+    gen_limit = 24'hFFFFFF;
+    define_slots(first, first + 2, 400);
+    for (int chunk = 0; chunk < 128; chunk++) begin
+      int pick_b = int'(mix(64'(chunk) + 64'h51) % 8);
+      int pick_c = int'(mix(64'(chunk) + 64'h77) % 16);
+      plan(first, chunk, FAULT_DROP, FAULT_DROP);
+      plan(first + 1, chunk, kinds[pick_b][0], kinds[pick_b][1]);
+      if (pick_c < 8)
+        plan(first + 2, chunk, kinds[pick_c][0], kinds[pick_c][1]);
+      else if (pick_c < 13)
+        plan(first + 2, chunk, FAULT_DROP, FAULT_DROP);
+    end
+    configure(32'h1400_0000, 32'h2400_0000, 32'h3400_0000, first, first + 2, 24'hFFFFFF, timeout_ticks);
+    start_restore();
+    wait_done(400.0, 5000.0);
+    check_restore("table");
+
+    // Requests per chunk, and the re-issue after each lost return
+    for (int slot = first; slot <= first + 2; slot++)
+      for (int chunk = 0; chunk < 128; chunk++) begin
+        int id = chunk_id(slot, chunk);
+        int count = 1;
+        if (fault_plan.exists(id) && fault_fails(fault_plan[id][0]))
+          count = 2;
+        if (fault_plan.exists(id) && fault_plan[id][0] == FAULT_DROP)
+          expect_reissue(id, count, timeout_ticks, 15_000.0, "table");
+        else if (!requests.exists(id) || requests[id] != count)
+          fail($sformatf("table: slot %0d chunk %0d requested %0d times, expected %0d", slot, chunk,
+                         requests.exists(id) ? requests[id] : 0, count));
+      end
+
+    // REQUEST HOLD
+    // A write stall early in a restore, while most first requests are still to go
+    clear_content();
+    flash_queue_limit = 8;
+    define_slots(first + 3, first + 3, 600);
+    configure(32'h1400_0000, 32'h2400_0000, 32'h3400_0000, first + 3, first + 3, 24'hFFFFFF, 0);
+    start_restore();
+    #8000.0;
+    stall_from_ns = $realtime;
+    stall_to_ns = $realtime + 50_000.0;
+    #(HOLD_SETTLE_NS / 2.0);
+    check_request_hold(50_000.0 - HOLD_SETTLE_NS / 2.0);
+    wait_done(200.0, 5000.0);
+    check_restore("write stall", 0);
   endtask
 
   task automatic run_test(string name);
@@ -1032,6 +1179,7 @@ module vre_tb;
       "workload": test_workload();
       "errors":   test_errors();
       "resets":   test_resets();
+      "table":    test_table();
       default:    fail({"unknown test ", name});
     endcase
     #1000.0;
