@@ -567,7 +567,7 @@ specification, independently of the RTL. It tests each partition where it
 stands. The sign-off command takes at most twelve runs, which must finish
 within 40 s together.
 
-The bench has three runs, since the design simulates at about 27 us of
+The bench has four runs, since the design simulates at about 27 us of
 core time a second and each run must cover many cases.
 
 =================================  ==================================================
@@ -594,7 +594,12 @@ run                                checks
                                    of a window read and a core-side access, an
                                    uncontended image that prints ``FIGURE
                                    dir_latency_ns``, write errors and DONE after the
-                                   last response (DR-7)
+                                   last response (DR-7); every register's reset value
+                                   and the timeout timing
+``+test=table``                    every table entry in use, with lost, late,
+                                   failing and duplicate returns, the request count
+                                   and re-issue time of each chunk, and no first
+                                   request while staging is full
 =================================  ==================================================
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for

@@ -34,7 +34,9 @@ export LOAD_ADDITIONAL_FILES = 0
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = flow/rows.tcl
 export PDN_TCL = flow/vre_top/pdn.tcl
-export PARTITION_SPACING = 40
+# 83 sites, the widest site multiple within the 40 um channel limit, so that
+# no channel is widened by snapping to the site grid.
+export PARTITION_SPACING = 39.84
 export PARTITION_SOUTH_GAP = 30.24
 export DIRECTORY_NORTH_GAP = 20
 export SRAM_KEEP_OUT = 5

@@ -19,18 +19,18 @@ mutants and early checks.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, slow corner | 7.1428 ns, slack >= 0 | partition WNS -1.547 ns at placement (ideal clocks, estimated parasitics) | P3, 1237127 |
-| | | top WNS -8.793 ns at placement (estimate, on the partition's abstract) | T1, 7f4c54a |
-| sustained restore rate | >= 800 MB/s | 793.8 MB/s (`FIGURE restore_mbps`, one CRC re-read in the window) | bench `+test=workload`, 0fbf080 |
-| last chunk word to directory write | <= 175 ns | 152.1 ns (RTL simulation) | bench `+test=resets`, 0fbf080 |
+| | | top WNS -6.275 ns after one timing repair at placement (estimate, on the unclocked partition's abstract) | T2, a working tree between 1237127 and the next commit (runs/index.rst) |
+| sustained restore rate | >= 800 MB/s | 793.8 MB/s (`FIGURE restore_mbps`, one CRC re-read in the window) | bench `+test=workload`, aaf1545 |
+| last chunk word to directory write | <= 175 ns | 160.1 ns (RTL simulation) | bench `+test=resets`, aaf1545 |
 | partition cells | about 16,000 | 16,129 (synthesis, `REORDER_DEPTH` 49) | flow synthesis, d7240eb |
 | top cells of its own | about 15,000 | about 33,000 (synthesis, ABC buffers left out) | flow synthesis, 7f4c54a |
 | partition start utilization | 54% | 53.9% | P3, 1237127 |
-| routing channels between partitions | <= 40 um | 40.32, 39.84, 39.84 um | T1, 7f4c54a |
+| routing channels between partitions | <= 40 um | 39.84, 39.84, 39.84 um (floorplan) | top floorplan, commit after aaf1545 |
 | Gray buses, datapath and spread | <= 7.14 ns, <= 2.0 ns | 0.34 ns and 0.09 ns at placement (ideal clocks, estimate) | `scripts/gray_bus_report.tcl`, bad5617 |
 | clock insertion and skew | core <= 5.1 / 0.7 ns, ch_rclk <= 2.7 / 0.6 ns | not built yet | |
 | static IR drop | 1.0% partition, 2.0% top | not analysed yet | |
-| bench runs | pass | 3 of 3 pass at both levels (24.5 s) | 0fbf080, again on a clean clone of b7009db |
-| mutants | 26 of 30, 14 of 20 | top: 20 of 30 all, control passed (tree of 0fbf080, `REORDER_DEPTH` 66) | 0fbf080 |
+| bench runs | pass | 4 of 4 pass at both levels | CI dry run on a clean clone, aaf1545 |
+| mutants | 26 of 30, 14 of 20 | partition 21 of 30 and 15 of 20, top 24 of 30 and 18 of 20 | CI dry run on a clean clone, aaf1545 |
 
 ## What is closed and what is open
 
@@ -40,7 +40,7 @@ Closed:
 - Two Murphi models (`make model`): the chunk protocol and the directory
   pipeline as the RTL implements it. Both pass.
 - The RTL of both levels, and the self-checking testbench written from the
-  specification. All three runs pass under `signoff` at both levels.
+  specification. All four runs pass under `signoff` at both levels.
 - SDC for the `func` and `scan` modes of both levels. The early sign-off run
   reaches SIGNOFF PARTIAL with no failing item at both levels.
 - The flow through global placement at both levels, on designed floorplans,
@@ -54,8 +54,7 @@ Open (each stands in `signoff/pending` or below):
   800 MB/s, and each CRC re-read in the measured window costs one chunk time
   of a link, so the figure stays below 800 whenever the window holds a retry.
 - The top's own cell count is about twice its plan.
-- The channel between partitions 0 and 1 is 40.32 um, 0.32 um over.
-- Mutants survive at the top (20 of 30 caught).
+- Mutants survive at both levels (21 and 24 of 30 caught, 26 needed).
 - Scan insertion, clock trees, routing, GDS, IR drop, flat timing and the full
   `signoff run` have not been done.
 - The locked partition limits time `phy_*` against the mean clock arrival,
