@@ -25,7 +25,7 @@ mutants and early checks.
 | partition cells | about 16,000 | 16,129 (synthesis, `REORDER_DEPTH` 49) | flow synthesis, d7240eb |
 | top cells of its own | about 15,000 | about 33,000 (synthesis, ABC buffers left out) | flow synthesis, 7f4c54a |
 | partition start utilization | 54% | 53.9% | P3, 1237127 |
-| routing channels between partitions | <= 40 um | 39.84, 39.84, 39.84 um (floorplan) | top floorplan, commit after aaf1545 |
+| routing channels between partitions | <= 40 um | 39.84, 39.84, 39.84 um (floorplan) | top floorplan, aa796e5 |
 | Gray buses, datapath and spread | <= 7.14 ns, <= 2.0 ns | 0.34 ns and 0.09 ns at placement (ideal clocks, estimate) | `scripts/gray_bus_report.tcl`, bad5617 |
 | clock insertion and skew | core <= 5.1 / 0.7 ns, ch_rclk <= 2.7 / 0.6 ns | not built yet | |
 | static IR drop | 1.0% partition, 2.0% top | not analysed yet | |
