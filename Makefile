@@ -32,6 +32,17 @@ build/%/synth/synth.v: $$($$*_SOURCES) flow/synth.tcl
 	yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 	cat $(@D)/synth_cells.txt
 
+# SCAN REPLACEMENT
+# Flops become scan flops on the synthesized netlist, ahead of the flow.
+SCAN_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+vre_top_SCAN_LEFS = $(call results,vre_channel)/vre_channel.lef
+
+build/%/synth/scan.v: build/%/synth/synth.v flow/scan_replace.tcl $$($$*_SCAN_LEFS)
+	DESIGN_NAME=$* TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SCAN_LEFS="$(SCAN_LEFS) $($*_SCAN_LEFS)" \
+	SYNTH_NETLIST=$< SCAN_NETLIST=$@ openroad -no_init -exit flow/scan_replace.tcl > $(@D)/scan_replace.log
+	grep "^scan_replace:" $(@D)/scan_replace.log
+
 # FLOW STAGES
 # The installed flow's own dependencies rerun synthesis on every call when the
 # netlist comes from outside, so its steps are called by their do- targets
@@ -43,22 +54,45 @@ FLOW_SCRIPTS = flow/util.tcl flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl
 PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
 
 define LEVEL_STAGES
-$(1)_SDC ?= constraints/$(1).func.sdc
+$(1)_SDC ?= constraints/$(1).flow.sdc
 
-$$($(1)_RESULTS)/1_synth.odb: build/$(1)/synth/synth.v flow/$(1)/config.mk $$($(1)_SDC)
+$$($(1)_RESULTS)/1_synth.odb: build/$(1)/synth/scan.v flow/$(1)/config.mk $$($(1)_SDC) constraints/$(1).func.sdc
 	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
 
-$$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/connect_supplies.tcl
+$$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/connect_supplies.tcl \
+    flow/scan_stitch.tcl flow/resize.tcl
 	$$(call orfs,$(1)) $(PLACE_STEPS)
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_4_place_resized.odb
+	$$(call orfs,$(1)) do-3_5_place_dp do-3_place do-3_place.sdc
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/cts_repair.tcl
+	$$(call orfs,$(1)) do-cts
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb flow/fastroute.tcl $$(wildcard flow/$(1)/antenna.tcl)
+	$$(call orfs,$(1)) do-5_1_grt
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+	$$(call orfs,$(1)) do-finish
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	$$(call orfs,$(1)) do-gds
 
 $$($(1)_RESULTS)/placed_checks.txt: $$($(1)_RESULTS)/3_4_place_resized.odb flow/check_placed.tcl
 	$$(call orfs,$(1)) run RUN_SCRIPT=flow/check_placed.tcl RUN_LOG_NAME_STEM=3_9_placed_checks
 	cp build/$(1)/logs/ihp-sg13g2/$(1)/base/3_9_placed_checks.log $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
 $(1)-synth: $$($(1)_RESULTS)/1_synth.odb
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place: $$($(1)_RESULTS)/placed_checks.txt
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
+$(1)-route: $$($(1)_RESULTS)/5_route.odb
+$(1)-final: $$($(1)_RESULTS)/6_final.gds
 endef
 $(foreach level,vre_channel vre_top,$(eval $(call LEVEL_STAGES,$(level))))
 

@@ -48,13 +48,27 @@ set_output_delay {*}$core_outside -max 3.5 $request_outputs
 set_output_delay {*}$core_outside -min 0.0 $request_outputs
 
 set core_inputs [get_ports {cmd_valid cmd_slot[*] cmd_tag[*] out_ready cfg_channel[*]
-  cfg_vault_base[*] cfg_gen_limit[*] cfg_timeout[*] scan_in[*]}]
+  cfg_vault_base[*] cfg_gen_limit[*] cfg_timeout[*]}]
 set core_outputs [get_ports {cmd_ready rpt_* out_valid out_data[*] out_last out_slot[*]
-  out_chunk[*] sts_* scan_out[*]}]
+  out_chunk[*] sts_*}]
 set_input_delay {*}$core_outside -max 3.57 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set_output_delay {*}$core_outside -max 3.57 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# SCAN PORTS
+# The chains carry nothing in functional mode, but their ends are timed so
+# that no endpoint is left open. Chain 0 holds the ch_rclk registers and
+# chain 1 the core_clk ones, so each end is timed on its chain's clock.
+set ch_outside [at_mean_arrival ch_rclk]
+set_input_delay {*}$ch_outside -max 3.57 [get_ports {scan_in[0]}]
+set_input_delay {*}$ch_outside -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$ch_outside -max 3.57 [get_ports {scan_out[0]}]
+set_output_delay {*}$ch_outside -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay {*}$core_outside -max 3.57 [get_ports {scan_in[1]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay {*}$core_outside -max 3.57 [get_ports {scan_out[1]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[1]}]
 
 # FINDING REGISTERS
 # Synthesis numbers register cells, so they are found by the nets that their

@@ -61,15 +61,24 @@ set_output_delay {*}$core_outside -max 3.6 $axi_outputs
 set_output_delay {*}$core_outside -min 0.0 $axi_outputs
 
 # SCAN PORTS
-# The chains carry nothing in functional mode. They are timed against
-# core_clk so that no endpoint is left open. 1.0 ns at the pins and 2.5 ns of
-# wire across the die fit the partitions' 3.57 ns.
-set scan_inputs [get_ports scan_in[*]]
-set scan_outputs [get_ports scan_out[*]]
+# The chains carry nothing in functional mode, but their ends are timed so
+# that no endpoint is left open, each on the functional clock of its chain:
+# ch_rclkN for the first chain of partition N, cfg_clk for chain 11 and
+# core_clk for the rest. 1.0 ns at the pins and 2.5 ns of wire across the
+# die fit the partitions' 3.57 ns.
+set scan_inputs [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set scan_outputs [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay {*}$core_outside -max 1.0 $scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_inputs
 set_output_delay {*}$core_outside -max 1.0 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+foreach channel {0 1 2 3} {
+  set chain [expr { 2 * $channel }]
+  set_input_delay -clock ch_rclk$channel -max 1.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay -clock ch_rclk$channel -min 0.0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay -clock ch_rclk$channel -max 1.0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay -clock ch_rclk$channel -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
 
 # AXI4-LITE PORTS
 set cfg_outside [at_mean_arrival cfg_clk]
@@ -82,6 +91,12 @@ set_input_delay {*}$cfg_outside -max 7.0 $axil_inputs
 set_input_delay {*}$cfg_outside -min 0.0 $axil_inputs
 set_output_delay {*}$cfg_outside -max 7.0 $axil_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $axil_outputs
+
+# The top's cfg_clk registers form scan chain 11, whose ends are timed here.
+set_input_delay {*}$cfg_outside -max 1.0 [get_ports {scan_in[11]}]
+set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay {*}$cfg_outside -max 1.0 [get_ports {scan_out[11]}]
+set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[11]}]
 
 # RESETS
 # core_rst_n is asserted asynchronously and released through

@@ -135,7 +135,7 @@ module vre_chunk_out (
   logic [11:0] out_slot_q;
   logic [6:0]  out_chunk_q;
   logic        skid_valid_q;
-  logic        skid_select_q;
+  logic [4:0]  skid_select;                  // four data lanes and the control
   logic [63:0] skid_data_q;
   logic [1:0]  skid_flags_q;
   logic [11:0] skid_slot_q;
@@ -150,21 +150,34 @@ module vre_chunk_out (
   assign head_flags = fifo_flags_q[fifo_head_q];
   assign fifo_pop   = (fifo_count_q != 3'd0) & ~skid_valid_q;
   assign out_free   = ~out_valid_q | out_ready;
-  assign next_data  = skid_select_q ? skid_data_q : fifo_data_q[fifo_head_q];
-  assign next_flags = skid_select_q ? skid_flags_q : head_flags[1:0];
-  assign next_slot  = skid_select_q ? skid_slot_q : meta_slot_q[head_flags[2]];
-  assign next_chunk = skid_select_q ? skid_chunk_q : meta_chunk_q[head_flags[2]];
+  assign next_flags = skid_select[4] ? skid_flags_q : head_flags[1:0];
+  assign next_slot  = skid_select[4] ? skid_slot_q : meta_slot_q[head_flags[2]];
+  assign next_chunk = skid_select[4] ? skid_chunk_q : meta_chunk_q[head_flags[2]];
 
-  // A copy of the skid flag steers the wide data select, apart from the control.
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      skid_select_q <= 1'b0;
-    end else if (out_free) begin
-      skid_select_q <= 1'b0;
-    end else if (fifo_pop) begin
-      skid_select_q <= 1'b1;
+  // SKID SELECT COPIES
+  // The skid flag is kept in one copy for each 16-bit lane of data and one for
+  // the control, so that no copy steers more than 21 select inputs. The keep
+  // attribute stops synthesis from merging the copies.
+  for (genvar lane = 0; lane < 5; lane++) begin : g_skid_select
+    logic select_q;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select_q <= 1'b0;
+      end else if (out_free) begin
+        select_q <= 1'b0;
+      end else if (fifo_pop) begin
+        select_q <= 1'b1;
+      end
     end
+
+    assign skid_select[lane] = select_q;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_next_data
+    assign next_data[16*lane +: 16] = skid_select[lane] ? skid_data_q[16*lane +: 16]
+                                                        : fifo_data_q[fifo_head_q][16*lane +: 16];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -2,8 +2,11 @@ export DESIGN_NAME = vre_channel
 export PLATFORM = ihp-sg13g2
 
 # SYNTHESIS
-export SYNTH_NETLIST_FILES = build/vre_channel/synth/synth.v
-export SDC_FILE ?= constraints/vre_channel.func.sdc
+export SYNTH_NETLIST_FILES = build/vre_channel/synth/scan.v
+# The flow's constraints are the functional ones with scan enable free, so
+# that shift paths get hold repair. FLOW_SDC names them again after the tree.
+export FLOW_SDC = constraints/vre_channel.flow.sdc
+export SDC_FILE ?= $(FLOW_SDC)
 export REMOVE_ABC_BUFFERS = 1
 
 # LIBRARIES AND MACROS
@@ -37,22 +40,31 @@ export SOUTH_BAND = 110
 export NORTH_BAND = 40
 export SRAM_KEEP_OUT = 10
 
+# SCAN
+# Registers become scan flops ahead of the flow (flow/scan_replace.tcl) and
+# are stitched once global placement has given them places.
+export SCAN_CHAINS = 0:ch_rclk 1:core_clk
+export SCAN_BAND_UM = 20
+
 # PLACEMENT
-# Scan replaces flops after placement, so the timing-driven placer would
-# size against a netlist that is about to change.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = flow/connect_supplies.tcl
-export POST_RESIZE_TCL = flow/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_RESIZE_TCL = flow/resize.tcl
 
 # CLOCK TREE
-# The library's fanout limit of 8 binds the tree too.
+# The library's fanout limit of 8 binds the tree too. Repair waits for the
+# constraints to be read again on the built tree (flow/cts_repair.tcl).
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.05
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

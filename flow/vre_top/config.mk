@@ -2,8 +2,11 @@ export DESIGN_NAME = vre_top
 export PLATFORM = ihp-sg13g2
 
 # SYNTHESIS
-export SYNTH_NETLIST_FILES = build/vre_top/synth/synth.v
-export SDC_FILE ?= constraints/vre_top.func.sdc
+export SYNTH_NETLIST_FILES = build/vre_top/synth/scan.v
+# The flow's constraints are the functional ones with scan enable free, so
+# that shift paths get hold repair. FLOW_SDC names them again after the tree.
+export FLOW_SDC = constraints/vre_top.flow.sdc
+export SDC_FILE ?= $(FLOW_SDC)
 export REMOVE_ABC_BUFFERS = 1
 
 # LIBRARIES AND MACROS
@@ -42,21 +45,35 @@ export DIRECTORY_NORTH_GAP = 20
 export SRAM_KEEP_OUT = 5
 export PARTITION_KEEP_OUT = 5
 
+# SCAN
+# Registers become scan flops ahead of the flow (flow/scan_replace.tcl) and
+# are stitched once global placement has given them places. Chains 0 to 7
+# pass through the partitions as the RTL connects them.
+export SCAN_CHAINS = 8:core_clk 9:core_clk 10:core_clk 11:cfg_clk
+export SCAN_BAND_UM = 20
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = flow/connect_supplies.tcl
-export POST_RESIZE_TCL = flow/vre_top/resize.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_RESIZE_TCL = flow/resize.tcl
 
 # CLOCK TREE
+# The library's fanout limit of 8 binds the tree too. Repair waits for the
+# constraints to be read again on the built tree (flow/cts_repair.tcl).
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.05
 
 # ROUTING
 # Signals stay on Metal1 to Metal5 as in the partitions, and TopMetal2
 # carries only the grid.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = flow/vre_top/antenna.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

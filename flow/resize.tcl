@@ -1,8 +1,8 @@
-# TIMING REPAIR
+# TIMING REPAIR AT PLACEMENT
 # The netlist reaches placement without the ABC buffers, and repair_design
 # rebuilds every large fanout as a chain of sg13g2_buf_1, sized for slew and
 # not for delay. Slack read from that netlist is set by those chains rather
-# than by the design, so the placed top is judged after one setup repair on
+# than by the design, so the placed block is judged after one setup repair on
 # the same estimated parasitics. The slack before it is logged as well.
 report_worst_slack -max -digits 3
 report_tns -digits 3
