@@ -102,10 +102,10 @@ $(vre_channel_RESULTS)/2_floorplan.odb: $(vre_channel_RESULTS)/1_synth.odb $(wil
 # ABSTRACTS
 # Each corner's timing view is written in a session of its own, since with
 # both corners loaded the fast view takes the slow clock-to-output.
-ABSTRACT_SOURCE = 3_4_place_resized
+ABSTRACT_SOURCE ?= 6_final
 PARTITION_VIEWS = $(addprefix $(vre_channel_RESULTS)/,vre_channel.lef vre_channel_slow.lib vre_channel_fast.lib)
 
-$(PARTITION_VIEWS) &: $(vre_channel_RESULTS)/3_4_place_resized.odb
+$(PARTITION_VIEWS) &: $(vre_channel_RESULTS)/$(ABSTRACT_SOURCE).odb
 	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow
 	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast
 	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=

@@ -147,7 +147,8 @@ proc check_pin_groups { item edge groups } {
 # UTILIZATION
 # Counted at the start, on the floorplan database, as standard-cell area after
 # scan insertion plus macro area over the core area. Each flop that is not
-# yet a scan flop counts at its scan twin's area.
+# yet a scan flop counts at its scan twin's area, except the synchronizer
+# stages, which are never replaced.
 proc area_figures { chip_block } {
   set dbu [[$chip_block getTech] getDbUnitsPerMicron]
   set cell_area 0.0
@@ -167,6 +168,11 @@ proc area_figures { chip_block } {
     if { [regexp {^sg13g2_sdf} $name] } {
       incr scan_flops
     } elseif { [regexp {^sg13g2_(dfrbpq?)_(\d)$} $name -> kind drive] } {
+      # Synchronizer stages stay plain flops on purpose.
+      set q_net [[$inst findITerm Q] getNet]
+      if { $q_net != "NULL" && [regexp {sync_stage[0-9]+_q|reset_stage[0-9]+_q} [$q_net getName]] } {
+        continue
+      }
       incr plain_flops
       set twin [[$master getLib] findMaster sg13g2_s${kind}_$drive]
       if { $twin != "NULL" } {
@@ -303,8 +309,9 @@ if { $level == "vre_channel" } {
     set north [um [expr { [$core yMax] - [$s yMax] }]]
     set west [um [expr { [$s xMin] - [$core xMin] }]]
     set east [um [expr { [$core xMax] - [$s xMax] }]]
-    report_item staging_position [expr { $north <= 60 && min($west, $east) >= 50 }] \
-      [format "staging SRAM %.1f um below the north edge, side channels %.1f and %.1f um (about 58)" $north $west $east]
+    report_item staging_position [expr { $north >= 90 && $north <= 120 && min($west, $east) >= 100 }] \
+      [format "staging SRAM %.1f um below the north edge, planned about 100, side channels %.1f and %.1f um (about 108)" \
+        $north $west $east]
   }
   check_pin_groups south_pins south {{ch_rclk ch_rst_n phy_*} {req_*}}
   check_pin_groups north_pins north {{scan_* cmd_* rpt_* core_rst_n core_clk out_* sts_* cfg_*}}

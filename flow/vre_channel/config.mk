@@ -23,11 +23,12 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 
 # FLOORPLAN
-# The core is 900 um wide for the staging SRAM and its two side channels, and
-# as tall as 54% utilization needs (derived in the flow notes). Its corner
-# sits on the site and row grid, one site and two rows in from the die.
-export CORE_AREA = 5.28 7.56 905.76 1179.36
-export DIE_AREA = 0 0 911.04 1186.92
+# The core is 1,000 um wide so that the staging SRAM leaves a 108 um channel
+# on each side for the nets of the north pins, and as tall as 54%
+# utilization needs (derived in the flow notes). Its corner sits on the site
+# and row grid, one site and two rows in from the die.
+export CORE_AREA = 5.28 7.56 1005.12 1062.18
+export DIE_AREA = 0 0 1010.40 1069.74
 export MAKE_TRACKS = flow/tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export FOOTPRINT_TCL = flow/vre_channel/pins.tcl
@@ -37,7 +38,10 @@ export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = flow/rows.tcl
 export PDN_TCL = flow/vre_channel/pdn.tcl
 export SOUTH_BAND = 110
-export NORTH_BAND = 40
+# The north band carries the north pins' nets from the side channels along
+# the staging SRAM to their pins; at 40 um its corners overflowed in global
+# routing.
+export NORTH_BAND = 100
 export SRAM_KEEP_OUT = 10
 
 # SCAN

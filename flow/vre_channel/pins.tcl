@@ -18,6 +18,8 @@ set north [ports_in_order {
   scan_mode scan_en scan_in* scan_out*
   cmd_* rpt_* core_rst_n core_clk out_* sts_* cfg_*
 }]
-place_pin_row $north north [expr { $core_left + 0.04 * $width }] [expr { $core_right - 0.04 * $width }] Metal2
+# About 250 pins over the staging SRAM, so they alternate between the two
+# vertical layers to spread their access.
+place_pin_row $north north [expr { $core_left + 0.04 * $width }] [expr { $core_right - 0.04 * $width }] {Metal2 Metal4}
 
 check_all_pins_placed

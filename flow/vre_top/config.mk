@@ -26,10 +26,10 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
 # FLOORPLAN
-# Four partitions of 911.04 um and three 40 um channels leave 40 um at
+# Four partitions of 1,010.40 um and three 40 um channels leave 40 um at
 # each end. The height keeps the outline at 2:1.
-export CORE_AREA = 5.28 7.56 3839.04 1924.02
-export DIE_AREA = 0 0 3844.32 1931.58
+export CORE_AREA = 5.28 7.56 4236.48 2113.02
+export DIE_AREA = 0 0 4241.76 2120.58
 export MAKE_TRACKS = flow/tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export FOOTPRINT_TCL = flow/vre_top/floorplan.tcl
