@@ -70,8 +70,10 @@ var
   -- FLASH
   flash_gen: array [chunk_t] of gen_t;
   copies: array [chunk_t] of copies_t;
+  stale: array [chunk_t] of copies_t;  -- reads of another vault, issued before a core reset
 
   -- CHANNEL
+  drained: boolean;
   in_reset: boolean;
   buffer: array [buffer_index_t] of return_r;
   buffer_count: buffer_count_t;
@@ -123,7 +125,8 @@ end;
 
 function finished(): boolean;
 begin
-  return (forall n: chunk_t do reported[n] end)
+  return drained
+       & (forall n: chunk_t do reported[n] end)
        & (forall s: slot_t do tracker[s].done end)
        & (forall e: entry_t do entries[e].state = FREE end);
 end;
@@ -249,11 +252,13 @@ startstate "start"
   for n: chunk_t do
     flash_gen[n] := 1;
     copies[n] := 0;
+    stale[n] := 1;
     reported[n] := false;
     reported_good[n] := false;
     duplicated[n] := false;
   end;
 
+  drained := false;
   in_reset := false;
   buffer_count := 0;
   for i: buffer_index_t do
@@ -299,9 +304,36 @@ ruleset n: chunk_t; g: gen_t do
   end;
 end;
 
+-- DRAIN AFTER A CORE RESET
+-- The model starts just after a core reset, with one read of every chunk still
+-- in the flash from a restore of another vault. Its stamp matches, so it must
+-- never reach an entry. The RTL ends the drain after two quiet ticks, which
+-- stands for this rule only while the PHY holds no read that long.
+ruleset n: chunk_t do
+  rule "stale return dropped in the drain"
+    !drained & stale[n] > 0
+  ==>
+    stale[n] := stale[n] - 1;
+  end;
+end;
+
+ruleset n: chunk_t do
+  rule "stale return after the drain"
+    drained & stale[n] > 0
+  ==>
+    error "a read from before the core reset meets the restore";
+  end;
+end;
+
+rule "drain ends"
+  !drained & !in_reset & forall n: chunk_t do stale[n] = 0 end
+==>
+  drained := true;
+end;
+
 -- SEQUENCER COMMAND
 rule "command"
-  commanded < SLOTS
+  drained & commanded < SLOTS
 ==>
   tracker[commanded].active := true;
   commanded := commanded + 1;
@@ -346,7 +378,9 @@ end;
 
 -- FLASH RETURNS
 -- A return may be corrupted (CRC, header or framing), and its data may be
--- dropped by the elastic buffer with the header kept in the boundary FIFO.
+-- dropped by the elastic buffer with the header kept in the boundary FIFO. A
+-- return cut short with nothing after it fails on the check's word timeout, so
+-- it is a corrupted return here too.
 ruleset n: chunk_t; corrupt: boolean; overflowed: boolean do
   rule "flash return"
     !in_reset & copies[n] > 0 & buffer_count < BUFFER_DEPTH
@@ -491,6 +525,14 @@ ruleset n: chunk_t do
     in_reset & copies[n] > 0
   ==>
     copies[n] := copies[n] - 1;
+  end;
+end;
+
+ruleset n: chunk_t do
+  rule "stale return lost in reset"
+    in_reset & stale[n] > 0
+  ==>
+    stale[n] := stale[n] - 1;
   end;
 end;
 

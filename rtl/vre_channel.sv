@@ -215,6 +215,8 @@ module vre_channel #(
   logic [23:0] verdict_generation;
   logic        stray_event;
   logic        overflow_event;
+  logic        return_active;
+  logic        tick;
 
   vre_chunk_check u_chunk_check (
     .clk                (core_clk),
@@ -222,6 +224,8 @@ module vre_channel #(
     .ch_running         (check_running),
     .cfg_channel        (cfg_channel),
     .cfg_gen_limit      (cfg_gen_limit),
+    .cfg_timeout        (cfg_timeout),
+    .tick               (tick),
     .word_available     (word_available),
     .read_data          (read_data),
     .read_enable        (read_enable),
@@ -255,7 +259,8 @@ module vre_channel #(
     .verdict_segment    (verdict_segment),
     .verdict_generation (verdict_generation),
     .stray_event        (stray_event),
-    .overflow_event     (overflow_event)
+    .overflow_event     (overflow_event),
+    .return_active      (return_active)
   );
 
   // STAGING
@@ -319,6 +324,7 @@ module vre_channel #(
 
   // REORDER TABLE
   logic        request_hold_q;
+  logic        timer_pause_q;
   logic        issue_ready;
   logic        issue_valid;
   logic [16:0] issue_number;
@@ -332,6 +338,8 @@ module vre_channel #(
     .ch_running         (table_running),
     .cfg_channel        (cfg_channel),
     .cfg_timeout        (cfg_timeout),
+    .pause              (timer_pause_q),
+    .tick               (tick),
     .cmd_valid          (cmd_valid),
     .cmd_ready          (cmd_ready),
     .cmd_slot           (cmd_slot),
@@ -352,6 +360,7 @@ module vre_channel #(
     .verdict_generation (verdict_generation),
     .stray_event        (stray_event),
     .overflow_event     (overflow_event),
+    .return_active      (return_active),
     .lost_pending       (lost_pending),
     .lost_ack           (lost_ack),
     .rpt_valid          (rpt_valid),
@@ -370,9 +379,11 @@ module vre_channel #(
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       request_hold_q <= 1'b0;
+      timer_pause_q  <= 1'b0;
       sts_idle_q     <= 1'b0;
     end else begin
       request_hold_q <= staging_full | elastic_busy;
+      timer_pause_q  <= staging_full;
       sts_idle_q     <= table_idle & staging_empty & out_empty;
     end
   end

@@ -5,6 +5,8 @@ module vre_chunk_check (
   input  logic        ch_running,
   input  logic [1:0]  cfg_channel,
   input  logic [23:0] cfg_gen_limit,
+  input  logic [7:0]  cfg_timeout,
+  input  logic        tick,
 
   input  logic        word_available,
   input  logic [31:0] read_data,
@@ -42,7 +44,8 @@ module vre_chunk_check (
   output logic [9:0]  verdict_segment,
   output logic [23:0] verdict_generation,
   output logic        stray_event,
-  output logic        overflow_event
+  output logic        overflow_event,
+  output logic        return_active
 );
 
   // Register value left by a good chunk, the complement of 0x2144DF1C.
@@ -80,6 +83,10 @@ module vre_chunk_check (
   logic         overflow_q;
   logic         done_q;
   logic         discard_q;
+  logic [8:0]   wait_ticks_q;                // ticks without a word of the open chunk
+  logic         expired_q;
+  logic         abandon_q;                   // judged early, the rest is read and dropped
+  logic         active_q;
 
   logic         no_data_chunk;
   logic         starting;
@@ -91,6 +98,7 @@ module vre_chunk_check (
   logic         header_ok;
   logic         chunk_is_stray;
   logic         chunk_passes;
+  logic         word_seen;
 
   // READ ISSUE
   // Words in flight, a held even word and queued rows must fit the two-row staging queue.
@@ -114,6 +122,35 @@ module vre_chunk_check (
   // and dropped for overflow, so that its header still re-issues it.
   assign discarding = (state_q == CHECK_IDLE) & ch_running & entry_valid & ~no_data_chunk
                     & ~slot_available & boundary_nearly_full;
+
+  // WORD WATCHDOG
+  // A return that stops before its 256th beat with no later start would hold the check, and
+  // the entry in it, for good. After more than TIMEOUT ticks without a word the chunk is
+  // judged as a framing failure, and its remaining words are read and dropped when they come.
+  assign word_seen = word_available | read_stage1_q | read_stage2_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_ticks_q <= 9'd0;
+      expired_q    <= 1'b0;
+    end else begin
+      if (!ch_running || (state_q != CHECK_READ) || word_seen) begin
+        wait_ticks_q <= 9'd0;
+      end else if (tick && !(&wait_ticks_q)) begin
+        wait_ticks_q <= wait_ticks_q + 9'd1;
+      end
+      expired_q <= (cfg_timeout != 8'd0) & (wait_ticks_q > {1'b0, cfg_timeout});
+    end
+  end
+
+  // PHY ACTIVITY
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+    end else begin
+      active_q <= word_available | entry_valid;
+    end
+  end
 
   // CRC
   vre_crc32 u_crc32 (
@@ -147,6 +184,7 @@ module vre_chunk_check (
       overflow_q        <= 1'b0;
       done_q            <= 1'b0;
       discard_q         <= 1'b0;
+      abandon_q         <= 1'b0;
     end else if (!ch_running) begin
       state_q           <= CHECK_IDLE;
       issued_q          <= 8'd0;
@@ -163,6 +201,7 @@ module vre_chunk_check (
       overflow_q        <= 1'b0;
       done_q            <= 1'b0;
       discard_q         <= 1'b0;
+      abandon_q         <= 1'b0;
     end else begin
       read_stage1_q    <= read_enable;
       read_stage2_q    <= read_stage1_q;
@@ -210,9 +249,15 @@ module vre_chunk_check (
           end
           if (read_stage2_q) begin
             received_q <= received_q + 8'd1;
-            if (received_q == 8'd1) begin
+            if ((received_q == 8'd1) & ~abandon_q) begin
               lookup_valid_q <= 1'b1;
             end
+          end
+          if (expired_q & ~abandon_q & ~discard_q & ~lookup_valid_q & ~lookup_pending_q) begin
+            verdict_valid_q <= ~chunk_is_stray;
+            stray_q         <= chunk_is_stray;
+            done_q          <= 1'b1;
+            abandon_q       <= 1'b1;
           end
           if (words_done & ~lookup_valid_q & ~lookup_pending_q & (row_queue_count == 2'd0)) begin
             state_q <= CHECK_FINISH;
@@ -220,12 +265,13 @@ module vre_chunk_check (
         end
 
         CHECK_FINISH: begin
-          verdict_valid_q <= ~chunk_is_stray & ~discard_q;
-          verdict_good_q  <= chunk_passes & ~discard_q;
-          stray_q         <= chunk_is_stray & ~discard_q;
+          verdict_valid_q <= ~chunk_is_stray & ~discard_q & ~abandon_q;
+          verdict_good_q  <= chunk_passes & ~discard_q & ~abandon_q;
+          stray_q         <= chunk_is_stray & ~discard_q & ~abandon_q;
           overflow_q      <= discard_q;
-          done_q          <= ~discard_q;
+          done_q          <= ~discard_q & ~abandon_q;
           discard_q       <= 1'b0;
+          abandon_q       <= 1'b0;
           state_q         <= CHECK_IDLE;
         end
 
@@ -277,7 +323,7 @@ module vre_chunk_check (
   end
 
   // STAGING ROWS
-  assign row_valid = (state_q == CHECK_READ) & read_stage2_q & received_q[0] & ~discard_q;
+  assign row_valid = (state_q == CHECK_READ) & read_stage2_q & received_q[0] & ~discard_q & ~abandon_q;
   assign row_index = received_q[6:1];
   assign row_data  = {read_data, even_word_q};
 
@@ -291,6 +337,7 @@ module vre_chunk_check (
   assign verdict_generation = generation_q;
   assign stray_event        = stray_q;
   assign overflow_event     = overflow_q;
+  assign return_active      = active_q;
   assign chunk_done         = done_q;
   assign chunk_good         = verdict_good_q;
   assign chunk_number       = number_q;

@@ -8,6 +8,8 @@ module vre_reorder_table #(
   input  logic [(REORDER_DEPTH + 7) / 8:0] ch_running,
   input  logic [1:0]  cfg_channel,
   input  logic [7:0]  cfg_timeout,
+  input  logic        pause,
+  output logic        tick,
 
   input  logic        cmd_valid,
   output logic        cmd_ready,
@@ -32,6 +34,7 @@ module vre_reorder_table #(
   input  logic [23:0] verdict_generation,
   input  logic        stray_event,
   input  logic        overflow_event,
+  input  logic        return_active,
   input  logic        lost_pending,
   output logic        lost_ack,
 
@@ -126,17 +129,48 @@ module vre_reorder_table #(
   assign group_running = ch_running[GROUP_COUNT:1];
 
   // TICKS
+  // The time base stops while staging is full, because a return can then wait in the
+  // elastic buffer for as long as the write path stalls, and it must not time out there.
   logic [9:0] prescale_q;
   logic [7:0] now_q;
+  logic       tick_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prescale_q <= 10'd0;
       now_q      <= 8'd0;
+      tick_q     <= 1'b0;
     end else begin
-      prescale_q <= prescale_q + 10'd1;
-      if (&prescale_q) begin
-        now_q <= now_q + 8'd1;
+      tick_q <= ~pause & (&prescale_q);
+      if (!pause) begin
+        prescale_q <= prescale_q + 10'd1;
+        if (&prescale_q) begin
+          now_q <= now_q + 8'd1;
+        end
+      end
+    end
+  end
+
+  assign tick = tick_q;
+
+  // DRAIN AFTER A CORE RESET
+  // The flash PHYs are not reset with the core, so a read issued before a core reset can
+  // still come back with the stamp of a request of the next restore. Commands wait until no
+  // return has been seen for two whole ticks with the channel running, and returns
+  // meanwhile are dropped without being counted.
+  logic [1:0] quiet_ticks_q;
+  logic       drained_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_ticks_q <= 2'd0;
+      drained_q     <= 1'b0;
+    end else if (!drained_q) begin
+      if (!table_running || return_active) begin
+        quiet_ticks_q <= 2'd0;
+      end else if (tick_q) begin
+        quiet_ticks_q <= quiet_ticks_q + 2'd1;
+        drained_q     <= quiet_ticks_q == 2'd2;
       end
     end
   end
@@ -163,7 +197,7 @@ module vre_reorder_table #(
       cmd_chunk_q   <= 5'd0;
     end else begin
       cmd_pending_q <= cmd_pending_next;
-      cmd_ready_q   <= table_running & ~cmd_pending_next;
+      cmd_ready_q   <= table_running & drained_q & ~cmd_pending_next;
       if (cmd_take) begin
         cmd_slot_q  <= cmd_slot;
         cmd_tag_q   <= cmd_tag;
@@ -706,8 +740,8 @@ module vre_reorder_table #(
       end
       sts_retry_q    <= (verdict_fire & verdict_retry) | (timeout_fire & timeout_retry);
       sts_bad_q      <= (verdict_fire & verdict_bad) | (timeout_fire & timeout_bad);
-      sts_stray_q    <= stray_event;
-      sts_overflow_q <= overflow_mark;
+      sts_stray_q    <= stray_event & drained_q;
+      sts_overflow_q <= overflow_mark & drained_q;
       idle_q         <= ~cmd_pending_q & (&entry_free);
     end
   end

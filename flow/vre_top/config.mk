@@ -14,7 +14,7 @@ export REMOVE_ABC_BUFFERS = 1
 # timing view for each corner.
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
-PARTITION_DIR = build/vre_channel/results/ihp-sg13g2/vre_channel/base
+PARTITION_DIR ?= build/vre_channel/results/ihp-sg13g2/vre_channel/base
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_DIR)/vre_channel.lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export CORNERS = slow fast
