@@ -60,7 +60,7 @@ $$($(1)_RESULTS)/1_synth.odb: build/$(1)/synth/scan.v flow/$(1)/config.mk $$($(1
 	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
 
 $$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/connect_supplies.tcl \
-    flow/scan_stitch.tcl flow/resize.tcl
+    flow/post_global_place.tcl flow/sram_registers.tcl flow/scan_stitch.tcl flow/resize.tcl flow/buffer_chains.tcl
 	$$(call orfs,$(1)) $(PLACE_STEPS)
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_4_place_resized.odb
@@ -139,6 +139,46 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
 	klayout -zz -r flow/layout_image.py -rd def_file=build/$*/placed.def -rd lefs="$(IMAGE_LEFS)" \
 	  -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp -rd image=runs/$*_placed.png -rd width=900 -rd height=900
 
+# FINAL NETLISTS WITH DIODES
+%/6_final_diodes.v: %/6_final.odb flow/write_netlist.tcl
+	NETLIST_ODB=$< NETLIST_FILE=$@ openroad -no_init -exit flow/write_netlist.tcl > $@.log
+
+# POST-LAYOUT CHECKS
+include scripts/checks.mk
+
+# SIGN-OFF
+# Both levels from their sources to GDS, then the sign-off command and the
+# project's own post-layout checks. Every step after the layouts runs even
+# if one before it failed, so that each figure is reported.
+.PHONY: signoff handoff
+signoff:
+	$(MAKE) vre_channel-final
+	$(MAKE) vre_channel-abstract
+	$(MAKE) vre_top-final
+	$(MAKE) $(vre_channel_RESULTS)/6_final_diodes.v $(vre_top_RESULTS)/6_final_diodes.v
+	status=0; \
+	signoff run signoff/vre_channel.toml -j $(SIGNOFF_CORES) --out build/signoff/vre_channel || status=1; \
+	signoff run signoff/vre_top.toml -j $(SIGNOFF_CORES) --out build/signoff/vre_top || status=1; \
+	$(MAKE) -k checks test-own-checks || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+HANDOFF_DIR = build/handoff
+handoff: $(vre_channel_RESULTS)/6_final.gds $(PARTITION_VIEWS) $(vre_top_RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)/vre_channel $(HANDOFF_DIR)/vre_top
+	cp $(vre_channel_RESULTS)/6_final.gds $(HANDOFF_DIR)/vre_channel/vre_channel.gds
+	cp $(vre_channel_RESULTS)/vre_channel.lef $(vre_channel_RESULTS)/vre_channel_slow.lib \
+	  $(vre_channel_RESULTS)/vre_channel_fast.lib $(vre_channel_RESULTS)/vre_channel_typ.lib $(HANDOFF_DIR)/vre_channel/
+	cp $(vre_channel_RESULTS)/6_final.v $(HANDOFF_DIR)/vre_channel/vre_channel.v
+	cp $(vre_channel_RESULTS)/6_final.spef $(HANDOFF_DIR)/vre_channel/vre_channel.spef
+	cp constraints/vre_channel.func.sdc constraints/vre_channel.scan.sdc $(HANDOFF_DIR)/vre_channel/
+	cp $(vre_top_RESULTS)/6_final.gds $(HANDOFF_DIR)/vre_top/vre_top.gds
+	cp $(vre_top_RESULTS)/6_final.v $(HANDOFF_DIR)/vre_top/vre_top.v
+	cp $(vre_top_RESULTS)/6_final.spef $(HANDOFF_DIR)/vre_top/vre_top.spef
+	cp constraints/vre_top.func.sdc constraints/vre_top.scan.sdc $(HANDOFF_DIR)/vre_top/
+	NETLIST_ODB=$(vre_top_RESULTS)/6_final.odb LEF_FILE=$(HANDOFF_DIR)/vre_top/vre_top.lef \
+	openroad -no_init -exit flow/write_lef.tcl > $(HANDOFF_DIR)/vre_top/write_lef.log
+
 # CONTINUOUS INTEGRATION
 ci-flow: vre_channel-check-floorplan
 
@@ -150,8 +190,11 @@ SIGNOFF_CORES ?= 12
 ci: ci-function ci-flow ci-early test-checks
 
 ci-function:
-	signoff run signoff/vre_channel.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_channel
-	signoff run signoff/vre_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_top
+	signoff run signoff/vre_channel.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_channel
+	signoff run signoff/vre_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_top
+
+# CI stops the partition at placement, so the top's views come from there.
+ci ci-early: ABSTRACT_SOURCE = 3_4_place_resized
 
 ci-early: vre_channel-abstract vre_top-synth
 	signoff run signoff/vre_channel.toml --early $(call results,vre_channel)/3_4_place_resized.odb \

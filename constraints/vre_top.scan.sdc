@@ -34,3 +34,15 @@ set_input_delay {*}$test_outside -max 10.0 $test_inputs
 set_input_delay {*}$test_outside -min 0.0 $test_inputs
 set_output_delay {*}$test_outside -max 10.0 [all_outputs]
 set_output_delay {*}$test_outside -min 0.0 [all_outputs]
+
+# RESETS IN SHIFT
+# The tester holds every reset released for the whole of shift, so no reset
+# edge is timed in this mode.
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n ch0_rst_n ch1_rst_n ch2_rst_n ch3_rst_n}]
+
+# SYNCHRONIZER STAGES
+# Synchronizer stages stay plain flops in no chain, and in shift every scan
+# flop takes its SCD input, so what a first stage captures is never used.
+# Its hold check against the shared shift clock is cut. The chain trace of
+# the scan shift check shows that no chain passes a synchronizer stage.
+set_false_path -hold -to [get_cells {*sync_stage1_q*}]

@@ -9,6 +9,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 repair_timing_helper
+source flow/buffer_chains.tcl
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 

@@ -7,6 +7,8 @@
 report_worst_slack -max -digits 3
 report_tns -digits 3
 repair_timing_helper -setup
+source flow/buffer_chains.tcl
+repair_timing_helper -setup
 report_worst_slack -max -digits 3
 report_tns -digits 3
 

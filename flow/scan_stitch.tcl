@@ -91,7 +91,17 @@ dict for {clock indices} $chains_of {
       error "scan_stitch: chain $index has no ports or no flops"
     }
 
-    set previous $scan_in
+    # A buffer beside the port drives the chain, since the port must meet a
+    # buffer before any logic.
+    set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+    set in_net [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$in_buffer findITerm A] connect $scan_in
+    [$in_buffer findITerm X] connect $in_net
+    set port_box [[lindex [[lindex [$scan_in getBTerms] 0] getBPins] 0] getBBox]
+    $in_buffer setLocation [$port_box xMin] [$port_box yMin]
+    $in_buffer setPlacementStatus PLACED
+
+    set previous $in_net
     foreach inst $members {
       [$inst findITerm SCD] connect $previous
       set previous [[$inst findITerm Q] getNet]
@@ -138,4 +148,3 @@ puts $stream [join $report "\n"]
 close $stream
 puts "scan_stitch: [join $report {, }]"
 
-source flow/connect_supplies.tcl

@@ -118,6 +118,26 @@ module vre_chunk_out (
     end
   end
 
+  // The head pointer is kept in one more copy for each 16-bit lane of data
+  // and one for the flags, so that no copy steers the whole read mux. The
+  // keep attribute stops synthesis from merging the copies.
+  logic [1:0] head_copy [5];
+
+  for (genvar lane = 0; lane < 5; lane++) begin : g_head_copy
+    logic [1:0] head_q;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_q <= 2'd0;
+      end else begin
+        head_q <= head_q + {1'b0, fifo_pop};
+      end
+    end
+
+    assign head_copy[lane] = head_q;
+  end
+
   always_ff @(posedge clk) begin
     if (fifo_push) begin
       fifo_data_q[fifo_tail]  <= read_data;
@@ -143,11 +163,12 @@ module vre_chunk_out (
   logic [2:0]  head_flags;
   logic        out_free;
   logic [63:0] next_data;
+  logic [63:0] next_fifo_data;
   logic [1:0]  next_flags;
   logic [11:0] next_slot;
   logic [6:0]  next_chunk;
 
-  assign head_flags = fifo_flags_q[fifo_head_q];
+  assign head_flags = fifo_flags_q[head_copy[4]];
   assign fifo_pop   = (fifo_count_q != 3'd0) & ~skid_valid_q;
   assign out_free   = ~out_valid_q | out_ready;
   assign next_flags = skid_select[4] ? skid_flags_q : head_flags[1:0];
@@ -176,8 +197,9 @@ module vre_chunk_out (
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_next_data
-    assign next_data[16*lane +: 16] = skid_select[lane] ? skid_data_q[16*lane +: 16]
-                                                        : fifo_data_q[fifo_head_q][16*lane +: 16];
+    assign next_fifo_data[16*lane +: 16] = fifo_data_q[head_copy[lane]][16*lane +: 16];
+    assign next_data[16*lane +: 16]      = skid_select[lane] ? skid_data_q[16*lane +: 16]
+                                                             : next_fifo_data[16*lane +: 16];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -207,7 +229,7 @@ module vre_chunk_out (
       out_data_q <= next_data;
     end
     if (~out_free & fifo_pop) begin
-      skid_data_q  <= fifo_data_q[fifo_head_q];
+      skid_data_q  <= next_fifo_data;
       skid_flags_q <= head_flags[1:0];
       skid_slot_q  <= meta_slot_q[head_flags[2]];
       skid_chunk_q <= meta_chunk_q[head_flags[2]];

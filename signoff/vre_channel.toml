@@ -49,7 +49,7 @@ output_ns = [0.0, 12.5]
 
 # PIN TIMING
 [[timing.offset]]
-name = ["u_phy_capture.beat_data_q", "u_phy_capture.beat_valid_q", "u_phy_capture.beat_start_q"]
+name = ["u_phy_capture.beat_data_q*", "u_phy_capture.beat_valid_q*", "u_phy_capture.beat_start_q*"]
 reason = "PHY inputs are source synchronous and timed against the clock at the pin, so their capture registers sit on a short branch of ch_rclk at the south edge, ahead of the mean arrival"
 
 # CROSSINGS
@@ -100,6 +100,13 @@ reason = "channel reset level into core_clk; the reset bypass mux under scan_mod
 scheme = "qualified"
 from = ["u_elastic_buffer.u_boundary_fifo.entry_q"]
 reason = "boundary FIFO words, written a ch_rclk cycle before the Gray count that covers them and read only under that count after u_write_count_sync"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_vault_base[0]", "cfg_vault_base[1]", "cfg_vault_base[2]", "cfg_vault_base[3]", "cfg_vault_base[4]",
+  "cfg_vault_base[5]", "cfg_vault_base[6]", "cfg_vault_base[7]", "cfg_vault_base[8]"]
+reason = "VAULT_BASE is chunk aligned (512 bytes), so its low nine bits are zero and only bits 31 to 9 enter the address adder; the port keeps the register's full width"
 
 # SCAN
 [[inserted]]

@@ -52,10 +52,10 @@ export SCAN_BAND_UM = 20
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export POST_RESIZE_TCL = flow/resize.tcl
 
 # CLOCK TREE
@@ -66,7 +66,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.08
-export SETUP_SLACK_MARGIN = 0.05
+# Routing detours around the SRAMs add up to 1 ns to a few paths after
+# global route, so setup is repaired with margin before it.
+export SETUP_SLACK_MARGIN = 0.4
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

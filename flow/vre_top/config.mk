@@ -26,12 +26,12 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
 # FLOORPLAN
-# Four partitions of 1,010.40 um and three 40 um channels leave 40 um at
-# each end. The height keeps the outline at 2:1.
-export CORE_AREA = 5.28 7.56 4236.48 2113.02
-export DIE_AREA = 0 0 4241.76 2120.58
+# Four partitions of 1,010.40 um and three 39.84 um channels leave 39.84 um
+# at each end. The height keeps the outline at 2:1.
+export CORE_AREA = 5.28 7.56 4235.52 2113.02
+export DIE_AREA = 0 0 4240.80 2120.58
 export MAKE_TRACKS = flow/tracks.tcl
-export FASTROUTE_TCL = flow/fastroute.tcl
+export FASTROUTE_TCL = flow/vre_top/fastroute.tcl
 export FOOTPRINT_TCL = flow/vre_top/floorplan.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MACRO_PLACE_HALO = 10 10
@@ -54,10 +54,10 @@ export SCAN_BAND_UM = 20
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export POST_RESIZE_TCL = flow/resize.tcl
 
 # CLOCK TREE
@@ -68,7 +68,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.08
-export SETUP_SLACK_MARGIN = 0.05
+# Routing detours around the SRAMs add up to 1 ns to a few paths after
+# global route, so setup is repaired with margin before it.
+export SETUP_SLACK_MARGIN = 0.4
 
 # ROUTING
 # Signals stay on Metal1 to Metal5 as in the partitions, and TopMetal2

@@ -1,0 +1,4 @@
+# AFTER GLOBAL PLACEMENT
+source flow/sram_registers.tcl
+source flow/scan_stitch.tcl
+source flow/connect_supplies.tcl

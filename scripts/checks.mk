@@ -1,0 +1,121 @@
+# POST-LAYOUT CHECKS
+# Each check reads the final results of its level and writes its log under
+# CHECKS_DIR. A missing input fails the check, so none of these targets
+# builds the flow.
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 4
+PARTITIONS = u_ch0 u_ch1 u_ch2 u_ch3
+channel_final = $(call results,vre_channel)
+top_final = $(call results,vre_top)
+FLAT_NETLISTS = $(top_final)/6_final_diodes.v $(channel_final)/6_final_diodes.v
+FLAT_SPEFS = $(top_final)/6_final.spef $(foreach partition,$(PARTITIONS),$(partition)=$(channel_final)/6_final.spef)
+openroad_check = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+sta_check = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+.PHONY: vre_channel-check-gray vre_top-check-gray vre_top-check-flat-timing vre_channel-check-clocks \
+  vre_top-check-clocks vre_channel-check-utilization vre_top-check-channels vre_channel-check-scan \
+  vre_top-check-scan vre_channel-check-reset vre_top-check-reset checks test-own-checks
+
+checks: vre_channel-check-gray vre_top-check-gray vre_top-check-flat-timing vre_channel-check-clocks \
+  vre_top-check-clocks vre_channel-check-utilization vre_top-check-channels vre_channel-check-scan \
+  vre_top-check-scan vre_channel-check-reset vre_top-check-reset
+
+# FLAT TIMING
+# One OpenSTA session for each mode and corner. Every session runs, and the
+# target fails if any of them failed.
+vre_top-check-flat-timing:
+	mkdir -p $(CHECKS_DIR)/vre_top
+	failed=0; for mode in func scan; do for corner in slow fast; do \
+	  log=$(CHECKS_DIR)/vre_top/flat_timing_$${mode}_$${corner}.log; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/vre_top.$$mode.sdc FLAT_TOP=vre_top \
+	  FLAT_NETLIST="$(FLAT_NETLISTS)" FLAT_SPEF="$(FLAT_SPEFS)" \
+	  FLAT_REPORT=$(CHECKS_DIR)/vre_top/flat_timing_$${mode}_$${corner}.rpt \
+	  $(sta_check) scripts/check_flat_timing.tcl > $$log 2>&1 || failed=1; \
+	  grep -E "^(PASS|FAIL|INFO|Error)" $$log || echo "FAIL flat_timing: $$mode $$corner printed no result"; \
+	done; done; exit $$failed
+
+# GRAY BUSES
+# The final SPEF is extracted at one corner and serves both corners.
+vre_channel-check-gray:
+	GRAY_SDC=constraints/vre_channel.func.sdc GRAY_ODB=$(channel_final)/6_final.odb \
+	GRAY_SPEF=$(channel_final)/6_final.spef GRAY_REPORT=$(CHECKS_DIR)/vre_channel/gray_bus.rpt \
+	$(openroad_check) scripts/gray_bus_report.tcl
+
+vre_top-check-gray:
+	GRAY_SDC=constraints/vre_top.func.sdc GRAY_TOP=vre_top GRAY_NETLIST="$(FLAT_NETLISTS)" \
+	GRAY_SPEF="$(FLAT_SPEFS)" GRAY_REPORT=$(CHECKS_DIR)/vre_top/gray_bus.rpt \
+	$(sta_check) scripts/gray_bus_report.tcl
+
+# CLOCK TREES
+# A flat top runs in plain OpenSTA, since OpenROAD flattens the hierarchy
+# that read_spef -path needs.
+vre_channel-check-clocks:
+	CLOCK_SDC=constraints/vre_channel.func.sdc CLOCK_ODB=$(channel_final)/6_final.odb \
+	CLOCK_SPEF=$(channel_final)/6_final.spef $(openroad_check) scripts/check_clocks.tcl
+
+vre_top-check-clocks:
+	CLOCK_SDC=constraints/vre_top.func.sdc CLOCK_TOP=vre_top CLOCK_NETLIST="$(FLAT_NETLISTS)" \
+	CLOCK_SPEF="$(FLAT_SPEFS)" $(sta_check) scripts/check_clocks.tcl
+
+# UTILIZATION AND CHANNELS
+vre_channel-check-utilization:
+	UTIL_FLOORPLAN_ODB=$(channel_final)/2_floorplan.odb UTIL_PLACED_ODB=$(channel_final)/3_4_place_resized.odb \
+	$(openroad_check) scripts/check_utilization.tcl
+
+vre_top-check-channels:
+	CHANNEL_ODB=$(top_final)/2_floorplan.odb $(openroad_check) scripts/check_channels.tcl
+	CHANNEL_ODB=$(top_final)/6_final.odb $(openroad_check) scripts/check_channels.tcl
+
+# SCAN SHIFT
+vre_channel-check-scan:
+	python3 scripts/scan_shift_check.py --top vre_channel --clock core_clk --chains 2 \
+	  --work $(CHECKS_DIR)/vre_channel/scan $(channel_final)/6_final.v
+
+vre_top-check-scan:
+	python3 scripts/scan_shift_check.py --top vre_top --clock scan_clk --chains 12 \
+	  --partition u_ch0=0,1 --partition u_ch1=2,3 --partition u_ch2=4,5 --partition u_ch3=6,7 \
+	  --work $(CHECKS_DIR)/vre_top/scan $(FLAT_NETLISTS)
+
+# FOUR-STATE RESET
+vre_channel-check-reset:
+	python3 scripts/reset_x_check.py --top vre_channel --work $(CHECKS_DIR)/vre_channel/reset \
+	  $(channel_final)/6_final.v
+
+vre_top-check-reset:
+	python3 scripts/reset_x_check.py --top vre_top --work $(CHECKS_DIR)/vre_top/reset $(FLAT_NETLISTS)
+
+# OWN CHECKS ON BAD INPUTS
+# Each check must fail on its case in tests/cases, with the items named. The
+# partition's cases come first. The timing and clock cases read the final
+# results, the others build their own input from a netlist or a floorplan.
+OWN_TESTS = $(CHECKS_DIR)/tests
+
+test-own-checks:
+	mkdir -p $(OWN_TESTS)
+	$(call expect_failure,python3 scripts/scan_shift_check.py --top scan_case --clock core_clk --chains 3 \
+	  --work $(OWN_TESTS)/scan tests/cases/scan_broken.v,$(OWN_TESTS)/scan.log,scan_shift_check,\
+	  chain0_stages chain1_trace chain2_shift)
+	python3 tests/cases/reset_undriven_output.py build/vre_channel/synth/synth.v sts_idle $(OWN_TESTS)/reset_undriven.v
+	$(call expect_failure,python3 scripts/reset_x_check.py --top vre_channel --work $(OWN_TESTS)/reset \
+	  $(OWN_TESTS)/reset_undriven.v,$(OWN_TESTS)/reset.log,reset_x_check,output_sts_idle)
+	CASE_ODB=$(channel_final)/2_floorplan.odb CASE_COPY=$(OWN_TESTS)/floorplan_wide.odb \
+	openroad -no_init -no_splash -exit tests/cases/utilization_wide_core.tcl > $(OWN_TESTS)/floorplan_wide.log
+	$(call expect_failure,UTIL_FLOORPLAN_ODB=$(OWN_TESTS)/floorplan_wide.odb \
+	  UTIL_PLACED_ODB=$(channel_final)/3_4_place_resized.odb $(openroad_check) scripts/check_utilization.tcl,\
+	  $(OWN_TESTS)/utilization.log,check_utilization,start_utilization)
+	$(call expect_failure,GRAY_SDC=tests/cases/gray_bus_slow_bit.sdc GRAY_ODB=$(channel_final)/6_final.odb \
+	  GRAY_SPEF=$(channel_final)/6_final.spef GRAY_REPORT=$(OWN_TESTS)/gray_bus.rpt \
+	  $(openroad_check) scripts/gray_bus_report.tcl,$(OWN_TESTS)/gray_bus.log,gray_bus_report,\
+	  u_elastic_buffer.u_write_gray_sync.slow.spread)
+	$(call expect_failure,CLOCK_SDC=tests/cases/clock_late_branch.sdc CLOCK_ODB=$(channel_final)/6_final.odb \
+	  CLOCK_SPEF=$(channel_final)/6_final.spef $(openroad_check) scripts/check_clocks.tcl,\
+	  $(OWN_TESTS)/clocks.log,check_clocks,core_clk.skew)
+	CASE_ODB=$(top_final)/2_floorplan.odb CASE_COPY=$(OWN_TESTS)/top_shifted.odb \
+	openroad -no_init -no_splash -exit tests/cases/channels_shifted.tcl > $(OWN_TESTS)/top_shifted.log
+	$(call expect_failure,CHANNEL_ODB=$(OWN_TESTS)/top_shifted.odb $(openroad_check) scripts/check_channels.tcl,\
+	  $(OWN_TESTS)/channels.log,check_channels,channel_u_ch1_u_ch2)
+	$(call expect_failure,FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_timing_late_input.sdc \
+	  FLAT_TOP=vre_top FLAT_NETLIST="$(FLAT_NETLISTS)" FLAT_SPEF="$(FLAT_SPEFS)" \
+	  FLAT_REPORT=$(OWN_TESTS)/flat_timing.rpt $(sta_check) scripts/check_flat_timing.tcl,\
+	  $(OWN_TESTS)/flat_timing.log,check_flat_timing,func.slow.setup)
+	echo "every own check failed on its bad input"
