@@ -1,14 +1,10 @@
+source [file join [file dirname [info script]] check_common.tcl]
+
 set core_period_ns 7.1428
 set spread_limit_ns 2.0
-
-# Each Gray bus is named by the instance of vre_sync that takes it into the
-# other clock. The first stage of that synchronizer is sync_stage1_q.
-set bus_kinds {
-  write_pointer u_elastic_buffer.u_write_gray_sync
-  read_pointer  u_elastic_buffer.u_read_gray_sync
-  lost_count    u_elastic_buffer.u_lost_gray_sync
-  entry_count   u_elastic_buffer.u_boundary_fifo.u_write_count_sync
-  read_count    u_elastic_buffer.u_boundary_fifo.u_read_count_sync
+set bound_reasons {
+  delay "one core period keeps the synchronized value at most three cycles of the receiving clock old, which the elastic buffer depth and the latency budget assume"
+  spread "successive values leave their register at least one core period apart, so within 2.0 ns they arrive at least 5.1 ns apart and a sampling edge sees at most one changing bit"
 }
 
 # The buses sit in every copy of the partition. A top netlist read with its
@@ -17,13 +13,7 @@ set scopes_by_design {
   vre_channel {""}
   vre_top     {u_ch0/ u_ch1/ u_ch2/ u_ch3/}
 }
-
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-set corners {
-  slow {stdcell slow_1p08V_125C sram slow_1p08V_125C}
-  fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
-}
+set corners {slow fast}
 
 proc setting {name {default ""}} {
   set key GRAY_$name
@@ -36,14 +26,25 @@ proc setting {name {default ""}} {
   return $default
 }
 
-proc need_file {path} {
-  if {![file readable $path]} {
-    error "gray_bus_report: cannot read $path"
-  }
-  return $path
-}
-
 # INPUTS
+# Each Gray bus is a synchroniser crossing of the partition's sign-off
+# configuration, named by the first stage of the vre_sync that takes it into
+# the other clock.
+set bus_reasons {}
+set crossings [read_crossings [setting CROSSINGS signoff/vre_channel.toml]]
+foreach crossing $crossings {
+  if {[dict get $crossing scheme] eq "synchroniser" && [string match "Gray *" [dict get $crossing reason]]} {
+    foreach stage [dict get $crossing to] {
+      if {![regexp {^(.+)\.sync_stage1_q$} $stage -> synchronizer]} {
+        error "gray_bus_report: $stage is not the first stage of a vre_sync"
+      }
+      dict set bus_reasons $synchronizer [dict get $crossing reason]
+    }
+  }
+}
+if {![dict size $bus_reasons]} {
+  error "gray_bus_report: the crossings name no Gray bus"
+}
 set sdc [need_file [setting SDC]]
 set report_path [setting REPORT]
 set odb [setting ODB none]
@@ -56,9 +57,11 @@ if {$odb eq "none"} {
 } else {
   need_file $odb
 }
+# A routed database has one SPEF, extracted at one corner, which then serves
+# both corners through GRAY_SPEF.
 set spefs {}
-foreach corner [dict keys $corners] {
-  set entries [setting SPEF_[string toupper $corner] none]
+foreach corner $corners {
+  set entries [setting SPEF_[string toupper $corner] [setting SPEF none]]
   if {$entries eq "none"} {
     continue
   }
@@ -70,23 +73,22 @@ foreach corner [dict keys $corners] {
     }
   }
 }
-if {[dict size $spefs] != 0 && [dict size $spefs] != [dict size $corners]} {
+if {[dict size $spefs] != 0 && [dict size $spefs] != [llength $corners]} {
   error "gray_bus_report: give parasitics for every corner or for none"
 }
 
 # LIBRARIES
-if {$odb eq "none"} {
-  read_lef [need_file $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
-  read_lef [need_file $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
-  foreach macro $macros {
-    read_lef [need_file $kit/sg13g2_sram/lef/$macro.lef]
+# A flat top is read in plain OpenSTA, which keeps the hierarchy that
+# read_spef -path needs and takes no LEF.
+if {$odb eq "none" && [info commands read_lef] ne ""} {
+  foreach lef [lef_files] {
+    read_lef $lef
   }
 }
-define_corners {*}[dict keys $corners]
-dict for {corner views} $corners {
-  read_liberty -corner $corner [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views stdcell].lib]
-  foreach macro $macros {
-    read_liberty -corner $corner [need_file $kit/sg13g2_sram/lib/${macro}_[dict get $views sram].lib]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach liberty [liberty_files $corner] {
+    read_liberty -corner $corner $liberty
   }
 }
 
@@ -104,7 +106,13 @@ if {$odb eq "none"} {
 
 # PARASITICS
 if {[dict size $spefs]} {
-  set parasitics "extracted"
+  set files {}
+  dict for {corner entries} $spefs {
+    foreach entry $entries {
+      lappend files [join [lsearch -all -inline -not $entry {}] =]
+    }
+  }
+  set parasitics "from SPEF: [lsort -unique $files]"
   dict for {corner entries} $spefs {
     foreach entry $entries {
       lassign $entry instance path
@@ -132,6 +140,11 @@ if {$clocks ni {ideal propagated}} {
 }
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
 read_sdc $sdc
+if {$design eq "vre_top"} {
+  foreach scope [dict get $scopes_by_design $design] {
+    partition_exceptions [string trimright $scope /] $crossings
+  }
+}
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
@@ -192,7 +205,7 @@ set scopes [dict get $scopes_by_design $design]
 
 set buses {}
 foreach scope $scopes {
-  dict for {kind synchronizer} $bus_kinds {
+  foreach synchronizer [dict keys $bus_reasons] {
     set name $scope$synchronizer
     set stage_nets [get_nets -quiet "$name.sync_stage1_q*"]
     if {![llength $stage_nets]} {
@@ -210,7 +223,7 @@ foreach scope $scopes {
     if {[llength $bits] < 2} {
       error "gray_bus_report: $name has [llength $bits] bit, so it is no bus"
     }
-    dict set buses $name [list $kind $bits]
+    dict set buses $name [list $synchronizer $bits]
   }
 }
 
@@ -279,10 +292,11 @@ proc data_arrival {pin side corner clock} {
 # counts in the spread. Bits are compared at the same derate, latest against
 # latest and earliest against earliest, and the wider of the two is the spread.
 set rows {}
+set items {}
 set misses 0
 dict for {name bus} $buses {
-  lassign $bus kind bits
-  foreach corner [dict keys $corners] {
+  lassign $bus synchronizer bits
+  foreach corner $corners {
     set delay -1e9
     set late_times {}
     set early_times {}
@@ -308,39 +322,54 @@ dict for {name bus} $buses {
     set late_spread [expr {[tcl::mathfunc::max {*}$late_times] - [tcl::mathfunc::min {*}$late_times]}]
     set early_spread [expr {[tcl::mathfunc::max {*}$early_times] - [tcl::mathfunc::min {*}$early_times]}]
     set spread [expr {max($late_spread, $early_spread)}]
-    set result met
-    if {$delay > $core_period_ns || $spread > $spread_limit_ns} {
-      set result MISSED
+    set delay_met [expr {$delay <= $core_period_ns}]
+    set spread_met [expr {$spread <= $spread_limit_ns}]
+    if {!$delay_met || !$spread_met} {
       incr misses
     }
-    lappend rows [list $name $kind $corner [llength $bits] [dict keys $launch_clocks] [dict keys $capture_clocks] \
-      [format %.3f $delay] [format %.3f $spread] $result]
+    lappend rows [list $name $corner [llength $bits] [dict keys $launch_clocks] [dict keys $capture_clocks] \
+      [format %.3f $delay] [format %.3f $spread] [expr {$delay_met && $spread_met ? "met" : "MISSED"}]]
+    lappend items [list $name.$corner.delay $delay_met \
+      [format "%.3f ns from %s to %s, bound %s ns" $delay [dict keys $launch_clocks] [dict keys $capture_clocks] $core_period_ns]]
+    lappend items [list $name.$corner.spread $spread_met \
+      [format "%.3f ns over %d bits, bound %s ns" $spread [llength $bits] $spread_limit_ns]]
   }
 }
 
 # REPORT
-set format "%-58s %-14s %-6s %4s %-9s %-9s %8s %9s %7s"
+set format "%-60s %-6s %4s %-9s %-9s %8s %9s %7s"
 set lines {}
 lappend lines "design: $design"
 lappend lines "parasitics: $parasitics"
 lappend lines "clocks: $clocks"
-lappend lines "limits: delay $core_period_ns ns, spread $spread_limit_ns ns"
+foreach {bound reason} $bound_reasons {
+  lappend lines "bound $bound: [expr {$bound eq {delay} ? $core_period_ns : $spread_limit_ns}] ns, since $reason"
+}
+dict for {synchronizer reason} $bus_reasons {
+  lappend lines "bus $synchronizer: $reason"
+}
 lappend lines ""
-lappend lines [format $format bus kind corner bits from to delay_ns spread_ns result]
+lappend lines [format $format bus corner bits from to delay_ns spread_ns result]
 foreach row $rows {
   lappend lines [format $format {*}$row]
 }
 lappend lines ""
+foreach item $items {
+  lassign $item name met detail
+  lappend lines "[expr {$met ? {PASS} : {FAIL}}] $name: $detail"
+}
 if {$misses} {
   lappend lines "GRAY BUS FAIL: $misses of [llength $rows] bus corners missed"
 } else {
-  lappend lines "GRAY BUS PASS: [dict size $buses] buses at [dict size $corners] corners"
+  lappend lines "GRAY BUS PASS: [dict size $buses] buses at [llength $corners] corners"
 }
 file mkdir [file dirname $report_path]
 set channel [open $report_path w]
 puts $channel [join $lines \n]
 close $channel
-puts [join $lines \n]
+foreach line $lines {
+  puts $line
+}
 if {$misses} {
   exit 1
 }

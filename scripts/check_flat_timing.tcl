@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] check_common.tcl]
+
+set mode [need_env FLAT_MODE]
+set corner [need_env FLAT_CORNER]
+set report_path [need_env FLAT_REPORT]
+set partitions {u_ch0 u_ch1 u_ch2 u_ch3}
+
+# DESIGN
+# One corner in each session. The partitions must be linked from their
+# netlists, so that every path runs through their cells.
+set design [load_design FLAT $corner]
+foreach partition $partitions {
+  set cell [get_cells -quiet $partition]
+  if {$cell eq "" || ![get_property $cell is_hierarchical]} {
+    error "$partition is not linked from a netlist"
+  }
+}
+set parasitics [read_parasitics FLAT]
+set missing [unannotated_loaded_drivers]
+report_item $mode.$corner.parasitics [expr {[llength $missing] == 0}] \
+  "[llength $missing] loaded drivers without parasitics [lrange $missing 0 4], $parasitics"
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc [need_file [need_env FLAT_SDC]]
+if {$mode eq "func"} {
+  set crossings [read_crossings [need_file signoff/vre_channel.toml]]
+  foreach partition $partitions {
+    set count [partition_exceptions $partition $crossings]
+  }
+  puts "INFO partition exceptions: $count crossings on each of [llength $partitions] partitions"
+}
+set_propagated_clock [all_clocks]
+
+# SLACK
+foreach {check side} {setup max hold min} {
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  if {$worst > 1e20} {
+    report_item $mode.$corner.$check 0 "no constrained path"
+    continue
+  }
+  report_item $mode.$corner.$check [expr {$worst >= 0.0}] \
+    [format "WNS %.3f ns, TNS %.3f ns" $worst $total]
+}
+file mkdir [file dirname $report_path]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_path
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report_path
+
+if {$::check_failures} {
+  puts "FAIL flat_timing: $design $mode $corner, [failure_count]"
+  exit 1
+}
+puts "PASS flat_timing: $design $mode $corner"
