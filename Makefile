@@ -139,6 +139,12 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
 	klayout -zz -r flow/layout_image.py -rd def_file=build/$*/placed.def -rd lefs="$(IMAGE_LEFS)" \
 	  -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp -rd image=runs/$*_placed.png -rd width=900 -rd height=900
 
+# Routed pictures, as the flow's final report draws them.
+%-routed-images: $$(call results,$$*)/6_final.odb
+	convert build/$*/reports/ihp-sg13g2/$*/base/final_all.webp.png -resize 600x600 -colors 64 runs/$*_routed.png
+	convert build/$*/reports/ihp-sg13g2/$*/base/final_congestion.webp.png -resize 600x600 -colors 64 \
+	  runs/$*_congestion.png
+
 # FINAL NETLISTS WITH DIODES
 %/6_final_diodes.v: %/6_final.odb flow/write_netlist.tcl
 	NETLIST_ODB=$< NETLIST_FILE=$@ openroad -no_init -exit flow/write_netlist.tcl > $@.log

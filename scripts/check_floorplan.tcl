@@ -392,8 +392,10 @@ proc trace_chain { port_net } {
       continue
     }
     lappend seen $net
+    # A flop can also drive a functional output, so only a scan output ends
+    # the chain.
     foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] == "OUTPUT" } {
+      if { [$bterm getIoType] == "OUTPUT" && [string match scan_out* [$bterm getName]] } {
         return [list $flops [$bterm getName]]
       }
     }

@@ -43,7 +43,49 @@ modes = ["scan"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ch0_req_addr[0]", "ch0_req_addr[1]", "ch0_req_addr[2]", "ch0_req_addr[3]", "ch0_req_addr[4]",
+  "ch0_req_addr[5]", "ch0_req_addr[6]", "ch0_req_addr[7]", "ch0_req_addr[8]",
+  "ch1_req_addr[0]", "ch1_req_addr[1]", "ch1_req_addr[2]", "ch1_req_addr[3]", "ch1_req_addr[4]",
+  "ch1_req_addr[5]", "ch1_req_addr[6]", "ch1_req_addr[7]", "ch1_req_addr[8]",
+  "ch2_req_addr[0]", "ch2_req_addr[1]", "ch2_req_addr[2]", "ch2_req_addr[3]", "ch2_req_addr[4]",
+  "ch2_req_addr[5]", "ch2_req_addr[6]", "ch2_req_addr[7]", "ch2_req_addr[8]",
+  "ch3_req_addr[0]", "ch3_req_addr[1]", "ch3_req_addr[2]", "ch3_req_addr[3]", "ch3_req_addr[4]",
+  "ch3_req_addr[5]", "ch3_req_addr[6]", "ch3_req_addr[7]", "ch3_req_addr[8]"]
+reason = "chunk reads are 512-byte aligned, so the low nine address bits of every read request are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]",
+  "m_axi_awaddr[5]", "m_axi_awaddr[6]", "m_axi_awaddr[7]", "m_axi_awaddr[8]",
+  "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_awcache", "m_axi_awprot", "m_axi_wstrb"]
+reason = "every AXI4 write is a 512-byte aligned INCR burst of 64 full beats with fixed cache and protection attributes"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the AXI4-Lite slave answers only OKAY or SLVERR, whose low response bit is zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb"]
+reason = "registers are 32-bit words, so byte address bits 1:0 are ignored and every write is taken as a full word"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]"]
+reason = "SLVERR and DECERR both set response bit 1, and an EXOKAY is never asked for, so bit 1 alone marks a failed burst"
+
 # CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_ch0.core_rst_n", "u_ch1.core_rst_n", "u_ch2.core_rst_n", "u_ch3.core_rst_n"]
+modes = ["func"]
+reason = "the core reset goes straight to each partition, whose own run proves its reset synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]

@@ -52,6 +52,10 @@ export SCAN_BAND_UM = 20
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# Sign-off extracts with 12% more capacitance than the flow's estimate, so
+# slew and capacitance are repaired with margin.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1

@@ -16,7 +16,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 PARTITION_DIR ?= build/vre_channel/results/ihp-sg13g2/vre_channel/base
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_DIR)/vre_channel.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PARTITION_DIR)/6_final.gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_DIR)/vre_channel_slow.lib
@@ -54,6 +54,10 @@ export SCAN_BAND_UM = 20
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# Sign-off extracts with 12% more capacitance than the flow's estimate, so
+# slew and capacitance are repaired with margin.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
