@@ -110,7 +110,10 @@
       "+test=workload",
       "+test=errors",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=table"
+      "+test=table",
+      "+test=review_top",
+      "+test=protocol",
+      "+test=coverage"
     ]
   },
   "spec": "doc/interface.rst",

@@ -71,7 +71,10 @@
       "+test=workload",
       "+test=errors",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=table"
+      "+test=table",
+      "+test=protocol",
+      "+test=coverage",
+      "+test=entries"
     ]
   },
   "spec": "doc/interface.rst",

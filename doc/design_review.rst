@@ -162,6 +162,100 @@ The plan was then fixed as the table says.
        at zero (the interface specification, section Chunk requests and
        returns).
      - ``chunk_protocol`` model, ``+test=errors``
+   * - DR-14
+     - The D1 skip on a D4 match also misses an update three places ahead.
+       Updates A, X, Y and B to segments 0, 4, 8 and 0 of one bank enter D1
+       in four cycles in a row, A with generation 9 and B with 7. B skips its
+       read because A is in D4. When B reaches D3, D4 holds Y and the write
+       register holds X, so B meets leftover read data and writes 7 over 9.
+       Images that complete together give this sequence.
+     - high
+     - The fix of DR-12 covers it, because D3 takes B's entry from the second
+       result that left D4. The RTL is unchanged. With that forwarding taken
+       out, the ``directory_pipeline`` model fails its entry assertion.
+     - ``+test=review_top``, which releases the four images together, checks
+       from the bank writes that A, X and Y leave D4 in consecutive cycles
+       and that B is dropped as stale. Every run checks that no bank write
+       puts an older or equal image over a newer one. With the forwarding
+       from the second result taken out of the bank, both checks see
+       generation 7 written over 9.
+   * - DR-15
+     - The asynchronous assertion of the core reset state reaches live
+       AXI4-Lite handshake flops. With ``arvalid`` and ``arready`` high,
+       ``core_rst_n`` falls just before a ``cfg_clk`` edge. The master takes
+       the address, while the slave's state machine sees the access as
+       blocked or goes metastable, and the master waits for a response
+       forever. Recovery and removal checks do not cover assertion.
+     - high
+     - The reset state passes a second two-flop ``cfg_clk`` synchronizer on
+       both edges, and so does the directory window acknowledge, which a core
+       reset also clears at any time. A core-side response waits until the
+       synchronizer covers the point where the access took its data or
+       passed START, and ends with SLVERR and data 0 when a reset was seen
+       by then (the interface specification, section Resets).
+     - ``+test=review_top``, which sweeps a minimum-length core reset at every
+       half core cycle over a STATUS read, a window read and START, and
+       checks ready at the usual edge until the slave can see the reset, the
+       response rule and timing, and a response to every access. On the RTL
+       before the fix, ready stays low for a reset that falls in the two
+       cycles before its edge.
+   * - DR-16
+     - Back-pressure uses the retry. The boundary FIFO no longer fills (DR-1),
+       but entry timers run while returns wait in the elastic buffer behind
+       full staging. In a write stall longer than TIMEOUT near the end of a
+       slot, with nothing left to overflow, each waiting chunk times out,
+       spends its retry and is read again, and the good original then makes
+       the re-read a stray. A CRC error on that chunk would give it up as bad.
+     - high
+     - The table's time base stops while staging is full, so no timer runs
+       while a return can be held up by the write path (the interface
+       specification, section Chunk requests and returns).
+     - ``+test=protocol``, with two 40 us write stalls at TIMEOUT 4, one with
+       every request in flight and one over the last chunks of each channel.
+       Before the fix it read one or two retries and strays per channel.
+   * - DR-17
+     - A return cut short with no return after it hangs the restore. The
+       last outstanding chunk of a channel matches its header, goes into
+       check and stops its timer, then the PHY stops after 200 beats. With no
+       later ``phy_start`` there is no verdict, timeout or re-issue, and DONE
+       never rises.
+     - high
+     - A chunk under check that gets no word for more than TIMEOUT ticks,
+       counted while staging is not full, fails as a framing error. Its
+       staging slot is freed, and its remaining words are read and dropped
+       without a verdict when they come.
+     - ``+test=protocol``, with cut returns as the last return of three
+       channels, one of them failing again on its re-read. Before the fix the
+       restore did not finish.
+   * - DR-18
+     - A chunk whose two reads are both lost could hang the restore if a
+       timeout counted only with no other return due, because the first read
+       stays due after its timeout. Writing the first read off at its timeout
+       would instead let it fail the chunk when it comes back late and bad.
+     - high
+     - Already in the design. A timeout always counts, the returns-due count
+       is kept across it, and only a failed return waits for another due
+       return, with the timer running from the latest issue.
+     - ``+test=protocol`` and ``+test=table``, which give up a chunk lost
+       twice at its second timeout and keep a late bad original from failing
+       a chunk whose re-read is good
+   * - DR-19
+     - Reads from before a core reset satisfy the next restore. The flash
+       PHYs keep their reads through ``core_rst_n``. A restore started from
+       another VAULT_BASE within the flash latency gets the same stamps, so
+       the old returns pass every check, their data is written to DRAM and
+       the real returns are dropped as strays.
+     - high
+     - After a core reset each channel takes no command until it has seen no
+       return for two whole ticks, and returns meanwhile are dropped without
+       being counted. The PHY must begin every return within two ticks of
+       accepting its read or of ending the return before it (the interface
+       specification, section Resets).
+     - ``+test=protocol``, where the flash keeps eight reads per channel
+       through a core reset and the next restore reads another vault. Before
+       the fix eleven chunks had the old vault's data and every channel
+       counted eight strays. ``chunk_protocol`` model with a read of every
+       chunk outstanding from before the reset
 
 Later changes to the architecture get the same review, and their findings are
 added to this table.

@@ -76,9 +76,13 @@ A chunk is opened by a valid beat with ``phy_start`` high and closed at its
   without ``phy_start`` are dropped until the next ``phy_start``.
 * Valid beats with no open chunk are dropped.
 
-The PHY must end every chunk it starts, with its 256th beat or a later
-``phy_start``. A chunk left open holds its entry in check, with its timer
-stopped, until the next ``phy_start``.
+The PHY ends every chunk it starts with its 256th beat or a later
+``phy_start``. A return cut short with no return after it would still hold the
+check and its entry for good. A chunk under check that gets no word for more
+than TIMEOUT ticks, counted while staging is not full, therefore fails at that
+point with a framing error, or is dropped as a stray when no entry matched its
+header. The rest of such a chunk is read and dropped when it comes, with no
+further verdict or count.
 
 Short and long chunks fail with a framing error. A chunk whose header beats
 (0 to 3) are incomplete cannot be matched and is dropped as a stray.
@@ -193,10 +197,10 @@ Registers
 ---------
 
 Addresses are byte addresses on the AXI4-Lite port. Registers marked *core* are
-held in the ``core_clk`` domain. While the core is in reset (see Resets), an
-access to them or to the directory window is not accepted (ready stays low)
-until the reset ends. An access that was accepted and not yet answered when the core reset began
-ends with SLVERR and read data 0. A response already presented is kept. Other registers answer at any time outside
+held in the ``core_clk`` domain. While the AXI4-Lite side sees a core reset
+(see Resets), an access to them or to the directory window is not accepted
+(ready stays low), and an access caught by a core reset ends with SLVERR as
+described there. Other registers answer at any time outside
 ``cfg_rst_n``. Reads of unused addresses return 0 with OKAY, writes to them and
 to read-only registers are ignored with OKAY.
 
@@ -290,8 +294,9 @@ its entry by the stamp in its header.
   dropped for overflow as well.
 * New first requests are held while staging is full or the elastic buffer
   holds more than one chunk. Re-issues are not held.
-* Timers stop while the channel is in reset and while the entry checks a
-  return.
+* Timers stop while the channel is in reset, while the entry checks a return,
+  and while staging is full. A return can wait in the elastic buffer for as
+  long as the write path stalls, and it must not time out there.
 
 A report for each chunk (good or bad) goes to the image tracker exactly once.
 
@@ -300,15 +305,21 @@ a request or re-issue is decided, falls by one at each header match and never
 goes below zero. A timeout does not clear it, and a channel reset keeps it,
 because a copy requested before the reset can still come back. A failure counts
 only when the count is zero, while a timeout always counts, so that a lost copy
-cannot hold an entry forever. A duplicate from the flash counts as one of the
-returns due, so a duplicated failing return can use the retry while the re-read
+cannot hold an entry forever. An entry whose failed return waits for another
+due return keeps its timer running from its latest issue, so a chunk whose
+other copies are lost too is given up at that timeout. A duplicate from the
+flash counts as one of the returns due, so a duplicated failing return can use the retry while the re-read
 is still on its way. The engine cannot tell copies apart, and this is accepted.
 A re-issue that has not yet been offered on the request port is dropped when its
 entry ends. First requests leave in chunk order, and re-issues may go between
 them.
 
 With TIMEOUT at 0 a return lost whole (for example behind a full boundary FIFO)
-is never requested again, so a restore can hang. TIMEOUT 0 is meant for tests.
+is never requested again, and a return cut short holds the check until the next
+``phy_start``, so a restore can hang. TIMEOUT 0 is meant for tests.
+
+After a core reset a channel takes no command until its returns from before
+the reset have drained (see Resets).
 
 Images and the directory
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,7 +398,9 @@ ports accept nothing: ready and valid outputs are low.
                    and every channel's ``ch_rclk`` side; ends a restore; the directory
                    content is lost. AXI4 write outputs go low, so the DRAM controller
                    must be reset with it. AXI4-Lite stays up, holds core-side
-                   accesses and ends an accepted one with SLVERR.
+                   accesses and ends one caught by the reset with SLVERR. The flash
+                   PHYs keep their reads, which each channel drains before it takes
+                   a command.
    ``chN_rst_n``   clears channel N's ``ch_rclk`` side (capture, elastic buffer write
                    side). Good chunks already in staging still go out. The core side fails the chunk in progress, empties the
                    elastic buffer's read side, stops that channel's timers and holds
@@ -405,8 +418,7 @@ ports accept nothing: ready and valid outputs are low.
    reset           minimum  reason
    ==============  =======  ==============================================================
    ``core_rst_n``  40 ns    two ``ch_rclk`` cycles seen by each channel's reset synchronizer,
-                            with a cycle of margin, and two ``cfg_clk`` cycles (28.6 ns)
-                            for the core reset state to reach the AXI4-Lite side
+                            with a cycle of margin
    ``chN_rst_n``   40 ns    two ``ch_rclk`` cycles and two ``core_clk`` cycles for the core
                             side to see the channel reset, with margin
    ``cfg_rst_n``   43 ns    three ``cfg_clk`` cycles
@@ -415,6 +427,62 @@ ports accept nothing: ready and valid outputs are low.
 All clocks run during a reset. After a reset ends, the first access may come in
 the first cycle: a port that is ready in that cycle takes it, and one that is
 not yet out of its synchronizer holds ready low.
+
+Core reset on the AXI4-Lite side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave is not cleared by ``core_rst_n``. It takes the core reset
+state through a two-flop ``cfg_clk`` synchronizer on both edges, so that no
+handshake flop samples a level that can change at any time. The slave acts on
+a core reset from the third rising ``cfg_clk`` edge after ``core_rst_n`` falls
+(the fourth when it falls close to an edge), and on its end from the fifth edge
+after it rises (or the sixth). Until then accesses are taken as usual. Every
+core reset is seen for at least two cycles, however short it is.
+
+A core-side access takes its data from the core, or passes START to it, at a
+fixed point, and its response waits until the synchronizer covers that point.
+
+.. table:: Core-side access timing
+
+   ==============  ==================================================  ===============================
+   access          data taken, or START passed to the core             response presented
+   ==============  ==================================================  ===============================
+   register read   at the read address handshake                       3 ``cfg_clk`` cycles later
+   window read     when the directory answers                          3 ``cfg_clk`` cycles later
+   write           one ``core_clk`` cycle after the write handshake    4 ``cfg_clk`` cycles after the
+                                                                       handshake
+   ==============  ==================================================  ===============================
+
+A core-side access ends with SLVERR and read data 0 when the slave sees a core
+reset at any ``cfg_clk`` edge from its acceptance to its response, and with
+OKAY otherwise. START is passed to the core only while the slave sees no
+reset. Because the response waits for the synchronizer, every access whose
+data was taken, or whose START was passed, while ``core_rst_n`` was low ends
+with SLVERR. An OKAY response therefore never carries data read during a core
+reset, and a START answered with OKAY reached the core outside a reset. A
+response already presented is kept, and every access gets a response.
+
+Core reset with reads in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flash PHYs are not cleared by ``core_rst_n``, so a read accepted before a
+core reset can still return after it. Its stamp equals that of the same chunk
+in the next restore, whatever VAULT_BASE is, and its data would pass every
+check. Each channel therefore drains its PHY after a core reset:
+
+* The drain ends once no return has been seen for two whole ticks (14.6 us)
+  while the channel is out of reset. It ends between two and three ticks after
+  the last such return, so 21.9 us after the reset when no read was in flight.
+* Until then the channel takes no command (``cmd_ready`` stays low), and
+  returns are dropped without being counted. A START is taken as usual and
+  its slots wait.
+
+A PHY holding reads delivers them back to back, so the drain lasts as long as
+its queue takes plus two ticks. The PHY must begin every return within two
+ticks of accepting its read or of ending the return before it. A read that it
+holds longer can come back after the drain and be taken for the next
+restore's. Channel resets need no drain, because the entries stay and a late
+copy still belongs to its chunk.
 
 Ports of ``vre_channel``
 ------------------------

@@ -69,22 +69,50 @@ module vre_axil_regs (
   typedef enum logic [2:0] {
     STATE_IDLE,
     STATE_WRITE_ACCEPT,
+    STATE_WRITE_SETTLE,
     STATE_WRITE_RESPONSE,
     STATE_READ_ACCEPT,
     STATE_READ_WAIT,
+    STATE_READ_SETTLE,
     STATE_READ_RESPONSE
   } state_t;
 
+  // Cycles from the last core-side capture to the response, counted so that the
+  // synchronizer below shows any reset that began before the capture.
+  localparam logic [1:0] READ_SETTLE  = 2'd2;
+  localparam logic [1:0] WRITE_SETTLE = 2'd3;
+
   // CORE RESET STATE
-  // Asserted at once when core_rst_n falls and released two cfg_clk cycles
-  // after it rises, later than the core's own release.
+  // u_core_state_sync asserts at once and releases two cfg_clk cycles after
+  // core_rst_n rises, so every core reset lasts at least two cycles here. Its
+  // output still falls at any time, so both edges pass a second two-flop
+  // synchronizer before any handshake flop samples it.
+  logic core_state_n;
   logic core_active;
 
   vre_reset_sync u_core_state_sync (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .test_mode  (scan_mode),
-    .rst_n_sync (core_active)
+    .rst_n_sync (core_state_n)
+  );
+
+  vre_sync u_core_active_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_state_n),
+    .q     (core_active)
+  );
+
+  // A core reset clears the window acknowledge at any time, so it is
+  // synchronized like the reset state.
+  logic window_done;
+
+  vre_sync u_window_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (window_ack),
+    .q     (window_done)
   );
 
   // ADDRESS DECODE
@@ -205,12 +233,20 @@ module vre_axil_regs (
 
   // ACCESS SEQUENCE
   // Ready is raised one cycle after valid, once the address is known to be
-  // open. An access that is still unanswered when the core reset begins ends
-  // with SLVERR and data 0.
+  // open. A core-side response waits out the settle count, and any sign of a
+  // core reset since the access was accepted ends it with SLVERR and data 0.
+  logic [1:0] settle_q;
+  logic       fault_q;
+  logic       fault;
+
+  assign fault = fault_q || !core_active;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q        <= STATE_IDLE;
       address_q      <= '0;
+      settle_q       <= '0;
+      fault_q        <= 1'b0;
       s_axil_awready <= 1'b0;
       s_axil_wready  <= 1'b0;
       s_axil_arready <= 1'b0;
@@ -221,6 +257,7 @@ module vre_axil_regs (
       s_axil_rdata   <= '0;
       window_request <= 1'b0;
     end else begin
+      fault_q <= fault && state_q != STATE_IDLE;
       case (state_q)
         STATE_IDLE: begin
           if (s_axil_awvalid && s_axil_wvalid && !write_blocked) begin
@@ -235,11 +272,24 @@ module vre_axil_regs (
           end
         end
         STATE_WRITE_ACCEPT: begin
-          state_q        <= STATE_WRITE_RESPONSE;
           s_axil_awready <= 1'b0;
           s_axil_wready  <= 1'b0;
-          s_axil_bvalid  <= 1'b1;
-          s_axil_bresp   <= (address_core && !core_active) ? RESP_SLVERR : RESP_OKAY;
+          if (address_core) begin
+            state_q  <= STATE_WRITE_SETTLE;
+            settle_q <= WRITE_SETTLE;
+          end else begin
+            state_q       <= STATE_WRITE_RESPONSE;
+            s_axil_bvalid <= 1'b1;
+            s_axil_bresp  <= RESP_OKAY;
+          end
+        end
+        STATE_WRITE_SETTLE: begin
+          settle_q <= settle_q - 2'd1;
+          if (settle_q == 2'd0) begin
+            state_q       <= STATE_WRITE_RESPONSE;
+            s_axil_bvalid <= 1'b1;
+            s_axil_bresp  <= fault ? RESP_SLVERR : RESP_OKAY;
+          end
         end
         STATE_WRITE_RESPONSE: begin
           if (s_axil_bready) begin
@@ -249,14 +299,13 @@ module vre_axil_regs (
         end
         STATE_READ_ACCEPT: begin
           s_axil_arready <= 1'b0;
-          if (address_core && !core_active) begin
-            state_q       <= STATE_READ_RESPONSE;
-            s_axil_rvalid <= 1'b1;
-            s_axil_rresp  <= RESP_SLVERR;
-            s_axil_rdata  <= '0;
-          end else if (window_access) begin
+          if (window_access) begin
             state_q        <= STATE_READ_WAIT;
             window_request <= 1'b1;
+          end else if (address_core) begin
+            state_q      <= STATE_READ_SETTLE;
+            settle_q     <= READ_SETTLE;
+            s_axil_rdata <= read_data;
           end else begin
             state_q       <= STATE_READ_RESPONSE;
             s_axil_rvalid <= 1'b1;
@@ -271,12 +320,22 @@ module vre_axil_regs (
             s_axil_rvalid  <= 1'b1;
             s_axil_rresp   <= RESP_SLVERR;
             s_axil_rdata   <= '0;
-          end else if (window_ack) begin
-            state_q        <= STATE_READ_RESPONSE;
+          end else if (window_done) begin
+            state_q        <= STATE_READ_SETTLE;
+            settle_q       <= READ_SETTLE;
             window_request <= 1'b0;
-            s_axil_rvalid  <= 1'b1;
-            s_axil_rresp   <= RESP_OKAY;
             s_axil_rdata   <= window_data;
+          end
+        end
+        STATE_READ_SETTLE: begin
+          settle_q <= settle_q - 2'd1;
+          if (settle_q == 2'd0) begin
+            state_q       <= STATE_READ_RESPONSE;
+            s_axil_rvalid <= 1'b1;
+            s_axil_rresp  <= fault ? RESP_SLVERR : RESP_OKAY;
+            if (fault) begin
+              s_axil_rdata <= '0;
+            end
           end
         end
         STATE_READ_RESPONSE: begin

@@ -25,6 +25,12 @@ module vre_axil_master (
   bit aborted;
   real accept_ns;   // address handshake of the last access
 
+  // Cycles that bready or rready stays low once a response is offered. Meanwhile the response
+  // must stay offered and unchanged.
+  int response_hold = 0;
+  int held_cycles;
+  logic [33:0] held_response;
+
   initial begin
     awaddr = 0;
     awvalid = 0;
@@ -55,6 +61,21 @@ module vre_axil_master (
     @(negedge cfg_clk);
   endtask
 
+  // Raises ready once the response has been offered for response_hold cycles.
+  function automatic bit ready_after_hold(logic valid, logic [33:0] offered, string access);
+    if (!valid) begin
+      if (held_cycles > 0)
+        fail($sformatf("%s: response withdrawn before ready", access));
+      return 0;
+    end
+    if (held_cycles == 0)
+      held_response = offered;
+    else if (offered !== held_response)
+      fail($sformatf("%s: response changed from %h to %h before ready", access, held_response, offered));
+    held_cycles++;
+    return held_cycles >= response_hold;
+  endfunction
+
   task automatic idle();
     awvalid = 0;
     wvalid = 0;
@@ -78,7 +99,8 @@ module vre_axil_master (
     wdata = data;
     wstrb = strobe;
     wvalid = 1;
-    bready = 1;
+    bready = response_hold == 0;
+    held_cycles = 0;
     forever begin
       sample();
       if (!cfg_rst_n) begin
@@ -100,6 +122,8 @@ module vre_axil_master (
         resp = response;
         break;
       end
+      if (!bready)
+        bready = ready_after_hold(bvalid, {bresp, 32'h0}, $sformatf("write to %h", addr));
       if (++cycles >= timeout_cycles) begin
         fail($sformatf("write to %h not answered in %0d cycles", addr, cycles));
         break;
@@ -117,7 +141,8 @@ module vre_axil_master (
     @(negedge cfg_clk);
     araddr = addr;
     arvalid = 1;
-    rready = 1;
+    rready = response_hold == 0;
+    held_cycles = 0;
     forever begin
       sample();
       if (!cfg_rst_n) begin
@@ -133,6 +158,8 @@ module vre_axil_master (
         resp = response;
         break;
       end
+      if (!rready)
+        rready = ready_after_hold(rvalid, {rresp, rdata}, $sformatf("read of %h", addr));
       if (++cycles >= timeout_cycles) begin
         fail($sformatf("read of %h not answered in %0d cycles", addr, cycles));
         break;

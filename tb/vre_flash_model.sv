@@ -19,6 +19,7 @@ module vre_flash_model #(
     fault_t kind;
     real    ready_ns;
     bit     late;
+    int     seed;      // content of the vault that was read
   } return_t;
 
   typedef struct {
@@ -56,6 +57,8 @@ module vre_flash_model #(
       return 0;
     if (entry.kind == FAULT_HOLD)
       return hold_open[hold_group[entry.id]];
+    if (entry.kind == FAULT_CUT && pending.size() > 1)
+      return 0;
     return entry.ready_ns <= $realtime;
   endfunction
 
@@ -88,6 +91,7 @@ module vre_flash_model #(
     entry.id = id;
     entry.kind = kind;
     entry.late = kind == FAULT_LATE_BAD;
+    entry.seed = content_seed;
     entry.ready_ns = $realtime + flash_latency_min_ns
                    + real'($urandom_range(int'(flash_latency_max_ns - flash_latency_min_ns)));
     if (kind == FAULT_DROP)
@@ -137,17 +141,21 @@ module vre_flash_model #(
   end
 
   // PHY SIDE
-  task automatic add_chunk(int id, fault_t kind);
+  task automatic add_chunk(int id, fault_t kind, int vault_seed);
     chunk_t words;
     int slot = id / 128;
     int chunk = id % 128;
     int count = 256;
     beat_t beat;
-    build_chunk(slot, chunk, kind, words);
+    build_vault_chunk(vault_seed, slot, chunk, kind, words);
     if (kind == FAULT_SHORT)
       count = 100;
+    if (kind == FAULT_CUT)
+      count = 200;
     if (kind == FAULT_FRAGMENT)
       count = 2;
+    if (kind == FAULT_SPARK)
+      beats.push_back('{valid: 1, start: 1, data: words[0][15:0], last_of: -1});
     for (int index = 0; index < count; index++) begin
       if (kind == FAULT_GAPS && index > 0 && $urandom_range(7) == 0) begin
         beat = '{valid: 0, start: 0, data: 16'($urandom), last_of: -1};
@@ -207,10 +215,10 @@ module vre_flash_model #(
     if (trace_channel == CHANNEL)
       $display("[%0t] ch%0d return slot %0d chunk %0d %s", $time, CHANNEL, entry.id / 128, entry.id % 128,
                entry.kind.name());
-    add_chunk(entry.id, entry.kind);
+    add_chunk(entry.id, entry.kind, entry.seed);
     returns_sent[CHANNEL]++;
     if (entry.kind == FAULT_DUP_BACK)
-      add_chunk(entry.id, FAULT_NONE);
+      add_chunk(entry.id, FAULT_NONE, entry.seed);
     if (entry.kind inside {FAULT_SHORT, FAULT_FRAGMENT}) begin
       second = pick(1);
       entry = pending[second];
@@ -218,9 +226,9 @@ module vre_flash_model #(
       if (trace_channel == CHANNEL)
         $display("[%0t] ch%0d return slot %0d chunk %0d %s", $time, CHANNEL, entry.id / 128, entry.id % 128,
                  entry.kind.name());
-      add_chunk(entry.id, entry.kind);
+      add_chunk(entry.id, entry.kind, entry.seed);
       if (entry.kind == FAULT_DUP_BACK)
-        add_chunk(entry.id, FAULT_NONE);
+        add_chunk(entry.id, FAULT_NONE, entry.seed);
       returns_sent[CHANNEL]++;
     end
   endtask
@@ -230,7 +238,7 @@ module vre_flash_model #(
     if (recorded_id >= 0 && !last_beat_ns.exists(recorded_id))
       last_beat_ns[recorded_id] = $realtime;
     recorded_id = -1;
-    if (!armed || !core_rst_n || !ch_rst_n) begin
+    if (!armed || (!core_rst_n && !flash_keeps_reads) || !ch_rst_n) begin
       pending.delete();
       beats.delete();
       phy_valid <= 0;

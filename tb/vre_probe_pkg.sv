@@ -6,7 +6,8 @@ package vre_probe_pkg;
     logic [63:0] data;
   } bank_write_t;
 
+  // Recording stays on, because the bench checks every directory write of every run.
   bank_write_t bank_writes [$];
-  bit recording = 0;
+  bit recording = 1;
 
 endpackage

@@ -17,12 +17,15 @@ package vre_ref_pkg;
     FAULT_DUP_LATE,    // good, second copy 4 us later
     FAULT_JUNK,        // good, then valid beats with no chunk open
     FAULT_GAPS,        // good, with phy_valid gaps
-    FAULT_HOLD         // good, held until its hold group is opened
+    FAULT_HOLD,        // good, held until its hold group is opened
+    FAULT_CUT,         // 200 beats and no later start, sent only when no other return waits
+    FAULT_SPARK        // good, right after a lone beat with phy_start
   } fault_t;
 
   function automatic bit fault_fails(fault_t kind);
     return kind inside {FAULT_CRC, FAULT_SHORT, FAULT_LONG, FAULT_STAMP, FAULT_INDEX,
-                        FAULT_GEN_ZERO, FAULT_GEN_HIGH, FAULT_FRAGMENT, FAULT_DROP, FAULT_LATE_BAD};
+                        FAULT_GEN_ZERO, FAULT_GEN_HIGH, FAULT_FRAGMENT, FAULT_DROP, FAULT_LATE_BAD,
+                        FAULT_CUT};
   endfunction
 
   typedef logic [63:0] chunk_t [64];
@@ -54,6 +57,7 @@ package vre_ref_pkg;
   real flash_latency_max_ns = 3000.0;
   int flash_queue_limit = 12;
   bit hold_open [8];
+  bit flash_keeps_reads = 0;     // the PHYs keep their reads through a core reset
   fault_t fault_plan [int][$];
   int hold_group [int];
   int requests [int];            // requests seen per chunk id
@@ -146,12 +150,13 @@ package vre_ref_pkg;
   endfunction
 
   // A chunk as stored in flash, with the header faults applied before the CRC.
-  function automatic void build_chunk(int slot, int chunk, fault_t kind, output chunk_t words);
+  function automatic void build_vault_chunk(int vault_seed, int slot, int chunk, fault_t kind,
+                                           output chunk_t words);
     int number = 32 * slot + chunk / 4;
     int stamp = number % 65536;
     int index = chunk;
     int generation = generation_of(slot, chunk);
-    logic [63:0] salt = {32'(content_seed), 32'(chunk_id(slot, chunk))};
+    logic [63:0] salt = {32'(vault_seed), 32'(chunk_id(slot, chunk))};
     if (kind == FAULT_STAMP)
       stamp = (stamp + 32768) % 65536;
     if (kind == FAULT_INDEX)
@@ -166,6 +171,10 @@ package vre_ref_pkg;
     words[63][63:32] = chunk_crc(words);
     if (kind inside {FAULT_CRC, FAULT_LATE_BAD})
       words[17][5] = ~words[17][5];
+  endfunction
+
+  function automatic void build_chunk(int slot, int chunk, fault_t kind, output chunk_t words);
+    build_vault_chunk(content_seed, slot, chunk, kind, words);
   endfunction
 
   function automatic logic [31:0] chunk_address(int slot, int chunk);
@@ -196,7 +205,7 @@ package vre_ref_pkg;
           break;
         end
       end else begin
-        if (kind inside {FAULT_DUP_BACK, FAULT_DUP_LATE})
+        if (kind inside {FAULT_DUP_BACK, FAULT_DUP_LATE, FAULT_SPARK})
           outcome.strays++;
         break;
       end
@@ -346,6 +355,27 @@ package vre_ref_pkg;
     foreach (expected_slots[segment][index])
       if (entry[35:24] == 12'(expected_slots[segment][index]))
         return 1;
+    return 0;
+  endfunction
+
+  // CORE RESET ON THE AXI4-LITE SIDE
+  // The slave acts on a core reset from this rising cfg_clk edge after core_rst_n falls, and
+  // on its end from this edge after core_rst_n rises, each one edge later for a change close
+  // to an edge.
+  int core_reset_seen_edge = 3;
+  int core_reset_release_edge = 5;
+
+  // A core-side access ends with SLVERR when the slave sees the reset at an edge from its
+  // acceptance to its response. The slave starts to see it at seen_ns, or as late as
+  // seen_late_ns when core_rst_n falls close to an edge, so between the two either is allowed.
+  function automatic bit core_response_allowed(real seen_ns, real seen_late_ns, real accepted_ns, real answer_ns,
+                                               logic [1:0] resp);
+    bit must_fail = accepted_ns < seen_ns - 0.1 && answer_ns > seen_late_ns - 0.1;
+    bit must_pass = answer_ns < seen_ns - 0.1 || accepted_ns > seen_late_ns - 0.1;
+    if (resp === 2'b00)
+      return !must_fail;
+    if (resp === 2'b10)
+      return !must_pass;
     return 0;
   endfunction
 

@@ -264,6 +264,47 @@ module vre_tb;
     if (armed && scan_out !== 12'h000)
       fail($sformatf("scan_out %h before scan insertion", scan_out));
 
+  // DIRECTORY WRITES
+  // Every bank write of an image must be newer than the last image written to its segment,
+  // so no stale or equal image ever replaces a newer one. A clear writes 0 to one index of
+  // every bank. A test that empties the record moves the cursor back to its start.
+  int bank_write_cursor = 0;
+  int newest_written [1024];
+
+  initial
+    foreach (newest_written[segment])
+      newest_written[segment] = -1;
+
+  always @(negedge core_clk) begin
+    if (vre_probe_pkg::bank_writes.size() < bank_write_cursor)
+      bank_write_cursor = 0;
+    while (bank_write_cursor < vre_probe_pkg::bank_writes.size()) begin
+      vre_probe_pkg::bank_write_t write;
+      int slot, segment, generation;
+      write = vre_probe_pkg::bank_writes[bank_write_cursor];
+      slot = int'(write.data[35:24]);
+      segment = slot_segment[slot];
+      generation = int'(write.data[23:0]);
+      bank_write_cursor++;
+      // The directory content is undefined while the core is in reset, and a
+      // random start can write the banks then.
+      if (!core_rst_n)
+        continue;
+      if (!write.data[63]) begin
+        for (int bank = 0; bank < 4; bank++)
+          newest_written[4 * int'(write.addr) + bank] = -1;
+      end else if (write.addr != 8'(segment >> 2))
+        fail($sformatf("image of slot %0d written to bank index %0d, its segment is %0d", slot, write.addr,
+                       segment));
+      else begin
+        if (generation <= newest_written[segment])
+          fail($sformatf("segment %0d: generation %0d of slot %0d written over generation %0d", segment,
+                         generation, slot, newest_written[segment]));
+        newest_written[segment] = generation;
+      end
+    end
+  end
+
   // REGISTER ACCESS
   logic [31:0] irq_enable_value = 0;
 
@@ -549,6 +590,7 @@ module vre_tb;
       #30.0 armed = 1;
     join
     #200.0;
+    #(DRAIN_NS);
   endtask
 
   // Every core register that a core reset clears, the directory window aside.
@@ -888,6 +930,7 @@ module vre_tb;
       fail($sformatf("window read in the first cycle after a core reset answered %b", resp));
 
     // UNCONTENDED RESTORE WITH A CFG RESET AND AXI4 ERRORS
+    #(DRAIN_NS);
     clear_content();
     define_slots(slot, slot, 300);
     segment = slot_segment[slot];
@@ -930,7 +973,6 @@ module vre_tb;
         break;
       end
     end
-    vre_probe_pkg::recording = 0;
     foreach (vre_probe_pkg::bank_writes[index])
       if (write_ns < 0.0 && vre_probe_pkg::bank_writes[index].addr == 8'(segment >> 2)
           && vre_probe_pkg::bank_writes[index].data == {1'b1, 27'h0, 12'(slot), 24'(slot_generation[slot])})
@@ -1072,8 +1114,282 @@ module vre_tb;
     check_timeout(8'h81, 20_000.0, 1);
   endtask
 
+  // DIRECTORY UPDATES FOUR IN A ROW
+  // Images A, X, Y and B of segments 0, 4, 8 and 0, all in bank 0, wait for one held chunk
+  // each, on channels 0 to 3. Released together, their updates enter D1 in four cycles in a
+  // row, so B skips its bank read and finds A only as A leaves D4. The bank writes of A, X
+  // and Y must come in consecutive cycles, and B, older than A, must be dropped as stale.
+  task automatic check_updates_in_a_row(int first);
+    int segments [4] = '{0, 4, 8, 0};
+    int generations [4] = '{9, 3, 4, 7};
+    real write_ns [4] = '{-1.0, -1.0, -1.0, -1.0};
+    int mark;
+    logic [63:0] entry;
+    clear_content();
+    for (int image = 0; image < 4; image++) begin
+      slot_segment[first + image] = segments[image];
+      slot_generation[first + image] = generations[image];
+      hold(first + image, 124 + image, 0);
+    end
+    configure(32'h0600_0000, 32'h4600_0000, 32'h5600_0000, first, first + 3, 24'hFFFFFF, 0);
+
+    // Write addresses are taken on 2% of cycles, so the address slice fills and drains in
+    // every pattern, and an early write stall drops a few returns for overflow.
+    awready_percent = 2;
+    start_restore();
+    while (chunk_accept_ns.size() < 48)
+      #500.0;
+    stall_from_ns = $realtime;
+    stall_to_ns = $realtime + 25_000.0;
+    for (int image = 0; image < 4; image++)
+      wait_chunks(first + image, 127, 500.0);
+    #2000.0;
+
+    // Opened 0.5 ns into a ch_rclk0 period, so the four held chunks start in channel order
+    // within 2.4 ns and end the same way.
+    @(posedge ch_rclk[3]);
+    #(10.0 - rclk_phase[3] + 0.5);
+    mark = vre_probe_pkg::bank_writes.size();
+    hold_open[0] = 1;
+    wait_done(100.0, 1000.0);
+    check_restore("updates in a row", 0);
+    awready_percent = 100;
+
+    for (int index = mark; index < vre_probe_pkg::bank_writes.size(); index++)
+      for (int image = 0; image < 4; image++)
+        if (write_ns[image] < 0.0 && vre_probe_pkg::bank_writes[index].data[63]
+            && vre_probe_pkg::bank_writes[index].data[35:24] == 12'(first + image))
+          write_ns[image] = vre_probe_pkg::bank_writes[index].time_ns;
+    $display("[%0t] bank writes of the updates in a row at %0.0f, %0.0f, %0.0f and %0.0f ns", $time, write_ns[0],
+             write_ns[1], write_ns[2], write_ns[3]);
+
+    // The memory model records whole nanoseconds, so a cycle is told apart within 1 ns.
+    for (int image = 1; image < 3; image++)
+      if (write_ns[0] < 0.0 || write_ns[image] < 0.0
+          || write_ns[image] - write_ns[0] > core_period * image + 1.0
+          || write_ns[image] - write_ns[0] < core_period * image - 1.0)
+        fail($sformatf("updates in a row: update %0d did not leave D4 %0d cycles after the first", image + 1,
+                       image));
+    if (write_ns[3] >= 0.0)
+      fail($sformatf("updates in a row: generation 7 of slot %0d written over generation 9", first + 3));
+    expect_reg(IMAGES_WRITTEN, 3, "updates in a row IMAGES_WRITTEN");
+    expect_reg(IMAGES_STALE, 1, "updates in a row IMAGES_STALE");
+    read_entry(0, entry);
+    if (entry !== {1'b1, 27'h0, 12'(first), 24'd9})
+      fail($sformatf("updates in a row: entry 0 is %h, expected slot %0d generation 9", entry, first));
+  endtask
+
+  // CORE RESET DURING AN AXI4-LITE ACCESS
+  // Edges of cfg_clk that raised a ready and a response of the access under test. They are
+  // sampled at the falling edge, one core period after the rising edge.
+  real ready_edge_ns = -1.0;
+  real answer_edge_ns = -1.0;
+
+  always @(negedge cfg_clk) begin
+    if (ready_edge_ns < 0.0 && (s_axil_arready || s_axil_awready))
+      ready_edge_ns = $realtime - core_period;
+    if (answer_edge_ns < 0.0 && (s_axil_rvalid || s_axil_bvalid))
+      answer_edge_ns = $realtime - core_period;
+  end
+
+  // A minimum-length core reset falls at each half core cycle from three cfg_clk cycles
+  // before the offer of one access to seven after it. The access is a STATUS read during a
+  // restore (kind 0), a window read (kind 1) or START (kind 2). Edge times are derived from
+  // the offer, so they are compared within 0.1 ns.
+  task automatic sweep_core_reset(int kind, string label);
+    int cut = 0;
+    for (int step = 0; step < 40; step++) begin
+      logic [31:0] data = 0;
+      logic [1:0] resp;
+      real offer_ns, fall_ns, rise_ns, usual_ns, first_edge_ns, seen_ns, latest_ns, release_ns, handshake_ns;
+      real taken_ns;
+      string name = $sformatf("%s, reset %0d half cycles after the offer", label, step - 12);
+      if (kind == 0)
+        start_restore();
+      @(negedge cfg_clk);
+      ready_edge_ns = -1.0;
+      answer_edge_ns = -1.0;
+      offer_ns = $realtime + 10.0 * core_period;
+      fall_ns = offer_ns + core_period * (step - 12) / 2.0 - 0.25;
+      rise_ns = fall_ns + 40.0;
+      fork
+        begin
+          repeat (4)
+            @(negedge cfg_clk);
+          case (kind)
+            0: u_host.read(STATUS, data, resp);
+            1: u_host.read(DIR_WINDOW + 16'h20, data, resp);
+            default: u_host.write(CTRL, 32'h1, resp);
+          endcase
+        end
+        begin
+          #(fall_ns - $realtime - 0.25);
+          core_reset(40.0);
+        end
+      join
+
+      // Ready at its usual edge until the slave sees the reset, held while it does.
+      usual_ns = offer_ns + core_period;
+      first_edge_ns = offer_ns - 7.0 * core_period;
+      while (first_edge_ns < fall_ns)
+        first_edge_ns += 2.0 * core_period;
+      seen_ns = first_edge_ns + 2.0 * core_period * (core_reset_seen_edge - 1);
+      latest_ns = first_edge_ns - fall_ns < 1.0 ? seen_ns + 2.0 * core_period : seen_ns;
+      release_ns = first_edge_ns;
+      while (release_ns < rise_ns)
+        release_ns += 2.0 * core_period;
+      release_ns += 2.0 * core_period * core_reset_release_edge;
+      if (ready_edge_ns < 0.0 || answer_edge_ns < 0.0 || answer_edge_ns > offer_ns + 500.0) begin
+        fail($sformatf("%s: no response within 500 ns", name));
+        continue;
+      end
+      if (usual_ns < seen_ns - 0.1 && (ready_edge_ns > usual_ns + 0.1 || ready_edge_ns < usual_ns - 0.1))
+        fail($sformatf("%s: ready at %0.2f ns, expected the usual edge %0.2f ns", name, ready_edge_ns, usual_ns));
+      if (usual_ns > latest_ns + 0.1 && ready_edge_ns < release_ns - 2.0 * core_period - 0.1)
+        fail($sformatf("%s: ready at %0.2f ns while the core reset was seen", name, ready_edge_ns));
+
+      // Response against the point where the access took its data or passed START
+      handshake_ns = ready_edge_ns + 2.0 * core_period;
+      taken_ns = kind == 0 ? handshake_ns : kind == 1 ? answer_edge_ns - 6.0 * core_period
+                                                      : handshake_ns + core_period;
+      if (!core_response_allowed(seen_ns, latest_ns, ready_edge_ns, answer_edge_ns, resp))
+        fail($sformatf("%s: answered %b, accepted at %0.2f ns, answered at %0.2f ns, reset seen from %0.2f ns",
+                       name, resp, ready_edge_ns, answer_edge_ns, seen_ns));
+      if (resp === OKAY && taken_ns > fall_ns && taken_ns < rise_ns)
+        fail($sformatf("%s: OKAY for data taken at %0.2f ns, in the reset from %0.2f to %0.2f ns", name, taken_ns,
+                       fall_ns, rise_ns));
+      if (kind != 1 && (answer_edge_ns - handshake_ns > core_period * (kind == 0 ? 6.0 : 8.0) + 0.1
+                        || answer_edge_ns - handshake_ns < core_period * (kind == 0 ? 6.0 : 8.0) - 0.1))
+        fail($sformatf("%s: response %0.2f ns after the handshake", name, answer_edge_ns - handshake_ns));
+      if (resp === SLVERR) begin
+        cut++;
+        if (kind != 2 && data !== 0)
+          fail($sformatf("%s: SLVERR read returned %h", name, data));
+      end else if (kind == 0 && data !== (taken_ns < fall_ns ? 32'h1 : 32'h0))
+        fail($sformatf("%s: STATUS read %h", name, data));
+
+      // A START answered OKAY after the reset begins a restore, and every other ends with it.
+      #200.0;
+      reg_read(STATUS, data);
+      if (kind == 2 && resp === OKAY && taken_ns > rise_ns) begin
+        if (data[1:0] == 2'b00)
+          fail($sformatf("%s: STATUS %h after a START answered OKAY", name, data));
+        core_reset(40.0);
+        #200.0;
+      end else if (data !== 0)
+        fail($sformatf("%s: STATUS %h after the reset", name, data));
+    end
+    $display("[%0t] %s: %0d of 40 ended with SLVERR", $time, label, cut);
+    if (cut == 0)
+      fail($sformatf("%s: no access was cut by the core reset", label));
+  endtask
+
+  // Directory updates four in a row, then core resets over AXI4-Lite accesses.
+  task automatic test_review_top();
+    gen_limit = 24'hFFFFFF;
+    flash_queue_limit = 12;
+    check_updates_in_a_row(12'h500);
+    clear_content();
+    configure(32'h0800_0000, 32'h0900_0000, 32'h0A00_0000, 1, 0, 24'hFFFFFF, 0);
+    sweep_core_reset(0, "STATUS read");
+    sweep_core_reset(1, "window read");
+    sweep_core_reset(2, "START");
+
+    // A cfg register answers OKAY at any time outside cfg_rst_n, also as the first access
+    // after a cfg reset and with the core held in reset.
+    cfg_reset(43.0);
+    fork
+      core_reset(2000.0);
+      begin
+        #200.0;
+        reg_write(IRQ_ENABLE, 32'h2);
+        expect_reg(IRQ_ENABLE, 32'h2, "IRQ_ENABLE written during a core reset");
+        if (!core_in_reset)
+          fail("IRQ_ENABLE write during the core reset answered after its end");
+      end
+    join
+    reg_write(IRQ_ENABLE, 32'h0);
+  endtask
+
+  // EVERY REORDER ENTRY IN USE
+  // Slot first holds every chunk, and slot first + 1 its first 17 chunks of each channel, so
+  // all 49 entries of every channel wait for a return. A reset of every channel then requests
+  // each of them again. The held chunks of slot first + 1 come back into a write stall and
+  // overflow, and its other chunks fail their first read in the entries that those free.
+  // The reads of slot first after the reset are lost, so it times out once and is requested
+  // again without using its retry, because of the overflows. It comes back last, within its
+  // second timeout.
+  task automatic test_entries();
+    int first = 12'h340;
+    int timeout_ticks = 16;
+    real deadline;
+    gen_limit = 24'hFFFFFF;
+    flash_queue_limit = 12;
+    define_slots(first, first + 1, 900);
+    for (int chunk = 0; chunk < 128; chunk++) begin
+      hold(first, chunk, 0);
+      fault_plan[chunk_id(first, chunk)][1] = FAULT_DROP;
+      if (chunk < 68)
+        hold(first + 1, chunk, 1);
+      else if (chunk % 3 == 0)
+        plan(first + 1, chunk, FAULT_CRC);
+      else if (chunk % 3 == 1)
+        plan(first + 1, chunk, FAULT_CRC, FAULT_DUP_BACK);
+      else
+        plan(first + 1, chunk, FAULT_INDEX);
+    end
+    configure(32'h0E00_0000, 32'h1E00_0000, 32'h2E00_0000, first, first + 1, 24'hFFFFFF, timeout_ticks);
+    start_restore();
+    for (int channel = 0; channel < 4; channel++)
+      while (!requests.exists(chunk_id(first + 1, 64 + channel)))
+        #500.0;
+    #2000.0;
+    for (int channel = 0; channel < 4; channel++)
+      if (requests.exists(chunk_id(first + 1, 68 + channel)))
+        fail($sformatf("ch%0d: chunk %0d of slot %0d requested with every entry in use", channel, 68 + channel,
+                       first + 1));
+
+    // Every entry is requested again after the channel resets.
+    fork
+      channel_reset(0, 40.0);
+      channel_reset(1, 40.0);
+      channel_reset(2, 40.0);
+      channel_reset(3, 40.0);
+    join
+    // The time base stops while staging is full, so the write stall adds to the deadline.
+    deadline = $realtime + TICK_NS * real'(timeout_ticks + 1) + 40_000.0;
+    #5000.0;
+    for (int chunk = 0; chunk < 128; chunk++) begin
+      if (!requests.exists(chunk_id(first, chunk)) || requests[chunk_id(first, chunk)] != 2)
+        fail($sformatf("slot %0d chunk %0d requested %0d times across the channel reset", first, chunk,
+                       requests.exists(chunk_id(first, chunk)) ? requests[chunk_id(first, chunk)] : 0));
+      if (chunk < 68 && requests[chunk_id(first + 1, chunk)] != 2)
+        fail($sformatf("slot %0d chunk %0d requested %0d times across the channel reset", first + 1, chunk,
+                       requests[chunk_id(first + 1, chunk)]));
+    end
+
+    stall_from_ns = $realtime;
+    stall_to_ns = $realtime + 30_000.0;
+    hold_open[1] = 1;
+    wait_chunks(first + 1, 128, 300.0);
+    for (int chunk = 0; chunk < 128; chunk++)
+      while (requests[chunk_id(first, chunk)] < 3 && $realtime < deadline)
+        #500.0;
+    for (int chunk = 0; chunk < 128; chunk++)
+      if (requests[chunk_id(first, chunk)] != 3)
+        fail($sformatf("slot %0d chunk %0d requested %0d times by its timeout", first, chunk,
+                       requests[chunk_id(first, chunk)]));
+    hold_open[0] = 1;
+    wait_done(200.0, 2000.0);
+    check_restore("every entry in use", 0);
+  endtask
+
   // TIMEOUT TIMING
   localparam real TICK_NS = 1024.0 * 7.1428;
+
+  // After a core reset the channels take their first command once their PHYs have been quiet
+  // for three ticks at most.
+  localparam real DRAIN_NS = 3.0 * TICK_NS;
 
   // Requests of a chunk never returned: the first, then one re-issue per timeout. Timers run
   // in whole ticks, so a timeout lands between TIMEOUT - 1 and TIMEOUT + 1 ticks after the issue.
@@ -1102,6 +1418,7 @@ module vre_tb;
     for (int chunk = 0; chunk < 4; chunk++)
       plan(slot, chunk, FAULT_DROP, FAULT_DROP);
     configure(32'h0C00_0000, 32'h0D00_0000, 32'h0E00_0000, slot, slot, 24'hFFFFFF, timeout_ticks);
+    #(DRAIN_NS);
     start_restore();
     #(watch_ns);
     for (int chunk = 0; chunk < 4; chunk++)
@@ -1169,8 +1486,171 @@ module vre_tb;
     check_restore("write stall", 0);
   endtask
 
+  // Chunk protocol corners: write stalls longer than TIMEOUT, reads still in flight across a
+  // core reset, returns cut short with nothing after them, and both reads of a chunk lost.
+  task automatic test_protocol();
+    int first = 12'h210;
+    int taken [4];
+    gen_limit = 24'hFFFFFF;
+
+    // WRITE STALLS LONGER THAN THE TIMEOUT
+    // Returns wait in the elastic buffer behind full staging, and no retry may be used. The first
+    // stall meets every request in flight, the second only the last few of each channel, so
+    // that no overflow follows.
+    flash_queue_limit = 4;
+    define_slots(first, first, 800);
+    configure(32'h5000_0000, 32'h6000_0000, 32'h7000_0000, first, first, 24'hFFFFFF, 4);
+    start_restore();
+    while (chunk_writes.size() < 40)
+      #500.0;
+    stall_from_ns = $realtime;
+    stall_to_ns = $realtime + 40_000.0;
+    while ($realtime < stall_to_ns)
+      #500.0;
+    for (int channel = 0; channel < 4; channel++)
+      forever begin
+        int written = 0;
+        for (int k = 0; k < 32; k++)
+          written += chunk_writes.exists(chunk_id(first, 4 * k + channel)) ? 1 : 0;
+        if (written >= 26)
+          break;
+        #100.0;
+      end
+    stall_from_ns = $realtime;
+    stall_to_ns = $realtime + 40_000.0;
+    wait_done(150.0, 2000.0);
+    check_restore("write stalls longer than TIMEOUT", 0);
+
+    // CORE RESET WITH READS IN FLIGHT
+    // The PHYs keep the reads of a restore ended by a core reset, and the next restore reads
+    // the same slot of another vault.
+    clear_content();
+    flash_keeps_reads = 1;
+    flash_queue_limit = 8;
+    define_slots(first + 1, first + 1, 810);
+    configure(32'h5400_0000, 32'h6400_0000, 32'h7400_0000, first + 1, first + 1, 24'hFFFFFF, 4);
+    foreach (taken[channel])
+      taken[channel] = requests_taken[channel];
+    start_restore();
+    for (int channel = 0; channel < 4; channel++)
+      while (requests_taken[channel] < taken[channel] + 8)
+        #100.0;
+    core_reset(40.0);
+
+    // RETURNS CUT SHORT AND READS LOST TWICE
+    // Each cut return is the last one on its channel, so no later start closes it.
+    clear_content();
+    content_seed = seed + 1;
+    flash_queue_limit = 4;
+    plan(first + 1, 1, FAULT_DROP, FAULT_DROP);
+    plan(first + 1, 61, FAULT_LATE_BAD);
+    plan(first + 1, 124, FAULT_CUT);
+    plan(first + 1, 126, FAULT_CUT, FAULT_CRC);
+    plan(first + 1, 127, FAULT_CUT);
+    configure(32'h5800_0000, 32'h6400_0000, 32'h7400_0000, first + 1, first + 1, 24'hFFFFFF, 4);
+    start_restore();
+    wait_done(200.0, 2000.0);
+    check_restore("reads across a core reset, cut returns and lost reads");
+    expect_reissue(chunk_id(first + 1, 1), 2, 4, 15_000.0, "lost twice");
+    foreach (fault_plan[id])
+      if (fault_plan[id][0] == FAULT_CUT && (!requests.exists(id) || requests[id] != 2))
+        fail($sformatf("cut return: chunk %0d requested %0d times, expected 2", id % 128,
+                       requests.exists(id) ? requests[id] : 0));
+    flash_keeps_reads = 0;
+    content_seed = seed;
+  endtask
+
+  // TORN BY GENERATION AND BANK PORT CONFLICT
+  // Slots first to first + 3 are images of segments 0, 4, 8 and 12, all in bank 0 at distinct
+  // indices, each waiting for one held chunk on channels 0 to 3. Released together, their four
+  // updates reach the bank back to back, so the read of the fourth waits on the single SRAM port
+  // while the first three are written. Slot first + 4 is otherwise good, but two of its four held
+  // chunks carry another generation. Released together, its chunks are reported in one cycle or
+  // two, so the tracker compares reports of one cycle as well as against the first chunk.
+  // A lone start beat ahead of one return on channel 0 must count as a stray and nothing more.
+  task automatic check_torn_and_port(int first);
+    int torn = first + 4;
+    real write_ns [4] = '{-1.0, -1.0, -1.0, -1.0};
+    int mark;
+    clear_content();
+    for (int image = 0; image < 4; image++) begin
+      slot_segment[first + image] = 4 * image;
+      slot_generation[first + image] = 40 + image;
+      hold(first + image, 124 + image, 0);
+    end
+    slot_segment[torn] = 1;
+    slot_generation[torn] = 60;
+    chunk_generation[chunk_id(torn, 125)] = 61;
+    chunk_generation[chunk_id(torn, 127)] = 61;
+    for (int chunk = 124; chunk < 128; chunk++)
+      hold(torn, chunk, 1);
+    plan(first + 1, 8, FAULT_SPARK);
+    configure(32'h0A00_0000, 32'h1B00_0000, 32'h2C00_0000, first, torn, 24'hFFFFFF, 0);
+    start_restore();
+    for (int image = 0; image < 4; image++)
+      wait_chunks(first + image, 127, 600.0);
+    wait_chunks(torn, 124, 100.0);
+    #2000.0;
+
+    // Torn image alone
+    @(posedge ch_rclk[3]);
+    #(10.0 - rclk_phase[3] + 0.5);
+    hold_open[1] = 1;
+    wait_chunks(torn, 128, 20.0);
+    #1000.0;
+    expect_reg(IMAGES_TORN, 1, "IMAGES_TORN after the image of two generations");
+    expect_reg(IMAGES_GOOD, 0, "IMAGES_GOOD after the image of two generations");
+
+    // Four updates of bank 0
+    @(posedge ch_rclk[3]);
+    #(10.0 - rclk_phase[3] + 0.5);
+    mark = vre_probe_pkg::bank_writes.size();
+    hold_open[0] = 1;
+    wait_done(100.0, 1000.0);
+    check_restore("torn by generation and port conflict");
+
+    // Queue order, at one update per two cycles at least
+    for (int index = mark; index < vre_probe_pkg::bank_writes.size(); index++)
+      for (int image = 0; image < 4; image++)
+        if (write_ns[image] < 0.0 && vre_probe_pkg::bank_writes[index].data[63]
+            && vre_probe_pkg::bank_writes[index].data[35:24] == 12'(first + image))
+          write_ns[image] = vre_probe_pkg::bank_writes[index].time_ns;
+    $display("[%0t] bank writes of the four updates at %0.0f, %0.0f, %0.0f and %0.0f ns", $time, write_ns[0],
+             write_ns[1], write_ns[2], write_ns[3]);
+    for (int image = 0; image < 4; image++)
+      if (write_ns[image] < 0.0 || (image > 0 && write_ns[image] <= write_ns[image - 1]))
+        fail($sformatf("port conflict: update of slot %0d not written after the one before", first + image));
+    if (write_ns[3] - write_ns[0] > 6.0 * core_period + 1.0)
+      fail($sformatf("port conflict: four updates of one bank took %0.1f ns", write_ns[3] - write_ns[0]));
+  endtask
+
+  // Every response is held for five cycles by the host, after a restore so that the window has
+  // known content.
+  task automatic check_response_hold();
+    logic [63:0] entry;
+    u_host.response_hold = 5;
+    expect_reg(IMAGES_WRITTEN, 4, "IMAGES_WRITTEN with rready held");
+    read_entry(12, entry);
+    if (!entry_matches(12, entry))
+      fail($sformatf("window entry 12 with rready held is %h", entry));
+    reg_write(IRQ_STATUS, 32'h1);
+    expect_reg(IRQ_STATUS, 32'h0, "IRQ_STATUS cleared with bready held");
+    reg_write(CTRL, 32'h0);
+    expect_reg(STATUS, 32'h2, "STATUS after CTRL written 0 with bready held");
+    reg_write(TIMEOUT, 32'h7);
+    expect_reg(TIMEOUT, 32'h7, "TIMEOUT written with bready held");
+    u_host.response_hold = 0;
+  endtask
+
+  task automatic test_coverage();
+    gen_limit = 24'hFFFFFF;
+    flash_queue_limit = 12;
+    check_torn_and_port(12'h640);
+    check_response_hold();
+  endtask
+
   task automatic run_test(string name);
-    watchdog_us = name == "workload" ? 700.0 : 500.0;
+    watchdog_us = name inside {"workload", "coverage", "review_top"} ? 700.0 : 500.0;
     if (name == "resets")
       power_on(40.0, 43.0, 40.0);
     else
@@ -1180,6 +1660,10 @@ module vre_tb;
       "errors":   test_errors();
       "resets":   test_resets();
       "table":    test_table();
+      "review_top": test_review_top();
+      "protocol": test_protocol();
+      "coverage": test_coverage();
+      "entries":  test_entries();
       default:    fail({"unknown test ", name});
     endcase
     #1000.0;
