@@ -15,6 +15,9 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports scan_mode]
 # Shift: scan enable high, so every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# Shift: the recovered clocks are idle, and each partition clocks its
+# channel side from its core_clk pin.
+set_case_analysis 0 [get_ports {ch_rclk0 ch_rclk1 ch_rclk2 ch_rclk3}]
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

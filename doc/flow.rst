@@ -1,11 +1,11 @@
 Implementation flow
 ===================
 
-The flow takes each level from the RTL in ``rtl/`` to a placed database with
-Yosys and the installed OpenROAD flow scripts, driven by the ``Makefile`` at
-the root of the repository. The partition ``vre_channel`` is built first. The
-top ``vre_top`` then reads it as a hardened block, through the abstract (LEF
-and one Liberty view for each corner) of its placed database.
+The flow takes each level from the RTL in ``rtl/`` to GDS with Yosys and the
+installed OpenROAD flow scripts, driven by the ``Makefile`` at the root of
+the repository. The partition ``vre_channel`` is built first. The top
+``vre_top`` then reads it as a hardened block, through the abstract (LEF and
+one Liberty view for each corner) of its final database.
 
 Running it
 ----------
@@ -13,36 +13,50 @@ Running it
 Every target is run from the root of the checkout. Build products land in
 ``build/LEVEL/``, and nothing there is kept in git.
 
-=============================  ===============================================
-target                         result
-=============================  ===============================================
-``make LEVEL-synth``           netlist ``build/LEVEL/synth/synth.v`` and the
-                               flow's ``1_synth.odb``
-``make LEVEL-floorplan``       die, core, macros, keep-outs, pins, rows and
-                               power grid (``2_floorplan.odb``)
-``make LEVEL-place``           global placement and design repair
-                               (``3_4_place_resized.odb``), then the
-                               placement checks
-``make vre_channel-abstract``  ``vre_channel.lef``, ``vre_channel_slow.lib``
-                               and ``vre_channel_fast.lib`` of the placed
-                               partition
-``make LEVEL-check-floorplan`` the floorplan check of ``scripts/check_floorplan.tcl``
-``make LEVEL-image``           ``runs/LEVEL_placed.png`` of the placed level
-``make ci-flow``               the partition through placement, its placement
-                               checks and its floorplan check
-``make test-checks``           both checks on the bad inputs in ``tests/cases``
-=============================  ===============================================
+================================  ===============================================
+target                            result
+================================  ===============================================
+``make LEVEL-synth``              netlist ``build/LEVEL/synth/synth.v``, its scan
+                                  version ``scan.v`` and the flow's
+                                  ``1_synth.odb``
+``make LEVEL-floorplan``          die, core, macros, keep-outs, pins, rows and
+                                  power grid (``2_floorplan.odb``)
+``make LEVEL-place``              global placement, scan stitching, design and
+                                  setup repair (``3_4_place_resized.odb``), then
+                                  the placement checks
+``make LEVEL-cts``                detailed placement and the clock trees with
+                                  their timing repair (``4_cts.odb``)
+``make LEVEL-grt``                global routing with repair (``5_1_grt.odb``)
+``make LEVEL-final``              detailed routing, fill, the final report with
+                                  extraction, and GDS (``6_final.gds``)
+``make vre_channel-abstract``     ``vre_channel.lef`` and the Liberty views
+                                  ``vre_channel_slow.lib``, ``_fast.lib`` and
+                                  ``_typ.lib`` of the final partition
+``make signoff``                  both levels to GDS, then ``signoff run`` on
+                                  each and the post-layout checks below
+``make handoff``                  GDS, LEF, Liberty, netlist, SPEF and SDC of
+                                  both levels in ``build/handoff/``
+``make LEVEL-check-floorplan``    the floorplan check of ``scripts/check_floorplan.tcl``
+``make LEVEL-image``              ``runs/LEVEL_placed.png`` of the placed level
+``make LEVEL-routed-images``      ``runs/LEVEL_routed.png`` and
+                                  ``runs/LEVEL_congestion.png`` from the final
+                                  report
+``make ci-flow``                  the partition through placement, its placement
+                                  checks and its floorplan check
+``make test-checks``              the placement and floorplan checks on the bad
+                                  inputs in ``tests/cases``
+================================  ===============================================
 
 ``LEVEL`` is ``vre_channel`` or ``vre_top``. The top's targets build the
-partition and its abstract first. Runs use 8 threads (``NUM_CORES``).
-A different constraint file can be tried without editing a configuration,
-for example ``make vre_channel-place vre_channel_SDC=path/to/file.sdc``.
+partition and its abstract first. Runs use 8 threads (``NUM_CORES``), and a
+run repeats exactly at a fixed thread count. A different constraint file can
+be tried without editing a configuration, for example
+``make vre_channel-place vre_channel_SDC=path/to/file.sdc``.
 
 The databases and reports of the installed flow are under
 ``build/LEVEL/results/ihp-sg13g2/LEVEL/base/``,
 ``build/LEVEL/reports/ihp-sg13g2/LEVEL/base/`` and
-``build/LEVEL/logs/ihp-sg13g2/LEVEL/base/``. The placement checks write
-``placed_timing.rpt`` and ``placed_summary.txt`` into the reports folder.
+``build/LEVEL/logs/ihp-sg13g2/LEVEL/base/``.
 
 Stages
 ------
@@ -55,6 +69,21 @@ Synthesis
   inserted at the floorplan (``REMOVE_ABC_BUFFERS``), so cell counts are
   reported with and without them in ``synth_cells.txt``.
 
+Scan replacement
+  ``flow/scan_replace.tcl`` turns every register of the synthesized netlist
+  into its scan twin (``sg13g2_sdfrbpq_1``) with ``SCE`` on ``scan_en``, and
+  writes ``scan.v`` for the flow. Synchronizer and reset synchronizer stages
+  stay plain flops, so that no chain passes them and the crossings keep their
+  structure. The swap is made ahead of the flow because the kit's scan cells
+  have two more pins, so each flop is created again, and constraints read
+  before the swap would lose every exception that names it.
+
+Constraints in the flow
+  The flow reads ``constraints/LEVEL.flow.sdc``: the functional constraints
+  with ``scan_en`` left free, so that the shift paths from each ``Q`` to the
+  next ``SCD`` are timed on the functional clocks and get their hold repair.
+  Sign-off holds ``scan_en`` by case analysis in each mode.
+
 Floorplan
   Each level has its own ``config.mk`` with the settings by stage, and hook
   scripts in ``flow/LEVEL/``: ``floorplan.tcl`` places the macros by query and
@@ -63,9 +92,16 @@ Floorplan
   ``flow/fastroute.tcl`` serve both levels.
 
 Placement
-  Global placement is routability driven and not timing driven, since scan
-  replaces the flops after placement. Port and repair buffers are connected
-  to the supplies after each step (``flow/connect_supplies.tcl``).
+  Global placement is timing and routability driven. After it,
+  ``flow/sram_registers.tcl`` moves each SRAM output register under its pin
+  (the pins allow 64 fF), and ``flow/scan_stitch.tcl`` stitches the chains:
+  the scan flops of each functional clock, ordered west to east and back in
+  bands of 20 um, are shared out among the chains named for that clock
+  (``SCAN_CHAINS``), so that no chain mixes clocks and shift needs no lockup
+  latch. A buffer drives each chain from its ``scan_in`` pin, and one beside
+  the last flop drives ``scan_out`` in place of the RTL's tie. Design repair
+  then runs with 20% slew and capacitance margins, and ``flow/resize.tcl``
+  repairs setup once with a 0.4 ns margin.
 
 Placement checks
   ``flow/check_placed.tcl`` reads the placed database and the level's SDC in
@@ -75,6 +111,27 @@ Placement checks
   on a macro that is not fixed, lies outside the core, is off the
   manufacturing grid or overlaps another, and on an unconnected supply pin or
   an open supply net. It then reports setup slack at the slow corner.
+
+Clock trees
+  The tree builder runs with clusters of at most 8 sinks, the library's
+  fanout limit, and a buffer every 100 um on the trunk. Its own timing
+  repair is skipped, and ``flow/cts_repair.tcl`` takes over. In the
+  partition it first moves input ``A1`` of ``u_ch_clock_mux`` off the string
+  of delay buffers that the tree builder hangs on it as a ``core_clk`` sink
+  and feeds it from the ``core_clk`` pin, because that string put the
+  channel side 2.7 ns behind the core side in shift. It then reads the
+  constraints again, so that the port budgets count from the mean arrival of
+  the built tree, and repairs setup (0.4 ns margin) and hold (0.08 ns
+  margin). After each setup repair, ``flow/buffer_chains.tcl`` removes the
+  chains of small ``rebuffer`` cells that repair can leave on side paths.
+
+Routing
+  Global routing repairs design and timing again, then antennas. The top
+  puts a diode beside every partition pin and every gate that a partition
+  output drives first (``flow/vre_top/antenna.tcl``), since the partition's
+  abstract carries no antenna values. Detailed routing follows, then fill
+  with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, the final report with
+  extraction, and the GDS merge with the SRAMs' layouts.
 
 Partition floorplan
 -------------------
@@ -87,8 +144,8 @@ it (implementation plan, Floorplan section):
   the request port
 * the elastic buffer SRAM above the band, R0
 * the chunk check and the reorder table in the middle
-* the staging SRAM 40 um below the north edge, R0, with a 58 um channel on
-  each side for the north pins
+* the staging SRAM 100 um below the north edge, R0, with a 108 um channel on
+  each side for the nets of the north pins
 * every other pin on the north edge
 
 The SRAMs have all their pins on the bottom edge, so R0 faces them south. For
@@ -107,24 +164,32 @@ Core size
 
 The partition starts at 54% utilization, counted as standard-cell area after
 scan insertion plus macro area over the core area. From the synthesis of
-``vre_channel`` with ``REORDER_DEPTH`` = 49, as the floorplan check counts it
-on the floorplan database (ABC buffers removed, tie cells added):
+``vre_channel`` with ``REORDER_DEPTH`` = 49 that we froze, as
+``make vre_channel-check-utilization`` counts it on the floorplan database
+(ABC buffers removed, scan flops in, tie cells added):
 
 ==============================================  ============
 item                                            area (um2)
 ==============================================  ============
-standard cells at the floorplan                 323,364
-scan growth, 14.5 um2 for each flop             +55,550
+standard cells at the floorplan, scan included  381,302
+synchronizer stages at their scan twins' area   +464
 SRAMs, 96,267 + 93,181                          189,447
-total                                           568,361
-core area at 54%                                1,052,520
+total                                           571,213
+core area at 54%                                1,057,802
 ==============================================  ============
 
-The core is 900.48 um wide (1,876 sites), which is the staging SRAM's
-784.48 um and two 58 um channels. Its height is then 1,168.9 um, rounded up
-to 310 rows of 3.78 um (1,171.80 um), so the core area is 1,055,180 um2 and
-the start utilization 53.9%. The die adds one site and two rows of margin on
-each side for the pins, which gives 911.04 x 1,186.92 um.
+The width is set by the staging SRAM, 784.48 um wide. Every net to a north
+pin passes it, and with 58 um on each side (a 900.48 um core) global routing
+overflowed by 209 to 293 edges at its west end, so the core is 999.84 um
+wide (2,083 sites) and leaves 107.7 um on each side. Its height is then
+1,058.0 um, rounded to 279 rows of 3.78 um (1,054.62 um), so the core area
+is 1,054,451 um2 and the start utilization 54.2%. The die adds one site and
+two rows of margin on each side for the pins, which gives
+1,010.40 x 1,069.74 um (1,080,870 um2).
+
+The north band above the staging SRAM is 100 um, wide enough to carry the
+north pins' nets along the SRAM from the side channels. The north pins
+alternate between Metal2 and Metal4.
 
 The table must be redone when the RTL changes its size.
 
@@ -132,11 +197,11 @@ Top floorplan
 -------------
 
 The four partitions stand in a row 30.24 um above the core's south edge
-(37.8 um from the die's edge), 40 um apart, and centred, which leaves 39.84 um
-at the west end and 40.32 um at the east end. The die is 3,844.32 x
-1,931.58 um (2:1). The directory banks stand in a row 20 um below the core's
-north edge, R0, with equal gaps, so their pins face south to the band of top
-logic between the two rows.
+(37.8 um from the die's edge), 39.84 um apart (83 sites, the widest site
+multiple within 40 um), and centred, which leaves 39.84 um at each end. The
+die is 4,240.80 x 2,120.58 um (2:1, 8.99 mm2). The directory banks stand in
+a row 20 um below the core's north edge, R0, with equal gaps, so their pins
+face south to the band of top logic between the two rows.
 
 Each channel's pins sit straight below the partition pins that they feed,
 found from the placed partition. The 96 live AXI4 write pins sit in the
@@ -179,7 +244,11 @@ Routing settings
 Signals route on Metal1 to Metal5 at both levels, and TopMetal2 carries only
 the top's grid. The tracks of Metal1 to Metal5 are set at 0.48 um across and
 0.42 um up, on the cells' grid. Global routing derates Metal2 by 0.65,
-Metal3 by 0.5 and Metal4 and Metal5 by 0.15.
+Metal3 by 0.5 and Metal4 and Metal5 by 0.15. In the top's AXI4 channel
+between partitions 1 and 2 and 60 um above it, Metal2 and Metal3 are derated
+by 0.2 and Metal4 by 0.05 (``flow/vre_top/fastroute.tcl``), since the global
+figure, set for pin access among dense cells, left the bus 26 Metal2 tracks
+and the channel's north mouth overflowed.
 
 Floorplan check
 ---------------
@@ -203,3 +272,224 @@ checks:
 Until scan is inserted the scan item fails as not checkable. A miss that is
 listed in ``signoff/pending`` under ``LEVEL.floorplan.ITEM`` is printed as
 open instead.
+
+Post-layout checks
+------------------
+
+Beside the sign-off run, we check six things of our own on the final results
+of each level: flat timing across the hierarchy, the Gray buses of
+requirement 7, the clock trees, the start utilization and the channels, scan
+shift, and the outputs after reset in a four-state simulation. Each check is
+a script under ``scripts/`` with a make target in ``scripts/checks.mk``,
+for the ``Makefile`` to include. A check prints one ``PASS`` or ``FAIL`` line
+for each item with its figures and exits with 1 on any failure. A missing
+file or setting, a report section it cannot find, a line it cannot read and
+a crash fail it as well. The targets read the results folders and never
+build the flow. Their logs go to ``build/checks/``.
+
+====================================  ==================================================  =========================================
+target                                checks                                              bound
+====================================  ==================================================  =========================================
+``vre_top-check-flat-timing``         setup and hold of the top with the four             WNS >= 0 for each mode and corner
+                                      partitions' final netlists and SPEF, ``func``
+                                      and ``scan`` modes, slow and fast corners
+``LEVEL-check-gray``                  datapath delay and bit-to-bit spread of each        7.1428 ns and 2.0 ns
+                                      Gray bus at both corners, flat at the top
+``LEVEL-check-clocks``                insertion and skew of each tree at the slow         see below
+                                      corner, propagated, on SPEF
+``vre_channel-check-utilization``     start utilization of the partition, at the          54% +- 1 at the floorplan,
+                                      floorplan and after placement                       53% to 57% after placement
+``vre_top-check-channels``            gaps between the partitions and to the west,        above 0 and at most 40 um
+                                      east and south edges, at the floorplan and in
+                                      the final database
+``LEVEL-check-scan``                  every chain traced and shifted in simulation        shift length equal to the traced length
+``LEVEL-check-reset``                 control outputs after reset, four-state             no X or Z
+``test-own-checks``                   each check on its bad input                         every check fails on its case
+====================================  ==================================================  =========================================
+
+``make checks`` runs every check. The scripts use at most 4 threads
+(``CHECK_THREADS``).
+
+Flat timing
+~~~~~~~~~~~
+
+OpenSTA reads the top's final netlist and the partition's final netlist, so
+every path runs through the partitions' own cells, and the check stops if a
+partition is linked from anything but its netlist. The top's SPEF is read
+for the top, and the partition's SPEF is read on each instance path
+(``read_spef -path u_chN``). Each mode and corner runs in a session of its
+own, and the target runs all four sessions before it fails. A driver whose
+net has loads but no parasitics fails the run, since a SPEF read on the wrong
+path would otherwise leave a partition without wires.
+
+The top's SDC sees each partition as a hardened block. In ``func`` the
+check therefore adds the partition's own exceptions on every copy: the cut
+``A1`` arc of its clock mux, and one core period with clock latency ignored
+and no hold check on each crossing of the partition's sign-off
+configuration. The reset pins of the partitions get the same bound through
+the pins, because the top's bound to those pins finds no endpoint in a flat
+netlist. The ``scan`` mode has no crossings, since one clock shifts every
+flop.
+
+Gray buses
+~~~~~~~~~~
+
+``scripts/gray_bus_report.tcl`` takes the buses from the synchroniser
+crossings of the partition's sign-off configuration whose reason names a
+Gray code, five in each partition and twenty flat at the top. Its report
+prints each bound with its reason, each bus with the reason of its crossing,
+and one line for each bus, corner and bound:
+
+* The datapath from the launching clock pin to the first stage must stay
+  within one core period (7.1428 ns), which keeps the synchronized value at
+  most three cycles of the receiving clock old, as the elastic buffer depth
+  and the latency budget assume.
+* The spread of the bits' arrivals at the first stage, each taken against
+  its own capture clock, must stay within 2.0 ns. Successive values leave
+  their register at least one core period apart, so they then arrive at least
+  5.1 ns apart and a sampling edge sees at most one changing bit.
+
+The final SPEF is extracted at one corner, so it serves both corners. The
+standard-cell views now come from the platform, as in the flow.
+
+Clock trees
+~~~~~~~~~~~
+
+The check takes the latest rising arrival at every edge-triggered register's
+clock pin and every SRAM clock pin that a clock reaches, at the slow corner,
+with propagated clocks and SPEF. The figures are nominal, because the bounds
+are tree targets, so the mode's derates are set back to 1. Insertion is the
+latest sink arrival less the arrival at the pin the tree starts from, and skew
+is the latest less the earliest sink arrival. We do not use
+``report_clock_skew`` for this, since it pairs late launch with early capture
+and reads pessimistic.
+
+=================  ========================  =========  ======  ================================================
+level              tree, from                insertion  skew    reason
+=================  ========================  =========  ======  ================================================
+``vre_top``        ``core_clk``, top pin     5.1 ns     0.7 ns  the plan's limit, partitions included
+``vre_top``        ``ch_rclkN``, ``u_chN``   2.7 ns     0.6 ns  the plan's limit from the partition pin
+``vre_channel``    ``core_clk``, pin         2.4 ns     0.4 ns  the partition's share of the plan's split
+``vre_channel``    ``ch_rclk``, pin          2.7 ns     0.6 ns  the plan's limit from the partition pin
+=================  ========================  =========  ======  ================================================
+
+At the top a ``ch_rclkN`` tree is measured from the driver of the net that
+reaches the partition pin, so the top's wire up to the pin counts in it. The
+``cfg_clk`` tree is balanced to ``core_clk``, and their skew counts in the
+0.7 ns of ``core_clk``, so the sinks of both clocks together must also lie
+within 0.7 ns.
+
+Utilization and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is counted as in the plan: standard cells after scan insertion
+plus macros, over the core, with each flop that is not yet a scan flop at the
+area of its scan twin. The script also prints the cells over the core less
+the macros, for comparison with the flow's own figure. The core was sized for
+54% from the floorplan's cell area, and one row moves the figure by about 0.2
+points, so a start figure more than one point off means that the netlist has
+changed and the core table above must be redone. Repair after placement may
+add up to three points (about 32,000 um2, a twelfth of the cell area) before
+we take the netlist, not the placement, to need the fix.
+
+Each channel must be wider than 0 and at most 40 um, between neighbours, at
+the west and east ends and down to the south edge.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift_check.py`` reads the final netlists, flattens them and
+follows each chain from ``scan_in[N]`` through ``SCD`` and ``Q`` of each scan
+flop, over buffers, delay cells and inverters, to ``scan_out[N]``. A chain
+fails when it forks, loops, stops or ends at another port, and when it
+passes a synchronizer first stage (``*sync_stage1_q*`` or
+``*reset_stage1_q*``). At the top, chains 2N and 2N+1 must hold only flops
+of ``u_chN``, and chains 8 to 11 only the top's own. Icarus then shifts a
+random pattern through every chain with ``scan_mode`` and ``scan_en`` high
+and the resets released, on ``core_clk`` in the partition and on
+``scan_clk`` at the top. Each chain must return the pattern after exactly
+its traced length, inverted if the chain has an odd number of inverters.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``scripts/reset_x_check.py`` simulates a netlist in Icarus with every input
+low, the clocks running and the resets asserted for 16 core cycles, then
+released for 64. From the fourth cycle on, every control output (each
+``*valid``, ``*ready``, request, ``irq`` and ``sts_*`` port) must be 0 or 1
+at every core cycle.
+
+Both simulations use the kit's cell models. Icarus rejects their
+edge-sensitive ``ifnone`` paths, so the scripts write a copy into the
+check's work folder without specify blocks and with each timing check's
+delayed signals tied to their pins. The SRAM models are read with
+``FUNCTIONAL`` defined.
+
+Bad inputs
+~~~~~~~~~~
+
+==============================  ===============================================  ==================================
+check                           case in ``tests/cases``                          must fail on
+==============================  ===============================================  ==================================
+scan shift                      ``scan_broken.v``: three chains, one through a   ``chain0_stages``,
+                                first stage, one cut, one with a scan enable     ``chain1_trace``, ``chain2_shift``
+                                tied low
+four-state reset                ``reset_undriven_output.py`` writes a copy of    ``output_sts_idle``
+                                the synthesized partition with ``sts_idle``
+                                undriven
+utilization                     ``utilization_wide_core.tcl`` widens the core    ``start_utilization``
+                                of a floorplan copy by 60 um
+Gray buses                      ``gray_bus_slow_bit.sdc`` loads one write        the write pointer's slow spread
+                                pointer bit with 0.6 pF
+clock trees                     ``clock_late_branch.sdc`` loads the leaf clock   ``core_clk.skew``
+                                net of ``sts_idle_reg`` with 2.0 pF
+channels                        ``channels_shifted.tcl`` moves ``u_ch2`` and     ``channel_u_ch1_u_ch2``
+                                ``u_ch3`` 10 um east in a floorplan copy
+flat timing                     ``flat_timing_late_input.sdc`` gives             ``func.slow.setup``
+                                ``m_axi_wready`` 7.0 ns of the core period
+==============================  ===============================================  ==================================
+
+The Gray, clock and flat timing cases read the final results, so
+``test-own-checks`` needs the routed levels.
+
+What was run
+~~~~~~~~~~~~
+
+On the partition's final results of run P7 (routed database, its netlist and
+its SPEF):
+
+==============================  ============================================================
+check                           figures
+==============================  ============================================================
+clock trees                     ``core_clk`` 2.065 ns and 0.366 ns skew, ``ch_rclk``
+                                1.485 ns and 0.636 ns skew (FAIL, limit 0.6 ns, the elastic
+                                buffer SRAM's clock pin is the earliest sink)
+Gray buses                      largest delay 0.531 ns and spread 0.149 ns, both on the read
+                                pointer at the slow corner, every bus within its bounds
+utilization                     54.17% at the floorplan, 55.92% after placement and repair
+scan shift                      chains of 269 and 3,557 flops, each out after its length
+four-state reset                10 control outputs known
+==============================  ============================================================
+
+Run P6, which removed the whole string of delay buffers on the partition's
+shift clock mux, failed the scan shift check: chain 1 stayed at X from its
+210th flop, whose clock gate had lost its clock. P7 passes it.
+
+On each of its bad inputs the check failed with the item named in the table
+above: the Gray spread at 2.746 ns, the ``core_clk`` skew at 0.686 ns, the
+start utilization at 51.08%, three items of the broken scan chains and
+``sts_idle`` floating from the start. These were run on the first routed
+partition (P4).
+
+The flow's own final netlist leaves out the antenna diodes, which the SPEF
+connects, so the flat checks read ``6_final_diodes.v``, written from the
+final database by ``flow/write_netlist.tcl`` with only the fill cells left
+out.
+
+On the top's final results of run T4, read flat with P7's netlist and SPEF
+on each partition, the clock check gave ``core_clk`` 4.113 ns of insertion
+(PASS) and 2.319 ns of skew (FAIL, the directory SRAMs' clock pins at
+1.793 ns), each ``ch_rclkN`` 1.501 ns and 0.636 ns (skew FAIL), and
+``core_clk`` with ``cfg_clk`` 2.943 ns apart (FAIL). The top's flat timing,
+Gray, channel, scan and reset checks were not run on T4 before these notes
+were written; ``make checks`` runs them all.

@@ -372,6 +372,13 @@ Each 58 um pass has 120 vertical tracks on Metal2 and 120 on Metal4 at the
 cross the SRAM itself, because it blocks Metal1 to Metal4 and TopMetal1
 carries the grid.
 
+This count left out the derating that global routing needs for pin access
+among dense cells (Metal2 keeps 35% of its tracks), the local nets of the
+logic in the passes and the horizontal run along the SRAM to each pin. The
+first routed partitions overflowed there, so the core is 1,000 um wide with
+108 um passes and a 100 um band above the SRAM, at the same area (the
+implementation flow notes, Core size).
+
 Top
 ~~~
 
@@ -382,15 +389,15 @@ top's logic fills the band between the two rows: sequencer and tracker in the
 middle, the AXI write master above the channel between partitions 1 and 2, and
 the AXI4-Lite block at the west end beside its pins.
 
-====================================  ==========================================
+====================================  ========================================================
 dimension                             derivation
-====================================  ==========================================
-width, about 3,800 um                 4 x 900 + 3 x 40 (channels) + 2 x 40 (ends)
-height, about 1,900 um                2:1 outline
-partition row                         up to 40 + 1,300 = 1,340 um from the south
+====================================  ========================================================
+width, 4,240.80 um                    4 x 1,010.40 + 3 x 39.84 (channels) + 2 x 39.84 (ends)
+height, 2,120.58 um                   2:1 outline
+partition row                         37.8 + 1,069.74 = 1,107.5 um from the south
 directory row                         4 x 784.48 = 3,138 um long, 119 um high
-band for the top's logic              about 420 um high
-====================================  ==========================================
+band for the top's logic              about 860 um high
+====================================  ========================================================
 
 The top's height is set by the outline rather than by its own 15,000 cells, so
 its band is lightly filled. If the partitions come out shorter, the outline

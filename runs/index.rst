@@ -1,11 +1,15 @@
 Runs
 ====
 
-Every run below stopped at placement (``3_4_place_resized``, global placement
-and ``repair_design``), with ideal clocks and estimated parasitics at the slow
-corner. No run has reached clock tree synthesis or routing yet, so hold, global
-route overflow and DRC have no figures. Figures of ``vre_top`` rest on the
-partition's abstract from its placed database and are estimates.
+Runs P1 to P3 and T1 to T2 stopped at placement (``3_4_place_resized``,
+global placement and ``repair_design``), with ideal clocks and estimated
+parasitics at the slow corner. Their ``vre_top`` figures rest on the
+partition's abstract from its placed database and are estimates. Runs P4 on
+went through clock trees and routing to GDS, and were judged by
+``signoff run`` on the final layout.
+
+Placement runs
+--------------
 
 ========  ===========  =======  ==================  ==========  ===========  ======  ========  =====  ============
 run       level        commit   stage               WNS (ns)    TNS (ns)     hold    overflow  DRC    cell area
@@ -14,7 +18,7 @@ P1        vre_channel  7f4c54a  3_4_place_resized   -6.860      -3,951       \- 
 T1        vre_top      7f4c54a  3_4_place_resized   -8.793      -5,580       \-      \-        \-     681,124 um2
 P2        vre_channel  0fbf080  3_4_place_resized   -3.918      -228.1       \-      \-        \-     \-
 P3        vre_channel  1237127  3_4_place_resized   -1.547      -196.8       \-      \-        \-     338,106 um2
-T2        vre_top      1237127  3_4 + repair_timing -6.275      -1,352       \-      48.4%     \-     702,124 um2
+T2        vre_top      1237127  3_4 with repair     -6.275      -1,352       \-      48.4%     \-     702,124 um2
 ========  ===========  =======  ==================  ==========  ===========  ======  ========  =====  ============
 
 Records:
@@ -34,3 +38,31 @@ Records:
   and its views are written from it. T2 ran on an RTL with per-partition
   command copies that were taken out again, and the tracker's second report
   stage came after it.
+
+Routed runs
+-----------
+
+The flow figures are at the slow corner without the repair margins, the
+sign-off figures the worst over every mode and corner with sign-off's own
+extraction.
+
+=====  ===========  =======  ==========  ==========  =========  ==========  ==========  =====  ===============
+run    level        commit   WNS placed  WNS tree    overflow   sign-off    sign-off    DRC    verdict
+                                                                setup       hold
+=====  ===========  =======  ==========  ==========  =========  ==========  ==========  =====  ===============
+P4     vre_channel  b9751df  -0.104      +0.055      0          -1.820      -2.249      0      FAIL
+P5     vre_channel  65647ea  +0.119      +0.426      0          -0.006      -2.275      0      FAIL
+P7     vre_channel  29da3c7  +0.119      +0.436      0          +0.069      +0.041      0      FAIL
+T3     vre_top      65647ea  +0.003      +0.028      0          -0.191      -1.185      \-     partial
+T4     vre_top      29da3c7  +0.001      -0.318      0          -0.408      -1.223      \-     FAIL
+=====  ===========  =======  ==========  ==========  =========  ==========  ==========  =====  ===============
+
+Records:
+
+* P4 to P7: the partition to GDS, scan, the staging SRAM's channels, the
+  post-route setup loss and the shift clock (``vre_channel_route.rst``).
+* T3 and T4: the top to GDS on the routed partition's views
+  (``vre_top_route.rst``). T3 ran on the views of P5 and had no GDS merge
+  of the partition, so its sign-off run left out DRC, LVS, the bench and
+  power. T4's DRC and LVS were still running when these notes were
+  written.

@@ -1,0 +1,108 @@
+Top to GDS
+==========
+
+These runs took ``vre_top`` from its synthesized netlist through scan,
+clock trees and routing to GDS on the routed partition's abstracts, with
+``make vre_top-final NUM_CORES=8``. T3 ran on the views of partition run P5,
+T4 on those of P7. Global placement takes about 7 minutes, the tree 4 to 8,
+global routing 6 and detailed routing 18.
+
+Placement and global routing
+----------------------------
+
+With timing-driven global placement and setup repair at a 0.4 ns margin,
+the placed top met setup (+0.003 ns in T3), where T2 had read -6.275 ns on
+the unclocked partition's views. The worst paths at the tree ran from the
+write arbiter's header select to the burst table of ``u_axi_write``, with a
+string of 12 ``rebuffer`` cells (1.5 ns) left on one of them by repair.
+``flow/buffer_chains.tcl`` now strips such strings, 96 cells in T3.
+
+The first global route of the top overflowed by 149 edges at the north
+mouth of the AXI4 channel between partitions 1 and 2. The partitions block
+every routing layer, and the global derating of Metal2 (0.65) left the 96
+bus signals about 26 Metal2 tracks there. The channel and 60 um above it now
+get the plan's capacity (``flow/vre_top/fastroute.tcl``), and global routing
+had no overflow in T3 and T4.
+
+What T3's sign-off run showed
+-----------------------------
+
+T3 had no GDS of the partition merged, so its sign-off run left out DRC,
+LVS, the bench, power and IR drop. Of the rest:
+
+* ``structure`` named the tied request and AXI4 address bits, the fixed AXI4
+  burst fields and response bits, and the ignored AXI4-Lite address bits and
+  strobes. Each is now listed under ``[[allow]]`` with its reason.
+* ``crossings`` found ``core_rst_n`` reaching the partition pins, which are
+  no flip-flops. A crossing of its own now names them.
+* ``macros`` found the partition LEF changed since the layout was made, as
+  expected for T3, which was built on P5's views.
+* ``slack``: setup -0.191 ns on the arbiter to burst table path, hold
+  -0.190 ns at the fast corner into ``u_ch2/cfg_gen_limit[23]``, and
+  ``output_hold`` in ``scan`` down to -1.185 ns on 41 AXI4-Lite outputs.
+  In shift the ``cfg_clk`` tree reaches its registers about 1.2 ns before
+  the mean of all registers, against which the scan mode times every port.
+* ``electrical``: 13 antenna diodes beside partition inputs sit on nets with
+  up to 5.4 ns of slew, and two repair buffers drive up to 321.5 fF.
+
+The flat clock check on T3 (``make vre_top-check-clocks``, partition P5's
+netlist and SPEF on each copy) read:
+
+===================  ===========  ==========  =========================================
+tree                 insertion    skew        earliest and latest sink
+===================  ===========  ==========  =========================================
+``core_clk``         3.992 ns     2.122 ns    directory SRAM clock pin at 1.870 ns,
+                                              partition flops at 3.992 ns
+``ch_rclkN``         1.536 ns     0.656 ns    the elastic buffer SRAM's clock pin
+``cfg_clk``          \-           2.740 ns    together with ``core_clk``
+===================  ===========  ==========  =========================================
+
+The tree builder puts the SRAMs and the partition pins on a macro tree of
+their own and balances it only coarsely with the register tree, so the
+directory SRAMs are clocked about 2 ns before the partitions' flops. The
+``cfg_clk`` tree is not balanced to ``core_clk`` at all. Both want the
+SRAM clock pins hung on the register tree after the tree is built and a
+delay on the ``cfg_clk`` root. They were not done in these runs.
+
+T4
+--
+
+T4 placed with +0.001 ns of setup after repair, left -0.318 ns of setup and
+-0.482 ns of hold after the tree (flow figures), routed globally with no
+overflow and in detail with no violation. Its sign-off run (on commit
+29da3c7 with the partition of P7) read:
+
+=================  ==========================================================================
+check              result
+=================  ==========================================================================
+``slack``          setup -0.408 ns in ``func`` at the slow corner (72 endpoints, the write
+                   arbiter's grant into the burst table of ``u_axi_write``), hold -0.019 ns
+                   in ``scan`` at the fast corner (``ch0_req_ready`` into ``u_ch0``), and
+                   ``output_hold`` in ``scan`` down to -1.223 ns on 41 AXI4-Lite outputs
+``clocks``         port registers in ``scan`` up to 1.866 ns from the mean (limit 1.2 ns),
+                   the ``cfg_clk`` registers, for the reason above
+``constrained``    in ``scan`` the partitions' ``ch_rclk`` pins had no clock. The scan
+                   constraints now hold the recovered clocks at 0 in shift, which the early
+                   run passes; the whole run was not repeated
+``electrical``     12 pins over the slew limit (antenna diodes beside partition inputs, up to
+                   5.256 ns) and three repair buffers up to 306.9 fF against 300
+``gatesim``        every run fails on the synthesized and the final netlist alike, from the
+                   directory clear on: the bench's bank-write check sees images with random
+                   slots written at indices 1 to 255. The RTL passes the same runs
+``power``, ``ir``  could not run, since their workload is the failing gate-level run
+``drc``, ``lvs``   still running when these notes were written
+=================  ==========================================================================
+
+The flat clock check on T4 read ``core_clk`` 4.113 ns and 2.319 ns of skew,
+each ``ch_rclkN`` 1.501 ns and 0.636 ns, and ``cfg_clk`` 2.943 ns off
+``core_clk``.
+
+It passed ``structure``, ``bench``, ``equiv``, ``crossings``, ``antenna``,
+``placement``, ``coverage``, ``parasitics``, ``corners``, ``grid``,
+``exceptions``, ``sdc``, ``routing`` and ``macros``.
+
+The gate-level failure is the most serious open item. It appears on the
+synthesized netlist already, and ``equiv`` shows the final netlist equal to
+it, so it lies between the RTL and synthesis or in how the gate-level bench
+sees the directory banks. It was found at the end of this work and is not
+explained yet.
