@@ -64,5 +64,5 @@ Records:
 * T3 and T4: the top to GDS on the routed partition's views
   (``vre_top_route.rst``). T3 ran on the views of P5 and had no GDS merge
   of the partition, so its sign-off run left out DRC, LVS, the bench and
-  power. T4's DRC and LVS were still running when these notes were
-  written.
+  power. T4's LVS passed; its DRC was still running when these notes
+  were written.

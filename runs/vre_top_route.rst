@@ -90,19 +90,20 @@ check              result
                    directory clear on: the bench's bank-write check sees images with random
                    slots written at indices 1 to 255. The RTL passes the same runs
 ``power``, ``ir``  could not run, since their workload is the failing gate-level run
-``drc``, ``lvs``   still running when these notes were written
+``lvs``            passed, 11 of 11 items; ``drc`` was still running when these notes
+                   were written
 =================  ==========================================================================
 
 The flat clock check on T4 read ``core_clk`` 4.113 ns and 2.319 ns of skew,
 each ``ch_rclkN`` 1.501 ns and 0.636 ns, and ``cfg_clk`` 2.943 ns off
 ``core_clk``.
 
-It passed ``structure``, ``bench``, ``equiv``, ``crossings``, ``antenna``,
+It passed ``structure``, ``bench``, ``equiv``, ``rtl``, ``lvs``, ``crossings``, ``antenna``,
 ``placement``, ``coverage``, ``parasitics``, ``corners``, ``grid``,
 ``exceptions``, ``sdc``, ``routing`` and ``macros``.
 
 The gate-level failure is the most serious open item. It appears on the
-synthesized netlist already, and ``equiv`` shows the final netlist equal to
-it, so it lies between the RTL and synthesis or in how the gate-level bench
-sees the directory banks. It was found at the end of this work and is not
-explained yet.
+synthesized netlist already, ``equiv`` shows the final netlist equal to it,
+and ``rtl`` proves the final netlist equal to the RTL (6 of 6 items), so it
+lies in how the gate-level bench sees the directory banks rather than in the
+netlist. It was found at the end of this work and is not explained yet.

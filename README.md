@@ -87,9 +87,11 @@ Open (each stands in `signoff/pending` with its figure):
   4.113 ns) and `cfg_clk` 2.943 ns off `core_clk`. Insertion delays are
   within their limits (4.113 ns and 1.501 ns).
 - Every gate-level bench run of the top fails from the directory clear on,
-  on both the synthesized and the final netlist, while the RTL passes. It is
-  not explained yet, and it keeps the top's power and IR figures from being
-  made.
+  on both the synthesized and the final netlist, while the RTL passes. The
+  `rtl` check proves the final netlist equal to the RTL, so the cause lies in
+  how the gate-level bench sees the directory banks rather than in the
+  netlist, but it is not explained yet, and it keeps the top's power and IR
+  figures from being made.
 - Slew and capacitance: 15 pins of the partition and 15 of the top are over
   their limits at sign-off's extraction.
 - The restore rate is 793.8 MB/s against 800. The flash links deliver exactly
@@ -113,7 +115,9 @@ The test command, which `.ci/run` calls:
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the partition through global placement with its placement and
 floorplan checks, `signoff run --early` on both levels, and the checks on the
-bad inputs in `tests/cases/`.
+bad inputs in `tests/cases/`. The partition's abstract for the top's early
+run is written from its placed database, but the rule that builds it depends
+on the final database, so CI also routes the partition.
 
 `make signoff` builds both levels from the sources to GDS (about 25 minutes
 for the partition and 50 for the top on 8 threads), runs `signoff run` on
