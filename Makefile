@@ -22,6 +22,9 @@ SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 vre_top_BLACKBOXES = vre_channel
 
+# The synthesized netlists are sign-off's reference, so make keeps them.
+.PRECIOUS: build/%/synth/synth.v build/%/synth/scan.v
+
 .SECONDEXPANSION:
 build/%/synth/synth.v: $$($$*_SOURCES) flow/synth.tcl
 	mkdir -p $(@D)
