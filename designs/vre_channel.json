@@ -74,7 +74,8 @@
       "+test=table",
       "+test=protocol",
       "+test=coverage",
-      "+test=entries"
+      "+test=entries",
+      "+test=backlog"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,6 +57,9 @@ module vre_flash_model #(
       return 0;
     if (entry.kind == FAULT_HOLD)
       return hold_open[hold_group[entry.id]];
+    // Any other return of a chunk with a hold group also waits for that group.
+    if (hold_group.exists(entry.id) && !hold_open[hold_group[entry.id]])
+      return 0;
     if (entry.kind == FAULT_CUT && pending.size() > 1)
       return 0;
     return entry.ready_ns <= $realtime;
@@ -156,6 +159,10 @@ module vre_flash_model #(
       count = 2;
     if (kind == FAULT_SPARK)
       beats.push_back('{valid: 1, start: 1, data: words[0][15:0], last_of: -1});
+    if (kind == FAULT_STUB) begin
+      beats.push_back('{valid: 1, start: 1, data: words[0][15:0], last_of: -1});
+      beats.push_back('{valid: 1, start: 0, data: words[0][31:16], last_of: -1});
+    end
     for (int index = 0; index < count; index++) begin
       if (kind == FAULT_GAPS && index > 0 && $urandom_range(7) == 0) begin
         beat = '{valid: 0, start: 0, data: 16'($urandom), last_of: -1};

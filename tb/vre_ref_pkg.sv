@@ -19,7 +19,8 @@ package vre_ref_pkg;
     FAULT_GAPS,        // good, with phy_valid gaps
     FAULT_HOLD,        // good, held until its hold group is opened
     FAULT_CUT,         // 200 beats and no later start, sent only when no other return waits
-    FAULT_SPARK        // good, right after a lone beat with phy_start
+    FAULT_SPARK,       // good, right after a lone beat with phy_start
+    FAULT_STUB         // good, right after two beats with phy_start, so one word is buffered
   } fault_t;
 
   function automatic bit fault_fails(fault_t kind);
@@ -205,7 +206,7 @@ package vre_ref_pkg;
           break;
         end
       end else begin
-        if (kind inside {FAULT_DUP_BACK, FAULT_DUP_LATE, FAULT_SPARK})
+        if (kind inside {FAULT_DUP_BACK, FAULT_DUP_LATE, FAULT_SPARK, FAULT_STUB})
           outcome.strays++;
         break;
       end

@@ -31,15 +31,18 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   wire [63:0]  mask = A_BIST_EN ? A_BIST_BM : A_BM;
 
   // Only the directory banks are recorded, and the staging memories of the partitions are not.
+  // A bank is known by the directory's instance name in its path. The partitions' names are
+  // not matched, since the gate-level bench sees the flattened netlist's names (u_u_ch0 for
+  // u_ch0), under which a match on ".u_ch" recorded every staging write as a bank write.
   string path;
   bit directory_bank;
 
   initial begin
     path = $sformatf("%m");
-    directory_bank = 1;
-    for (int index = 0; index + 4 < path.len(); index++)
-      if (path.substr(index, index + 4) == ".u_ch")
-        directory_bank = 0;
+    directory_bank = 0;
+    for (int index = 0; index + 10 < path.len(); index++)
+      if (path.substr(index, index + 10) == "u_directory")
+        directory_bank = 1;
   end
 
   // ACCESS

@@ -1560,6 +1560,121 @@ module vre_tb;
     content_seed = seed;
   endtask
 
+  // BACKLOG BEHIND WRITE STALLS
+  // Channel 0 runs two write stalls of its own while the other channels hold their later
+  // chunks. Eight one-word stubs first move the elastic buffer pointers off the chunk grid. In
+  // the first stall, staging is full and the buffer holds a stub and its chunk, 129 words, when
+  // the next chunk starts, so that chunk has no room and must be dropped for overflow. After
+  // the second stall, staging streams its four chunks back to back while two more wait in the
+  // elastic buffer.
+  task automatic wait_written(int slot, int chunks [$], real limit_us, string label);
+    real deadline = $realtime + 1000.0 * limit_us;
+    forever begin
+      int missing = 0;
+      foreach (chunks[index])
+        missing += chunk_writes.exists(chunk_id(slot, chunks[index])) ? 0 : 1;
+      if (missing == 0)
+        break;
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: %0d of %0d chunks of slot %0d not in DRAM after %0.0f us", label, missing,
+                       chunks.size(), slot, limit_us));
+        report_progress();
+        break;
+      end
+      #200.0;
+    end
+  endtask
+
+  task automatic wait_last_beats(int slot, int chunks [$], real limit_us, string label);
+    real deadline = $realtime + 1000.0 * limit_us;
+    foreach (chunks[index])
+      while (!last_beat_ns.exists(chunk_id(slot, chunks[index])))
+        if ($realtime > deadline) begin
+          fail($sformatf("%s: chunk %0d of slot %0d not returned within %0.0f us", label, chunks[index], slot,
+                         limit_us));
+          return;
+        end else
+          #100.0;
+  endtask
+
+  task automatic wait_returns(int channel, int count, real limit_us, string label);
+    real deadline = $realtime + 1000.0 * limit_us;
+    while (returns_sent[channel] < count)
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: ch%0d sent %0d returns, expected %0d", label, channel, returns_sent[channel], count));
+        return;
+      end else
+        #20.0;
+  endtask
+
+  task automatic test_backlog();
+    int slot = 12'h2A0;
+    int stubs [$];
+    int staged [$];
+    int quiet [$];
+    int sent;
+    gen_limit = 24'hFFFFFF;
+    flash_queue_limit = 12;
+    define_slots(slot, slot, 950);
+    for (int k = 0; k < 32; k++) begin
+      for (int channel = 1; channel < 4; channel++)
+        if (k < 12)
+          quiet.push_back(4 * k + channel);
+        else
+          hold(slot, 4 * k + channel, 1);
+      if (k < 8) begin
+        plan(slot, 4 * k, FAULT_STUB);
+        stubs.push_back(4 * k);
+      end else if (k < 12) begin
+        hold(slot, 4 * k, 2);
+        staged.push_back(4 * k);
+      end else if (k == 12) begin
+        plan(slot, 4 * k, FAULT_STUB);
+        hold_group[chunk_id(slot, 4 * k)] = 3;
+      end else if (k == 13)
+        hold(slot, 4 * k, 4);
+      else
+        hold(slot, 4 * k, 5);
+    end
+    configure(32'h4400_0000, 32'h5400_0000, 32'h6400_0000, slot, slot, 24'hFFFFFF, 0);
+    start_restore();
+    wait_written(slot, stubs, 60.0, "backlog stubs");
+
+    // STAGING FULL AND 129 WORDS BUFFERED
+    stall_from_ns = $realtime;
+    stall_to_ns = 1.0e12;
+    hold_open[2] = 1;
+    wait_last_beats(slot, staged, 30.0, "backlog staging");
+    #1000.0;
+    sent = returns_sent[0];
+    hold_open[3] = 1;
+    wait_returns(0, sent + 1, 10.0, "backlog chunk 48");
+    hold_open[4] = 1;
+    wait_last_beats(slot, '{52}, 10.0, "backlog chunk 52");
+    #500.0;
+    stall_to_ns = $realtime;
+
+    // The stub heads the buffer while three boundary entries are pending, so it is dropped
+    // for overflow and not counted as a stray.
+    plan(slot, 48, FAULT_NONE);
+    staged.push_back(48);
+    staged.push_back(52);
+    wait_written(slot, staged, 40.0, "backlog first stall");
+    wait_written(slot, quiet, 100.0, "backlog other channels");
+
+    // BACK-TO-BACK OUTPUT WITH A FULL BUFFER
+    sent = returns_sent[0];
+    stall_from_ns = $realtime;
+    stall_to_ns = 1.0e12;
+    hold_open[5] = 1;
+    wait_returns(0, sent + 7, 30.0, "backlog second stall");
+    stall_to_ns = $realtime;
+    #3000.0;
+    hold_open[1] = 1;
+    wait_done(200.0, 2000.0);
+    check_restore("backlog", 0);
+  endtask
+
   // TORN BY GENERATION AND BANK PORT CONFLICT
   // Slots first to first + 3 are images of segments 0, 4, 8 and 12, all in bank 0 at distinct
   // indices, each waiting for one held chunk on channels 0 to 3. Released together, their four
@@ -1664,6 +1779,7 @@ module vre_tb;
       "protocol": test_protocol();
       "coverage": test_coverage();
       "entries":  test_entries();
+      "backlog":  test_backlog();
       default:    fail({"unknown test ", name});
     endcase
     #1000.0;
