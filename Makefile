@@ -69,7 +69,7 @@ $$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/co
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_4_place_resized.odb
 	$$(call orfs,$(1)) do-3_5_place_dp do-3_place do-3_place.sdc
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/cts_repair.tcl
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/cts_repair.tcl flow/clock_balance.tcl
 	$$(call orfs,$(1)) do-cts
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb flow/fastroute.tcl $$(wildcard flow/$(1)/antenna.tcl)
@@ -78,8 +78,15 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb flow/fastroute.tcl $$(w
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
 	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
-	$$(call orfs,$(1)) do-finish
+# The ECO on the routed database (flow/eco.tcl) gives the final report its
+# filled database.
+$$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_RESULTS)/5_route.odb flow/eco.tcl flow/clock_balance.tcl
+	$$(call orfs,$(1)) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_4_eco.odb
+	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/6_1_fill.odb
+	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_RESULTS)/6_1_fill.sdc
+	$$(call orfs,$(1)) do-6_final.sdc do-6_report
 
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
 	$$(call orfs,$(1)) do-gds
@@ -88,13 +95,14 @@ $$($(1)_RESULTS)/placed_checks.txt: $$($(1)_RESULTS)/3_4_place_resized.odb flow/
 	$$(call orfs,$(1)) run RUN_SCRIPT=flow/check_placed.tcl RUN_LOG_NAME_STEM=3_9_placed_checks
 	cp build/$(1)/logs/ihp-sg13g2/$(1)/base/3_9_placed_checks.log $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
 $(1)-synth: $$($(1)_RESULTS)/1_synth.odb
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place: $$($(1)_RESULTS)/placed_checks.txt
 $(1)-cts: $$($(1)_RESULTS)/4_cts.odb
 $(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
 $(1)-route: $$($(1)_RESULTS)/5_route.odb
+$(1)-eco: $$($(1)_RESULTS)/5_4_eco.odb
 $(1)-final: $$($(1)_RESULTS)/6_final.gds
 endef
 $(foreach level,vre_channel vre_top,$(eval $(call LEVEL_STAGES,$(level))))
@@ -196,15 +204,19 @@ ci-flow: vre_channel-check-floorplan
 SIGNOFF_CORES ?= 12
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow ci-early test-checks
+ci:
+	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-early ABSTRACT_SOURCE=3_4_place_resized
+	$(MAKE) --no-print-directory test-checks
 
 ci-function:
 	signoff run signoff/vre_channel.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_channel
 	signoff run signoff/vre_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_top
 
 # CI stops the partition at placement, so the top's views come from there.
-ci ci-early: ABSTRACT_SOURCE = 3_4_place_resized
-
+# ABSTRACT_SOURCE is given on the command line, where it also sets the
+# views' prerequisite.
 ci-early: vre_channel-abstract vre_top-synth
 	signoff run signoff/vre_channel.toml --early $(call results,vre_channel)/3_4_place_resized.odb \
 	  -j $(SIGNOFF_CORES) --out build/signoff/early_vre_channel

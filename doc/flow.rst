@@ -27,8 +27,10 @@ target                            result
 ``make LEVEL-cts``                detailed placement and the clock trees with
                                   their timing repair (``4_cts.odb``)
 ``make LEVEL-grt``                global routing with repair (``5_1_grt.odb``)
-``make LEVEL-final``              detailed routing, fill, the final report with
-                                  extraction, and GDS (``6_final.gds``)
+``make LEVEL-route``              detailed routing and fill (``5_route.odb``)
+``make LEVEL-eco``                the ECO on the routed database (``5_4_eco.odb``)
+``make LEVEL-final``              the final report with extraction, and GDS
+                                  (``6_final.gds``)
 ``make vre_channel-abstract``     ``vre_channel.lef`` and the Liberty views
                                   ``vre_channel_slow.lib``, ``_fast.lib`` and
                                   ``_typ.lib`` of the final partition
@@ -121,17 +123,48 @@ Clock trees
   and feeds it from the ``core_clk`` pin, because that string put the
   channel side 2.7 ns behind the core side in shift. It then reads the
   constraints again, so that the port budgets count from the mean arrival of
-  the built tree, and repairs setup (0.4 ns margin) and hold (0.08 ns
-  margin). After each setup repair, ``flow/buffer_chains.tcl`` removes the
-  chains of small ``rebuffer`` cells that repair can leave on side paths.
+  the built tree. The tree builder puts every SRAM clock pin on a macro tree
+  of its own, which it balances only coarsely against the registers (the
+  directory SRAMs were clocked 1.4 ns before the top's flops, the elastic
+  buffer's write port 0.6 ns before the channel side's flops). Each SRAM
+  clock pin is therefore taken off the macro tree and driven by a copy of
+  the nearest register leaf buffer, fed from that leaf's input net
+  (``hang_srams`` in ``flow/clock_balance.tcl``). Setup (0.4 ns margin) and
+  hold (0.08 ns margin) are then repaired. After each setup repair,
+  ``flow/buffer_chains.tcl`` removes the chains of small ``rebuffer`` cells
+  that repair can leave on side paths.
 
 Routing
   Global routing repairs design and timing again, then antennas. The top
   puts a diode beside every partition pin and every gate that a partition
   output drives first (``flow/vre_top/antenna.tcl``), since the partition's
   abstract carries no antenna values. Detailed routing follows, then fill
-  with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, the final report with
-  extraction, and the GDS merge with the SRAMs' layouts.
+  with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only.
+
+ECO on the routed database
+  ``flow/eco.tcl`` (``make LEVEL-eco``) reads ``5_route.odb``, extracts it
+  with the kit's OpenRCX rules and works on the extracted timing. At the top
+  it first balances the clock trees, because the placement estimate of the
+  long clock wires to the partitions is about 1 ns off their extracted delay
+  (``balance_top`` in ``flow/clock_balance.tcl``). Strings of
+  ``sg13g2_buf_8`` delay the earlier partition clock pins to the latest one,
+  the register tree behind its split from the macro tree until its earliest
+  sink is within 0.55 ns of the partitions' latest flop, and the ``cfg_clk``
+  tree behind its clock mux to the mean of the ``core_clk`` sinks. The
+  partition's latest flop is the pin arrival plus the ``max_clock_tree_path``
+  of its timing view. The top is then routed and extracted again. Setup is
+  repaired with 0.1 ns and hold with 0.05 ns of margin. Since
+  ``repair_design`` sees no wire on an extracted net, every net whose
+  extracted slew or load comes within 20% of its limit, or whose fanout is
+  over the library's 8, is mended first: a small buffer driving it is sized
+  up to ``sg13g2_buf_8``, and other drivers get ``sg13g2_buf_8`` buffers
+  that take over the loads in groups of at most 8. Unchanged cells are locked while the
+  new ones are legalized, and the changed nets are routed again globally.
+  This release of the detailed router cannot take up its own wires again
+  (it stops with DRT-1010 on paths that end in an extended point, and finds
+  the rest in violation), so every signal and clock wire is removed and the
+  design is routed again in detail along the global routes. The final
+  report with extraction and the GDS merge with the SRAMs' layouts follow.
 
 Partition floorplan
 -------------------

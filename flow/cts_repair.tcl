@@ -53,6 +53,16 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin moves from the macro tree onto the register tree.
+source flow/clock_balance.tcl
+clock_balance::update
+if {[clock_balance::hang_srams] == 0} {
+  error "cts_repair: no SRAM clock pin found"
+}
+repair_clock_nets
+estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
