@@ -202,12 +202,12 @@ dict for {name net} $electrical {
   foreach sink [$db_net getITerms] {
     if {![$sink isOutputSignal]} {
       lassign [$sink getAvgXY] ok sink_x sink_y
-      lappend sinks [list $sink_x $sink_y $sink]
+      lappend sinks [list $sink_x $sink_y $sink pin]
     }
   }
   foreach port [$db_net getBTerms] {
     lassign [$port getFirstPinLocation] ok port_x port_y
-    lappend sinks [list $port_x $port_y $port]
+    lappend sinks [list $port_x $port_y $port port]
   }
   set sinks [lsort -integer -index 0 $sinks]
   set groups [expr {([llength $sinks] + 7) / 8}]
@@ -237,6 +237,16 @@ dict for {name net} $electrical {
     }
     [$buffer findITerm A] connect $db_net
     [$buffer findITerm X] connect $output
+
+    # A net keeps the name of its port, or the netlist would tie the port's
+    # name to both nets.
+    foreach member $members {
+      lassign $member member_x member_y port kind
+      if {$kind eq "port" && [$db_net getName] eq [$port getName]} {
+        $db_net rename eco_input_$buffered
+        $output rename [$port getName]
+      }
+    }
   }
 }
 puts "eco: $resized drivers sized up and $buffered buffers on the [dict size $electrical] nets near the slew\
@@ -260,9 +270,12 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
+
+# Extraction drops the router's patches from the database, so the database
+# is written ahead of it.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 extract
 if {[$block getName] eq "vre_top"} {
   clock_balance::report_top "final"
 }
 summary "routed again and extracted"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
