@@ -488,21 +488,24 @@ The Gray, clock and flat timing cases read the final results, so
 What was run
 ~~~~~~~~~~~~
 
-On the partition's final results of run P7 (routed database, its netlist and
+On the partition's final results of run P8 (routed database, its netlist and
 its SPEF):
 
 ==============================  ============================================================
 check                           figures
 ==============================  ============================================================
-clock trees                     ``core_clk`` 2.065 ns and 0.366 ns skew, ``ch_rclk``
-                                1.485 ns and 0.636 ns skew (FAIL, limit 0.6 ns, the elastic
-                                buffer SRAM's clock pin is the earliest sink)
-Gray buses                      largest delay 0.531 ns and spread 0.149 ns, both on the read
+clock trees                     ``core_clk`` 2.069 ns and 0.345 ns skew, ``ch_rclk``
+                                1.418 ns and 0.209 ns skew
+Gray buses                      largest delay 0.549 ns and spread 0.165 ns, both on the read
                                 pointer at the slow corner, every bus within its bounds
 utilization                     54.17% at the floorplan, 55.92% after placement and repair
 scan shift                      chains of 269 and 3,557 flops, each out after its length
 four-state reset                10 control outputs known
 ==============================  ============================================================
+
+Run P7 had read 0.636 ns of ``ch_rclk`` skew (FAIL), with the elastic
+buffer SRAM's clock pin as the earliest sink, before the SRAM clock pins
+were hung on the register tree.
 
 Run P6, which removed the whole string of delay buffers on the partition's
 shift clock mux, failed the scan shift check: chain 1 stayed at X from its
@@ -519,10 +522,24 @@ connects, so the flat checks read ``6_final_diodes.v``, written from the
 final database by ``flow/write_netlist.tcl`` with only the fill cells left
 out.
 
-On the top's final results of run T4, read flat with P7's netlist and SPEF
-on each partition, the clock check gave ``core_clk`` 4.113 ns of insertion
-(PASS) and 2.319 ns of skew (FAIL, the directory SRAMs' clock pins at
-1.793 ns), each ``ch_rclkN`` 1.501 ns and 0.636 ns (skew FAIL), and
-``core_clk`` with ``cfg_clk`` 2.943 ns apart (FAIL). The top's flat timing,
-Gray, channel, scan and reset checks were not run on T4 before these notes
-were written; ``make checks`` runs them all.
+On the top's final results of run T5, read flat with P8's netlist and SPEF
+on each partition:
+
+==============================  ============================================================
+check                           figures
+==============================  ============================================================
+flat timing                     ``func`` slow setup -0.240 ns (FAIL), hold +0.083 ns;
+                                ``func`` fast setup +2.076 ns, hold +0.053 ns; ``scan`` hold
+                                -0.034 ns slow and -0.027 ns fast (FAIL), setup passes
+clock trees                     ``core_clk`` 4.161 ns and 0.615 ns skew with ``cfg_clk``
+                                balanced to it (0.615 ns over both), each ``ch_rclkN``
+                                at most 1.436 ns and 0.209 ns skew
+Gray buses                      all 20 buses within their bounds at both corners
+channels                        39.84 um between the partitions and at both ends
+scan shift                      all 12 chains traced and shifted, 193 to 3,557 flops
+four-state reset                17 control outputs known
+==============================  ============================================================
+
+On T4 the clock check had read 2.319 ns of ``core_clk`` skew and
+``cfg_clk`` 2.943 ns off ``core_clk``. The bad-input cases above were not
+run again on P8 and T5.

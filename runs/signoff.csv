@@ -3,16 +3,16 @@ vre_channel,bench_dir_latency_ns,159.1
 vre_channel,bench_power_from_ns,50369
 vre_channel,bench_power_to_ns,131652
 vre_channel,bench_restore_mbps,793.8
-vre_channel,cell_area_um2,468895
+vre_channel,cell_area_um2,469505
 vre_channel,core_area_um2,1.05445e+06
 vre_channel,die_area_um2,1.08087e+06
 vre_channel,excepted_endpoints,257
 vre_channel,exceptions,25
-vre_channel,hold_slack_ns,0.041386
+vre_channel,hold_slack_ns,0.041813
 vre_channel,max_delays_ns,7.1428
 vre_channel,period_ns,7.1428
-vre_channel,power_mw,41.3303
-vre_channel,setup_slack_ns,0.069411
+vre_channel,power_mw,41.1032
+vre_channel,setup_slack_ns,0.313864
 vre_channel,synth_cells,17038
 vre_channel,timed_endpoints,17241
-vre_channel,wire_length_um,1.41744e+06
+vre_channel,wire_length_um,1.41681e+06

@@ -108,3 +108,59 @@ the workload run). It failed:
   being added to the bench failed (``MISMATCH slot 832 chunk 0 requested 2
   times by its timeout``), so coverage and mutants could not run on that
   bench (see the README for the bench as committed).
+
+P8: SRAM clock pins and the ECO
+-------------------------------
+
+P7 left two misses that the flow could not see. The elastic buffer's write
+port (``A_CLK``) sat on the tree builder's macro tree at 0.85 ns while the
+channel side's flops came at 1.28 to 1.49 ns, so ``ch_rclk`` read 0.636 ns
+of skew. And 15 pins read over the slew limit only on the extracted routes:
+small gates (``sg13g2_o21ai_1``, which has no larger size) and ``buf_2``
+repeaters on long nets that global routing had estimated short.
+
+We changed two things for P8:
+
+* After the tree, every SRAM clock pin is driven by a copy of its nearest
+  register leaf buffer, fed from that leaf's input net
+  (``flow/clock_balance.tcl``). The elastic buffer's write port moved from
+  0.770 ns to the register tree's arrival.
+* An ECO stage on the routed database (``flow/eco.tcl``) extracts the
+  routes, sizes up small repeaters on nets within 20% of the slew or
+  capacitance limit (6 of them) and buffers the other drivers (16 buffers,
+  loads in groups of at most 8), repairs hold with 0.05 ns of margin (5
+  buffers) and routes again.
+
+The first ECO runs showed three traps, each now handled in the script. The
+router stops with DRT-1010 on its own wires when it is run again on a
+routed database, so all wires are routed again along the global routes
+(about 9 minutes). ``insert_buffer`` crashes while it names its buffer, so
+the buffers are made in the database. And ``extract_parasitics`` drops the
+router's patches, which left 7,543 minimum-area violations on Metal2 in one
+sign-off run, so the database is written before the last extraction.
+
+==========================================  ===============  ===============
+figure                                      P7               P8
+==========================================  ===============  ===============
+setup after the tree (flow)                 +0.436 ns        +0.436 ns
+setup, hold on the extracted routes (ECO)   \-               +0.502, +0.029 ns before, +0.507, +0.052 ns after
+``ch_rclk`` insertion, skew                 1.485, 0.636 ns  1.418, 0.209 ns
+``core_clk`` insertion, skew                2.065, 0.366 ns  2.069, 0.345 ns
+pins over the slew limit (sign-off)         15               0
+sign-off setup, hold (worst of all)         +0.069, +0.041   +0.314, +0.042 ns
+power on the workload run                   41.3 mW          41.1 mW
+==========================================  ===============  ===============
+
+The clock figures come from ``make vre_channel-check-clocks``, the rest from
+the flow's logs and from ``signoff run`` on commit 5a61f52 with the bench of
+c639db8. P8 passed 27 checks, among them ``electrical``, ``clocks``,
+``slack``, DRC, LVS, ``routing``, ``gatesim``, ``mutants`` (26 of 30), power
+and IR drop (0.114%). It failed only ``sdc``, on the locked limit for
+``phy_*`` (``[-1.307, 2.893] ns against the mean clock arrival``), which
+stays in ``signoff/pending``. The partition's own checks passed on P8:
+Gray buses (worst 0.549 ns delay and 0.165 ns spread), clocks, utilization,
+scan shift and four-state reset.
+
+P8 was built in several ECO rounds on the same tree and routes, as the
+traps above were found; the figures are those of the last round, which
+``make vre_channel-final`` reproduces from the committed scripts.

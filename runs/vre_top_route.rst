@@ -107,3 +107,86 @@ synthesized netlist already, ``equiv`` shows the final netlist equal to it,
 and ``rtl`` proves the final netlist equal to the RTL (6 of 6 items), so it
 lies in how the gate-level bench sees the directory banks rather than in the
 netlist. It was found at the end of this work and is not explained yet.
+
+T5: balanced clocks and the ECO
+-------------------------------
+
+T4 showed that the top's clocks were far apart once extracted: the
+directory SRAMs at 1.79 ns on the macro tree, the top's flops at 3.08 to
+3.33 ns, the partitions' flops at 3.43 to 4.10 ns behind pins that the tree
+reached 0.32 ns apart, and ``cfg_clk`` at 1.2 ns. T5 was built on the
+partition of P8 with three changes:
+
+* The SRAM clock pins hang on the register tree after the tree is built, as
+  in the partition.
+* The ECO balances the trees on the extracted routes. Placement estimates
+  could not be used for it: on T4's tree they put the partition pins 1.4 to
+  1.8 ns later than extraction, while the register tree came out right
+  only with Metal5's resistance for the clock wires.
+* The ECO repairs setup, hold, slew, capacitance and fanout on the
+  extracted routes.
+
+The ECO ran two rounds, each followed by a complete detailed route:
+
+==========================  ==================  ==================  ==================
+arrival (ns), slow corner   routed, before ECO  after first round   final
+==========================  ==================  ==================  ==================
+partition ``core_clk`` pins 2.246 to 2.354      2.197 to 2.496      2.306 to 2.553
+``core_clk`` flops, SRAMs   3.391 to 3.799      3.784 to 4.191      3.965 to 4.369
+``cfg_clk`` flops           1.360 to 1.447      4.114 to 4.201      4.254 to 4.341
+setup, hold (flow, ns)      +0.076, -0.008      -1.560, -0.188      -0.112, +0.049
+==========================  ==================  ==================  ==================
+
+The first round put one buffer before three partition pins, four
+(0.477 ns) before the register tree and 27 (2.708 ns) behind the
+``cfg_clk`` mux. Routing the design again moved the partition pins by up to
+0.15 ns, so the second round added five more at the pins, two at the
+register tree and one at the ``cfg_clk`` mux, before it mended 194 nets
+(151 repeaters sized up, 31 buffers) and repaired setup and hold. The flat
+clock check then read:
+
+===================  ===========  ==========  =======================
+tree                 insertion    skew        limit
+===================  ===========  ==========  =======================
+``core_clk``         4.161 ns     0.615 ns    5.1 ns and 0.7 ns
+``cfg_clk``          \-           0.615 ns    0.7 ns with ``core_clk``
+``ch_rclkN``         1.436 ns     0.209 ns    2.7 ns and 0.6 ns
+===================  ===========  ==========  =======================
+
+against 4.113 ns and 2.319 ns for ``core_clk`` in T4.
+
+One fault of the ECO as it ran: the buffer it put on ``scan_out[10]`` took
+the port to a new net while the old net kept the port's name, so the
+written netlist tied that name to both nets. Sign-off's ``structure`` and
+``equiv`` found a loop through ``scan_out[10]``. The two nets' names were
+swapped on the routed database before the final report, which changes no
+geometry, and ``flow/eco.tcl`` now keeps a port's name on its net itself.
+That fix in the script has not been run through a whole top yet.
+
+T5's sign-off run (on commit 5a61f52 with partition P8) passed ``clocks``,
+``sdc``, ``constrained``, ``exceptions``, ``routing``, ``structure``,
+``equiv``, ``bench``, ``gatesim`` (now on both netlists), ``power``,
+``coverage``, ``crossings``, ``placement``, ``grid`` and ``macros``. Hold
+passes in both modes at every corner, the shift-mode output hold included.
+It failed:
+
+* ``slack``: setup -0.202 ns at the slow corner in ``func`` on 28 endpoints
+  (2.03 ns in all), ``first_slot[5]_reg`` into ``u_sequencer.state_q[2]``.
+  The path carries six ``sg13g2_dlygate4sd3_1`` cells (0.7 ns each) that
+  hold repair after the tree put on the ``cfg_clk`` to ``core_clk`` paths,
+  while ``cfg_clk`` still came 2.3 ns early. The ECO balanced the clocks
+  after that repair, so the padding is now surplus. The balance belongs
+  ahead of the tree's hold repair, or the ECO must take out delay cells
+  with hold to spare.
+* ``electrical``: 11 pins over the slew limit, up to 5.032 ns. Nearly all
+  lie on the ``scan_mode`` input net (the clock mux selects, the partitions'
+  ``scan_mode`` pins and their diodes). The flow's ``buffer_ports`` passes
+  over inputs held by case analysis, and the ECO mends only nets with a
+  cell driver, so ``scan_mode`` drives its whole load from the pin.
+* ``antenna``: two nets on Metal3 into ``partition_gen_limit`` registers
+  (ratios 751.3 and 341.6 against 200). The ECO runs one round of antenna
+  repair after its last detailed route.
+
+LVS passed (11 of 11 items). DRC was still running when these notes were
+written, so the top's DRC result and the run's power figure, which sign-off
+reports only at the end of a run, are not recorded here.

@@ -10,44 +10,47 @@ four copies of the hardened channel partition `vre_channel` and the top
 
 ![vre_top routed: four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS with scan chains
-and clock trees, and `signoff run` has run in full on each. The partition
-meets setup and hold in both modes at every corner and passes DRC, LVS, IR
-drop and the clock check; it fails on slew and capacitance of a few pins and
-on a locked limit that misstates the PHY timing. The top misses setup by
-0.408 ns, its shift-mode output hold and clock balance, and fails every
-gate-level bench run, which is not explained yet. Every miss stands in
-`signoff/pending` with its figure.
+**Status: not signed off.** Both levels are routed to GDS with scan chains,
+balanced clock trees and an ECO on the extracted routes, and `signoff run`
+has run in full on each. The partition (run P8) passes every check but
+`sdc`, which fails on a locked limit that misstates the PHY timing. The top
+(run T5) meets hold in both modes at every corner and passes the clock,
+power and IR checks, but misses setup by 0.202 ns on 28 paths, the slew
+limit on the unbuffered `scan_mode` input net and the antenna rule on two
+nets. Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit 374e37f: the partition's last
 change is the chunk output lane copies of 65647ea, the top's the AXI4-Lite
-reset synchronizers of 374e37f. Later changes need the same review as the
-plan, and the open top items above may need them.
+reset synchronizers of 374e37f. No RTL has changed since. Later changes need
+the same review as the plan.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.069 ns, hold +0.041 ns, worst over `func` and `scan` at slow, typical and fast | sign-off run of P7, 29da3c7 |
-| core clock, slow corner, top | 7.1428 ns, slack >= 0 | setup -0.408 ns (72 endpoints, write arbiter into the burst table), hold -0.019 ns, shift output hold -1.223 ns | sign-off run of T4, 29da3c7 |
-| sustained restore rate | >= 800 MB/s | 793.8 MB/s (`FIGURE restore_mbps`, one CRC re-read in the window) | bench `+test=workload`, 374e37f |
+| core clock, slow corner, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.314 ns, hold +0.042 ns, worst over `func` and `scan` at slow, typical and fast | sign-off run of P8, 5a61f52 |
+| core clock, slow corner, top | 7.1428 ns, slack >= 0 | setup -0.202 ns (28 endpoints, `cfg_clk` registers into the sequencer through surplus hold padding), hold +0.033 ns, worst over both modes and every corner | sign-off run of T5, 5a61f52 |
+| sustained restore rate | >= 800 MB/s | 793.8 MB/s (`FIGURE restore_mbps`, one CRC re-read in the window) | bench `+test=workload`, 374e37f and again in P8 |
 | last chunk word to directory write | <= 175 ns | 159.1 ns (RTL simulation) | bench `+test=resets`, 374e37f |
-| partition cells | about 16,000 | 16,253 at synthesis without buffers (`REORDER_DEPTH` 49), 24,338 placed with scan, tree and repair | flow synthesis and P7, 29da3c7 |
+| partition cells | about 16,000 | 16,253 at synthesis without buffers (`REORDER_DEPTH` 49), 24,366 placed with scan, tree and repair | flow synthesis and P8, 5a61f52 |
 | top cells of its own | about 15,000 | 33,926 at synthesis without buffers | flow synthesis, 29da3c7 |
-| partition start utilization | 54% | 54.2% (381,302 um2 of cells with scan, 189,447 um2 of SRAMs, core 1,054,451 um2) | P7, 29da3c7 |
-| routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | top floorplan, 29da3c7 |
-| Gray buses, datapath and spread | <= 7.1428 ns, <= 2.0 ns | partition worst 0.531 ns and 0.149 ns at the slow corner (all five buses, both corners) | `make vre_channel-check-gray` on P7 |
-| core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.065 ns and 0.366 ns; top 4.113 ns and 2.319 ns flat, partitions included (T4) | `make LEVEL-check-clocks` on P7 and T4, 29da3c7 |
-| ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.485 ns and 0.636 ns (the elastic buffer SRAM's clock pin is the earliest sink) | `make vre_channel-check-clocks` on P7 |
-| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | 0.114% on VDD, 0.094% on VSS (partition share 1.0%); top not analysed, its workload fails at gate level | sign-off run of P7 |
-| DRC and LVS | clean | partition clean (DRC 3 of 3, LVS 11 of 11); top DRC and LVS see `runs/vre_top_route.rst` | sign-off run of P7 |
-| bench runs | pass | 7 runs at the top and 7 at the partition pass on the RTL; every top run fails on the gate-level netlists | `make ci` on a clean clone, 374e37f |
-| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20 (pass), partition 25 of 30 and 17 of 20 | `make ci` on a clean clone, 374e37f |
-| line and branch coverage | 90% | top 99.7% of lines and 98.8% of branches, partition 100% and 99.6% | `signoff run --only coverage`, working tree before 374e37f; passed again in the sign-off run of T4 |
+| partition start utilization | 54% | 54.2% (381,302 um2 of cells with scan, 189,447 um2 of SRAMs, core 1,054,451 um2) | P7 and P8 |
+| routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | `make vre_top-check-channels` on T5 |
+| Gray buses, datapath and spread | <= 7.1428 ns, <= 2.0 ns | partition worst 0.549 ns and 0.165 ns; all 20 buses of the top pass at both corners | `make LEVEL-check-gray` on P8 and T5 |
+| core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.069 ns and 0.345 ns; top 4.161 ns and 0.615 ns flat, partitions included | `make LEVEL-check-clocks` on P8 and T5 |
+| cfg_clk balanced to core_clk | within the core_clk skew | 0.615 ns over all `core_clk` and `cfg_clk` sinks | `make vre_top-check-clocks` on T5 |
+| ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.436 ns and 0.209 ns | `make LEVEL-check-clocks` on P8 and T5 |
+| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.114% on VDD; top 0.09% on VDD (1.13 mV) | sign-off runs of P8 and T5 |
+| power on the workload run | | partition 41.1 mW; top not yet reported, since sign-off writes its figures when the whole run ends | sign-off runs of P8 and T5 |
+| DRC and LVS | clean | partition DRC 3 of 3 and LVS 11 of 11; top LVS 11 of 11, DRC still running at this commit | sign-off runs of P8 and T5 |
+| bench runs | pass on RTL and gate level | partition 8 runs, top 7 runs, each on the RTL and on the synthesized and final netlists | sign-off runs of P8 and T5 |
+| mutants | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20, top 26 of 30 and 17 of 20 | sign-off runs of P8 and T5; `make ci` on a clean clone of 4f83165 passed too |
+| line and branch coverage | 90% | top 99.7% of lines and 98.8% of branches, partition 100% and 99.6% | `signoff run --only coverage`; passed again in P8 and T5 |
 
 Cell counts are estimates in the specification. The design is off them at
 `REORDER_DEPTH` 49 (the partition) and at the top, and neither was padded nor
-cut.
+cut. Power and IR drop are computed by sign-off at the typical corner from
+the activity of the gate-level workload run, so they are estimates.
 
 ## Outline at 54% partition utilization
 
@@ -67,44 +70,46 @@ Closed:
 - Two Murphi models (`make model`): the chunk protocol and the directory
   pipeline as the RTL implements it. Both pass.
 - The RTL of both levels and the self-checking testbench written from the
-  specification.
+  specification, passing on the RTL and on both levels' gate-level netlists.
 - Scan insertion and stitching at both levels (2 chains in each partition,
   4 of the top's own, 12 in all), checked by tracing and a shift simulation.
-- The partition from RTL to GDS with no setup or hold miss in either mode at
-  any corner, no DRC or LVS error, and the IR drop within its share.
+- Clock trees within their insertion and skew limits at both levels, with
+  the SRAM clock pins on the register trees and `cfg_clk` balanced to
+  `core_clk` at the top.
+- The partition from RTL to GDS with no setup, hold, slew, capacitance or
+  fanout miss in either mode at any corner, no DRC or LVS error, and the IR
+  drop within its share.
 - The project's own post-layout checks (flat timing, Gray buses, clock trees,
   utilization and channels, scan shift, four-state reset), each seen to fail
   on its bad input.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top misses setup by 0.408 ns on the write arbiter to the burst table
-  of the AXI4 write master (72 endpoints, after routing detours), and hold in
-  shift on 41 AXI4-Lite outputs by up to 1.223 ns.
-- The clock trees miss their skew targets: `ch_rclk` 0.636 ns in the
-  partition against 0.6, and at the top `core_clk` 2.319 ns flat against 0.7
-  (the directory SRAMs' clock pins at 1.793 ns, the latest partition sink at
-  4.113 ns) and `cfg_clk` 2.943 ns off `core_clk`. Insertion delays are
-  within their limits (4.113 ns and 1.501 ns).
-- Every gate-level bench run of the top fails from the directory clear on,
-  on both the synthesized and the final netlist, while the RTL passes. The
-  `rtl` check proves the final netlist equal to the RTL, so the cause lies in
-  how the gate-level bench sees the directory banks rather than in the
-  netlist, but it is not explained yet, and it keeps the top's power and IR
-  figures from being made.
-- Slew and capacitance: 15 pins of the partition and 15 of the top are over
-  their limits at sign-off's extraction.
+- The top misses setup by 0.202 ns on 28 endpoints at the slow corner
+  (`first_slot` into `u_sequencer.state_q`). The tree's hold repair padded
+  the `cfg_clk` to `core_clk` paths while `cfg_clk` still came 2.3 ns early,
+  and the ECO balanced the clocks only after that, so six delay cells of
+  0.7 ns now sit on these paths. Flat timing with the partitions' netlists
+  reads -0.240 ns, and hold in shift -0.034 ns.
+- The top's `scan_mode` input has no buffer, so 11 pins on its net read up
+  to 5.032 ns of slew against 2.507. The flow's `buffer_ports` passes over
+  inputs held by case analysis, and the ECO mends only nets with a cell
+  driver.
+- Two Metal3 nets of the top break the antenna rule (ratios 751.3 and
+  341.6 against 200) after the ECO's single round of antenna repair.
 - The restore rate is 793.8 MB/s against 800. The flash links deliver exactly
   800 MB/s, and each CRC re-read in the measured window costs one chunk time
   of a link, so the figure stays below 800 whenever the window holds a retry.
-- Partition mutants: 25 of 30 caught, 26 needed.
 - The top's own cell count (33,926) is about twice its plan, and the placed
-  design holds about 148,000 cells (4 x 24,338 in the partitions, about
-  51,000 in the top) against the specification's 79,000 estimate.
+  design holds about 150,000 cells (4 x 24,366 in the partitions, about
+  53,000 in the top) against the specification's 79,000 estimate.
 - The locked partition limits time `phy_*` against the mean clock arrival,
   while the requirements time the PHY inputs against the clock at the pin,
   so the partition's `sdc` check fails on them. The locked cell figures
   (32,000 and 30,000) are not the requirements' 16,000 and 15,000.
+- The specification does not say which counter a fragment dropped for
+  overflow goes to (strays or overflows). The bench expects overflows, which
+  is what the RTL does.
 
 ## Running it
 
@@ -114,14 +119,13 @@ The test command, which `.ci/run` calls:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the partition through global placement with its placement and
-floorplan checks, `signoff run --early` on both levels, and the checks on the
-bad inputs in `tests/cases/`. The partition's abstract for the top's early
-run is written from its placed database, but the rule that builds it depends
-on the final database, so CI also routes the partition.
+floorplan checks, `signoff run --early` on both levels, with the top's views
+of the partition written from its placed database, and the checks on the
+bad inputs in `tests/cases/`.
 
-`make signoff` builds both levels from the sources to GDS (about 25 minutes
-for the partition and 50 for the top on 8 threads), runs `signoff run` on
-each and then the post-layout checks. `make handoff` collects GDS, LEF,
+`make signoff` builds both levels from the sources to GDS (about 30 minutes
+for the partition and 90 for the top on 8 threads, the ECO included), runs
+`signoff run` on each and then the post-layout checks. `make handoff` collects GDS, LEF,
 Liberty, netlist, SPEF and SDC of both levels. Other targets are listed in
 `doc/flow.rst`.
 
