@@ -53,10 +53,10 @@ run    level        commit   WNS placed  WNS tree    overflow   sign-off    sign
 P4     vre_channel  b9751df  -0.104      +0.055      0          -1.820      -2.249      0      FAIL
 P5     vre_channel  65647ea  +0.119      +0.426      0          -0.006      -2.275      0      FAIL
 P7     vre_channel  29da3c7  +0.119      +0.436      0          +0.069      +0.041      0      FAIL
-P8     vre_channel  5a61f52  +0.119      +0.436      0          +0.314      +0.042      0      FAIL (sdc)
+P8     vre_channel  4f83165  +0.119      +0.436      0          +0.314      +0.042      0      FAIL (sdc)
 T3     vre_top      65647ea  +0.003      +0.028      0          -0.191      -1.185      \-     partial
 T4     vre_top      29da3c7  +0.001      -0.318      0          -0.408      -1.223      \-     FAIL
-T5     vre_top      5a61f52  +0.009      -0.138      0          -0.202      +0.033      \-     FAIL
+T5     vre_top      4f83165  +0.009      -0.138      0          -0.202      +0.033      \-     FAIL
 =====  ===========  =======  ==========  ==========  =========  ==========  ==========  =====  ===============
 
 Records:

@@ -152,7 +152,7 @@ power on the workload run                   41.3 mW          41.1 mW
 ==========================================  ===============  ===============
 
 The clock figures come from ``make vre_channel-check-clocks``, the rest from
-the flow's logs and from ``signoff run`` on commit 5a61f52 with the bench of
+the flow's logs and from ``signoff run`` on commit 4f83165 with the bench of
 c639db8. P8 passed 27 checks, among them ``electrical``, ``clocks``,
 ``slack``, DRC, LVS, ``routing``, ``gatesim``, ``mutants`` (26 of 30), power
 and IR drop (0.114%). It failed only ``sdc``, on the locked limit for

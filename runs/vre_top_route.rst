@@ -163,7 +163,7 @@ swapped on the routed database before the final report, which changes no
 geometry, and ``flow/eco.tcl`` now keeps a port's name on its net itself.
 That fix in the script has not been run through a whole top yet.
 
-T5's sign-off run (on commit 5a61f52 with partition P8) passed ``clocks``,
+T5's sign-off run (on commit 4f83165, whose port-name fix came after T5's ECO, with partition P8) passed ``clocks``,
 ``sdc``, ``constrained``, ``exceptions``, ``routing``, ``structure``,
 ``equiv``, ``bench``, ``gatesim`` (now on both netlists), ``power``,
 ``coverage``, ``crossings``, ``placement``, ``grid`` and ``macros``. Hold

@@ -28,11 +28,11 @@ the same review as the plan.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.314 ns, hold +0.042 ns, worst over `func` and `scan` at slow, typical and fast | sign-off run of P8, 5a61f52 |
-| core clock, slow corner, top | 7.1428 ns, slack >= 0 | setup -0.202 ns (28 endpoints, `cfg_clk` registers into the sequencer through surplus hold padding), hold +0.033 ns, worst over both modes and every corner | sign-off run of T5, 5a61f52 |
+| core clock, slow corner, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.314 ns, hold +0.042 ns, worst over `func` and `scan` at slow, typical and fast | sign-off run of P8, 4f83165 |
+| core clock, slow corner, top | 7.1428 ns, slack >= 0 | setup -0.202 ns (28 endpoints, `cfg_clk` registers into the sequencer through surplus hold padding), hold +0.033 ns, worst over both modes and every corner | sign-off run of T5, 4f83165 |
 | sustained restore rate | >= 800 MB/s | 793.8 MB/s (`FIGURE restore_mbps`, one CRC re-read in the window) | bench `+test=workload`, 374e37f and again in P8 |
 | last chunk word to directory write | <= 175 ns | 159.1 ns (RTL simulation) | bench `+test=resets`, 374e37f |
-| partition cells | about 16,000 | 16,253 at synthesis without buffers (`REORDER_DEPTH` 49), 24,366 placed with scan, tree and repair | flow synthesis and P8, 5a61f52 |
+| partition cells | about 16,000 | 16,253 at synthesis without buffers (`REORDER_DEPTH` 49), 24,366 placed with scan, tree and repair | flow synthesis and P8, 4f83165 |
 | top cells of its own | about 15,000 | 33,926 at synthesis without buffers | flow synthesis, 29da3c7 |
 | partition start utilization | 54% | 54.2% (381,302 um2 of cells with scan, 189,447 um2 of SRAMs, core 1,054,451 um2) | P7 and P8 |
 | routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | `make vre_top-check-channels` on T5 |
