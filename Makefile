@@ -53,6 +53,11 @@ build/%/synth/scan.v: build/%/synth/synth.v flow/scan_replace.tcl $$($$*_SCAN_LE
 
 vre_channel_RESULTS = $(call results,vre_channel)
 vre_top_RESULTS = $(call results,vre_top)
+# The database that each level's final report takes as filled. The partition
+# passes sign-off after its ECO; the top takes that of a closure round
+# (flow/closure.tcl) on the ECO's database.
+vre_channel_FILLED = 5_4_eco
+vre_top_FILLED = 5_5_closure
 FLOW_SCRIPTS = flow/util.tcl flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl
 PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
 
@@ -80,11 +85,11 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
 
 # The ECO on the routed database (flow/eco.tcl) gives the final report its
 # filled database.
-$$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_RESULTS)/5_route.odb flow/eco.tcl flow/clock_balance.tcl
+$$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_RESULTS)/5_route.odb flow/eco.tcl flow/eco_procs.tcl flow/clock_balance.tcl
 	$$(call orfs,$(1)) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_4_eco.odb
-	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/6_1_fill.odb
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/$$($(1)_FILLED).odb
+	cp $$($(1)_RESULTS)/$$($(1)_FILLED).odb $$($(1)_RESULTS)/6_1_fill.odb
 	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_RESULTS)/6_1_fill.sdc
 	$$(call orfs,$(1)) do-6_final.sdc do-6_report
 
@@ -109,6 +114,13 @@ $(foreach level,vre_channel vre_top,$(eval $(call LEVEL_STAGES,$(level))))
 
 $(vre_channel_RESULTS)/2_floorplan.odb: $(vre_channel_RESULTS)/1_synth.odb $(wildcard flow/vre_channel/*) $(FLOW_SCRIPTS)
 	$(call orfs,vre_channel) do-floorplan
+
+# CLOSURE ROUND AT THE TOP
+$(vre_top_RESULTS)/5_5_closure.odb: $(vre_top_RESULTS)/5_4_eco.odb flow/closure.tcl flow/eco_procs.tcl flow/clock_balance.tcl
+	$(call orfs,vre_top) run RUN_SCRIPT=flow/closure.tcl RUN_LOG_NAME_STEM=5_5_closure
+
+.PHONY: vre_top-closure
+vre_top-closure: $(vre_top_RESULTS)/5_5_closure.odb
 
 # ABSTRACTS
 # Each corner's timing view is written in a session of its own, since with

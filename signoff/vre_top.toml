@@ -1,6 +1,10 @@
 include = "signoff/vre_top.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
+# The kit's latch-up rules (LU.c, LU.c1) had not finished on the top's
+# layout after the default 180 minutes (run T5), so every tool gets three
+# times its time-out.
+patience = 3
 
 [files]
 synth = "build/vre_top/synth/synth.v"
