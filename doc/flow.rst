@@ -29,6 +29,7 @@ target                            result
 ``make LEVEL-grt``                global routing with repair (``5_1_grt.odb``)
 ``make LEVEL-route``              detailed routing and fill (``5_route.odb``)
 ``make LEVEL-eco``                the ECO on the routed database (``5_4_eco.odb``)
+``make vre_top-closure``          the top's closure round (``5_5_closure.odb``)
 ``make LEVEL-final``              the final report with extraction, and GDS
                                   (``6_final.gds``)
 ``make vre_channel-abstract``     ``vre_channel.lef`` and the Liberty views
@@ -165,6 +166,26 @@ ECO on the routed database
   the rest in violation), so every signal and clock wire is removed and the
   design is routed again in detail along the global routes. The final
   report with extraction and the GDS merge with the SRAMs' layouts follow.
+  The ECO's procedures are in ``flow/eco_procs.tcl``; their defaults keep
+  the ECO as described here.
+
+Closure round at the top
+  ``flow/closure.tcl`` (``make vre_top-closure``) reads the top's
+  ``5_4_eco.odb``, extracts it again and mends what the ECO leaves once the
+  clocks are balanced. Hold delay cells (``hold*``) on paths short of setup
+  are taken out one at a time, in the database, while the worst hold slack
+  through each stays above its own slow-corner delay plus the hold margin:
+  the tree's hold repair put them on ``cfg_clk`` to ``core_clk`` paths while
+  ``cfg_clk`` came 2.3 ns early, and the balance made them surplus. An input
+  port whose extracted slew nears the limit gets an ``sg13g2_buf_16`` at the
+  port that takes over its loads, since ``buffer_ports`` passes over inputs
+  held by case analysis (``scan_mode``). Then slew, setup (0.3 ns margin)
+  and hold (0.05 ns) are repaired, the design is routed again as in the ECO,
+  with up to three rounds of antenna repair and detailed routing, and the
+  database is written before it is extracted again. A second round follows
+  while setup is under 0.2 ns, hold under 0.02 ns or any slew over the limit
+  on that extraction. The partition passes sign-off after its ECO, so its
+  final report takes ``5_4_eco.odb``.
 
 Partition floorplan
 -------------------

@@ -20,12 +20,14 @@ source flow/eco_procs.tcl
 set clock_balance::estimate 0
 set block [ord::get_db_block]
 
-# On run T5 sign-off's setup slack read 0.09 ns below this extraction's, and
-# nets that repair touches are timed without their wires: setup is repaired
-# with 0.2 ns in hand, and a round of its own follows while less than
-# 0.1 ns, or any hold or slew miss, is left.
-set setup_margin 0.2
-set setup_target 0.1
+# Sign-off's extraction reads setup below this one's: by 0.09 ns on run T5
+# and by 0.216 ns on run T6's worst path (+0.156 ns here, -0.060 ns there),
+# a string of small drivers on long nets. Nets that repair touches are timed
+# without their wires as well. Setup is repaired with 0.3 ns in hand, and a
+# round of its own follows while less than 0.2 ns, or any hold or slew
+# miss, is left.
+set setup_margin 0.3
+set setup_target 0.2
 set hold_margin 0.05
 set hold_target 0.02
 set rounds 2
@@ -67,6 +69,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -hold -hold_margin $hold_margin
   summary "closure round $round, repaired on the extracted wires"
   route_changes $before $antenna_rounds 5_5_closure
+  check_antennas -report_file $::env(REPORTS_DIR)/5_5_closure_antennas.log
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  # Extraction drops the router's patches from the database, so the
+  # database is written ahead of it, after every round.
+  orfs_write_db $::env(RESULTS_DIR)/5_5_closure.odb
   extract
   clock_balance::report_top "closure round $round, routed again and extracted"
   summary "closure round $round, routed again and extracted"
@@ -77,15 +85,5 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$setup >= $setup_target && $hold >= $hold_target && $slews == 0} {
     break
   }
+  remove_fillers
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_closure_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# Extraction drops the router's patches from the database, so the database
-# is written ahead of it.
-orfs_write_db $::env(RESULTS_DIR)/5_5_closure.odb
-extract
-clock_balance::report_top "final"
-summary "closure round done, extracted"
