@@ -57,6 +57,9 @@ P8     vre_channel  4f83165  +0.119      +0.436      0          +0.314      +0.0
 T3     vre_top      65647ea  +0.003      +0.028      0          -0.191      -1.185      \-     partial
 T4     vre_top      29da3c7  +0.001      -0.318      0          -0.408      -1.223      \-     FAIL
 T5     vre_top      4f83165  +0.009      -0.138      0          -0.202      +0.033      \-     FAIL
+P9     vre_channel  ef40712  +0.119      +0.436      0          +0.314      +0.042      0      FAIL (sdc)
+T6     vre_top      ef40712  +0.019      -0.021      0          -0.060      +0.018      \-     FAIL
+T7     vre_top      3fd5176  +0.019      -0.021      0          -0.019      +0.015      \-     PARTIAL
 =====  ===========  =======  ==========  ==========  =========  ==========  ==========  =====  ===============
 
 Records:
@@ -68,6 +71,11 @@ Records:
   limit for ``phy_*``.
 * T5: the top's clocks balanced on the extracted routes, and the ECO
   (``vre_top_route.rst``).
+* P9: the partition rebuilt from its routed database by the same ECO, whose
+  procedures had moved to a file of their own. Its sign-off figures equal
+  P8's (setup +0.314 ns, hold +0.042 ns, 41.1 mW).
+* T6 and T7: the top rebuilt from synthesis on P9, with the closure round
+  after the ECO (``vre_top_route.rst``). Their sign-off runs left out DRC.
 * T3 and T4: the top to GDS on the routed partition's views
   (``vre_top_route.rst``). T3 ran on the views of P5 and had no GDS merge
   of the partition, so its sign-off run left out DRC, LVS, the bench and

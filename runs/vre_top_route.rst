@@ -190,3 +190,72 @@ It failed:
 LVS passed (11 of 11 items). DRC was still running when these notes were
 written, so the top's DRC result and the run's power figure, which sign-off
 reports only at the end of a run, are not recorded here.
+
+T6: a rerun from synthesis and the closure round
+------------------------------------------------
+
+A change to the ECO's shared procedures (``flow/eco_procs.tcl``) made
+``make`` rebuild the partition from its routed database (run P9, whose ECO
+read the same slack as P8's: +0.507 ns setup and +0.052 ns hold on its own
+extraction) and the top from synthesis (T6), on commit ef40712. T6's ECO
+read +0.140 ns setup and +0.046 ns hold on its own extraction, with
+``scan_mode`` still over the slew limit.
+
+The new closure round (``flow/closure.tcl``) then took four hold delay
+cells off paths short of setup (in a trial on T5's ECO database, taking out
+eight such cells on the ``cfg_clk`` to ``core_clk`` paths took the worst
+setup there from -0.112 to +0.117 ns), put an
+``sg13g2_buf_16`` on ``scan_mode`` at its port, mended 147 nets and
+repaired setup at a 0.2 ns margin. After one round it read +0.156 ns setup,
++0.044 ns hold and no slew miss.
+
+T6's sign-off run, without DRC (``--only`` every other check), passed
+``electrical`` and ``antenna`` for the first time, and ``power`` reported
+262.4 mW on the workload run. It failed:
+
+* ``slack``: one endpoint, -0.060 ns, ``u_tracker.arrival_image_q[26]`` to
+  ``u_tracker.g_entry[3].torn_q``: a string of small drivers on long nets
+  (a ``sg13g2_nor3_1`` at 1.04 ns of slew), where sign-off read 0.216 ns
+  below the closure's own extraction.
+* ``routing``: 8,180 Metal2, 1,200 Metal3 and 404 Metal4 minimum-area
+  shapes and 17 Metal2 spacings. The detailed router had ended with no
+  violation, but the closure extracted the routes before it wrote the
+  database, and extraction drops the router's patches (the fault that
+  ``flow/eco.tcl`` had already been mended for).
+
+The closure now writes its database after each round's routing, before it
+extracts, and repairs setup at a 0.3 ns margin (T7).
+
+T7: the closure round with its database written before extraction
+------------------------------------------------------------------
+
+T7 is T6's ECO database with the mended closure round (commit 3fd5176): six
+hold cells off paths short of setup, ``scan_mode`` buffered at its port,
+147 nets mended, setup repaired at a 0.3 ns margin, one antenna round, and
+the database written before the extraction. The round read +0.265 ns setup,
++0.050 ns hold and no slew miss on its own extraction.
+
+T7's sign-off run left out DRC (``--only`` every other check). Routing,
+electrical and antenna pass; the router's patches are in the database. It
+failed:
+
+* ``slack``: setup -0.019 ns on the same one endpoint as T6,
+  ``u_tracker.arrival_image_q[26]`` to ``u_tracker.g_entry[3].torn_q``,
+  whose cells the round left as they were: a ``sg13g2_buf_2`` drives
+  199 fF and a ``sg13g2_nor3_1`` 52 fF at 1.03 ns of slew. Sign-off reads
+  this path at least 0.28 ns slower than the round's own extraction, which
+  uses the kit's single OpenRCX model. The way left open is a round on
+  sign-off's own parasitics.
+* ``levels``: the partition's report fails ``sdc`` on the locked limit.
+
+The flat checks on T7's final netlists and SPEF: ``core_clk`` 4.008 ns of
+insertion and 0.550 ns of skew over every ``core_clk`` and ``cfg_clk``
+sink, ``ch_rclkN`` 1.426 ns and 0.209 ns, all Gray buses, scan shift on all
+12 chains and the four-state reset pass. Flat timing fails: -0.138 ns setup
+in ``func`` (``ch2_req_ready`` into the partition), -0.050 ns hold in
+``scan`` at the slow corner (AXI4-Lite and ``scan_in[11]`` inputs into
+``cfg_clk`` registers) and -0.027 ns at the fast corner (the write-pointer
+synchronizers' first stages inside the partitions).
+
+A DRC run on T7's GDS was started with the others; it had not finished
+when these notes were written.
