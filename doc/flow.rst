@@ -179,12 +179,15 @@ Closure round at the top
   ``cfg_clk`` came 2.3 ns early, and the balance made them surplus. An input
   port whose extracted slew nears the limit gets an ``sg13g2_buf_16`` at the
   port that takes over its loads, since ``buffer_ports`` passes over inputs
-  held by case analysis (``scan_mode``). Then slew, setup (0.3 ns margin)
+  held by case analysis (``scan_mode``). Then slew, setup (0.2 ns margin)
   and hold (0.05 ns) are repaired, the design is routed again as in the ECO,
   with up to three rounds of antenna repair and detailed routing, and the
-  database is written before it is extracted again. A second round follows
-  while setup is under 0.2 ns, hold under 0.02 ns or any slew over the limit
-  on that extraction. The partition passes sign-off after its ECO, so its
+  database is written before it is extracted again. The round times the
+  slow corner on the extraction with its capacitance scaled by 1.12 and the
+  fast corner by 0.88, the maximum and minimum RC that sign-off extracts
+  with; the ECO before it times both on the nominal extraction. A second
+  round on the round's own routes stopped in ``repair_timing`` with
+  RSZ-0074 on run T8, so the script runs one. The partition passes sign-off after its ECO, so its
   final report takes ``5_4_eco.odb``.
 
 Partition floorplan

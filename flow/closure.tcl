@@ -7,10 +7,9 @@
 #   need, are taken off paths short of setup;
 # - inputs held by case analysis, which buffer_ports passes over, get a
 #   buffer at the port where their extracted slew nears the limit;
-# - setup and hold are repaired on the extraction of the ECO's routes, and
-#   again on the extraction of the closure's own routes while a miss is
-#   left, since a net that repair touches loses its extracted wire and is
-#   timed optimistically until it is routed and extracted again;
+# - setup and hold are repaired on the extraction of the ECO's routes, with
+#   each corner's RC, and the design is routed and extracted again (further
+#   rounds on the closure's own routes are set off: see rounds);
 # - antenna repair and detailed routing alternate up to three times.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_route.sdc
@@ -20,17 +19,42 @@ source flow/eco_procs.tcl
 set clock_balance::estimate 0
 set block [ord::get_db_block]
 
-# Sign-off's extraction reads setup below this one's: by 0.09 ns on run T5
-# and by 0.216 ns on run T6's worst path (+0.156 ns here, -0.060 ns there),
-# a string of small drivers on long nets. Nets that repair touches are timed
-# without their wires as well. Setup is repaired with 0.3 ns in hand, and a
-# round of its own follows while less than 0.2 ns, or any hold or slew
-# miss, is left.
-set setup_margin 0.3
-set setup_target 0.2
+# RC CORNERS
+# Sign-off extracts with the kit's OpenRCX rules and scales each corner's
+# capacitance by its RC: maximum (1.12) at the slow corner, minimum (0.88)
+# at the fast one. The ECO times both corners on the nominal extraction,
+# which read setup 0.28 ns optimistic on run T7's one failing path; the
+# closure round reads each corner's own scaled extraction.
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/eco_extracted.spef
+  write_spef $spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $::env(RESULTS_DIR)/eco_extracted_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $scaled}]} {
+      error "closure: no capacitance unit to scale in $spef"
+    }
+    read_spef -corner $corner $scaled
+    file delete -force $scaled
+  }
+  file delete -force $spef
+  sta::find_timing_cmd 1
+}
+
+# With each corner's RC this extraction follows sign-off's more closely than
+# the ECO's does. Nets that repair touches are timed without their
+# wires until they are routed and extracted again, so setup is repaired
+# with 0.2 ns in hand. A further round, where rounds allows one, follows
+# while less than 0.1 ns, or any hold or slew miss, is left.
+set setup_margin 0.2
+set setup_target 0.1
 set hold_margin 0.05
 set hold_target 0.02
-set rounds 2
+# A second round on the first round's routes stopped in repair_timing with
+# RSZ-0074 (a routed net whose global route no longer reaches its pins) on
+# run T8, so the closure runs one round.
+set rounds 1
 set antenna_rounds 3
 
 proc worst {type} {
