@@ -546,16 +546,16 @@ connects, so the flat checks read ``6_final_diodes.v``, written from the
 final database by ``flow/write_netlist.tcl`` with only the fill cells left
 out.
 
-On the top's final results of run T7, read flat with P9's netlist and SPEF
+On the top's final results of run T8, read flat with P9's netlist and SPEF
 on each partition:
 
 ==============================  ============================================================
 check                           figures
 ==============================  ============================================================
-flat timing                     ``func`` slow setup -0.138 ns (FAIL), hold +0.126 ns;
-                                ``func`` fast setup +2.039 ns, hold +0.052 ns; ``scan`` hold
-                                -0.050 ns slow and -0.027 ns fast (FAIL), setup passes
-clock trees                     ``core_clk`` 4.008 ns and 0.550 ns skew with ``cfg_clk``
+flat timing                     ``func`` slow setup -0.171 ns (FAIL), hold +0.126 ns;
+                                ``func`` fast setup +1.956 ns, hold +0.043 ns; ``scan`` hold
+                                -0.071 ns slow and -0.027 ns fast (FAIL), setup passes
+clock trees                     ``core_clk`` 3.990 ns and 0.550 ns skew with ``cfg_clk``
                                 balanced to it (0.550 ns over both), each ``ch_rclkN``
                                 1.426 ns and 0.209 ns skew
 Gray buses                      all 20 buses within their bounds at both corners
@@ -564,7 +564,11 @@ scan shift                      all 12 chains traced and shifted, 193 to 3,557 f
 four-state reset                17 control outputs known
 ==============================  ============================================================
 
-Run T5 had read -0.240 ns of flat setup and 0.615 ns of ``core_clk`` skew.
+The flat check reads the flow's final SPEF, extracted at nominal RC for
+both corners, where sign-off scales each corner's capacitance. Its worst
+setup path, ``chN_req_ready`` into the partition's request port, is one
+that the top's sign-off times against the partition's timing view. Run T7
+read -0.138 ns of flat setup, T5 -0.240 ns.
 On T4 the clock check had read 2.319 ns of ``core_clk`` skew and
 ``cfg_clk`` 2.943 ns off ``core_clk``. The bad-input cases above were not
-run again on P8, P9, T5 or T7.
+run again on P8, P9 or T5 to T8.

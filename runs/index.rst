@@ -60,6 +60,7 @@ T5     vre_top      4f83165  +0.009      -0.138      0          -0.202      +0.0
 P9     vre_channel  ef40712  +0.119      +0.436      0          +0.314      +0.042      0      FAIL (sdc)
 T6     vre_top      ef40712  +0.019      -0.021      0          -0.060      +0.018      \-     FAIL
 T7     vre_top      3fd5176  +0.019      -0.021      0          -0.019      +0.015      \-     PARTIAL
+T8     vre_top      32cea8a  +0.019      -0.021      0          +0.132      +0.013      \-     FAIL (electrical)
 =====  ===========  =======  ==========  ==========  =========  ==========  ==========  =====  ===============
 
 Records:
@@ -74,8 +75,10 @@ Records:
 * P9: the partition rebuilt from its routed database by the same ECO, whose
   procedures had moved to a file of their own. Its sign-off figures equal
   P8's (setup +0.314 ns, hold +0.042 ns, 41.1 mW).
-* T6 and T7: the top rebuilt from synthesis on P9, with the closure round
+* T6 to T8: the top rebuilt from synthesis on P9, with the closure round
   after the ECO (``vre_top_route.rst``). Their sign-off runs left out DRC.
+  T7 and T8 share T6's ECO database; T8's closure times each corner on its
+  own RC.
 * T3 and T4: the top to GDS on the routed partition's views
   (``vre_top_route.rst``). T3 ran on the views of P5 and had no GDS merge
   of the partition, so its sign-off run left out DRC, LVS, the bench and

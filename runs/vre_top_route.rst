@@ -257,5 +257,33 @@ in ``func`` (``ch2_req_ready`` into the partition), -0.050 ns hold in
 ``cfg_clk`` registers) and -0.027 ns at the fast corner (the write-pointer
 synchronizers' first stages inside the partitions).
 
-A DRC run on T7's GDS was started with the others; it had not finished
-when these notes were written.
+A DRC run on T7's GDS was started with the others and stopped unfinished
+after an hour, to free its cores for T8.
+
+T8: the closure round on each corner's RC
+-----------------------------------------
+
+Sign-off extracts the slow corner with its capacitance scaled by 1.12 and
+the fast corner by 0.88 (its maximum and minimum RC), from the same OpenRCX
+rules as the flow; the ECO and the closure of T7 timed both corners on the
+nominal extraction. For T8 the closure round reads each corner's scaled
+extraction and repairs setup at a 0.2 ns margin (commit 32cea8a). On
+T6's ECO database it read -0.014 ns setup before repair (the nominal
+extraction had read +0.140 ns), took four hold cells off, mended 266 nets
+and read +0.132 ns setup, +0.045 ns hold, one slew and one capacitance
+miss after its routing. Its second round then stopped in ``repair_timing``
+with RSZ-0074 (the global route of a routed net no longer reached its
+pins); T8 is the first round's database, written before that round's
+extraction, and the script now runs one round.
+
+T8's sign-off run left out DRC. ``slack`` passes: setup and hold are met
+in both modes at every corner (worst setup +0.132 ns, equal to the round's own figure, and hold +0.013 ns).
+It failed ``electrical`` on two pins, the ones the round had seen:
+``u_directory.g_bank[3].u_bank.u_sram.u_macro/A_DIN[31]`` at 0.616 ns of
+slew against the SRAM pin's 0.595 ns, and ``place27401/X`` at 310.1 fF
+against 300 fF. LVS, IR drop (0.372% on VSS), power (262.5 mW), gate-level simulation, mutants and routing pass; ``levels`` reads the partition's ``sdc`` failure.
+
+The flat checks on T8: ``core_clk`` 3.990 ns and 0.550 ns of skew over
+every ``core_clk`` and ``cfg_clk`` sink; flat timing on the flow's nominal
+SPEF -0.171 ns setup (``func``, slow) and -0.071 ns and -0.027 ns shift
+hold.

@@ -14,11 +14,13 @@ four copies of the hardened channel partition `vre_channel` and the top
 balanced clock trees, an ECO on the extracted routes and, at the top, a
 closure round after it. The partition (runs P8 and P9, equal figures) passes
 every sign-off check but `sdc`, which fails on a locked limit that misstates
-the PHY timing. The top (run T7, sign-off without DRC) passes every check it
-ran but `slack`, 0.019 ns short of setup on one endpoint, and `levels`, which
-reads the partition's `sdc` failure; its DRC has never run to the end, since
-the kit's latch-up rules had not finished after three hours. Every miss
-stands in `signoff/pending` with its figure.
+the PHY timing. The top (run T8, sign-off without DRC) meets setup and hold
+in both modes at every corner and passes every check it ran but
+`electrical`, with one SRAM input 0.021 ns over its slew limit and one
+driver 10 fF over its capacitance limit, and `levels`, which reads the
+partition's `sdc` failure. Its DRC has never run to the end, since the
+kit's latch-up rules had not finished after three hours. Every miss stands
+in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit 374e37f: the partition's last
 change is the chunk output lane copies of 65647ea, the top's the AXI4-Lite
@@ -30,23 +32,23 @@ the same review as the plan.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, slow corner, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.314 ns, hold +0.042 ns, worst over `func` and `scan` at slow, typical and fast | sign-off runs of P8 (4f83165) and P9 (ef40712) |
-| core clock, slow corner, top | 7.1428 ns, slack >= 0 | setup -0.019 ns (one endpoint, `u_tracker.arrival_image_q[26]` into `u_tracker.g_entry[3].torn_q`), hold +0.015 ns, worst over both modes and every corner | sign-off run of T7 (no DRC), 3fd5176 |
+| core clock, slow corner, top | 7.1428 ns, slack >= 0 | setup +0.132 ns, hold +0.013 ns, worst over both modes and every corner (T7 had read -0.019 ns on the nominal extraction's repair) | sign-off run of T8 (no DRC), 32cea8a |
 | sustained restore rate | >= 800 MB/s | 793.8 MB/s (`FIGURE restore_mbps`, one CRC re-read in the window) | bench `+test=workload`, 374e37f and again in P8 |
 | last chunk word to directory write | <= 175 ns | 159.1 ns (RTL simulation) | bench `+test=resets`, 374e37f |
 | partition cells | about 16,000 | 16,253 at synthesis without buffers (`REORDER_DEPTH` 49), 24,366 placed with scan, tree and repair | flow synthesis and P8, 4f83165 |
 | top cells of its own | about 15,000 | 33,926 at synthesis without buffers | flow synthesis, 29da3c7 |
 | partition start utilization | 54% | 54.2% (381,302 um2 of cells with scan, 189,447 um2 of SRAMs, core 1,054,451 um2) | P7 and P8 |
-| routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | `make vre_top-check-channels` on T7 |
-| Gray buses, datapath and spread | <= 7.1428 ns, <= 2.0 ns | partition worst 0.549 ns and 0.165 ns; all 20 buses of the top pass at both corners | `make LEVEL-check-gray` on P9 and T7 |
-| core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.069 ns and 0.345 ns; top 4.008 ns and 0.550 ns flat, partitions included | `make LEVEL-check-clocks` on P9 and T7 |
-| cfg_clk balanced to core_clk | within the core_clk skew | 0.550 ns over all `core_clk` and `cfg_clk` sinks | `make vre_top-check-clocks` on T7 |
-| ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.426 ns and 0.209 ns in each partition of the top | `make LEVEL-check-clocks` on P9 and T7 |
-| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.114% on VDD; top 0.078% on VDD and 0.373% on VSS (4.48 mV) | sign-off runs of P8 and T7 |
-| power on the workload run | | partition 41.1 mW; top 262.4 mW (typical corner, estimate) | sign-off runs of P9 and T7 |
-| DRC and LVS | clean | partition DRC 3 of 3 and LVS 11 of 11; top LVS 11 of 11; top DRC not finished (latch-up rules over 180 minutes on T5) | sign-off runs of P9, T5 and T7 |
-| bench runs | pass on RTL and gate level | partition 8 runs, top 7 runs, each on the RTL and on the synthesized and final netlists | sign-off runs of P9 and T7 |
-| mutants | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20, top 26 of 30 and 17 of 20 | sign-off runs of P9 and T7 |
-| line and branch coverage | 90% | top 99.7% of lines and 98.8% of branches, partition 100% and 99.6% | `signoff run --only coverage`; passed again in P9 and T7 |
+| routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | `make vre_top-check-channels` on T8 |
+| Gray buses, datapath and spread | <= 7.1428 ns, <= 2.0 ns | partition worst 0.549 ns and 0.165 ns; all 20 buses of the top pass at both corners | `make LEVEL-check-gray` on P9 and T8 |
+| core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.069 ns and 0.345 ns; top 3.990 ns and 0.550 ns flat, partitions included | `make LEVEL-check-clocks` on P9 and T8 |
+| cfg_clk balanced to core_clk | within the core_clk skew | 0.550 ns over all `core_clk` and `cfg_clk` sinks | `make vre_top-check-clocks` on T8 |
+| ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.426 ns and 0.209 ns in each partition of the top | `make LEVEL-check-clocks` on P9 and T8 |
+| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.114% on VDD; top 0.076% on VDD and 0.372% on VSS (4.46 mV) | sign-off runs of P9 and T8 |
+| power on the workload run | | partition 41.1 mW; top 262.5 mW (typical corner, estimate) | sign-off runs of P9 and T8 |
+| DRC and LVS | clean | partition DRC 3 of 3 and LVS 11 of 11; top LVS 11 of 11; top DRC not finished (latch-up rules over 180 minutes on T5) | sign-off runs of P9, T5 and T8 |
+| bench runs | pass on RTL and gate level | partition 8 runs, top 7 runs, each on the RTL and on the synthesized and final netlists | sign-off runs of P9 and T8 |
+| mutants | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20, top 26 of 30 and 17 of 20 | sign-off runs of P9 and T8 |
+| line and branch coverage | 90% | top 99.7% of lines and 98.8% of branches, partition 100% and 99.6% | `signoff run --only coverage`; passed again in P9 and T8 |
 
 Cell counts are estimates in the specification. The design is off them at
 `REORDER_DEPTH` 49 (the partition) and at the top, and neither was padded nor
@@ -80,28 +82,30 @@ Closed:
 - The partition from RTL to GDS with no setup, hold, slew, capacitance or
   fanout miss in either mode at any corner, no DRC or LVS error, and the IR
   drop within its share.
-- At the top (run T7): hold in both modes at every corner, slew,
-  capacitance, fanout, antennas, routing, LVS, IR drop, power, gate-level
-  simulation, equivalence and the clock checks pass.
+- At the top (run T8): setup and hold in both modes at every corner,
+  fanout, antennas, routing, IR drop, power, gate-level simulation,
+  equivalence and the clock checks pass (LVS and the rest as listed in the
+  table).
 - The project's own post-layout checks (flat timing, Gray buses, clock trees,
   utilization and channels, scan shift, four-state reset), each seen to fail
   on its bad input.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top misses setup by 0.019 ns on one endpoint at the slow corner
-  (`u_tracker.arrival_image_q[26]` into `u_tracker.g_entry[3].torn_q`, a
-  string of small drivers on long nets). The closure round read +0.265 ns
-  on its own extraction, 0.284 ns above sign-off's on this path. Hold,
-  slew, capacitance, fanout and antennas pass. Flat timing with the
-  partitions' netlists reads -0.138 ns setup (`ch2_req_ready` into the
-  partition) and -0.050 ns shift hold (AXI4-Lite inputs into `cfg_clk`
-  registers).
+- The top's `electrical` check fails on two pins at the slow corner (run
+  T8): `u_directory.g_bank[3].u_bank.u_sram.u_macro/A_DIN[31]` at 0.616 ns
+  of slew against the SRAM pin's 0.595 ns, and `place27401/X` at 310.1 fF
+  against 300 fF. The closure round saw both after its routing; its second
+  round, which would mend them, stops in `repair_timing` with RSZ-0074.
+- Flat timing with the partitions' netlists and the flow's nominal SPEF
+  reads -0.171 ns setup (`chN_req_ready` into the partition) and -0.071 ns
+  shift hold (AXI4-Lite inputs into `cfg_clk` registers), where sign-off on
+  the partition's views passes.
 - The top's DRC has not run to the end: on T5's layout the kit's latch-up
   rules (LU.c, LU.c1) had not finished after 180 minutes, where sign-off
   stops a tool. The top's configuration now gives every tool three times
   its time-out, which makes a whole top run longer than a working session
-  has left; T7's DRC run was started but not finished at this commit. A
+  has left; DRC runs on T6 and T7 were started but stopped unfinished. A
   deck of T5's run reported one Metal3 minimum-area shape (M3.d) before the
   run stopped.
 - The top's `levels` check fails because it reads the partition's sign-off
