@@ -114,3 +114,13 @@ reason = "chains are stitched after placement; the RTL ties the top's scan outpu
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# DECKS
+# The kit's extra rules (its latch-up deck, LU.c and LU.c1, and its extra
+# front-end deck) run on one thread and had not finished on the top's layout
+# after 180 minutes (run T5). Sign-off runs them only below 10,000 cells at
+# a release, and the top has about 79,000 placed cells, so every run leaves
+# them out as a release does; signoff prints that on every run. The main
+# rules run in full.
+[decks]
+extra_rules = false
