@@ -187,7 +187,14 @@ Closure round at the top
   fast corner by 0.88, the maximum and minimum RC that sign-off extracts
   with; the ECO before it times both on the nominal extraction. A second
   round on the round's own routes stopped in ``repair_timing`` with
-  RSZ-0074 on run T8, so the script runs one. The partition passes sign-off after its ECO, so its
+  RSZ-0074 on run T8, so the script runs one. Nets into SRAM inputs whose
+  slew is over 0.5 ns are mended with the rest, since the SRAMs allow
+  0.595 ns at the slow corner, against 2.51 ns at the cells, and the
+  design-wide 20% margin left them none (T8 had one SRAM data input at
+  0.616 ns). After the round's routing, a mending round sizes and buffers
+  every net still over a slew, capacitance or fanout limit, or into an SRAM
+  input over 0.5 ns, and routes the design again, without
+  ``repair_timing``. The partition passes sign-off after its ECO, so its
   final report takes ``5_4_eco.odb``.
 
 Partition floorplan

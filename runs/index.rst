@@ -61,6 +61,7 @@ P9     vre_channel  ef40712  +0.119      +0.436      0          +0.314      +0.0
 T6     vre_top      ef40712  +0.019      -0.021      0          -0.060      +0.018      \-     FAIL
 T7     vre_top      3fd5176  +0.019      -0.021      0          -0.019      +0.015      \-     PARTIAL
 T8     vre_top      32cea8a  +0.019      -0.021      0          +0.132      +0.013      \-     FAIL (electrical)
+T9     vre_top      18375f3  +0.019      -0.021      0          +0.119      +0.020      0      OPEN (levels, goals)
 =====  ===========  =======  ==========  ==========  =========  ==========  ==========  =====  ===============
 
 Records:
@@ -79,6 +80,10 @@ Records:
   after the ECO (``vre_top_route.rst``). Their sign-off runs left out DRC.
   T7 and T8 share T6's ECO database; T8's closure times each corner on its
   own RC.
+* T9: T6's ECO database with the closure round and the mending round after
+  it (``vre_top_route.rst``): the first whole sign-off run of the top. Its
+  DRC ran the kit's main rules; the extra rules are left out, as at a
+  release.
 * T3 and T4: the top to GDS on the routed partition's views
   (``vre_top_route.rst``). T3 ran on the views of P5 and had no GDS merge
   of the partition, so its sign-off run left out DRC, LVS, the bench and

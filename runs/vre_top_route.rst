@@ -287,3 +287,55 @@ The flat checks on T8: ``core_clk`` 3.990 ns and 0.550 ns of skew over
 every ``core_clk`` and ``cfg_clk`` sink; flat timing on the flow's nominal
 SPEF -0.171 ns setup (``func``, slow) and -0.071 ns and -0.027 ns shift
 hold.
+
+T9: the mending round, and the first whole sign-off run
+-------------------------------------------------------
+
+T9 is T6's ECO database with the closure round of commit 18375f3. The
+round also mends nets into SRAM inputs whose slew is over 0.5 ns (the SRAMs
+allow 0.595 ns at the slow corner): it mended 270 nets where T8's had
+mended 266, and read +0.089 ns setup, +0.051 ns hold and no slew miss
+after its routing. A mending round without ``repair_timing`` then mended
+244 nets near a limit (35 drivers sized up, 189 buffers) and routed again:
++0.119 ns setup, +0.047 ns hold on its own scaled extraction. The fanout of
+two buffers that it reports over 8 counts the antenna diodes on their nets,
+which sign-off does not count.
+
+A DRC run on T8's GDS with the kit's main rules (the extra rules left out,
+``[decks] extra_rules = false``) passed in 25 minutes: 590 rules, no marker.
+
+T9's sign-off run is the top's first in full (``signoff run
+signoff/vre_top.toml -j 8 --record``): SIGNOFF OPEN, 28 checks passed.
+
+==============  ==============================================================
+check           T9
+==============  ==============================================================
+slack           setup +0.119 ns, hold +0.020 ns, worst over both modes and
+                every corner, 34,519 endpoints timed
+electrical      19 of 19 (T8's SRAM input and load misses mended)
+drc             3 of 3, the kit's main rules (590), 1,811 s
+lvs             11 of 11
+ir, power       pass; 262.5 mW at the typical corner (estimate)
+mutants         pass, 7 survivors listed by sign-off
+levels          OPEN: the partition's report fails ``sdc`` on the locked
+                ``phy_*`` limit
+goals           OPEN: restore rate 793.8 MB/s against 800
+==============  ==============================================================
+
+The own checks on T9's final results (``make -k checks``): clock trees
+(top ``core_clk`` 4.032 ns of insertion and 0.593 ns of skew over every
+``core_clk`` and ``cfg_clk`` sink, each ``ch_rclkN`` 1.426 ns and
+0.209 ns), all 20 Gray buses at both corners, channels, scan shift and the
+four-state reset (17 outputs) pass. Flat timing fails: ``func`` setup
+-0.187 ns at the slow corner (``chN_req_ready`` into the partition),
+``scan`` hold -0.056 ns slow and -0.027 ns fast.
+
+The flat setup miss is the partition's timing view. Its views were written
+from constraints with a driving cell on every input, and
+``write_timing_model`` counts that cell's delay into every arc: the
+``sg13g2_buf_4`` takes 0.39 ns to drive the partition's clock input
+(0.307 pF), so the view's setup arc for ``req_ready`` was 0.385 ns where
+the partition's own timing gives 0.723 ns, and its hold arc 0.687 ns for
+0.349 ns. T9's sign-off figures rest on those views, and its interface
+setup is read optimistic by up to about 0.34 ns at the slow corner.
+

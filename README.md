@@ -14,13 +14,14 @@ four copies of the hardened channel partition `vre_channel` and the top
 balanced clock trees, an ECO on the extracted routes and, at the top, a
 closure round after it. The partition (runs P8 and P9, equal figures) passes
 every sign-off check but `sdc`, which fails on a locked limit that misstates
-the PHY timing. The top (run T8, sign-off without DRC) meets setup and hold
-in both modes at every corner and passes every check it ran but
-`electrical`, with one SRAM input 0.021 ns over its slew limit and one
-driver 10 fF over its capacitance limit, and `levels`, which reads the
-partition's `sdc` failure. Its DRC has never run to the end, since the
-kit's latch-up rules had not finished after three hours. Every miss stands
-in `signoff/pending` with its figure.
+the PHY timing. The top's first whole sign-off run (run T9, commit 18375f3)
+is SIGNOFF OPEN: 28 checks pass, among them setup and hold in both modes at
+every corner, electrical, DRC on the kit's main rules and LVS; `levels`
+(which reads the partition's `sdc` failure) and `goals` (restore rate) are
+open. The partition's timing views of T9 were written with the input
+driving cells of the constraints, which makes the top's setup into the
+partition read up to about 0.34 ns optimistic; the project's flat timing
+check fails on it. Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit 374e37f: the partition's last
 change is the chunk output lane copies of 65647ea, the top's the AXI4-Lite
@@ -32,23 +33,23 @@ the same review as the plan.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, slow corner, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.314 ns, hold +0.042 ns, worst over `func` and `scan` at slow, typical and fast | sign-off runs of P8 (4f83165) and P9 (ef40712) |
-| core clock, slow corner, top | 7.1428 ns, slack >= 0 | setup +0.132 ns, hold +0.013 ns, worst over both modes and every corner (T7 had read -0.019 ns on the nominal extraction's repair) | sign-off run of T8 (no DRC), 32cea8a |
+| core clock, slow corner, top | 7.1428 ns, slack >= 0 | setup +0.119 ns, hold +0.020 ns, worst over both modes and every corner, on the partition's views with driving cells (flat timing reads -0.187 ns setup) | sign-off run of T9, 18375f3 |
 | sustained restore rate | >= 800 MB/s | 793.8 MB/s (`FIGURE restore_mbps`, one CRC re-read in the window) | bench `+test=workload`, 374e37f and again in P8 |
 | last chunk word to directory write | <= 175 ns | 159.1 ns (RTL simulation) | bench `+test=resets`, 374e37f |
 | partition cells | about 16,000 | 16,253 at synthesis without buffers (`REORDER_DEPTH` 49), 24,366 placed with scan, tree and repair | flow synthesis and P8, 4f83165 |
 | top cells of its own | about 15,000 | 33,926 at synthesis without buffers | flow synthesis, 29da3c7 |
 | partition start utilization | 54% | 54.2% (381,302 um2 of cells with scan, 189,447 um2 of SRAMs, core 1,054,451 um2) | P7 and P8 |
-| routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | `make vre_top-check-channels` on T8 |
-| Gray buses, datapath and spread | <= 7.1428 ns, <= 2.0 ns | partition worst 0.549 ns and 0.165 ns; all 20 buses of the top pass at both corners | `make LEVEL-check-gray` on P9 and T8 |
-| core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.069 ns and 0.345 ns; top 3.990 ns and 0.550 ns flat, partitions included | `make LEVEL-check-clocks` on P9 and T8 |
-| cfg_clk balanced to core_clk | within the core_clk skew | 0.550 ns over all `core_clk` and `cfg_clk` sinks | `make vre_top-check-clocks` on T8 |
-| ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.426 ns and 0.209 ns in each partition of the top | `make LEVEL-check-clocks` on P9 and T8 |
-| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.114% on VDD; top 0.076% on VDD and 0.372% on VSS (4.46 mV) | sign-off runs of P9 and T8 |
-| power on the workload run | | partition 41.1 mW; top 262.5 mW (typical corner, estimate) | sign-off runs of P9 and T8 |
-| DRC and LVS | clean | partition DRC 3 of 3 and LVS 11 of 11; top LVS 11 of 11; top DRC not finished (latch-up rules over 180 minutes on T5) | sign-off runs of P9, T5 and T8 |
-| bench runs | pass on RTL and gate level | partition 8 runs, top 7 runs, each on the RTL and on the synthesized and final netlists | sign-off runs of P9 and T8 |
-| mutants | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20, top 26 of 30 and 17 of 20 | sign-off runs of P9 and T8 |
-| line and branch coverage | 90% | top 99.7% of lines and 98.8% of branches, partition 100% and 99.6% | `signoff run --only coverage`; passed again in P9 and T8 |
+| routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | `make vre_top-check-channels` on T9 |
+| Gray buses, datapath and spread | <= 7.1428 ns, <= 2.0 ns | partition worst 0.549 ns and 0.165 ns; all 20 buses of the top pass at both corners | `make LEVEL-check-gray` on P9 and T9 |
+| core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.069 ns and 0.345 ns; top 4.032 ns and 0.593 ns flat, partitions included | `make LEVEL-check-clocks` on P9 and T9 |
+| cfg_clk balanced to core_clk | within the core_clk skew | 0.593 ns over all `core_clk` and `cfg_clk` sinks | `make vre_top-check-clocks` on T9 |
+| ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.426 ns and 0.209 ns in each partition of the top | `make LEVEL-check-clocks` on P9 and T9 |
+| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.114% on VDD; top 0.080% on VDD and 0.371% on VSS (4.45 mV) | sign-off runs of P9 and T9 |
+| power on the workload run | | partition 41.1 mW; top 262.5 mW (typical corner, estimate) | sign-off runs of P9 and T9 |
+| DRC and LVS | clean | partition DRC 3 of 3 and LVS 11 of 11; top DRC 3 of 3 (the kit's 590 main rules; the extra rules left out, as at a release) and LVS 11 of 11 | sign-off runs of P9 and T9 |
+| bench runs | pass on RTL and gate level | partition 8 runs, top 7 runs, each on the RTL and on the synthesized and final netlists | sign-off runs of P9 and T9 |
+| mutants | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20, top 26 of 30 and 17 of 20 | sign-off runs of P9 and T9 |
+| line and branch coverage | 90% | top 99.7% of lines and 98.8% of branches, partition 100% and 99.6% | `signoff run --only coverage`; passed again in P9 and T9 |
 
 Cell counts are estimates in the specification. The design is off them at
 `REORDER_DEPTH` 49 (the partition) and at the top, and neither was padded nor
@@ -82,32 +83,26 @@ Closed:
 - The partition from RTL to GDS with no setup, hold, slew, capacitance or
   fanout miss in either mode at any corner, no DRC or LVS error, and the IR
   drop within its share.
-- At the top (run T8): setup and hold in both modes at every corner,
-  fanout, antennas, routing, IR drop, power, gate-level simulation,
-  equivalence and the clock checks pass (LVS and the rest as listed in the
-  table).
+- At the top (run T9, the first whole sign-off run): setup and hold in both
+  modes at every corner, electrical, antennas, routing, DRC on the main
+  rules, LVS, IR drop, power, gate-level simulation, equivalence, mutants
+  and the clock checks pass.
 - The project's own post-layout checks (flat timing, Gray buses, clock trees,
   utilization and channels, scan shift, four-state reset), each seen to fail
   on its bad input.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top's `electrical` check fails on two pins at the slow corner (run
-  T8): `u_directory.g_bank[3].u_bank.u_sram.u_macro/A_DIN[31]` at 0.616 ns
-  of slew against the SRAM pin's 0.595 ns, and `place27401/X` at 310.1 fF
-  against 300 fF. The closure round saw both after its routing; its second
-  round, which would mend them, stops in `repair_timing` with RSZ-0074.
 - Flat timing with the partitions' netlists and the flow's nominal SPEF
-  reads -0.171 ns setup (`chN_req_ready` into the partition) and -0.071 ns
-  shift hold (AXI4-Lite inputs into `cfg_clk` registers), where sign-off on
-  the partition's views passes.
-- The top's DRC has not run to the end: on T5's layout the kit's latch-up
-  rules (LU.c, LU.c1) had not finished after 180 minutes, where sign-off
-  stops a tool. The top's configuration now gives every tool three times
-  its time-out, which makes a whole top run longer than a working session
-  has left; DRC runs on T6 and T7 were started but stopped unfinished. A
-  deck of T5's run reported one Metal3 minimum-area shape (M3.d) before the
-  run stopped.
+  reads -0.187 ns setup (`chN_req_ready` into the partition) and -0.056 ns
+  and -0.027 ns shift hold on T9, where sign-off on the partition's views
+  passes. The setup miss comes from the views, written from constraints
+  with a driving cell on every input: its 0.39 ns into the partition's
+  clock input is counted into every arc (Runs, T9).
+- The top's DRC runs the kit's main rules only (`[decks] extra_rules =
+  false`, which sign-off allows over 10,000 cells, as at a release): the
+  extra rules (latch-up LU.c and LU.c1, the extra front-end deck) had not
+  finished after 180 minutes on T5's layout.
 - The top's `levels` check fails because it reads the partition's sign-off
   report, which fails `sdc` on the locked limit below.
 - The restore rate is 793.8 MB/s against 800. The flash links deliver exactly
