@@ -125,13 +125,27 @@ vre_top-closure: $(vre_top_RESULTS)/5_5_closure.odb
 # ABSTRACTS
 # Each corner's timing view is written in a session of its own, since with
 # both corners loaded the fast view takes the slow clock-to-output.
+# The views are written from the flow's constraints without their driving
+# cells: write_timing_model counts the delay of a port's driving cell into
+# every arc, and the buffer that the constraints put on core_clk takes
+# 0.39 ns to drive the partition's clock input (0.307 pF) at the slow corner.
+# That made req_ready's setup arc 0.385 ns where the partition's own timing
+# gives 0.723, and its hold arc 0.687 where it gives 0.349, while the top
+# drives the pin's capacitance itself. The copy of the database, its
+# constraints and its extraction are named <stage>_views for the flow's
+# abstract script, which takes the constraints and SPEF of the stage's name.
 ABSTRACT_SOURCE ?= 6_final
+ABSTRACT_SDC ?= $(ABSTRACT_SOURCE).sdc
 PARTITION_VIEWS = $(addprefix $(vre_channel_RESULTS)/,vre_channel.lef vre_channel_slow.lib vre_channel_fast.lib)
 
 $(PARTITION_VIEWS) &: $(vre_channel_RESULTS)/$(ABSTRACT_SOURCE).odb
-	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow
-	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast
-	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=
+	cd $(vre_channel_RESULTS) && ln -sfn $(ABSTRACT_SOURCE).odb $(ABSTRACT_SOURCE)_views.odb \
+	  && if [ -f $(ABSTRACT_SOURCE).spef ]; then ln -sfn $(ABSTRACT_SOURCE).spef $(ABSTRACT_SOURCE)_views.spef; fi \
+	  && grep -c '^set_driving_cell ' $(ABSTRACT_SDC) \
+	  && grep -v '^set_driving_cell ' $(ABSTRACT_SDC) > $(ABSTRACT_SOURCE)_views.sdc
+	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)_views CORNERS=slow
+	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)_views CORNERS=fast
+	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)_views CORNERS=
 
 .PHONY: vre_channel-abstract
 vre_channel-abstract: $(PARTITION_VIEWS)
@@ -219,7 +233,7 @@ SIGNOFF_CORES ?= 12
 ci:
 	$(MAKE) --no-print-directory ci-function
 	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory ci-early ABSTRACT_SOURCE=3_4_place_resized
+	$(MAKE) --no-print-directory ci-early ABSTRACT_SOURCE=3_4_place_resized ABSTRACT_SDC=2_floorplan.sdc
 	$(MAKE) --no-print-directory test-checks
 
 ci-function:

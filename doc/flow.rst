@@ -197,6 +197,22 @@ Closure round at the top
   ``repair_timing``. The partition passes sign-off after its ECO, so its
   final report takes ``5_4_eco.odb``.
 
+Timing views of the partition
+  ``make vre_channel-abstract`` writes the LEF and one Liberty view for
+  each corner, each corner in an OpenROAD session of its own. The views are
+  written from the partition's final constraints with their
+  ``set_driving_cell`` lines taken out: ``write_timing_model`` counts the
+  delay of a port's driving cell into every arc, and the ``sg13g2_buf_4``
+  of the constraints takes 0.39 ns to drive the partition's clock input
+  (0.307 pF) at the slow corner. Written with it, the view gave
+  ``req_ready`` a setup arc of 0.385 ns, where the partition's own timing
+  gives 0.723 ns, and a hold arc of 0.687 ns for 0.349 ns, and its
+  clock-to-output arcs were 0.36 ns late at the slow corner and 0.11 ns at
+  the fast one (``req_valid``). The top, which drives the pin's capacitance
+  through its own tree, then read setup into the partition optimistic and
+  hold out of it optimistic. Runs up to T9 were built and signed off on
+  such views.
+
 Partition floorplan
 -------------------
 
