@@ -55,9 +55,10 @@ vre_channel_RESULTS = $(call results,vre_channel)
 vre_top_RESULTS = $(call results,vre_top)
 # The database that each level's final report takes as filled. The partition
 # passes sign-off after its ECO; the top takes that of a closure round
-# (flow/closure.tcl) on the ECO's database.
+# (flow/closure.tcl) on the ECO's database and a last setup sizing
+# (flow/sizing.tcl) after it.
 vre_channel_FILLED = 5_4_eco
-vre_top_FILLED = 5_5_closure
+vre_top_FILLED = 5_6_sizing
 FLOW_SCRIPTS = flow/util.tcl flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl
 PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
 
@@ -121,6 +122,12 @@ $(vre_top_RESULTS)/5_5_closure.odb: $(vre_top_RESULTS)/5_4_eco.odb flow/closure.
 
 .PHONY: vre_top-closure
 vre_top-closure: $(vre_top_RESULTS)/5_5_closure.odb
+
+$(vre_top_RESULTS)/5_6_sizing.odb: $(vre_top_RESULTS)/5_5_closure.odb flow/sizing.tcl flow/eco_procs.tcl flow/clock_balance.tcl
+	$(call orfs,vre_top) run RUN_SCRIPT=flow/sizing.tcl RUN_LOG_NAME_STEM=5_6_sizing
+
+.PHONY: vre_top-sizing
+vre_top-sizing: $(vre_top_RESULTS)/5_6_sizing.odb
 
 # ABSTRACTS
 # Each corner's timing view is written in a session of its own, since with

@@ -1,0 +1,69 @@
+# LAST SETUP SIZING
+# Reads the closure round's 5_5_closure.odb and writes 5_6_sizing.odb, which
+# the top's final report takes as its filled database. Where the closure's
+# routing leaves setup under sizing_target on the extraction of each
+# corner's RC, repair_timing may only size cells up and swap pins: its
+# buffering moves stopped with RSZ-0074 on routed nets (run T8), sizing did
+# not. Hold is not repaired here, since hold cells are buffers. The design is
+# then routed again as in the closure round.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_closure.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+source flow/clock_balance.tcl
+source flow/eco_procs.tcl
+set clock_balance::estimate 0
+
+# RC CORNERS
+# As in the closure round: each corner's capacitance is scaled as sign-off
+# extracts it, 1.12 at the slow corner and 0.88 at the fast one.
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/sizing_extracted.spef
+  write_spef $spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $::env(RESULTS_DIR)/sizing_extracted_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $scaled}]} {
+      error "sizing: no capacitance unit to scale in $spef"
+    }
+    read_spef -corner $corner $scaled
+    file delete -force $scaled
+  }
+  file delete -force $spef
+  sta::find_timing_cmd 1
+}
+
+proc worst {type} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $type]]
+}
+
+# Run T10 ended its closure at +0.008 ns of setup; sizing alone took that
+# to +0.098 ns before routing in a trial on its database.
+set sizing_target 0.05
+set sizing_margin 0.15
+
+extract
+summary "extracted, before sizing"
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
+set setup [worst max]
+if {$setup < $sizing_target} {
+  remove_fillers
+  set before [snapshot]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $sizing_margin -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -repair_tns 100
+  summary "sized on the extracted wires"
+  route_changes $before 3 5_6_sizing
+  check_antennas -report_file $::env(REPORTS_DIR)/5_6_sizing_antennas.log
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  # Extraction drops the router's patches from the database, so the
+  # database is written ahead of it.
+  orfs_write_db $::env(RESULTS_DIR)/5_6_sizing.odb
+  extract
+  clock_balance::report_top "sized, routed again and extracted"
+  summary "sized, routed again and extracted"
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/5_6_sizing.odb
+}
+puts [format "eco: sizing: setup %.3f ns before, %.3f ns after, hold %.3f ns" $setup [worst max] [worst min]]
