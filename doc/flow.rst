@@ -30,6 +30,7 @@ target                            result
 ``make LEVEL-route``              detailed routing and fill (``5_route.odb``)
 ``make LEVEL-eco``                the ECO on the routed database (``5_4_eco.odb``)
 ``make vre_top-closure``          the top's closure round (``5_5_closure.odb``)
+``make vre_top-sizing``           the top's last setup sizing (``5_6_sizing.odb``)
 ``make LEVEL-final``              the final report with extraction, and GDS
                                   (``6_final.gds``)
 ``make vre_channel-abstract``     ``vre_channel.lef`` and the Liberty views
@@ -194,8 +195,17 @@ Closure round at the top
   0.616 ns). After the round's routing, a mending round sizes and buffers
   every net still over a slew, capacitance or fanout limit, or into an SRAM
   input over 0.5 ns, and routes the design again, without
-  ``repair_timing``. The partition passes sign-off after its ECO, so its
-  final report takes ``5_4_eco.odb``.
+  ``repair_timing``.
+
+Last setup sizing at the top
+  ``flow/sizing.tcl`` (``make vre_top-sizing``) extracts the closure's
+  database with each corner's RC. Under 0.05 ns of setup it mends the nets
+  within 20% of a slew or capacitance limit, as the closure does, lets
+  ``repair_timing`` only size cells up and swap pins (0.15 ns margin; its
+  buffering moves stopped with RSZ-0074 on routed nets), and routes the
+  design again. The top's final report takes its ``5_6_sizing.odb``. The
+  partition passes sign-off after its ECO, so its final report takes
+  ``5_4_eco.odb``.
 
 Timing views of the partition
   ``make vre_channel-abstract`` writes the LEF and one Liberty view for

@@ -4,8 +4,13 @@
 # routing leaves setup under sizing_target on the extraction of each
 # corner's RC, repair_timing may only size cells up and swap pins: its
 # buffering moves stopped with RSZ-0074 on routed nets (run T8), sizing did
-# not. Hold is not repaired here, since hold cells are buffers. The design is
-# then routed again as in the closure round.
+# not. Hold is not repaired here, since hold cells are buffers. Since the
+# design is then routed again, which can add a few percent to a long net's
+# load, small buffers that drive a net within 20% of a slew or capacitance
+# limit are sized up to sg13g2_buf_8 first (run T11 routed a sg13g2_buf_1
+# that had driven 289 fF to 304 fF, over its 300 fF). No buffer is added:
+# mending with new buffers here (run T12's first attempt) left their nets
+# untimed until routing, and setup read -0.440 ns after it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_closure.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -33,6 +38,40 @@ proc extract {} {
   sta::find_timing_cmd 1
 }
 
+# A sg13g2_buf_1, _2 or _4 that drives a net within 20% of a slew or
+# capacitance limit is sized up to sg13g2_buf_8 in place; other drivers of
+# such nets are listed and left alone.
+proc size_up_small_drivers {} {
+  set_max_transition [expr {0.8 * 2.5074}] [current_design]
+  set_max_capacitance 0.24 [current_design]
+  set nets [electrical_nets]
+  set block [ord::get_db_block]
+  set resized 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net == "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_buf_[124]$} $master]} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        incr resized
+      } else {
+        puts "eco: $name near a limit, driven by [$inst getName] ($master), left alone"
+      }
+    }
+  }
+  sta::find_timing_cmd 1
+  set_max_transition 2.5074 [current_design]
+  set_max_capacitance 10 [current_design]
+  puts "eco: $resized small buffers sized up on the [dict size $nets] nets near a slew or capacitance limit or over the fanout limit"
+}
+
 proc worst {type} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $type]]
 }
@@ -50,6 +89,7 @@ if {$setup < $sizing_target} {
   remove_fillers
   set before [snapshot]
   global_route -start_incremental
+  size_up_small_drivers
   repair_timing -setup -setup_margin $sizing_margin -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -repair_tns 100
   summary "sized on the extracted wires"
