@@ -199,8 +199,11 @@ Closure round at the top
 
 Last setup sizing at the top
   ``flow/sizing.tcl`` (``make vre_top-sizing``) extracts the closure's
-  database with each corner's RC. Under 0.05 ns of setup it mends the nets
-  within 20% of a slew or capacitance limit, as the closure does, lets
+  database with each corner's RC. Under 0.05 ns of setup it sizes each
+  ``sg13g2_buf_1``, ``_2`` or ``_4`` that drives a net within 20% of a
+  slew or capacitance limit up to ``sg13g2_buf_8`` in place (new buffers
+  here are timed without wires until routed, which read -0.440 ns after
+  routing in one trial), lets
   ``repair_timing`` only size cells up and swap pins (0.15 ns margin; its
   buffering moves stopped with RSZ-0074 on routed nets), and routes the
   design again. The top's final report takes its ``5_6_sizing.odb``. The

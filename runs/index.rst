@@ -62,6 +62,9 @@ T6     vre_top      ef40712  +0.019      -0.021      0          -0.060      +0.0
 T7     vre_top      3fd5176  +0.019      -0.021      0          -0.019      +0.015      \-     PARTIAL
 T8     vre_top      32cea8a  +0.019      -0.021      0          +0.132      +0.013      \-     FAIL (electrical)
 T9     vre_top      18375f3  +0.019      -0.021      0          +0.119      +0.020      0      OPEN (levels, goals)
+T10    vre_top      f74ce83  \-          \-          0          +0.008      +0.046      0      OPEN (levels, goals)
+T11    vre_top      81c5801  \-          \-          0          +0.142      +0.045      0      FAIL (electrical)
+T12    vre_top      4a8ab74  \-          \-          0          +0.121      +0.044      0      OPEN (levels, goals)
 =====  ===========  =======  ==========  ==========  =========  ==========  ==========  =====  ===============
 
 Records:
@@ -84,6 +87,12 @@ Records:
   it (``vre_top_route.rst``): the first whole sign-off run of the top. Its
   DRC ran the kit's main rules; the extra rules are left out, as at a
   release.
+* T10 to T12: the top rebuilt from its floorplan on the partition's views
+  written without the constraints' input driving cells, then a last setup
+  sizing after the closure (T11, T12) (``vre_top_route.rst``). T10's
+  sign-off run was made from a second checkout without the specification
+  lock beside it, and run again with it (``lock`` passed). T11's and T12's
+  flow figures at placement and after the tree were not read.
 * T3 and T4: the top to GDS on the routed partition's views
   (``vre_top_route.rst``). T3 ran on the views of P5 and had no GDS merge
   of the partition, so its sign-off run left out DRC, LVS, the bench and

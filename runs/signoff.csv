@@ -20,16 +20,16 @@ vre_top,bench_dir_latency_ns,159.1
 vre_top,bench_power_from_ns,50369
 vre_top,bench_power_to_ns,131652
 vre_top,bench_restore_mbps,793.8
-vre_top,cell_area_um2,971800
+vre_top,cell_area_um2,969398
 vre_top,core_area_um2,8.9066e+06
 vre_top,die_area_um2,8.99296e+06
 vre_top,excepted_endpoints,49
 vre_top,exceptions,13
-vre_top,hold_slack_ns,0.019552
+vre_top,hold_slack_ns,0.044237
 vre_top,max_delays_ns,7.1428
 vre_top,period_ns,7.1428
-vre_top,power_mw,262.482
-vre_top,setup_slack_ns,0.118935
+vre_top,power_mw,262.435
+vre_top,setup_slack_ns,0.121302
 vre_top,synth_cells,38247
 vre_top,timed_endpoints,34519
-vre_top,wire_length_um,3.9804e+06
+vre_top,wire_length_um,3.93477e+06

@@ -339,3 +339,83 @@ the partition's own timing gives 0.723 ns, and its hold arc 0.687 ns for
 0.349 ns. T9's sign-off figures rest on those views, and its interface
 setup is read optimistic by up to about 0.34 ns at the slow corner.
 
+T10: the top on views without driving cells
+-------------------------------------------
+
+For T10 (commit f74ce83) the partition's views were written again from its
+final constraints without ``set_driving_cell``; the partition itself (P9)
+is unchanged. The new views give ``req_ready`` a setup arc of 0.723 ns and
+a hold arc of 0.349 ns, and clock-to-output 0.36 ns earlier at the slow
+corner (0.11 ns at the fast). The top was built again from its
+floorplan. Its ECO ended at +0.031 ns setup on the nominal extraction; the
+closure round read -0.218 ns before repair on the scaled extraction,
++0.179 ns after it and -0.003 ns after its routing, and its mending round
+(222 nets) ended at +0.008 ns setup and +0.046 ns hold.
+
+T10's sign-off run (from a second checkout with no specification lock
+beside it, so ``lock`` printed N/A; run again from a checkout with it,
+where ``lock`` passed and every figure but the simulation time was the same) is OPEN on ``levels`` and ``goals``,
+like T9: setup +0.008 ns and hold +0.046 ns, worst over both modes and every
+corner, electrical, DRC (590 main rules, 1,957 s), LVS, IR drop (0.459% on
+VSS) and power (262.4 mW) pass.
+
+Flat timing on T10 reads -0.014 ns setup in ``func`` at the slow corner,
+where T9 read -0.187 ns, on the same path (``ch2_req_ready`` into the
+partition's request port). Its data still passes a 0.62 ns hold delay cell
+that the top's hold repair put at the input, whose minimum delay is 0 ns
+against the partition's hold arc of 0.349 ns. Shift hold at the slow corner now passes;
+at the fast corner -0.028 ns stays, from each partition's write-pointer
+register into its synchronizer's first stage, two registers inside one
+partition that flat timing clocks through both of its clock pins.
+
+T11: a last setup sizing
+------------------------
+
+``flow/sizing.tcl`` (commit 81c5801) extracts the closure's database with
+each corner's RC and, under 0.05 ns of setup, lets ``repair_timing`` only
+size cells and swap pins. On T10's closure database it resized 4 cells:
+setup +0.163 ns before routing, +0.142 ns after, hold +0.045 ns. Its
+sign-off run passed ``slack`` and failed ``electrical`` on one net: the
+reroute took ``place27285`` (``sg13g2_buf_1``, two registers about 1,000 um
+apart) from 289.4 fF to 303.8 fF against its 300 fF. Flat timing read
+-0.007 ns setup on ``ch2_req_ready``.
+
+T12: sizing without new buffers
+-------------------------------
+
+A first attempt mended the nets near a limit with ``mend_electrical``
+before sizing: 178 new buffers, timed without wires until routed, read
++0.163 ns before routing and -0.440 ns after it, so it was not signed off.
+``flow/sizing.tcl`` of commit 4a8ab74 instead sizes each small buffer
+(``sg13g2_buf_1``, ``_2``, ``_4``) that drives a net within 20% of a slew or
+capacitance limit up to ``sg13g2_buf_8`` in place (21 of them; drivers of
+the other nets near a limit, most of them over the flow's fanout count,
+which takes in the antenna diodes, are listed and left), then sizes and
+swaps pins on the setup paths. On T10's closure database: +0.121 ns setup
+and +0.044 ns hold after routing.
+
+T12's sign-off run (``signoff run signoff/vre_top.toml -j 10 --record``) is
+SIGNOFF OPEN, 28 checks passed; ``levels`` and ``goals`` are open as on T9.
+
+==============  ==============================================================
+check           T12
+==============  ==============================================================
+slack           setup +0.121 ns, hold +0.044 ns, worst over both modes and
+                every corner
+electrical      pass
+drc             3 of 3, the kit's main rules (590), 1,903 s
+lvs             11 of 11
+ir              0.459% on VSS (5.51 mV), 0.081% on VDD
+power           262.4 mW at the typical corner (estimate)
+mutants         26 of 30 and 17 of 20 caught
+==============  ==============================================================
+
+The own checks on T12 (``make -k checks``): flat timing passes ``func``
+setup and hold at both corners (setup +0.000 ns at the slow corner on the
+nominal SPEF) and ``scan`` at the slow corner, and fails ``scan`` hold at the
+fast corner by 0.028 ns (TNS -0.641 ns) inside the partitions, as on T10.
+Clock trees (``core_clk`` 4.054 ns and 0.576 ns of skew with ``cfg_clk``,
+each ``ch_rclkN`` 1.426 ns and 0.209 ns), all 20 Gray buses, channels
+(39.84 um), partition utilization, scan shift on all chains and the
+four-state reset (17 outputs) pass.
+

@@ -12,16 +12,18 @@ four copies of the hardened channel partition `vre_channel` and the top
 
 **Status: not signed off.** Both levels are routed to GDS with scan chains,
 balanced clock trees, an ECO on the extracted routes and, at the top, a
-closure round after it. The partition (runs P8 and P9, equal figures) passes
-every sign-off check but `sdc`, which fails on a locked limit that misstates
-the PHY timing. The top's first whole sign-off run (run T9, commit 18375f3)
-is SIGNOFF OPEN: 28 checks pass, among them setup and hold in both modes at
-every corner, electrical, DRC on the kit's main rules and LVS; `levels`
-(which reads the partition's `sdc` failure) and `goals` (restore rate) are
-open. The partition's timing views of T9 were written with the input
-driving cells of the constraints, which makes the top's setup into the
-partition read up to about 0.34 ns optimistic; the project's flat timing
-check fails on it. Every miss stands in `signoff/pending` with its figure.
+closure round and a last setup sizing after it. The partition (runs P8 and
+P9, equal figures) passes every sign-off check but `sdc`, which fails on a
+locked limit that misstates the PHY timing. The top's whole sign-off run
+of run T12 (commit 4a8ab74) is SIGNOFF OPEN: every check passes, among
+them setup and hold in both modes at every corner, electrical, DRC on the
+kit's main rules and LVS, but `levels` (which reads the partition's `sdc`
+failure) and `goals` (the restore rate, 793.8 against 800 MB/s). T12 is
+built on the partition's timing views written without the constraints'
+input driving cells, which runs up to T9 had counted into every arc. The
+project's flat timing check passes setup and hold in `func` and fails
+shift-mode hold at the fast corner by 0.028 ns inside the partitions. Every
+miss stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit 374e37f: the partition's last
 change is the chunk output lane copies of 65647ea, the top's the AXI4-Lite
@@ -33,23 +35,23 @@ the same review as the plan.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, slow corner, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.314 ns, hold +0.042 ns, worst over `func` and `scan` at slow, typical and fast | sign-off runs of P8 (4f83165) and P9 (ef40712) |
-| core clock, slow corner, top | 7.1428 ns, slack >= 0 | setup +0.119 ns, hold +0.020 ns, worst over both modes and every corner, on the partition's views with driving cells (flat timing reads -0.187 ns setup) | sign-off run of T9, 18375f3 |
+| core clock, slow corner, top | 7.1428 ns, slack >= 0 | setup +0.121 ns, hold +0.044 ns, worst over both modes and every corner; flat timing with the partitions' netlists: `func` setup and hold pass, `scan` hold -0.028 ns at the fast corner | sign-off run of T12, 4a8ab74 |
 | sustained restore rate | >= 800 MB/s | 793.8 MB/s (`FIGURE restore_mbps`, one CRC re-read in the window) | bench `+test=workload`, 374e37f and again in P8 |
 | last chunk word to directory write | <= 175 ns | 159.1 ns (RTL simulation) | bench `+test=resets`, 374e37f |
 | partition cells | about 16,000 | 16,253 at synthesis without buffers (`REORDER_DEPTH` 49), 24,366 placed with scan, tree and repair | flow synthesis and P8, 4f83165 |
 | top cells of its own | about 15,000 | 33,926 at synthesis without buffers | flow synthesis, 29da3c7 |
 | partition start utilization | 54% | 54.2% (381,302 um2 of cells with scan, 189,447 um2 of SRAMs, core 1,054,451 um2) | P7 and P8 |
-| routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | `make vre_top-check-channels` on T9 |
-| Gray buses, datapath and spread | <= 7.1428 ns, <= 2.0 ns | partition worst 0.549 ns and 0.165 ns; all 20 buses of the top pass at both corners | `make LEVEL-check-gray` on P9 and T9 |
-| core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.069 ns and 0.345 ns; top 4.032 ns and 0.593 ns flat, partitions included | `make LEVEL-check-clocks` on P9 and T9 |
-| cfg_clk balanced to core_clk | within the core_clk skew | 0.593 ns over all `core_clk` and `cfg_clk` sinks | `make vre_top-check-clocks` on T9 |
-| ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.426 ns and 0.209 ns in each partition of the top | `make LEVEL-check-clocks` on P9 and T9 |
-| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.114% on VDD; top 0.080% on VDD and 0.371% on VSS (4.45 mV) | sign-off runs of P9 and T9 |
-| power on the workload run | | partition 41.1 mW; top 262.5 mW (typical corner, estimate) | sign-off runs of P9 and T9 |
-| DRC and LVS | clean | partition DRC 3 of 3 and LVS 11 of 11; top DRC 3 of 3 (the kit's 590 main rules; the extra rules left out, as at a release) and LVS 11 of 11 | sign-off runs of P9 and T9 |
-| bench runs | pass on RTL and gate level | partition 8 runs, top 7 runs, each on the RTL and on the synthesized and final netlists | sign-off runs of P9 and T9 |
-| mutants | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20, top 26 of 30 and 17 of 20 | sign-off runs of P9 and T9 |
-| line and branch coverage | 90% | top 99.7% of lines and 98.8% of branches, partition 100% and 99.6% | `signoff run --only coverage`; passed again in P9 and T9 |
+| routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | `make vre_top-check-channels` on T12 |
+| Gray buses, datapath and spread | <= 7.1428 ns, <= 2.0 ns | partition worst 0.549 ns and 0.165 ns; all 20 buses of the top pass at both corners | `make LEVEL-check-gray` on P9 and T12 |
+| core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.069 ns and 0.345 ns; top 4.054 ns and 0.576 ns flat, partitions included | `make LEVEL-check-clocks` on P9 and T12 |
+| cfg_clk balanced to core_clk | within the core_clk skew | 0.576 ns over all `core_clk` and `cfg_clk` sinks | `make vre_top-check-clocks` on T12 |
+| ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.426 ns and 0.209 ns in each partition of the top | `make LEVEL-check-clocks` on P9 and T12 |
+| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.114% on VDD; top 0.081% on VDD and 0.459% on VSS (5.51 mV) | sign-off runs of P9 and T12 |
+| power on the workload run | | partition 41.1 mW; top 262.4 mW (typical corner, estimate) | sign-off runs of P9 and T12 |
+| DRC and LVS | clean | partition DRC 3 of 3 and LVS 11 of 11; top DRC 3 of 3 (the kit's 590 main rules; the extra rules left out, as at a release) and LVS 11 of 11 | sign-off runs of P9 and T12 |
+| bench runs | pass on RTL and gate level | partition 8 runs, top 7 runs, each on the RTL and on the synthesized and final netlists | sign-off runs of P9 and T12 |
+| mutants | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20, top 26 of 30 and 17 of 20 | sign-off runs of P9 and T12 |
+| line and branch coverage | 90% | top 99.7% of lines and 98.8% of branches, partition 100% and 99.6% | `signoff run --only coverage`; passed again in P9 and T12 |
 
 Cell counts are estimates in the specification. The design is off them at
 `REORDER_DEPTH` 49 (the partition) and at the top, and neither was padded nor
@@ -58,7 +60,7 @@ the activity of the gate-level workload run, so they are estimates.
 
 ## Outline at 54% partition utilization
 
-Derived from the frozen netlist (`doc/flow.rst`, Core size):
+Derived from the frozen netlist (Implementation flow, Core size):
 
 | level | core (um) | die (um) | die area |
 |---|---|---|---|
@@ -83,22 +85,24 @@ Closed:
 - The partition from RTL to GDS with no setup, hold, slew, capacitance or
   fanout miss in either mode at any corner, no DRC or LVS error, and the IR
   drop within its share.
-- At the top (run T9, the first whole sign-off run): setup and hold in both
-  modes at every corner, electrical, antennas, routing, DRC on the main
-  rules, LVS, IR drop, power, gate-level simulation, equivalence, mutants
-  and the clock checks pass.
+- At the top (run T12, a whole sign-off run): setup and hold in both modes
+  at every corner, electrical, antennas, routing, DRC on the main rules,
+  LVS, IR drop, power, gate-level simulation, equivalence, mutants and the
+  clock checks pass.
+- The partition's timing views are written without the constraints' input
+  driving cells (Implementation flow, Timing views of the partition); flat
+  timing in `func` passes at both corners on T12, where T9 read -0.187 ns.
 - The project's own post-layout checks (flat timing, Gray buses, clock trees,
   utilization and channels, scan shift, four-state reset), each seen to fail
   on its bad input.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Flat timing with the partitions' netlists and the flow's nominal SPEF
-  reads -0.187 ns setup (`chN_req_ready` into the partition) and -0.056 ns
-  and -0.027 ns shift hold on T9, where sign-off on the partition's views
-  passes. The setup miss comes from the views, written from constraints
-  with a driving cell on every input: its 0.39 ns into the partition's
-  clock input is counted into every arc (Runs, T9).
+- Flat timing (own check) fails shift-mode hold at the fast corner by
+  0.028 ns (run T12): each partition's write-pointer register into its
+  synchronizer's first stage, two registers inside one partition that flat
+  timing clocks through both of the partition's clock pins, where the
+  partition's own sign-off passes. It reads the flow's nominal SPEF.
 - The top's DRC runs the kit's main rules only (`[decks] extra_rules =
   false`, which sign-off allows over 10,000 cells, as at a release): the
   extra rules (latch-up LU.c and LU.c1, the extra front-end deck) had not
@@ -132,7 +136,7 @@ of the partition written from its placed database, and the checks on the
 bad inputs in `tests/cases/`.
 
 `make signoff` builds both levels from the sources to GDS (about 30 minutes
-for the partition and about 110 for the top on 8 threads, the ECO and the closure round included), runs
+for the partition and about 170 for the top on 8 threads, the ECO, the closure round and the sizing included), runs
 `signoff run` on each and then the post-layout checks. `make handoff` collects GDS, LEF,
 Liberty, netlist, SPEF and SDC of both levels. Other targets are listed in
 `doc/flow.rst`.
