@@ -126,11 +126,9 @@ the clock at the pin. Minimum delays are 0 unless the table says otherwise.
      - 12.5 / 12.5
      - the top's 10 ns plus up to 2.5 ns of wire from the west pins
 
-The PHY ports of the partition are meant to be timed against the clock at
-the pin, as at the top. The partition's limits do not say so, and a
-configuration that is not locked cannot move a budget's reference, so the
-whole run will hold them against the mean arrival until the locked limits
-carry ``against = "pin"`` for ``phy_*``.
+The PHY ports of the partition are timed against the clock at the pin, as at
+the top. The partition's limits say so with ``against = "pin"`` for
+``phy_*`` in ``func``, and its sign-off run P9 passes ``sdc`` on them.
 
 Partition budgets
 -----------------

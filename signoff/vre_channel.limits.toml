@@ -27,6 +27,11 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
 [[timing.port]]
+name = ["phy_*"]
+modes = ["func"]
+against = "pin"
+
+[[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 15
@@ -34,3 +39,7 @@ load_ff = 15
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+[[goal]]
+figure = "die_area_um2"
+max = 1081000

@@ -78,3 +78,7 @@ min = 800
 [[goal]]
 figure = "bench_dir_latency_ns"
 max = 175
+
+[[goal]]
+figure = "die_area_um2"
+max = 8993000
