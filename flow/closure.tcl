@@ -19,31 +19,7 @@ source flow/eco_procs.tcl
 set clock_balance::estimate 0
 set block [ord::get_db_block]
 
-# RC CORNERS
-# Sign-off extracts with the kit's OpenRCX rules and scales each corner's
-# capacitance by its RC: maximum (1.12) at the slow corner, minimum (0.88)
-# at the fast one. The ECO times both corners on the nominal extraction,
-# which read setup 0.28 ns optimistic on run T7's one failing path; the
-# closure round reads each corner's own scaled extraction.
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/eco_extracted.spef
-  write_spef $spef
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $::env(RESULTS_DIR)/eco_extracted_$corner.spef
-    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
-    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $scaled}]} {
-      error "closure: no capacitance unit to scale in $spef"
-    }
-    read_spef -corner $corner $scaled
-    file delete -force $scaled
-  }
-  file delete -force $spef
-  sta::find_timing_cmd 1
-}
-
-# With each corner's RC this extraction follows sign-off's more closely than
-# the ECO's does. Nets that repair touches are timed without their
+# Nets that repair touches are timed without their
 # wires until they are routed and extracted again, so setup is repaired
 # with 0.2 ns in hand. A further round, where rounds allows one, follows
 # while less than 0.1 ns, or any hold or slew miss, is left.
@@ -51,6 +27,9 @@ set setup_margin 0.2
 set setup_target 0.1
 set hold_margin 0.05
 set hold_target 0.02
+# Hold cells with this much hold slack beyond their own delay and the
+# margin serve no check and are taken out.
+set hold_spare 0.1
 # A second round on the first round's routes stopped in repair_timing with
 # RSZ-0074 (a routed net whose global route no longer reaches its pins) on
 # run T8, so the closure runs one round.
@@ -114,7 +93,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set before [snapshot]
   global_route -start_incremental
   if {$round == 1} {
-    strip_hold_cells $setup_margin $hold_margin
+    strip_hold_cells $setup_margin $hold_margin $hold_spare
     mend_electrical 1
     repair_design {*}$margins
   }

@@ -59,7 +59,9 @@ repair_design {*}$margins
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 summary "repaired, on the extracted wires of the old routes"
-route_changes $before
+# One round of antenna repair left a Metal3 net at a ratio of 213 in run
+# P10, so the router and the repair alternate up to three times.
+route_changes $before 3
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)

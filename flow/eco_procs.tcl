@@ -5,12 +5,25 @@
 
 define_process_corner -ext_model_index 0 X
 
-# Extracts the routed wires and loads them in place of the estimate.
+# RC CORNERS
+# Sign-off extracts with the kit's OpenRCX rules and scales each corner's
+# capacitance by its RC: maximum (1.12) at the slow corner, minimum (0.88)
+# at the fast one. Every repair after routing reads the same scaled
+# extraction for its corner. On the nominal extraction alone, setup read
+# 0.28 ns optimistic on run T7's one failing path.
 proc extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/eco_extracted.spef
   write_spef $spef
-  read_spef $spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $::env(RESULTS_DIR)/eco_extracted_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $scaled}]} {
+      error "extract: no capacitance unit to scale in $spef"
+    }
+    read_spef -corner $corner $scaled
+    file delete -force $scaled
+  }
   file delete -force $spef
   sta::find_timing_cmd 1
 }
@@ -266,12 +279,15 @@ proc mend_electrical {{ports 0}} {
 
 # SURPLUS HOLD DELAY
 # Hold repair ahead of a clock balance can leave delay cells on paths whose
-# launch clock has since moved later. A hold cell on a path short of setup
-# margin is taken out, one at a time, while the worst hold slack through it
-# stays above the cell's own delay at the slow corner (an upper bound of
-# its delay at every corner) and the hold margin. Hold repair afterwards
-# puts back only what the balanced clocks need.
-proc strip_hold_cells {setup_margin hold_margin} {
+# launch clock has since moved later. A hold cell is taken out, one at a
+# time, while the worst hold slack through it stays above the cell's own
+# early delay and the hold margin. The worst hold slack is the fast
+# corner's, where the early delay is taken. Cells on paths short of setup
+# margin go first. With spare given, every other hold cell whose hold slack
+# also clears spare is taken out too, since it serves no check. Hold repair
+# follows and puts back only what the balanced clocks, at every corner,
+# still need.
+proc strip_hold_cells {setup_margin hold_margin {spare ""}} {
   set candidates {}
   foreach cell [get_cells -quiet hold*] {
     set master [get_property $cell ref_name]
@@ -280,11 +296,15 @@ proc strip_hold_cells {setup_margin hold_margin} {
     }
     set output [get_pins -of_objects $cell -filter "direction == output"]
     set setup [get_property $output slack_max]
-    if {$setup ne "INF" && $setup < $setup_margin} {
+    if {$setup eq "INF"} {
+      continue
+    }
+    if {$setup < $setup_margin || $spare ne ""} {
       lappend candidates [list $setup [get_full_name $cell]]
     }
   }
   set removed 0
+  set spared 0
   set kept 0
   foreach candidate [lsort -real -index 0 $candidates] {
     set name [lindex $candidate 1]
@@ -296,19 +316,27 @@ proc strip_hold_cells {setup_margin hold_margin} {
     set output [get_pins -of_objects $cell -filter "direction == output"]
     set setup [get_property $output slack_max]
     set hold [get_property $output slack_min]
-    set delay [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
-    if {$setup eq "INF" || $hold eq "INF" || $setup >= $setup_margin
-        || $hold < $delay + $hold_margin} {
+    set delay 0.0
+    foreach edge {rise fall} {
+      set delay [expr {max($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+    }
+    if {$setup eq "INF" || $hold eq "INF"} {
+      incr kept
+      continue
+    }
+    set short [expr {$setup < $setup_margin}]
+    if {$hold < $delay + $hold_margin || (!$short && $hold < $delay + $hold_margin + $spare)} {
       incr kept
       continue
     }
     # The cell is taken out in the database: remove_buffers stops with
     # GRT-0703 while global routing is incremental. Its loads go to its
-    # input net, which the incremental global route then routes again.
+    # input net, which the incremental global route then routes again. A
+    # cell that drives an output port stays.
     set inst [[ord::get_db_block] findInst $name]
     set input_net [[$inst findITerm A] getNet]
     set output_net [[$inst findITerm X] getNet]
-    if {[llength [$output_net getBTerms]] || [llength [$input_net getBTerms]]} {
+    if {[llength [$output_net getBTerms]]} {
       incr kept
       continue
     }
@@ -320,9 +348,15 @@ proc strip_hold_cells {setup_margin hold_margin} {
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output_net
-    sta::find_timing_cmd 1
-    incr removed
+    # Only the edit is timed again: the top holds about 2,000 candidates.
+    sta::find_timing_cmd 0
+    if {$short} {
+      incr removed
+    } else {
+      incr spared
+    }
   }
-  puts "eco: $removed hold cells taken off paths short of setup, $kept kept, of [llength $candidates] candidates"
-  return $removed
+  puts "eco: $removed hold cells taken off paths short of setup and $spared with hold to spare,\
+    $kept kept, of [llength $candidates] candidates"
+  return [expr {$removed + $spared}]
 }

@@ -18,26 +18,6 @@ source flow/clock_balance.tcl
 source flow/eco_procs.tcl
 set clock_balance::estimate 0
 
-# RC CORNERS
-# As in the closure round: each corner's capacitance is scaled as sign-off
-# extracts it, 1.12 at the slow corner and 0.88 at the fast one.
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/sizing_extracted.spef
-  write_spef $spef
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $::env(RESULTS_DIR)/sizing_extracted_$corner.spef
-    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
-    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $scaled}]} {
-      error "sizing: no capacitance unit to scale in $spef"
-    }
-    read_spef -corner $corner $scaled
-    file delete -force $scaled
-  }
-  file delete -force $spef
-  sta::find_timing_cmd 1
-}
-
 # A sg13g2_buf_1, _2 or _4 that drives a net within 20% of a slew or
 # capacitance limit is sized up to sg13g2_buf_8 in place; other drivers of
 # such nets are listed and left alone.
