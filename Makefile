@@ -141,17 +141,26 @@ vre_top-sizing: $(vre_top_RESULTS)/5_6_sizing.odb
 # drives the pin's capacitance itself. The copy of the database, its
 # constraints and its extraction are named <stage>_views for the flow's
 # abstract script, which takes the constraints and SPEF of the stage's name.
+# Each view reads the extraction with its corner's capacitance, as sign-off
+# scales it (1.12 slow, 0.88 fast): on the nominal one, flat timing of run
+# T12 found req_ready 0.18 ns later inside the partitions at the slow corner
+# than the top had been told.
 ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_SDC ?= $(ABSTRACT_SOURCE).sdc
 PARTITION_VIEWS = $(addprefix $(vre_channel_RESULTS)/,vre_channel.lef vre_channel_slow.lib vre_channel_fast.lib)
+view_spef = rm -f $(ABSTRACT_SOURCE)_views.spef; if [ -f $(ABSTRACT_SOURCE).spef ]; then \
+  sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(1) PF/' $(ABSTRACT_SOURCE).spef > $(ABSTRACT_SOURCE)_views.spef \
+  && grep -q '^\*C_UNIT $(1) PF$$' $(ABSTRACT_SOURCE)_views.spef; fi
 
 $(PARTITION_VIEWS) &: $(vre_channel_RESULTS)/$(ABSTRACT_SOURCE).odb
 	cd $(vre_channel_RESULTS) && ln -sfn $(ABSTRACT_SOURCE).odb $(ABSTRACT_SOURCE)_views.odb \
-	  && if [ -f $(ABSTRACT_SOURCE).spef ]; then ln -sfn $(ABSTRACT_SOURCE).spef $(ABSTRACT_SOURCE)_views.spef; fi \
 	  && grep -c '^set_driving_cell ' $(ABSTRACT_SDC) \
 	  && grep -v '^set_driving_cell ' $(ABSTRACT_SDC) > $(ABSTRACT_SOURCE)_views.sdc
+	cd $(vre_channel_RESULTS) && $(call view_spef,1.12)
 	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)_views CORNERS=slow
+	cd $(vre_channel_RESULTS) && $(call view_spef,0.88)
 	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)_views CORNERS=fast
+	cd $(vre_channel_RESULTS) && $(call view_spef,1)
 	$(call orfs,vre_channel) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)_views CORNERS=
 
 .PHONY: vre_channel-abstract
@@ -213,21 +222,68 @@ signoff:
 	exit $$status
 
 # HAND-OFF VIEWS
+# The views are taken from the final results and from sign-off's output of
+# each level, so make signoff comes first. Nothing of the flow is built here,
+# and a missing or empty input stops the target.
 HANDOFF_DIR = build/handoff
-handoff: $(vre_channel_RESULTS)/6_final.gds $(PARTITION_VIEWS) $(vre_top_RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)/vre_channel $(HANDOFF_DIR)/vre_top
-	cp $(vre_channel_RESULTS)/6_final.gds $(HANDOFF_DIR)/vre_channel/vre_channel.gds
-	cp $(vre_channel_RESULTS)/vre_channel.lef $(vre_channel_RESULTS)/vre_channel_slow.lib \
-	  $(vre_channel_RESULTS)/vre_channel_fast.lib $(vre_channel_RESULTS)/vre_channel_typ.lib $(HANDOFF_DIR)/vre_channel/
-	cp $(vre_channel_RESULTS)/6_final.v $(HANDOFF_DIR)/vre_channel/vre_channel.v
-	cp $(vre_channel_RESULTS)/6_final.spef $(HANDOFF_DIR)/vre_channel/vre_channel.spef
-	cp constraints/vre_channel.func.sdc constraints/vre_channel.scan.sdc $(HANDOFF_DIR)/vre_channel/
-	cp $(vre_top_RESULTS)/6_final.gds $(HANDOFF_DIR)/vre_top/vre_top.gds
-	cp $(vre_top_RESULTS)/6_final.v $(HANDOFF_DIR)/vre_top/vre_top.v
-	cp $(vre_top_RESULTS)/6_final.spef $(HANDOFF_DIR)/vre_top/vre_top.spef
-	cp constraints/vre_top.func.sdc constraints/vre_top.scan.sdc $(HANDOFF_DIR)/vre_top/
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_CORES ?= 4
+vre_channel_SIGNOFF ?= build/signoff/vre_channel
+vre_top_SIGNOFF ?= build/signoff/vre_top
+HANDOFF_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+handoff_inputs = $(addprefix $($(1)_RESULTS)/,6_final.odb 6_final.gds 6_final.sdc) \
+  $(addprefix $($(1)_SIGNOFF)/,layout/final.odb layout/final.def layout/final.v layout/final.pg.v) \
+  $(foreach corner,$(HANDOFF_CORNERS),$($(1)_SIGNOFF)/parasitics/$(lastword $(subst :, ,$(corner))).spef) \
+  constraints/$(1).func.sdc constraints/$(1).scan.sdc $(PARTITION_VIEWS) $(vre_channel_RESULTS)/vre_channel_typ.lib
+
+# Sign-off's netlists and extraction must come from the final database
+# itself, or they would not match the views written from it.
+define HANDOFF_LEVEL
+for input in $(call handoff_inputs,$(1)); do \
+  [ -s $$input ] || { echo "handoff: $$input is missing or empty"; exit 1; }; done
+cmp -s $($(1)_SIGNOFF)/layout/final.odb $($(1)_RESULTS)/6_final.odb \
+  || { echo "handoff: $($(1)_SIGNOFF) was not run on $($(1)_RESULTS)/6_final.odb"; exit 1; }
+rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+cp $($(1)_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+cp $($(1)_SIGNOFF)/layout/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+cp $($(1)_SIGNOFF)/layout/final.pg.v $(HANDOFF_DIR)/$(1)/$(1).pg.v
+for corner in $(HANDOFF_CORNERS); do \
+  cp $($(1)_SIGNOFF)/parasitics/$${corner#*:}.spef $(HANDOFF_DIR)/$(1)/$(1)_$${corner%%:*}.spef; done
+cp constraints/$(1).func.sdc constraints/$(1).scan.sdc $(HANDOFF_DIR)/$(1)/
+python3 scripts/pin_order.py --table $(HANDOFF_DIR)/$(1)/$(1)_pins.csv $($(1)_SIGNOFF)/layout/final.def
+endef
+
+# The top's timing views are written as the partition's are (see ABSTRACTS),
+# each corner on sign-off's extraction for that corner. The flow's
+# configuration has no typical view of the partition, so it is named here.
+TOP_VIEWS = $(HANDOFF_WORK)/results/ihp-sg13g2/vre_top/base
+TOP_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(vre_channel_RESULTS)/vre_channel_typ.lib
+
+handoff:
+	rm -rf $(HANDOFF_WORK) && mkdir -p $(TOP_VIEWS)
+	$(call HANDOFF_LEVEL,vre_channel)
+	cp $(PARTITION_VIEWS) $(vre_channel_RESULTS)/vre_channel_typ.lib $(HANDOFF_DIR)/vre_channel/
+	$(call HANDOFF_LEVEL,vre_top)
 	NETLIST_ODB=$(vre_top_RESULTS)/6_final.odb LEF_FILE=$(HANDOFF_DIR)/vre_top/vre_top.lef \
-	openroad -no_init -exit flow/write_lef.tcl > $(HANDOFF_DIR)/vre_top/write_lef.log
+	openroad -no_init -threads $(HANDOFF_CORES) -exit flow/write_lef.tcl > $(HANDOFF_WORK)/write_lef.log
+	ln -sfn $(abspath $(vre_top_RESULTS))/6_final.odb $(TOP_VIEWS)/6_final_views.odb
+	grep -c '^set_driving_cell ' $(vre_top_RESULTS)/6_final.sdc
+	grep -v '^set_driving_cell ' $(vre_top_RESULTS)/6_final.sdc > $(TOP_VIEWS)/6_final_views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  ln -sfn $(abspath $(vre_top_SIGNOFF))/parasitics/$${corner#*:}.spef $(TOP_VIEWS)/6_final_views.spef; \
+	  $(call orfs,vre_top) do-generate_abstract WORK_HOME=$(HANDOFF_WORK) NUM_CORES=$(HANDOFF_CORES) \
+	    ABSTRACT_SOURCE=6_final_views CORNERS=$${corner%%:*} TYP_LIB_FILES="$(TOP_TYP_LIBS)" \
+	    > $(HANDOFF_WORK)/views_$${corner%%:*}.log; \
+	  cp $(TOP_VIEWS)/vre_top_$${corner%%:*}.lib $(HANDOFF_DIR)/vre_top/; \
+	done
+	for level in vre_channel:TopMetal1 vre_top:TopMetal2; do for net in VDD VSS; do \
+	  sed -n "/^  PIN $$net$$/,/^  END $$net$$/p" $(HANDOFF_DIR)/$${level%%:*}/$${level%%:*}.lef \
+	  | grep "LAYER $${level#*:} ;" > /dev/null || { echo "handoff: $${level%%:*}.lef has no $$net pin on $${level#*:}"; exit 1; }; \
+	done; done
+	if find $(HANDOFF_DIR)/vre_channel $(HANDOFF_DIR)/vre_top -type f -empty | grep .; then exit 1; fi
+	ls -l $(HANDOFF_DIR)/vre_channel $(HANDOFF_DIR)/vre_top
 
 # CONTINUOUS INTEGRATION
 ci-flow: vre_channel-check-floorplan
