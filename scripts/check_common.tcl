@@ -29,6 +29,7 @@ proc report_item {item ok detail} {
 set sram_macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set corner_views {
   slow {stdcell slow_1p08V_125C sram slow_1p08V_125C}
+  typ {stdcell typ_1p20V_25C sram typ_1p20V_25C}
   fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
 }
 
@@ -156,6 +157,19 @@ proc partition_exceptions {scope crossings} {
     }
   }
   return $count
+}
+
+# In shift, the partition's own constraints cut the hold check into every
+# synchronizer first stage, whose capture no chain uses (the partition's scan
+# constraints, section SYNCHRONIZER STAGES). The top's copy of that line
+# names top cells only, so a flat run sets it on each partition copy.
+proc partition_scan_exceptions {scope} {
+  set first [get_cells -quiet $scope/*sync_stage1_q*]
+  if {![llength $first]} {
+    error "no synchronizer first stage in $scope"
+  }
+  set_false_path -hold -to $first
+  return [llength $first]
 }
 
 # DESIGN

@@ -29,6 +29,11 @@ if {$mode eq "func"} {
     set count [partition_exceptions $partition $crossings]
   }
   puts "INFO partition exceptions: $count crossings on each of [llength $partitions] partitions"
+} else {
+  foreach partition $partitions {
+    set count [partition_scan_exceptions $partition]
+  }
+  puts "INFO partition exceptions: hold cut into $count synchronizer first stages on each of [llength $partitions] partitions"
 }
 set_propagated_clock [all_clocks]
 

@@ -14,21 +14,30 @@ sta_check = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
 .PHONY: vre_channel-check-gray vre_top-check-gray vre_top-check-flat-timing vre_channel-check-clocks \
   vre_top-check-clocks vre_channel-check-utilization vre_top-check-channels vre_channel-check-scan \
-  vre_top-check-scan vre_channel-check-reset vre_top-check-reset checks test-own-checks
+  vre_top-check-scan vre_channel-check-reset vre_top-check-reset vre_top-check-pins checks test-own-checks
 
 checks: vre_channel-check-gray vre_top-check-gray vre_top-check-flat-timing vre_channel-check-clocks \
   vre_top-check-clocks vre_channel-check-utilization vre_top-check-channels vre_channel-check-scan \
-  vre_top-check-scan vre_channel-check-reset vre_top-check-reset
+  vre_top-check-scan vre_channel-check-reset vre_top-check-reset vre_top-check-pins
 
 # FLAT TIMING
-# One OpenSTA session for each mode and corner. Every session runs, and the
+# One OpenSTA session for each mode and corner, on the parasitics that
+# sign-off extracted for each level and corner. Every session runs, and the
 # target fails if any of them failed.
+SIGNOFF_DIR ?= build/signoff
+CHANNEL_SIGNOFF ?= $(SIGNOFF_DIR)/vre_channel
+TOP_SIGNOFF ?= $(SIGNOFF_DIR)/vre_top
+FLAT_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+signoff_spefs = $(TOP_SIGNOFF)/parasitics/$(1).spef \
+  $(foreach partition,$(PARTITIONS),$(partition)=$(CHANNEL_SIGNOFF)/parasitics/$(1).spef)
+
 vre_top-check-flat-timing:
 	mkdir -p $(CHECKS_DIR)/vre_top
-	failed=0; for mode in func scan; do for corner in slow fast; do \
+	failed=0; for mode in func scan; do for entry in $(FLAT_CORNERS); do \
+	  corner=$${entry%%:*}; extraction=$${entry#*:}; \
 	  log=$(CHECKS_DIR)/vre_top/flat_timing_$${mode}_$${corner}.log; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/vre_top.$$mode.sdc FLAT_TOP=vre_top \
-	  FLAT_NETLIST="$(FLAT_NETLISTS)" FLAT_SPEF="$(FLAT_SPEFS)" \
+	  FLAT_NETLIST="$(FLAT_NETLISTS)" FLAT_SPEF="$(call signoff_spefs,$$extraction)" \
 	  FLAT_REPORT=$(CHECKS_DIR)/vre_top/flat_timing_$${mode}_$${corner}.rpt \
 	  $(sta_check) scripts/check_flat_timing.tcl > $$log 2>&1 || failed=1; \
 	  grep -E "^(PASS|FAIL|INFO|Error)" $$log || echo "FAIL flat_timing: $$mode $$corner printed no result"; \
@@ -84,6 +93,21 @@ vre_channel-check-reset:
 vre_top-check-reset:
 	python3 scripts/reset_x_check.py --top vre_top --work $(CHECKS_DIR)/vre_top/reset $(FLAT_NETLISTS)
 
+# PIN ORDER
+vre_top-check-pins:
+	mkdir -p $(CHECKS_DIR)/vre_top
+	python3 scripts/pin_order.py --table $(CHECKS_DIR)/vre_top/pins.csv $(top_final)/6_final.def
+
+# CELL CLASSES
+# The hold estimate times each mode in a session of its own, about 11 minutes
+# in all at the top.
+%-cell-classes:
+	mkdir -p $(CHECKS_DIR)/$*
+	CLASSES_ODB=$(call results,$*)/6_final.odb CLASSES_SPEF=$(call results,$*)/6_final.spef \
+	CLASSES_SDC="func=constraints/$*.func.sdc scan=constraints/$*.scan.sdc" \
+	$(if $(filter vre_top,$*),CLASSES_VIEWS=$(channel_final)/vre_channel) \
+	CLASSES_TABLE=$(CHECKS_DIR)/$*/cell_classes.txt $(openroad_check) scripts/cell_classes.tcl
+
 # OWN CHECKS ON BAD INPUTS
 # Each check must fail on its case in tests/cases, with the items named. The
 # partition's cases come first. The timing and clock cases read the final
@@ -115,7 +139,13 @@ test-own-checks:
 	$(call expect_failure,CHANNEL_ODB=$(OWN_TESTS)/top_shifted.odb $(openroad_check) scripts/check_channels.tcl,\
 	  $(OWN_TESTS)/channels.log,check_channels,channel_u_ch1_u_ch2)
 	$(call expect_failure,FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_timing_late_input.sdc \
-	  FLAT_TOP=vre_top FLAT_NETLIST="$(FLAT_NETLISTS)" FLAT_SPEF="$(FLAT_SPEFS)" \
+	  FLAT_TOP=vre_top FLAT_NETLIST="$(FLAT_NETLISTS)" FLAT_SPEF="$(call signoff_spefs,slow_1p08V_125C)" \
 	  FLAT_REPORT=$(OWN_TESTS)/flat_timing.rpt $(sta_check) scripts/check_flat_timing.tcl,\
 	  $(OWN_TESTS)/flat_timing.log,check_flat_timing,func.slow.setup)
+	python3 tests/cases/pin_order_broken.py $(top_final)/6_final.def $(OWN_TESTS)
+	$(call expect_failure,python3 scripts/pin_order.py --table $(OWN_TESTS)/pin_order_swapped.csv \
+	  $(OWN_TESTS)/pin_order_swapped.def,$(OWN_TESTS)/pin_order_swapped.log,pin_order,south_order claimed)
+	$(call expect_failure,python3 scripts/pin_order.py --table $(OWN_TESTS)/pin_order_garbled.csv \
+	  $(OWN_TESTS)/pin_order_garbled.def,$(OWN_TESTS)/pin_order_garbled.log,pin_order,parse)
+	$(call expect_failure,CLASSES_ODB=$(OWN_TESTS)/missing.odb $(openroad_check) scripts/cell_classes.tcl,$(OWN_TESTS)/cell_classes.log,cell_classes,cell_classes)
 	echo "every own check failed on its bad input"
