@@ -18,4 +18,6 @@ partitions and a top.
   budgets and every timing exception of each level.
 * The `flow <flow.rst>`_ note gives the make targets, the stages and the
   floorplan sizes.
+* The `integration <integration.rst>`_ notes give the hand-off views and what
+  the chip team needs to place, connect, time and test the block.
 * The run records are in ``runs/``, with their table in ``runs/index.rst``.

@@ -333,6 +333,38 @@ register's setup and the clock skew, so every SRAM output is registered
 beside its pins with no logic in between. BIST inputs are tied inactive and
 ``A_DLY`` and ``B_DLY`` are tied to 1.
 
+The kit characterizes these macros at three points, and we time each corner
+with the nearest:
+
+======================  ==========================  =========================
+corner                  standard cells              SRAM view
+======================  ==========================  =========================
+slow                    1.08 V, 125 C               1.08 V, 125 C
+typical                 1.20 V, 25 C                1.20 V, 25 C
+fast                    1.32 V, -40 C               1.32 V, -55 C
+======================  ==========================  =========================
+
+The fast SRAM view is 15 C colder than the corner, so it is slightly too
+fast. Across the three views every SRAM figure falls from slow to fast: the
+address hold requirement reads 0.85, 0.52 and 0.34 ns at the smallest slews,
+and the clock to output 5.15, 3.07 and 1.88 ns. At the fast corner the view
+therefore errs as follows:
+
+* hold into an SRAM input is optimistic, because the requirement at -40 C is
+  somewhat above the -55 C figure;
+* hold from an SRAM output is pessimistic, because the real clock to output
+  is longer;
+* setup into an SRAM input and from its output is optimistic, which does not
+  matter here, since fast-corner setup has more than 2 ns of slack at both
+  levels.
+
+The kit gives no -40 C view, so the size of the first error is unknown. It
+is smaller than the step from the -55 C view to the typical one (0.18 ns on
+the address hold at the smallest slews), and the flow's hold margin of
+0.05 ns at the fast corner is meant to cover it. The worst hold slack at an
+SRAM input is the figure to watch: +0.044 ns at the top (run T12) and
++0.042 ns in the partition (run P9).
+
 Floorplan
 ---------
 
@@ -399,9 +431,10 @@ directory row                         4 x 784.48 = 3,138 um long, 119 um high
 band for the top's logic              about 860 um high
 ====================================  ========================================================
 
-The top's height is set by the outline rather than by its own 15,000 cells, so
-its band is lightly filled. If the partitions come out shorter, the outline
-shrinks with them at 2:1.
+The top's height is set by the outline rather than by its own cells (33,926 at
+synthesis, see Budgets, Cells), so its band is lightly filled. The 969,000 um2
+of standard cells placed in run T12 would fill about a quarter of it. If the
+partitions come out shorter, the outline shrinks with them at 2:1.
 
 AXI4 channel between partitions 1 and 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,13 +559,13 @@ the latency run measures it.
 Cells
 ~~~~~
 
-===================  ================  ========
-level                planned cells     count
-===================  ================  ========
-``vre_channel``      16,000            4
-``vre_top`` (own)    15,000            1
-total                79,000
-===================  ================  ========
+===================  ============  =============  =====
+level                requirements  planned cells  count
+===================  ============  =============  =====
+``vre_channel``      16,000        16,000         4
+``vre_top`` (own)    15,000        33,926         1
+total                79,000        97,926
+===================  ============  =============  =====
 
 ``REORDER_DEPTH`` is set at the first synthesis to the value between 48 and 96
 that brings the partition nearest 16,000 cells. The table keeps no field that
@@ -544,11 +577,42 @@ The flow's synthesis (``flow/synth.tcl``, slow corner, ABC buffers left out)
 counted the partition at 15,767 cells with 48 entries, 16,129 with 49, 17,360
 with 56 and 19,407 with 66, about 200 cells an entry. ``REORDER_DEPTH`` is
 therefore 49. With 49 entries in flight a channel covers 125 us of flash
-latency at 200 MB/s, against the 164 us that the plan assumed for 64. The top
-counts about 33,000 cells of its own, twice its planned 15,000, mostly in the
-directory queues and pipelines (about 10,900), the image tracker (7,800) and
-the arbiter's per-channel buffers (5,000). The total is about 97,500 against
-the planned 79,000. The top is not cut to reach its figure.
+latency at 200 MB/s, against the 164 us that the plan assumed for 64. The
+frozen RTL counts 16,253 cells with 49 entries.
+
+The top's planned size is its measured count. The flow's synthesis of the
+frozen RTL (commit 374e37f) counts 33,926 cells of the top's own, ABC buffers
+left out, which include the four directory SRAMs and the four partition
+instances. That is 2.3 times the requirements' estimate of 15,000, and the top
+is not cut to reach it. To see where the cells go, the same script was run
+once more with the hierarchy kept at each unit:
+
+========================================================  ======  =====
+unit                                                      cells   flops
+========================================================  ======  =====
+``vre_directory``, four banks (queue, D1 to D4, SRAM)     9,973   2,752
+``vre_directory``, clear, flush buffer and window         2,575   438
+``vre_image_tracker``                                     9,796   1,483
+``vre_write_arbiter`` with its four channel buffers       6,780   1,594
+``vre_axi_write`` with its two register slices            2,694   550
+``vre_sequencer``                                         2,549   459
+``vre_axil_regs``                                         1,834   197
+configuration copies, synchronizers and muxes of the top  271     260
+partition instances                                       4
+sum of the units                                          36,476  7,733
+flow synthesis, flattened                                 33,926  7,697
+========================================================  ======  =====
+
+The units add up to 2,550 cells (7%) more than the flattened synthesis,
+which removes logic across their ports, so each unit's figure is somewhat
+high. The directory, tracker and arbiter take 80% of the top between them,
+mostly in storage held in flops. The directory's four eight-entry queues
+alone are 1,472 flops.
+
+The placed design holds 151,549 cells, 24,372 in each partition and 54,061
+in the top (final layouts of runs P9 and T12). The flow's tie cells, repair
+and port buffers, clock trees, hold cells and antenna diodes make up the
+rest, as the run record Cell classes of the final layouts shows.
 
 Verification
 ------------

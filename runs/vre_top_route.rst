@@ -419,3 +419,91 @@ each ``ch_rclkN`` 1.426 ns and 0.209 ns), all 20 Gray buses, channels
 (39.84 um), partition utilization, scan shift on all chains and the
 four-state reset (17 outputs) pass.
 
+
+Flat timing at the sign-off corners (T12)
+-----------------------------------------
+
+The flat check read the flow's nominal SPEF at two corners. It now reads
+sign-off's extraction of each level (``parasitics/CORNER.spef``, the
+partition's on each copy's instance path) at the slow, typical and fast
+corners, in both modes. On T12 and P9:
+
+==========  ==================  ==================  ==================
+mode        slow                typical             fast
+==========  ==================  ==================  ==================
+``func``    setup -0.185 ns     setup +1.444 ns     setup +2.114 ns
+            hold +0.146 ns      hold +0.085 ns      hold +0.042 ns
+``scan``    setup +23.692 ns    setup +25.715 ns    setup +26.802 ns
+            hold +0.100 ns      hold +0.037 ns      hold -0.040 ns
+==========  ==================  ==================  ==================
+
+The setup misses (TNS -0.423 ns) are the four ``chN_req_ready`` inputs into
+``u_request_port.skid_valid_q`` inside each partition::
+
+   3.20    7.24 v input external delay
+   0.62    7.86 v hold29244/X (sg13g2_dlygate4sd3_1)
+   0.13    7.99 v input6600/X (sg13g2_buf_1)
+   0.11    8.10 v u_ch2/input3415/X (sg13g2_buf_1)
+   0.29    8.39 ^ u_ch2/_23544_/Y (sg13g2_nor2_1)
+   1.47    9.86 v u_ch2/_24596_/Y (sg13g2_nand2_1)
+   0.42   10.28 ^ u_ch2/_24597_/Y (sg13g2_a21oi_1)
+          -0.18   slack (VIOLATED)
+
+Two causes add up. The partition's timing views were written on the flow's
+nominal extraction, while sign-off and the flat check time the slow corner
+with 1.12 times the capacitance, so the top was told of a shorter path into
+``req_ready`` than the partition has at that corner. And each
+``chN_req_ready`` port keeps a 0.62 ns hold delay cell that the top's hold
+repair put there: at the fast corner the same path has 0.49 ns of hold
+slack, so the cell serves no check. The closure's surplus-hold step did not
+take it, since it only took cells on paths short of setup, and never one on
+a port's net.
+
+The shift-mode hold miss (TNS -1.108 ns on sign-off's fast extraction) is
+not a timing fault. Both registers sit inside a
+partition (the write-pointer register and the synchronizer's first stage),
+and the partition's own shift constraints cut every hold check into a
+synchronizer first stage, because no chain passes one and what it captures
+in shift is never used. The top's copy of that line names the top's own
+cells only, so the flat run had left it off the partitions. The flat check
+now sets it on each partition copy, as it already set the functional
+crossings (28 registers a copy). T12's shift hold at the fast corner then
+reads +0.031 ns.
+
+Fixes, all in T13:
+
+* the partition's views are written one corner a session on the
+  extraction with that corner's capacitance (1.12, 1.0, 0.88);
+* every repair after routing, the ECO included, times each corner on its
+  own scaled extraction, as the closure round already did;
+* the closure's surplus-hold step takes out every hold cell whose hold
+  slack clears its own early delay, the hold margin and 0.1 ns more, ports'
+  nets included. On T12's ECO database it took 1,504 of 2,072 hold cells in
+  12 s and left the worst hold slack at +0.045 ns before the hold repair
+  that follows it.
+
+Worst paths and floorplan (T12)
+-------------------------------
+
+The 20 worst setup endpoints of T12's sign-off run (``func``, slow corner)
+all run from the write arbiter's grant register into the AXI4 write
+master's address table:
+
+==================================  ===================================  =====  ===================
+start unit                          end unit                             paths  slack (ns)
+==================================  ===================================  =====  ===================
+``u_arbiter`` (``grant_q[2]``)      ``u_axi_write`` (``table_address_q``)  20     +0.121 to +0.197
+==================================  ===================================  =====  ===================
+
+The path selects one channel's address by the grant, adds the burst
+offset and writes the table. About 1.2 ns of it is wire: a buffer driving
+195 fF and a ``nor4_2`` at 0.89 ns of slew. The arbiter's buffers stand
+beside each partition's north pins, across 3,400 um, while ``u_axi_write``
+is centred 570 um west of the AXI4 pins in the channel between ``u_ch1`` and
+``u_ch2``. Directory bank read and merge paths are not among the 20.
+
+We tried at placement to pull ``u_axi_write`` and the grant registers into a
+region above that channel (786 instances, 700 x 380 um, then 1,200 x
+700 um). Global placement diverged on both at its first iteration
+(GPL-0304), so the region guide is not in the flow and the floorplan stands
+as in T12.
