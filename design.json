@@ -113,7 +113,8 @@
       "+test=table",
       "+test=review_top",
       "+test=protocol",
-      "+test=coverage"
+      "+test=coverage",
+      "+test=corners"
     ]
   },
   "spec": "doc/interface.rst",

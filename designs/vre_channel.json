@@ -75,7 +75,8 @@
       "+test=protocol",
       "+test=coverage",
       "+test=entries",
-      "+test=backlog"
+      "+test=backlog",
+      "+test=bursts"
     ]
   },
   "spec": "doc/interface.rst",

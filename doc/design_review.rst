@@ -256,6 +256,198 @@ The plan was then fixed as the table says.
        the fix eleven chunks had the old vault's data and every channel
        counted eight strays. ``chunk_protocol`` model with a read of every
        chunk outstanding from before the reset
+   * - DR-20
+     - Flat timing passed on an extraction that sign-off does not use. The
+       check read the flow's nominal SPEF at two corners. On sign-off's
+       extraction of runs T12 and P9, ``func`` setup at the slow corner is
+       -0.185 ns on each ``chN_req_ready`` into the partition's request
+       port, because the partition's views were written on the nominal
+       extraction and a 0.62 ns hold cell with 0.49 ns of hold to spare
+       stands at each port. Shift hold at the fast corner read -0.040 ns
+       into synchronizer first stages, which the partition's own shift
+       constraints cut and the flat run had left in.
+     - medium
+     - The flat check reads sign-off's extraction of each level at the
+       slow, typical and fast corners in both modes, and sets the
+       partition's shift exception on each copy. The views are written one
+       corner a session on that corner's scaled extraction. Every repair
+       after routing times each corner on its own extraction, and the
+       closure takes out hold cells with hold to spare, ports' nets
+       included.
+     - ``make vre_top-check-flat-timing`` on run T13
+   * - DR-21
+     - The plan gave the top about 15,000 cells of its own, and the
+       requirements' estimate of about 79,000 placed cells for the block
+       followed from it. Flow synthesis of the frozen RTL gives the top
+       33,926, and the final layouts of T12 and P9 hold 151,549 placed
+       cells: 19,808 tie cells (one for each flop without a reset and each
+       tied macro pin), 16,217 buffers of electrical repair, 7,833 clock
+       tree cells, 4,789 hold cells, 2,368 antenna diodes and 1,435 port
+       buffers on top of 98,912 from synthesis.
+     - low
+     - The planned size of the top is corrected to the measured count, with
+       its breakdown by unit, in the implementation plan (section Cells).
+       Hold cells with hold to spare are taken out in the closure round.
+       The tie cells stay one a pin, as the installed flow places them.
+     - ``make LEVEL-cell-classes`` on P9 and T12, in the run record Cell
+       classes of the final layouts
+   * - DR-22
+     - The restore rate could not reach 800 MB/s on its window. The
+       workload's measured window held both CRC faults. The links deliver
+       exactly 800 MB/s and each re-read costs its link one chunk time, so
+       the window read 793.8 MB/s whatever the design did.
+     - medium
+     - The faults move after the window and stay in the run. The bench
+       measures the rate while every link streams and no chunk is re-read,
+       each link by a least-squares fit over its own chunks, and prints the
+       rate over a window that holds both failures as
+       ``restore_with_retry_mbps``, with no limit (the interface
+       specification, section Restore rate). The RTL is unchanged.
+     - ``+test=workload`` at both levels: 800.0 MB/s over 39.5 to 118.0 us
+       (123 chunks), and 788.7 MB/s with the failures. Over six seeds and
+       link phases, and window starts from chunk 8 to 48, the fit read
+       799.97 to 800.04 MB/s
+   * - DR-23
+     - FIRST_SLOT and LAST_SLOT written during the clear after START change
+       the running restore. The sequencer decided an empty walk from the
+       live registers when the clear ended, about 1.8 us after START. With
+       an empty walk (1 to 0) captured at START and FIRST_SLOT then written
+       to 0, every channel requested chunks outside the captured slots, and
+       the walk would have run through about 4,095 slots. The interface
+       specification says a parameter write during a restore has no effect
+       on it.
+     - high
+     - The empty walk is decided on the slots captured at START (the first
+       slot in the walk's slot register, the last in its own register). One
+       line of ``vre_sequencer``, after the RTL freeze, for this failing
+       case. Layouts built before the fix (run T13 and earlier) hold the
+       old sequencer.
+     - ``+test=review_top``, accesses during the clear at START
 
 Later changes to the architecture get the same review, and their findings are
 added to this table.
+
+Mutation survivors
+------------------
+
+Sign-off's mutation check left seven survivors at each level in the whole runs
+T12 and P9, and the partition's later run drew the same seven. We traced each
+one to what it changes at the ports and registers. Where the interface
+specification defines that behaviour, a directed case was added to
+``+test=corners`` (top) or ``+test=bursts`` (partition). The others are listed
+with the reason that no test from the ports can see them. Results are from
+``signoff run --only bench,mutants`` on each level with the new runs, where
+the draw was unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 34 26
+
+   * - mutant
+     - change
+     - test
+     - result
+   * - top 3
+     - ``u_ch1``: stamp bit 11 of boundary FIFO entry 0 reads 1 at the head,
+       so the header of a chunk dropped with no data looks up the wrong
+       stamp
+     - ``+test=corners``, restore in scan mode: after a channel reset, each
+       channel's ninth start overflows at boundary entry 0 behind full
+       staging, with stamp bit 11 clear, and must be requested again from
+       its header alone (TIMEOUT 0)
+     - caught
+   * - top 12
+     - bank 1: generation bit 22 of the result one place past D4 reads 0,
+       so an update that skipped its read compares against a wrong entry
+     - ``+test=corners``: images A (generation 0x400005) and B (7) of
+       segment 1, whose held last chunks end two cycles apart, so that B
+       takes A's result from one place past D4. B must be dropped as stale
+     - caught
+   * - top 21
+     - ``u_ch3``: scan input of the channel clock mux stuck at 0, so the
+       capture side has no clock in scan mode
+     - ``+test=corners``: the same restore runs with ``scan_mode`` high and
+       ``scan_en`` low, with ``scan_clk`` and the flash models on the core
+       clock
+     - caught
+   * - top 29
+     - ``u_ch3`` entry 36: bit 6 of the issue time stuck at 0, so the entry
+       times out 64 ticks early
+     - none
+     - not caught. It shows only for an issue at least 64 ticks (468 us of
+       core time) after a core reset. A trial version of ``+test=corners``
+       that waited for it ran 538 us and took 7.8 s, against 3.1 s
+   * - top 96
+     - ``u_ch1`` entry 20: a re-issue and a header match of the entry in
+       the same cycle raise the returns-due count instead of keeping it
+     - none
+     - not caught. It needs a late copy of the entry to match in exactly
+       the cycle that its re-issue leaves, which the bench cannot place from
+       the ports
+   * - top 97
+     - ``u_ch0`` entry 11: returns-due count set to 0 instead of 1 at
+       allocation
+     - ``+test=corners``: every read of a slot is lost but those of chunk
+       k = 11 of each channel, which takes entry 11. Its original is held
+       until the re-read at the timeout and then fails, and must not count
+       while the re-read is due (TIMEOUT 3)
+     - caught
+   * - top 104
+     - ``u_ch3`` entry 7: the condition that lowers the returns-due count
+       inverted, so a header match keeps it and other cycles lower it
+     - ``+test=corners``: chunk k = 7 of the scan-mode restore fails its
+       first read in entry 7, and with TIMEOUT 0 only that failure can
+       request it again
+     - caught
+   * - partition 1
+     - the word count of a queued staging row reads 0, so one more word is
+       read while a row waits
+     - none
+     - not caught. The two-row queue and the held even word still take
+       that word, so data, verdicts and counts are unchanged. Only the
+       cycle of later events moves, which the specification leaves open
+   * - partition 4
+     - entry 11's time clock gate clocked on the inverted clock
+     - none
+     - equivalent with ``scan_en`` low. The issue time loads the same value
+       half a cycle early, and the timeout sweep ignores the time of an
+       entry that is not waiting at that edge
+   * - partition 21
+     - entry 21's control clock always enabled
+     - none
+     - equivalent. The extra cycles only set the overflow flag of a free
+       entry, which allocation clears before anything reads it
+   * - partition 25
+     - ``rpt_good`` returns to 0 the cycle after a report instead of
+       holding
+     - none
+     - not caught. It changes ``rpt_good`` only while ``rpt_valid`` is low,
+       where the specification gives it no meaning and the top does not
+       sample it
+   * - partition 97
+     - entry 5's returns-due count is not reset
+     - none
+     - equivalent. The count is written at allocation before anything
+       reads it, and a core reset frees every entry
+   * - partition 101
+     - a chunk lost with no boundary entry is acknowledged only together
+       with an overflow, so it is never counted
+     - ``+test=bursts``, also the first case of ``+test=corners``: sixteen
+       lone start beats back to back on every channel, faster than the
+       boundary FIFO drains. Every closed one must count once, as a stray
+       or an overflow
+     - caught
+   * - partition 106
+     - the discard condition loses its terms for the check state, the
+       channel state and the head entry
+     - none
+     - equivalent. A nearly full FIFO registered from three pending entries
+       leaves a head entry in the next cycle, and the other terms hold in
+       the only branch that reads the condition
+
+The top now catches 29 of 30 mutants over all modules and 19 of 20 in control
+logic, the partition 26 of 30 and 18 of 20. Both bench runs are over their
+40 s budget on the loaded build machine. The top's runs took 41 s, of which
+``+test=corners`` took 3.1 s and the seven earlier runs 38.0 s. The
+partition's took 45 s, of which ``+test=bursts`` took 0.4 s and the eight
+earlier runs 44.5 s.

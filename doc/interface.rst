@@ -126,7 +126,8 @@ edge.
 A read request asks the PHY for one 512-byte chunk. Requests of one channel
 may return in any order, and any request may return late, twice, corrupted or
 never. ``chN_req_valid`` stays high with ``chN_req_addr`` stable until
-``chN_req_ready`` is seen high on a rising edge of ``core_clk``.
+``chN_req_ready`` is seen high on a rising edge of ``core_clk``, or until a
+core or channel reset withdraws it (see Resets).
 
 .. table:: AXI4 write master (``m_axi_``), ``core_clk``
 
@@ -354,6 +355,31 @@ complete good image is merged into its segment's entry:
 Generations compare as unsigned 24-bit numbers. Every merge also counts in
 IMAGES_GOOD.
 
+Restore rate
+~~~~~~~~~~~~
+
+Each flash link delivers 200 MB/s (2 bytes per ``ch_rclk`` cycle), so a chunk
+takes 2.56 us on its link. While all four links stream back to back, the
+engine must write their chunks to DRAM at the same 800 MB/s, with the DRAM
+taking write data on 72 of every 100 ``core_clk`` cycles and no chunk
+dropped for overflow. The engine cannot go faster than the links, so the rate
+is exactly 800 MB/s when it keeps up.
+
+We measure the rate in the testbench's workload over a window in which every
+link streams and no chunk is re-read. A CRC re-read spends one chunk time of
+its link on a copy that is never written, so a window that holds one cannot
+reach 800 MB/s whatever the design does. Each link's rate is the slope of a
+least-squares line through the DRAM accept times (``wlast`` handshakes) of its
+own chunks in the window, and the four rates are added. Every link thus counts
+whole chunk periods, and the figure does not depend on the links' phases or on
+where the window starts. A single burst can wait a few cycles for ``wready``
+and for the other channels, and the fit keeps a few hundredths of a MB/s of
+that, so the figure is compared with 800 MB/s as printed, to 0.1 MB/s.
+
+The rate over a longer window that holds two CRC failures is reported as
+well, from each link's first to its last chunk in that window. It has no
+limit.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -371,11 +397,21 @@ window read and update of one entry    the read returns the entry after every up
                                        entered the directory queue before the read, and
                                        before any later one; the order of a read against an
                                        image completing in the same cycle is free
+window read and the clear at START     the read waits until the clear ends and returns 0
+window read and the copy to DIR_BASE   the read waits until the copy ends and returns the
+                                       restore's result
 two returns of one chunk               the first that passes ends it; see above
 chunk output and staging write         the output read wins; the check waits
 four channels and the directory copy   round robin by whole burst
 for the write master
 START and a restore in progress        START is ignored
+START and the end of a restore         ignored when it reaches the core before the last
+                                       write response; after that the order is free, and
+                                       STATUS shows whether a new restore began
+parameter write and a restore in       no effect on this restore, the clear after START
+progress                               included
+write of 1 to an IRQ_STATUS bit and    the bit stays set
+its event in one cycle
 =====================================  ====================================================
 
 During a restore, a window read returns the directory as merged so far. Between
@@ -423,6 +459,19 @@ ports accept nothing: ready and valid outputs are low.
                             side to see the channel reset, with margin
    ``cfg_rst_n``   43 ns    three ``cfg_clk`` cycles
    ==============  =======  ==============================================================
+
+A channel or cfg reset ends the transfers that it meets as follows. The core
+reset is described in the next two sections.
+
+* ``chN_req_valid`` is low from the third rising ``core_clk`` edge after
+  ``chN_rst_n`` falls, so a request that the PHY has not taken by then is
+  withdrawn. Taken or withdrawn, its chunk is requested again when the reset
+  ends.
+* An AXI4-Lite access in progress when ``cfg_rst_n`` falls gets no response,
+  so the master must be reset with it. A cfg-side write that it carried is lost
+  with the reset.
+* A restore that ends while ``cfg_rst_n`` is low sets no IRQ_STATUS bit. Only
+  STATUS.DONE shows that it ended.
 
 All clocks run during a reset. After a reset ends, the first access may come in
 the first cycle: a port that is ready in that cycle takes it, and one that is

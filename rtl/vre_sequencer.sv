@@ -119,7 +119,9 @@ module vre_sequencer (
   end
 
   assign start_edge = start_request && !start_seen_q;
-  assign empty_walk = last_slot < first_slot;
+  // The walk is decided on the slots captured at START, since FIRST_SLOT and
+  // LAST_SLOT can be written during the clear for the next restore.
+  assign empty_walk = last_slot_q < slot_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
