@@ -65,7 +65,15 @@ extract
 summary "extracted, before sizing"
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
 set setup [worst max]
-if {$setup < $sizing_target} {
+
+# The stage also runs when a net is over its capacitance or slew limit, as
+# run T13 left place27404 at 313.9 fF against 300 fF with +0.071 ns of setup.
+with_output_to_variable ::sizing_misses {
+  report_check_types -max_slew -max_capacitance -violators
+}
+set misses [regexp -all -line {\(VIOLATED\)$} $::sizing_misses]
+puts "eco: sizing: $misses slew or capacitance misses"
+if {$setup < $sizing_target || $misses > 0} {
   remove_fillers
   set before [snapshot]
   global_route -start_incremental
