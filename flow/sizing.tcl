@@ -92,6 +92,9 @@ if {$setup < $sizing_target || $misses > 0} {
   clock_balance::report_top "sized, routed again and extracted"
   summary "sized, routed again and extracted"
 } else {
-  orfs_write_db $::env(RESULTS_DIR)/5_6_sizing.odb
+  # The extraction above dropped the router's patches, so the closure's
+  # database is taken as it stands: run T13 wrote the extracted one and
+  # sign-off found 9,757 minimum-area errors in it.
+  file copy -force $::env(RESULTS_DIR)/5_5_closure.odb $::env(RESULTS_DIR)/5_6_sizing.odb
 }
 puts [format "eco: sizing: setup %.3f ns before, %.3f ns after, hold %.3f ns" $setup [worst max] [worst min]]
