@@ -210,14 +210,17 @@ include scripts/checks.mk
 # project's own post-layout checks. Every step after the layouts runs even
 # if one before it failed, so that each figure is reported.
 .PHONY: signoff handoff
+# Each run writes its figures to runs/signoff.csv, whose record check fails
+# on a figure that is not there.
+SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) vre_channel-final
 	$(MAKE) vre_channel-abstract
 	$(MAKE) vre_top-final
 	$(MAKE) $(vre_channel_RESULTS)/6_final_diodes.v $(vre_top_RESULTS)/6_final_diodes.v
 	status=0; \
-	signoff run signoff/vre_channel.toml -j $(SIGNOFF_CORES) --out build/signoff/vre_channel || status=1; \
-	signoff run signoff/vre_top.toml -j $(SIGNOFF_CORES) --out build/signoff/vre_top || status=1; \
+	signoff run signoff/vre_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/vre_channel || status=1; \
+	signoff run signoff/vre_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/vre_top || status=1; \
 	$(MAKE) -k checks test-own-checks || status=1; \
 	exit $$status
 

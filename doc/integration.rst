@@ -60,8 +60,9 @@ was built and signed off with.
 The top's timing views are written as the partition's, through the installed
 flow's abstract step with the ``set_driving_cell`` lines taken out of the
 final constraints. Each corner reads sign-off's extraction of that corner, and
-its own partition view. The partition's views were written on the flow's
-final extraction.
+its own partition view. The partition's views are written on the flow's
+final extraction with each corner's capacitance (1.12, 1.0 and 0.88 times
+nominal, as sign-off scales it).
 
 The target takes sign-off's output from ``build/signoff/vre_top`` and
 ``build/signoff/vre_channel`` (``vre_top_SIGNOFF`` and

@@ -345,18 +345,18 @@ fast                    1.32 V, -40 C               1.32 V, -55 C
 ======================  ==========================  =========================
 
 The fast SRAM view is 15 C colder than the corner, so it is slightly too
-fast. Across the three views every SRAM figure falls from slow to fast: the
-address hold requirement reads 0.85, 0.52 and 0.34 ns at the smallest slews,
-and the clock to output 5.15, 3.07 and 1.88 ns. At the fast corner the view
-therefore errs as follows:
+fast. From the slow view to the fast one the address hold requirement falls
+(0.85, 0.52 and 0.34 ns at the smallest slews), as does the clock to output
+(5.15, 3.07 and 1.88 ns), while the address setup requirement rises (-0.74,
+-0.42 and -0.24 ns). At the fast corner the view therefore errs as follows:
 
 * hold into an SRAM input is optimistic, because the requirement at -40 C is
   somewhat above the -55 C figure;
 * hold from an SRAM output is pessimistic, because the real clock to output
   is longer;
-* setup into an SRAM input and from its output is optimistic, which does not
-  matter here, since fast-corner setup has more than 2 ns of slack at both
-  levels.
+* setup into an SRAM input is pessimistic and setup from its output
+  optimistic, which does not matter here, since fast-corner setup has more
+  than 2 ns of slack at both levels.
 
 The kit gives no -40 C view, so the size of the first error is unknown. It
 is smaller than the step from the -55 C view to the typical one (0.18 ns on

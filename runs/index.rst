@@ -65,6 +65,9 @@ T9     vre_top      18375f3  +0.019      -0.021      0          +0.119      +0.0
 T10    vre_top      f74ce83  \-          \-          0          +0.008      +0.046      0      OPEN (levels, goals)
 T11    vre_top      81c5801  \-          \-          0          +0.142      +0.045      0      FAIL (electrical)
 T12    vre_top      4a8ab74  \-          \-          0          +0.121      +0.044      0      OPEN (levels, goals)
+P10    vre_channel  \-       \-          \-          0          +0.349      +0.038      0      FAIL (antenna)
+P11    vre_channel  9ce77eb  \-          \-          0          +0.349      +0.039      0      PASS
+T13    vre_top      9ce77eb  \-          -0.019      0          T13_SETUP      T13_HOLD      T13_DRC      T13_VERDICT
 =====  ===========  =======  ==========  ==========  =========  ==========  ==========  =====  ===============
 
 Records:
@@ -93,6 +96,12 @@ Records:
   sign-off run was made from a second checkout without the specification
   lock beside it, and run again with it (``lock`` passed). T11's and T12's
   flow figures at placement and after the tree were not read.
+* P10, P11 and T13: every repair after routing on the corners' RC, the
+  partition's views at each corner's RC, and the closure's hold cells with
+  hold to spare taken out (``vre_top_route.rst``). P10 ran the ECO with one round of antenna repair
+  (uncommitted), P11 with up to three. T13's flow figures at
+  placement were not read.
+* Placed cells by class of P9 and T12 (``cell_classes.rst``).
 * T3 and T4: the top to GDS on the routed partition's views
   (``vre_top_route.rst``). T3 ran on the views of P5 and had no GDS merge
   of the partition, so its sign-off run left out DRC, LVS, the bench and

@@ -507,3 +507,92 @@ region above that channel (786 instances, 700 x 380 um, then 1,200 x
 700 um). Global placement diverged on both at its first iteration
 (GPL-0304), so the region guide is not in the flow and the floorplan stands
 as in T12.
+
+P10, P11 and T13: corner RC after routing, and hold cells taken out
+-------------------------------------------------------------------
+
+P10 is the partition of P9 with its ECO timed on each corner's scaled
+extraction (commit 6f0a52d). Before the ECO that extraction read hold at
++0.007 ns, which the nominal one had not shown, and the ECO repaired it.
+P10's sign-off run failed ``antenna`` on one net (``net9759`` on Metal3,
+ratio 213.03 against 200): the ECO had run one round of antenna repair. With
+up to three rounds (a second was needed) the same ECO gave P11, whose whole
+sign-off run (``signoff run signoff/vre_channel.toml -j 5 --record``) is
+SIGNOFF PASS, 29 checks, on the current limits:
+
+==============  ==============================================================
+check           P11
+==============  ==============================================================
+slack           setup +0.349 ns, hold +0.039 ns (shift, fast corner)
+sdc             23 of 23, ``phy_*`` against the clock at the pin
+antenna         pass
+drc, lvs        3 of 3, 11 of 11
+ir              0.115% (1.37 mV)
+power           41.1 mW at the typical corner (estimate)
+bench           13 of 13; restore 800.0 MB/s, 788.7 MB/s with the re-reads
+mutants         26 of 30 and 18 of 20 caught
+goals           die area 1,080,865 um2 against 1,081,000 um2
+==============  ==============================================================
+
+T13 is the top rebuilt from its floorplan on P10's views, which were written
+one corner a session on that corner's scaled extraction; its closure and
+sizing read P11's, and its GDS holds P11's. The top's make stopped after the
+final GDS, when the step after it began to rebuild the top on P11's newer
+views; the results of T13 were kept.
+
+==============================  ===========  ===========  ====================
+stage                           setup (ns)   hold (ns)    note
+==============================  ===========  ===========  ====================
+tree (``4_1_cts``)              -0.019       -0.483       before hold repair
+ECO, extracted before           -0.229       -0.048       corner RC
+ECO, routed and extracted       -0.028       +0.049
+closure, before routing         +0.189       +0.055       1,398 hold cells out
+closure, routed and extracted   +0.106       +0.048
+mending round                   +0.071       +0.033       194 buffers
+sizing                          +0.071       +0.033       passed over
+==============================  ===========  ===========  ====================
+
+The closure's surplus-hold step took out 6 hold cells on paths short of
+setup and 1,392 with hold to spare, of 1,961, and kept 563.
+
+T13's first sign-off run failed four checks:
+
+* ``slack``: shift hold at every corner, -0.189 ns at the slow corner, on 64
+  endpoints, all from AXI4-Lite inputs (``s_axil_wdata`` 53 of them). The
+  shift constraints derate early delays by 0.95 and late ones by 1.05, and a
+  port path has no common clock path to take the late derate back, so hold
+  there is about 0.2 ns tighter than on the functional constraints that the
+  closure strips on. The hold cells taken out on these inputs were what shift
+  needed.
+* ``electrical``: ``place27404`` drives 313.9 fF against 300 fF at the slow
+  corner. The sizing stage, which mends such nets, was passed over because
+  setup was above its 0.05 ns target.
+* ``routing``: 9,757 minimum-area errors on Metal2 to Metal4 and 11 spacing
+  errors. The idle branch of the sizing stage wrote the database after its
+  extraction, which drops the router's patches.
+* ``bench``, ``gatesim``, ``coverage`` and ``mutants``: ``+test=review_top``
+  fails on the RTL that T13 holds, which decides an empty walk on the live
+  slot registers (DR-23). The sequencer was mended after T13 was built.
+
+Flat timing of T13 on sign-off's extraction (first run, the partition's of
+P11):
+
+==========  ==================  ==================  ==================
+mode        slow                typical             fast
+==========  ==================  ==================  ==================
+``func``    setup +0.081 ns     setup +1.545 ns     setup +2.131 ns
+            hold +0.138 ns      hold +0.080 ns      hold +0.033 ns
+``scan``    setup +24.849 ns    setup +26.328 ns    setup +27.207 ns
+            hold -0.078 ns      hold +0.023 ns      hold +0.016 ns
+==========  ==================  ==================  ==================
+
+``func`` setup at the slow corner went from -0.185 ns (T12) to +0.081 ns:
+the hold cell at each ``chN_req_ready`` port is gone and the views carry the
+slow corner's capacitance. Shift hold fails on the same AXI4-Lite inputs as
+sign-off.
+
+The fixes for the next run are in the flow, and none has been run yet: the
+closure strips and repairs hold with the shift derate on (commit 4892176),
+the sizing stage also runs on any slew or capacitance miss (the same
+commit), and its idle branch copies the closure's database (commit
+59e9b19).

@@ -10,53 +10,66 @@ four copies of the hardened channel partition `vre_channel` and the top
 
 ![vre_top routed: four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS with scan chains,
-balanced clock trees, an ECO on the extracted routes and, at the top, a
-closure round and a last setup sizing after it. The partition (runs P8 and
-P9, equal figures) passes every sign-off check but `sdc`, which fails on a
-locked limit that misstates the PHY timing. The top's whole sign-off run
-of run T12 (commit 4a8ab74) is SIGNOFF OPEN: every check passes, among
-them setup and hold in both modes at every corner, electrical, DRC on the
-kit's main rules and LVS, but `levels` (which reads the partition's `sdc`
-failure) and `goals` (the restore rate, 793.8 against 800 MB/s). T12 is
-built on the partition's timing views written without the constraints'
-input driving cells, which runs up to T9 had counted into every arc. The
-project's flat timing check passes setup and hold in `func` and fails
-shift-mode hold at the fast corner by 0.028 ns inside the partitions. Every
-miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The partition is signed off: the whole
+sign-off run of P11 is SIGNOFF PASS (29 checks) on the current limits. The
+top is not. Its best whole sign-off run is still T12 (commit 4a8ab74,
+SIGNOFF OPEN: every check passed but `levels` and `goals`). Run T13 rebuilt
+the top on views written at each corner's RC, with every repair after
+routing on the corners' extraction and 1,398 surplus hold cells taken out.
+That closed flat timing in `func` at every corner (+0.081 ns at the slow
+corner, where T12 read -0.185 ns), but T13 misses shift hold on 64
+AXI4-Lite inputs (-0.189 ns) and one net's capacitance, and holds the
+sequencer from before the fix below. The flow fixes for those misses are
+committed and not yet run. The release run (`make signoff` from a clean
+checkout) has not been made, and no release is tagged.
 
-**RTL freeze.** The RTL is frozen at commit 374e37f: the partition's last
-change is the chunk output lane copies of 65647ea, the top's the AXI4-Lite
-reset synchronizers of 374e37f. No RTL has changed since. Later changes need
-the same review as the plan.
+**RTL.** The RTL was frozen at commit 374e37f. One change has been made
+since, for a failing bench case (review DR-23): `vre_sequencer` decided an
+empty walk on the live FIRST_SLOT and LAST_SLOT after START instead of the
+values captured at START (commit daac251). The partition's RTL is unchanged.
+Layouts of the top up to T13 hold the old sequencer.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.314 ns, hold +0.042 ns, worst over `func` and `scan` at slow, typical and fast | sign-off runs of P8 (4f83165) and P9 (ef40712) |
-| core clock, slow corner, top | 7.1428 ns, slack >= 0 | setup +0.121 ns, hold +0.044 ns, worst over both modes and every corner; flat timing with the partitions' netlists: `func` setup and hold pass, `scan` hold -0.028 ns at the fast corner | sign-off run of T12, 4a8ab74 |
-| sustained restore rate | >= 800 MB/s | 793.8 MB/s (`FIGURE restore_mbps`, one CRC re-read in the window) | bench `+test=workload`, 374e37f and again in P8 |
-| last chunk word to directory write | <= 175 ns | 159.1 ns (RTL simulation) | bench `+test=resets`, 374e37f |
-| partition cells | about 16,000 | 16,253 at synthesis without buffers (`REORDER_DEPTH` 49), 24,366 placed with scan, tree and repair | flow synthesis and P8, 4f83165 |
-| top cells of its own | about 15,000 | 33,926 at synthesis without buffers | flow synthesis, 29da3c7 |
-| partition start utilization | 54% | 54.2% (381,302 um2 of cells with scan, 189,447 um2 of SRAMs, core 1,054,451 um2) | P7 and P8 |
-| routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | `make vre_top-check-channels` on T12 |
-| Gray buses, datapath and spread | <= 7.1428 ns, <= 2.0 ns | partition worst 0.549 ns and 0.165 ns; all 20 buses of the top pass at both corners | `make LEVEL-check-gray` on P9 and T12 |
-| core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.069 ns and 0.345 ns; top 4.054 ns and 0.576 ns flat, partitions included | `make LEVEL-check-clocks` on P9 and T12 |
-| cfg_clk balanced to core_clk | within the core_clk skew | 0.576 ns over all `core_clk` and `cfg_clk` sinks | `make vre_top-check-clocks` on T12 |
-| ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.426 ns and 0.209 ns in each partition of the top | `make LEVEL-check-clocks` on P9 and T12 |
-| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.114% on VDD; top 0.081% on VDD and 0.459% on VSS (5.51 mV) | sign-off runs of P9 and T12 |
-| power on the workload run | | partition 41.1 mW; top 262.4 mW (typical corner, estimate) | sign-off runs of P9 and T12 |
-| DRC and LVS | clean | partition DRC 3 of 3 and LVS 11 of 11; top DRC 3 of 3 (the kit's 590 main rules; the extra rules left out, as at a release) and LVS 11 of 11 | sign-off runs of P9 and T12 |
-| bench runs | pass on RTL and gate level | partition 8 runs, top 7 runs, each on the RTL and on the synthesized and final netlists | sign-off runs of P9 and T12 |
-| mutants | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20, top 26 of 30 and 17 of 20 | sign-off runs of P9 and T12 |
-| line and branch coverage | 90% | top 99.7% of lines and 98.8% of branches, partition 100% and 99.6% | `signoff run --only coverage`; passed again in P9 and T12 |
+| core clock, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.349 ns, hold +0.039 ns, worst over `func` and `scan` at slow, typical and fast | sign-off run of P11, 9ce77eb |
+| core clock, top | 7.1428 ns, slack >= 0 | T12: setup +0.121 ns, hold +0.044 ns. T13: shift hold -0.189 ns on 64 AXI4-Lite inputs, `func` passes | sign-off runs of T12 (4a8ab74) and T13 (9ce77eb) |
+| flat timing, top with partitions | slack >= 0, both modes, slow, typical and fast | `func` setup +0.081 ns and hold +0.033 ns at worst; `scan` hold -0.078 ns at the slow corner | `make vre_top-check-flat-timing` on T13 and P11 |
+| sustained restore rate | >= 800 MB/s | 800.0 MB/s (`FIGURE restore_mbps`, every link streaming, no re-read); 788.7 MB/s over a window with two CRC re-reads (`restore_with_retry_mbps`) | bench `+test=workload`, daac251, both levels; P11 |
+| last chunk word to directory write | <= 175 ns | 159.1 ns (RTL simulation) | bench `+test=resets`, P11 |
+| partition cells | about 16,000 | 16,249 logic cells at synthesis (`REORDER_DEPTH` 49), 24,383 placed | sign-off run of P11 |
+| top cells of its own | about 15,000 (estimate); planned 33,926 | 33,926 at synthesis without buffers; 54,061 placed | flow synthesis of 374e37f; T12 |
+| placed cells, whole block | about 79,000 | 151,549 (19,808 tie cells, 16,217 repair buffers, 7,833 clock tree, 4,789 hold cells, 2,368 diodes, 1,435 port buffers, 98,912 from synthesis) | `make LEVEL-cell-classes` on P9 and T12 |
+| die area | partition <= 1,081,000 um2, top <= 8,993,000 um2 | 1,080,865 um2 and 8,992,956 um2 | P11; T12 |
+| partition start utilization | 54% | 54.17% | `make vre_channel-check-utilization` on P11 |
+| routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | `make vre_top-check-channels` on T13 |
+| Gray buses, datapath and spread | <= 7.1428 ns, <= 2.0 ns | every bus of both levels passes at both corners (partition worst 0.540 ns and 0.153 ns) | `make LEVEL-check-gray` on P11 and T13 |
+| core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.078 ns and 0.352 ns; top 4.047 ns and 0.640 ns flat, partitions included | `make LEVEL-check-clocks` on P11 and T13 |
+| cfg_clk balanced to core_clk | within the core_clk skew | 0.640 ns over all `core_clk` and `cfg_clk` sinks | `make vre_top-check-clocks` on T13 |
+| ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.415 to 1.423 ns and 0.202 ns in each partition | `make LEVEL-check-clocks` on P11 and T13 |
+| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.115%; top 0.081% on VDD and 0.459% on VSS | sign-off runs of P11 and T12 |
+| power on the workload run | | partition 41.1 mW; top 262.4 mW (typical corner, estimate) | sign-off runs of P11 and T12 |
+| DRC and LVS | clean | partition 3 of 3 and 11 of 11; top 3 of 3 (the kit's 590 main rules) and 11 of 11 | sign-off runs of P11 and T12 |
+| mutants | 26 of 30, 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | P11; `make ci`, 59e9b19 |
+| line and branch coverage | 90% | partition 100% and 99.6%; top 99.7% and 99.0% | P11; `make ci`, 59e9b19 |
 
 Cell counts are estimates in the specification. The design is off them at
-`REORDER_DEPTH` 49 (the partition) and at the top, and neither was padded nor
-cut. Power and IR drop are computed by sign-off at the typical corner from
-the activity of the gate-level workload run, so they are estimates.
+`REORDER_DEPTH` 49 and at the top, and neither was padded nor cut. The
+plan's planned size of the top is now its measured count (Implementation
+plan, section Cells). Power and IR drop are computed by sign-off at the
+typical corner from the activity of the gate-level workload run, so they are
+estimates. The restore rate is measured while all four links stream and no
+chunk is re-read, over whole chunk periods of every link (Interface
+specification, section Restore rate).
+
+The fast corner (1.32 V, -40 C) times the SRAMs with the kit's -55 C view,
+the only fast one. That view is slightly fast: hold into an SRAM input is
+optimistic and hold from its output pessimistic. For setup it errs the other
+way, where the fast corner has over 2 ns of slack (Implementation plan,
+section Memories).
+The worst hold slack at an SRAM input is +0.044 ns at the top (T12) and
++0.042 ns in the partition (P9).
 
 ## Outline at 54% partition utilization
 
@@ -71,54 +84,47 @@ Derived from the frozen netlist (Implementation flow, Core size):
 
 Closed:
 
-- The interface specification, the plan and the review table (`doc/`), with
-  the cases of the second review of the plan (DR-14 to DR-19).
-- Two Murphi models (`make model`): the chunk protocol and the directory
-  pipeline as the RTL implements it. Both pass.
-- The RTL of both levels and the self-checking testbench written from the
-  specification, passing on the RTL and on both levels' gate-level netlists.
-- Scan insertion and stitching at both levels (2 chains in each partition,
-  4 of the top's own, 12 in all), checked by tracing and a shift simulation.
-- Clock trees within their insertion and skew limits at both levels, with
-  the SRAM clock pins on the register trees and `cfg_clk` balanced to
-  `core_clk` at the top.
-- The partition from RTL to GDS with no setup, hold, slew, capacitance or
-  fanout miss in either mode at any corner, no DRC or LVS error, and the IR
-  drop within its share.
-- At the top (run T12, a whole sign-off run): setup and hold in both modes
-  at every corner, electrical, antennas, routing, DRC on the main rules,
-  LVS, IR drop, power, gate-level simulation, equivalence, mutants and the
-  clock checks pass.
-- The partition's timing views are written without the constraints' input
-  driving cells (Implementation flow, Timing views of the partition); flat
-  timing in `func` passes at both corners on T12, where T9 read -0.187 ns.
-- The project's own post-layout checks (flat timing, Gray buses, clock trees,
-  utilization and channels, scan shift, four-state reset), each seen to fail
-  on its bad input.
+- The interface specification, the plan and the review table (`doc/`),
+  with cases DR-20 to DR-23 of this round, and the integration notes.
+- Two Murphi models (`make model`), the RTL of both levels and the
+  self-checking testbench, passing on the RTL and the gate-level netlists.
+- The partition from RTL to GDS: SIGNOFF PASS (P11), `phy_*` timed against
+  the clock at the pin.
+- The restore rate: 800.0 MB/s while every link streams.
+- Flat timing in `func` at the slow, typical and fast corners on sign-off's
+  extraction (T13), and the cause of T12's shift-hold miss inside the
+  partitions, which was the flat check leaving off the partition's own
+  shift exception.
+- Every repair after routing times each corner on its own extraction, and
+  the partition's views are written at each corner's RC.
+- `make handoff` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC,
+  pin table of each level) and the pin order check, tried on T12 and P9.
+- The project's own post-layout checks, each seen to fail on its bad input.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Flat timing (own check) fails shift-mode hold at the fast corner by
-  0.028 ns (run T12): each partition's write-pointer register into its
-  synchronizer's first stage, two registers inside one partition that flat
-  timing clocks through both of the partition's clock pins, where the
-  partition's own sign-off passes. It reads the flow's nominal SPEF.
+- The top is not signed off. T13 misses shift hold on 64 AXI4-Lite inputs
+  (-0.189 ns at the slow corner), because the closure took out hold cells on
+  the functional constraints, which have no shift derate; one net is at
+  313.9 fF against 300 fF; T13_ROUTING. The flow now strips and repairs hold
+  with the shift derate and always mends such nets; these changes have not
+  been run.
+- The top's layouts hold the sequencer from before DR-23, so its bench fails
+  on them. The top must be rebuilt from synthesis.
+- The release run (`make signoff` from a clean checkout, then `make
+  handoff` and `--release`) has not been made.
+- Two top mutants (29 and 96) and six partition mutants survive the new
+  directed tests; the review table gives each one's reason, and judges four
+  of the partition's equivalent.
+- The bench runs take 58 s at the top and 47 s at the partition on a loaded
+  machine, over sign-off's 40 s guide.
 - The top's DRC runs the kit's main rules only (`[decks] extra_rules =
-  false`, which sign-off allows over 10,000 cells, as at a release): the
-  extra rules (latch-up LU.c and LU.c1, the extra front-end deck) had not
-  finished after 180 minutes on T5's layout.
-- The top's `levels` check fails because it reads the partition's sign-off
-  report, which fails `sdc` on the locked limit below.
-- The restore rate is 793.8 MB/s against 800. The flash links deliver exactly
-  800 MB/s, and each CRC re-read in the measured window costs one chunk time
-  of a link, so the figure stays below 800 whenever the window holds a retry.
-- The top's own cell count (33,926) is about twice its plan, and the placed
-  design holds about 150,000 cells (4 x 24,366 in the partitions, about
-  53,000 in the top) against the specification's 79,000 estimate.
-- The locked partition limits time `phy_*` against the mean clock arrival,
-  while the requirements time the PHY inputs against the clock at the pin,
-  so the partition's `sdc` check fails on them. The locked cell figures
-  (32,000 and 30,000) are not the requirements' 16,000 and 15,000.
+  false`): the extra rules had not finished after 180 minutes.
+- Tie cells are placed one a pin by the installed flow (19,808 of them);
+  they are not shared.
+- A region guide for the AXI4 write master (the 20 worst setup paths run
+  from the arbiter's grant into its address table) made global placement
+  diverge, so the floorplan stands as in T12.
 - The specification does not say which counter a fragment dropped for
   overflow goes to (strays or overflows). The bench expects overflows, which
   is what the RTL does.
@@ -135,11 +141,15 @@ floorplan checks, `signoff run --early` on both levels, with the top's views
 of the partition written from its placed database, and the checks on the
 bad inputs in `tests/cases/`.
 
-`make signoff` builds both levels from the sources to GDS (about 30 minutes
-for the partition and about 170 for the top on 8 threads, the ECO, the closure round and the sizing included), runs
-`signoff run` on each and then the post-layout checks. `make handoff` collects GDS, LEF,
-Liberty, netlist, SPEF and SDC of both levels. Other targets are listed in
-`doc/flow.rst`.
+`make signoff` builds both levels from the sources to GDS (about 40 minutes
+for the partition and about 170 for the top on 8 threads, the ECO, the
+closure round and the sizing included), runs `signoff run --record` on each
+(about 30 and 40 minutes) and then the post-layout checks (`make checks`,
+about 20 minutes): flat timing, Gray buses, clock trees, utilization and
+channels, scan shift, four-state reset and pin order. `make handoff` then
+collects GDS, LEF, Liberty, netlists, SPEF, SDC and the pin table of both
+levels into `build/handoff` (Integration notes, section Views). Other
+targets are described in the Implementation flow.
 
 Tools it needs, all installed on the build machine: `signoff` (the project's
 sign-off command, which is the only sign-off), Yosys with `read_slang`,
