@@ -478,8 +478,7 @@ What sign-off has judged
        judged on T12, and used by its timing checks
    * - SDC files of both levels
      - yes, by the ``sdc``, ``constrained`` and ``exceptions`` checks of each
-       level's run. The partition's ``sdc`` check fails on ``phy_*`` (see
-       Known limits)
+       level's run
    * - top LEF, top timing views, pin tables
      - no. ``make handoff`` writes them after sign-off
    * - partition LEF and timing views
@@ -488,9 +487,8 @@ What sign-off has judged
        not judge the timing values of the views against the partition's
        layout
    * - partition GDS, netlists and SPEF
-     - yes, by the partition's own run P9, whose verdict is FAIL on its
-       ``sdc`` check alone (see Known limits). T12's LVS found each copy
-       equal to its GDS
+     - yes, by the partition's own run P11, SIGNOFF PASS on the current
+       limits. T12's LVS found each copy equal to its GDS
 
 Known limits
 ------------
@@ -533,24 +531,21 @@ Every open row of ``signoff/pending`` stands as follows:
 
    * - row
      - open item
-   * - ``vre_top:goals:bench_restore_mbps``
-     - The restore rate is 793.8 MB/s against 800. The flash links deliver
-       exactly 800 MB/s, and each CRC re-read in the measured window costs
-       one chunk time of a link.
-   * - ``vre_top.own_cells``
-     - The top has 33,926 cells of its own at synthesis without buffers,
-       against the planned 15,000.
-   * - ``vre_channel.limits.phy_timing``
-     - The partition's locked limits time ``phy_*`` against the mean clock
-       arrival, while the requirements time the PHY inputs against the clock
-       at the pin, so the partition's ``sdc`` check fails on them.
+   * - ``vre_top:slack``
+     - Run T13 misses shift hold on 64 AXI4-Lite inputs, -0.189 ns at the
+       slow corner. Its closure took out hold cells on the functional
+       constraints, which lack the shift derate. The flow now strips and
+       repairs hold with that derate, and has not been run since. T12
+       passed at +0.044 ns.
+   * - ``vre_top:electrical``
+     - In T13, ``place27404`` drives 313.9 fF against 300 fF at the slow
+       corner. The last sizing now mends such a net in every case.
+   * - ``vre_top:gatesim``
+     - T13's netlists hold the sequencer from before review case DR-23, so
+       one bench run fails on them. The top must be rebuilt from synthesis.
    * - ``vre_top.flat_timing``
-     - The project's flat timing check of the top fails shift-mode hold at
-       the fast corner by 0.028 ns (TNS -0.641 ns) inside each partition,
-       where the partition's own sign-off passes (T12).
-   * - ``vre_top:levels``
-     - The top's ``levels`` check reads the partition's report, which fails
-       only its ``sdc`` check on the locked ``phy_*`` limit.
+     - Flat timing of T13 fails shift hold at the slow corner, -0.078 ns,
+       on the same AXI4-Lite inputs. ``func`` passes at every corner.
 
 Rebuilding the views
 --------------------

@@ -67,7 +67,7 @@ T11    vre_top      81c5801  \-          \-          0          +0.142      +0.0
 T12    vre_top      4a8ab74  \-          \-          0          +0.121      +0.044      0      OPEN (levels, goals)
 P10    vre_channel  \-       \-          \-          0          +0.349      +0.038      0      FAIL (antenna)
 P11    vre_channel  9ce77eb  \-          \-          0          +0.349      +0.039      0      PASS
-T13    vre_top      9ce77eb  \-          -0.019      0          T13_SETUP      T13_HOLD      T13_DRC      T13_VERDICT
+T13    vre_top      9ce77eb  \-          -0.019      0          +0.081      -0.189      0      FAIL (slack)
 =====  ===========  =======  ==========  ==========  =========  ==========  ==========  =====  ===============
 
 Records:

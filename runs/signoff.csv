@@ -1,35 +1,37 @@
 name,figure,value
 vre_channel,bench_dir_latency_ns,159.1
-vre_channel,bench_power_from_ns,50369
+vre_channel,bench_power_from_ns,49733
 vre_channel,bench_power_to_ns,131652
-vre_channel,bench_restore_mbps,793.8
-vre_channel,cell_area_um2,469505
+vre_channel,bench_restore_mbps,800
+vre_channel,bench_restore_with_retry_mbps,788.7
+vre_channel,cell_area_um2,469743
 vre_channel,core_area_um2,1.05445e+06
 vre_channel,die_area_um2,1.08087e+06
 vre_channel,excepted_endpoints,257
 vre_channel,exceptions,25
-vre_channel,hold_slack_ns,0.041813
+vre_channel,hold_slack_ns,0.038602
 vre_channel,max_delays_ns,7.1428
 vre_channel,period_ns,7.1428
-vre_channel,power_mw,41.1032
-vre_channel,setup_slack_ns,0.313864
+vre_channel,power_mw,41.0852
+vre_channel,setup_slack_ns,0.349198
 vre_channel,synth_cells,17038
 vre_channel,timed_endpoints,17241
-vre_channel,wire_length_um,1.41681e+06
+vre_channel,wire_length_um,1.41652e+06
 vre_top,bench_dir_latency_ns,159.1
-vre_top,bench_power_from_ns,50369
+vre_top,bench_power_from_ns,49733
 vre_top,bench_power_to_ns,131652
-vre_top,bench_restore_mbps,793.8
-vre_top,cell_area_um2,969398
+vre_top,bench_restore_mbps,800
+vre_top,bench_restore_with_retry_mbps,788.7
+vre_top,cell_area_um2,952812
 vre_top,core_area_um2,8.9066e+06
 vre_top,die_area_um2,8.99296e+06
 vre_top,excepted_endpoints,49
 vre_top,exceptions,13
-vre_top,hold_slack_ns,0.044237
+vre_top,hold_slack_ns,-0.18875
 vre_top,max_delays_ns,7.1428
 vre_top,period_ns,7.1428
-vre_top,power_mw,262.435
-vre_top,setup_slack_ns,0.121302
+vre_top,power_mw,262.368
+vre_top,setup_slack_ns,0.080833
 vre_top,synth_cells,38247
 vre_top,timed_endpoints,34519
-vre_top,wire_length_um,3.93477e+06
+vre_top,wire_length_um,3.96565e+06

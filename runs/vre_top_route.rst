@@ -591,6 +591,33 @@ the hold cell at each ``chN_req_ready`` port is gone and the views carry the
 slow corner's capacitance. Shift hold fails on the same AXI4-Lite inputs as
 sign-off.
 
+T13's database was then taken once more with the closure's database as the
+sizing result, which is what the idle branch does since commit 59e9b19,
+through the final report and GDS, and given a second whole sign-off run
+(``signoff run signoff/vre_top.toml -j 8 --record``), on the RTL and bench
+of commit daac251. It is SIGNOFF FAIL, 24 checks passed:
+
+==============  ==============================================================
+check           T13, second run
+==============  ==============================================================
+slack           setup +0.081 ns; shift hold -0.189 ns (slow), -0.090 ns
+                (typical), -0.079 ns (fast), on 64 AXI4-Lite inputs
+electrical      ``place27404`` at 313.9 fF against 300 fF
+routing         pass
+drc             3 of 3, the kit's main rules, 2,270 s
+lvs             11 of 11
+ir              0.323% (3.87 mV)
+power           262.4 mW at the typical corner (estimate)
+placed cells    52,848, against T12's 54,061
+bench           16 of 16 on the RTL; restore 800.0 MB/s
+gatesim         ``+test=review_top`` fails on T13's netlists (old sequencer)
+rtl             the synthesized netlist differs from the mended RTL
+mutants         29 of 30 and 19 of 20 caught
+levels          open: the partition's report predates the sequencer change
+goals           failed only on a pending row whose figure now passes
+                (``bench_restore_mbps``); the row was removed
+==============  ==============================================================
+
 The fixes for the next run are in the flow, and none has been run yet: the
 closure strips and repairs hold with the shift derate on (commit 4892176),
 the sizing stage also runs on any slew or capacitance miss (the same

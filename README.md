@@ -33,13 +33,13 @@ Layouts of the top up to T13 hold the old sequencer.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.349 ns, hold +0.039 ns, worst over `func` and `scan` at slow, typical and fast | sign-off run of P11, 9ce77eb |
-| core clock, top | 7.1428 ns, slack >= 0 | T12: setup +0.121 ns, hold +0.044 ns. T13: shift hold -0.189 ns on 64 AXI4-Lite inputs, `func` passes | sign-off runs of T12 (4a8ab74) and T13 (9ce77eb) |
+| core clock, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.349 ns, hold +0.039 ns, worst over `func` and `scan` at slow, typical and fast | sign-off run of P11 (layout of 9ce77eb) |
+| core clock, top | 7.1428 ns, slack >= 0 | T12: setup +0.121 ns, hold +0.044 ns. T13: setup +0.081 ns, shift hold -0.189 ns on 64 AXI4-Lite inputs | sign-off runs of T12 (4a8ab74) and T13 (9ce77eb) |
 | flat timing, top with partitions | slack >= 0, both modes, slow, typical and fast | `func` setup +0.081 ns and hold +0.033 ns at worst; `scan` hold -0.078 ns at the slow corner | `make vre_top-check-flat-timing` on T13 and P11 |
 | sustained restore rate | >= 800 MB/s | 800.0 MB/s (`FIGURE restore_mbps`, every link streaming, no re-read); 788.7 MB/s over a window with two CRC re-reads (`restore_with_retry_mbps`) | bench `+test=workload`, daac251, both levels; P11 |
 | last chunk word to directory write | <= 175 ns | 159.1 ns (RTL simulation) | bench `+test=resets`, P11 |
 | partition cells | about 16,000 | 16,249 logic cells at synthesis (`REORDER_DEPTH` 49), 24,383 placed | sign-off run of P11 |
-| top cells of its own | about 15,000 (estimate); planned 33,926 | 33,926 at synthesis without buffers; 54,061 placed | flow synthesis of 374e37f; T12 |
+| top cells of its own | about 15,000 (estimate); planned 33,926 | 33,926 at synthesis without buffers; 54,061 placed in T12, 52,848 in T13 | flow synthesis of 374e37f; T12, T13 |
 | placed cells, whole block | about 79,000 | 151,549 (19,808 tie cells, 16,217 repair buffers, 7,833 clock tree, 4,789 hold cells, 2,368 diodes, 1,435 port buffers, 98,912 from synthesis) | `make LEVEL-cell-classes` on P9 and T12 |
 | die area | partition <= 1,081,000 um2, top <= 8,993,000 um2 | 1,080,865 um2 and 8,992,956 um2 | P11; T12 |
 | partition start utilization | 54% | 54.17% | `make vre_channel-check-utilization` on P11 |
@@ -48,9 +48,9 @@ Layouts of the top up to T13 hold the old sequencer.
 | core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.078 ns and 0.352 ns; top 4.047 ns and 0.640 ns flat, partitions included | `make LEVEL-check-clocks` on P11 and T13 |
 | cfg_clk balanced to core_clk | within the core_clk skew | 0.640 ns over all `core_clk` and `cfg_clk` sinks | `make vre_top-check-clocks` on T13 |
 | ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.415 to 1.423 ns and 0.202 ns in each partition | `make LEVEL-check-clocks` on P11 and T13 |
-| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.115%; top 0.081% on VDD and 0.459% on VSS | sign-off runs of P11 and T12 |
+| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.115%; top 0.323% (3.87 mV) | sign-off runs of P11 and T13 |
 | power on the workload run | | partition 41.1 mW; top 262.4 mW (typical corner, estimate) | sign-off runs of P11 and T12 |
-| DRC and LVS | clean | partition 3 of 3 and 11 of 11; top 3 of 3 (the kit's 590 main rules) and 11 of 11 | sign-off runs of P11 and T12 |
+| DRC and LVS | clean | partition 3 of 3 and 11 of 11; top 3 of 3 (the kit's 590 main rules) and 11 of 11 | sign-off runs of P11 and T13 |
 | mutants | 26 of 30, 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | P11; `make ci`, 59e9b19 |
 | line and branch coverage | 90% | partition 100% and 99.6%; top 99.7% and 99.0% | P11; `make ci`, 59e9b19 |
 
@@ -105,12 +105,12 @@ Open (each stands in `signoff/pending` with its figure):
 
 - The top is not signed off. T13 misses shift hold on 64 AXI4-Lite inputs
   (-0.189 ns at the slow corner), because the closure took out hold cells on
-  the functional constraints, which have no shift derate; one net is at
-  313.9 fF against 300 fF; T13_ROUTING. The flow now strips and repairs hold
-  with the shift derate and always mends such nets; these changes have not
-  been run.
-- The top's layouts hold the sequencer from before DR-23, so its bench fails
-  on them. The top must be rebuilt from synthesis.
+  the functional constraints, which have no shift derate, and one net is at
+  313.9 fF against 300 fF. The flow now strips and repairs hold with the
+  shift derate and always mends such nets. Neither change has been run.
+- The top's layouts hold the sequencer from before DR-23, so gate-level
+  simulation of `+test=review_top` fails on them. The top must be rebuilt
+  from synthesis.
 - The release run (`make signoff` from a clean checkout, then `make
   handoff` and `--release`) has not been made.
 - Two top mutants (29 and 96) and six partition mutants survive the new
