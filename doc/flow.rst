@@ -145,7 +145,9 @@ Routing
 
 ECO on the routed database
   ``flow/eco.tcl`` (``make LEVEL-eco``) reads ``5_route.odb``, extracts it
-  with the kit's OpenRCX rules and works on the extracted timing. At the top
+  with the kit's OpenRCX rules and works on the extracted timing, each
+  corner on its own copy with the capacitance scaled as sign-off scales it
+  (1.12 at the slow corner, 0.88 at the fast one). At the top
   it first balances the clock trees, because the placement estimate of the
   long clock wires to the partitions is about 1 ns off their extracted delay
   (``balance_top`` in ``flow/clock_balance.tcl``). Strings of
@@ -165,7 +167,8 @@ ECO on the routed database
   This release of the detailed router cannot take up its own wires again
   (it stops with DRT-1010 on paths that end in an extended point, and finds
   the rest in violation), so every signal and clock wire is removed and the
-  design is routed again in detail along the global routes. The final
+  design is routed again in detail along the global routes, with up to
+  three rounds of antenna repair (one round left P10 at a ratio of 213). The final
   report with extraction and the GDS merge with the SRAMs' layouts follow.
   The ECO's procedures are in ``flow/eco_procs.tcl``; their defaults keep
   the ECO as described here.
@@ -173,11 +176,16 @@ ECO on the routed database
 Closure round at the top
   ``flow/closure.tcl`` (``make vre_top-closure``) reads the top's
   ``5_4_eco.odb``, extracts it again and mends what the ECO leaves once the
-  clocks are balanced. Hold delay cells (``hold*``) on paths short of setup
-  are taken out one at a time, in the database, while the worst hold slack
-  through each stays above its own slow-corner delay plus the hold margin:
-  the tree's hold repair put them on ``cfg_clk`` to ``core_clk`` paths while
-  ``cfg_clk`` came 2.3 ns early, and the balance made them surplus. An input
+  clocks are balanced. Hold delay cells (``hold*``) are taken out one at a
+  time, in the database, while the worst hold slack through each stays above
+  its own early delay plus the hold margin, and for a cell on a path with
+  setup to spare another 0.1 ns: the tree's hold repair put many on
+  ``cfg_clk`` to ``core_clk`` paths while ``cfg_clk`` came 2.3 ns early, and
+  the balance made them surplus (1,398 of 1,961 in T13). The strip and the
+  hold repair after it run with the shift mode's derate (0.95 early, 1.05
+  late), which the functional constraints lack: T13 stripped without it and
+  missed shift hold by 0.189 ns on AXI4-Lite inputs. That derate has not yet
+  been in a run. An input
   port whose extracted slew nears the limit gets an ``sg13g2_buf_16`` at the
   port that takes over its loads, since ``buffer_ports`` passes over inputs
   held by case analysis (``scan_mode``). Then slew, setup (0.2 ns margin)
@@ -186,7 +194,7 @@ Closure round at the top
   database is written before it is extracted again. The round times the
   slow corner on the extraction with its capacitance scaled by 1.12 and the
   fast corner by 0.88, the maximum and minimum RC that sign-off extracts
-  with; the ECO before it times both on the nominal extraction. A second
+  with, as the ECO does. A second
   round on the round's own routes stopped in ``repair_timing`` with
   RSZ-0074 on run T8, so the script runs one. Nets into SRAM inputs whose
   slew is over 0.5 ns are mended with the rest, since the SRAMs allow
@@ -206,7 +214,12 @@ Last setup sizing at the top
   routing in one trial), lets
   ``repair_timing`` only size cells up and swap pins (0.15 ns margin; its
   buffering moves stopped with RSZ-0074 on routed nets), and routes the
-  design again. The top's final report takes its ``5_6_sizing.odb``. The
+  design again. It also runs when a net is over a slew or capacitance
+  limit, which T13 left at 313.9 fF with +0.071 ns of setup. With nothing
+  to do it copies the closure's database, since its extraction dropped the
+  router's patches (9,757 minimum-area errors in T13). Neither of these two
+  changes has been in a run yet. The top's final report takes its
+  ``5_6_sizing.odb``. The
   partition passes sign-off after its ECO, so its final report takes
   ``5_4_eco.odb``.
 
@@ -224,7 +237,10 @@ Timing views of the partition
   the fast one (``req_valid``). The top, which drives the pin's capacitance
   through its own tree, then read setup into the partition optimistic and
   hold out of it optimistic. Runs up to T9 were built and signed off on
-  such views.
+  such views. Each view reads the final extraction with its corner's
+  capacitance (1.12, 1.0 and 0.88). Up to T12 all three read the nominal
+  one, and flat timing of T12 found ``req_ready`` later inside the
+  partitions at the slow corner than the top had been told.
 
 Partition floorplan
 -------------------
@@ -369,10 +385,11 @@ open instead.
 Post-layout checks
 ------------------
 
-Beside the sign-off run, we check six things of our own on the final results
+Beside the sign-off run, we check seven things of our own on the final results
 of each level: flat timing across the hierarchy, the Gray buses of
 requirement 7, the clock trees, the start utilization and the channels, scan
-shift, and the outputs after reset in a four-state simulation. Each check is
+shift, the outputs after reset in a four-state simulation, and the pin
+order of the top. Each check is
 a script under ``scripts/`` with a make target in ``scripts/checks.mk``,
 for the ``Makefile`` to include. A check prints one ``PASS`` or ``FAIL`` line
 for each item with its figures and exits with 1 on any failure. A missing
@@ -384,8 +401,8 @@ build the flow. Their logs go to ``build/checks/``.
 target                                checks                                              bound
 ====================================  ==================================================  =========================================
 ``vre_top-check-flat-timing``         setup and hold of the top with the four             WNS >= 0 for each mode and corner
-                                      partitions' final netlists and SPEF, ``func``
-                                      and ``scan`` modes, slow and fast corners
+                                      partitions' final netlists and sign-off's SPEF,
+                                      ``func`` and ``scan``, slow, typical and fast
 ``LEVEL-check-gray``                  datapath delay and bit-to-bit spread of each        7.1428 ns and 2.0 ns
                                       Gray bus at both corners, flat at the top
 ``LEVEL-check-clocks``                insertion and skew of each tree at the slow         see below
@@ -397,6 +414,10 @@ target                                checks                                    
                                       the final database
 ``LEVEL-check-scan``                  every chain traced and shifted in simulation        shift length equal to the traced length
 ``LEVEL-check-reset``                 control outputs after reset, four-state             no X or Z
+``vre_top-check-pins``                every port of the final DEF by interface, edge      south edge: channel 0, channel 1, AXI4
+                                      and layer, and the supply pins                      write, channel 2, channel 3
+``LEVEL-cell-classes``                placed cells by class, with an estimate of the      classes add up to the total
+                                      hold cells that serve no check
 ``test-own-checks``                   each check on its bad input                         every check fails on its case
 ====================================  ==================================================  =========================================
 
@@ -408,10 +429,12 @@ Flat timing
 
 OpenSTA reads the top's final netlist and the partition's final netlist, so
 every path runs through the partitions' own cells, and the check stops if a
-partition is linked from anything but its netlist. The top's SPEF is read
-for the top, and the partition's SPEF is read on each instance path
-(``read_spef -path u_chN``). Each mode and corner runs in a session of its
-own, and the target runs all four sessions before it fails. A driver whose
+partition is linked from anything but its netlist. The parasitics are
+sign-off's extraction of each level and corner (``parasitics/CORNER.spef``
+of each level's sign-off run): the top's for the top, and the partition's
+on each instance path (``read_spef -path u_chN``). Each mode at the slow,
+typical and fast corners runs in a session of its own, and the target runs
+all six sessions before it fails. A driver whose
 net has loads but no parasitics fails the run, since a SPEF read on the wrong
 path would otherwise leave a partition without wires.
 
@@ -422,7 +445,10 @@ and no hold check on each crossing of the partition's sign-off
 configuration. The reset pins of the partitions get the same bound through
 the pins, because the top's bound to those pins finds no endpoint in a flat
 netlist. The ``scan`` mode has no crossings, since one clock shifts every
-flop.
+flop. In ``scan`` the check sets the partition's own shift exception on
+every copy instead: no hold check into a synchronizer's first stage, whose
+capture no chain uses. The top's copy of that line names the top's cells
+only, and without it T12 read -0.040 ns there.
 
 Gray buses
 ~~~~~~~~~~
