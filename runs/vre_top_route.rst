@@ -613,7 +613,8 @@ bench           16 of 16 on the RTL; restore 800.0 MB/s
 gatesim         ``+test=review_top`` fails on T13's netlists (old sequencer)
 rtl             the synthesized netlist differs from the mended RTL
 mutants         29 of 30 and 19 of 20 caught
-levels          open: the partition's report predates the sequencer change
+levels          open: the partition's report predates the sequencer change;
+                the partition's run on commit 0a07a77's files is SIGNOFF PASS
 goals           failed only on a pending row whose figure now passes
                 (``bench_restore_mbps``); the row was removed
 ==============  ==============================================================

@@ -11,7 +11,8 @@ four copies of the hardened channel partition `vre_channel` and the top
 ![vre_top routed: four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_routed.png)
 
 **Status: not signed off.** The partition is signed off: the whole
-sign-off run of P11 is SIGNOFF PASS (29 checks) on the current limits. The
+sign-off run of P11 is SIGNOFF PASS (29 checks) on the current limits,
+made again on the files of commit 0a07a77 after the sequencer change. The
 top is not. Its best whole sign-off run is still T12 (commit 4a8ab74,
 SIGNOFF OPEN: every check passed but `levels` and `goals`). Run T13 rebuilt
 the top on views written at each corner's RC, with every repair after
