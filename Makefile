@@ -55,10 +55,11 @@ vre_channel_RESULTS = $(call results,vre_channel)
 vre_top_RESULTS = $(call results,vre_top)
 # The database that each level's final report takes as filled. The partition
 # passes sign-off after its ECO; the top takes that of a closure round
-# (flow/closure.tcl) on the ECO's database and a last setup sizing
-# (flow/sizing.tcl) after it.
+# (flow/closure.tcl) on the ECO's database, a last setup sizing
+# (flow/sizing.tcl) and a hold repair on the shift-mode constraints
+# (flow/shift_hold.tcl) after it.
 vre_channel_FILLED = 5_4_eco
-vre_top_FILLED = 5_6_sizing
+vre_top_FILLED = 5_7_shift
 FLOW_SCRIPTS = flow/util.tcl flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl
 PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
 
@@ -128,6 +129,15 @@ $(vre_top_RESULTS)/5_6_sizing.odb: $(vre_top_RESULTS)/5_5_closure.odb flow/sizin
 
 .PHONY: vre_top-sizing
 vre_top-sizing: $(vre_top_RESULTS)/5_6_sizing.odb
+
+# The stage reads sign-off's shift-mode constraints in place of the flow's.
+$(vre_top_RESULTS)/5_7_shift.odb: $(vre_top_RESULTS)/5_6_sizing.odb flow/shift_hold.tcl flow/eco_procs.tcl \
+    flow/clock_balance.tcl constraints/vre_top.scan.sdc
+	cp constraints/vre_top.scan.sdc $(vre_top_RESULTS)/5_7_shift_mode.sdc
+	$(call orfs,vre_top) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_7_shift
+
+.PHONY: vre_top-shift
+vre_top-shift: $(vre_top_RESULTS)/5_7_shift.odb
 
 # ABSTRACTS
 # Each corner's timing view is written in a session of its own, since with

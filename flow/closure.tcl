@@ -10,6 +10,8 @@
 # - setup and hold are repaired on the extraction of the ECO's routes, with
 #   each corner's RC, and the design is routed and extracted again (further
 #   rounds on the closure's own routes are set off: see rounds);
+# - hold is judged here on the functional constraints only, and shift hold
+#   is repaired after the sizing (flow/shift_hold.tcl);
 # - antenna repair and detailed routing alternate up to three times.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_route.sdc
@@ -41,17 +43,6 @@ set antenna_rounds 3
 # leaves them none: run T8 had one SRAM data input at 0.616 ns after the
 # round's routing. SRAM inputs over this slew are mended as well.
 set macro_slew_mend 0.5
-
-# The shift-mode constraints derate early delays by 0.95 and late ones by
-# 1.05, which the flow's functional constraints leave out. On a path from a
-# port no common clock path takes it back, so hold there is about 0.2 ns
-# tighter in shift: run T13 stripped hold cells without the derate and
-# missed shift hold at sign-off by 0.189 ns on 64 AXI4-Lite inputs. Hold
-# cells are stripped and repaired with the derate on.
-proc shift_derate {} {
-  set_timing_derate -early 0.95
-  set_timing_derate -late 1.05
-}
 
 proc worst {type} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $type]]
@@ -104,16 +95,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set before [snapshot]
   global_route -start_incremental
   if {$round == 1} {
-    shift_derate
     strip_hold_cells $setup_margin $hold_margin $hold_spare
-    unset_timing_derate
     mend_electrical 1
     repair_design {*}$margins
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  shift_derate
   repair_timing -hold -hold_margin $hold_margin
-  unset_timing_derate
   summary "closure round $round, repaired on the extracted wires"
   route_changes $before $antenna_rounds 5_5_closure
   check_antennas -report_file $::env(REPORTS_DIR)/5_5_closure_antennas.log

@@ -1,0 +1,48 @@
+# SHIFT HOLD
+# Reads 5_6_sizing.odb with sign-off's shift-mode constraints alone and
+# writes 5_7_shift.odb, which the top's final report takes as its filled
+# database. In shift, every port is timed against the mean scan_clk arrival,
+# which falls on a core_clk register, while the cfg_clk tree takes scan_clk
+# through its own mux and balancing chain. The flow's functional constraints
+# time the AXI4-Lite inputs against the cfg_clk tree itself, so their shift
+# hold is never seen there: run T13 met hold in func and missed it in shift
+# by 0.189 ns on 64 AXI4-Lite inputs at the slow corner, with the launch
+# reference 0.84 ns ahead of the cfg_clk registers.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_6_sizing.odb 5_7_shift_mode.sdc
+set_propagated_clock [all_clocks]
+source flow/clock_balance.tcl
+source flow/eco_procs.tcl
+set clock_balance::estimate 0
+
+proc worst {type} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $type]]
+}
+
+set hold_margin 0.05
+set hold_target 0.02
+
+extract
+summary "shift mode, extracted"
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
+set hold [worst min]
+
+if {$hold < $hold_target} {
+  remove_fillers
+  set before [snapshot]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  summary "shift mode, repaired on the extracted wires"
+  route_changes $before 3 5_7_shift
+  check_antennas -report_file $::env(REPORTS_DIR)/5_7_shift_antennas.log
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  # Extraction drops the router's patches from the database, so the
+  # database is written ahead of it.
+  orfs_write_db $::env(RESULTS_DIR)/5_7_shift.odb
+  extract
+  summary "shift mode, routed again and extracted"
+} else {
+  file copy -force $::env(RESULTS_DIR)/5_6_sizing.odb $::env(RESULTS_DIR)/5_7_shift.odb
+}
+puts [format "eco: shift hold: %.3f ns before, %.3f ns after, setup %.3f ns in shift" $hold [worst min] [worst max]]
