@@ -73,7 +73,21 @@ if {$hold < $hold_target} {
   remove_fillers
   set before [snapshot]
   global_route -start_incremental
+  # Repair left alone, on T13's database, a port net that loses its
+  # extraction when repair tries a buffer on it is then timed on an estimate
+  # of twice its load, and a path that still missed hold by 0.059 ns after
+  # routing read +0.05 ns. Port nets are held, so the hold cells go after
+  # the port buffers.
+  set port_nets {}
+  foreach port [all_inputs] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net ne ""} {
+      lappend port_nets $net
+    }
+  }
+  set_dont_touch $port_nets
   repair_timing -hold -hold_margin $hold_margin
+  unset_dont_touch $port_nets
   summary "shift mode, repaired on the extracted wires"
   route_changes $before 3 5_7_shift
   check_antennas -report_file $::env(REPORTS_DIR)/5_7_shift_antennas.log
