@@ -323,6 +323,25 @@ The plan was then fixed as the table says.
        case. Layouts built before the fix (run T13 and earlier) hold the
        old sequencer.
      - ``+test=review_top``, accesses during the clear at START
+   * - DR-24
+     - The asynchronous assertion of ``cfg_rst_n`` reaches the core's START
+       capture. ``start_request`` and the parameter registers sit in the
+       ``cfg_clk`` domain and are read by the sequencer without a
+       synchronizer, since the two clocks are related. A cfg reset that
+       falls within the setup or hold window of the ``core_clk`` edge that
+       takes START can leave the sequencer's flops disagreeing, for example
+       in the clear state with BUSY low, or with parameters captured partly
+       as zero. Recovery and removal checks do not cover assertion, and the
+       RTL bench cannot show it.
+     - medium
+     - Open. The RTL is unchanged. The interface specification (section
+       Resets) gives the outcome on either side of that edge, and the
+       integration notes ask the host not to assert ``cfg_rst_n`` while a
+       START write is in progress. A fix would clear the cfg-side registers
+       that the core reads through the cfg reset synchronizer, so that the
+       assertion also arrives on a clock edge.
+     - ``+test=resets`` checks both outcomes at five points after the
+       handshake on the RTL, and not the window itself
 
 Later changes to the architecture get the same review, and their findings are
 added to this table.

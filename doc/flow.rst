@@ -181,11 +181,7 @@ Closure round at the top
   its own early delay plus the hold margin, and for a cell on a path with
   setup to spare another 0.1 ns: the tree's hold repair put many on
   ``cfg_clk`` to ``core_clk`` paths while ``cfg_clk`` came 2.3 ns early, and
-  the balance made them surplus (1,398 of 1,961 in T13). The strip and the
-  hold repair after it run with the shift mode's derate (0.95 early, 1.05
-  late), which the functional constraints lack: T13 stripped without it and
-  missed shift hold by 0.189 ns on AXI4-Lite inputs. That derate has not yet
-  been in a run. An input
+  the balance made them surplus (1,398 of 1,961 in T13). An input
   port whose extracted slew nears the limit gets an ``sg13g2_buf_16`` at the
   port that takes over its loads, since ``buffer_ports`` passes over inputs
   held by case analysis (``scan_mode``). Then slew, setup (0.2 ns margin)
@@ -217,11 +213,35 @@ Last setup sizing at the top
   design again. It also runs when a net is over a slew or capacitance
   limit, which T13 left at 313.9 fF with +0.071 ns of setup. With nothing
   to do it copies the closure's database, since its extraction dropped the
-  router's patches (9,757 minimum-area errors in T13). Neither of these two
-  changes has been in a run yet. The top's final report takes its
-  ``5_6_sizing.odb``. The
-  partition passes sign-off after its ECO, so its final report takes
-  ``5_4_eco.odb``.
+  router's patches (9,757 minimum-area errors in T13).
+
+Shift hold at the top
+  ``flow/shift_hold.tcl`` (``make vre_top-shift``) reads the sized database
+  with sign-off's shift-mode constraints alone, in place of the flow's, and
+  extracts it with each corner's RC. In shift every port is timed against
+  the mean ``scan_clk`` arrival, which falls on a ``core_clk`` register,
+  while the ``cfg_clk`` registers take ``scan_clk`` through their own mux
+  and balancing chain, about 0.35 ns later at the slow corner before the
+  derates. The functional constraints time the AXI4-Lite inputs against the
+  ``cfg_clk`` tree itself, so the flow never saw their shift hold, and T13
+  missed it by 0.189 ns at sign-off. Two things keep the stage's figure
+  equal to sign-off's:
+
+  * The constraints take as reference the register nearest the mean at
+    every loaded corner, and sign-off, which loads one corner a run, the
+    one nearest that corner's mean. On T13 the stage's reference was
+    0.121 ns later at the slow corner, so the inputs' minimum delay is moved
+    earlier by the largest such offset. The stage then read -0.195 ns where
+    sign-off read -0.189 ns.
+  * Repair may not buffer a port net. A port net that lost its extraction
+    to a trial buffer was timed on an estimate of 0.214 pF against its
+    extracted 0.120 pF, and one path read +0.05 ns before routing and
+    -0.059 ns after it.
+
+  Below 0.02 ns it repairs hold with a 0.05 ns margin and routes the design
+  again as the closure does. The top's final report takes its
+  ``5_7_shift.odb``. The partition passes sign-off after its ECO, so its
+  final report takes ``5_4_eco.odb``.
 
 Timing views of the partition
   ``make vre_channel-abstract`` writes the LEF and one Liberty view for

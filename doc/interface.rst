@@ -292,7 +292,10 @@ its entry by the stamp in its header.
   has no free entry, a chunk is dropped without its stamp (lost). It counts in
   CHN_OVERFLOWS and is requested again at its timeout. To keep that rare, a
   chunk that waits for staging while three boundary entries are pending is
-  dropped for overflow as well.
+  dropped for overflow as well. None of the words of a dropped chunk is
+  checked or written, and every chunk or fragment dropped for overflow counts
+  once in CHN_OVERFLOWS and never in CHN_STRAYS, even when its header is
+  incomplete or matches no entry.
 * New first requests are held while staging is full or the elastic buffer
   holds more than one chunk. Re-issues are not held.
 * Timers stop while the channel is in reset, while the entry checks a return,
@@ -470,6 +473,22 @@ reset is described in the next two sections.
 * An AXI4-Lite access in progress when ``cfg_rst_n`` falls gets no response,
   so the master must be reset with it. A cfg-side write that it carried is lost
   with the reset.
+* A START write caught by ``cfg_rst_n`` (the reset falls after the write
+  handshake and before the response) gets no response either. START reaches
+  the core at the first rising ``core_clk`` edge after the handshake (see
+  Core-side access timing), so the outcome depends on where the reset falls.
+
+  - When the reset falls before that edge, no restore starts. STATUS, the
+    counters and the directory keep their values.
+  - When it falls after that edge, the restore has started in full. BUSY is
+    set, DONE, ERROR and the counters are cleared, and the restore runs to its
+    end on the parameters captured at START, which are the values written
+    before the reset. IRQ_STATUS.DONE is set when it ends after the reset.
+
+  A restore that started reads BUSY at least until its directory clear ends,
+  256 ``core_clk`` cycles after the write, so STATUS read within that time
+  shows which case occurred. In both cases the parameters read 0 after the
+  reset, and the next START is taken by the usual rules.
 * A restore that ends while ``cfg_rst_n`` is low sets no IRQ_STATUS bit. Only
   STATUS.DONE shows that it ended.
 

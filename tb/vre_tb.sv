@@ -984,6 +984,7 @@ module vre_tb;
     int cut = 0;
     real write_ns = -1.0;
     real bound_ns = -1.0;
+    real caught_points_ns [5] = '{0.5, 6.5, 7.5, 28.0, 55.0};
     test_registers();
     gen_limit = 24'hFFFFFF;
     flash_queue_limit = 8;
@@ -1152,6 +1153,55 @@ module vre_tb;
       if (!entry_matches(segment, entry))
         fail($sformatf("window entry %0d after a cfg reset is %h", segment, entry));
     end
+
+    // START CAUGHT BY A CFG RESET
+    // The reset falls at points after the write handshake of START. The core takes START one
+    // core_clk cycle after the handshake, so the first two points lose it and STATUS keeps the
+    // uncontended result. The others start an empty walk, which must run on the parameters
+    // written before the reset. Those left by the reset (slot 0 to 0, DIR_BASE 0) would read
+    // flash and copy the directory elsewhere.
+    clear_content();
+    error_response.delete();
+    hold_last_b_ns = 0.0;
+    foreach (caught_points_ns[point]) begin
+      real delay_ns = caught_points_ns[point];
+      bit taken = delay_ns + 0.25 > core_period;
+      int bursts = bursts_accepted;
+      string label = $sformatf("START caught %0.2f ns after its handshake", delay_ns + 0.25);
+      configure(32'h0C00_0000, 32'h0D00_0000, 32'h0E00_0000, 1, 0, 24'hFFFFFF, 0);
+      reset_records();
+      fork
+        u_host.write(CTRL, 32'h1, resp);
+        begin
+          @(posedge s_axil_awready);
+          @(posedge cfg_clk);
+          #(delay_ns);
+          cfg_reset(43.0);
+        end
+      join
+      if (!u_host.aborted)
+        fail($sformatf("%s answered %b", label, resp));
+      reg_read(STATUS, data);
+      if (taken) begin
+        if (data !== 32'h1)
+          fail($sformatf("%s: STATUS %h, expected BUSY", label, data));
+        wait_done(50.0, 1000.0);
+        check_restore(label);
+      end else begin
+        if (data !== 32'h6)
+          fail($sformatf("%s: STATUS %h, expected the last restore's 6", label, data));
+        #3000.0;
+        expect_reg(STATUS, 32'h6, {label, ", STATUS 3 us later"});
+        expect_reg(IMAGES_GOOD, 32'h1, {label, ", IMAGES_GOOD"});
+        read_entry(segment, entry);
+        if (!entry_matches(segment, entry))
+          fail($sformatf("%s: window entry %0d is %h", label, segment, entry));
+        if (bursts_accepted != bursts)
+          fail($sformatf("%s: %0d AXI4 bursts with no restore", label, bursts_accepted - bursts));
+      end
+    end
+    if (requests.size() != 0)
+      fail($sformatf("%0d chunks requested by START caught by a cfg reset", requests.size()));
 
     // EMPTY RESTORE WITH A FAILING DIRECTORY BURST
     clear_content();
@@ -2148,6 +2198,11 @@ module vre_tb;
     set_scan_mode(0);
     wait_done(100.0, 1000.0);
     check_restore("scan mode", 0);
+
+    // The two buffered chunks are dropped while three boundary entries are pending, and the
+    // ninth start finds no room. All three are overflows, and none is a stray.
+    for (int channel = 0; channel < 4; channel++)
+      expect_reg(CHANNEL_OVERFLOWS + 16'(16 * channel), 3, $sformatf("scan mode CH%0d_OVERFLOWS", channel));
 
     // Merge one place past D4
     if (!last_beat_ns.exists(chunk_id(first, 124)) || !last_beat_ns.exists(chunk_id(first + 1, 125))
