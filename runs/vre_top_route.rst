@@ -559,11 +559,8 @@ T13's first sign-off run failed four checks:
 
 * ``slack``: shift hold at every corner, -0.189 ns at the slow corner, on 64
   endpoints, all from AXI4-Lite inputs (``s_axil_wdata`` 53 of them). The
-  shift constraints derate early delays by 0.95 and late ones by 1.05, and a
-  port path has no common clock path to take the late derate back, so hold
-  there is about 0.2 ns tighter than on the functional constraints that the
-  closure strips on. The hold cells taken out on these inputs were what shift
-  needed.
+  cause is in the next section. It was first put down to the derate, which
+  the functional constraints carry as well.
 * ``electrical``: ``place27404`` drives 313.9 fF against 300 fF at the slow
   corner. The sizing stage, which mends such nets, was passed over because
   setup was above its 0.05 ns target.
@@ -619,8 +616,46 @@ goals           failed only on a pending row whose figure now passes
                 (``bench_restore_mbps``); the row was removed
 ==============  ==============================================================
 
-The fixes for the next run are in the flow, and none has been run yet: the
-closure strips and repairs hold with the shift derate on (commit 4892176),
-the sizing stage also runs on any slew or capacitance miss (the same
-commit), and its idle branch copies the closure's database (commit
-59e9b19).
+The sizing stage now also runs on any slew or capacitance miss, and its
+idle branch copies the closure's database (commit 59e9b19).
+
+Shift hold at the AXI4-Lite inputs
+----------------------------------
+
+In shift, sign-off times every port against the mean ``scan_clk``
+arrival, which falls on a ``core_clk`` register
+(``partition_vault_base[27]_reg`` at the slow corner). The ``cfg_clk``
+registers take ``scan_clk`` through their own mux and the 30-buffer
+balancing chain that matches ``cfg_clk`` to ``core_clk`` in func, and in
+shift they come about 0.35 ns after that register before the derates and
+0.84 ns after it with them::
+
+    4.3439 ^ partition_vault_base[27]_reg/CLK   (launch reference, early)
+    4.8087   data arrival time                 (s_axil_wvalid)
+    5.1845 ^ s_axil_awready_reg/CLK             (capture, late)
+   -0.1887   slack (VIOLATED)
+
+The functional constraints time the same inputs against the ``cfg_clk``
+tree itself, so neither the tree's hold repair nor the closure saw this
+path. A stage was added after the sizing (``flow/shift_hold.tcl``, commit
+c0ed7de and the two after it) that reads the design with the shift-mode
+constraints alone. Tried on T13's final database, with four threads:
+
+==================================================  ===========
+step                                                shift hold
+==================================================  ===========
+constraints read before the tree is declared built  -4.533 ns
+two corners loaded, reference 0.121 ns late         -0.074 ns
+inputs moved earlier by that offset                 -0.195 ns
+repair, port nets free, after routing               -0.057 ns
+repair, port nets held, before routing              +0.050 ns
+same, after routing and extraction                  +0.028 ns
+==================================================  ===========
+
+Sign-off read -0.189 ns on this database, so the stage's view with the
+offset is within 6 ps of it. With the port nets free, repair tried a
+buffer on ``s_axil_wdata[12]``'s net, which then lost its extraction and
+was timed on an estimate of 0.214 pF against its extracted 0.120 pF; the
+path read as mended and was not. With the port nets held, 57 hold cells
+went in after the port buffers. The trial was not taken through sign-off:
+the release run builds the top again with the stage in its flow.
