@@ -48,6 +48,31 @@ foreach {check side} {setup max hold min} {
   report_item $mode.$corner.$check [expr {$worst >= 0.0}] \
     [format "WNS %.3f ns, TNS %.3f ns" $worst $total]
 }
+# INSERTION DELAY
+# For the integration notes: each register's clock latency, midway between
+# early and late, from the clock pin, with the derates set to 1.
+if {$mode eq "func"} {
+  unset_timing_derate
+  set latencies [::clock_arrival::latencies]
+  foreach clock {core_clk cfg_clk ch_rclk0 ch_rclk1 ch_rclk2 ch_rclk3} {
+    set times {}
+    if {[dict exists $latencies $clock]} {
+      dict for {pin corners} [dict get $latencies $clock] {
+        lappend times {*}[dict values $corners]
+      }
+    }
+    if {![llength $times]} {
+      report_item insertion.$clock 0 "no register reached"
+      continue
+    }
+    set times [lsort -real $times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "INFO insertion: %s %s, %d sinks, earliest %.3f ns, mean %.3f ns, latest %.3f ns" \
+      $clock $corner [llength $times] [sta::time_sta_ui [lindex $times 0]] [sta::time_sta_ui $mean] \
+      [sta::time_sta_ui [lindex $times end]]]
+  }
+}
+
 file mkdir [file dirname $report_path]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_path
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report_path
