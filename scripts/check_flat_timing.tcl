@@ -48,6 +48,10 @@ foreach {check side} {setup max hold min} {
   report_item $mode.$corner.$check [expr {$worst >= 0.0}] \
     [format "WNS %.3f ns, TNS %.3f ns" $worst $total]
 }
+file mkdir [file dirname $report_path]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_path
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report_path
+
 # INSERTION DELAY
 # For the integration notes: each register's clock latency, midway between
 # early and late, from the clock pin, with the derates set to 1.
@@ -72,10 +76,6 @@ if {$mode eq "func"} {
       [sta::time_sta_ui [lindex $times end]]]
   }
 }
-
-file mkdir [file dirname $report_path]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_path
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report_path
 
 if {$::check_failures} {
   puts "FAIL flat_timing: $design $mode $corner, [failure_count]"
