@@ -249,6 +249,13 @@ The minimum lengths and the drain are derived in the interface
 specification, section Resets, with the AXI4-Lite side of a core reset in
 its subsection Core reset on the AXI4-Lite side.
 
+The host should not assert ``cfg_rst_n`` while a START write is in
+progress. The core takes START from the ``cfg_clk`` registers one
+``core_clk`` edge after the write handshake, with no synchronizer, and a
+reset that falls within that edge's setup or hold window can leave the
+sequencer half started (review case DR-24). Outside that window the outcome
+is one of the two that the interface specification gives.
+
 Port timing
 -----------
 
@@ -522,6 +529,15 @@ Known limits
   check cannot see the gate area behind the top's pins.
 * The top's clock tree attributes in its timing views are not usable (see
   Clocks).
+* The assertion of ``cfg_rst_n`` reaches the START capture unsynchronized
+  (see Resets, and review case DR-24, open).
+* Sign-off's antenna check does not see gates that a diode joins only
+  through a higher metal. A stricter copy of the kit's antenna deck, in
+  which such a diode does not count, was run on T13's GDS (36 minutes). It
+  found three nets over the ratio of 200: 228.8 and 207.2 at SRAM data
+  inputs of directory banks 2 and 3, and 200.4 at a repair buffer
+  (``place27376``). The run was not repeated on the release layout, and the
+  nets were not mended.
 
 Every open row of ``signoff/pending`` stands as follows:
 
