@@ -100,5 +100,7 @@ if {$hold < $hold_target} {
   summary "shift mode, routed again and extracted"
 } else {
   file copy -force $::env(RESULTS_DIR)/5_6_sizing.odb $::env(RESULTS_DIR)/5_7_shift.odb
+  # The copy keeps its source's date, which make would take as out of date.
+  file mtime $::env(RESULTS_DIR)/5_7_shift.odb [clock seconds]
 }
 puts [format "eco: shift hold: %.3f ns before, %.3f ns after, setup %.3f ns in shift" $hold [worst min] [worst max]]

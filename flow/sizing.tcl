@@ -96,5 +96,7 @@ if {$setup < $sizing_target || $misses > 0} {
   # database is taken as it stands: run T13 wrote the extracted one and
   # sign-off found 9,757 minimum-area errors in it.
   file copy -force $::env(RESULTS_DIR)/5_5_closure.odb $::env(RESULTS_DIR)/5_6_sizing.odb
+  # The copy keeps its source's date, which make would take as out of date.
+  file mtime $::env(RESULTS_DIR)/5_6_sizing.odb [clock seconds]
 }
 puts [format "eco: sizing: setup %.3f ns before, %.3f ns after, hold %.3f ns" $setup [worst max] [worst min]]
