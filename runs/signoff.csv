@@ -22,16 +22,16 @@ vre_top,bench_power_from_ns,49733
 vre_top,bench_power_to_ns,131652
 vre_top,bench_restore_mbps,800
 vre_top,bench_restore_with_retry_mbps,788.7
-vre_top,cell_area_um2,952812
+vre_top,cell_area_um2,942539
 vre_top,core_area_um2,8.9066e+06
 vre_top,die_area_um2,8.99296e+06
 vre_top,excepted_endpoints,49
 vre_top,exceptions,13
-vre_top,hold_slack_ns,-0.18875
+vre_top,hold_slack_ns,0.038289
 vre_top,max_delays_ns,7.1428
 vre_top,period_ns,7.1428
-vre_top,power_mw,262.368
-vre_top,setup_slack_ns,0.080833
-vre_top,synth_cells,38247
+vre_top,power_mw,262.416
+vre_top,setup_slack_ns,0.124237
+vre_top,synth_cells,38103
 vre_top,timed_endpoints,34519
-vre_top,wire_length_um,3.96565e+06
+vre_top,wire_length_um,3.85949e+06

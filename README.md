@@ -10,67 +10,80 @@ four copies of the hardened channel partition `vre_channel` and the top
 
 ![vre_top routed: four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_routed.png)
 
-**Status: not signed off.** The partition is signed off: the whole
-sign-off run of P11 is SIGNOFF PASS (29 checks) on the current limits,
-made again on the files of commit 0a07a77 after the sequencer change. The
-top is not. Its best whole sign-off run is still T12 (commit 4a8ab74,
-SIGNOFF OPEN: every check passed but `levels` and `goals`). Run T13 rebuilt
-the top on views written at each corner's RC, with every repair after
-routing on the corners' extraction and 1,398 surplus hold cells taken out.
-That closed flat timing in `func` at every corner (+0.081 ns at the slow
-corner, where T12 read -0.185 ns), but T13 misses shift hold on 64
-AXI4-Lite inputs (-0.189 ns) and one net's capacitance, and holds the
-sequencer from before the fix below. The flow fixes for those misses are
-committed and not yet run. The release run (`make signoff` from a clean
-checkout) has not been made, and no release is tagged.
+**Status: signed off, release 1.0.** Both levels are SIGNOFF PASS with
+`signoff run --release`: the partition with 29 checks and the top with 30,
+nothing open and `signoff/pending` empty. Every figure below comes from the
+release run R1 unless named otherwise: `make signoff` on an empty build at
+commit 77a6d27 (partition layout P12, top layout T14), then `make handoff`
+and `signoff run signoff/NAME.toml --release` on each level, the partition's
+at 77a6d27 and the top's at 3fda57d. The commits between change documents,
+empty the pending list and date the database that the sizing and shift
+stages copy when they have nothing to do (7bdc69f). A later `make` then ran
+those two stages and the final report again, and the final database came
+out bit-identical to the signed-off one. The top's sign-off run inside `make signoff` had failed only on the
+five pending rows left for checks that by then passed (Runs, section
+Release run R1).
 
-**RTL.** The RTL was frozen at commit 374e37f. One change has been made
-since, for a failing bench case (review DR-23): `vre_sequencer` decided an
-empty walk on the live FIRST_SLOT and LAST_SLOT after START instead of the
-values captured at START (commit daac251). The partition's RTL is unchanged.
-Layouts of the top up to T13 hold the old sequencer.
+## Release 1.0
+
+Release 1.0 holds the RTL of both levels, the testbench and models, the
+constraints of both modes, the implementation flow from RTL to GDS with its
+ECO, closure, sizing and shift-hold stages, the project's own post-layout
+checks and the hand-off views that `make handoff` builds (Integration notes,
+section Views). Every target of the specification is met, with the cell
+counts, which are estimates, above their figures as the table shows. What
+remains open is listed at the end of the next section.
+
+The RTL was frozen at commit 374e37f. One change was made after it, for a
+failing bench case (review DR-23): `vre_sequencer` decides an empty walk on
+the FIRST_SLOT and LAST_SLOT captured at START (commit daac251). R1 was
+built from synthesis on it.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.349 ns, hold +0.039 ns, worst over `func` and `scan` at slow, typical and fast | sign-off run of P11 (layout of 9ce77eb) |
-| core clock, top | 7.1428 ns, slack >= 0 | T12: setup +0.121 ns, hold +0.044 ns. T13: setup +0.081 ns, shift hold -0.189 ns on 64 AXI4-Lite inputs | sign-off runs of T12 (4a8ab74) and T13 (9ce77eb) |
-| flat timing, top with partitions | slack >= 0, both modes, slow, typical and fast | `func` setup +0.081 ns and hold +0.033 ns at worst; `scan` hold -0.078 ns at the slow corner | `make vre_top-check-flat-timing` on T13 and P11 |
-| sustained restore rate | >= 800 MB/s | 800.0 MB/s (`FIGURE restore_mbps`, every link streaming, no re-read); 788.7 MB/s over a window with two CRC re-reads (`restore_with_retry_mbps`) | bench `+test=workload`, daac251, both levels; P11 |
-| last chunk word to directory write | <= 175 ns | 159.1 ns (RTL simulation) | bench `+test=resets`, P11 |
-| partition cells | about 16,000 | 16,249 logic cells at synthesis (`REORDER_DEPTH` 49), 24,383 placed | sign-off run of P11 |
-| top cells of its own | about 15,000 (estimate); planned 33,926 | 33,926 at synthesis without buffers; 54,061 placed in T12, 52,848 in T13 | flow synthesis of 374e37f; T12, T13 |
-| placed cells, whole block | about 79,000 | 151,549 (19,808 tie cells, 16,217 repair buffers, 7,833 clock tree, 4,789 hold cells, 2,368 diodes, 1,435 port buffers, 98,912 from synthesis) | `make LEVEL-cell-classes` on P9 and T12 |
-| die area | partition <= 1,081,000 um2, top <= 8,993,000 um2 | 1,080,865 um2 and 8,992,956 um2 | P11; T12 |
-| partition start utilization | 54% | 54.17% | `make vre_channel-check-utilization` on P11 |
-| routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | `make vre_top-check-channels` on T13 |
-| Gray buses, datapath and spread | <= 7.1428 ns, <= 2.0 ns | every bus of both levels passes at both corners (partition worst 0.540 ns and 0.153 ns) | `make LEVEL-check-gray` on P11 and T13 |
-| core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.078 ns and 0.352 ns; top 4.047 ns and 0.640 ns flat, partitions included | `make LEVEL-check-clocks` on P11 and T13 |
-| cfg_clk balanced to core_clk | within the core_clk skew | 0.640 ns over all `core_clk` and `cfg_clk` sinks | `make vre_top-check-clocks` on T13 |
-| ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.415 to 1.423 ns and 0.202 ns in each partition | `make LEVEL-check-clocks` on P11 and T13 |
-| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.115%; top 0.323% (3.87 mV) | sign-off runs of P11 and T13 |
-| power on the workload run | | partition 41.1 mW; top 262.4 mW (typical corner, estimate) | sign-off runs of P11 and T12 |
-| DRC and LVS | clean | partition 3 of 3 and 11 of 11; top 3 of 3 (the kit's 590 main rules) and 11 of 11 | sign-off runs of P11 and T13 |
-| mutants | 26 of 30, 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | P11; `make ci`, 59e9b19 |
-| line and branch coverage | 90% | partition 100% and 99.6%; top 99.7% and 99.0% | P11; `make ci`, 59e9b19 |
+| core clock, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.349 ns, hold +0.039 ns, worst over `func` and `scan` at slow, typical and fast | R1 (P12), 77a6d27 |
+| core clock, top | 7.1428 ns, slack >= 0 | setup +0.124 ns, hold +0.038 ns (shift, fast corner) | R1 (T14), 77a6d27 |
+| flat timing, top with partitions | slack >= 0, both modes, slow, typical and fast | setup +0.124 ns and hold +0.042 ns at worst, every session passes | `make checks` in R1 |
+| sustained restore rate | >= 800 MB/s | 800.0 MB/s (`FIGURE restore_mbps`, every link streaming, no re-read); 788.7 MB/s over a window with two CRC re-reads (`restore_with_retry_mbps`) | bench `+test=workload`, R1, both levels |
+| last chunk word to directory write | <= 175 ns | 159.1 ns (RTL simulation) | bench `+test=resets`, R1 |
+| partition cells | about 16,000 | 16,249 logic cells at synthesis (`REORDER_DEPTH` 49), 24,383 placed | R1 (P12) |
+| top cells of its own | about 15,000 (estimate); planned 33,926 | 33,852 at synthesis without buffers and ties, 52,474 placed | R1 (T14) |
+| placed cells, whole block | about 79,000 | 150,006 (top 52,474 and 4 x 24,383), of which 19,808 tie cells, 16,117 electrical repair buffers, 7,859 clock tree, 3,389 hold cells, 2,370 diodes, 1,420 port buffers | `make LEVEL-cell-classes` on R1 |
+| die area | partition <= 1,081,000 um2, top <= 8,993,000 um2 | 1,080,865 um2 and 8,992,956 um2 | R1 |
+| partition start utilization | 54% | 54.17% | `make vre_channel-check-utilization` on R1 |
+| routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | `make vre_top-check-channels` on R1 |
+| Gray buses, datapath and spread | <= 7.1428 ns, <= 2.0 ns | every bus of both levels passes at both corners (partition worst 0.540 ns and 0.153 ns) | `make LEVEL-check-gray` on R1 |
+| core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.078 ns and 0.352 ns; top 4.188 ns and 0.603 ns flat, partitions included | `make LEVEL-check-clocks` on R1 |
+| cfg_clk balanced to core_clk | within the core_clk skew | 0.603 ns over all `core_clk` and `cfg_clk` sinks | `make vre_top-check-clocks` on R1 |
+| ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.415 ns and 0.202 ns alone, 1.422 to 1.424 ns and 0.202 ns in each partition at the top | `make LEVEL-check-clocks` on R1 |
+| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.115% (VDD); top 0.952% (VSS, 11.4 mV) | R1 |
+| power on the workload run | | partition 41.1 mW; top 262.4 mW (typical corner, estimate) | R1 |
+| DRC and LVS | clean | partition 862 rules and LVS 11 of 11; top 590 rules (the kit's main deck) and LVS 11 of 11 | R1 |
+| mutants | 26 of 30, 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | R1 |
+| line and branch coverage | 90% | partition 100% and 99.6%; top 99.7% and 99.0% | R1 |
 
 Cell counts are estimates in the specification. The design is off them at
 `REORDER_DEPTH` 49 and at the top, and neither was padded nor cut. The
-plan's planned size of the top is now its measured count (Implementation
-plan, section Cells). Power and IR drop are computed by sign-off at the
-typical corner from the activity of the gate-level workload run, so they are
-estimates. The restore rate is measured while all four links stream and no
-chunk is re-read, over whole chunk periods of every link (Interface
-specification, section Restore rate).
+plan's planned size of the top is its measured count at synthesis
+(Implementation plan, section Cells). Of the placed cells, tie cells (one
+for each tied pin, as the installed flow places them), buffers that the
+placement's repair adds for slew and fanout (6,705 at the top, 2,208 in each
+partition) and the clock trees account for most of the growth over the
+estimate (Runs, Cell classes). Power and IR drop are computed by sign-off at
+the typical corner from the activity of the gate-level workload run, so
+they are estimates. The restore rate is measured while all four links
+stream and no chunk is re-read, over whole chunk periods of every link
+(Interface specification, section Restore rate).
 
 The fast corner (1.32 V, -40 C) times the SRAMs with the kit's -55 C view,
 the only fast one. That view is slightly fast: hold into an SRAM input is
 optimistic and hold from its output pessimistic. For setup it errs the other
 way, where the fast corner has over 2 ns of slack (Implementation plan,
-section Memories).
-The worst hold slack at an SRAM input is +0.044 ns at the top (T12) and
-+0.042 ns in the partition (P9).
+section Memories). In R1 the worst `func` hold slack at the fast corner is
+at an SRAM address input at both levels: +0.060 ns at the top (directory
+bank 3, `A_ADDR[5]`) and +0.042 ns in the partition (staging, `A_ADDR[2]`).
 
 ## Outline at 54% partition utilization
 
@@ -83,52 +96,49 @@ Derived from the frozen netlist (Implementation flow, Core size):
 
 ## What is closed and what is open
 
-Closed:
+Closed, in R1:
 
-- The interface specification, the plan and the review table (`doc/`),
-  with cases DR-20 to DR-23 of this round, and the integration notes.
-- Two Murphi models (`make model`), the RTL of both levels and the
-  self-checking testbench, passing on the RTL and the gate-level netlists.
-- The partition from RTL to GDS: SIGNOFF PASS (P11), `phy_*` timed against
-  the clock at the pin.
+- Both levels from the RTL to GDS in one `make signoff` on an empty build,
+  and SIGNOFF PASS with `--release` at each level.
+- Timing in both modes at the slow, typical and fast corners, at each level
+  and flat with the partitions' netlists on sign-off's extraction.
+- Shift hold at the top's ports, which run T13 missed by 0.189 ns. The flow
+  now repairs it in a stage of its own on the shift-mode constraints
+  (Implementation flow, Shift hold at the top).
 - The restore rate: 800.0 MB/s while every link streams.
-- Flat timing in `func` at the slow, typical and fast corners on sign-off's
-  extraction (T13), and the cause of T12's shift-hold miss inside the
-  partitions, which was the flat check leaving off the partition's own
-  shift exception.
-- Every repair after routing times each corner on its own extraction, and
-  the partition's views are written at each corner's RC.
-- `make handoff` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC,
-  pin table of each level) and the pin order check, tried on T12 and P9.
-- The project's own post-layout checks, each seen to fail on its bad input.
+- The project's own post-layout checks: flat timing, Gray buses, clock
+  trees, utilization and channels, scan shift, four-state reset and pin
+  order, each seen to fail on its bad input (`make test-own-checks`).
+- The hand-off views of both levels (`make handoff`) and the integration
+  notes.
+- The interface specification, the plan and the review table (`doc/`),
+  with cases DR-20 to DR-24.
 
-Open (each stands in `signoff/pending` with its figure):
+Open:
 
-- The top is not signed off. T13 misses shift hold on 64 AXI4-Lite inputs
-  (-0.189 ns at the slow corner), because the closure took out hold cells on
-  the functional constraints, which have no shift derate, and one net is at
-  313.9 fF against 300 fF. The flow now strips and repairs hold with the
-  shift derate and always mends such nets. Neither change has been run.
-- The top's layouts hold the sequencer from before DR-23, so gate-level
-  simulation of `+test=review_top` fails on them. The top must be rebuilt
-  from synthesis.
-- The release run (`make signoff` from a clean checkout, then `make
-  handoff` and `--release`) has not been made.
-- Two top mutants (29 and 96) and six partition mutants survive the new
-  directed tests; the review table gives each one's reason, and judges four
-  of the partition's equivalent.
-- The bench runs take 58 s at the top and 47 s at the partition on a loaded
-  machine, over sign-off's 40 s guide.
+- Review case DR-24: the assertion of `cfg_rst_n` reaches the core's START
+  capture without a synchronizer. The RTL is unchanged, and the integration
+  notes ask the host not to assert `cfg_rst_n` during a START write.
+- A stricter copy of the kit's antenna deck, in which a diode that only a
+  higher metal joins does not count, finds two nets of T14 over the ratio
+  of 200: 244.6 at a gate inside the SRAM of directory bank 2 and 200.2 at
+  `u_arbiter.g_channel[0].in_data_q[22]_reg`. Sign-off's antenna check and
+  the kit's own deck pass. The nets were not mended (Integration notes,
+  section Known limits).
+- One top mutant and four partition mutants survive (29 of 30 and 26 of
+  30, above the limits); the review table gives each one's reason.
+- The top's bench runs take 50.6 s in R1's release run, over sign-off's
+  40 s guide (the partition's 31.5 s).
 - The top's DRC runs the kit's main rules only (`[decks] extra_rules =
   false`): the extra rules had not finished after 180 minutes.
 - Tie cells are placed one a pin by the installed flow (19,808 of them);
   they are not shared.
-- A region guide for the AXI4 write master (the 20 worst setup paths run
-  from the arbiter's grant into its address table) made global placement
-  diverge, so the floorplan stands as in T12.
-- The specification does not say which counter a fragment dropped for
-  overflow goes to (strays or overflows). The bench expects overflows, which
-  is what the RTL does.
+- A region guide for the AXI4 write master made global placement diverge,
+  so the floorplan stands as in T12. In T14 the worst setup paths are in
+  the image tracker and the directory's flush buffer, with the arbiter's
+  grant into the AXI4 address table from +0.316 ns.
+- The top's own timing views carry unusable clock tree attributes
+  (Integration notes, section Clocks).
 
 ## Running it
 
@@ -142,11 +152,11 @@ floorplan checks, `signoff run --early` on both levels, with the top's views
 of the partition written from its placed database, and the checks on the
 bad inputs in `tests/cases/`.
 
-`make signoff` builds both levels from the sources to GDS (about 40 minutes
-for the partition and about 170 for the top on 8 threads, the ECO, the
-closure round and the sizing included), runs `signoff run --record` on each
-(about 30 and 40 minutes) and then the post-layout checks (`make checks`,
-about 20 minutes): flat timing, Gray buses, clock trees, utilization and
+`make signoff` builds both levels from the sources to GDS (in R1, 35
+minutes for the partition and its views and 128 for the top on 8 threads,
+the ECO, closure, sizing and shift-hold stages included), runs `signoff run
+--record` on each (about 25 and 35 minutes) and then the post-layout checks
+(`make checks`, about 15 minutes): flat timing, Gray buses, clock trees, utilization and
 channels, scan shift, four-state reset and pin order. `make handoff` then
 collects GDS, LEF, Liberty, netlists, SPEF, SDC and the pin table of both
 levels into `build/handoff` (Integration notes, section Views). Other
