@@ -68,6 +68,8 @@ T12    vre_top      4a8ab74  \-          \-          0          +0.121      +0.0
 P10    vre_channel  \-       \-          \-          0          +0.349      +0.038      0      FAIL (antenna)
 P11    vre_channel  9ce77eb  \-          \-          0          +0.349      +0.039      0      PASS
 T13    vre_top      9ce77eb  \-          -0.019      0          +0.081      -0.189      0      FAIL (slack)
+P12    vre_channel  77a6d27  \-          \-          0          +0.349      +0.039      0      PASS (release)
+T14    vre_top      77a6d27  \-          \-          0          +0.124      +0.038      0      PASS (release)
 =====  ===========  =======  ==========  ==========  =========  ==========  ==========  =====  ===============
 
 Records:
@@ -107,3 +109,98 @@ Records:
   of the partition, so its sign-off run left out DRC, LVS, the bench and
   power. T4's LVS passed; its DRC was still running when these notes
   were written.
+* P12 and T14: release run R1 (section below).
+
+Release run R1
+--------------
+
+R1 is ``make signoff NUM_CORES=8`` on an empty build, started at commit
+270724d with the flow files of commit 77a6d27. The flow's later scripts
+(the shift-hold stage, the closure without its extra derate, the flat
+check's insertion figures) were committed while the partition was still
+being built, before the stage that reads each of them ran, so every file
+that R1 read equals its content at 77a6d27. P12 came out with the same
+netlist, LEF and Liberty views as P11.
+
+The run's sign-off step was started twice and run once. The first start
+asked for ``--record`` and ``--release`` together, which sign-off refuses,
+and was stopped; ``make signoff NUM_CORES=8 SIGNOFF_CORES=8`` then found
+both layouts up to date and ran sign-off with ``--record`` and the checks.
+The top's run failed only on five rows of ``signoff/pending`` for checks
+that then passed (``gatesim``, ``rtl``, ``slack``, ``electrical``,
+``levels``). With the rows removed (commit 3fda57d), ``signoff run
+signoff/vre_top.toml --release`` was SIGNOFF PASS, 30 checks, and the
+partition's ``--release`` run, at 77a6d27, SIGNOFF PASS, 29 checks.
+``lock`` is not applicable in a checkout without the specification's lock
+beside it, and passed on both levels in the main checkout. ``make
+handoff`` then built every view.
+
+A ``make`` after commit 7bdc69f ran the sizing, shift-hold and final
+report stages again, since the two stages had copied their input with its
+date. The final database came out bit-identical (MD5) to the one that
+sign-off had judged.
+
+============================  ===============  ===============
+figure                        P12              T14
+============================  ===============  ===============
+setup, worst                  +0.349 ns        +0.124 ns
+hold, worst                   +0.039 ns        +0.038 ns
+placed cells                  24,383           52,474
+IR drop                       0.115% (VDD)     0.952% (VSS)
+power (typical, estimate)     41.1 mW         262.4 mW
+DRC rules                     862              590 (main deck)
+mutants                       26/30, 18/20     29/30, 19/20
+============================  ===============  ===============
+
+Top stages in R1, from its logs:
+
+==========================  ==========  ==========  ====================
+stage                       setup (ns)  hold (ns)   note
+==========================  ==========  ==========  ====================
+ECO, extracted              -0.104      +0.053      clocks balanced
+closure, before routing     +0.188      +0.057      1,510 hold cells out
+closure, routed             +0.083      +0.047
+mending round, routed       +0.068      +0.052      3 nets still flagged
+sizing                      +0.068      +0.052      nothing to do
+shift hold (scan mode)      \-          -0.027      before repair
+shift hold, routed          \-          +0.035      17 hold cells in
+sign-off                    +0.124      +0.038      shift, fast corner
+==========================  ==========  ==========  ====================
+
+The shift stage's reference register was 0.003 ns from sign-off's in T14,
+against 0.121 ns in T13, so the inputs' move was small.
+
+The 20 worst setup endpoints of T14's sign-off run (``func``, slow corner),
+by start and end unit:
+
+==================  ================================  =====  ==================
+start unit          end unit                          paths  slack (ns)
+==================  ================================  =====  ==================
+``u_tracker``       ``u_tracker`` (``complete_q``,    6      +0.124 to +0.323
+                    ``torn_q``)
+``u_directory``     ``u_directory`` (bank 1's         8      +0.203 to +0.239
+                    ``d4_valid_q`` into
+                    ``flush_buffer_q``)
+``u_arbiter``       ``u_axi_write``                   6      +0.316 to +0.338
+                    (``table_address_q``)
+==================  ================================  =====  ==================
+
+The grant paths that led in T12 are now third. The directory's eight run
+from one bank's last merge stage into the flush buffer, which the copy to
+DRAM reads; at +0.203 ns they were not moved.
+
+Flat timing of R1 (``make checks``), worst slack:
+
+==========  ==================  ==================  ==================
+mode        slow                typical             fast
+==========  ==================  ==================  ==================
+``func``    setup +0.124 ns     setup +1.450 ns     setup +2.048 ns
+            hold +0.138 ns      hold +0.080 ns      hold +0.042 ns
+``scan``    setup +24.113 ns    setup +25.934 ns    setup +26.972 ns
+            hold +0.138 ns      hold +0.080 ns      hold +0.042 ns
+==========  ==================  ==================  ==================
+
+Not run on R1: the kit's extra DRC rules at the top. The stricter antenna
+deck (Integration notes, Known limits) was run on T14's GDS and found two
+nets over 200 (244.6 and 200.2).
+
