@@ -9,9 +9,11 @@ VDD and VSS, and runs ``core_clk`` at 140 MHz at the slow corner (1.08 V,
 125 C). Its ports, registers and behaviour are given in the interface
 specification.
 
-Every figure below names the run it comes from. The top is run T12 (commit
-4a8ab74), built on the partition of run P9 (commit ef40712). Both will be
-replaced by the release runs.
+Every figure below names the run it comes from. The release is run R1:
+``make signoff`` on an empty build at commit 77a6d27, with the partition's
+layout P12 and the top's layout T14, both SIGNOFF PASS with ``signoff run
+--release``. A few figures were measured on the earlier run T12 (commit
+4a8ab74, on the partition of P9) and were not measured again; each says so.
 
 Views
 -----
@@ -70,11 +72,8 @@ The target takes sign-off's output from ``build/signoff/vre_top`` and
 input is missing or empty, when a sign-off folder was not run on the level's
 final database (the two databases are compared byte for byte), when a LEF
 lacks its VDD or VSS pin on the level's top supply layer, or when a view comes
-out empty. We ran it on T12 and P9 with::
-
-    make handoff vre_top_SIGNOFF=build/signoff/t12 vre_channel_SIGNOFF=build/signoff/p9
-
-It took 1 min 51 s on 4 threads and wrote all 13 files of each level.
+out empty. In R1 ``make handoff`` ran after ``make signoff``, took about
+3 minutes on 4 threads and wrote all 13 files of each level.
 
 We read the top's GDS of T12 with KLayout. The cell ``vre_channel`` holds
 320,749 instances and 203,641 shapes of its own, as in the partition's GDS of
@@ -91,7 +90,7 @@ Pins
 ----
 
 Every wide interface is on the south edge, and the rest on the west edge. The
-pin check (``scripts/pin_order.py``) read sign-off's DEF of T12 and found
+pin check (``scripts/pin_order.py``) read sign-off's DEF of T14 and found
 every port in one interface, on its edge, and the south edge in the order of
 the interface specification.
 
@@ -139,35 +138,37 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The insertion delay is measured from the clock pin to every register and
-SRAM clock pin, the partitions' included. We read sign-off's netlists of T12
-and P9 flat in OpenSTA with sign-off's extraction of each corner, one corner
-for each session, with propagated clocks and the derates set to 1. The
-constraints' ``sg13g2_buf_4`` drives each clock pin.
+SRAM clock pin, the partitions' included, as the latency midway between
+early and late. The flat timing check of R1 (``make
+vre_top-check-flat-timing``) prints it in each ``func`` session: sign-off's
+netlists of T14 and P12 read flat in OpenSTA with sign-off's extraction of
+each corner, one corner for each session, with propagated clocks and the
+derates set to 1. The constraints' ``sg13g2_buf_4`` drives each clock pin.
 
 ===========  ======  ======  ========  ======  ======
 clock        corner  sinks   earliest  mean    latest
 ===========  ======  ======  ========  ======  ======
-core_clk     slow    21,822  3.555     3.847   4.195
-core_clk     typ     21,822  2.277     2.507   2.768
-core_clk     fast    21,822  1.577     1.753   1.974
-cfg_clk      slow    199     3.516     3.531   3.607
-cfg_clk      typ     199     2.211     2.221   2.275
-cfg_clk      fast    199     1.516     1.523   1.563
-ch_rclkN     slow    285     1.264     1.417   1.483
-ch_rclkN     typ     285     0.788     0.889   0.943
-ch_rclkN     fast    285     0.524     0.595   0.648
+core_clk     slow    21,810  3.685     4.004   4.327
+core_clk     typ     21,810  2.364     2.615   2.849
+core_clk     fast    21,810  1.639     1.833   2.034
+cfg_clk      slow    199     3.883     3.895   3.928
+cfg_clk      typ     199     2.446     2.454   2.476
+cfg_clk      fast    199     1.679     1.685   1.701
+ch_rclkN     slow    284     1.269     1.417   1.476
+ch_rclkN     typ     284     0.790     0.889   0.947
+ch_rclkN     fast    284     0.526     0.594   0.650
 ===========  ======  ======  ========  ======  ======
 
-Figures are in ns. Of the ``core_clk`` sinks, 7,506 are the top's own and
-3,579 sit in each partition. The four ``ch_rclkN`` trees agree within
-0.001 ns.
+Figures are in ns, from R1. The four ``ch_rclkN`` trees agree within
+0.002 ns.
 
-The top's timing views of T12 do not give these figures. Their clock tree
+The top's timing views do not give these figures. Their clock tree
 attributes (``min_clock_tree_path`` and ``max_clock_tree_path``) cover only
-the top's own sinks as ``write_timing_model`` finds them. Each ``ch_rclkN``
-reads 0.0005 ns, since all its sinks sit inside the partitions, and
-``core_clk`` reads a minimum above its maximum (3.293 and 2.178 ns rising at
-the slow corner). Clock planning must take the table above.
+the top's own sinks as ``write_timing_model`` finds them. In R1's slow view
+each ``ch_rclkN`` reads 0.0006 ns, since all its sinks sit inside the
+partitions, and ``core_clk`` reads a minimum above its maximum (3.443 and
+2.338 ns rising). ``cfg_clk`` reads 3.711 to 3.763 ns rising. Clock
+planning must take the table above.
 
 Phase of cfg_clk
 ~~~~~~~~~~~~~~~~
@@ -197,8 +198,8 @@ of each partition puts the partition's ``core_clk`` pin on its ``ch_rclk``
 side. One clock then shifts every flop, and ``ch_rclkN`` must be held low.
 Each mux is a plain ``sg13g2_mux2_2``, not a glitch-free mux, so
 ``scan_mode`` must only change while both of its clocks are stopped.
-Sign-off's mean arrival of ``scan_clk`` at the top's registers is 4.155,
-2.631 and 1.807 ns at the slow, typical and fast corners (T12).
+Sign-off's mean arrival of ``scan_clk`` at the top's registers is 4.169,
+2.706 and 1.907 ns at the slow, typical and fast corners (R1).
 
 Resets
 ------
@@ -315,15 +316,15 @@ drives 15 fF.
      - 0
      - 28.8
 
-The mean arrival is that of the clock over the top's own registers, which
-sign-off measured on T12:
+The mean arrival is that of the clock over the top's own registers, as the
+latency of the register nearest it, which sign-off measured on T14:
 
 =============  ======  =======  ======
 clock          slow    typical  fast
 =============  ======  =======  ======
-``core_clk``   3.713   2.379    1.647
-``cfg_clk``    3.527   2.220    1.523
-``scan_clk``   4.155   2.631    1.807
+``core_clk``   3.893   2.503    1.738
+``cfg_clk``    3.895   2.454    1.685
+``scan_clk``   4.169   2.706    1.907
 =============  ======  =======  ======
 
 The port registers lie within 0.076 ns of that mean at the slow corner. The
@@ -405,8 +406,8 @@ of the workload run, with each level's supply pins held ideal:
 ==========  ======  ==================  =================  =================
 level       share   run                 VDD                VSS
 ==========  ======  ==================  =================  =================
-top         2.0%    T12                 0.081% (0.97 mV)   0.459% (5.51 mV)
-partition   1.0%    P9                  0.114% (1.37 mV)   0.095% (1.14 mV)
+top         2.0%    R1 (T14)            0.083% (0.99 mV)   0.952% (11.4 mV)
+partition   1.0%    R1 (P12)            0.115% (1.37 mV)   0.095% (1.13 mV)
 ==========  ======  ==================  =================  =================
 
 The shares split the 3% of each rail that the block may drop. Note that the
@@ -417,7 +418,7 @@ below, which gives about 8 mV (0.67%) in its middle under an even load. This
 is an estimate and was not run.
 
 Sign-off estimates 262.4 mW for the top at the typical corner on the workload
-run (T12), each partition counted at the 41.1 mW of its own run (P9). That is
+run (R1), each partition counted at the 41.1 mW of its own run. That is
 about 219 mA at 1.20 V. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -438,8 +439,8 @@ chain      where            clock in func    flops
 11         top              ``cfg_clk``      193
 =========  ===============  ===============  ========
 
-The lengths are those stitched in P9 and T12, 22,993 flops in all. The scan
-shift check on T12 traced all 12 chains from ``scan_in[N]`` to
+The lengths are those stitched in R1, 22,993 flops in all. The scan
+shift check of R1 traced all 12 chains from ``scan_in[N]`` to
 ``scan_out[N]`` and shifted a pattern through each in simulation, which came
 out after exactly the traced length. A load of the longest chain takes
 3,557 cycles, 142.3 us at 25 MHz.
@@ -478,24 +479,24 @@ What sign-off has judged
    * - view
      - judged
    * - top GDS
-     - yes, on T12, by DRC on the kit's main rules, LVS and the comparison of
+     - yes, on T14, by DRC on the kit's main rules, LVS and the comparison of
        the GDS with the database
    * - top netlists and SPEF
      - yes, written and extracted by sign-off from the database that it
-       judged on T12, and used by its timing checks
+       judged on T14, and used by its timing checks
    * - SDC files of both levels
      - yes, by the ``sdc``, ``constrained`` and ``exceptions`` checks of each
        level's run
    * - top LEF, top timing views, pin tables
      - no. ``make handoff`` writes them after sign-off
    * - partition LEF and timing views
-     - in part, at the top (T12). The LEF is the one the top was made with,
+     - in part, at the top (T14). The LEF is the one the top was made with,
        and the pins of the timing views and model match it. Sign-off does
        not judge the timing values of the views against the partition's
        layout
    * - partition GDS, netlists and SPEF
-     - yes, by the partition's own run P11, SIGNOFF PASS on the current
-       limits. T12's LVS found each copy equal to its GDS
+     - yes, by the partition's own run in R1 (P12), SIGNOFF PASS with
+       ``--release``. T14's LVS found each copy equal to its GDS
 
 Known limits
 ------------
@@ -514,15 +515,15 @@ Known limits
   -0.237 ns). For hold at the fast corner, the -55 C view is therefore
   optimistic into the SRAMs and pessimistic out of them. For setup it is
   pessimistic into the SRAMs and optimistic out of them, but fast-corner
-  setup has over 2 ns of slack (T12). The size of the error is not known,
+  setup has over 2 ns of slack (R1). The size of the error is not known,
   since the kit gives no -40 C view. It matters because sign-off's worst
-  hold slack of each level at the fast corner is at an SRAM address input,
-  +0.044 ns at ``A_ADDR[2]`` of directory bank 2 in T12 and +0.042 ns at
-  ``A_ADDR[3]`` of the staging SRAM in P9.
+  ``func`` hold slack of each level at the fast corner is at an SRAM
+  address input, +0.060 ns at ``A_ADDR[5]`` of directory bank 3 in T14 and
+  +0.042 ns at ``A_ADDR[2]`` of the staging SRAM in P12.
 * The top's DRC ran the kit's 590 main rules only (``[decks] extra_rules =
   false`` in ``signoff/vre_top.toml``). The extra rules (latch-up LU.c and
   LU.c1 and the extra front-end deck) had not finished after 180 minutes on
-  T5's layout. The partition's run P9 ran 862 rules, the extra ones
+  T5's layout. The partition's run in R1 ran 862 rules, the extra ones
   included.
 * Neither LEF carries antenna figures, so sign-off could not check the
   antenna rules of the nets into ``vre_channel`` at the top, and a chip-level
@@ -533,35 +534,15 @@ Known limits
   (see Resets, and review case DR-24, open).
 * Sign-off's antenna check does not see gates that a diode joins only
   through a higher metal. A stricter copy of the kit's antenna deck, in
-  which such a diode does not count, was run on T13's GDS (36 minutes). It
-  found three nets over the ratio of 200: 228.8 and 207.2 at SRAM data
-  inputs of directory banks 2 and 3, and 200.4 at a repair buffer
-  (``place27376``). The run was not repeated on the release layout, and the
-  nets were not mended.
+  which such a diode does not count, was run on the GDS of both levels in
+  R1. The partition's (5 minutes) is clean. The top's (31 minutes) has two
+  nets over the ratio of 200: 244.6 at a gate inside the SRAM of directory
+  bank 2, and 200.2 at ``u_arbiter.g_channel[0].in_data_q[22]_reg``. They
+  were not mended. On T13's GDS the same deck had found 228.8 and 207.2 at
+  SRAM inputs of banks 2 and 3 and 200.4 at a repair buffer.
 
-Every open row of ``signoff/pending`` stands as follows:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 64
-
-   * - row
-     - open item
-   * - ``vre_top:slack``
-     - Run T13 misses shift hold on 64 AXI4-Lite inputs, -0.189 ns at the
-       slow corner. Its closure took out hold cells on the functional
-       constraints, which lack the shift derate. The flow now strips and
-       repairs hold with that derate, and has not been run since. T12
-       passed at +0.044 ns.
-   * - ``vre_top:electrical``
-     - In T13, ``place27404`` drives 313.9 fF against 300 fF at the slow
-       corner. The last sizing now mends such a net in every case.
-   * - ``vre_top:gatesim``
-     - T13's netlists hold the sequencer from before review case DR-23, so
-       one bench run fails on them. The top must be rebuilt from synthesis.
-   * - ``vre_top.flat_timing``
-     - Flat timing of T13 fails shift hold at the slow corner, -0.078 ns,
-       on the same AXI4-Lite inputs. ``func`` passes at every corner.
+``signoff/pending`` is empty at the release: no sign-off check of either
+level is open.
 
 Rebuilding the views
 --------------------
@@ -574,7 +555,7 @@ From a clean checkout, two targets rebuild every view::
 ``make signoff`` builds both levels from the RTL to GDS, runs sign-off on
 each into ``build/signoff/vre_channel`` and ``build/signoff/vre_top``, and
 then the project's own post-layout checks. ``make handoff`` then writes
-``build/handoff/``. In the project's runs the partition took about
-40 minutes to GDS and the top about 170 minutes on 8 threads, and sign-off
-about 40 minutes for each level. ``make handoff`` took under 2 minutes on
-T12 and P9.
+``build/handoff/``. In R1 the partition took 35 minutes to GDS and its
+views, the top 128 minutes on 8 threads, sign-off about 25 minutes for the
+partition and 35 for the top on 8 threads, and the checks about
+15 minutes. ``make handoff`` took about 3 minutes.
