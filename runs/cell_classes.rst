@@ -159,3 +159,38 @@ What was not checked
   same hold figures as the version before it.
 * The top's clock tree log reports 1,225 hold buffers inserted, while the
   tree's database holds 2,019 hold cells. The databases were counted.
+
+Release run R1
+--------------
+
+The same target on the final databases of R1 (P12 and T14):
+
+============================  ===========  =======  ============
+class                         vre_channel  vre_top  whole design
+============================  ===========  =======  ============
+logic from synthesis          12,391       26,155   75,719
+scan flops                    3,826        7,689    22,993
+other flops                   32           8        136
+tie cells                     3,318        6,536    19,808
+electrical repair             2,255        7,097    16,117
+clock tree                    1,503        1,847    7,859
+hold delay cells and buffers  680          669      3,389
+antenna diodes                84           2,034    2,370
+port buffers                  261          376      1,420
+setup repair                  33           63       195
+unclassified                  0            0        0
+placed cells                  24,383       52,474   150,006
+============================  ===========  =======  ============
+
+Against T12, the top's hold cells fell from 2,069 to 669: the closure took
+out 1,510 with hold to spare or on paths short of setup, and the repairs
+after it put back what the balanced clocks and the shift mode need. Of the
+669, the target's estimate finds 97 whose path keeps more than their own
+delay and 0.1 ns of hold slack at every corner and mode, 26.9 ns of delay in
+all, which the closure's stricter test kept. In the partition the same
+estimate finds 258 of 680; the partition has no closure stage, and they
+were not taken out. Most of the growth over the specification's 79,000
+stays as in T12: one tie cell for each tied pin (19,808), the placement's
+repair buffers for slew and fanout (6,705 at the top and 2,208 in each
+partition) and the clock trees.
+
