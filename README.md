@@ -138,6 +138,10 @@ Open:
   so the floorplan stands as in T12. In T14 the worst setup paths are in
   the image tracker and the directory's flush buffer, with the arbiter's
   grant into the AXI4 address table from +0.316 ns.
+- The closure's hold-cell strip moves a cell's loads onto its input net
+  without a fanout check. In T14 the flow counted 16 loads on
+  `alloc_slot[5]_reg/Q`; sign-off's fanout check passes. The partition,
+  which has no closure stage, keeps 258 hold cells with hold to spare.
 - The top's own timing views carry unusable clock tree attributes
   (Integration notes, section Clocks).
 
