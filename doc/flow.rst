@@ -235,7 +235,14 @@ ECO on the routed database
   (it stops with DRT-1010 on paths that end in an extended point, and finds
   the rest in violation), so every signal and clock wire is removed and the
   design is routed again in detail along the global routes, with up to
-  three rounds of antenna repair (one round left P10 at a ratio of 213). The final
+  three rounds of antenna repair (one round left P10 at a ratio of 213).
+  Before the changes are placed, each top gate on a partition output that
+  has no diode within 20 um gets one (``partition_output_diodes``): in run
+  T15 the ECO's ``repair_design`` put long-wire buffers beside two
+  partition outputs, the diode stayed on the gate that the buffer now
+  drove, and the stricter deck then read 266.3 and 379.3 on the partition
+  nets. Every later stage that routes changes (closure, sizing, hold strip,
+  shift hold) runs the same rule. The final
   report with extraction and the GDS merge with the SRAMs' layouts follow.
   The ECO's procedures are in ``flow/eco_procs.tcl``; their defaults keep
   the ECO as described here.

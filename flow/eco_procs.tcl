@@ -51,8 +51,84 @@ proc snapshot {} {
 # routes the design again along its global routes, with the nets of the
 # changed cells routed globally again. Antenna repair and detailed routing
 # alternate until check_antennas passes or the rounds run out.
+# PARTITION OUTPUT DIODES
+# Before routing, every top gate that a partition output drives gets a
+# diode beside it (flow/vre_top/antenna.tcl), since the kit's deck credits
+# the partition's driver, which only a higher metal joins to the top net.
+# A repair or a hold strip after that can put a new gate on such a net and
+# leave the diode on the old gate's new net: run T15's ECO put wire
+# buffers on two partition outputs whose nets then had no diode (cumulative
+# ratios 266.3 and 379.3 under the stricter deck). Each such gate gets a
+# diode again, within this distance of its location, before the changes
+# are placed and routed.
+set ::partition_diode_reach 20.0
+proc partition_output_diodes {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set partition_master [$db findMaster vre_channel]
+  if {$partition_master == "NULL"} {
+    return 0
+  }
+  set diode_master [$db findMaster sg13g2_antennanp]
+  set reach [$block micronsToDbu $::partition_diode_reach]
+  set count 0
+  set serial 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] != $partition_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set diodes {}
+      set gates {}
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {[$load_inst getMaster] == $diode_master} {
+          lappend diodes [$load_inst getLocation]
+        } elseif {[$load isInputSignal] && [[$load_inst getMaster] getType] eq "CORE"} {
+          lappend gates [$load_inst getLocation]
+        }
+      }
+      foreach gate $gates {
+        lassign $gate x y
+        set near 0
+        foreach diode $diodes {
+          lassign $diode dx dy
+          if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          continue
+        }
+        set name "eco_partition_diode_$serial"
+        while {[$block findInst $name] != "NULL"} {
+          incr serial
+          set name "eco_partition_diode_$serial"
+        }
+        set diode [odb::dbInst_create $block $diode_master $name]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        lappend diodes [list $x $y]
+        incr count
+      }
+    }
+  }
+  if {$count > 0} {
+    global_connect
+  }
+  puts "eco: $count diodes added beside gates on partition outputs"
+  return $count
+}
+
 proc route_changes {before {antenna_rounds 1} {stem 5_4_eco}} {
   set block [ord::get_db_block]
+  partition_output_diodes
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -133,10 +133,21 @@ net of P14 at 248, into the staging SRAM: P14's flow had no step that counts
 an SRAM's own metal behind its pins. The hook that does so at the top
 (``flow/antenna_margin.tcl``) now runs at the partition too; on P14's tree
 database it put diodes beside 23 SRAM inputs whose estimate was over 180
-(commit 3f32146). On T15's GDS the deck found 30 markers: the same
-partition net (in each copy's cell) and one net of the top at 266.3, with two
-gates at (608.7, 1,119.6) and (608.7, 1,121.2) um, which neither rule of
-``flow/antenna_margin.tcl`` caught. That net is not yet traced. The deck took
+(commit 3f32146). On T15's GDS the deck found 30 markers on three nets, each at two gates
+and on five layers: the partition net at 248 (at (487.5, 886.1) um, inside
+``u_ch0``) and two nets of the top, at 266.3 (gates at (608.7, 1,119.6) and
+(608.7, 1,121.2) um) and 379.3 (at (3,487.7, 1,115.7) um). The two top nets
+are partition outputs, ``u_ch0`` ``out_data[2]`` and ``u_ch3``
+``out_slot[2]``, each driving the input of a long-wire buffer
+(``wire31134``, ``wire31131``) that the ECO's ``repair_design`` put beside
+the partition. The diode that the rule before global routing had placed
+stayed on the gate that the buffer now drives, so the partition's net
+itself kept no diode (traced on T15's databases: the buffers first appear
+in the ECO's database). Since then ``route_changes`` in
+``flow/eco_procs.tcl`` puts a diode again beside each top gate on a
+partition output that has none within 20 um, before any ECO, closure,
+sizing or shift change is placed and routed. On T15's final database that
+rule finds 12 such gates, both traced nets among them. The deck took
 about 40 minutes on the top with 4 threads.
 
 The closure kept 224 hold cells for fanout or slew, because the check
@@ -148,6 +159,5 @@ What was not run
 
 * The release run itself, and with it ``make handoff``, the ``--release``
   runs and the stricter antenna deck on the release GDS.
-* A trace of T15's top net at 266.3 under the stricter deck.
 * The partition's flow of commit 608cac9 (P14's placement with the SRAM
   mending) and the top's closure with the diode rule were not run.
