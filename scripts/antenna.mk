@@ -79,8 +79,10 @@ vre_channel-check-antenna-strict vre_top-check-antenna-strict: %-check-antenna-s
 	mkdir -p $(ANTENNA_DIR)/$*
 	rm -f $(ANTENNA_DIR)/$*/antenna_strict.lyrdb
 	klayout -b -r $(ANTENNA_DECK) -rd input=$($*_ANTENNA_GDS) -rd topcell=$* -rd threads=$(ANTENNA_THREADS) \
-	  -rd report=$(ANTENNA_DIR)/$*/antenna_strict.lyrdb > $(ANTENNA_DIR)/$*/antenna_strict.log 2>&1 \
+	  -rd report=$(abspath $(ANTENNA_DIR))/$*/antenna_strict.lyrdb > $(ANTENNA_DIR)/$*/antenna_strict.log 2>&1 \
 	  || { echo "FAIL antenna_strict: the deck stopped, see $(ANTENNA_DIR)/$*/antenna_strict.log"; exit 1; }
+	! grep -q "ERROR" $(ANTENNA_DIR)/$*/antenna_strict.log \
+	  || { echo "FAIL antenna_strict: the deck reported an error, see $(ANTENNA_DIR)/$*/antenna_strict.log"; exit 1; }
 	python3 -c "$$ANTENNA_REPORT" $(ANTENNA_DIR)/$*/antenna_strict.lyrdb $*
 
 # CHECK ON BAD INPUTS
