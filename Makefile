@@ -56,12 +56,13 @@ vre_top_RESULTS = $(call results,vre_top)
 # The database that each level's final report takes as filled. Both levels
 # end on a hold repair on the shift-mode constraints (flow/shift_hold.tcl).
 # The partition reaches it through a hold strip (flow/hold_strip.tcl) on its
-# ECO's database, the top through a closure round (flow/closure.tcl) and a
-# last setup sizing (flow/sizing.tcl).
+# ECO's database, the top through a closure round (flow/closure.tcl), a
+# last setup sizing (flow/sizing.tcl) and a final setup and hold repair on
+# the routed database (flow/final_repair.tcl).
 vre_channel_FILLED = 5_7_shift
 vre_top_FILLED = 5_7_shift
 vre_channel_SHIFT_SOURCE = 5_5_hold
-vre_top_SHIFT_SOURCE = 5_6_sizing
+vre_top_SHIFT_SOURCE = 5_6_repair
 FLOW_SCRIPTS = flow/util.tcl flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl
 PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
 
@@ -157,6 +158,12 @@ $(vre_top_RESULTS)/5_6_sizing.odb: $(vre_top_RESULTS)/5_5_closure.odb flow/sizin
 
 .PHONY: vre_top-sizing
 vre_top-sizing: $(vre_top_RESULTS)/5_6_sizing.odb
+
+$(vre_top_RESULTS)/5_6_repair.odb: $(vre_top_RESULTS)/5_6_sizing.odb flow/final_repair.tcl flow/eco_procs.tcl flow/clock_balance.tcl
+	$(call orfs,vre_top) run RUN_SCRIPT=flow/final_repair.tcl RUN_LOG_NAME_STEM=5_6_repair
+
+.PHONY: vre_top-final-repair
+vre_top-final-repair: $(vre_top_RESULTS)/5_6_repair.odb
 
 
 # ABSTRACTS

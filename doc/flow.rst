@@ -31,6 +31,8 @@ target                            result
 ``make LEVEL-eco``                the ECO on the routed database (``5_4_eco.odb``)
 ``make vre_top-closure``          the top's closure round (``5_5_closure.odb``)
 ``make vre_top-sizing``           the top's last setup sizing (``5_6_sizing.odb``)
+``make vre_top-final-repair``     the top's final setup and hold repair on the
+                                  routed database (``5_6_repair.odb``)
 ``make LEVEL-final``              the final report with extraction, and GDS
                                   (``6_final.gds``)
 ``make vre_channel-abstract``     ``vre_channel.lef`` and the Liberty views
@@ -289,8 +291,25 @@ Last setup sizing at the top
   to do it copies the closure's database, since its extraction dropped the
   router's patches (9,757 minimum-area errors in T13).
 
+Final repair at the top
+  ``flow/final_repair.tcl`` (``make vre_top-final-repair``) extracts the
+  sized database with each corner's RC on the flow's constraints. The
+  closure repairs hold on the extracted wires of its old routes, and every
+  later stage routes the design again along the global routes, which moves
+  the clock arrival at some sinks and lengthens some nets. In the release
+  1.1 run the closure's repair left every endpoint with hold to spare on
+  that estimate (+0.052 ns), and after its routing two data inputs of
+  directory bank 2's SRAM missed hold by 0.23 ns at the slow corner and
+  0.10 ns at the fast one, which neither the sizing nor the shift stage
+  repairs; the sizing read +0.152 ns of setup before its routing and
+  -0.081 ns after it. Under 0 ns of setup the stage sizes cells up only,
+  as the sizing does, with 0.3 ns of margin, which covers that loss; under
+  0.02 ns of hold it adds hold cells with 0.05 ns of margin. Both work on
+  the extracted wires, and the design is routed again once. With neither
+  miss it copies the sizing's database.
+
 Shift hold
-  ``flow/shift_hold.tcl`` (``make LEVEL-shift``) reads the top's sized database
+  ``flow/shift_hold.tcl`` (``make LEVEL-shift``) reads the top's final repair database
   with sign-off's shift-mode constraints alone, in place of the flow's, and
   extracts it with each corner's RC. In shift every port is timed against
   the mean ``scan_clk`` arrival, which falls on a ``core_clk`` register,
