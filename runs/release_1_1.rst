@@ -1,5 +1,5 @@
-Release 1.1 trial runs
-======================
+Release 1.1 runs
+================
 
 Release 1.1 takes out of release 1.0's layouts what no final check needs:
 tie cells for every tied pin, the tree's dummy loads, hold cells with hold
@@ -154,10 +154,104 @@ The closure kept 224 hold cells for fanout or slew, because the check
 stopped at the first diode on a net. Diodes now count as capacitance only,
 as at sign-off (commit dac51b1, not yet run).
 
+Trial T16: partition-output diodes
+----------------------------------
+
+T16 ran the top of T15 again from its ECO on, with the diode rule of
+``route_changes`` (commit e80adf8), on 6 threads in a worktree of its own,
+with the stage outputs re-dated by hand. The ECO added 16 diodes beside
+gates on partition outputs, the closure one more. The stricter deck then
+found only P14's partition net at 248 (10 markers, one net on five layers):
+both top nets of T15 were gone. The sizing took setup from -0.127 to
++0.024 ns after routing, at +0.035 ns of hold, on the flow's extraction.
+T16 was not signed off.
+
+Release run R2
+--------------
+
+How R2 ran:
+
+1. ``make signoff NUM_CORES=8`` in a clean checkout of commit e80adf8 on an
+   empty build built the partition (final database bit-identical to an
+   earlier start of the same run at e402ae6, which had been stopped at the
+   top's placement to take in the diode rule), its views, and the top up
+   to its last sizing.
+2. On the top's routed databases the flow's own figures were:
+
+   ==========  ==========  ==========  ================================================
+   stage       setup (ns)  hold (ns)   note
+   ==========  ==========  ==========  ================================================
+   ECO         -0.720      -0.242      17 diodes beside gates on partition outputs
+   closure     -0.448      -0.229      4 + 776 of 1,804 hold cells out
+   mending     -0.488      -0.238      2 nets over a limit or into an SRAM over 0.5 ns
+   sizing      -0.081      -0.230      +0.152 ns on the extracted wires before routing
+   ==========  ==========  ==========  ================================================
+
+   The setup misses were on the AXI4 write master's ``m_axi_awready``
+   input into ``u_aw_slice.lane_read_q`` (-0.448 ns after the closure,
+   through the port buffer that the closure added, a hold buffer and a
+   long-wire ``sg13g2_buf_1``) and on ``u_tracker`` entries'
+   ``complete_q``. Hold missed on two data inputs of directory bank 2's
+   SRAM (``A_DIN[22]`` and ``A_DIN[29]``, -0.23 ns slow, -0.10 ns fast),
+   behind a ``load_slew`` buffer, while the closure's repair had read
+   +0.052 ns on the extracted wires of its old routes. No later stage
+   repaired either, so the run was stopped at the top's final report.
+3. Commit 56ad45f adds ``flow/final_repair.tcl`` after the sizing, and
+   a10ae1c mends the report path of the stricter antenna check, which
+   KLayout took from the layout's folder (the deck ran, could not save its
+   report and exited 0; the check then failed for want of the report). In
+   the same checkout, moved to 56ad45f, ``make vre_top-final NUM_CORES=8``
+   rebuilt the top from the new stage on. The final repair read setup
+   -0.081 ns and hold -0.230 ns, sized and added hold cells on the
+   extracted wires (+0.238 and +0.061 ns there), and after routing read
+   setup +0.026 ns and hold +0.063 ns. A trial of the stage at 8 threads on
+   a copy of the same database gave the same figures. The shift stage then
+   repaired shift hold from -0.014 to +0.051 ns.
+4. ``signoff run --record`` ran on the partition beside the top's last
+   stages, then on the top, then the checks of ``make checks``, ``make
+   test-own-checks`` and ``make reports``, ``make handoff``, and ``signoff
+   run --release`` on each level.
+
+Results:
+
+=================================  =================  =================
+figure                             vre_channel        vre_top
+=================================  =================  =================
+``--record`` run                   SIGNOFF PASS, 28   SIGNOFF PASS, 29
+``--release`` run                  SIGNOFF PASS, 29   SIGNOFF PASS, 30
+placed cells                       21,463             47,108
+cell area (um2)                    444,702            902,731
+setup / hold slack (ns)            +0.204 / +0.049    +0.042 / +0.065
+power, typical (mW)                39.201             253.086
+static IR drop                     0.108% (VDD)       0.802% (VSS)
+stricter antenna deck              clean, 31 rules    clean, 31 rules
+=================================  =================  =================
+
+Placed cells by class (``make LEVEL-cell-classes``):
+
+============================  ==========  ==========  ==========  ==========
+class                         P12 (1.0)   R2          T14 (1.0)   R2
+============================  ==========  ==========  ==========  ==========
+logic from synthesis          12,391      12,391      26,155      26,155
+scan flops                    3,826       3,826       7,689       7,689
+other flops                   32          32          8           8
+tie cells                     3,318       861         6,536       1,822
+electrical repair             2,255       2,267       7,097       6,989
+clock tree                    1,503       1,157       1,847       1,680
+hold delay cells and buffers  680         502         669         1,059
+antenna diodes                84          124         2,034       1,247
+port buffers                  261         261         376         379
+setup repair                  33          42          63          80
+placed cells                  24,383      21,463      52,474      47,108
+cell area (um2)               469,743     444,702     942,539     902,731
+============================  ==========  ==========  ==========  ==========
+
+The whole block places 132,960 cells, 2,960 over release 1.1's target of
+130,000 (``signoff/pending``).
+
 What was not run
 ----------------
 
-* The release run itself, and with it ``make handoff``, the ``--release``
-  runs and the stricter antenna deck on the release GDS.
-* The partition's flow of commit 608cac9 (P14's placement with the SRAM
-  mending) and the top's closure with the diode rule were not run.
+* One uninterrupted ``make signoff`` at 56ad45f on an empty build. No input
+  of a stage before the final repair differs between e80adf8 and 56ad45f.
+* The kit's extra DRC rules at the top, as in 1.0.

@@ -4,34 +4,34 @@ vre_channel,bench_power_from_ns,49733
 vre_channel,bench_power_to_ns,131652
 vre_channel,bench_restore_mbps,800
 vre_channel,bench_restore_with_retry_mbps,788.7
-vre_channel,cell_area_um2,469743
+vre_channel,cell_area_um2,444702
 vre_channel,core_area_um2,1.05445e+06
 vre_channel,die_area_um2,1.08087e+06
-vre_channel,excepted_endpoints,257
+vre_channel,excepted_endpoints,259
 vre_channel,exceptions,25
-vre_channel,hold_slack_ns,0.038602
+vre_channel,hold_slack_ns,0.049252
 vre_channel,max_delays_ns,7.1428
 vre_channel,period_ns,7.1428
-vre_channel,power_mw,41.0852
-vre_channel,setup_slack_ns,0.349198
+vre_channel,power_mw,39.2014
+vre_channel,setup_slack_ns,0.203685
 vre_channel,synth_cells,17038
-vre_channel,timed_endpoints,17241
-vre_channel,wire_length_um,1.41652e+06
+vre_channel,timed_endpoints,17242
+vre_channel,wire_length_um,1.42567e+06
 vre_top,bench_dir_latency_ns,159.1
 vre_top,bench_power_from_ns,49733
 vre_top,bench_power_to_ns,131652
 vre_top,bench_restore_mbps,800
 vre_top,bench_restore_with_retry_mbps,788.7
-vre_top,cell_area_um2,942539
+vre_top,cell_area_um2,902731
 vre_top,core_area_um2,8.9066e+06
 vre_top,die_area_um2,8.99296e+06
 vre_top,excepted_endpoints,49
 vre_top,exceptions,13
-vre_top,hold_slack_ns,0.038289
+vre_top,hold_slack_ns,0.064506
 vre_top,max_delays_ns,7.1428
 vre_top,period_ns,7.1428
-vre_top,power_mw,262.416
-vre_top,setup_slack_ns,0.124237
+vre_top,power_mw,253.086
+vre_top,setup_slack_ns,0.041756
 vre_top,synth_cells,38103
 vre_top,timed_endpoints,34519
-vre_top,wire_length_um,3.85949e+06
+vre_top,wire_length_um,3.87116e+06

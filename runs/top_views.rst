@@ -102,6 +102,42 @@ Figures are in ns. The gap to the flat check has known parts:
   slow corner and 0.016 and 0.035 ns below it at the typical and fast
   corners.
 
+Release run R2
+--------------
+
+``make handoff`` on R2's results (commit 56ad45f) wrote 3.457, 2.238 and
+1.568 ns rising (3.676, 2.411 and 1.659 ns falling) on ``core_clk`` and
+``cfg_clk`` at the slow, typical and fast corners, and no clock tree path
+on ``ch_rclk0`` to ``ch_rclk3``. Against R2's flat check, printed by
+``scripts/top_views.py compare`` on R2's build:
+
+========  ======  =====  =====================  =================  ===========
+clock     corner  view   own registers, driven  flat mean (sinks)  flat - view
+========  ======  =====  =====================  =================  ===========
+core_clk  slow    3.457  3.701                  3.805 (21,810)     +0.348
+core_clk  typ     2.238  2.368                  2.471 (21,810)     +0.233
+core_clk  fast    1.568  1.637                  1.722 (21,810)     +0.154
+cfg_clk   slow    3.457  3.686                  3.686 (199)        +0.229
+cfg_clk   typ     2.238  2.323                  2.323 (199)        +0.085
+cfg_clk   fast    1.568  1.596                  1.596 (199)        +0.028
+ch_rclk0  slow    none   --                     1.451 (284)        --
+ch_rclk0  typ     none   --                     0.912 (284)        --
+ch_rclk0  fast    none   --                     0.611 (284)        --
+ch_rclk1  slow    none   --                     1.452 (284)        --
+ch_rclk1  typ     none   --                     0.913 (284)        --
+ch_rclk1  fast    none   --                     0.611 (284)        --
+ch_rclk2  slow    none   --                     1.452 (284)        --
+ch_rclk2  typ     none   --                     0.913 (284)        --
+ch_rclk2  fast    none   --                     0.611 (284)        --
+ch_rclk3  slow    none   --                     1.452 (284)        --
+ch_rclk3  typ     none   --                     0.913 (284)        --
+ch_rclk3  fast    none   --                     0.611 (284)        --
+========  ======  =====  =====================  =================  ===========
+
+The gaps have the same parts as in R1. The ``core_clk`` gap is within
+0.007 ns of R1's at each corner, and ``cfg_clk``'s own registers lie 0.229,
+0.085 and 0.028 ns after the figure (R1: 0.240, 0.078 and 0.013 ns).
+
 Commands
 --------
 
