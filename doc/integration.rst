@@ -9,11 +9,11 @@ VDD and VSS, and runs ``core_clk`` at 140 MHz at the slow corner (1.08 V,
 125 C). Its ports, registers and behaviour are given in the interface
 specification.
 
-Every figure below names the run it comes from. The release is run R1:
-``make signoff`` on an empty build at commit 77a6d27, with the partition's
-layout P12 and the top's layout T14, both SIGNOFF PASS with ``signoff run
---release``. A few figures were measured on the earlier run T12 (commit
-4a8ab74, on the partition of P9) and were not measured again; each says so.
+Every figure below names the run it comes from. The release is 1.1, run
+R2 at commit 56ad45f: both levels SIGNOFF PASS with ``signoff run
+--release``. Figures of release 1.0 (run R1 at commit 77a6d27, with the
+partition's layout P12 and the top's layout T14) are marked as such where
+they were not measured again.
 
 Views
 -----
@@ -72,15 +72,15 @@ The target takes sign-off's output from ``build/signoff/vre_top`` and
 input is missing or empty, when a sign-off folder was not run on the level's
 final database (the two databases are compared byte for byte), when a LEF
 lacks its VDD or VSS pin on the level's top supply layer, or when a view comes
-out empty. In R1 ``make handoff`` ran after ``make signoff``, took about
-3 minutes on 4 threads and wrote all 13 files of each level.
+out empty. In R2 ``make handoff`` ran after sign-off, took about 5 minutes
+on 4 threads and wrote all 13 files of each level.
 
-``make vre_top-gds-summary`` reads the top's GDS with KLayout. In release
-1.0 (T14) the cell ``vre_channel`` holds 320,755 instances and 203,720
-shapes of its own and is placed four times, as are the directory SRAMs. The
-kit's SRAM layouts are merged as well, and the only empty cells are eight
-edge and corner cells of the SRAMs' bit-cell kit. T14's LVS found no macro
-that differs from its own GDS.
+``make vre_top-gds-summary`` reads the top's GDS with KLayout. In R2 the
+cell ``vre_channel`` holds 322,918 instances and 203,581 shapes of its own
+and is placed four times, as are the directory SRAMs (25 instances and
+2,570 shapes of their own). The kit's SRAM layouts are merged as well, and
+the only empty cells are eight edge and corner cells of the SRAMs'
+bit-cell kit. R2's LVS found no macro that differs from its own GDS.
 
 Note that the SDC files take their port budgets from the mean clock arrival
 through ``at_mean_arrival``, a procedure of the sign-off command that names
@@ -91,7 +91,7 @@ Pins
 ----
 
 Every wide interface is on the south edge, and the rest on the west edge. The
-pin check (``scripts/pin_order.py``) read sign-off's DEF of T14 and found
+pin check (``scripts/pin_order.py``) read sign-off's DEF of R2 and found
 every port in one interface, on its edge, and the south edge in the order of
 the interface specification.
 
@@ -140,28 +140,28 @@ Insertion delay
 
 The insertion delay is measured from the clock pin to every register and
 SRAM clock pin, the partitions' included, as the latency midway between
-early and late. The flat timing check of R1 (``make
+early and late. The flat timing check of R2 (``make
 vre_top-check-flat-timing``) prints it in each ``func`` session: sign-off's
-netlists of T14 and P12 read flat in OpenSTA with sign-off's extraction of
+netlists of both levels read flat in OpenSTA with sign-off's extraction of
 each corner, one corner for each session, with propagated clocks and the
 derates set to 1. The constraints' ``sg13g2_buf_4`` drives each clock pin.
 
 ===========  ======  ======  ========  ======  ======
 clock        corner  sinks   earliest  mean    latest
 ===========  ======  ======  ========  ======  ======
-core_clk     slow    21,810  3.685     4.004   4.327
-core_clk     typ     21,810  2.364     2.615   2.849
-core_clk     fast    21,810  1.639     1.833   2.034
-cfg_clk      slow    199     3.883     3.895   3.928
-cfg_clk      typ     199     2.446     2.454   2.476
-cfg_clk      fast    199     1.679     1.685   1.701
-ch_rclkN     slow    284     1.269     1.417   1.476
-ch_rclkN     typ     284     0.790     0.889   0.947
-ch_rclkN     fast    284     0.526     0.594   0.650
+core_clk     slow    21,810  3.512     3.805   4.130
+core_clk     typ     21,810  2.256     2.471   2.742
+core_clk     fast    21,810  1.559     1.722   1.956
+cfg_clk      slow    199     3.671     3.686   3.734
+cfg_clk      typ     199     2.312     2.323   2.355
+cfg_clk      fast    199     1.588     1.596   1.618
+ch_rclkN     slow    284     1.297     1.451   1.524
+ch_rclkN     typ     284     0.810     0.912   0.975
+ch_rclkN     fast    284     0.541     0.611   0.671
 ===========  ======  ======  ========  ======  ======
 
-Figures are in ns, from R1. The four ``ch_rclkN`` trees agree within
-0.002 ns.
+Figures are in ns, from R2. The four ``ch_rclkN`` trees agree within
+0.001 ns.
 
 The top's timing views carry one insertion figure for ``core_clk`` and
 ``cfg_clk``: the mean arrival at the top's own ``core_clk`` registers, to
@@ -170,8 +170,10 @@ of each corner without the constraints' driving cell (``make handoff``,
 ``scripts/top_views.tcl``). Both pins must be driven aligned, and a chip
 tree must balance them as one. The views give no figure for ``ch_rclkN``,
 with a note that its data are timed at the pin, so its insertion is not for
-balancing. The table above, with the driving cell and the partitions'
-sinks included, is the one for clock planning. The views' figure lies
+balancing. In R2 the figure is 3.457, 2.238 and 1.568 ns rising at the
+slow, typical and fast corners (Runs, Clock insertion in the top's views).
+The table above, with the driving cell and the partitions' sinks included,
+is the one for clock planning. The views' figure lies
 below the flat mean by the driving cell (0.237, 0.127 and 0.066 ns at the
 slow, typical and fast corners in release 1.0) and by the partitions'
 later sinks (0.112, 0.112 and 0.095 ns).
@@ -192,15 +194,18 @@ balanced to the mean of the ``core_clk`` sinks. An offset between the two
 pins moves every path between them. A later ``cfg_clk`` takes the offset
 off the hold of ``core_clk`` to ``cfg_clk`` paths and off the setup of
 ``cfg_clk`` to ``core_clk`` paths, an earlier one off the other two. The
-flat check prints the room in each functional session. In release 1.0
-(run R1) the fast corner sets it:
+flat check prints the room in each functional session. In R2 the fast
+corner sets it (R1: 0.183 and 0.286 ns):
 
 ===========================  =========  ===============================================
 ``cfg_clk`` at its pin       allowed    path that sets it
 ===========================  =========  ===============================================
-later than ``core_clk``      0.183 ns   hold, ``core_clk`` to ``cfg_clk``, fast corner
-earlier than ``core_clk``    0.286 ns   hold, ``cfg_clk`` to ``core_clk``, fast corner
+later than ``core_clk``      0.194 ns   hold, ``core_clk`` to ``cfg_clk``, fast corner
+earlier than ``core_clk``    0.303 ns   hold, ``cfg_clk`` to ``core_clk``, fast corner
 ===========================  =========  ===============================================
+
+At the typical corner the room is 0.332 and 0.543 ns, at the slow corner
+0.538 and 1.006 ns.
 
 Shift clock
 ~~~~~~~~~~~
@@ -212,8 +217,8 @@ of each partition puts the partition's ``core_clk`` pin on its ``ch_rclk``
 side. One clock then shifts every flop, and ``ch_rclkN`` must be held low.
 Each mux is a plain ``sg13g2_mux2_2``, not a glitch-free mux, so
 ``scan_mode`` must only change while both of its clocks are stopped.
-Sign-off's mean arrival of ``scan_clk`` at the top's registers is 4.169,
-2.706 and 1.907 ns at the slow, typical and fast corners (R1).
+Sign-off's mean arrival of ``scan_clk`` at the top's registers is 3.976,
+2.572 and 1.804 ns at the slow, typical and fast corners (R2).
 
 Resets
 ------
@@ -331,17 +336,18 @@ drives 15 fF.
      - 28.8
 
 The mean arrival is that of the clock over the top's own registers, as the
-latency of the register nearest it, which sign-off measured on T14:
+latency of the register nearest it, which sign-off measured in R2:
 
 =============  ======  =======  ======
 clock          slow    typical  fast
 =============  ======  =======  ======
-``core_clk``   3.893   2.503    1.738
-``cfg_clk``    3.895   2.454    1.685
-``scan_clk``   4.169   2.706    1.907
+``core_clk``   3.701   2.368    1.637
+``cfg_clk``    3.686   2.324    1.596
+``scan_clk``   3.976   2.572    1.804
 =============  ======  =======  ======
 
-The port registers lie within 0.076 ns of that mean at the slow corner. The
+In release 1.0 (T14) the port registers lay within 0.076 ns of that mean
+at the slow corner; R2's spread was not measured. The
 chip's registers on the other side of these interfaces must therefore be
 clocked at the same arrival, or the difference comes off their budget.
 
@@ -420,8 +426,8 @@ of the workload run, with each level's supply pins held ideal:
 ==========  ======  ==================  =================  =================
 level       share   run                 VDD                VSS
 ==========  ======  ==================  =================  =================
-top         2.0%    R1 (T14)            0.083% (0.99 mV)   0.952% (11.4 mV)
-partition   1.0%    R1 (P12)            0.115% (1.37 mV)   0.095% (1.13 mV)
+top         2.0%    R2                  0.099% (1.18 mV)   0.802% (9.62 mV)
+partition   1.0%    R2                  0.108% (1.30 mV)   0.082% (0.98 mV)
 ==========  ======  ==================  =================  =================
 
 The shares split the 3% of each rail that the block may drop. Note that the
@@ -429,11 +435,11 @@ top's figure holds every strap ideal along its whole length. A strap fed only
 at its ends adds its own drop. One strap is 848 squares of TopMetal2 at
 0.0145 ohm, 12.3 ohm end to end, and carries about 5.2 mA at the power
 below, which gives about 8 mV (0.67%) in its middle under an even load. This
-is an estimate and was not run.
+is an estimate of release 1.0 and was not run.
 
-Sign-off estimates 262.4 mW for the top at the typical corner on the workload
-run (R1), each partition counted at the 41.1 mW of its own run. That is
-about 219 mA at 1.20 V. The activity comes from a simulation without cell
+Sign-off estimates 253.1 mW for the top at the typical corner on the workload
+run (R2), each partition counted at the 39.2 mW of its own run (release 1.0:
+262.4 and 41.1 mW). That is about 211 mA at 1.20 V. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 Scan
@@ -453,8 +459,8 @@ chain      where            clock in func    flops
 11         top              ``cfg_clk``      193
 =========  ===============  ===============  ========
 
-The lengths are those stitched in R1, 22,993 flops in all. The scan
-shift check of R1 traced all 12 chains from ``scan_in[N]`` to
+The lengths are those stitched in R2, 22,993 flops in all, as in R1. The scan
+shift check of R2 traced all 12 chains from ``scan_in[N]`` to
 ``scan_out[N]`` and shifted a pattern through each in simulation, which came
 out after exactly the traced length. A load of the longest chain takes
 3,557 cycles, 142.3 us at 25 MHz.
@@ -493,24 +499,24 @@ What sign-off has judged
    * - view
      - judged
    * - top GDS
-     - yes, on T14, by DRC on the kit's main rules, LVS and the comparison of
+     - yes, on R2, by DRC on the kit's main rules, LVS and the comparison of
        the GDS with the database
    * - top netlists and SPEF
      - yes, written and extracted by sign-off from the database that it
-       judged on T14, and used by its timing checks
+       judged in R2, and used by its timing checks
    * - SDC files of both levels
      - yes, by the ``sdc``, ``constrained`` and ``exceptions`` checks of each
        level's run
    * - top LEF, top timing views, pin tables
      - no. ``make handoff`` writes them after sign-off
    * - partition LEF and timing views
-     - in part, at the top (T14). The LEF is the one the top was made with,
+     - in part, at the top (R2). The LEF is the one the top was made with,
        and the pins of the timing views and model match it. Sign-off does
        not judge the timing values of the views against the partition's
        layout
    * - partition GDS, netlists and SPEF
-     - yes, by the partition's own run in R1 (P12), SIGNOFF PASS with
-       ``--release``. T14's LVS found each copy equal to its GDS
+     - yes, by the partition's own run in R2, SIGNOFF PASS with
+       ``--release``. The top's LVS in R2 found each copy equal to its GDS
 
 Known limits
 ------------
@@ -529,15 +535,16 @@ Known limits
   -0.237 ns). For hold at the fast corner, the -55 C view is therefore
   optimistic into the SRAMs and pessimistic out of them. For setup it is
   pessimistic into the SRAMs and optimistic out of them, but fast-corner
-  setup has over 2 ns of slack (R1). The size of the error is not known,
+  setup has over 1.9 ns of slack (R2). The size of the error is not known,
   since the kit gives no -40 C view. It matters because sign-off's worst
-  ``func`` hold slack of each level at the fast corner is at an SRAM
-  address input, +0.060 ns at ``A_ADDR[5]`` of directory bank 3 in T14 and
-  +0.042 ns at ``A_ADDR[2]`` of the staging SRAM in P12.
+  ``func`` hold slack of each level at the fast corner was at an SRAM
+  address input in release 1.0, +0.060 ns at ``A_ADDR[5]`` of directory
+  bank 3 in T14 and +0.042 ns at ``A_ADDR[2]`` of the staging SRAM in P12;
+  R2's worst endpoints were not traced.
 * The top's DRC ran the kit's 590 main rules only (``[decks] extra_rules =
   false`` in ``signoff/vre_top.toml``). The extra rules (latch-up LU.c and
   LU.c1 and the extra front-end deck) had not finished after 180 minutes on
-  T5's layout. The partition's run in R1 ran 862 rules, the extra ones
+  T5's layout. The partition's run in R2 ran 862 rules, the extra ones
   included.
 * In release 1.0 neither LEF carries antenna figures. From release 1.1 the
   partition's abstract gives each input its gate area and the partition's
@@ -550,14 +557,13 @@ Known limits
   (see Resets, and review case DR-24, open).
 * Sign-off's antenna check does not see gates that a diode joins only
   through a higher metal. A stricter copy of the kit's antenna deck, in
-  which such a diode does not count, was run on the GDS of both levels in
-  R1. The partition's (5 minutes) is clean. The top's (31 minutes) has two
-  nets over the ratio of 200: 244.6 at a gate inside the SRAM of directory
-  bank 2, and 200.2 at ``u_arbiter.g_channel[0].in_data_q[22]_reg``. The
-  1.1 flow adds diodes after global routing for both cases, and the deck is
-  a check of each level (``make LEVEL-check-antenna-strict``); it has not
-  yet run on a 1.1 GDS. On T13's GDS the same deck had found 228.8 and 207.2 at
-  SRAM inputs of banks 2 and 3 and 200.4 at a repair buffer.
+  which such a diode does not count, is a check of each level (``make
+  LEVEL-check-antenna-strict``). On R2's GDS it found no marker at either
+  level (12 minutes on the partition, 43 on the top). In release 1.0 (R1)
+  the top had two nets over the ratio of 200, 244.6 at a gate inside the
+  SRAM of directory bank 2 and 200.2 at
+  ``u_arbiter.g_channel[0].in_data_q[22]_reg``, which the 1.1 flow mends by
+  rule.
 
 ``signoff/pending`` held no sign-off row at release 1.0: no sign-off check
 of either level was open. Release 1.1 adds one row of the project's own,
@@ -574,7 +580,7 @@ From a clean checkout, two targets rebuild every view::
 ``make signoff`` builds both levels from the RTL to GDS, runs sign-off on
 each into ``build/signoff/vre_channel`` and ``build/signoff/vre_top``, and
 then the project's own post-layout checks. ``make handoff`` then writes
-``build/handoff/``. In R1 the partition took 35 minutes to GDS and its
-views, the top 128 minutes on 8 threads, sign-off about 25 minutes for the
-partition and 35 for the top on 8 threads, and the checks about
-15 minutes. ``make handoff`` took about 3 minutes.
+``build/handoff/``. In R2 the partition took 40 minutes to GDS and its
+views, the top about 155 minutes on 8 threads, sign-off about 30 minutes
+for each level, and the checks about 18 minutes and the stricter antenna
+deck 43 more. ``make handoff`` took about 5 minutes.

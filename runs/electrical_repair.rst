@@ -157,6 +157,39 @@ capacitance margin (``SLEW_MARGIN`` and ``CAP_MARGIN``):
   40% adds 33 buffers in the partition and 115 at the top (350 and 2,247
   um2), with the worst slack unchanged.
 
+Release run R2
+--------------
+
+``make reports`` on R2 (commit 56ad45f) traced every electrical repair
+buffer of the final databases, at the margins of each level's
+configuration (20% in the partition, 40% at the top), by the tool that
+made it (columns) and the limit that it repairs (rows)::
+
+    limit                           place     fanout       wire  load_slew    max_cap eco_buffer     all  area (um2)
+    fanout                           2070         19          0          0          0          5    2094       15560
+    wire length                         0          0          0          0          0          0       0           0
+    capacitance                         9          0          0          0          0          0       9          83
+    slew                               29          0          0          0          0          0      29         270
+    none (timing or nothing)          100          0          6          3          0         26     135        1664
+    buffers                          2208         19          6          3          0         31    2267       17578
+    area (um2)                      16558        138        127         24          0        731
+
+    limit                           place     fanout       wire  load_slew    max_cap eco_buffer     all  area (um2)
+    fanout                           5241         46          7          3          3         11    5311       39538
+    wire length                       102          0         18          0          0         23     143        1965
+    capacitance                       173          0         35          0         14          0     222        2716
+    slew                              291          0         19          0          0          0     310        2956
+    none (timing or nothing)          402          7        287         47          1        259    1003       15301
+    buffers                          6209         53        366         50         18        293    6989       62475
+    area (um2)                      50986        437       3547        443        151       6911
+
+At the top the recovery at placement had taken out 639 buffers and sized
+842 cells down in T15, and R2 keeps 6,989 against R1's 7,097. Of them
+1,003 (15,301 um2) repair no electrical limit on the final database: 402
+kept from placement, 287 long-wire buffers of repair after placement and
+routing, and 259 of the ECO's mending. In the partition 135 of 2,267 repair
+none. They were not recovered in R2.
+
 What was not checked
 --------------------
 

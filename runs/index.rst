@@ -205,8 +205,8 @@ deck (Integration notes, Known limits) was run on T14's GDS and found two
 nets over 200 (244.6 and 200.2).
 
 
-Release 1.1 trials
-------------------
+Release 1.1 trials and release run R2
+-------------------------------------
 
 Runs P13 to P15 and T15 tried the recovery of release 1.1 on the partition
 and the top (``release_1_1.rst``). P14, with shared ties, no dummy clock
@@ -218,3 +218,9 @@ clock trunk net. T15 built the top on P14 to GDS.
 The records of release 1.0's repair buffers, power and top views, on which
 release 1.1 is planned: ``electrical_repair.rst``, ``power.rst`` and
 ``top_views.rst``.
+
+Release run R2 (commit 56ad45f, ``release_1_1.rst``, section Release run
+R2) is release 1.1: both levels SIGNOFF PASS with ``--release`` (29 and 30
+checks), 21,463 and 47,108 placed cells, 444,702 and 902,731 um2, 39.20 and
+253.09 mW, setup +0.204 and +0.042 ns, hold +0.049 and +0.065 ns. T16 ran
+T15's top again from its ECO with the diode rule for partition outputs.

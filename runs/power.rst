@@ -94,6 +94,38 @@ Over the whole design, the four partitions and the top, the clock trees take
 131.4 mW (50.1%), the registers 91.9 mW (35.0%), the SRAMs 30.4 mW (11.6%),
 the repair buffers 5.2 mW (2.0%) and the synthesized logic 3.4 mW (1.3%).
 
+Release 1.1, run R2
+-------------------
+
+The same targets on R2 (commit 56ad45f). The groups add up to sign-off's
+``power_mw`` at both levels (39.2014 and 253.0865 mW, to within
+0.000001 mW); at the top each partition counts at the 39.201 mW of its own
+run. Figures in mW, R1 against R2:
+
+================================  ===========  ===========  ===========  ===========
+group                             partition    partition    top's own    top's own
+                                  R1 (P12)     R2           R1 (T14)     R2
+================================  ===========  ===========  ===========  ===========
+clock tree                        19.993       18.104       51.477       49.724
+registers (scan and other flops)  11.914       11.915       44.290       44.270
+SRAMs                             7.558        7.558        0.175        0.175
+combinational logic (synthesis)   0.694        0.701        0.604        0.595
+repair buffers                    0.925        0.924        1.529        1.516
+- electrical repair               0.695        0.705        1.413        1.397
+- hold cells                      0.176        0.160        0.008        0.011
+- port buffers                    0.041        0.041        0.108        0.099
+- setup repair                    0.013        0.018        0.001        0.010
+tie cells and antenna diodes      0.000        0.000        0.000        0.000
+partitions (4 copies)             \-           \-           164.341      156.805
+total                             41.085       39.201       262.416      253.086
+================================  ===========  ===========  ===========  ===========
+
+The partition's clock tree lost 1.9 mW with its dummy loads; the rest of
+its groups moved by less than 0.02 mW. The top's own power fell from 98.08
+to 96.28 mW, 1.75 mW of it in the clock tree. The clock gating report of
+R2 finds the same 92 ungated registers of 16 bits and more at the top
+(7,069 bits, 66.6 mW of clock power) and 40 in the partition (15.4 mW).
+
 Clock gating
 ------------
 
