@@ -183,8 +183,8 @@ made it (columns) and the limit that it repairs (rows)::
     buffers                          6209         53        366         50         18        293    6989       62475
     area (um2)                      50986        437       3547        443        151       6911
 
-At the top the recovery at placement had taken out 639 buffers and sized
-842 cells down in T15, and R2 keeps 6,989 against R1's 7,097. Of them
+At the top the recovery at placement took out 652 of 1,599 repair buffers
+and sized 924 cells down in R2, which keeps 6,989 against R1's 7,097. Of them
 1,003 (15,301 um2) repair no electrical limit on the final database: 402
 kept from placement, 287 long-wire buffers of repair after placement and
 routing, and 259 of the ECO's mending. In the partition 135 of 2,267 repair
