@@ -78,7 +78,7 @@ and on one clock trunk net at the typical corner (190 ps against 150 ps at
 ``u_elastic_buffer.u_write_gray_sync.sync_stage1_q[8]_reg``, which hangs on
 a net of the tree's sixth level). The partition went back to P14's
 placement settings, and its hold strip now mends nets into SRAM inputs over
-0.5 ns as the top's closure does (commit 608cac9, not yet run).
+0.5 ns as the top's closure does (commit 608cac9, first run in R2).
 
 Top
 ---
@@ -110,7 +110,7 @@ failed on setup, at -0.006 ns on two endpoints of the arbiter's grant into
 the AXI4 address table (``u_arbiter.grant_q[3]_reg`` to
 ``u_axi_write.table_address_q[21]_reg``), and on the record's 1.0 figures.
 The last sizing had taken the closure's +0.016 ns there, and it is now
-undone in such a case (commit de2d5b0, not yet run).
+undone in such a case (commit de2d5b0, first run in T16 and R2, where the sizing improved setup and was kept).
 
 =========================  =========  =========
 figure                     T14        T15
@@ -152,7 +152,7 @@ about 40 minutes on the top with 4 threads.
 
 The closure kept 224 hold cells for fanout or slew, because the check
 stopped at the first diode on a net. Diodes now count as capacitance only,
-as at sign-off (commit dac51b1, not yet run).
+as at sign-off (commit dac51b1, first run in T16 and R2).
 
 Trial T16: partition-output diodes
 ----------------------------------
