@@ -254,6 +254,7 @@ include scripts/checks.mk
 include scripts/power.mk
 include scripts/antenna.mk
 include scripts/electrical.mk
+include scripts/eco.mk
 
 # SIGN-OFF
 # Both levels from their sources to GDS, then the sign-off command and the

@@ -1,0 +1,41 @@
+# ECO SOURCES
+# Release 1.2 changes the top's cfg reset as a functional ECO on the routed
+# 1.1 database. The frozen design's RTL and bench stay in rtl/ and tb/, so
+# that make rebuilds the base from them; the ECO's changes are patches in
+# eco/, applied to a copy. The ECO's sign-off configuration reads that copy
+# through the design description that eco/design.py writes.
+ECO_DIR = build/eco
+ECO_SOURCES = $(ECO_DIR)/src
+ECO_DESIGN = $(ECO_DIR)/design.json
+
+# Each folder is copied and patched on its own, so that a change of the
+# bench does not synthesize the ECO again.
+$(ECO_SOURCES)/%.applied: $$(wildcard %/*.sv) $$(wildcard eco/%.patch)
+	rm -rf $(ECO_SOURCES)/$* && mkdir -p $(ECO_SOURCES)
+	cp -r $* $(ECO_SOURCES)/
+	if [ -f eco/$*.patch ]; then \
+	  patch -p1 --forward --no-backup-if-mismatch -r - -d $(ECO_SOURCES) < eco/$*.patch; fi
+	touch $@
+
+$(ECO_DESIGN): $(ECO_SOURCES)/rtl.applied $(ECO_SOURCES)/tb.applied design.json eco/design.py
+	python3 eco/design.py design.json $(ECO_SOURCES) $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_DESIGN)
+
+# ECO SYNTHESIS
+# The patched RTL is synthesized as the top's own RTL is, and the result is
+# sign-off's reference for the ECO's equivalence check.
+ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(vre_top_SOURCES))
+
+$(ECO_DIR)/synth/synth.v: $(ECO_SOURCES)/rtl.applied flow/synth.tcl
+	mkdir -p $(@D)
+	DESIGN_NAME=vre_top SYNTH_DIR=$(@D) SYNTH_SOURCES="$(ECO_RTL)" \
+	SYNTH_PARAMS="$(vre_top_PARAMS)" SYNTH_BLACKBOXES="$(vre_top_BLACKBOXES)" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_PERIOD_PS=7143 PLATFORM_DIR=$(PLATFORM_DIR) \
+	yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	cat $(@D)/synth_cells.txt
+
+.PHONY: eco-synth
+eco-synth: $(ECO_DIR)/synth/synth.v
