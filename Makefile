@@ -10,6 +10,10 @@ vre_channel_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
   WORK_HOME=build/$(1) NUM_CORES=$(NUM_CORES) $(if $($(1)_SDC),SDC_FILE=$($(1)_SDC))
 results = build/$(1)/results/ihp-sg13g2/$(1)/base
+# The released results: the partition's base and, from release 1.2, the
+# top's functional ECO (TOP_VARIANT=base for the 1.1 top).
+TOP_VARIANT ?= eco
+final = build/$(1)/results/ihp-sg13g2/$(1)/$(if $(filter vre_top,$(1)),$(TOP_VARIANT),base)
 
 .PHONY: all ci-flow test-checks
 all: vre_top-place
@@ -257,21 +261,34 @@ include scripts/electrical.mk
 include scripts/eco.mk
 
 # SIGN-OFF
-# Both levels from their sources to GDS, then the sign-off command and the
-# project's own post-layout checks. Every step after the layouts runs even
-# if one before it failed, so that each figure is reported.
+# Both levels from their sources to GDS, the top's 1.1 base and its
+# functional ECO, then the sign-off command on the partition, the base and
+# the ECO, and the project's own post-layout checks. The partition's
+# sign-off runs beside the top's flow and the base's beside the ECO. The
+# base's run records nothing, so that its record check holds the base to
+# the 1.1 figures in runs/signoff.csv. Every step after the layouts runs
+# even if one before it failed, so that each figure is reported.
 .PHONY: signoff handoff
 # Each run writes its figures to runs/signoff.csv, whose record check fails
 # on a figure that is not there.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_SIDE_CORES ?= 6
+SIGNOFF_LOGS = build/signoff_logs
 signoff:
 	$(MAKE) vre_channel-final
 	$(MAKE) vre_channel-abstract
-	$(MAKE) vre_top-final
-	$(MAKE) $(vre_channel_RESULTS)/6_final_diodes.v $(vre_top_RESULTS)/6_final_diodes.v
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/vre_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/vre_channel || status=1; \
-	signoff run signoff/vre_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/vre_top || status=1; \
+	signoff run signoff/vre_channel.toml -j $(SIGNOFF_SIDE_CORES) $(SIGNOFF_FLAGS) --out build/signoff/vre_channel \
+	  > $(SIGNOFF_LOGS)/vre_channel.log 2>&1 & channel=$$!; \
+	$(MAKE) vre_top-final $(vre_channel_RESULTS)/6_final_diodes.v $(vre_top_RESULTS)/6_final_diodes.v \
+	  || { wait $$channel; exit 1; }; \
+	signoff run signoff/vre_top.toml -j $(SIGNOFF_SIDE_CORES) --out build/signoff/vre_top \
+	  > $(SIGNOFF_LOGS)/vre_top.log 2>&1 & base=$$!; \
+	$(MAKE) vre_top-functional-eco $(ECO_RESULTS)/6_final_diodes.v || { wait $$channel $$base; exit 1; }; \
+	wait $$channel || status=1; tail -n 1 $(SIGNOFF_LOGS)/vre_channel.log; \
+	wait $$base || status=1; tail -n 1 $(SIGNOFF_LOGS)/vre_top.log; \
+	signoff run signoff/vre_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/vre_top_eco || status=1; \
 	$(MAKE) -k checks test-own-checks || status=1; \
 	$(MAKE) -k reports || status=1; \
 	exit $$status
@@ -284,10 +301,10 @@ HANDOFF_DIR = build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORES ?= 4
 vre_channel_SIGNOFF ?= build/signoff/vre_channel
-vre_top_SIGNOFF ?= build/signoff/vre_top
+vre_top_SIGNOFF ?= build/signoff/$(if $(filter eco,$(TOP_VARIANT)),vre_top_eco,vre_top)
 HANDOFF_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-handoff_inputs = $(addprefix $($(1)_RESULTS)/,6_final.odb 6_final.gds 6_final.sdc) \
+handoff_inputs = $(addprefix $(call final,$(1))/,6_final.odb 6_final.gds 6_final.sdc) \
   $(addprefix $($(1)_SIGNOFF)/,layout/final.odb layout/final.def layout/final.v layout/final.pg.v) \
   $(foreach corner,$(HANDOFF_CORNERS),$($(1)_SIGNOFF)/parasitics/$(lastword $(subst :, ,$(corner))).spef) \
   constraints/$(1).func.sdc constraints/$(1).scan.sdc $(PARTITION_VIEWS) $(vre_channel_RESULTS)/vre_channel_typ.lib
@@ -297,10 +314,10 @@ handoff_inputs = $(addprefix $($(1)_RESULTS)/,6_final.odb 6_final.gds 6_final.sd
 define HANDOFF_LEVEL
 for input in $(call handoff_inputs,$(1)); do \
   [ -s $$input ] || { echo "handoff: $$input is missing or empty"; exit 1; }; done
-cmp -s $($(1)_SIGNOFF)/layout/final.odb $($(1)_RESULTS)/6_final.odb \
-  || { echo "handoff: $($(1)_SIGNOFF) was not run on $($(1)_RESULTS)/6_final.odb"; exit 1; }
+cmp -s $($(1)_SIGNOFF)/layout/final.odb $(call final,$(1))/6_final.odb \
+  || { echo "handoff: $($(1)_SIGNOFF) was not run on $(call final,$(1))/6_final.odb"; exit 1; }
 rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
-cp $($(1)_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+cp $(call final,$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
 cp $($(1)_SIGNOFF)/layout/final.v $(HANDOFF_DIR)/$(1)/$(1).v
 cp $($(1)_SIGNOFF)/layout/final.pg.v $(HANDOFF_DIR)/$(1)/$(1).pg.v
 for corner in $(HANDOFF_CORNERS); do \
@@ -328,11 +345,17 @@ handoff:
 	$(call HANDOFF_LEVEL,vre_channel)
 	cp $(PARTITION_VIEWS) $(vre_channel_RESULTS)/vre_channel_typ.lib $(HANDOFF_DIR)/vre_channel/
 	$(call HANDOFF_LEVEL,vre_top)
-	NETLIST_ODB=$(vre_top_RESULTS)/6_final.odb LEF_FILE=$(HANDOFF_DIR)/vre_top/vre_top.lef \
+	NETLIST_ODB=$(call final,vre_top)/6_final.odb LEF_FILE=$(HANDOFF_DIR)/vre_top/vre_top.lef \
 	openroad -no_init -threads $(HANDOFF_CORES) -exit flow/write_lef.tcl > $(HANDOFF_WORK)/write_lef.log
-	ln -sfn $(abspath $(vre_top_RESULTS))/6_final.odb $(TOP_VIEWS)/6_final_views.odb
-	grep -c '^set_driving_cell ' $(vre_top_RESULTS)/6_final.sdc
-	grep -v '^set_driving_cell ' $(vre_top_RESULTS)/6_final.sdc > $(TOP_VIEWS)/6_final_views.sdc
+# Antenna figures from the routed top. A port whose net reaches a partition
+# pin also carries that pin's figures from the partition's LEF.
+	ANTENNA_ODB=$(call final,vre_top)/6_final.odb ANTENNA_LEF=$(HANDOFF_DIR)/vre_top/vre_top.lef \
+	ANTENNA_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef ANTENNA_BLOCK_LEFS=$(HANDOFF_DIR)/vre_channel/vre_channel.lef \
+	openroad -python -no_init -exit flow/antenna_lef.py > $(HANDOFF_WORK)/antenna_lef.log \
+	&& tail -1 $(HANDOFF_WORK)/antenna_lef.log
+	ln -sfn $(abspath $(call final,vre_top))/6_final.odb $(TOP_VIEWS)/6_final_views.odb
+	grep -c '^set_driving_cell ' $(call final,vre_top)/6_final.sdc
+	grep -v '^set_driving_cell ' $(call final,vre_top)/6_final.sdc > $(TOP_VIEWS)/6_final_views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  ln -sfn $(abspath $(vre_top_SIGNOFF))/parasitics/$${corner#*:}.spef $(TOP_VIEWS)/6_final_views.spef; \
 	  $(call orfs,vre_top) do-generate_abstract WORK_HOME=$(HANDOFF_WORK) NUM_CORES=$(HANDOFF_CORES) \
@@ -340,7 +363,7 @@ handoff:
 	    > $(HANDOFF_WORK)/views_$${corner%%:*}.log; \
 	  $(call orfs,vre_top) run RUN_SCRIPT=scripts/top_views.tcl RUN_LOG_NAME_STEM=insertion_$${corner%%:*} \
 	    WORK_HOME=$(HANDOFF_WORK) NUM_CORES=$(HANDOFF_CORES) CORNERS=$${corner%%:*} TYP_LIB_FILES="$(TOP_TYP_LIBS)" \
-	    INSERTION_ODB=$(vre_top_RESULTS)/6_final.odb INSERTION_SDC=constraints/vre_top.func.sdc \
+	    INSERTION_ODB=$(call final,vre_top)/6_final.odb INSERTION_SDC=constraints/vre_top.func.sdc \
 	    INSERTION_SPEF=$(vre_top_SIGNOFF)/parasitics/$${corner#*:}.spef \
 	    INSERTION_FIGURES=$(HANDOFF_WORK)/insertion_$${corner%%:*}.json > $(HANDOFF_WORK)/insertion_$${corner%%:*}.log; \
 	  python3 scripts/top_views.py edit --corner $${corner%%:*} --figures $(HANDOFF_WORK)/insertion_$${corner%%:*}.json \
@@ -367,9 +390,12 @@ ci:
 	$(MAKE) --no-print-directory ci-early ABSTRACT_SOURCE=3_4_place_resized ABSTRACT_SDC=2_floorplan.sdc
 	$(MAKE) --no-print-directory test-checks
 
-ci-function:
+# The top's function is checked on the frozen 1.1 RTL and on the ECO's.
+ci-function: eco-sources
 	signoff run signoff/vre_channel.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_channel
 	signoff run signoff/vre_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_top
+	signoff run signoff/vre_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  -D frozen_except=eco/no_exceptions.toml --out build/signoff/ci_vre_top_eco
 
 # CI stops the partition at placement, so the top's views come from there.
 # ABSTRACT_SOURCE is given on the command line, where it also sets the

@@ -212,6 +212,18 @@ with their schemes: ``reset`` for the reset pins (``func`` only, since the
 synchronizers are bypassed in shift), ``synchroniser`` for the five Gray buses
 and the channel reset level, and ``qualified`` for the boundary FIFO entries.
 
+No exception covers the ``cfg_clk`` registers that ``core_clk`` flops read
+(START, the parameters and the window request and address). They are timed
+as ordinary ``cfg_clk`` to ``core_clk`` setup paths at the core period, and
+that is what holds the resolution time of START's register. From release
+1.2 a cfg reset that falls within the setup or hold window of START's launch
+edge can leave ``start_request_reg`` metastable, and the setup slack of its
+paths to its 131 ``core_clk`` endpoints is the time it has to resolve before the
+core's capture. In R2 that slack is +2.532 ns at the slow corner (at
+``restore_dir_base[19]_reg``), timed with OpenSTA on the routed top's netlist
+and sign-off's slow extraction. Release 1.2's figure comes from its release
+run.
+
 Gray buses
 ----------
 

@@ -334,14 +334,20 @@ The plan was then fixed as the table says.
        as zero. Recovery and removal checks do not cover assertion, and the
        RTL bench cannot show it.
      - medium
-     - Open. The RTL is unchanged. The interface specification (section
-       Resets) gives the outcome on either side of that edge, and the
-       integration notes ask the host not to assert ``cfg_rst_n`` while a
-       START write is in progress. A fix would clear the cfg-side registers
-       that the core reads through the cfg reset synchronizer, so that the
-       assertion also arrives on a clock edge.
-     - ``+test=resets`` checks both outcomes at five points after the
-       handshake on the RTL, and not the window itself
+     - Left open in release 1.1 with the RTL unchanged. Its interface
+       specification gave the outcome on either side of that edge, and its
+       integration notes asked the host not to assert ``cfg_rst_n`` while a
+       START write is in progress. Release 1.2 fixes it with a functional
+       ECO of the top. The 138 ``cfg_clk`` registers that ``core_clk`` flops
+       read lose their asynchronous clear and are cleared through D by a
+       second two-flop ``cfg_clk`` synchronizer of the slave's reset, and the
+       slave takes no access until that clear has released (R1.2-2 and
+       R1.2-3). The outcome of a caught START write is decided at its launch
+       edge, and the integration rule is dropped.
+     - In release 1.1, ``+test=resets`` checked both outcomes at five points
+       after the handshake on the RTL, and not the window itself. Closed by
+       the structural check of R1.2-4 on the netlist of release run R3 and
+       by R3's timing
    * - DR-25
      - Antenna figures on the partition's pins hide violations at the top.
        Once the abstract declares ``ANTENNADIFFAREA`` on an output, the
@@ -409,9 +415,85 @@ The plan was then fixed as the table says.
      - the comparison of the views with the flat check's insertion at each
        corner, in the run record
 
-Later changes to the architecture get the same review, and their findings are
-added to this table. DR-25 to DR-29 come from the review of the plan for
-release 1.1 (area and power recovery).
+Later changes to the architecture get the same review. DR-25 to DR-29 come
+from the review of the plan for release 1.1 (area and power recovery), and
+the cases of release 1.2's plan are in the next section.
+
+Release 1.2 plan review
+-----------------------
+
+Release 1.2 fixes DR-24 as a functional ECO on the routed 1.1 top. We
+reviewed its plan in the same way and kept four cases. Release run R3 covers
+each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1.2-1
+     - ECO routing takes up every wire. The flow's only detailed route
+       after an ECO (``route_changes`` in ``flow/eco_procs.tcl``) takes up
+       every signal and clock wire, because the installed router stopped
+       with DRT-1010 when only some were taken up. In R2 such a re-route
+       moved partition clock pins by up to 0.15 ns and left two SRAM inputs
+       at -0.23 ns of hold. A functional ECO routed that way changes every
+       layer and every clock net, and a repair limited to the touched nets
+       cannot absorb the shift.
+     - high
+     - Only the touched nets' wires are taken up, the route is incremental,
+       and the other wires are held. Where other wires moved, the repair
+       runs over the whole top. Sign-off's frozen check and a GDS XOR
+       report what changed.
+     - the frozen figures (nets rerouted, cells moved) and the XOR in the
+       ECO's run record, R3
+   * - R1.2-2
+     - Clear paths into ``core_clk`` are untimed. With a synchronously
+       asserted reset clearing the parameters asynchronously, the path runs
+       from the synchronizer through the scan mux, the reset tree of about
+       200 ``RESET_B`` pins and a clear arc (for example of
+       ``first_slot[5]_reg``) to ``u_sequencer.state_q[2]``. Sign-off's
+       timer and the flow's repair leave clear arcs out, so a miss of over
+       a nanosecond would pass.
+     - high
+     - The registers that core flops read lose their asynchronous clear and
+       are cleared through D by a second, synchronously asserted reset, so
+       their launches are ordinary timed D paths.
+     - sign-off's timing at three corners and the structural check of
+       R1.2-4, R3
+   * - R1.2-3
+     - The slave samples a master already in reset. With the whole cfg
+       domain asserted on a clock edge, the slave runs two or three more
+       edges after ``cfg_rst_n`` falls, while the host's master, reset with
+       it, drops its valids at any time. ``state_q`` and ``address_q`` can
+       load inconsistently, for example entering the write-accept state
+       with word 0 kept from an earlier START and raising
+       ``start_request`` for a restore that was never asked for.
+     - medium
+     - The slave and the registers that the core does not read keep 1.1's
+       asynchronous assertion. Only the registers that core flops read move
+       to the synchronous clear, and the slave takes no access until that
+       clear has released.
+     - the bench's reset tests at each offset of a START write and a window
+       read, judged at the ports, R3
+   * - R1.2-4
+     - The planned bench test cannot see the hazard. An RTL simulation
+       without delays shows every sequencer flop the same value, so one of
+       the two specified outcomes always follows on 1.1. The registers are
+       internal, and a test written to fail on 1.1 would fail only on the
+       changed timing of the outcome boundary.
+     - medium
+     - The bench judges outcomes at the ports. DR-24's evidence is a
+       structural check (no register that a core flop reads has an
+       asynchronous clear or set in functional mode), seen to fail on the
+       1.1 netlist, and sign-off's timing of the new D paths.
+     - ``scripts/check_cfg_clear.tcl`` on the 1.1 netlist of R2, where it
+       fails with 276 live clear pins on the 138 registers, and on the 1.2
+       netlist of R3
 
 Mutation survivors
 ------------------

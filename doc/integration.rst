@@ -260,21 +260,27 @@ that is not yet out of its synchronizer holds its ready low. With
        using its retry. The restore goes on.
    * - ``cfg_rst_n``
      - 43 ns
-     - The AXI4-Lite slave and the ``cfg_clk`` registers (parameters,
-       IRQ_ENABLE, IRQ_STATUS) are cleared, so ``irq`` is low.
+     - The AXI4-Lite slave, IRQ_ENABLE and IRQ_STATUS are cleared at once,
+       so ``irq`` is low. START, the parameters and the window request and
+       address are cleared at the second or third rising ``cfg_clk`` edge.
      - A restore in progress goes on with the parameters captured at its
-       start.
+       start. The slave's ready rises at the fifth rising ``cfg_clk`` edge
+       after the release at the earliest (the sixth close to an edge).
 
 The minimum lengths and the drain are derived in the interface
 specification, section Resets, with the AXI4-Lite side of a core reset in
 its subsection Core reset on the AXI4-Lite side.
 
-The host should not assert ``cfg_rst_n`` while a START write is in
-progress. The core takes START from the ``cfg_clk`` registers one
-``core_clk`` edge after the write handshake, with no synchronizer, and a
-reset that falls within that edge's setup or hold window can leave the
-sequencer half started (review case DR-24). Outside that window the outcome
-is one of the two that the interface specification gives.
+The host may assert ``cfg_rst_n`` at any time, during a START write too. The
+registers that the core reads are cleared on a ``cfg_clk`` edge (review case
+DR-24), and an access caught by the reset gets no response. For a START
+write the host then sees one of two outcomes. When the reset falls before
+the write handshake edge, no restore starts. When it falls after that edge,
+the restore runs in full on the parameters written before the reset. STATUS
+read soon after the reset shows which occurred (interface specification,
+section Resets). A window read caught by the reset does not disturb the next
+one, which returns its own entry. In release 1.1 the host must not assert
+``cfg_rst_n`` while a START write is in progress.
 
 Port timing
 -----------
@@ -553,8 +559,10 @@ Known limits
   areas but not the metal. The top's own LEF still carries none.
 * Release 1.0's top views carry unusable clock tree attributes; from 1.1
   they give one figure for ``core_clk`` and ``cfg_clk`` (see Clocks).
-* The assertion of ``cfg_rst_n`` reaches the START capture unsynchronized
-  (see Resets, and review case DR-24, open).
+* In release 1.1 the assertion of ``cfg_rst_n`` reaches the START capture
+  unsynchronized, so the host must not assert it during a START write
+  (review case DR-24). Release 1.2 clears the registers that the core reads
+  on a ``cfg_clk`` edge (see Resets).
 * Sign-off's antenna check does not see gates that a diode joins only
   through a higher metal. A stricter copy of the kit's antenna deck, in
   which such a diode does not count, is a check of each level (``make

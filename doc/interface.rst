@@ -446,10 +446,23 @@ ports accept nothing: ready and valid outputs are low.
                    ``chN_req_valid`` low. When the reset ends, every outstanding chunk
                    of the channel is re-issued without using its retry. The restore
                    goes on.
-   ``cfg_rst_n``   clears the AXI4-Lite slave and the cfg-side registers (parameters,
-                   IRQ_ENABLE, IRQ_STATUS). A restore in progress goes on with the
-                   parameters captured at its start.
+   ``cfg_rst_n``   clears the AXI4-Lite slave, IRQ_ENABLE and IRQ_STATUS at once, and
+                   START, the parameters and the window request and address on a
+                   ``cfg_clk`` edge (see below). A restore in progress goes on with
+                   the parameters captured at its start.
    ==============  ==================================================================
+
+The registers that ``core_clk`` flops read (START, VAULT_BASE to TIMEOUT, and
+the directory window's request and word address) are the exception to
+asynchronous assertion. In release 1.2 they have no asynchronous clear, so
+that a cfg reset reaches the core only on a ``cfg_clk`` edge. A second two-flop
+``cfg_clk`` synchronizer, fed by the slave's synchronized reset, clears them
+through their D inputs. They read 0 from the second rising ``cfg_clk`` edge
+after ``cfg_rst_n`` falls (the third when it falls close to an edge). The
+slave's reset releases at the second rising edge after ``cfg_rst_n`` rises,
+and the clear of these registers two edges later, at the fourth (the fifth
+when it rises close to an edge). With ``scan_mode`` high the clear follows
+``cfg_rst_n``. Release 1.1 cleared them at once with the rest of the slave.
 
 .. table:: Minimum reset length
 
@@ -460,8 +473,13 @@ ports accept nothing: ready and valid outputs are low.
                             with a cycle of margin
    ``chN_rst_n``   40 ns    two ``ch_rclk`` cycles and two ``core_clk`` cycles for the core
                             side to see the channel reset, with margin
-   ``cfg_rst_n``   43 ns    three ``cfg_clk`` cycles
+   ``cfg_rst_n``   43 ns    three ``cfg_clk`` cycles (42.9 ns) cover the clear at the third
+                            edge after the fall at the latest (28.6 ns) and the window
+                            acknowledge's return to 0 one ``core_clk`` cycle later (35.7 ns)
    ==============  =======  ==============================================================
+
+The cfg reset keeps release 1.1's minimum, because three cycles still hold the
+later clear and the window handshake's return to 0 inside the reset.
 
 A channel or cfg reset ends the transfers that it meets as follows. The core
 reset is described in the next two sections.
@@ -472,29 +490,51 @@ reset is described in the next two sections.
   ends.
 * An AXI4-Lite access in progress when ``cfg_rst_n`` falls gets no response,
   so the master must be reset with it. A cfg-side write that it carried is lost
-  with the reset.
-* A START write caught by ``cfg_rst_n`` (the reset falls after the write
-  handshake and before the response) gets no response either. START reaches
-  the core at the first rising ``core_clk`` edge after the handshake (see
-  Core-side access timing), so the outcome depends on where the reset falls.
+  with the reset. A parameter write caught in its accept cycle can leave that
+  one register metastable at one edge. The core reads the parameters only at
+  START, which is a write of its own, and the register is cleared from the
+  second or third edge.
+* A START write caught by ``cfg_rst_n`` (the reset falls after the slave has
+  raised ready and before the response) gets no response either. START's
+  register is launched at the rising ``cfg_clk`` edge of the write handshake,
+  and the core captures it one ``core_clk`` cycle later (see Core-side access
+  timing). The outcome depends on where the reset falls against the launch
+  edge. In release 1.1 the boundary was the core's capture edge.
 
-  - When the reset falls before that edge, no restore starts. STATUS, the
-    counters and the directory keep their values.
+  - When the reset falls before the launch edge, ready falls with it and no
+    restore starts. STATUS, the counters and the directory keep their values.
   - When it falls after that edge, the restore has started in full. BUSY is
     set, DONE, ERROR and the counters are cleared, and the restore runs to its
     end on the parameters captured at START, which are the values written
-    before the reset. IRQ_STATUS.DONE is set when it ends after the reset.
+    before the reset, since they are cleared only from the second or third
+    edge. IRQ_STATUS.DONE is set when it ends after the reset.
+  - A reset that falls within the launch edge's setup or hold window can
+    leave START's register metastable. That register then acts as the first
+    stage of a synchronizer, and its paths to the core leave it a resolution
+    time before the capture (Timing constraints, section Exceptions), so the
+    whole core sees one of the two outcomes above.
 
   A restore that started reads BUSY at least until its directory clear ends,
   256 ``core_clk`` cycles after the write, so STATUS read within that time
   shows which case occurred. In both cases the parameters read 0 after the
   reset, and the next START is taken by the usual rules.
+* A window read caught by ``cfg_rst_n`` gets no response. The directory may or
+  may not read the entry, which has no side effect. The request is withdrawn
+  from the second or third rising ``cfg_clk`` edge after the reset falls, and
+  the directory drops its acknowledge at the next ``core_clk`` edge, while the
+  slave's acknowledge synchronizer is held in reset. The next window read
+  after the reset therefore returns its own entry.
 * A restore that ends while ``cfg_rst_n`` is low sets no IRQ_STATUS bit. Only
   STATUS.DONE shows that it ended.
 
 All clocks run during a reset. After a reset ends, the first access may come in
 the first cycle: a port that is ready in that cycle takes it, and one that is
-not yet out of its synchronizer holds ready low.
+not yet out of its synchronizer holds ready low. After ``cfg_rst_n`` the
+AXI4-Lite slave holds ready low until the clear of the registers that the core
+reads has released, so that no write is cleared after its response. Its ready
+rises at the fifth rising ``cfg_clk`` edge after ``cfg_rst_n`` rises at the
+earliest (the sixth when it rises close to an edge), against the third in
+release 1.1.
 
 Core reset on the AXI4-Lite side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -37,7 +37,7 @@ diff -ruN a/rtl/vre_axil_regs.sv b/rtl/vre_axil_regs.sv
 -  logic [15:2] address_q;
 +  // The access address is held in two registers: its high bits are read by
 +  // the slave alone, its word bits by the core too (the window entry).
-+  logic [15:2]  access_address;
++  logic [15:2]  word_address;
 +  logic [15:13] address_q;
 +  logic [12:2]  address_word_q;
    logic        address_core;
@@ -46,8 +46,8 @@ diff -ruN a/rtl/vre_axil_regs.sv b/rtl/vre_axil_regs.sv
    logic        read_blocked;
  
 -  assign address_core  = core_side(address_q[15:2]);
-+  assign access_address = {address_q, address_word_q};
-+  assign address_core  = core_side(access_address[15:2]);
++  assign word_address = {address_q, address_word_q};
++  assign address_core  = core_side(word_address[15:2]);
    assign window_access = address_q[15:13] == 3'b001;
 -  assign write_blocked = core_side(s_axil_awaddr[15:2]) && !core_active;
 -  assign read_blocked  = core_side(s_axil_araddr[15:2]) && !core_active;
@@ -63,7 +63,7 @@ diff -ruN a/rtl/vre_axil_regs.sv b/rtl/vre_axil_regs.sv
  
    assign write_fire = state_q == STATE_WRITE_ACCEPT;
 -  assign write_word = address_q[15:2];
-+  assign write_word = access_address[15:2];
++  assign write_word = word_address[15:2];
    assign done_rise  = done && !done_seen_q;
  
    always_ff @(posedge clk or negedge rst_n) begin
@@ -94,7 +94,7 @@ diff -ruN a/rtl/vre_axil_regs.sv b/rtl/vre_axil_regs.sv
    always_comb begin
      read_data = '0;
 -    case (address_q[15:2])
-+    case (access_address[15:2])
++    case (word_address[15:2])
        14'd1:   read_data = {29'd0, error, done, busy};
        14'd2:   read_data = {30'd0, irq_status_q};
        14'd3:   read_data = {30'd0, irq_enable_q};
@@ -104,8 +104,8 @@ diff -ruN a/rtl/vre_axil_regs.sv b/rtl/vre_axil_regs.sv
        default: begin
 -        if (address_q[15:6] == 10'd2) begin
 -          read_data = {16'd0, channel_counters[address_q[5:4]][address_q[3:2]]};
-+        if (access_address[15:6] == 10'd2) begin
-+          read_data = {16'd0, channel_counters[access_address[5:4]][access_address[3:2]]};
++        if (word_address[15:6] == 10'd2) begin
++          read_data = {16'd0, channel_counters[word_address[5:4]][word_address[3:2]]};
          end
        end
      endcase
@@ -190,7 +190,7 @@ diff -ruN a/rtl/vre_axil_regs.sv b/rtl/vre_axil_regs.sv
 +    end
 +  end
 +
-+  assign window_entry = access_address[12:3];
-+  assign window_half  = access_address[2];
++  assign window_entry = word_address[12:3];
++  assign window_half  = word_address[2];
  
  endmodule

@@ -9,6 +9,7 @@ odb.read_db(database, os.environ["ANTENNA_ODB"])
 block = database.getChip().getBlock()
 tech = database.getTech()
 lef_path = os.environ["ANTENNA_LEF"]
+block_lefs = os.environ.get("ANTENNA_BLOCK_LEFS", "").split()
 micron = block.getDbUnitsPerMicron()
 
 
@@ -30,10 +31,14 @@ def union_area(rects):
     return area / micron / micron
 
 
-def gate_area(mterm):
-    if mterm.getIoType() != "INPUT" or not mterm.hasDefaultAntennaModel():
+def model_gate_area(mterm):
+    if not mterm.hasDefaultAntennaModel():
         return 0.0
     return max((area for area, _ in mterm.getDefaultAntennaModel().getGateArea()), default=0.0)
+
+
+def gate_area(mterm):
+    return model_gate_area(mterm) if mterm.getIoType() == "INPUT" else 0.0
 
 
 def diffusion_area(mterm):
@@ -42,7 +47,8 @@ def diffusion_area(mterm):
 
 # NET GEOMETRY
 # Wires, via enclosures and the pin shapes of the cells on the net, merged
-# per layer as the deck merges them. Cuts are counted per cut layer.
+# per layer as the deck merges them. Cuts are counted per cut layer. A
+# block's pin shape is left to that block's own figures.
 def net_shapes(net):
     shapes = {}
     wire = net.getWire()
@@ -63,34 +69,96 @@ def net_shapes(net):
                 shapes.setdefault(shape.getTechLayer(), []).append(
                     (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
     for iterm in net.getITerms():
+        if iterm.getInst().getMaster().getType() == "BLOCK":
+            continue
         for layer, rect in iterm.getGeometries():
             if layer.getType() == "ROUTING":
                 shapes.setdefault(layer, []).append((rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
     return shapes
 
 
+# HARDENED BLOCKS
+# Antenna figures of each pin in the blocks' own LEF files, gate and
+# diffusion areas as their largest entry (gates of the default oxide only),
+# metal and cut per layer.
+def block_figures(paths):
+    pins = {}
+    for path in paths:
+        macro, name, pin, oxide = None, None, None, "OXIDE1"
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif words[:1] == ["PIN"] and len(words) == 2 and macro is not None:
+                    name, oxide = words[1], "OXIDE1"
+                    pin = pins.setdefault((macro, name), {"gate": 0.0, "diffusion": 0.0, "metal": {}, "cut": {}})
+                elif pin is not None and words == ["END", name]:
+                    name, pin = None, None
+                elif pin is not None and words[:1] == ["ANTENNAMODEL"]:
+                    oxide = words[1]
+                elif pin is not None and len(words) >= 4 and words[2] == "LAYER":
+                    area, layer = float(words[1]), words[3]
+                    if words[0] == "ANTENNAGATEAREA" and oxide == "OXIDE1":
+                        pin["gate"] = max(pin["gate"], area)
+                    elif words[0] == "ANTENNADIFFAREA":
+                        pin["diffusion"] = max(pin["diffusion"], area)
+                    elif words[0] == "ANTENNAPARTIALMETALAREA":
+                        pin["metal"][layer] = pin["metal"].get(layer, 0.0) + area
+                    elif words[0] == "ANTENNAPARTIALCUTAREA":
+                        pin["cut"][layer] = pin["cut"].get(layer, 0.0) + area
+    return pins
+
+
+# A block's gate and diffusion areas in the layout must be those of the LEF
+# given here, or the layout was built on another abstract of the block.
+blocks = block_figures(block_lefs)
+for macro in {macro for macro, _ in blocks}:
+    master = database.findMaster(macro)
+    for mterm in master.getMTerms() if master else []:
+        pin = blocks.get((macro, mterm.getName()))
+        if pin and (abs(model_gate_area(mterm) - pin["gate"]) > 1e-4
+                    or abs(diffusion_area(mterm) - pin["diffusion"]) > 1e-4):
+            sys.exit(f"antenna_lef: {macro}/{mterm.getName()} differs between the layout and the LEF given")
+
+
 # FIGURES PER PIN
-# A hardened block on a pin's net would bring metal of its own that the
-# database does not hold, so the figures would be low: stop instead.
+# Each pin counts every gate and diffusion on its net and the net's metal
+# and cut area per layer in this layout. A pin of a hardened block on the
+# net adds that pin's figures from the block's own LEF (gates, diffusion,
+# metal and cuts inside the block). Any other block would bring metal that
+# the database does not hold, so the figures would be low: stop instead.
 figures = {}
 for bterm in block.getBTerms():
     net = bterm.getNet()
     if net is None or net.getSigType() not in ("SIGNAL", "CLOCK", "RESET", "SCAN"):
         continue
+    cells, inside = [], []
     for iterm in net.getITerms():
-        if iterm.getInst().getMaster().getType() == "BLOCK":
+        master = iterm.getInst().getMaster()
+        if master.getType() != "BLOCK":
+            cells.append(iterm)
+        elif (master.getName(), iterm.getMTerm().getName()) in blocks:
+            inside.append(blocks[(master.getName(), iterm.getMTerm().getName())])
+        else:
             sys.exit(f"antenna_lef: {bterm.getName()} reaches macro {iterm.getInst().getName()}")
     pin_layers = [box.getTechLayer() for bpin in bterm.getBPins() for box in bpin.getBoxes()]
     pin_layer = max(pin_layers, key=lambda layer: layer.getRoutingLevel())
     shapes = net_shapes(net)
     metal = {layer: union_area(rects) for layer, rects in shapes.items() if layer.getType() == "ROUTING"}
     cut = {layer: union_area(rects) for layer, rects in shapes.items() if layer.getType() == "CUT"}
+    for pin in inside:
+        for name, area in pin["metal"].items():
+            metal[tech.findLayer(name)] = metal.get(tech.findLayer(name), 0.0) + area
+        for name, area in pin["cut"].items():
+            cut[tech.findLayer(name)] = cut.get(tech.findLayer(name), 0.0) + area
     figures[bterm.getName()] = {
         "direction": bterm.getIoType(),
         "layer": pin_layer.getName(),
         "routed": net.getWire() is not None,
-        "gate": sum(gate_area(iterm.getMTerm()) for iterm in net.getITerms()),
-        "diffusion": sum(diffusion_area(iterm.getMTerm()) for iterm in net.getITerms()),
+        "gate": sum(gate_area(iterm.getMTerm()) for iterm in cells) + sum(pin["gate"] for pin in inside),
+        "diffusion": sum(diffusion_area(iterm.getMTerm()) for iterm in cells) + sum(pin["diffusion"] for pin in inside),
+        "blocks": len(inside),
         "metal": sorted(((layer.getRoutingLevel(), layer.getName(), area) for layer, area in metal.items())),
         "cut": sorted(((layer.getNumber(), layer.getName(), area) for layer, area in cut.items())),
     }
@@ -146,8 +214,7 @@ odb.read_lef(check, lef_path + ".tmp")
 master = check.findMaster(block.getName())
 for name, figure in figures.items():
     mterm = master.findMTerm(name)
-    read_gate = max((area for area, _ in mterm.getDefaultAntennaModel().getGateArea()), default=0.0) \
-        if mterm.hasDefaultAntennaModel() else 0.0
+    read_gate = model_gate_area(mterm)
     if abs(read_gate - round(figure["gate"], 4)) > 1e-4 or abs(diffusion_area(mterm) - round(figure["diffusion"], 4)) > 1e-4:
         sys.exit(f"antenna_lef: {name} reads back gate {read_gate} and diffusion {diffusion_area(mterm)}")
 os.replace(lef_path + ".tmp", lef_path)
@@ -161,4 +228,5 @@ for name, figure in sorted(figures.items()):
           f"{figure['diffusion']:9.4f} {total:10.3f} {ratio}")
 print(f"antenna_lef: {len(figures)} pins, {sum(1 for f in figures.values() if f['gate'] > 0)} with gates, "
       f"{sum(1 for f in figures.values() if f['diffusion'] > 0)} with diffusion, "
+      f"{sum(1 for f in figures.values() if f['blocks'] > 0)} on block pins, "
       f"{sum(1 for f in figures.values() if not f['routed'])} unrouted")

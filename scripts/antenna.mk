@@ -10,7 +10,7 @@ ANTENNA_DIR ?= build/antenna
 ANTENNA_THREADS ?= 4
 ANTENNA_DECK = $(ANTENNA_DIR)/antenna_strict.drc
 vre_channel_ANTENNA_GDS ?= $(call results,vre_channel)/6_final.gds
-vre_top_ANTENNA_GDS ?= $(call results,vre_top)/6_final.gds
+vre_top_ANTENNA_GDS ?= $(call final,vre_top)/6_final.gds
 
 $(ANTENNA_DECK): $(KIT_ANTENNA_DECK)
 	mkdir -p $(@D)

@@ -6,7 +6,7 @@ CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 4
 PARTITIONS = u_ch0 u_ch1 u_ch2 u_ch3
 channel_final = $(call results,vre_channel)
-top_final = $(call results,vre_top)
+top_final = $(call final,vre_top)
 FLAT_NETLISTS = $(top_final)/6_final_diodes.v $(channel_final)/6_final_diodes.v
 FLAT_SPEFS = $(top_final)/6_final.spef $(foreach partition,$(PARTITIONS),$(partition)=$(channel_final)/6_final.spef)
 openroad_check = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
@@ -14,12 +14,13 @@ sta_check = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
 .PHONY: vre_channel-check-gray vre_top-check-gray vre_top-check-flat-timing vre_channel-check-clocks \
   vre_top-check-clocks vre_channel-check-utilization vre_top-check-channels vre_channel-check-scan \
-  vre_top-check-scan vre_channel-check-reset vre_top-check-reset vre_top-check-pins checks test-own-checks
+  vre_top-check-scan vre_channel-check-reset vre_top-check-reset vre_top-check-pins vre_top-check-cfg-clear \
+  checks test-own-checks
 
 checks: vre_channel-check-gray vre_top-check-gray vre_top-check-flat-timing vre_channel-check-clocks \
   vre_top-check-clocks vre_channel-check-utilization vre_top-check-channels vre_channel-check-scan \
   vre_top-check-scan vre_channel-check-reset vre_top-check-reset vre_top-check-pins \
-  vre_channel-check-antenna-strict vre_top-check-antenna-strict
+  vre_channel-check-antenna-strict vre_top-check-antenna-strict vre_top-check-cfg-clear
 
 # FLAT TIMING
 # One OpenSTA session for each mode and corner, on the parasitics that
@@ -27,7 +28,7 @@ checks: vre_channel-check-gray vre_top-check-gray vre_top-check-flat-timing vre_
 # target fails if any of them failed.
 SIGNOFF_DIR ?= build/signoff
 CHANNEL_SIGNOFF ?= $(SIGNOFF_DIR)/vre_channel
-TOP_SIGNOFF ?= $(SIGNOFF_DIR)/vre_top
+TOP_SIGNOFF ?= $(SIGNOFF_DIR)/$(if $(filter eco,$(TOP_VARIANT)),vre_top_eco,vre_top)
 FLAT_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 signoff_spefs = $(TOP_SIGNOFF)/parasitics/$(1).spef \
   $(foreach partition,$(PARTITIONS),$(partition)=$(CHANNEL_SIGNOFF)/parasitics/$(1).spef)
@@ -99,12 +100,25 @@ vre_top-check-pins:
 	mkdir -p $(CHECKS_DIR)/vre_top
 	python3 scripts/pin_order.py --table $(CHECKS_DIR)/vre_top/pins.csv $(top_final)/6_final.def
 
+# CFG CLEAR (DR-24)
+# No register that a core_clk flop reads may have a clear or preset that
+# can assert in functional mode. The 1.1 base fails it, which the bad-input
+# tests show.
+cfg_clear = CLEAR_NETLIST=$(1) CLEAR_TOP=vre_top CLEAR_LIBS=$(channel_final)/vre_channel_slow.lib \
+  CLEAR_SDC=constraints/vre_top.func.sdc CLEAR_LIST=$(2) $(sta_check) scripts/check_cfg_clear.tcl
+
+vre_top-check-cfg-clear:
+	mkdir -p $(CHECKS_DIR)/vre_top
+	$(call cfg_clear,$(top_final)/6_final.v,$(CHECKS_DIR)/vre_top/cfg_clear_registers.txt) \
+	  > $(CHECKS_DIR)/vre_top/cfg_clear.log 2>&1 || { tail -n 4 $(CHECKS_DIR)/vre_top/cfg_clear.log; exit 1; }
+	tail -n 3 $(CHECKS_DIR)/vre_top/cfg_clear.log
+
 # CELL CLASSES
 # The hold estimate times each mode in a session of its own, about 11 minutes
 # in all at the top.
 %-cell-classes:
 	mkdir -p $(CHECKS_DIR)/$*
-	CLASSES_ODB=$(call results,$*)/6_final.odb CLASSES_SPEF=$(call results,$*)/6_final.spef \
+	CLASSES_ODB=$(call final,$*)/6_final.odb CLASSES_SPEF=$(call final,$*)/6_final.spef \
 	CLASSES_SDC="func=constraints/$*.func.sdc scan=constraints/$*.scan.sdc" \
 	$(if $(filter vre_top,$*),CLASSES_VIEWS=$(channel_final)/vre_channel) \
 	CLASSES_TABLE=$(CHECKS_DIR)/$*/cell_classes.txt $(openroad_check) scripts/cell_classes.tcl
@@ -157,6 +171,8 @@ test-own-checks: test-antenna-strict
 	  $(OWN_TESTS)/power_groups.log,power_groups,instances)
 	$(call expect_failure,python3 scripts/gds_summary.py $(top_final)/6_final.gds vre_top no_such_cell,\
 	  $(OWN_TESTS)/gds_summary.log,gds_summary,gds_summary)
+	$(call expect_failure,$(call cfg_clear,$(call results,vre_top)/6_final.v,$(OWN_TESTS)/cfg_clear_registers.txt),\
+	  $(OWN_TESTS)/cfg_clear.log,check_cfg_clear,async_clear_free)
 	echo "every own check failed on its bad input"
 
 # GDS SUMMARY

@@ -39,3 +39,31 @@ $(ECO_DIR)/synth/synth.v: $(ECO_SOURCES)/rtl.applied flow/synth.tcl
 
 .PHONY: eco-synth
 eco-synth: $(ECO_DIR)/synth/synth.v
+
+# ECO STAGE
+# The base is the top's final 1.1 database of this same build. The stage
+# runs in the flow's eco variant, whose final report and GDS follow it as
+# the base's follow its filled database.
+ECO_RESULTS = build/vre_top/results/ihp-sg13g2/vre_top/eco
+ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib:$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib:$(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib:$(vre_channel_RESULTS)/vre_channel_slow.lib
+eco_orfs = $(call orfs,vre_top) FLOW_VARIANT=eco
+
+$(ECO_RESULTS)/5_9_base.odb: $(vre_top_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(vre_top_RESULTS)/6_final.odb $@
+	cp $(vre_top_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_9_base.sdc
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_9_base.odb $(ECO_DIR)/synth/synth.v build/vre_top/synth/synth.v \
+    flow/functional_eco.tcl flow/eco_cones.py flow/eco_place.tcl flow/eco_route.tcl flow/eco_procs.tcl eco/registers.txt
+	$(eco_orfs) run RUN_SCRIPT=flow/functional_eco.tcl RUN_LOG_NAME_STEM=5_9_eco \
+	  ECO_NETLIST=$(ECO_DIR)/synth/synth.v ECO_BASE_NETLIST=build/vre_top/synth/synth.v \
+	  ECO_LIBERTY=$(ECO_LIBERTY) ECO_REGISTERS=eco/registers.txt
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(eco_orfs) do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(eco_orfs) do-gds
+
+.PHONY: vre_top-functional-eco
+vre_top-functional-eco: $(ECO_RESULTS)/6_final.gds

@@ -1,13 +1,18 @@
 # Release 1.2: the functional ECO of the cfg reset (DR-24) on the routed 1.1
 # top. The RTL and bench are the patched copies that make eco-sources
 # writes; the partition and its views are 1.1's.
-include = "signoff/vre_top.limits.toml"
+# The frozen check's exceptions come from the ECO stage; a run of the
+# function checks alone (CI) reads eco/no_exceptions.toml instead.
+include = ["signoff/vre_top.limits.toml", "$frozen_except"]
 design = "build/eco/design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 # The kit's latch-up rules (LU.c, LU.c1) had not finished on the top's
 # layout after the default 180 minutes (run T5), so every tool gets three
 # times its time-out.
 patience = 3
+
+[vars]
+frozen_except = "build/vre_top/results/ihp-sg13g2/vre_top/eco/frozen_except.toml"
 
 [files]
 synth = "build/eco/synth/synth.v"
@@ -97,7 +102,7 @@ reason = "the core reset goes straight to each partition, whose own run proves i
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "resets asserted asynchronously and released through u_core_reset_sync, u_directory_reset_sync, u_arbiter_reset_sync, u_write_reset_sync, u_cfg_reset_sync and, for the core reset state on the AXI4-Lite side, u_regs.u_core_state_sync"
+reason = "resets asserted asynchronously and released through u_core_reset_sync, u_directory_reset_sync, u_arbiter_reset_sync, u_write_reset_sync, u_cfg_reset_sync and, for the core reset state on the AXI4-Lite side, u_regs.u_core_state_sync; the cfg registers that core_clk flops read have no asynchronous clear and are cleared through their D inputs by u_regs.clear_sync_q, which samples u_cfg_reset_sync's output on cfg_clk"
 
 [[crossing]]
 scheme = "other"
@@ -127,3 +132,16 @@ to_ns = "power_to_ns"
 # rules run in full.
 [decks]
 extra_rules = false
+
+# FROZEN
+# The ECO starts from the base, the top's final 1.1 database of the same
+# build. Its cells are placed in filler sites and only the nets that they
+# touch are routed again, so the base's cells, clock tree, pins and power
+# layers stay as they are. The exceptions, written by the ECO stage, are the
+# fillers that the new cells replace and the two registers of the clear
+# synchronizer, which are new sinks of the cfg_clk tree.
+[frozen]
+start = "build/vre_top/results/ihp-sg13g2/vre_top/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "fillers removed where the ECO's cells are placed, and the clear synchronizer's two new cfg_clk registers"
