@@ -35,11 +35,18 @@ target                            result
                                   routed database (``5_6_repair.odb``)
 ``make LEVEL-final``              the final report with extraction, and GDS
                                   (``6_final.gds``)
+``make eco-sources``              the ECO's patched RTL and bench in
+                                  ``build/eco/src``
+``make vre_top-functional-eco``   the release 1.2 ECO on the top's final
+                                  database, its final report and GDS (variant
+                                  ``eco``)
 ``make vre_channel-abstract``     ``vre_channel.lef`` and the Liberty views
                                   ``vre_channel_slow.lib``, ``_fast.lib`` and
                                   ``_typ.lib`` of the final partition
-``make signoff``                  both levels to GDS, then ``signoff run`` on
-                                  each and the post-layout checks below
+``make signoff``                  both levels to GDS, the top's base and its
+                                  ECO, then ``signoff run`` on the partition,
+                                  the base and the ECO, and the post-layout
+                                  checks below
 ``make handoff``                  GDS, LEF, Liberty, netlist, SPEF and SDC of
                                   both levels in ``build/handoff/``
 ``make LEVEL-check-floorplan``    the floorplan check of ``scripts/check_floorplan.tcl``
@@ -358,6 +365,98 @@ Hold strip
   design is routed again, and the shift-hold stage repairs what shift still
   needs. The top's closure round strips with the same rules, on the flow's
   constraints and the shift file of its own ECO.
+
+Functional ECO at the top
+  Release 1.2 changes the cfg reset of the top (review case DR-24) as a
+  functional ECO on the routed 1.1 top, with the partition, the floorplan
+  and every base cell left as they are. The frozen design's RTL and bench
+  stay in ``rtl/`` and ``tb/``, so that ``make`` rebuilds the 1.1 base from
+  them. The change is a patch, ``eco/rtl.patch``, with the bench's in
+  ``eco/tb.patch``, and ``make eco-sources`` applies them to copies in
+  ``build/eco/src``. ``make eco-synth`` synthesizes the patched RTL as the
+  top's own is synthesized (``build/eco/synth/synth.v``), and that netlist
+  is the reference of sign-off's ``equiv`` check in
+  ``signoff/vre_top_eco.toml``, the ECO's own sign-off configuration with
+  the same limits.
+
+  ``flow/functional_eco.tcl`` (``make vre_top-functional-eco``) runs in the
+  flow's ``eco`` variant on ``5_9_base.odb``, a copy of the base's
+  ``6_final.odb``, and writes ``6_1_fill.odb``, from which the variant's
+  final report and GDS follow. Its steps:
+
+  * ``flow/eco_cones.py`` reads both synthesized netlists. For each register
+    listed in ``eco/registers.txt`` it walks back from the data and reset
+    pins of the new netlist to registers, ports, macro pins and ties. A pin
+    whose net computes the same as the base's on 1,024 random patterns of
+    both netlists keeps its net. Where the new data input is the base's
+    ANDed with one net of the new logic, an ``sg13g2_and2_1`` on the
+    register's present data net serves, which keeps the base's hold cells
+    on that path. Any other pin takes a copy of its cone, and a copied gate
+    whose structure equals a base gate reads that gate instead. The
+    patterns only choose the patch; sign-off's ``equiv`` proves it.
+  * New cells are created and connected by name through the database. Port
+    inputs are taken after their input buffers. The new registers take the
+    clock net of the nearest changed register, and tied pins get tie cells
+    of their own, at most eight pins within 50 um to a cell.
+  * ``flow/eco_place.tcl`` puts each new cell in the nearest run of filler
+    cells that is wide enough and has no other net's Metal2 wire or Via1
+    within 0.3 um of the cell's pins, removes the fillers there and moves
+    no other cell. The removed fillers are the frozen check's exceptions.
+  * With every base cell and net held, ``repair_design`` buffers the new
+    nets on the placement's estimate.
+  * ``flow/eco_route.tcl`` routes the nets that the ECO touched (see below).
+  * The routes are extracted in a session of their own, since
+    ``extract_parasitics`` drops the router's patches from the database it
+    runs on. Below 0 ns of setup or 0.02 ns of hold, ``repair_timing``
+    works with the base cells held, so it sizes new cells and adds buffers
+    only, and the nets of what it changed are routed again.
+  * The stage writes the change list (``eco_changes.txt`` in the variant's
+    reports) and the frozen check's exceptions (``frozen_except.toml`` in its
+    results), which the ECO's sign-off configuration includes.
+
+ECO route of touched nets
+  ``eco_route_nets`` in ``flow/eco_route.tcl`` routes the touched nets and
+  leaves every other wire where it is, clock nets included. The touched
+  nets are the new nets and the existing nets that gained or lost a pin.
+  The procedure writes the database as a DEF, and ``flow/eco_route_def.py``
+  turns every other net into a special net whose special wires are exactly
+  its segments, vias and patches, each with a shape type, because the
+  detailed router extends a special wire without one by half its width at
+  both ends. A second OpenROAD session routes the touched nets on that copy,
+  globally and in detail, with the flow's layers, adjustments and
+  detailed-routing settings, and the touched nets' wires are encoded back
+  into the database. The procedure stops with an error when a touched net is
+  not connected, when the router leaves any violation, or when any other
+  net's wire encoding differs from what it was before the call.
+
+  The flow's other ECO stages take up every wire because of DRT-1010. The
+  detailed router splits a path of an existing wire only where the path
+  turns into a plain point. Where it turns into a point with an extension,
+  the router joins the path into one diagonal segment, and the first worker
+  that loads it stops with DRT-1010. The routed database has no such path,
+  but the extraction that each ECO stage runs before it routes reorders the
+  wires into them: on the release 1.1 top there were 1,224 such joins on
+  1,216 nets after ``extract_parasitics`` and none before. Without the
+  extraction a plain incremental route of 192 nets worked (0 violations,
+  375 s on 4 threads), but the router moved 13 other nets, 11 of them clock
+  nets, so the held copy is used.
+
+  ==============================================  ==========================================
+  test on a copy of release 1.1's routed top      result
+  ==============================================  ==========================================
+  nets routed                                     202 (192 around ``u_regs``, 8 new buffers,
+                                                  two port nets), every one connected
+  router violations                               0 (49, 20, 12, 3, 3, 0 over six passes)
+  other nets with changed wires                   0 of 46,756
+  new wires                                       Metal2 1,968 um, Metal3 4,252 um,
+                                                  Metal4 310 um, 1,088 vias
+  time, 4 threads                                 153 s, of which pin access 90 s
+  ==============================================  ==========================================
+
+  The held clock nets lose their non-default rule (double spacing) in the
+  copy, so new wires beside them keep the default spacing only. The
+  procedure neither checks nor repairs antennas; the ECO's sign-off run and
+  the stricter antenna deck judge them.
 
 Timing views of the partition
   ``make vre_channel-abstract`` writes the LEF and one Liberty view for

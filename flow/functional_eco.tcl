@@ -1,7 +1,7 @@
 # FUNCTIONAL ECO ON THE ROUTED TOP
 # Release 1.2's cfg reset change, applied to the top's final 1.1 database
 # (5_9_base.odb, a copy of the base's 6_final.odb) and written as
-# 6_1_fill.odb of the eco variant. Base cells keep their places and sizes;
+# 5_9_eco.odb of the eco variant, which flow/eco_repair.tcl takes on. Base cells keep their places and sizes;
 # only the ECO's own cells are placed, in filler sites, and only the nets
 # that they touch are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 source flow/eco_procs.tcl
 source flow/eco_place.tcl
 source flow/eco_route.tcl
+source flow/eco_stage.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -42,11 +43,6 @@ set clock_requests {}
 set changed_pins 0
 set serial 0
 
-proc touch {net} {
-  if {$net != "NULL"} {
-    dict set ::touched [$net getName] $net
-  }
-}
 
 proc new_net {name} {
   set net [$::block findNet $name]
@@ -57,8 +53,27 @@ proc new_net {name} {
 }
 
 # A port's loads hang on its input buffer's output, since sign-off wants a
-# buffer at every port.
+# buffer at every port. The new gates take the port through a buffer of
+# their own: in the first trial they loaded s_axil_awvalid's input buffer
+# past its capacitance limit (0.32 pF for 0.30) and slowed it by 0.3 ns.
+set port_buffers [dict create]
 proc port_net {name} {
+  if {[dict exists $::port_buffers $name]} {
+    return [dict get $::port_buffers $name]
+  }
+  set net [port_input_net $name]
+  set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_2] "eco_cfg_port_[dict size $::port_buffers]"]
+  lappend ::new_insts $buffer
+  [$buffer findITerm A] connect $net
+  touch $net
+  set output [odb::dbNet_create $::block "eco_cfg_port_net_[dict size $::port_buffers]"]
+  [$buffer findITerm X] connect $output
+  touch $output
+  dict set ::port_buffers $name $output
+  return $output
+}
+
+proc port_input_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm == "NULL"} {
     error "eco: no port $name"
@@ -164,6 +179,7 @@ foreach entry $eco_cells {
 
 # CHANGED REGISTERS
 set and_master [$db findMaster sg13g2_and2_1]
+set clear_gates [dict create]
 foreach entry $eco_reconnect {
   lassign $entry name pins
   set register [$block findInst $name]
@@ -178,6 +194,7 @@ foreach entry $eco_reconnect {
       set data [$iterm getNet]
       set gate [odb::dbInst_create $block $and_master "eco_cfg_clear_[incr serial]"]
       lappend new_insts $gate
+      dict set clear_gates [$gate getName] $register
       [$gate findITerm A] connect $data
       attach [$gate findITerm B] [lrange $key 1 end]
       set output [odb::dbNet_create $block "eco_cfg_clear_net_$serial"]
@@ -263,6 +280,13 @@ for {set round 0} {$round < 20} {incr round} {
       dict set targets [$inst getName] [mean $points]
     }
   }
+}
+# A clear gate stands where its register's data input was, so that the
+# base's driver sees about the load it had. In the first trial the gates
+# drifted up to 43 um towards the clear tree, and the extra wire cost the
+# window entry's path from s_axil_awvalid 0.5 ns at its driver.
+dict for {name register} $clear_gates {
+  dict set targets $name [pin_location [$register findITerm D]]
 }
 foreach inst $new_insts {
   if {![dict exists $targets [$inst getName]]} {
@@ -358,27 +382,6 @@ set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfu
   [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 puts "eco: [eco_place::index $fill_masters $box] rows of filler runs indexed"
 
-proc place_new {insts} {
-  set total 0.0
-  set worst 0.0
-  set order {}
-  foreach inst $insts {
-    lappend order [list $inst [[$inst getMaster] getWidth]]
-  }
-  foreach entry [lsort -integer -decreasing -index 1 $order] {
-    set inst [lindex $entry 0]
-    if {[dict exists $::targets [$inst getName]]} {
-      lassign [dict get $::targets [$inst getName]] x y
-    } else {
-      lassign [$inst getLocation] x y
-    }
-    set cost [eco_place::place $inst $x $y]
-    set total [expr {$total + $cost}]
-    set worst [expr {max($worst, $cost)}]
-  }
-  puts [format "eco: %d cells placed, %.1f um from their targets on average, %.1f at most" [llength $insts] \
-    [expr {$total / max(1, [llength $insts]) / $::dbu}] [expr {$worst / $::dbu}]]
-}
 place_new $new_insts
 
 # REPAIR BEFORE ROUTING
@@ -400,23 +403,7 @@ proc hold_base {on} {
   }
 }
 
-proc new_cells_since {known} {
-  set cells {}
-  foreach inst [$::block getInsts] {
-    if {![dict exists $known [$inst getName]]} {
-      lappend cells $inst
-    }
-  }
-  return $cells
-}
 
-proc known_cells {} {
-  set known [dict create]
-  foreach inst [$::block getInsts] {
-    dict set known [$inst getName] [[$inst getMaster] getName]
-  }
-  return $known
-}
 
 set is_new [dict create]
 foreach inst $new_insts {
@@ -454,163 +441,28 @@ check_placement -verbose
 
 # ROUTING
 # Every net of a new cell is routed, and so is every net that lost a pin.
-proc route_touched {} {
-  foreach inst $::new_insts {
-    foreach iterm [$inst getITerms] {
-      touch [$iterm getNet]
-    }
-  }
-  set nets {}
-  set dropped 0
-  dict for {name net} $::touched {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {$terms < 2} {
-      set wire [$net getWire]
-      if {$wire != "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr dropped
-      continue
-    }
-    lappend nets $name
-  }
-  puts "eco: [llength $nets] nets to route, $dropped nets left with one pin lose their wires"
-  eco_route_nets $nets
-  set ::touched [dict create]
-  return $nets
-}
-set route_nets [route_touched]
+set route_nets [route_touched $new_insts]
 
-# EXTRACTION
-# extract_parasitics drops the router's patches from the database it runs
-# on, so the routes are extracted in a session of their own and this one
-# reads the result, scaled for each corner as sign-off scales it.
-proc extract_outside {} {
-  set work $::env(OBJECTS_DIR)/eco_extract
-  file mkdir $work
-  orfs_write_db $work/routed.odb
-  set script [open $work/extract.tcl w]
-  puts $script "read_db $work/routed.odb"
-  puts $script "define_process_corner -ext_model_index 0 X"
-  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $script "write_spef $work/routed.spef"
-  close $script
-  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $work/extract.tcl \
-    > $::env(LOG_DIR)/5_9_eco_extract.log 2>@1
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $work/routed_$corner.spef
-    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $work/routed.spef > $scaled
-    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $scaled}]} {
-      error "eco: no capacitance unit to scale in $work/routed.spef"
-    }
-    read_spef -corner $corner $scaled
-  }
-  file delete -force $work/routed.odb
-  sta::find_timing_cmd 1
-}
 
-# REPAIR ON THE ROUTES
-# Setup and hold are repaired on the extracted routes with the base's
-# cells held, so only new cells are sized and only new buffers added; their
-# nets are routed again.
-set setup_margin 0.1
-set hold_margin 0.05
-for {set round 1} {$round <= 2} {incr round} {
-  extract_outside
-  summary "functional ECO, routed and extracted, round $round"
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  if {$setup >= 0.0 && $hold >= 0.02} {
-    break
+# HAND-OVER
+# The repair stage takes the new cells, which it alone may size, the nets
+# routed, the fillers removed and the new registers for its records.
+foreach {file items} [list eco_cells.txt [lmap inst $new_insts {$inst getName}] eco_routed_nets.txt $route_nets \
+    eco_new_registers.txt $eco_new_registers] {
+  set out [open $work/$file w]
+  foreach item $items {
+    puts $out $item
   }
-  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
-  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
-  set known [known_cells]
-  foreach inst [$block getInsts] {
-    if {![dict exists $is_new [$inst getName]]
-        && [lsearch -exact $fill_masters [[$inst getMaster] getName]] < 0} {
-      $inst setDoNotTouch 1
-    }
-  }
-  if {$setup < 0.0} {
-    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal
-  }
-  if {$hold < 0.02} {
-    repair_timing -hold -hold_margin $hold_margin
-  }
-  foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-  }
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $known $name]} {
-      lappend changed $inst
-      lappend new_insts $inst
-      dict set is_new $name 1
-    } elseif {[dict get $known $name] ne [[$inst getMaster] getName]} {
-      if {![dict exists $is_new $name]} {
-        error "eco: the repair resized the base cell $name"
-      }
-      lappend changed $inst
-    }
-  }
-  puts "eco: repair round $round added or resized [llength $changed] cells"
-  eco_place::index $fill_masters $box
-  place_new $changed
-  filler_placement -prefix ECO_FILLER_ $fill_masters
-  global_connect
-  check_placement -verbose
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      touch [$iterm getNet]
-    }
-  }
-  lappend route_nets {*}[route_touched]
+  close $out
 }
-set route_nets [lsort -unique $route_nets]
-
-# RECORDS
-set added [dict create]
-foreach inst $new_insts {
-  dict incr added [[$inst getMaster] getName]
-}
-set out [open $::env(REPORTS_DIR)/eco_changes.txt w]
-puts $out "cells added: [llength $new_insts]"
-dict for {master count} $added {
-  puts $out "  $master $count"
-}
-puts $out "register pins changed: $changed_pins"
-puts $out "nets routed: [llength $route_nets]"
-puts $out "base fillers removed: [llength [lsearch -all -inline -not -glob [eco_place::removed] ECO_FILLER_*]]"
-puts $out "nets routed, by name:"
-foreach name [lsort $route_nets] {
-  puts $out "  $name"
+set out [open $work/eco_pins.txt w]
+puts $out $changed_pins
+close $out
+set out [open $work/eco_removed_fillers.txt w]
+foreach name [eco_place::removed] {
+  puts $out $name
 }
 close $out
-
-# The frozen check's exceptions: fillers taken out for new cells, and the
-# new registers, which join the cfg_clk tree.
-set out [open $work/frozen_except.toml w]
-puts $out "# Written by flow/functional_eco.tcl: fillers removed for the ECO's cells and its new clock sinks"
-puts $out "\[frozen\]"
-set names {}
-foreach name [concat [eco_place::removed] $eco_new_registers] {
-  if {[string match ECO_FILLER_* $name]} {
-    continue
-  }
-  lappend names "\"[string map {\\ \\\\} $name]\""
-}
-puts $out "except = \[[join $names {, }]\]"
-close $out
-
-orfs_write_db $work/6_1_fill.odb
-file copy -force $work/5_9_base.sdc $work/6_1_fill.sdc
-extract_outside
-summary "functional ECO, final"
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
+orfs_write_db $work/5_9_eco.odb
+file copy -force $work/5_9_base.sdc $work/5_9_eco.sdc
 puts "eco: [expr {[llength [$block getInsts]] - $base_count}] instances more than the base"

@@ -15,12 +15,12 @@ sta_check = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 .PHONY: vre_channel-check-gray vre_top-check-gray vre_top-check-flat-timing vre_channel-check-clocks \
   vre_top-check-clocks vre_channel-check-utilization vre_top-check-channels vre_channel-check-scan \
   vre_top-check-scan vre_channel-check-reset vre_top-check-reset vre_top-check-pins vre_top-check-cfg-clear \
-  checks test-own-checks
+  check-base checks test-own-checks
 
 checks: vre_channel-check-gray vre_top-check-gray vre_top-check-flat-timing vre_channel-check-clocks \
   vre_top-check-clocks vre_channel-check-utilization vre_top-check-channels vre_channel-check-scan \
   vre_top-check-scan vre_channel-check-reset vre_top-check-reset vre_top-check-pins \
-  vre_channel-check-antenna-strict vre_top-check-antenna-strict vre_top-check-cfg-clear
+  vre_channel-check-antenna-strict vre_top-check-antenna-strict vre_top-check-cfg-clear check-base
 
 # FLAT TIMING
 # One OpenSTA session for each mode and corner, on the parasitics that
@@ -113,6 +113,12 @@ vre_top-check-cfg-clear:
 	  > $(CHECKS_DIR)/vre_top/cfg_clear.log 2>&1 || { tail -n 4 $(CHECKS_DIR)/vre_top/cfg_clear.log; exit 1; }
 	tail -n 3 $(CHECKS_DIR)/vre_top/cfg_clear.log
 
+# BASE
+# The build's 1.1 base against release run R2's files (eco/base_1_1.txt).
+check-base:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/base_check.py check eco/base_1_1.txt | tee $(CHECKS_DIR)/base.log
+
 # CELL CLASSES
 # The hold estimate times each mode in a session of its own, about 11 minutes
 # in all at the top.
@@ -173,6 +179,8 @@ test-own-checks: test-antenna-strict
 	  $(OWN_TESTS)/gds_summary.log,gds_summary,gds_summary)
 	$(call expect_failure,$(call cfg_clear,$(call results,vre_top)/6_final.v,$(OWN_TESTS)/cfg_clear_registers.txt),\
 	  $(OWN_TESTS)/cfg_clear.log,check_cfg_clear,async_clear_free)
+	$(call expect_failure,python3 scripts/base_check.py check tests/cases/base_digest_wrong.txt,\
+	  $(OWN_TESTS)/base.log,base_check,build/vre_top/synth/synth.v)
 	echo "every own check failed on its bad input"
 
 # GDS SUMMARY

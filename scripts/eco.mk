@@ -53,11 +53,16 @@ $(ECO_RESULTS)/5_9_base.odb: $(vre_top_RESULTS)/6_final.odb
 	cp $(vre_top_RESULTS)/6_final.odb $@
 	cp $(vre_top_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_9_base.sdc
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_9_base.odb $(ECO_DIR)/synth/synth.v build/vre_top/synth/synth.v \
-    flow/functional_eco.tcl flow/eco_cones.py flow/eco_place.tcl flow/eco_route.tcl flow/eco_procs.tcl eco/registers.txt
+ECO_STAGE_SCRIPTS = flow/eco_procs.tcl flow/eco_place.tcl flow/eco_route.tcl flow/eco_route_def.py flow/eco_stage.tcl
+
+$(ECO_RESULTS)/5_9_eco.odb: $(ECO_RESULTS)/5_9_base.odb $(ECO_DIR)/synth/synth.v build/vre_top/synth/synth.v \
+    flow/functional_eco.tcl flow/eco_cones.py $(ECO_STAGE_SCRIPTS) eco/registers.txt
 	$(eco_orfs) run RUN_SCRIPT=flow/functional_eco.tcl RUN_LOG_NAME_STEM=5_9_eco \
 	  ECO_NETLIST=$(ECO_DIR)/synth/synth.v ECO_BASE_NETLIST=build/vre_top/synth/synth.v \
 	  ECO_LIBERTY=$(ECO_LIBERTY) ECO_REGISTERS=eco/registers.txt
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_9_eco.odb flow/eco_repair.tcl $(ECO_STAGE_SCRIPTS)
+	$(eco_orfs) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_9_eco_repair
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(eco_orfs) do-6_final.sdc do-6_report
