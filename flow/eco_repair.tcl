@@ -18,6 +18,16 @@ set fill_masters $::env(FILL_CELLS)
 set touched [dict create]
 set targets [dict create]
 
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
 proc read_list {path} {
   set stream [open $path]
   set items [split [string trim [read $stream]] \n]
@@ -140,6 +150,61 @@ for {set round 1} {$round <= 3} {incr round} {
   check_placement -verbose
   lappend route_nets {*}[route_touched $changed]
 }
+
+# ANTENNAS
+# The touched nets are new wires on the base's gates, and sign-off's
+# antenna check found four of them over the cumulative limit in trial E1
+# (cfg_reset_n, which now reaches the clear synchronizer, and three nets of
+# the clear tree). A diode goes beside each gate pin that check_antennas
+# names, in a free site, and the net is routed again.
+proc antenna_pins {report} {
+  set pins {}
+  set stream [open $report]
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name]} {
+      set pin [list $inst_name $pin_name]
+    } elseif {[regexp {^Net:} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [string match "*(VIOLATED)*" $line]} {
+      lappend pins $pin
+      set pin ""
+    }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_serial 0
+for {set round 1} {$round <= 3} {incr round} {
+  set report $::env(REPORTS_DIR)/5_9_eco_antennas_$round.log
+  check_antennas -report_file $report
+  set pins [antenna_pins $report]
+  puts "eco: antenna round $round, [llength $pins] gate pins over the limit"
+  if {[llength $pins] == 0} {
+    break
+  }
+  if {$round == 3} {
+    error "eco: antenna violations left after two rounds of diodes"
+  }
+  set diodes {}
+  foreach entry $pins {
+    lassign $entry inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set diode [odb::dbInst_create $block $diode_master "eco_cfg_diode_[incr diode_serial]"]
+    [$diode findITerm A] connect [$iterm getNet]
+    dict set targets [$diode getName] [pin_location $iterm]
+    dict set is_new [$diode getName] 1
+    lappend diodes $diode
+    lappend new_insts $diode
+  }
+  eco_place::index $fill_masters $box
+  place_new $diodes
+  filler_placement -prefix ECO_FILLER_ $fill_masters
+  global_connect
+  lappend route_nets {*}[route_touched $diodes]
+}
 set route_nets [lsort -unique $route_nets]
 
 # RECORDS
@@ -197,6 +262,9 @@ close $out
 
 orfs_write_db $work/6_1_fill.odb
 file copy -force $work/5_9_eco.sdc $work/6_1_fill.sdc
+if {$diode_serial > 0} {
+  extract_outside
+}
 summary "functional ECO, final"
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 3

@@ -191,9 +191,16 @@ vre_top-gds-summary:
 	python3 scripts/gds_summary.py $(top_final)/6_final.gds vre_top vre_channel RM_IHPSG13_1P_256x64_c2_bm_bist \
 	  | tee $(CHECKS_DIR)/vre_top/gds_summary.txt
 
+# ECO XOR
+# The base's and the ECO's top GDS, layer by layer, for the ECO's record.
+vre_top-eco-xor:
+	mkdir -p $(CHECKS_DIR)/vre_top
+	$(PYTHON_EXE) scripts/gds_xor.py $(call results,vre_top)/6_final.gds $(ECO_RESULTS)/6_final.gds vre_top \
+	  --table $(CHECKS_DIR)/vre_top/eco_xor.txt | tail -n 1
+
 # REPORTS
 # Figures for the run records, each failing on an input that it cannot read.
 .PHONY: reports
 reports: vre_channel-cell-classes vre_top-cell-classes vre_channel-power-groups vre_top-power-groups \
   vre_channel-clock-gating vre_top-clock-gating vre_channel-electrical-trace vre_top-electrical-trace \
-  vre_top-gds-summary
+  vre_top-gds-summary vre_top-eco-xor

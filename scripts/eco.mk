@@ -64,7 +64,9 @@ $(ECO_RESULTS)/5_9_eco.odb: $(ECO_RESULTS)/5_9_base.odb $(ECO_DIR)/synth/synth.v
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_9_eco.odb flow/eco_repair.tcl $(ECO_STAGE_SCRIPTS)
 	$(eco_orfs) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_9_eco_repair
 
+# The flow's final constraints are copied from the routed stage's.
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(eco_orfs) do-6_final.sdc do-6_report
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb

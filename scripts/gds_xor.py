@@ -14,6 +14,11 @@ import sys
 
 import klayout.db as db
 
+# The kit's GDS numbers of the routing layers (drawing datatype 0).
+LAYER_NAMES = {8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5",
+               126: "TopMetal1", 134: "TopMetal2", 19: "Via1", 29: "Via2", 49: "Via3",
+               66: "Via4", 125: "TopVia1", 133: "TopVia2"}
+
 
 def load(path, top_name):
     layout = db.Layout()
@@ -72,7 +77,8 @@ def main():
             changed += 1
             added = (eco_region - base_region).area() * base.dbu * base.dbu
             removed = (base_region - eco_region).area() * base.dbu * base.dbu
-            lines.append(f"layer {key[0]}/{key[1]}: XOR {area:.3f} um2 (added {added:.3f}, removed {removed:.3f}), "
+            label = LAYER_NAMES.get(key[0], "") if key[1] == 0 else ""
+            lines.append(f"layer {key[0]}/{key[1]}{' ' + label if label else ''}: XOR {area:.3f} um2 (added {added:.3f}, removed {removed:.3f}), "
                          f"top's own shapes {eco_region.area() * base.dbu * base.dbu:.1f} um2")
 
     base_instances = instances(base, base_top)
