@@ -248,13 +248,21 @@ foreach name $route_nets {
 }
 close $out
 
-# The frozen check's exceptions: the base's fillers that new cells
-# replaced, and the new registers, which join the cfg_clk tree.
+set out [open $::env(REPORTS_DIR)/eco_removed_fillers.txt w]
+foreach name [lsort [dict keys $base_cells]] {
+  puts $out $name
+}
+close $out
+
+# The frozen check's exceptions are the new registers, which join the
+# cfg_clk tree. Sign-off counts no filler cell as a change (trial E1 listed
+# the 773 removed fillers, and the check failed on names that matched
+# nothing), so they are recorded in eco_removed_fillers.txt alone.
 set out [open $work/frozen_except.toml w]
-puts $out "# Written by flow/eco_repair.tcl: fillers removed for the ECO's cells and its new clock sinks"
+puts $out "# Written by flow/eco_repair.tcl: the ECO's new clock sinks"
 puts $out "\[frozen\]"
 set names {}
-foreach name [concat [lsort [dict keys $base_cells]] [read_list $work/eco_new_registers.txt]] {
+foreach name [read_list $work/eco_new_registers.txt] {
   lappend names "\"[string map {\\ {}} $name]\""
 }
 puts $out "except = \[[join $names {, }]\]"
@@ -266,6 +274,8 @@ if {$diode_serial > 0} {
   extract_outside
 }
 summary "functional ECO, final"
+changed_path_report [read_list $work/eco_changed_registers.txt] $::env(REPORTS_DIR)/eco_paths_after.txt \
+  "functional ECO, extracted"
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
 puts "eco: $added_count cells added, [dict size $base_cells] base fillers removed, [llength $route_nets] nets routed"

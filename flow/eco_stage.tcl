@@ -104,3 +104,47 @@ proc extract_outside {} {
   file delete -force $work/routed.odb
   sta::find_timing_cmd 1
 }
+
+# CHANGED PATHS
+# Worst setup and hold slack at the data pins of the changed registers,
+# by register group, and on the paths from START's register to the core,
+# for the ECO's record before and after.
+proc changed_path_report {registers path title} {
+  set groups [dict create]
+  foreach name $registers {
+    set plain [string map {\\ {}} $name]
+    regsub -all {\[\d+\]} $plain {[*]} group
+    dict lappend groups $group $plain
+  }
+  set out [open $path w]
+  puts $out "# $title"
+  puts $out [format "%-40s %10s %10s" group setup hold]
+  dict for {group names} $groups {
+    set setup 1e30
+    set hold 1e30
+    foreach name $names {
+      set pin [get_pins -quiet $name/D]
+      if {$pin eq ""} {
+        error "eco: no data pin on $name"
+      }
+      foreach {side variable} {max setup min hold} {
+        foreach timing_path [find_timing_paths -to $pin -path_delay $side -group_path_count 1] {
+          set slack [get_property $timing_path slack]
+          if {$slack < [set $variable]} {
+            set $variable $slack
+          }
+        }
+      }
+    }
+    puts $out [format "%-40s %10.3f %10.3f" $group $setup $hold]
+  }
+  foreach side {max min} {
+    set worst 1e30
+    foreach timing_path [find_timing_paths -from [get_cells start_request_reg] -to [get_clocks core_clk] \
+        -path_delay $side -group_path_count 1] {
+      set worst [get_property $timing_path slack]
+    }
+    puts $out [format "%-40s %10s %10.3f" "start_request_reg to core_clk, $side" "" $worst]
+  }
+  close $out
+}

@@ -35,6 +35,13 @@ close $out
 puts [exec python3 flow/eco_cones.py $::env(ECO_NETLIST) $::env(ECO_BASE_NETLIST) $::env(ECO_LIBERTY) \
   $::env(ECO_REGISTERS) $work/eco_base_cells.txt $work/eco_base_nets.txt $work/eco_cones.tcl]
 source $work/eco_cones.tcl
+extract_outside
+changed_path_report $eco_changed_registers $::env(REPORTS_DIR)/eco_paths_before.txt "base, extracted"
+set out [open $work/eco_changed_registers.txt w]
+foreach name $eco_changed_registers {
+  puts $out $name
+}
+close $out
 
 set touched [dict create]
 set new_insts {}

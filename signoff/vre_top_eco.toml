@@ -138,10 +138,11 @@ extra_rules = false
 # build. Its cells are placed in filler sites and only the nets that they
 # touch are routed again, so the base's cells, clock tree, pins and power
 # layers stay as they are. The exceptions, written by the ECO stage, are the
-# fillers that the new cells replace and the two registers of the clear
-# synchronizer, which are new sinks of the cfg_clk tree.
+# two registers of the clear synchronizer, which are new sinks of the
+# cfg_clk tree. The fillers that the new cells replace are not changes to
+# this check; the stage lists them in its reports (eco_removed_fillers.txt).
 [frozen]
 start = "build/vre_top/results/ihp-sg13g2/vre_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "fillers removed where the ECO's cells are placed, and the clear synchronizer's two new cfg_clk registers"
+reason = "the clear synchronizer's two new registers, which the ECO adds to the cfg_clk tree"
