@@ -556,7 +556,16 @@ Known limits
   partition's abstract gives each input its gate area and the partition's
   own metal and cut area per layer, and each output its diffusion area
   (``flow/antenna_lef.py``); OpenROAD's checker reads the gate and diffusion
-  areas but not the metal. The top's own LEF still carries none.
+  areas but not the metal. Release 1.1's top LEF carries none. From release
+  1.2 the top's LEF gives the same figures from its routed layout, and an
+  input that reaches a partition pin adds that pin's figures from the
+  partition's LEF. On R2's top (the hand-off target run on its results)
+  495 signal pins have figures, 172 inputs with gate area and 323 with
+  diffusion; nine inputs that join nothing have none. On 46 inputs, 37 of
+  them without diffusion, the metal over gate area is above 200 (for
+  example ``s_axil_wdata[21]``, 210.6 um2 of Metal3 on a 0.181 um2 gate,
+  and ``cfg_clk``), so the driver that the integrator connects to such an
+  input must bring diffusion to its net, or a diode.
 * Release 1.0's top views carry unusable clock tree attributes; from 1.1
   they give one figure for ``core_clk`` and ``cfg_clk`` (see Clocks).
 * In release 1.1 the assertion of ``cfg_rst_n`` reaches the START capture

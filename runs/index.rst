@@ -224,3 +224,14 @@ R2) is release 1.1: both levels SIGNOFF PASS with ``--release`` (29 and 30
 checks), 21,463 and 47,108 placed cells, 444,702 and 902,731 um2, 39.20 and
 253.09 mW, setup +0.204 and +0.042 ns, hold +0.049 and +0.065 ns. T16 ran
 T15's top again from its ECO with the diode rule for partition outputs.
+
+Release 1.2 trials
+------------------
+
+Trials E1 and E2 ran the functional ECO of the cfg reset on a copy of R2's
+routed top, and B1 rebuilt the 1.1 base with one ``make signoff`` on an
+empty build (``release_1_2.rst``). E2 adds 265 cells to R2's top, routes
+464 touched nets with no other net changed, and ends at +0.043 ns of setup
+and +0.065 ns of hold on the flow's extraction; the DR-24 check fails on
+R2's netlist (276 clear pins) and passes on E1's. The release run of 1.2
+has not been made.

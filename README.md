@@ -10,11 +10,46 @@ four copies of the hardened channel partition `vre_channel` and the top
 
 ![vre_top routed: four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_routed.png)
 
-**Status: signed off, release 1.1.** Both levels are SIGNOFF PASS with
-`signoff run --release` in release run R2: the partition with 29 checks and
-the top with 30. Release 1.1's own target of at most 130,000 placed cells
-is missed (132,960) and stands in `signoff/pending`; everything release
-1.0 met stays met. Every figure below comes from R2 unless named otherwise.
+**Status: signed off, release 1.1; release 1.2 in trials.** Both levels
+are SIGNOFF PASS with `signoff run --release` in release run R2: the
+partition with 29 checks and the top with 30. Release 1.1's own target of
+at most 130,000 placed cells is missed (132,960) and stands in
+`signoff/pending`; everything release 1.0 met stays met. Every figure below
+comes from R2 unless named otherwise. Release 1.2, a functional ECO of the
+top's cfg reset for review case DR-24, is built and has run as trials on
+R2's routed top (E1, E2); its release run has not been made and it is not
+signed off (see Release 1.2).
+
+## Release 1.2 (in trials)
+
+The registers that `core_clk` flops read (START, the parameters, the
+directory window's request and entry: 138 flops, found by a timing query
+of `cfg_clk` to `core_clk` paths) lose their asynchronous clear and are
+cleared through their data inputs by a second reset, which a two-flop
+`cfg_clk` synchronizer asserts and releases. The AXI4-Lite slave keeps its
+asynchronous reset and takes no access until the second reset has
+released. It is made as an ECO on the routed 1.1 top: the frozen RTL and
+bench stay in `rtl/` and `tb/`, the change is `eco/rtl.patch` with the
+bench's `eco/tb.patch`, and `make vre_top-functional-eco` takes the top's
+final 1.1 database of the same build through the ECO stages
+(Implementation flow, Functional ECO at the top). Its sign-off
+configuration is `signoff/vre_top_eco.toml`, with the locked limits, a
+`[frozen]` section whose start is the base and `equiv` against the patched
+RTL's synthesis.
+
+| figure | 1.1, R2 | 1.2 trial E2 (ECO on R2's top) |
+|---|---|---|
+| top's placed cells | 47,108 | 47,373 (265 added, none moved or resized) |
+| nets routed again | every net, at each ECO stage | 464 touched nets; 0 of 47,206 other nets changed |
+| layers changed (XOR with R2's GDS) | | Metal2 to Metal5 (2,526, 5,108, 615 and 59 um2); Metal1, TopMetal1 and TopMetal2 unchanged |
+| setup / hold, flow's extraction | +0.026 / +0.063 ns | +0.043 / +0.065 ns |
+| START's setup slack to the core (resolution time) | +2.532 ns | +2.536 ns |
+| DR-24 check (clear pins that can assert on registers the core reads) | 276, FAIL | 0, PASS |
+| bench runs, patched RTL (sign-off, E2) | 49.8 s | 49 s |
+
+The trials' record is `runs/release_1_2.rst`. Trial B1, one `make signoff`
+of commit 99c3081 on an empty build, rebuilt the partition byte for byte
+equal to R2's (`scripts/base_check.py`).
 
 ## Release 1.1
 
