@@ -384,11 +384,21 @@ Functional ECO at the top
   ``6_final.odb``, and writes ``6_1_fill.odb``, from which the variant's
   final report and GDS follow. Its steps:
 
+  * ``flow/eco_names.py`` gives the new netlist's numbered registers (those
+    that drive no named signal, seven of them, whose numbers move with any
+    change of the RTL) the names of the base registers with the same clock,
+    reset and named neighbours (``build/eco/synth/synth_named.v``). Sign-off's
+    ``equiv`` pairs registers by name, and in trial E2 the moved numbers
+    failed it on 132 registers of the AXI4 write arbiter.
   * ``flow/eco_cones.py`` reads both synthesized netlists. For each register
     listed in ``eco/registers.txt`` it walks back from the data and reset
     pins of the new netlist to registers, ports, macro pins and ties. A pin
-    whose net computes the same as the base's on 1,024 random patterns of
-    both netlists keeps its net. Where the new data input is the base's
+    whose net computes the same as the base's on 5,120 random patterns of
+    both netlists keeps its net. The patterns come in five bands whose bits
+    are 1 with a chance of 1/64, 1/8, 1/2, 7/8 and 63/64, since with even
+    chances a decoder of a 14-bit word address is never met: in trial E2
+    START's data input was 0 on every pattern, its clear was taken for no
+    change, and ``equiv`` failed on it. Where the new data input is the base's
     ANDed with one net of the new logic, an ``sg13g2_and2_1`` on the
     register's present data net serves, which keeps the base's hold cells
     on that path. Any other pin takes a copy of its cone, and a copied gate

@@ -154,12 +154,28 @@ def read_netlist(path, top):
 
 
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
-WIDTH = 1024
+BANDS = (("and", 6), ("and", 3), ("and", 1), ("or", 3), ("or", 6))
+BAND = 1024
+WIDTH = BAND * len(BANDS)
 MASK = (1 << WIDTH) - 1
 
 
 def leaf_value(name):
-    return random.Random(name).getrandbits(WIDTH)
+    """A value of WIDTH patterns, drawn from the leaf's name. The patterns
+    come in five bands whose bits are 1 with a chance of 1/64, 1/8, 1/2,
+    7/8 and 63/64, so that decoders of a few bits set or clear (a word
+    address equal to 0, one state of a machine) are met too: with even
+    chances START's data input was 0 on every pattern, and its clear was
+    taken for no change."""
+    draw = random.Random(name)
+    value = 0
+    for index, (combine, count) in enumerate(BANDS):
+        band = draw.getrandbits(BAND)
+        for _ in range(count - 1):
+            word = draw.getrandbits(BAND)
+            band = band & word if combine == "and" else band | word
+        value |= band << (index * BAND)
+    return value
 
 
 def compile_function(text):

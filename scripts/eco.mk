@@ -37,8 +37,14 @@ $(ECO_DIR)/synth/synth.v: $(ECO_SOURCES)/rtl.applied flow/synth.tcl
 	yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 	cat $(@D)/synth_cells.txt
 
+# Registers that drive no named signal keep numbered names, which move
+# with the RTL; they take the base's names (flow/eco_names.py).
+$(ECO_DIR)/synth/synth_named.v: $(ECO_DIR)/synth/synth.v build/vre_top/synth/synth.v flow/eco_names.py \
+    flow/eco_cones.py $(vre_channel_RESULTS)/vre_channel_slow.lib
+	python3 flow/eco_names.py $(ECO_DIR)/synth/synth.v build/vre_top/synth/synth.v $(ECO_LIBERTY) $@
+
 .PHONY: eco-synth
-eco-synth: $(ECO_DIR)/synth/synth.v
+eco-synth: $(ECO_DIR)/synth/synth_named.v
 
 # ECO STAGE
 # The base is the top's final 1.1 database of this same build. The stage
@@ -55,10 +61,10 @@ $(ECO_RESULTS)/5_9_base.odb: $(vre_top_RESULTS)/6_final.odb
 
 ECO_STAGE_SCRIPTS = flow/eco_procs.tcl flow/eco_place.tcl flow/eco_route.tcl flow/eco_route_def.py flow/eco_stage.tcl
 
-$(ECO_RESULTS)/5_9_eco.odb: $(ECO_RESULTS)/5_9_base.odb $(ECO_DIR)/synth/synth.v build/vre_top/synth/synth.v \
+$(ECO_RESULTS)/5_9_eco.odb: $(ECO_RESULTS)/5_9_base.odb $(ECO_DIR)/synth/synth_named.v build/vre_top/synth/synth.v \
     flow/functional_eco.tcl flow/eco_cones.py $(ECO_STAGE_SCRIPTS) eco/registers.txt
 	$(eco_orfs) run RUN_SCRIPT=flow/functional_eco.tcl RUN_LOG_NAME_STEM=5_9_eco \
-	  ECO_NETLIST=$(ECO_DIR)/synth/synth.v ECO_BASE_NETLIST=build/vre_top/synth/synth.v \
+	  ECO_NETLIST=$(ECO_DIR)/synth/synth_named.v ECO_BASE_NETLIST=build/vre_top/synth/synth.v \
 	  ECO_LIBERTY=$(ECO_LIBERTY) ECO_REGISTERS=eco/registers.txt
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_9_eco.odb flow/eco_repair.tcl $(ECO_STAGE_SCRIPTS)

@@ -15,7 +15,8 @@ patience = 3
 frozen_except = "build/vre_top/results/ihp-sg13g2/vre_top/eco/frozen_except.toml"
 
 [files]
-synth = "build/eco/synth/synth.v"
+# The patched RTL's synthesis, its numbered registers named as the base's
+synth = "build/eco/synth/synth_named.v"
 odb = "build/vre_top/results/ihp-sg13g2/vre_top/eco/6_final.odb"
 gds = "build/vre_top/results/ihp-sg13g2/vre_top/eco/6_final.gds"
 
