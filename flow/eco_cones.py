@@ -235,6 +235,16 @@ def function(master):
     return re.sub(r"_\d+$", "", master)
 
 
+# An AND on the present data net is taken only where the patterns show the
+# new data input at 1 and the clear at work, each on this many patterns;
+# otherwise the cone is copied, which is right by construction.
+EVIDENCE = 16
+
+
+def popcount(value):
+    return bin(value).count("1")
+
+
 def find_drivers(library, macros, ports, widths, cells):
     drivers = {}
     for name, kind in ports.items():
@@ -408,10 +418,13 @@ def main():
         cone[name] = (master, connections)
 
     # PATCHES
-    # A pin whose net computes the same as the base's on every pattern keeps
-    # its net. Where the new data input is the base's ANDed with one net of
-    # the new logic, an AND gate on the register's present data net serves;
-    # otherwise the pin takes a copy of its cone.
+    # A pin whose net has the base's structure keeps its net, and so does a
+    # reset or other pin that computes the same on every pattern (a reset's
+    # net is 1 or 0 on many of them). Where the new
+    # data input is the base's ANDed with one net of the new logic on every
+    # pattern, an AND gate on the register's present data net serves;
+    # otherwise the pin takes a copy of its cone. Sign-off's equiv proves
+    # the result.
     new_values = simulate(library, cells, drivers)
     base_values = simulate(library, base_cells_netlist, base_drivers)
 
@@ -446,10 +459,13 @@ def main():
             if info["pins"][pin] == "output" or pin == "CLK":
                 continue
             base_value = base_values[base_pins[pin][0]]
-            if new_values[bits[0]] == base_value:
+            new_value = new_values[bits[0]]
+            if new_key(bits[0]) == base_key(base_pins[pin][0]) or (pin != "D" and new_value == base_value):
                 counts["kept"] += 1
                 continue
-            term = and_term(bits[0], base_value) if pin == "D" else None
+            term = None
+            if pin == "D" and popcount(new_value) >= EVIDENCE and popcount(base_value & ~new_value & MASK) >= EVIDENCE:
+                term = and_term(bits[0], base_value)
             if term is not None:
                 counts["and"] += 1
                 reconnect.setdefault(name, {})[pin] = f"and {reference(term)}"
