@@ -14,10 +14,14 @@ been run.
 =====  =======================================================  ==========================================
 run    what                                                     result
 =====  =======================================================  ==========================================
-E1     ECO stages on a copy of R2's routed top (release 1.1),   routed: 0 router violations, 0 held nets
-       in a worktree, flow of commit be639f2                    moved; sign-off partial (see below)
-E2     E1's routed database through the repair stage of         see below
-       commit a86ee21 (antenna diodes) and the final report
+E1     ECO stages on a copy of R2's routed top (release 1.1),   routed with 0 router violations and 0
+       in a worktree, flow of commit be639f2                    other nets moved; sign-off partial
+E2     E1's routed database through the repair stage of         FAIL: equiv, rtl (START's clear missing),
+       commit a86ee21 (antenna diodes), final report, GDS       record (no row); 28 checks pass
+E3     the ECO stages of commit 8898c32 on R2's top             see below
+E4     E3's stages through their make targets (``make           see below
+       vre_top-functional-eco``) on R2's top, in a second
+       worktree
 B1     ``make signoff NUM_CORES=8`` of commit 99c3081 on an     see Base
        empty build: the 1.1 base from committed files
 =====  =======================================================  ==========================================
@@ -25,8 +29,8 @@ B1     ``make signoff NUM_CORES=8`` of commit 99c3081 on an     see Base
 Cones and change list
 ---------------------
 
-``flow/eco_cones.py`` on the synthesized netlists of the frozen and the
-patched RTL (E1):
+``flow/eco_names.py`` named the patched netlist's seven numbered registers
+after their base partners. ``flow/eco_cones.py`` then found, for E3:
 
 ==========================================================  ======
 item                                                        count
@@ -36,37 +40,44 @@ changed registers (``eco/registers.txt``)                   146
   slave registers whose access gate changed                 8
 new registers (``u_regs.clear_sync_q[1:0]``)                2
 data pins that take an AND on their present data net        138
-data pins that take a copy of their cone                    4
-reset pins tied inactive                                    140
-pins that keep their nets (same on 1,024 patterns)          10
-cone gates copied                                           47
-base gates read by the cones instead of copied              14
+data pins that take a copy of their cone                    8
+reset pins tied inactive                                    138
+pins that keep their nets (the slave's reset pins)          8
+cone gates copied                                           66
+base gates read by the cones instead of copied              23
 ==========================================================  ======
 
-Cells added in E2, from the stage's change list (``eco_changes.txt``):
+The two data pins that E1 and E2 left alone are START's and the window
+request's: with even-chance random patterns START's data input (a 14-bit
+word address decode) was 0 on every pattern, so its clear was taken for
+no change, and sign-off's ``equiv`` and ``rtl`` checks of E2 failed on it.
+A data pin now keeps its net only where its structure equals the base's,
+and takes the AND patch only where the patterns show the clear at work.
+
+Cells added in E3, from the stage's change list (``eco_changes.txt``):
 
 =================================================  =====
 cells                                              count
 =================================================  =====
 clear gates (``sg13g2_and2_1``)                    138
-copied cone logic                                  47
+copied cone logic                                  66
 clear synchronizer flops                           2
-port buffers for the cones' inputs                 24
-buffers on the new nets (``repair_design``)        27
+port buffers for the cones' inputs                 25
+buffers on the new nets (``repair_design``)        28
 tie cells (140 tied pins)                          22
-antenna diodes                                     5
-total                                              265
+antenna diodes                                     4
+total                                              285
 =================================================  =====
 
 The count is over the plan's estimate of 150 to 200. The port buffers and
 the clear net's tree follow from the electrical limits: in E1's first
 placement the cones loaded ``s_axil_awvalid``'s input buffer past its
 capacitance limit (0.32 pF for 0.30), and the clear net reaches 138 gates
-under the library's fanout limit of 8. The 282 register pins changed are
-the 138 clear gates' data pins, the 4 copied cones and the 140 reset pins.
-The new cells took 781 filler cells of the base; no base cell moved or was
-resized (the stage stops if one is), and the old data logic of the four
-copied cones stays in place without loads.
+under the library's fanout limit of 8. The 284 register pins changed are
+138 clear gates' data pins, 8 copied cones and 138 reset pins. The new
+cells took 838 filler cells of the base; no base cell moved or was resized
+(the stage stops if one is), and the old data logic of the 8 copied cones
+stays in place without loads.
 
 Routing
 -------
@@ -75,70 +86,78 @@ Routing
 every other net held as special wiring (4 threads):
 
 =================================  ======================  ======================
-figure                             E1 place and route      E2 antenna round
+figure                             E3 place and route      E3 antenna round
 =================================  ======================  ======================
-nets routed                        460                     4
-router violations                  0 (205, 14, 3, 3, 0)    0
-held nets whose wires changed      0 of 46,750             0 of 47,206
+nets routed                        499                     3
+router violations                  0                       0
+other nets whose wires changed     0 of 46,732             0 of 47,228
 layers of the new wires            Metal2 to Metal5        Metal2 to Metal4
-time                               166 s                   57 s
+time                               145 s                   47 s
 =================================  ======================  ======================
 
 The first trial placed cells without looking at the wires above them and
 left 146 Metal2 shorts at new cells' pins. The placer now takes a site only
 where no other net's Metal2 wire or Via1 lies within 0.3 um of the cell's
-pins; the new cells then stood 10.6 um from their targets on average and
+pins; E3's cells then stood 10.0 um from their targets on average and
 43 um at most. Sign-off's antenna check of E1 found four touched nets over
 the cumulative limit (``cfg_reset_n`` at the clear synchronizer, 352.9;
 ``net6643`` at a port buffer, 239.3; two nets of the clear tree, up to
 431.5), and the repair stage now puts a diode beside each gate pin that
-``check_antennas`` names (5 diodes, then none).
+``check_antennas`` names (E3: 4 diodes, then none). E2's sign-off run
+counted 476 nets rerouted and 0 base cells moved, resized or removed
+(``[frozen]``).
 
-Layer by layer against R2's GDS (``make vre_top-eco-xor``, E2; the top
+Layer by layer against R2's GDS (``make vre_top-eco-xor``, E3; the top
 cell's own shapes):
 
 ==========  ==============  ============  ==============
 layer       XOR (um2)       added (um2)   removed (um2)
 ==========  ==============  ============  ==============
 Metal1      0               0             0
-Metal2      2,525.6         2,009.4       516.2
-Metal3      5,108.1         4,251.9       856.2
-Metal4      615.4           427.6         187.8
-Metal5      58.9            56.0          2.9
+Metal2      2,894.7         2,371.7       522.9
+Metal3      6,740.9         5,611.6       1,129.4
+Metal4      575.7           344.6         231.1
+Metal5      484.0           23.5          460.5
 TopMetal1   0               0             0
 TopMetal2   0               0             0
 ==========  ==============  ============  ==============
 
-The vias are cell instances in the GDS: 2,330 added and 613 removed on
-Via1 to Via4, with 265 standard cells and 218 new fillers added and 781
-fillers removed.
+The vias are cell instances in the GDS: 2,588 added and 692 removed on
+Via1 to Via4, with 285 standard cells and 246 new fillers added and 838
+fillers removed. Metal5 loses more than it gains: touched nets that had
+run on Metal5, such as ``cfg_reset_n``, were routed again lower.
 
 Timing
 ------
 
-On the flow's extraction (slow and fast RC as sign-off scales them), E2
-ends at +0.043 ns of setup and +0.065 ns of hold, the base's worst paths.
-The first trial's clear gates drifted towards the clear tree and its
-window-entry paths from ``s_axil_awvalid`` missed setup by 0.442 ns; with
-each clear gate at its register's data pin they have +1.445 ns. Worst
-slack at the changed registers' data pins in E2 (``eco_paths_after.txt``):
+On the flow's extraction (slow and fast RC as sign-off scales them), E3
+ends at +0.043 ns of setup and +0.065 ns of hold, the base's own worst
+paths. The first trial's clear gates drifted towards the clear tree, and
+its window-entry paths from ``s_axil_awvalid`` missed setup by 0.442 ns;
+with each clear gate at its register's data pin they keep +1.528 ns. Worst
+slack at the changed registers' data pins before the ECO (R2's top, same
+extraction) and after it (E3), from ``eco_paths_before.txt`` and
+``eco_paths_after.txt``:
 
-==========================================  ==========  =========
-registers                                   setup (ns)  hold (ns)
-==========================================  ==========  =========
-``u_regs.state_q[*]``                       +1.420      +0.293
-``u_directory.window_entry[*]``             +1.445      +0.234
-``u_regs.address_q[*]``                     +2.081      +0.266
-``u_directory.window_half``                 +2.490      +0.251
-``s_axil_arready``, ``s_axil_awready``      +2.494      +0.280
-parameters (bases, slots, limit, timeout)   +4.105      +0.186
-``start_request``                           +4.774      +0.325
-``start_request`` to ``core_clk``           +2.536      +0.302
-==========================================  ==========  =========
+==========================================  ================  ================
+registers                                   before, ns        after, ns
+                                            (setup / hold)    (setup / hold)
+==========================================  ================  ================
+``u_regs.state_q[*]``                       +1.712 / +0.236   +1.426 / +0.296
+``u_regs.address_q[*]``                     +2.321 / +0.183   +1.481 / +0.220
+``u_directory.window_entry[*]``             +1.795 / +0.178   +1.528 / +0.234
+``u_directory.window_half``                 +2.810 / +0.191   +2.519 / +0.248
+``u_directory.window_request``              +8.796 / +0.624   +7.922 / +0.471
+``s_axil_arready``                          +1.911 / +0.180   +1.828 / +0.291
+``s_axil_awready``                          +2.057 / +0.344   +2.727 / +0.420
+``start_request``                           +4.789 / +0.320   +4.251 / +0.245
+parameters (bases, slots, limit, timeout)   +4.418 / +0.137   +4.080 / +0.186
+``start_request`` to ``core_clk``           +2.532 / +0.303   +2.536 / +0.302
+==========================================  ================  ================
 
 The last row is the resolution time that START's register leaves its core
 loads when a reset at its launch edge leaves it metastable (Timing
-constraints, section Exceptions); R2 had +2.532 ns there.
+constraints, section Exceptions).
 
 DR-24 check
 -----------
@@ -152,27 +171,54 @@ netlist              registers read by     clear or preset pins that can
 ===================  ====================  ===============================
 R2 (release 1.1)     138 of 199            276 (FAIL)
 E1                   138 of 201            0 (PASS)
+E3                   138 of 201            0 (PASS)
 ===================  ====================  ===============================
 
-Sign-off of E1
---------------
+Sign-off of the trials
+----------------------
 
-E1's sign-off run (``signoff/vre_top_eco.toml``, no ``--record``) was killed
-by the kernel's out-of-memory handler after 44 minutes, while an
-extra-rules DRC trial (below) and B1's closure ran beside it. It had
-passed design, size, structure, crossings, placement, grid, bench (49 s),
-electrical, parasitics, slack (36 items), corners, coverage, constrained,
-clocks, routing, exceptions, sdc, power and gatesim. It failed three:
+E1's run (``signoff/vre_top_eco.toml``, no ``--record``) was killed by the
+kernel's out-of-memory handler after 44 minutes, while an extra-rules DRC
+trial (below) and B1's closure ran beside it. It failed frozen, whose
+exceptions listed the 773 removed fillers, which the check does not count
+as changes ("names that match no change"; the exceptions are now the two
+new registers alone), antenna (the four nets above), and lvs with an
+error, since the worktree held no sign-off run of the partition.
 
-* frozen: the exceptions listed the 773 removed fillers, which the check
-  does not count as changes ("names that match no change"); its other ten
-  items passed. The exceptions are now the two new registers alone.
-* antenna: the four nets above, mended in E2.
-* lvs: an error, not a mismatch. The worktree held no sign-off run of the
-  partition, so nothing showed the partition's GDS clean.
+E2's run (a copy of the configuration on E2's variant) passed 28 checks,
+among them frozen (11 items), slack (36 items), electrical, clocks,
+crossings, antenna, routing, drc (the main rules), lvs, power, ir, bench,
+coverage, gatesim and mutants. It failed equiv and rtl on START's register
+and record, which has no row for a configuration that has never recorded.
+equiv also paired 131 registers of the AXI4 write arbiter wrongly, since
+seven numbered registers had other numbers in the patched netlist; E3's
+named netlist mends that.
 
-equiv, rtl, mutants, drc, ir, levels, goals, faults and record did not
-run.
+=================================  ===============  ===============
+figure                             R2 (1.1)         E2
+=================================  ===============  ===============
+placed cells, top                  47,108           47,373
+cell area, top (um2)               902,731          905,132
+setup / hold slack, worst          +0.042 / +0.065  +0.043 / +0.065
+power, typical, workload           253.09 mW        253.11 mW
+static IR drop                     0.802%           0.802%
+frozen: cells added / removed /    \-               260 / 0 / 0 / 0
+resized / moved
+frozen: nets rerouted              \-               476
+=================================  ===============  ===============
+
+Power and IR drop are sign-off's figures at the typical corner on the
+gate-level workload run, so they are estimates.
+
+Base
+----
+
+B1 is one ``make signoff`` of commit 99c3081 (the ECO's first commit, whose
+flow builds only the 1.1 base) on an empty build in a clean clone.
+``scripts/base_check.py`` holds its files to R2's digests
+(``eco/base_1_1.txt``): the synthesized netlists of both levels, the
+partition's final database, netlist, GDS (dates cleared), LEF and three
+Liberty views are equal to R2's.
 
 Extra DRC rules
 ---------------
@@ -180,6 +226,6 @@ Extra DRC rules
 Sign-off's DRC with the kit's extra rules (``[decks] extra_rules = true``,
 in a configuration of its own, ``--only drc``) ran on R2's top GDS from
 02:42 to 05:35. The main, front-end, well and back-end decks finished in
-37 minutes; the maximal deck had run for 2 h 24 min without
-finishing (its log prints no progress) when it was stopped to free memory
-(9 GB) for the other runs. It is to be run again on the release GDS.
+37 minutes; the maximal deck had run for 2 h 24 min without finishing (its
+log prints no progress) when it was stopped to free its 9 GB for the other
+runs. It is to be run again on the release GDS.

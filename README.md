@@ -37,15 +37,17 @@ configuration is `signoff/vre_top_eco.toml`, with the locked limits, a
 `[frozen]` section whose start is the base and `equiv` against the patched
 RTL's synthesis.
 
-| figure | 1.1, R2 | 1.2 trial E2 (ECO on R2's top) |
+| figure | 1.1, R2 | 1.2 trials on R2's top |
 |---|---|---|
-| top's placed cells | 47,108 | 47,373 (265 added, none moved or resized) |
-| nets routed again | every net, at each ECO stage | 464 touched nets; 0 of 47,206 other nets changed |
-| layers changed (XOR with R2's GDS) | | Metal2 to Metal5 (2,526, 5,108, 615 and 59 um2); Metal1, TopMetal1 and TopMetal2 unchanged |
-| setup / hold, flow's extraction | +0.026 / +0.063 ns | +0.043 / +0.065 ns |
-| START's setup slack to the core (resolution time) | +2.532 ns | +2.536 ns |
-| DR-24 check (clear pins that can assert on registers the core reads) | 276, FAIL | 0, PASS |
-| bench runs, patched RTL (sign-off, E2) | 49.8 s | 49 s |
+| top's cells added by the ECO | | 285 (E3): 138 clear gates, 66 cone gates, 2 flops, 53 buffers, 22 ties, 4 diodes; no base cell moved or resized |
+| nets routed again | every net, at each ECO stage | 499 touched nets (E3); 0 of 46,732 other nets changed |
+| layers changed (XOR with R2's GDS, E3) | | Metal2 to Metal5 (2,895, 6,741, 576 and 484 um2); Metal1, TopMetal1 and TopMetal2 unchanged |
+| setup / hold, sign-off (E2) | +0.042 / +0.065 ns | +0.043 / +0.065 ns |
+| START's setup slack to the core (resolution time) | +2.532 ns | +2.536 ns (E3, flow's extraction) |
+| DR-24 check (clear pins that can assert on registers the core reads) | 276, FAIL | 0, PASS (E1, E3) |
+| power, typical, workload (estimate, E2) | 253.09 mW | 253.11 mW |
+| static IR drop (E2) | 0.802% | 0.802% |
+| sign-off (E2) | SIGNOFF PASS, 30 checks with `--release` | 28 pass; equiv and rtl failed on START's missing clear (mended in E3), record has no row yet |
 
 The trials' record is `runs/release_1_2.rst`. Trial B1, one `make signoff`
 of commit 99c3081 on an empty build, rebuilt the partition byte for byte
@@ -257,15 +259,29 @@ Open:
   power with their share of the clock cells (66.1 mW in R1, 53.7 mW of it
   in 83 registers that barely load; Runs, Power by group and clock
   gating). No gating was built.
-- Review case DR-24: the assertion of `cfg_rst_n` reaches the core's START
-  capture without a synchronizer. The RTL is unchanged, and the integration
-  notes ask the host not to assert `cfg_rst_n` during a START write.
+- Release 1.2 is not signed off. Its ECO (review case DR-24) ran as trials
+  on R2's routed top; its release run, one uninterrupted `make signoff` on
+  an empty build at the release commit followed by `make handoff` and
+  `--release` at both levels, has not been made, and neither has a
+  sign-off run of the final trial E3. Until then release 1.1's top stands,
+  in which the assertion of `cfg_rst_n` reaches the core's START capture
+  without a synchronizer, and the integration notes ask the host of a 1.1
+  part not to assert `cfg_rst_n` during a START write.
+- The ECO adds 285 cells in E3, over the plan's estimate of 150 to 200: 53
+  of them are the buffers that the electrical limits ask for on the cones'
+  port inputs and on the clear net (Runs, Release 1.2).
+- The top's hand-off views and LEF with antenna figures are built from the
+  ECO's database by `make handoff`, which has not run on a 1.2 build (the
+  LEF's figures were tried on R2's top).
 - One top mutant and four partition mutants survive (29 of 30 and 26 of
   30, above the limits); the review table gives each one's reason.
 - The top's bench runs take 49.8 s in R2, over sign-off's 40 s guide (the
-  partition's 32.8 s).
+  partition's 32.8 s); with release 1.2's reset sweeps 47 to 49 s in the
+  trials' sign-off runs.
 - The top's DRC runs the kit's main rules only (`[decks] extra_rules =
-  false`): the extra rules had not finished after 180 minutes.
+  false`): the extra rules had not finished after 180 minutes in T5, and
+  their maximal deck had not finished after 2 h 24 min on R2's GDS (Runs,
+  Release 1.2). They have not been run on a 1.2 GDS.
 - A region guide for the AXI4 write master made global placement diverge,
   so the floorplan stands as in T12. In R2 the worst setup paths before the
   final repair were the AXI4 write master's `m_axi_awready` input and the
