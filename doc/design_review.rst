@@ -492,7 +492,7 @@ each of them.
        asynchronous clear or set in functional mode), seen to fail on the
        1.1 netlist, and sign-off's timing of the new D paths.
      - ``scripts/check_cfg_clear.tcl`` on the 1.1 netlist of R2, where it
-       fails with 276 live clear pins on the 138 registers, and on the 1.2
+       fails with 138 live clear pins, one on each of the 138 registers, and on the 1.2
        netlist of R3
 
 Mutation survivors

@@ -233,5 +233,5 @@ routed top, and B1 rebuilt the 1.1 base with one ``make signoff`` on an
 empty build (``release_1_2.rst``). E2 adds 265 cells to R2's top, routes
 464 touched nets with no other net changed, and ends at +0.043 ns of setup
 and +0.065 ns of hold on the flow's extraction; the DR-24 check fails on
-R2's netlist (276 clear pins) and passes on E1's. The release run of 1.2
+R2's netlist (138 clear pins) and passes on E1's. The release run of 1.2
 has not been made.

@@ -169,10 +169,14 @@ final netlists:
 netlist              registers read by     clear or preset pins that can
                      ``core_clk`` flops    assert in functional mode
 ===================  ====================  ===============================
-R2 (release 1.1)     138 of 199            276 (FAIL)
+R2 (release 1.1)     138 of 199            138 (FAIL)
 E1                   138 of 201            0 (PASS)
 E3                   138 of 201            0 (PASS)
 ===================  ====================  ===============================
+
+The check's first version counted 276 pins on R2's netlist, each one
+twice, since a scan flop's test cell repeats its clear in the Liberty; it
+now counts each pin once.
 
 Sign-off of the trials
 ----------------------

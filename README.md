@@ -44,7 +44,7 @@ RTL's synthesis.
 | layers changed (XOR with R2's GDS, E3) | | Metal2 to Metal5 (2,895, 6,741, 576 and 484 um2); Metal1, TopMetal1 and TopMetal2 unchanged |
 | setup / hold, sign-off (E2) | +0.042 / +0.065 ns | +0.043 / +0.065 ns |
 | START's setup slack to the core (resolution time) | +2.532 ns | +2.536 ns (E3, flow's extraction) |
-| DR-24 check (clear pins that can assert on registers the core reads) | 276, FAIL | 0, PASS (E1, E3) |
+| DR-24 check (clear pins that can assert on registers the core reads) | 138, FAIL | 0, PASS (E1, E3) |
 | power, typical, workload (estimate, E2) | 253.09 mW | 253.11 mW |
 | static IR drop (E2) | 0.802% | 0.802% |
 | sign-off (E2) | SIGNOFF PASS, 30 checks with `--release` | 28 pass; equiv and rtl failed on START's missing clear (mended in E3), record has no row yet |
@@ -294,7 +294,8 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
-levels, the partition through global placement with its placement and
+levels and on the release 1.2 ECO's configuration (`signoff/vre_top_eco.toml`,
+on the patched RTL and bench that `make eco-sources` writes), the partition through global placement with its placement and
 floorplan checks, `signoff run --early` on both levels, with the top's views
 of the partition written from its placed database, and the checks on the
 bad inputs in `tests/cases/`.
@@ -302,16 +303,24 @@ bad inputs in `tests/cases/`.
 `make signoff` builds both levels from the sources to GDS (in R2, 40
 minutes for the partition and its views and about 155 for the top on 8
 threads, the ECO, closure, sizing, final repair and shift-hold stages
-included), runs `signoff run --record` on each (about 30 minutes each) and
-then the post-layout checks (`make checks`, about 18 minutes in R2 besides
-the stricter antenna deck, which took 12 minutes on the partition and 43 on
-the top): flat timing, Gray buses, clock
-trees, utilization and channels, scan shift, four-state reset, pin order
-and antennas. `make reports` follows with the cell classes, power by group,
-clock gating, the electrical repair trace and the GDS summary. `make handoff` then
-collects GDS, LEF, Liberty, netlists, SPEF, SDC and the pin table of both
-levels into `build/handoff` (Integration notes, section Views). Other
-targets are described in the Implementation flow.
+included). From release 1.2 it then takes the top's final 1.1 database
+through the functional ECO (`make vre_top-functional-eco`: in trial E3 on
+4 threads, about 15 minutes for the cones, placement and routing, 7 for
+the repair on the routes and 11 for the final report and GDS). It signs
+off the partition beside the top's flow and the 1.1 base beside the ECO,
+the base without `--record` so that its record check holds it to R2's
+figures, and then the ECO's top with `--record` (about 30 minutes each in
+R2 and the trials). The post-layout checks follow (`make checks`, about
+18 minutes in R2 besides the stricter antenna deck, which took 12 minutes
+on the partition and 43 on the top): flat timing, Gray buses, clock trees,
+utilization and channels, scan shift, four-state reset, pin order,
+antennas, the DR-24 check and the base check. `make reports` adds the cell
+classes, power by group, clock gating, the electrical repair trace, the
+GDS summary and the ECO's layer XOR. `make handoff` then collects GDS,
+LEF, Liberty, netlists, SPEF, SDC and the pin table of both levels into
+`build/handoff`, the top's from the ECO's database (Integration notes,
+section Views). The 1.2 sequence has not yet run as one `make signoff`.
+Other targets are described in the Implementation flow.
 
 Tools it needs, all installed on the build machine: `signoff` (the project's
 sign-off command, which is the only sign-off), Yosys with `read_slang`,
