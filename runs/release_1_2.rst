@@ -217,12 +217,20 @@ gate-level workload run, so they are estimates.
 Base
 ----
 
-B1 is one ``make signoff`` of commit 99c3081 (the ECO's first commit, whose
-flow builds only the 1.1 base) on an empty build in a clean clone.
-``scripts/base_check.py`` holds its files to R2's digests
-(``eco/base_1_1.txt``): the synthesized netlists of both levels, the
-partition's final database, netlist, GDS (dates cleared), LEF and three
-Liberty views are equal to R2's.
+B1 is one ``make signoff NUM_CORES=8`` of commit 99c3081 (the ECO's first
+commit, whose ``make signoff`` still builds only the 1.1 base) on an empty
+build in a clean clone, started at 03:13. The partition and its views were
+done at 03:54 and the top's GDS at 06:46, 3 h 33 min in all.
+``scripts/base_check.py`` (``make check-base``) holds the build's files to
+R2's digests (``eco/base_1_1.txt``): all 12 are equal, namely both
+levels' synthesized netlists, the partition's final database, netlist,
+GDS, LEF and three Liberty views, and the top's final database, netlist
+and GDS (GDS with its dates cleared). R2's top was rebuilt from its final
+repair stage within one build (Release 1.1 runs, Release run R2); B1 makes
+the same top in one uninterrupted run from committed files, so every R2
+figure of the top stands for it. B1 was stopped after the GDS, in its
+partition's sign-off run, since sign-off of byte-equal layouts repeats R2's
+runs.
 
 Extra DRC rules
 ---------------

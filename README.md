@@ -49,9 +49,11 @@ RTL's synthesis.
 | static IR drop (E2) | 0.802% | 0.802% |
 | sign-off (E2) | SIGNOFF PASS, 30 checks with `--release` | 28 pass; equiv and rtl failed on START's missing clear (mended in E3), record has no row yet |
 
-The trials' record is `runs/release_1_2.rst`. Trial B1, one `make signoff`
-of commit 99c3081 on an empty build, rebuilt the partition byte for byte
-equal to R2's (`scripts/base_check.py`).
+The trials' record is `runs/release_1_2.rst`. Trial B1, one uninterrupted
+`make signoff` of commit 99c3081 on an empty build (3 h 33 min to the top's
+GDS on 8 threads), rebuilt both levels equal to R2's files: synthesized
+netlists, final databases, netlists, GDS (dates aside), the partition's LEF
+and Liberty views (`make check-base`, 12 of 12 files).
 
 ## Release 1.1
 
@@ -252,8 +254,10 @@ Open:
   of R2 finds 1,003 of the top's 6,989 repair buffers, and 135 of the
   partition's 2,267, under no electrical limit; they were not recovered.
 - R2 is not one uninterrupted `make signoff`: the top was rebuilt from its
-  new final repair stage at 56ad45f in the same build (see How R2 ran). A
-  `make signoff` at 56ad45f on an empty build has not been run.
+  new final repair stage at 56ad45f in the same build (see How R2 ran). B1,
+  one uninterrupted `make signoff` of commit 99c3081 on an empty build,
+  reproduces R2's layouts file for file; its own sign-off runs were not
+  made.
 - The top has no clock gate. Its 92 ungated registers of 16 bits and more
   (7,069 bits) take 66.6 mW of clock power in R2, their flops' internal
   power with their share of the clock cells (66.1 mW in R1, 53.7 mW of it
