@@ -411,18 +411,29 @@ Functional ECO at the top
   * ``flow/eco_place.tcl`` puts each new cell in the nearest run of filler
     cells that is wide enough and has no other net's Metal2 wire or Via1
     within 0.3 um of the cell's pins, removes the fillers there and moves
-    no other cell. The removed fillers are the frozen check's exceptions.
+    no other cell. In the first trial, sites taken without that test left
+    146 Metal2 shorts at new cells' pins.
   * With every base cell and net held, ``repair_design`` buffers the new
     nets on the placement's estimate.
   * ``flow/eco_route.tcl`` routes the nets that the ECO touched (see below).
-  * The routes are extracted in a session of their own, since
-    ``extract_parasitics`` drops the router's patches from the database it
-    runs on. Below 0 ns of setup or 0.02 ns of hold, ``repair_timing``
-    works with the base cells held, so it sizes new cells and adds buffers
-    only, and the nets of what it changed are routed again.
+  * ``flow/eco_repair.tcl`` (``5_9_eco_repair``) extracts the routes in a
+    session of their own, since ``extract_parasitics`` drops the router's
+    patches from the database it runs on, and in the same session it had
+    left the resizer in an inconsistent parasitics state (EST-0104). Below
+    0 ns of setup it sizes up new cells on the failing paths, since
+    ``repair_timing -setup`` crashed with the base cells held; below 0.02 ns
+    of hold ``repair_timing -hold`` adds buffers, with the base cells held.
+    The nets of what changed are routed again.
+  * ``check_antennas`` then names the touched nets' gate pins over the
+    limit, a diode goes beside each in a free site, and the net is routed
+    again (trial E3: 4 diodes, then none).
   * The stage writes the change list (``eco_changes.txt`` in the variant's
-    reports) and the frozen check's exceptions (``frozen_except.toml`` in its
-    results), which the ECO's sign-off configuration includes.
+    reports), the removed fillers (``eco_removed_fillers.txt``), the
+    changed paths' slack before and after (``eco_paths_before.txt``,
+    ``eco_paths_after.txt``) and the frozen check's exceptions
+    (``frozen_except.toml`` in its results), which the ECO's sign-off
+    configuration includes: the two new registers, which join the
+    ``cfg_clk`` tree. The frozen check counts no filler cell as a change.
 
 ECO route of touched nets
   ``eco_route_nets`` in ``flow/eco_route.tcl`` routes the touched nets and
