@@ -345,9 +345,10 @@ The plan was then fixed as the table says.
        R1.2-3). The outcome of a caught START write is decided at its launch
        edge, and the integration rule is dropped.
      - In release 1.1, ``+test=resets`` checked both outcomes at five points
-       after the handshake on the RTL, and not the window itself. Closed by
-       the structural check of R1.2-4 on the netlist of release run R3 and
-       by R3's timing
+       after the handshake on the RTL, and not the window itself. To be
+       closed by the structural check of R1.2-4 on the netlist of release
+       run R3 and by R3's timing; trial E3's netlist passes that check, and
+       its sign-off timing passes at three corners in both modes
    * - DR-25
      - Antenna figures on the partition's pins hide violations at the top.
        Once the abstract declares ``ANTENNADIFFAREA`` on an output, the
@@ -423,8 +424,9 @@ Release 1.2 plan review
 -----------------------
 
 Release 1.2 fixes DR-24 as a functional ECO on the routed 1.1 top. We
-reviewed its plan in the same way and kept four cases. Release run R3 covers
-each of them.
+reviewed its plan in the same way and kept four cases. Release run R3 is to
+cover each of them; the ECO trials E1 to E3 on R2's top (Runs, Release 1.2)
+ran the same checks.
 
 .. list-table::
    :header-rows: 1

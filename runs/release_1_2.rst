@@ -18,9 +18,10 @@ E1     ECO stages on a copy of R2's routed top (release 1.1),   routed with 0 ro
        in a worktree, flow of commit be639f2                    other nets moved; sign-off partial
 E2     E1's routed database through the repair stage of         FAIL: equiv, rtl (START's clear missing),
        commit a86ee21 (antenna diodes), final report, GDS       record (no row); 28 checks pass
-E3     the ECO stages of commit 8898c32 on R2's top             see below
-E4     E3's stages through their make targets (``make           see below
-       vre_top-functional-eco``) on R2's top, in a second
+E3     the ECO stages of commit 8898c32 on R2's top             30 checks pass; record has no row
+                                                                (FAIL), lock not applicable
+E4     E3's stages through their make targets (``make           databases and netlist equal to E3's,
+       vre_top-functional-eco``) on R2's top, in a second       GDS equal apart from dates
        worktree
 B1     ``make signoff NUM_CORES=8`` of commit 99c3081 on an     see Base
        empty build: the 1.1 base from committed files
@@ -198,18 +199,31 @@ equiv also paired 131 registers of the AXI4 write arbiter wrongly, since
 seven numbered registers had other numbers in the patched netlist; E3's
 named netlist mends that.
 
+E3's run passed 30 checks: design, size, structure, crossings, frozen (11
+items), placement, antenna, equiv (6 items), grid, parasitics, bench (16
+runs, 55 s in all), electrical, slack (36 items), corners, exceptions,
+constrained, clocks, sdc, routing, coverage, lvs, gatesim, power, macros,
+ir, drc (the main rules), rtl, mutants (29 of 30 and 19 of 20, the same
+survivors as 1.1), levels and goals. ``record`` failed, since
+``runs/signoff.csv`` has no row for ``vre_top_eco`` before a run with
+``--record``, and ``lock`` was not applicable in the worktree.
+
 =================================  ===============  ===============
-figure                             R2 (1.1)         E2
+figure                             R2 (1.1)         E3
 =================================  ===============  ===============
-placed cells, top                  47,108           47,373
-cell area, top (um2)               902,731          905,132
+placed cells, top                  47,108           47,393
+cell area, top (um2)               902,731          905,286
 setup / hold slack, worst          +0.042 / +0.065  +0.043 / +0.065
-power, typical, workload           253.09 mW        253.11 mW
+power, typical, workload           253.09 mW        253.12 mW
 static IR drop                     0.802%           0.802%
-frozen: cells added / removed /    \-               260 / 0 / 0 / 0
+frozen: cells added / removed /    \-               281 / 0 / 0 / 0
 resized / moved
-frozen: nets rerouted              \-               476
+frozen: nets rerouted              \-               517
+restore rate, workload             800.0 MB/s       800.0 MB/s
 =================================  ===============  ===============
+
+Sign-off counts the diodes as no cell added, hence 281 against the stage's
+285.
 
 Power and IR drop are sign-off's figures at the typical corner on the
 gate-level workload run, so they are estimates.

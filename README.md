@@ -17,8 +17,9 @@ at most 130,000 placed cells is missed (132,960) and stands in
 `signoff/pending`; everything release 1.0 met stays met. Every figure below
 comes from R2 unless named otherwise. Release 1.2, a functional ECO of the
 top's cfg reset for review case DR-24, is built and has run as trials on
-R2's routed top (E1, E2); its release run has not been made and it is not
-signed off (see Release 1.2).
+R2's routed top (E1 to E4); in trial E3 the ECO's sign-off run passes
+every check but the record of a first run. Its release run has not been
+made and it is not signed off (see Release 1.2).
 
 ## Release 1.2 (in trials)
 
@@ -37,17 +38,20 @@ configuration is `signoff/vre_top_eco.toml`, with the locked limits, a
 `[frozen]` section whose start is the base and `equiv` against the patched
 RTL's synthesis.
 
-| figure | 1.1, R2 | 1.2 trials on R2's top |
+| figure | 1.1, R2 | 1.2 trial E3 (ECO on R2's top) |
 |---|---|---|
-| top's cells added by the ECO | | 285 (E3): 138 clear gates, 66 cone gates, 2 flops, 53 buffers, 22 ties, 4 diodes; no base cell moved or resized |
-| nets routed again | every net, at each ECO stage | 499 touched nets (E3); 0 of 46,732 other nets changed |
-| layers changed (XOR with R2's GDS, E3) | | Metal2 to Metal5 (2,895, 6,741, 576 and 484 um2); Metal1, TopMetal1 and TopMetal2 unchanged |
-| setup / hold, sign-off (E2) | +0.042 / +0.065 ns | +0.043 / +0.065 ns |
-| START's setup slack to the core (resolution time) | +2.532 ns | +2.536 ns (E3, flow's extraction) |
-| DR-24 check (clear pins that can assert on registers the core reads) | 138, FAIL | 0, PASS (E1, E3) |
-| power, typical, workload (estimate, E2) | 253.09 mW | 253.11 mW |
-| static IR drop (E2) | 0.802% | 0.802% |
-| sign-off (E2) | SIGNOFF PASS, 30 checks with `--release` | 28 pass; equiv and rtl failed on START's missing clear (mended in E3), record has no row yet |
+| sign-off (`signoff/vre_top_eco.toml`, no `--record`) | SIGNOFF PASS, 30 checks with `--release` | 30 checks pass, `frozen`, `equiv` and `rtl` among them; `record` has no row yet (FAIL), `lock` not applicable in the trial's worktree |
+| top's placed cells | 47,108 | 47,393 (285 added: 138 clear gates, 66 cone gates, 2 flops, 53 buffers, 22 ties, 4 diodes) |
+| frozen: cells added / removed / resized / moved | | 281 / 0 / 0 / 0 (diodes not counted) |
+| nets rerouted | every net, at each ECO stage | 517 (sign-off's figure); the router held every other net |
+| layers changed (XOR with R2's GDS) | | Metal2 to Metal5 (2,895, 6,741, 576 and 484 um2); Metal1, TopMetal1 and TopMetal2 unchanged |
+| cell area, top | 902,731 um2 | 905,286 um2 |
+| setup / hold, worst over modes and corners | +0.042 / +0.065 ns | +0.043 / +0.065 ns |
+| START's setup slack to the core (resolution time, flow's extraction) | +2.532 ns | +2.536 ns |
+| DR-24 check (clear pins that can assert on registers the core reads) | 138, FAIL | 0, PASS |
+| power, typical, workload (estimate) | 253.09 mW | 253.12 mW |
+| static IR drop | 0.802% | 0.802% |
+| mutants caught, all / control | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
 
 The trials' record is `runs/release_1_2.rst`. Trial B1, one uninterrupted
 `make signoff` of commit 99c3081 on an empty build (3 h 33 min to the top's
@@ -266,8 +270,8 @@ Open:
 - Release 1.2 is not signed off. Its ECO (review case DR-24) ran as trials
   on R2's routed top; its release run, one uninterrupted `make signoff` on
   an empty build at the release commit followed by `make handoff` and
-  `--release` at both levels, has not been made, and neither has a
-  sign-off run of the final trial E3. Until then release 1.1's top stands,
+  `--release` at both levels, has not been made. Until then release 1.1's
+  top stands,
   in which the assertion of `cfg_rst_n` reaches the core's START capture
   without a synchronizer, and the integration notes ask the host of a 1.1
   part not to assert `cfg_rst_n` during a START write.
