@@ -74,7 +74,7 @@ vre_channel-check-utilization:
 	$(openroad_check) scripts/check_utilization.tcl
 
 vre_top-check-channels:
-	CHANNEL_ODB=$(top_final)/2_floorplan.odb $(openroad_check) scripts/check_channels.tcl
+	CHANNEL_ODB=$(call results,vre_top)/2_floorplan.odb $(openroad_check) scripts/check_channels.tcl
 	CHANNEL_ODB=$(top_final)/6_final.odb $(openroad_check) scripts/check_channels.tcl
 
 # SCAN SHIFT
@@ -155,7 +155,7 @@ test-own-checks: test-antenna-strict
 	$(call expect_failure,CLOCK_SDC=tests/cases/clock_late_branch.sdc CLOCK_ODB=$(channel_final)/6_final.odb \
 	  CLOCK_SPEF=$(channel_final)/6_final.spef $(openroad_check) scripts/check_clocks.tcl,\
 	  $(OWN_TESTS)/clocks.log,check_clocks,core_clk.skew)
-	CASE_ODB=$(top_final)/2_floorplan.odb CASE_COPY=$(OWN_TESTS)/top_shifted.odb \
+	CASE_ODB=$(call results,vre_top)/2_floorplan.odb CASE_COPY=$(OWN_TESTS)/top_shifted.odb \
 	openroad -no_init -no_splash -exit tests/cases/channels_shifted.tcl > $(OWN_TESTS)/top_shifted.log
 	$(call expect_failure,CHANNEL_ODB=$(OWN_TESTS)/top_shifted.odb $(openroad_check) scripts/check_channels.tcl,\
 	  $(OWN_TESTS)/channels.log,check_channels,channel_u_ch1_u_ch2)
