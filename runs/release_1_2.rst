@@ -175,6 +175,11 @@ E1                   138 of 201            0 (PASS)
 E3                   138 of 201            0 (PASS)
 ===================  ====================  ===============================
 
+On E4's netlist (equal to E3's) the project's four-state reset check
+finds all 17 control outputs known after reset, and the scan shift check
+passes all 12 chains (``scripts/reset_x_check.py``,
+``scripts/scan_shift_check.py``, run by hand on the flat netlists).
+
 The check's first version counted 276 pins on R2's netlist, each one
 twice, since a scan flop's test cell repeats its clear in the Liberty; it
 now counts each pin once.
