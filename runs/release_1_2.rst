@@ -233,6 +233,19 @@ Sign-off counts the diodes as no cell added, hence 281 against the stage's
 Power and IR drop are sign-off's figures at the typical corner on the
 gate-level workload run, so they are estimates.
 
+Hand-off of E4
+--------------
+
+``make handoff`` on E4's results and E3's sign-off run (which ran on the
+same database) built every view of both levels. The top's views come from
+the ECO's database: its LEF carries antenna figures on 495 signal pins (172
+inputs with gate area, 323 with diffusion, 4 on partition pins, 9 inputs
+that join nothing without figures), and its views give ``core_clk`` a
+rising insertion of 3.458, 2.238 and 1.569 ns at the slow, typical and fast
+corners (R2: 3.457, 2.238 and 1.568 ns). The partition's GDS, LEF, three
+Liberty views and netlist in the hand-off are byte-identical to R2's
+hand-off (``cmp``).
+
 Base
 ----
 

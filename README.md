@@ -278,9 +278,10 @@ Open:
 - The ECO adds 285 cells in E3, over the plan's estimate of 150 to 200: 53
   of them are the buffers that the electrical limits ask for on the cones'
   port inputs and on the clear net (Runs, Release 1.2).
-- The top's hand-off views and LEF with antenna figures are built from the
-  ECO's database by `make handoff`, which has not run on a 1.2 build (the
-  LEF's figures were tried on R2's top).
+- `make handoff` has run on trial E4 only, not on a release build: it
+  takes the top's views and its LEF with antenna figures from the ECO's
+  database, and the partition's views there are byte-identical to R2's
+  hand-off.
 - One top mutant and four partition mutants survive (29 of 30 and 26 of
   30, above the limits); the review table gives each one's reason.
 - The top's bench runs take 49.8 s in R2, over sign-off's 40 s guide (the
