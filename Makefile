@@ -273,6 +273,8 @@ include scripts/eco.mk
 # on a figure that is not there.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_SIDE_CORES ?= 6
+# The post-layout checks are independent, and three run at a time.
+CHECK_JOBS ?= 3
 SIGNOFF_LOGS = build/signoff_logs
 signoff:
 	$(MAKE) vre_channel-final
@@ -289,7 +291,7 @@ signoff:
 	wait $$channel || status=1; tail -n 1 $(SIGNOFF_LOGS)/vre_channel.log; \
 	wait $$base || status=1; tail -n 1 $(SIGNOFF_LOGS)/vre_top.log; \
 	signoff run signoff/vre_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/vre_top_eco || status=1; \
-	$(MAKE) -k checks test-own-checks || status=1; \
+	$(MAKE) -k -j $(CHECK_JOBS) checks test-own-checks || status=1; \
 	$(MAKE) -k reports || status=1; \
 	exit $$status
 

@@ -246,6 +246,29 @@ corners (R2: 3.457, 2.238 and 1.568 ns). The partition's GDS, LEF, three
 Liberty views and netlist in the hand-off are byte-identical to R2's
 hand-off (``cmp``).
 
+Post-layout checks of E4
+------------------------
+
+``make -k -j 2 checks test-own-checks`` on E4's results with E3's sign-off
+extraction (44 minutes, the stricter antenna deck on the top the longest):
+
+* Flat timing with the partitions' netlists passes in both modes at the
+  three corners: worst setup +0.043 ns (functional, slow), worst hold
+  +0.051 ns (fast), as in R2.
+* Gray buses, clock trees (``core_clk`` 3.990 ns to the latest sink with
+  0.601 ns of skew, ``cfg_clk`` balanced within 0.601 ns), channels
+  (39.84 um), pin order, scan shift (12 chains), four-state reset (17
+  control outputs known), the DR-24 check and the base check pass, and
+  every own check fails on its bad input, the DR-24 check on the 1.1 base
+  netlist among them.
+* The stricter antenna deck is clean on the partition and finds 10 markers
+  on the top, all at one gate: the ``A1`` or ``B1`` input of the copied cone
+  gate ``eco_cfg59178`` (``sg13g2_o21ai_1`` at 291.9, 1611 um), with a
+  cumulative ratio of 200.1 against 200 on Metal3 to TopMetal2. OpenROAD's
+  check, which the ECO's repair stage reads, passes it. The repair stage
+  needs the flow's 10% antenna margin (``flow/antenna_margin.tcl``) before
+  the release run.
+
 Base
 ----
 

@@ -275,6 +275,10 @@ Open:
   in which the assertion of `cfg_rst_n` reaches the core's START capture
   without a synchronizer, and the integration notes ask the host of a 1.1
   part not to assert `cfg_rst_n` during a START write.
+- The stricter antenna deck finds one gate of the ECO's copied logic at a
+  cumulative ratio of 200.1 against 200 in trial E4 (10 markers, Metal3 to
+  TopMetal2), which OpenROAD's check passes; the ECO's antenna step has no
+  margin yet. Every other post-layout check passes on E4.
 - The ECO adds 285 cells in E3, over the plan's estimate of 150 to 200: 53
   of them are the buffers that the electrical limits ask for on the cones'
   port inputs and on the clear net (Runs, Release 1.2).
