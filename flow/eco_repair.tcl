@@ -175,13 +175,49 @@ proc antenna_pins {report} {
   return [lsort -unique $pins]
 }
 
+# The stricter antenna deck of the post-layout checks counts a little more
+# metal than check_antennas: in trial E4 it marked a copied gate's input at
+# a cumulative ratio of 200.1 where check_antennas read 199.58. As the
+# flow's own antenna step does, every gate pin of a touched net within 10%
+# of its cumulative limit gets a diode too.
+set antenna_margin 0.1
+proc antenna_pins_near_limit {nets margin} {
+  set pins {}
+  set report $::env(OBJECTS_DIR)/eco_antenna_net.rpt
+  foreach name $nets {
+    set ::antenna_net $name
+    set ::antenna_report $report
+    with_output_to_variable ::antenna_text {
+      check_antennas -verbose -net $::antenna_net -report_file $::antenna_report
+    }
+    set stream [open $report]
+    set pin ""
+    set cumulative ""
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name]} {
+        set pin [list $inst_name $pin_name]
+      } elseif {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> cumulative]} {
+        continue
+      } elseif {$pin ne "" && $cumulative ne ""
+                && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
+        if {$required > 0 && $cumulative > (1.0 - $margin) * $required} {
+          lappend pins $pin
+        }
+        set cumulative ""
+      }
+    }
+    close $stream
+  }
+  return [lsort -unique $pins]
+}
+
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_serial 0
 for {set round 1} {$round <= 3} {incr round} {
   set report $::env(REPORTS_DIR)/5_9_eco_antennas_$round.log
   check_antennas -report_file $report
-  set pins [antenna_pins $report]
-  puts "eco: antenna round $round, [llength $pins] gate pins over the limit"
+  set pins [lsort -unique [concat [antenna_pins $report] [antenna_pins_near_limit $route_nets $antenna_margin]]]
+  puts "eco: antenna round $round, [llength $pins] gate pins over or within [expr {round($antenna_margin * 100)}]% of the limit"
   if {[llength $pins] == 0} {
     break
   }
