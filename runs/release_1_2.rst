@@ -23,6 +23,8 @@ E3     the ECO stages of commit 8898c32 on R2's top             30 checks pass; 
 E4     E3's stages through their make targets (``make           databases and netlist equal to E3's,
        vre_top-functional-eco``) on R2's top, in a second       GDS equal apart from dates
        worktree
+E5     E4's routed database through the repair stage of         stricter antenna deck clean on the top
+       commit 1bad7f0 (10% antenna margin), final report, GDS   (31 rules); not signed off
 B1     ``make signoff NUM_CORES=8`` of commit 99c3081 on an     see Base
        empty build: the 1.1 base from committed files
 =====  =======================================================  ==========================================
@@ -265,9 +267,13 @@ extraction (44 minutes, the stricter antenna deck on the top the longest):
   on the top, all at one gate: the ``A1`` or ``B1`` input of the copied cone
   gate ``eco_cfg59178`` (``sg13g2_o21ai_1`` at 291.9, 1611 um), with a
   cumulative ratio of 200.1 against 200 on Metal3 to TopMetal2. OpenROAD's
-  check, which the ECO's repair stage reads, passes it. The repair stage
-  needs the flow's 10% antenna margin (``flow/antenna_margin.tcl``) before
-  the release run.
+  check, which the ECO's repair stage reads, passes it, at 199.58. The
+  repair stage now puts a diode beside each touched net's gate pin within
+  10% of its cumulative limit as well, as the flow's own antenna step does
+  (``flow/antenna_margin.tcl``). On E4's routed database (E5) that added a
+  fifth diode, 286 cells in all, with setup and hold unchanged (+0.043 and
+  +0.065 ns on the flow's extraction), and the stricter deck then found no
+  marker in its 31 rules on the top. E5 has no sign-off run.
 
 Base
 ----

@@ -17,7 +17,7 @@ at most 130,000 placed cells is missed (132,960) and stands in
 `signoff/pending`; everything release 1.0 met stays met. Every figure below
 comes from R2 unless named otherwise. Release 1.2, a functional ECO of the
 top's cfg reset for review case DR-24, is built and has run as trials on
-R2's routed top (E1 to E4); in trial E3 the ECO's sign-off run passes
+R2's routed top (E1 to E5); in trial E3 the ECO's sign-off run passes
 every check but the record of a first run. Its release run has not been
 made and it is not signed off (see Release 1.2).
 
@@ -275,10 +275,11 @@ Open:
   in which the assertion of `cfg_rst_n` reaches the core's START capture
   without a synchronizer, and the integration notes ask the host of a 1.1
   part not to assert `cfg_rst_n` during a START write.
-- The stricter antenna deck finds one gate of the ECO's copied logic at a
-  cumulative ratio of 200.1 against 200 in trial E4 (10 markers, Metal3 to
-  TopMetal2), which OpenROAD's check passes; the ECO's antenna step has no
-  margin yet. Every other post-layout check passes on E4.
+- The stricter antenna deck found one gate of the ECO's copied logic at a
+  cumulative ratio of 200.1 against 200 in trial E4 (OpenROAD's check read
+  199.58). The ECO's antenna step now keeps a 10% margin, and on E5 the deck
+  is clean; E5 has no sign-off run. Every other post-layout check passes on
+  E4.
 - The ECO adds 285 cells in E3, over the plan's estimate of 150 to 200: 53
   of them are the buffers that the electrical limits ask for on the cones'
   port inputs and on the clear net (Runs, Release 1.2).
