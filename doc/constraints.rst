@@ -291,7 +291,7 @@ corner (spread 2.73 ns on the synthesized partition)::
 What was run
 ------------
 
-* ``signoff run --early`` on our own flat synthesis of each level reached
+* ``signoff run --early`` on the project's own flat synthesis of each level reached
   SIGNOFF PARTIAL with no failing item, and so did the partition's run on the
   flow's placed database. The top ran with its partitions as black boxes,
   since the partition's views have no typical corner yet.

@@ -423,8 +423,8 @@ the cases of release 1.2's plan are in the next section.
 Release 1.2 plan review
 -----------------------
 
-Release 1.2 fixes DR-24 as a functional ECO on the routed 1.1 top. We
-reviewed its plan in the same way and kept four cases. Release run R3 is to
+Release 1.2 fixes DR-24 as a functional ECO on the routed 1.1 top. Its
+plan was reviewed in the same way, and four cases were kept. Release run R3 is to
 cover each of them; the ECO trials E1 to E3 on R2's top (Runs, Release 1.2)
 ran the same checks.
 
@@ -501,8 +501,8 @@ Mutation survivors
 ------------------
 
 Sign-off's mutation check left seven survivors at each level in the whole runs
-T12 and P9, and the partition's later run drew the same seven. We traced each
-one to what it changes at the ports and registers. Where the interface
+T12 and P9, and the partition's later run drew the same seven. Each was
+traced to what it changes at the ports and registers. Where the interface
 specification defines that behaviour, a directed case was added to
 ``+test=corners`` (top) or ``+test=bursts`` (partition). The others are listed
 with the reason that no test from the ports can see them. Results are from

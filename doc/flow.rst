@@ -529,7 +529,7 @@ Core size
 
 The partition starts at 54% utilization, counted as standard-cell area after
 scan insertion plus macro area over the core area. From the synthesis of
-``vre_channel`` with ``REORDER_DEPTH`` = 49 that we froze, as
+``vre_channel`` with ``REORDER_DEPTH`` = 49 that was frozen, as
 ``make vre_channel-check-utilization`` counts it on the floorplan database
 (ABC buffers removed, scan flops in, tie cells added):
 
@@ -641,7 +641,7 @@ open instead.
 Post-layout checks
 ------------------
 
-Beside the sign-off run, we check eight things of our own on the final results
+Beside the sign-off run, the project's own checks judge eight things on the final results
 of each level: flat timing across the hierarchy, the Gray buses of
 requirement 7, the clock trees, the start utilization and the channels, scan
 shift, the outputs after reset in a four-state simulation, the pin
@@ -749,7 +749,7 @@ clock pin and every SRAM clock pin that a clock reaches, at the slow corner,
 with propagated clocks and SPEF. The figures are nominal, because the bounds
 are tree targets, so the mode's derates are set back to 1. Insertion is the
 latest sink arrival less the arrival at the pin the tree starts from, and skew
-is the latest less the earliest sink arrival. We do not use
+is the latest less the earliest sink arrival. The check does not use
 ``report_clock_skew`` for this, since it pairs late launch with early capture
 and reads pessimistic.
 
@@ -779,7 +779,7 @@ the macros, for comparison with the flow's own figure. The core was sized for
 points, so a start figure more than one point off means that the netlist has
 changed and the core table above must be redone. Repair after placement may
 add up to three points (about 32,000 um2, a twelfth of the cell area) before
-we take the netlist, not the placement, to need the fix.
+the netlist, not the placement, is taken to need the fix.
 
 Each channel must be wider than 0 and at most 40 um, between neighbours, at
 the west and east ends and down to the south edge.

@@ -368,7 +368,7 @@ taking write data on 72 of every 100 ``core_clk`` cycles and no chunk
 dropped for overflow. The engine cannot go faster than the links, so the rate
 is exactly 800 MB/s when it keeps up.
 
-We measure the rate in the testbench's workload over a window in which every
+The rate is measured in the testbench's workload over a window in which every
 link streams and no chunk is re-read. A CRC re-read spends one chunk time of
 its link on a copy that is never written, so a window that holds one cannot
 reach 800 MB/s whatever the design does. Each link's rate is the slope of a

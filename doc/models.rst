@@ -8,7 +8,7 @@ table, the flash, the elastic buffer's overflow path, a channel reset and the
 image tracker with its directory merge. ``model/directory_pipeline.m`` holds
 one directory bank's pipeline, D0 to D4, cycle by cycle.
 
-We run both with ``make -C model``. It fails when rumur is missing, when a
+Both run with ``make -C model``. It fails when rumur is missing, when a
 verifier cannot be built, or when a verifier reports an error or ends without
 its ``No error found`` summary. The generated C is built with ``cc -O2
 -mcx16 -lpthread`` in ``build/model``.
@@ -190,7 +190,7 @@ with the choices below.
   between them.
 * A duplicate from the flash is counted as one of the returns due. A
   duplicated failing return can therefore spend the retry while the re-read is
-  still on its way. The engine cannot tell the copies apart, so we accept it.
+  still on its way. The engine cannot tell the copies apart, so the model accepts it.
 * With TIMEOUT = 0 a restore can hang even when the flash answers every
   request (CP-4 and CP-5 below). The specification must say so, or forbid 0
   during a restore.
@@ -256,7 +256,7 @@ CHN_RETRIES unchanged in the first.
 Planted faults
 --------------
 
-We planted each fault once to show that the checks catch it, then removed it.
+Each fault was planted once to show that the checks catch it, then removed.
 
 ========================================  ====================================  ===============
 fault                                     caught by                             states to error

@@ -189,7 +189,7 @@ Clock trees
 ~~~~~~~~~~~
 
 The ``core_clk`` tree may take at most 5.1 ns from the block pin to any flop or
-SRAM, partitions included, with a skew of at most 0.7 ns. We split it at the
+SRAM, partitions included, with a skew of at most 0.7 ns. The plan splits it at the
 partition pins.
 
 =====================================  ==========  ========
@@ -327,13 +327,13 @@ macro                                   count  size (um)           area (um2)   
 
 All pins of these macros are on the bottom edge on Metal2, and their supply
 pins are upright Metal4 bars. The kit's slow-corner Liberty gives a clock to
-output of 5.2 to 5.4 ns for the loads we expect (5.1 to 5.6 ns over its whole
+output of 5.2 to 5.4 ns for the expected loads (5.1 to 5.6 ns over its whole
 table). That leaves about 1.5 ns of the 7.14 ns period for the wire, the
 register's setup and the clock skew, so every SRAM output is registered
 beside its pins with no logic in between. BIST inputs are tied inactive and
 ``A_DLY`` and ``B_DLY`` are tied to 1.
 
-The kit characterizes these macros at three points, and we time each corner
+The kit characterizes these macros at three points, and each corner is timed
 with the nearest:
 
 ======================  ==========================  =========================
@@ -450,8 +450,8 @@ The register slice sits at the south end of the channel, so that the 3.6 ns
 port budget covers only a short wire. The run from the slice to the write
 master is register to register and has a whole cycle. The slice is two
 registers deep on each AXI channel, which is 186 flops (about 11,800 um2 after
-scan insertion). At 60% density it takes the lower 500 um of the channel. We
-plan one repeater every 400 um on the 840 um above it, which is two for each
+scan insertion). At 60% density it takes the lower 500 um of the channel. The
+plan puts one repeater every 400 um on the 840 um above it, which is two for each
 signal and about 200 ``sg13g2_buf_4`` in all (2,900 um2, estimate).
 
 Signals run north on the vertical layers Metal2 and Metal4. Metal3 and Metal5
@@ -497,7 +497,7 @@ Power grid
 
 Static IR drop is limited to 3% of the supply on each rail. The drops of the
 two levels add, because the partitions draw their current through the top's
-grid, so we give 1.0% to the inside of a partition and 2.0% to the top. Strap
+grid, so the plan gives 1.0% to the inside of a partition and 2.0% to the top. Strap
 widths and pitches are set from the first power figure of the workload run,
 which is still to be measured.
 

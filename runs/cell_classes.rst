@@ -1,7 +1,7 @@
 Cell classes of the final layouts
 =================================
 
-We counted the placed cells of both levels by class on the final databases
+The placed cells of both levels are counted by class on the final databases
 of runs P9 (``vre_channel``) and T12 (``vre_top``) with
 ``make LEVEL-cell-classes`` (``scripts/cell_classes.tcl``). A cell's class is
 taken from its master for macros, fill, diodes, tie cells and flops, and
@@ -128,7 +128,7 @@ start mostly at the partition configuration copies (856 cells) and the
 configuration registers. Most of the top's hold cells were placed by the hold
 repair at the clock tree, before the ECO balanced the clocks, and the closure
 round takes a cell off only where setup is short (7 of 38 candidates in its
-log). We have not traced which clock moved on these paths.
+log). Which clock moved on these paths has not been traced.
 
 If a trial confirms the estimate, the top would lose 1,065 to 1,827 delay
 cells (about 17,000 to 30,000 um2) and each partition 152 to 267. That is a

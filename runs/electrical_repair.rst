@@ -2,7 +2,7 @@ Electrical repair in R1
 =======================
 
 R1 places 16,117 electrical repair buffers: 2,255 in each partition and
-7,097 in the top. We traced each of them to the limit that it repairs with
+7,097 in the top. Each of them is traced to the limit that it repairs with
 ``make LEVEL-electrical-trace`` (``scripts/electrical_trace.tcl``) on the
 final databases of both levels. A buffer is taken out on trial inside an
 ECO journal, the merged net is estimated from placement, and the journal is
@@ -81,8 +81,8 @@ Margins against extraction
 
 Release 1.0 repaired slew and capacitance with 20% margins at placement, on
 the grounds that sign-off extracts about 12% more capacitance than the
-estimate. That is the average. We compared sign-off's extraction of R1 at the slow
-corner (which carries the 1.12 scale) with the flow's placement estimate on
+estimate. That is the average. The comparison below sets sign-off's extraction of R1 at the slow
+corner (which carries the 1.12 scale) against the flow's placement estimate on
 the same final database, net by net, each in a session of its own with the
 slow corner only.
 
@@ -97,7 +97,7 @@ vre_top      26,970  1.07  1.34  1.61  2.52
 
 A margin only matters on a net that comes near its limit, so the margin is
 derived from the nets that the estimate puts at 30% or more of a limit. For
-each we took the worst pin's ratio of slew (or the driver's load) to its
+each the table takes the worst pin's ratio of slew (or the driver's load) to its
 limit, extracted over estimated. Away from the SRAMs means 20 um or more
 between the net's pins and the nearest macro:
 
@@ -205,5 +205,5 @@ What was not checked
   wire length buffers.
 * The partition's slow and fast timing views share the library name
   ``vre_channel``, and the top's sessions warned about it (STA-1140) when
-  they read the second one. We did not check that the fast corner took the
-  fast view.
+  they read the second one. That the fast corner took the fast view was not
+  checked.

@@ -1,8 +1,8 @@
 Power by group and clock gating
 ===============================
 
-We split the power of release 1.0 (commit 940ad22, release run R1 with
-partition layout P12 and top layout T14) by cell group at each level. The
+The power of release 1.0 (commit 940ad22, release run R1 with
+partition layout P12 and top layout T14) is split by cell group at each level. The
 figures are sign-off's estimate at the typical corner (1.20 V, 25 C) on the
 gate-level ``+test=workload`` run, counted from 49,733 to 131,652 ns of the
 run. The activity comes from a simulation without cell delays, so glitch

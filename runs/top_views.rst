@@ -3,7 +3,7 @@ Clock insertion in the top's views
 
 The top's timing views of R1 gave ``core_clk`` a minimum clock tree path
 above its maximum, and each ``ch_rclkN`` a path of a few tenths of a
-picosecond. We traced both to ``write_timing_model``. For every clock pin it
+picosecond. Both trace to ``write_timing_model``. For every clock pin it
 picks the sink with the earliest and the sink with the latest latency, and
 it counts the partitions' own insertion (their ``min_clock_tree_path`` and
 ``max_clock_tree_path``) when it compares them. It then writes only the

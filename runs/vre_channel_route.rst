@@ -119,7 +119,7 @@ of skew. And 15 pins read over the slew limit only on the extracted routes:
 small gates (``sg13g2_o21ai_1``, which has no larger size) and ``buf_2``
 repeaters on long nets that global routing had estimated short.
 
-We changed two things for P8:
+P8 changed two things:
 
 * After the tree, every SRAM clock pin is driven by a copy of its nearest
   register leaf buffer, fed from that leaf's input net

@@ -502,7 +502,7 @@ beside each partition's north pins, across 3,400 um, while ``u_axi_write``
 is centred 570 um west of the AXI4 pins in the channel between ``u_ch1`` and
 ``u_ch2``. Directory bank read and merge paths are not among the 20.
 
-We tried at placement to pull ``u_axi_write`` and the grant registers into a
+A trial at placement pulled ``u_axi_write`` and the grant registers into a
 region above that channel (786 instances, 700 x 380 um, then 1,200 x
 700 um). Global placement diverged on both at its first iteration
 (GPL-0304), so the region guide is not in the flow and the floorplan stands
