@@ -287,7 +287,7 @@ signoff:
 	  || { wait $$channel; exit 1; }; \
 	signoff run signoff/vre_top.toml -j $(SIGNOFF_SIDE_CORES) --out build/signoff/vre_top \
 	  > $(SIGNOFF_LOGS)/vre_top.log 2>&1 & base=$$!; \
-	$(MAKE) vre_top-functional-eco $(ECO_RESULTS)/6_final_diodes.v || { wait $$channel $$base; exit 1; }; \
+	$(MAKE) vre_top-functional-eco $(ECO_RESULTS)/6_final_diodes.v $(ECO_DESIGN) || { wait $$channel $$base; exit 1; }; \
 	wait $$channel || status=1; tail -n 1 $(SIGNOFF_LOGS)/vre_channel.log; \
 	wait $$base || status=1; tail -n 1 $(SIGNOFF_LOGS)/vre_top.log; \
 	signoff run signoff/vre_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/vre_top_eco || status=1; \
