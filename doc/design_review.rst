@@ -334,7 +334,8 @@ The plan was then fixed as the table says.
        as zero. Recovery and removal checks do not cover assertion, and the
        RTL bench cannot show it.
      - medium
-     - Left open in release 1.1 with the RTL unchanged. Its interface
+     - Closed in release 1.2 (release run R3). Release 1.1 left it open
+       with the RTL unchanged: its interface
        specification gave the outcome on either side of that edge, and its
        integration notes asked the host not to assert ``cfg_rst_n`` while a
        START write is in progress. Release 1.2 fixes it with a functional
@@ -345,10 +346,15 @@ The plan was then fixed as the table says.
        R1.2-3). The outcome of a caught START write is decided at its launch
        edge, and the integration rule is dropped.
      - In release 1.1, ``+test=resets`` checked both outcomes at five points
-       after the handshake on the RTL, and not the window itself. To be
-       closed by the structural check of R1.2-4 on the netlist of release
-       run R3 and by R3's timing; trial E3's netlist passes that check, and
-       its sign-off timing passes at three corners in both modes
+       after the handshake on the RTL, and not the window itself. Closed by
+       the structural check of R1.2-4 (``make vre_top-check-cfg-clear``) on
+       R3's netlist: 0 of the 138 registers that ``core_clk`` flops read has
+       a clear or preset that can assert in functional mode, against 138
+       on 1.1's netlist, where ``make test-own-checks`` sees the check fail;
+       and by R3's sign-off timing of the new data paths at three corners
+       in both modes (SIGNOFF PASS with ``--release``). The bench's reset
+       sweeps over each offset of a START write and a window read pass on
+       the RTL and the gate-level netlist (``bench``, ``gatesim``)
    * - DR-25
      - Antenna figures on the partition's pins hide violations at the top.
        Once the abstract declares ``ANTENNADIFFAREA`` on an output, the
@@ -424,9 +430,9 @@ Release 1.2 plan review
 -----------------------
 
 Release 1.2 fixes DR-24 as a functional ECO on the routed 1.1 top. Its
-plan was reviewed in the same way, and four cases were kept. Release run R3 is to
-cover each of them; the ECO trials E1 to E3 on R2's top (Runs, Release 1.2)
-ran the same checks.
+plan was reviewed in the same way, and four cases were kept. Release run R3
+(commit da1dc86; Runs, Release 1.2) covers each of them; the ECO trials E1
+to E5 on R2's top ran the same checks before it.
 
 .. list-table::
    :header-rows: 1
@@ -451,8 +457,10 @@ ran the same checks.
        and the other wires are held. Where other wires moved, the repair
        runs over the whole top. Sign-off's frozen check and a GDS XOR
        report what changed.
-     - the frozen figures (nets rerouted, cells moved) and the XOR in the
-       ECO's run record, R3
+     - R3: sign-off's ``[frozen]`` (0 cells moved, resized or removed; 517
+       nets rerouted), the ECO's route (499 nets routed, 0 of 46,732 held
+       nets changed) and the XOR (Metal2 to Metal5 changed; Metal1,
+       TopMetal1 and TopMetal2 unchanged)
    * - R1.2-2
      - Clear paths into ``core_clk`` are untimed. With a synchronously
        asserted reset clearing the parameters asynchronously, the path runs
@@ -465,8 +473,9 @@ ran the same checks.
      - The registers that core flops read lose their asynchronous clear and
        are cleared through D by a second, synchronously asserted reset, so
        their launches are ordinary timed D paths.
-     - sign-off's timing at three corners and the structural check of
-       R1.2-4, R3
+     - R3: sign-off's timing at three corners in both modes (setup +0.043
+       ns, hold +0.065 ns; flat +0.043 and +0.051 ns) and the structural
+       check of R1.2-4
    * - R1.2-3
      - The slave samples a master already in reset. With the whole cfg
        domain asserted on a clock edge, the slave runs two or three more
@@ -480,8 +489,9 @@ ran the same checks.
        asynchronous assertion. Only the registers that core flops read move
        to the synchronous clear, and the slave takes no access until that
        clear has released.
-     - the bench's reset tests at each offset of a START write and a window
-       read, judged at the ports, R3
+     - R3: the bench's reset tests at each offset of a START write and a
+       window read, judged at the ports (``bench`` and ``gatesim`` pass;
+       mutants 29 of 30 and 19 of 20, as in 1.1)
    * - R1.2-4
      - The planned bench test cannot see the hazard. An RTL simulation
        without delays shows every sequencer flop the same value, so one of
@@ -493,9 +503,9 @@ ran the same checks.
        structural check (no register that a core flop reads has an
        asynchronous clear or set in functional mode), seen to fail on the
        1.1 netlist, and sign-off's timing of the new D paths.
-     - ``scripts/check_cfg_clear.tcl`` on the 1.1 netlist of R2, where it
-       fails with 138 live clear pins, one on each of the 138 registers, and on the 1.2
-       netlist of R3
+     - R3: ``scripts/check_cfg_clear.tcl`` passes on the 1.2 netlist (0
+       live clear pins) and fails on the 1.1 netlist that R3 rebuilt equal
+       to R2's (138 live clear pins, one on each of the 138 registers)
 
 Mutation survivors
 ------------------

@@ -9,9 +9,12 @@ VDD and VSS, and runs ``core_clk`` at 140 MHz at the slow corner (1.08 V,
 125 C). Its ports, registers and behaviour are given in the interface
 specification.
 
-Every figure below names the run it comes from. The release is 1.1, run
-R2 at commit 56ad45f: both levels SIGNOFF PASS with ``signoff run
---release``. Figures of release 1.0 (run R1 at commit 77a6d27, with the
+Every figure below names the run it comes from. The release is 1.2, run
+R3 at commit da1dc86: both levels SIGNOFF PASS with ``signoff run
+--release``. Release 1.2 changes the top's cfg reset by a functional ECO on
+the routed 1.1 top; the partition and every base cell of the top are 1.1's
+(run R2 at commit 56ad45f), and R3 rebuilt them equal to R2's files, so a
+figure of R2 that the ECO does not touch stands for 1.2. Figures of release 1.0 (run R1 at commit 77a6d27, with the
 partition's layout P12 and the top's layout T14) are marked as such where
 they were not measured again.
 
@@ -140,7 +143,7 @@ Insertion delay
 
 The insertion delay is measured from the clock pin to every register and
 SRAM clock pin, the partitions' included, as the latency midway between
-early and late. The flat timing check of R2 (``make
+early and late. The flat timing check of R3 (``make
 vre_top-check-flat-timing``) prints it in each ``func`` session: sign-off's
 netlists of both levels read flat in OpenSTA with sign-off's extraction of
 each corner, one corner for each session, with propagated clocks and the
@@ -149,18 +152,20 @@ derates set to 1. The constraints' ``sg13g2_buf_4`` drives each clock pin.
 ===========  ======  ======  ========  ======  ======
 clock        corner  sinks   earliest  mean    latest
 ===========  ======  ======  ========  ======  ======
-core_clk     slow    21,810  3.512     3.805   4.130
-core_clk     typ     21,810  2.256     2.471   2.742
-core_clk     fast    21,810  1.559     1.722   1.956
-cfg_clk      slow    199     3.671     3.686   3.734
-cfg_clk      typ     199     2.312     2.323   2.355
-cfg_clk      fast    199     1.588     1.596   1.618
+core_clk     slow    21,810  3.514     3.807   4.132
+core_clk     typ     21,810  2.257     2.472   2.743
+core_clk     fast    21,810  1.560     1.723   1.957
+cfg_clk      slow    201     3.672     3.691   3.743
+cfg_clk      typ     201     2.313     2.326   2.361
+cfg_clk      fast    201     1.588     1.597   1.623
 ch_rclkN     slow    284     1.297     1.451   1.524
 ch_rclkN     typ     284     0.810     0.912   0.975
 ch_rclkN     fast    284     0.541     0.611   0.671
 ===========  ======  ======  ========  ======  ======
 
-Figures are in ns, from R2. The four ``ch_rclkN`` trees agree within
+Figures are in ns, from R3 (R2: ``core_clk`` 0.001 to 0.002 ns earlier at each
+point; ``cfg_clk`` with 199 sinks before the ECO's two synchronizer flops,
+mean 3.686, 2.323 and 1.596 ns). The four ``ch_rclkN`` trees agree within
 0.001 ns.
 
 The top's timing views carry one insertion figure for ``core_clk`` and
@@ -194,18 +199,18 @@ balanced to the mean of the ``core_clk`` sinks. An offset between the two
 pins moves every path between them. A later ``cfg_clk`` takes the offset
 off the hold of ``core_clk`` to ``cfg_clk`` paths and off the setup of
 ``cfg_clk`` to ``core_clk`` paths, an earlier one off the other two. The
-flat check prints the room in each functional session. In R2 the fast
-corner sets it (R1: 0.183 and 0.286 ns):
+flat check prints the room in each functional session. In R3 the fast
+corner sets it (R2: 0.194 and 0.303 ns; R1: 0.183 and 0.286 ns):
 
 ===========================  =========  ===============================================
 ``cfg_clk`` at its pin       allowed    path that sets it
 ===========================  =========  ===============================================
-later than ``core_clk``      0.194 ns   hold, ``core_clk`` to ``cfg_clk``, fast corner
-earlier than ``core_clk``    0.303 ns   hold, ``cfg_clk`` to ``core_clk``, fast corner
+later than ``core_clk``      0.195 ns   hold, ``core_clk`` to ``cfg_clk``, fast corner
+earlier than ``core_clk``    0.302 ns   hold, ``cfg_clk`` to ``core_clk``, fast corner
 ===========================  =========  ===============================================
 
-At the typical corner the room is 0.332 and 0.543 ns, at the slow corner
-0.538 and 1.006 ns.
+At the typical corner the room is 0.333 and 0.541 ns, at the slow corner
+0.530 and 1.002 ns (R3).
 
 Shift clock
 ~~~~~~~~~~~
@@ -217,8 +222,8 @@ of each partition puts the partition's ``core_clk`` pin on its ``ch_rclk``
 side. One clock then shifts every flop, and ``ch_rclkN`` must be held low.
 Each mux is a plain ``sg13g2_mux2_2``, not a glitch-free mux, so
 ``scan_mode`` must only change while both of its clocks are stopped.
-Sign-off's mean arrival of ``scan_clk`` at the top's registers is 3.976,
-2.572 and 1.804 ns at the slow, typical and fast corners (R2).
+Sign-off's mean arrival of ``scan_clk`` at the top's registers is 3.977,
+2.573 and 1.805 ns at the slow, typical and fast corners (R3).
 
 Resets
 ------
@@ -342,18 +347,18 @@ drives 15 fF.
      - 28.8
 
 The mean arrival is that of the clock over the top's own registers, as the
-latency of the register nearest it, which sign-off measured in R2:
+latency of the register nearest it, which sign-off measured in R3:
 
 =============  ======  =======  ======
 clock          slow    typical  fast
 =============  ======  =======  ======
-``core_clk``   3.701   2.368    1.637
-``cfg_clk``    3.686   2.324    1.596
-``scan_clk``   3.976   2.572    1.804
+``core_clk``   3.703   2.369    1.637
+``cfg_clk``    3.691   2.326    1.598
+``scan_clk``   3.977   2.573    1.805
 =============  ======  =======  ======
 
 In release 1.0 (T14) the port registers lay within 0.076 ns of that mean
-at the slow corner; R2's spread was not measured. The
+at the slow corner; the spread of R2 and R3 was not measured. The
 chip's registers on the other side of these interfaces must therefore be
 clocked at the same arrival, or the difference comes off their budget.
 
@@ -432,8 +437,8 @@ of the workload run, with each level's supply pins held ideal:
 ==========  ======  ==================  =================  =================
 level       share   run                 VDD                VSS
 ==========  ======  ==================  =================  =================
-top         2.0%    R2                  0.099% (1.18 mV)   0.802% (9.62 mV)
-partition   1.0%    R2                  0.108% (1.30 mV)   0.082% (0.98 mV)
+top         2.0%    R3                  0.099% (1.18 mV)   0.802% (9.62 mV)
+partition   1.0%    R3                  0.108% (1.30 mV)   0.082% (0.98 mV)
 ==========  ======  ==================  =================  =================
 
 The shares split the 3% of each rail that the block may drop. Note that the
@@ -444,8 +449,8 @@ below, which gives about 8 mV (0.67%) in its middle under an even load. This
 is an estimate of release 1.0 and was not run.
 
 Sign-off estimates 253.1 mW for the top at the typical corner on the workload
-run (R2), each partition counted at the 39.2 mW of its own run (release 1.0:
-262.4 and 41.1 mW). That is about 211 mA at 1.20 V. The activity comes from a simulation without cell
+run (R3: 253.12 mW, against 253.09 mW of 1.1 in R2), each partition counted
+at the 39.2 mW of its own run (release 1.0: 262.4 and 41.1 mW). That is about 211 mA at 1.20 V. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 Scan
@@ -465,8 +470,9 @@ chain      where            clock in func    flops
 11         top              ``cfg_clk``      193
 =========  ===============  ===============  ========
 
-The lengths are those stitched in R2, 22,993 flops in all, as in R1. The scan
-shift check of R2 traced all 12 chains from ``scan_in[N]`` to
+The lengths are those stitched in R2, 22,993 flops in all, as in R1; the
+ECO's two clear synchronizer flops of release 1.2 are on no chain. The scan
+shift check of R3 traced all 12 chains from ``scan_in[N]`` to
 ``scan_out[N]`` and shifted a pattern through each in simulation, which came
 out after exactly the traced length. A load of the longest chain takes
 3,557 cycles, 142.3 us at 25 MHz.

@@ -225,13 +225,23 @@ checks), 21,463 and 47,108 placed cells, 444,702 and 902,731 um2, 39.20 and
 253.09 mW, setup +0.204 and +0.042 ns, hold +0.049 and +0.065 ns. T16 ran
 T15's top again from its ECO with the diode rule for partition outputs.
 
-Release 1.2 trials
-------------------
+Release 1.2 trials and release run R3
+-------------------------------------
 
-Trials E1 and E2 ran the functional ECO of the cfg reset on a copy of R2's
+Trials E1 to E5 ran the functional ECO of the cfg reset on copies of R2's
 routed top, and B1 rebuilt the 1.1 base with one ``make signoff`` on an
-empty build (``release_1_2.rst``). E2 adds 265 cells to R2's top, routes
-464 touched nets with no other net changed, and ends at +0.043 ns of setup
-and +0.065 ns of hold on the flow's extraction; the DR-24 check fails on
-R2's netlist (138 clear pins) and passes on E1's. The release run of 1.2
-has not been made.
+empty build (``release_1_2.rst``). E3 adds 285 cells to R2's top, routes
+499 touched nets with no other net changed, and ends at +0.043 ns of setup
+and +0.065 ns of hold; the DR-24 check fails on R2's netlist (138 clear
+pins) and passes on E1's and E3's. E5 takes the ECO's antenna step with a
+10% margin, after which the stricter deck is clean on the top.
+
+Release run R3 (release commit da1dc86, ``release_1_2.rst``, section
+Release run R3) is release 1.2: one ``make signoff`` on an empty build,
+then ``make handoff`` and ``--release`` at both levels. Both levels are
+SIGNOFF PASS with ``--release`` (29 and 31 checks); the partition and the
+base top equal R2's files (12 of 12), and the ECO's final database equals
+E5's. The top places 47,394 cells (1.1's 47,108 and 286 of the ECO) in
+905,291 um2, at +0.043 ns of setup, +0.065 ns of hold, 253.12 mW and
+0.802% of IR drop; sign-off's ``[frozen]`` counts 281 cells added, none
+removed, resized or moved, and 517 nets rerouted.

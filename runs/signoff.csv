@@ -35,3 +35,21 @@ vre_top,setup_slack_ns,0.041756
 vre_top,synth_cells,38103
 vre_top,timed_endpoints,34519
 vre_top,wire_length_um,3.87116e+06
+vre_top_eco,bench_dir_latency_ns,157.1
+vre_top_eco,bench_power_from_ns,49733
+vre_top_eco,bench_power_to_ns,131652
+vre_top_eco,bench_restore_mbps,800
+vre_top_eco,bench_restore_with_retry_mbps,788.7
+vre_top_eco,cell_area_um2,905291
+vre_top_eco,core_area_um2,8.9066e+06
+vre_top_eco,die_area_um2,8.99296e+06
+vre_top_eco,excepted_endpoints,51
+vre_top_eco,exceptions,13
+vre_top_eco,hold_slack_ns,0.064507
+vre_top_eco,max_delays_ns,7.1428
+vre_top_eco,period_ns,7.1428
+vre_top_eco,power_mw,253.117
+vre_top_eco,setup_slack_ns,0.043234
+vre_top_eco,synth_cells,38063
+vre_top_eco,timed_endpoints,34385
+vre_top_eco,wire_length_um,3.90083e+06

@@ -80,3 +80,9 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 
 .PHONY: vre_top-functional-eco
 vre_top-functional-eco: $(ECO_RESULTS)/6_final.gds
+
+# The ECO's routed top, as the flow's final report draws it, for the README.
+.PHONY: vre_top-eco-routed-image
+vre_top-eco-routed-image: $(ECO_RESULTS)/6_final.odb
+	convert build/vre_top/reports/ihp-sg13g2/vre_top/eco/final_all.webp.png -resize 600x600 -colors 64 \
+	  runs/vre_top_eco_routed.png
