@@ -25,6 +25,7 @@ set classes {
   port       "port buffers"
   antenna    "antenna diodes"
   tie        "tie cells"
+  eco        "functional ECO logic"
   unknown    "unclassified"
 }
 set apart {
@@ -52,6 +53,9 @@ set name_rules {
   {port       ^eco_port_buffer_ "inputs held by case analysis"}
   {port       ^scan_in_buffer_  "scan inputs"}
   {port       ^scan_out_buffer_ "scan outputs"}
+  {eco        ^eco_cfg_clear_[0-9] "clear gates (functional ECO)"}
+  {eco        ^eco_cfg_port_[0-9]  "cone port buffers (functional ECO)"}
+  {eco        ^eco_cfg[0-9]        "cone gates (functional ECO)"}
 }
 
 proc classify {inst} {

@@ -11,7 +11,7 @@ import netlist  # noqa: E402
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 KNOWN_CLASSES = {"logic", "scan", "flop", "clock", "setup", "electrical", "hold", "port", "antenna", "tie",
-                 "macro", "physical"}
+                 "eco", "macro", "physical"}
 SRAM = re.compile(r"^RM_IHPSG13_")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 CLOCK_MUX = re.compile(r"clock_mux\.u_cell$")
@@ -34,6 +34,7 @@ ROWS = [
     ("SRAMs", "", lambda cls, cell, name: cls == "macro" and SRAM.match(cell)),
     ("partitions", "", None),
     ("combinational logic (synthesis)", "", lambda cls, cell, name: cls == "logic"),
+    ("logic of the ECO", "", lambda cls, cell, name: cls == "eco"),
     ("repair buffers", "electrical repair", lambda cls, cell, name: cls == "electrical"),
     ("repair buffers", "hold cells", lambda cls, cell, name: cls == "hold"),
     ("repair buffers", "port buffers", lambda cls, cell, name: cls == "port"),
