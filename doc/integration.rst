@@ -69,14 +69,14 @@ its own partition view. The partition's views are written on the flow's
 final extraction with each corner's capacitance (1.12, 1.0 and 0.88 times
 nominal, as sign-off scales it).
 
-The target takes sign-off's output from ``build/signoff/vre_top`` and
-``build/signoff/vre_channel`` (``vre_top_SIGNOFF`` and
-``vre_channel_SIGNOFF``). It builds nothing of the flow. It stops when an
+The target takes sign-off's output from ``build/signoff/vre_top_eco`` (the
+ECO's top of release 1.2) and ``build/signoff/vre_channel``
+(``vre_top_SIGNOFF`` and ``vre_channel_SIGNOFF``). It builds nothing of the flow. It stops when an
 input is missing or empty, when a sign-off folder was not run on the level's
 final database (the two databases are compared byte for byte), when a LEF
 lacks its VDD or VSS pin on the level's top supply layer, or when a view comes
-out empty. In R2 ``make handoff`` ran after sign-off, took about 5 minutes
-on 4 threads and wrote all 13 files of each level.
+out empty. In R3 ``make handoff`` ran after sign-off, took about 3 minutes
+on 4 threads and wrote all 13 files of each level (R2: about 5 minutes).
 
 ``make vre_top-gds-summary`` reads the top's GDS with KLayout. In R2 the
 cell ``vre_channel`` holds 322,918 instances and 203,581 shapes of its own
@@ -94,7 +94,7 @@ Pins
 ----
 
 Every wide interface is on the south edge, and the rest on the west edge. The
-pin check (``scripts/pin_order.py``) read sign-off's DEF of R2 and found
+pin check (``scripts/pin_order.py``) read the ECO's final DEF of R3 and found
 every port in one interface, on its edge, and the south edge in the order of
 the interface specification.
 
@@ -175,8 +175,9 @@ of each corner without the constraints' driving cell (``make handoff``,
 ``scripts/top_views.tcl``). Both pins must be driven aligned, and a chip
 tree must balance them as one. The views give no figure for ``ch_rclkN``,
 with a note that its data are timed at the pin, so its insertion is not for
-balancing. In R2 the figure is 3.457, 2.238 and 1.568 ns rising at the
-slow, typical and fast corners (Runs, Clock insertion in the top's views).
+balancing. In R3 the figure is 3.458, 2.238 and 1.569 ns rising at the
+slow, typical and fast corners (R2: 3.457, 2.238 and 1.568 ns; Runs, Clock
+insertion in the top's views).
 The table above, with the driving cell and the partitions' sinks included,
 is the one for clock planning. The views' figure lies
 below the flat mean by the driving cell (0.237, 0.127 and 0.066 ns at the
@@ -511,24 +512,24 @@ What sign-off has judged
    * - view
      - judged
    * - top GDS
-     - yes, on R2, by DRC on the kit's main rules, LVS and the comparison of
-       the GDS with the database
+     - yes, on R3, by DRC on the kit's main rules, LVS and the comparison of
+       the GDS with the database; ``[frozen]`` held it to the 1.1 base
    * - top netlists and SPEF
      - yes, written and extracted by sign-off from the database that it
-       judged in R2, and used by its timing checks
+       judged in R3, and used by its timing checks
    * - SDC files of both levels
      - yes, by the ``sdc``, ``constrained`` and ``exceptions`` checks of each
        level's run
    * - top LEF, top timing views, pin tables
      - no. ``make handoff`` writes them after sign-off
    * - partition LEF and timing views
-     - in part, at the top (R2). The LEF is the one the top was made with,
+     - in part, at the top (R3). The LEF is the one the top was made with,
        and the pins of the timing views and model match it. Sign-off does
        not judge the timing values of the views against the partition's
        layout
    * - partition GDS, netlists and SPEF
-     - yes, by the partition's own run in R2, SIGNOFF PASS with
-       ``--release``. The top's LVS in R2 found each copy equal to its GDS
+     - yes, by the partition's own run in R3, SIGNOFF PASS with
+       ``--release``. The top's LVS in R3 found each copy equal to its GDS
 
 Known limits
 ------------
@@ -554,10 +555,11 @@ Known limits
   bank 3 in T14 and +0.042 ns at ``A_ADDR[2]`` of the staging SRAM in P12;
   R2's worst endpoints were not traced.
 * The top's DRC ran the kit's 590 main rules only (``[decks] extra_rules =
-  false`` in ``signoff/vre_top.toml``). The extra rules (latch-up LU.c and
-  LU.c1 and the extra front-end deck) had not finished after 180 minutes on
-  T5's layout. The partition's run in R2 ran 862 rules, the extra ones
-  included.
+  false`` in ``signoff/vre_top.toml`` and ``signoff/vre_top_eco.toml``).
+  The extra rules (latch-up LU.c and LU.c1 and the extra front-end deck)
+  had not finished after 180 minutes on T5's layout; for their run on R3's
+  top GDS see Runs, Release 1.2. The partition's ``--record`` run in R3
+  ran 862 rules, the extra ones included.
 * In release 1.0 neither LEF carries antenna figures. From release 1.1 the
   partition's abstract gives each input its gate area and the partition's
   own metal and cut area per layer, and each output its diffusion area
@@ -565,10 +567,11 @@ Known limits
   areas but not the metal. Release 1.1's top LEF carries none. From release
   1.2 the top's LEF gives the same figures from its routed layout, and an
   input that reaches a partition pin adds that pin's figures from the
-  partition's LEF. On R2's top (the hand-off target run on its results)
-  495 signal pins have figures, 172 inputs with gate area and 323 with
-  diffusion; nine inputs that join nothing have none. On 46 inputs, 37 of
-  them without diffusion, the metal over gate area is above 200 (for
+  partition's LEF. On R3's top 495 signal pins have figures, 172 inputs
+  with gate area and 323 with diffusion; nine inputs that join nothing
+  have none. On R2's top (the hand-off target run on its results, with
+  the same counts) 46 inputs, 37 of them without diffusion, have metal
+  over gate area above 200 (for
   example ``s_axil_wdata[21]``, 210.6 um2 of Metal3 on a 0.181 um2 gate,
   and ``cfg_clk``), so the driver that the integrator connects to such an
   input must bring diffusion to its net, or a diode.
@@ -581,8 +584,9 @@ Known limits
 * Sign-off's antenna check does not see gates that a diode joins only
   through a higher metal. A stricter copy of the kit's antenna deck, in
   which such a diode does not count, is a check of each level (``make
-  LEVEL-check-antenna-strict``). On R2's GDS it found no marker at either
-  level (12 minutes on the partition, 43 on the top). In release 1.0 (R1)
+  LEVEL-check-antenna-strict``). On R3's GDS it found no marker at either
+  level (on R2's neither, in 12 minutes on the partition and 43 on the
+  top). In release 1.0 (R1)
   the top had two nets over the ratio of 200, 244.6 at a gate inside the
   SRAM of directory bank 2 and 200.2 at
   ``u_arbiter.g_channel[0].in_data_q[22]_reg``, which the 1.1 flow mends by
@@ -600,10 +604,12 @@ From a clean checkout, two targets rebuild every view::
     make signoff
     make handoff
 
-``make signoff`` builds both levels from the RTL to GDS, runs sign-off on
-each into ``build/signoff/vre_channel`` and ``build/signoff/vre_top``, and
-then the project's own post-layout checks. ``make handoff`` then writes
-``build/handoff/``. In R2 the partition took 40 minutes to GDS and its
-views, the top about 155 minutes on 8 threads, sign-off about 30 minutes
-for each level, and the checks about 18 minutes and the stricter antenna
-deck 43 more. ``make handoff`` took about 5 minutes.
+``make signoff`` builds both levels from the RTL to GDS, takes the top
+through the functional ECO of release 1.2, runs sign-off into
+``build/signoff/vre_channel``, ``build/signoff/vre_top`` (the 1.1 base)
+and ``build/signoff/vre_top_eco``, and then the project's own post-layout
+checks and reports. ``make handoff`` then writes ``build/handoff/``. In R3
+on 8 threads the partition took 43 minutes to GDS and its views, the
+top's base 3 h 7 min, the ECO 15 minutes, sign-off 23 to 31 minutes a
+run, and the checks 36 minutes three at a time. ``make handoff`` took
+about 3 minutes.

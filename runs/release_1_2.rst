@@ -7,9 +7,8 @@ registers that ``core_clk`` flops read lose their asynchronous clear and
 are cleared through their data inputs by a second reset that a two-flop
 ``cfg_clk`` synchronizer asserts and releases; the partition, the
 floorplan and every base cell of the top stay as they are (Implementation
-flow, Functional ECO at the top). The runs below are trials. The release
-run, one ``make signoff`` on an empty build at the release commit, has not
-been run.
+flow, Functional ECO at the top). E1 to E5 and B1 are trials; R3 is the
+release run (next section).
 
 =====  =======================================================  ==========================================
 run    what                                                     result
@@ -27,7 +26,174 @@ E5     E4's routed database through the repair stage of         stricter antenna
        commit 1bad7f0 (10% antenna margin), final report, GDS   (31 rules); not signed off
 B1     ``make signoff NUM_CORES=8`` of commit 99c3081 on an     see Base
        empty build: the 1.1 base from committed files
+R3     release run: ``make signoff NUM_CORES=8`` on an empty    SIGNOFF PASS with ``--release`` at both
+       build in a clean clone, release commit da1dc86           levels (29 and 30 checks)
 =====  =======================================================  ==========================================
+
+Release run R3
+--------------
+
+How R3 ran:
+
+1. ``make signoff NUM_CORES=8`` started at 09:16 in a clean clone of
+   commit f0501bb on an empty build. The partition's GDS and views were
+   done at 10:00, the base top's GDS at 13:06 (3 h 50 min in all, with
+   the partition's two sign-off runs beside the top's flow), and the ECO's
+   GDS at 13:21.
+2. The ECO's sign-off configuration reads ``build/eco/design.json``, which
+   the signoff target of f0501bb did not build (the trials had made it
+   with ``make eco-sources``). Commit da1dc86 adds it to the target's ECO
+   step. While the base's sign-off ran, the checkout was moved to da1dc86
+   (this change and wording in the documents; no file that the flow or
+   sign-off reads besides the Makefile) and ``make build/eco/design.json``
+   built it by the committed rule, at 13:29, before the ECO's sign-off
+   started at 13:38. Every file that R3 read equals its content at
+   da1dc86, the release commit; ``make signoff`` itself ran without a stop.
+3. Inside ``make signoff``: ``signoff run --record`` on the partition
+   (beside the top's flow, 09:59 to 10:23), on the base top without
+   ``--record`` (13:07 to 13:38) and on the ECO's top with ``--record``
+   (13:38 to 14:07), then ``make -k -j 3 checks test-own-checks`` and
+   ``make reports``.
+4. Beside it: the partition's ``signoff run --release`` once its
+   ``--record`` run had ended (10:23 to 10:38), the ECO top's ``--release``
+   run once its ``--record`` run had passed (from 14:07), and sign-off's DRC
+   with the extra rules on the ECO's GDS (below). ``make handoff`` ran after
+   ``make signoff``.
+
+Results:
+
+=================================  =================  =================
+figure                             vre_channel        vre_top (ECO)
+=================================  =================  =================
+``--record`` run                   SIGNOFF PASS, 28   SIGNOFF PASS, 30
+``--release`` run                  SIGNOFF PASS, 29   SIGNOFF PASS, 31
+placed cells                       21,463             47,394
+cell area (um2)                    444,702            905,291
+setup / hold slack (ns)            +0.204 / +0.049    +0.043 / +0.065
+power, typical (mW, estimate)      39.201             253.117
+static IR drop                     0.108% (VDD)       0.802% (VSS)
+stricter antenna deck              clean, 31 rules    clean, 31 rules
+=================================  =================  =================
+
+The base top's run (``signoff/vre_top.toml``, no ``--record``) passed 30
+checks with R2's figures (47,108 cells, 902,731 um2, +0.042 / +0.065 ns,
+253.09 mW), and its record check held it to R2's rows.
+``make check-base`` found all 12 of its files equal to R2's
+(``eco/base_1_1.txt``), and the ECO's final database and netlist came out
+byte-identical to E5's (MD5), so the trials' figures of E5 stand for R3.
+``lock`` is not applicable in a clone without the specification's lock
+beside it; ``signoff lock`` passes in the main checkout.
+
+The ECO's top, from the stage's change list and sign-off:
+
+=============================================  ===============================
+figure                                         R3
+=============================================  ===============================
+cells added (``eco_changes.txt``)              286: 138 ``sg13g2_and2_1``
+                                               clear gates, 66 cone gates, 2
+                                               flops, 25 port ``buf_2``, 28
+                                               buffers on new nets, 22 ties,
+                                               5 diodes
+register pins changed                          284
+base fillers removed                           840 (``eco_removed_fillers.txt``;
+                                               sites taken by new cells)
+nets routed by the ECO                         499, then 4 in the antenna
+                                               round; 0 violations; 0 of
+                                               46,732 and 0 of 47,227 held
+                                               nets changed
+``[frozen]``: cells added / removed /          281 / 0 / 0 / 0 (diodes not
+resized / moved                                counted)
+``[frozen]``: nets rerouted                    517
+``[frozen]``: ports, pins, pin order,          0 changes each
+outline, placement, clock tree, TopVia1,
+TopMetal1, TopVia2, TopMetal2
+``equiv``                                      7,699 registers, 302 outputs
+                                               and 1,576 macro inputs proved
+                                               equal to the patched RTL's
+                                               synthesis (scan_en = 0)
+START's setup to the core (resolution time)    +2.536 ns (R2: +2.532 ns)
+=============================================  ===============================
+
+Worst slack at the changed registers' data pins (``eco_paths_after.txt``,
+flow's extraction) is the same as E3's in the table under Timing, but
+for ``u_regs.state_q[*]`` (+1.430 ns), ``u_directory.window_entry[*]``
+(+1.532 ns) and ``u_directory.window_half`` (+2.524 ns), which moved by up
+to 5 ps with E5's fifth diode.
+
+Layer by layer against the base's GDS of the same run (``make
+vre_top-eco-xor``; the top cell's own shapes), 4 of 38 layers differ:
+
+==========  ==============  ============  ==============
+layer       XOR (um2)       added (um2)   removed (um2)
+==========  ==============  ============  ==============
+Metal1      0               0             0
+Metal2      2,899.3         2,376.5       522.8
+Metal3      6,741.1         5,611.7       1,129.4
+Metal4      559.4           334.1         225.3
+Metal5      484.0           23.5          460.5
+TopMetal1   0               0             0
+TopMetal2   0               0             0
+==========  ==============  ============  ==============
+
+The vias are cell instances in the GDS: 2,592 added and 692 removed on
+Via1 to Via4, with 286 standard cells and 247 new fillers added and 840
+fillers removed.
+
+Post-layout checks of R3 (``make -k -j 3 checks test-own-checks`` inside
+``make signoff``, 14:07 to 14:43): flat timing passes in both modes at the
+three corners (worst setup +0.043 ns, functional, slow; worst hold +0.051
+ns, fast), as do the Gray buses of both levels (worst 0.517 ns and
+0.142 ns), the clock trees (``core_clk`` 3.990 ns and 0.601 ns at the top,
+``cfg_clk`` balanced within 0.601 ns), the partition's utilization
+(54.17%), the channels (39.84 um), pin order, scan shift (12 chains),
+four-state reset, the DR-24 check (0 of 138 live clear pins), the base
+check (12 of 12) and the stricter antenna deck on both GDS (no marker in
+31 rules). Every own check failed on its bad input.
+
+Placed cells of the top by class (``make vre_top-cell-classes`` on the
+final databases; the class script has no class for the ECO's gates, and
+lists the 229 clear gates, cone gates and cone port buffers as
+unclassified):
+
+============================  ==========  ==========
+class                         R2 (1.1)    R3 (1.2)
+============================  ==========  ==========
+logic from synthesis          26,155      26,155
+scan flops                    7,689       7,689
+other flops                   8           10
+ECO gates (unclassified)      0           229
+tie cells                     1,822       1,844
+electrical repair             6,989       7,017
+clock tree                    1,680       1,680
+hold delay cells and buffers  1,059       1,059
+antenna diodes                1,247       1,252
+port buffers                  379         379
+setup repair                  80          80
+placed cells                  47,108      47,394
+cell area (um2)               902,731     905,291
+============================  ==========  ==========
+
+The whole block places 133,246 cells (the partition's 21,463 four times),
+3,246 over release 1.1's target of 130,000 (``signoff/pending``).
+
+Hand-off of R3
+~~~~~~~~~~~~~~
+
+``make handoff`` ran from 14:50 to 14:53, beside ``make reports``, on
+R3's results and the ``--record`` runs' output (the target compares each
+sign-off database with the level's final database byte for byte), and
+wrote all 13 files of each level. The top's views come from the ECO's
+database, which is sign-off's: its LEF carries antenna figures on 495
+signal pins (172 inputs with gate area, 323 with diffusion area, 4 on
+partition pins, 9 inputs that join nothing without figures), and its
+views give ``core_clk`` a rising insertion of 3.458, 2.238 and 1.569 ns at
+the slow, typical and fast corners (R2: 3.457, 2.238 and 1.568 ns). The
+partition's hand-off GDS is byte-identical to the base build's partition
+GDS (``cmp``). Against R2's hand-off, its LEF, three Liberty views,
+netlists, pin table and constraints are byte-identical, its GDS equal
+apart from the dates in its header (``scripts/base_check.py``'s digest),
+and its SPEF files apart from the ``*DATE`` line.
+
 
 Cones and change list
 ---------------------
@@ -301,4 +467,14 @@ in a configuration of its own, ``--only drc``) ran on R2's top GDS from
 02:42 to 05:35. The main, front-end, well and back-end decks finished in
 37 minutes; the maximal deck had run for 2 h 24 min without finishing (its
 log prints no progress) when it was stopped to free its 9 GB for the other
-runs. It is to be run again on the release GDS.
+runs.
+
+On R3's ECO GDS (``6_final.gds`` of the ECO variant, MD5 34898ca8...), the
+same configuration ran from 13:29 (a first start at 13:24 stopped at once
+on the missing ``build/eco/design.json``, see Release run R3) beside R3's
+sign-off runs, with 2 threads and its out-of-memory score raised so that
+the kernel would end it first. The well, front-end and back-end decks ran
+from 13:36 and finished at 13:53, 14:04 and 14:12 with no marker in their
+9, 41 and 540 rules. The maximal deck, started at 13:36, had run for
+1 h 27 min at 9.3 GB without finishing (its log prints no progress) when
+these figures were written.

@@ -8,56 +8,86 @@ four copies of the hardened channel partition `vre_channel` and the top
 `vre_top`, with 12 SRAMs, for a 140 MHz core clock at the slow corner
 (1.08 V, 125 C).
 
-![vre_top routed: four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_routed.png)
+![vre_top of release 1.2 routed (R3): four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_eco_routed.png)
 
-**Status: signed off, release 1.1; release 1.2 in trials.** Both levels
-are SIGNOFF PASS with `signoff run --release` in release run R2: the
-partition with 29 checks and the top with 30. Release 1.1's own target of
-at most 130,000 placed cells is missed (132,960) and stands in
-`signoff/pending`; everything release 1.0 met stays met. Every figure below
-comes from R2 unless named otherwise. Release 1.2, a functional ECO of the
-top's cfg reset for review case DR-24, is built and has run as trials on
-R2's routed top (E1 to E5); in trial E3 the ECO's sign-off run passes
-every check but the record of a first run. Its release run has not been
-made and it is not signed off (see Release 1.2).
+**Status: signed off, release 1.2.** Both levels are SIGNOFF PASS with
+`signoff run --release` in release run R3 at commit da1dc86: the partition
+with 29 checks and the ECO's top (`signoff/vre_top_eco.toml`) with 31,
+`frozen` and `equiv` among them. R3 is one `make signoff` on an empty
+build in a clean clone, followed by the `--release` runs and `make
+handoff`; one input of the ECO's sign-off, its design description, was
+built by its committed make rule during the run, since the signoff target
+of the run's first commit left it out (Runs, Release 1.2, Release run
+R3). Release 1.1's own target of
+at most 130,000 placed cells is still missed (133,246 with the ECO) and
+stands in `signoff/pending`; everything 1.1 met stays met. Figures below
+come from R3 unless named otherwise; R3 rebuilt 1.1's partition and base
+top equal to R2's files, so R2's figures of 1.1 stand for it.
 
-## Release 1.2 (in trials)
+## Release 1.2
 
+Release 1.2 closes review case DR-24: a `cfg_rst_n` assertion inside the
+window of the `core_clk` edge that takes START could leave the
+sequencer's flops disagreeing or the parameters captured partly as zero.
 The registers that `core_clk` flops read (START, the parameters, the
 directory window's request and entry: 138 flops, found by a timing query
 of `cfg_clk` to `core_clk` paths) lose their asynchronous clear and are
 cleared through their data inputs by a second reset, which a two-flop
-`cfg_clk` synchronizer asserts and releases. The AXI4-Lite slave keeps its
-asynchronous reset and takes no access until the second reset has
-released. It is made as an ECO on the routed 1.1 top: the frozen RTL and
-bench stay in `rtl/` and `tb/`, the change is `eco/rtl.patch` with the
-bench's `eco/tb.patch`, and `make vre_top-functional-eco` takes the top's
-final 1.1 database of the same build through the ECO stages
-(Implementation flow, Functional ECO at the top). Its sign-off
-configuration is `signoff/vre_top_eco.toml`, with the locked limits, a
-`[frozen]` section whose start is the base and `equiv` against the patched
-RTL's synthesis.
+`cfg_clk` synchronizer asserts and releases and which follows the pin in
+scan mode. The AXI4-Lite slave keeps its asynchronous reset and takes no
+access until the second reset has released. The integration notes no
+longer ask the host to keep `cfg_rst_n` away from a START write
+(Interface specification, Resets; Integration notes).
 
-| figure | 1.1, R2 | 1.2 trial E3 (ECO on R2's top) |
+It is made as a functional ECO on the routed 1.1 top: the partition, the
+floorplan and every base cell of the top stay as they are. The frozen RTL
+and bench stay in `rtl/` and `tb/`; the change is `eco/rtl.patch` with the
+bench's `eco/tb.patch`, and `make vre_top-functional-eco` takes the top's
+final 1.1 database of the same build through the ECO stages (Implementation
+flow, Functional ECO at the top): synthesis of the patched RTL, the changed
+registers' cones copied into the database, placement in free sites beside
+their loads with every base cell locked, routing of the touched nets alone
+with every other net held, and repair and antenna diodes on the new nets.
+Its sign-off configuration is `signoff/vre_top_eco.toml`, with the locked
+limits, a `[frozen]` section whose start is the base, and `equiv` against
+the patched RTL's synthesis.
+
+Release 1.1 (run R2, commit 56ad45f) against release 1.2 (run R3, commit
+da1dc86):
+
+| figure | 1.1, R2 | 1.2, R3 |
 |---|---|---|
-| sign-off (`signoff/vre_top_eco.toml`, no `--record`) | SIGNOFF PASS, 30 checks with `--release` | 30 checks pass, `frozen`, `equiv` and `rtl` among them; `record` has no row yet (FAIL), `lock` not applicable in the trial's worktree |
-| top's placed cells | 47,108 | 47,393 (285 added: 138 clear gates, 66 cone gates, 2 flops, 53 buffers, 22 ties, 4 diodes) |
-| frozen: cells added / removed / resized / moved | | 281 / 0 / 0 / 0 (diodes not counted) |
-| nets rerouted | every net, at each ECO stage | 517 (sign-off's figure); the router held every other net |
-| layers changed (XOR with R2's GDS) | | Metal2 to Metal5 (2,895, 6,741, 576 and 484 um2); Metal1, TopMetal1 and TopMetal2 unchanged |
-| cell area, top | 902,731 um2 | 905,286 um2 |
-| setup / hold, worst over modes and corners | +0.042 / +0.065 ns | +0.043 / +0.065 ns |
+| sign-off with `--release`, partition / top | SIGNOFF PASS, 29 / 30 checks | SIGNOFF PASS, 29 / 31 checks (`frozen` added) |
+| placed cells, top / whole block | 47,108 / 132,960 | 47,394 / 133,246 (286 added to the top) |
+| top by class (`make vre_top-cell-classes`): logic from synthesis / scan flops / other flops | 26,155 / 7,689 / 8 | 26,155 / 7,689 / 10 (the clear synchronizer) |
+| top by class: ECO gates (clear ANDs, cone gates, cone port buffers; unclassified by the script) | 0 | 229 (138 / 66 / 25) |
+| top by class: tie cells / electrical repair / antenna diodes | 1,822 / 6,989 / 1,247 | 1,844 / 7,017 / 1,252 |
+| top by class: clock tree / hold / port buffers / setup repair | 1,680 / 1,059 / 379 / 80 | 1,680 / 1,059 / 379 / 80 (unchanged) |
+| frozen: cells added / removed / resized / moved | | 281 / 0 / 0 / 0 (sign-off counts no diode) |
+| nets rerouted (sign-off's `[frozen]`) | | 517; the ECO's router held every other net (0 of 46,732 changed) |
+| layers changed (XOR of the two GDS, `make vre_top-eco-xor`) | | Metal2 to Metal5 (2,899, 6,741, 559 and 484 um2); the other 34 of 38 layers, Metal1, TopMetal1 and TopMetal2 among them, unchanged |
+| cell area, partition / top | 444,702 / 902,731 um2 | 444,702 / 905,291 um2 |
+| setup / hold, top, worst over modes and corners | +0.042 / +0.065 ns | +0.043 / +0.065 ns |
+| setup / hold, partition | +0.204 / +0.049 ns | +0.204 / +0.049 ns (the same layout) |
+| flat timing, both modes, three corners | +0.042 / +0.051 ns | +0.043 / +0.051 ns (`make checks`) |
 | START's setup slack to the core (resolution time, flow's extraction) | +2.532 ns | +2.536 ns |
 | DR-24 check (clear pins that can assert on registers the core reads) | 138, FAIL | 0, PASS |
-| power, typical, workload (estimate) | 253.09 mW | 253.12 mW |
-| static IR drop | 0.802% | 0.802% |
-| mutants caught, all / control | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
+| power, top with its partitions (typical, workload, estimate) | 253.09 mW | 253.12 mW |
+| static IR drop, partition / top | 0.108% / 0.802% | 0.108% / 0.802% |
+| stricter antenna deck, partition / top | clean / clean (31 rules) | clean / clean (31 rules) |
+| mutants caught, top: all / control | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
+| top's bench runs (sign-off's `bench`) | 49.8 s | 60.2 s (`--release` run, with the new reset sweeps) |
 
-The trials' record is `runs/release_1_2.rst`. Trial B1, one uninterrupted
-`make signoff` of commit 99c3081 on an empty build (3 h 33 min to the top's
-GDS on 8 threads), rebuilt both levels equal to R2's files: synthesized
-netlists, final databases, netlists, GDS (dates aside), the partition's LEF
-and Liberty views (`make check-base`, 12 of 12 files).
+Release note: 1.2 changes the top's cfg reset only. A `cfg_rst_n` pulse
+at any point of a START write or a window read now ends in one of the
+outcomes that the interface specification gives; the parameters read 0
+from the second or third `cfg_clk` edge after `cfg_rst_n` falls, and the
+slave answers no access until both cfg resets have released. The
+partition's LEF, Liberty views and netlists in the hand-off are
+byte-identical to 1.1's, and its GDS equal apart from the dates in its
+header. The top's pins, pin order, outline, placement and clock tree are
+1.1's; the top's LEF now carries antenna figures. Integration that met 1.1
+needs no change.
 
 ## Release 1.1
 
@@ -160,26 +190,26 @@ built from synthesis on it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.204 ns, hold +0.049 ns (shift, fast corner), worst over `func` and `scan` at slow, typical and fast | R2, 56ad45f |
-| core clock, top | 7.1428 ns, slack >= 0 | setup +0.042 ns, hold +0.065 ns (fast corner) | R2, 56ad45f |
-| flat timing, top with partitions | slack >= 0, both modes, slow, typical and fast | setup +0.042 ns and hold +0.051 ns at worst, every session passes | `make checks` in R2 |
-| sustained restore rate | >= 800 MB/s | 800.0 MB/s (`FIGURE restore_mbps`, every link streaming, no re-read); 788.7 MB/s over a window with two CRC re-reads (`restore_with_retry_mbps`) | bench `+test=workload`, R2, both levels |
-| last chunk word to directory write | <= 175 ns | 159.1 ns (RTL simulation) | bench `+test=resets`, R2 |
-| partition cells | about 16,000 | 16,249 logic cells at synthesis (`REORDER_DEPTH` 49), 21,463 placed | R2 |
-| top cells of its own | about 15,000 (estimate); planned 33,926 | 33,852 at synthesis without buffers and ties, 47,108 placed | R2 |
-| placed cells, whole block | about 79,000 (release 1.1: at most 130,000) | 132,960 (top 47,108 and 4 x 21,463) | `make LEVEL-cell-classes` on R2 |
-| die area | partition <= 1,081,000 um2, top <= 8,993,000 um2 | 1,080,865 um2 and 8,992,956 um2 | R2 |
-| partition start utilization | 54% | 54.17% | `make vre_channel-check-utilization` on R2 |
-| routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | `make vre_top-check-channels` on R2 |
-| Gray buses, datapath and spread | <= 7.1428 ns, <= 2.0 ns | every bus of both levels passes at both corners (worst 0.517 ns and 0.142 ns) | `make LEVEL-check-gray` on R2 |
-| core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.054 ns and 0.355 ns; top 3.989 ns and 0.601 ns flat, partitions included | `make LEVEL-check-clocks` on R2 |
-| cfg_clk balanced to core_clk | within the core_clk skew | 0.601 ns over all `core_clk` and `cfg_clk` sinks | `make vre_top-check-clocks` on R2 |
-| ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.453 ns and 0.217 ns alone, 1.463 to 1.464 ns and 0.217 ns in each partition at the top | `make LEVEL-check-clocks` on R2 |
-| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.108% (VDD, 1.30 mV); top 0.802% (VSS, 9.62 mV) | R2 |
-| power on the workload run | | partition 39.2 mW; top 253.1 mW with its partitions (typical corner, estimate) | R2 |
-| DRC and LVS | clean | partition 862 rules and LVS 11 of 11; top 590 rules (the kit's main deck) and LVS 11 of 11 | R2 |
-| mutants | 26 of 30, 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | R2 |
-| line and branch coverage | 90% | partition 100% and 99.6%; top 99.7% and 99.0% | R2 |
+| core clock, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.204 ns, hold +0.049 ns (shift, fast corner), worst over `func` and `scan` at slow, typical and fast | R3, da1dc86 |
+| core clock, top | 7.1428 ns, slack >= 0 | setup +0.043 ns, hold +0.065 ns (fast corner) | R3, da1dc86 |
+| flat timing, top with partitions | slack >= 0, both modes, slow, typical and fast | setup +0.043 ns and hold +0.051 ns at worst, every session passes | `make checks` in R3 |
+| sustained restore rate | >= 800 MB/s | 800.0 MB/s (`FIGURE restore_mbps`, every link streaming, no re-read); 788.7 MB/s over a window with two CRC re-reads (`restore_with_retry_mbps`) | bench `+test=workload`, R3, both levels |
+| last chunk word to directory write | <= 175 ns | 157.1 ns at the top, 159.1 ns in the partition's bench (RTL simulation) | bench `+test=resets`, R3 |
+| partition cells | about 16,000 | 16,249 logic cells at synthesis (`REORDER_DEPTH` 49), 21,463 placed | R3 (equal to R2) |
+| top cells of its own | about 15,000 (estimate); planned 33,926 | 33,852 at synthesis without buffers and ties; 47,394 placed (1.1's 47,108 and the ECO's 286) | R3 |
+| placed cells, whole block | about 79,000 (release 1.1: at most 130,000) | 133,246 (top 47,394 and 4 x 21,463) | R3 |
+| die area | partition <= 1,081,000 um2, top <= 8,993,000 um2 | 1,080,865 um2 and 8,992,956 um2 | R3 |
+| partition start utilization | 54% | 54.17% | `make vre_channel-check-utilization` in R3 |
+| routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | `make vre_top-check-channels` in R3 |
+| Gray buses, datapath and spread | <= 7.1428 ns, <= 2.0 ns | every bus of both levels passes at both corners (worst 0.517 ns and 0.142 ns) | `make LEVEL-check-gray` in R3 |
+| core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.054 ns and 0.355 ns; top 3.990 ns and 0.601 ns flat, partitions included | `make LEVEL-check-clocks` in R3 |
+| cfg_clk balanced to core_clk | within the core_clk skew | 0.601 ns over all `core_clk` and `cfg_clk` sinks | `make vre_top-check-clocks` in R3 |
+| ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.453 ns and 0.217 ns alone, 1.463 to 1.464 ns and 0.217 ns in each partition at the top | `make LEVEL-check-clocks` in R3 |
+| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.108% (VDD, 1.30 mV); top 0.802% (VSS, 9.62 mV) | R3 |
+| power on the workload run | | partition 39.2 mW; top 253.1 mW with its partitions (typical corner, estimate) | R3 |
+| DRC and LVS | clean | partition 862 rules (590 in the `--release` run, which leaves the extra rules out above 10,000 cells) and LVS 11 of 11; top 590 rules (the kit's main deck) and LVS 11 of 11 | R3 |
+| mutants | 26 of 30, 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | R3 |
+| line and branch coverage | 90% | partition 100% and 99.6%; top 99.7% and 99.0% | R3 |
 
 Cell counts are estimates in the specification. The design is off them at
 `REORDER_DEPTH` 49 and at the top, and neither was padded nor cut. The
@@ -212,6 +242,37 @@ Derived from the frozen netlist (Implementation flow, Core size):
 | `vre_top` | 4,230.24 x 2,105.46 | 4,240.80 x 2,120.58 (2:1) | 8.993 mm2 |
 
 ## What is closed and what is open
+
+Closed, in R3 (release 1.2, commit da1dc86):
+
+- SIGNOFF PASS with `--release` at both levels: the partition with 29
+  checks and the ECO's top with 31, `frozen` (11 items) and `equiv` (6)
+  among them; `--record` runs at both (28 and 30 checks) inside `make
+  signoff`, and the base top's run without `--record` (30 checks).
+- Review case DR-24: no register that a `core_clk` flop reads has a clear
+  or preset that can assert in functional mode (`make
+  vre_top-check-cfg-clear`: 0 of 138 on R3's netlist, 138 on 1.1's, where
+  `make test-own-checks` sees it fail); the new data paths are timed by
+  sign-off at three corners in both modes. The four cases of the 1.2 plan
+  review are closed in the review table.
+- The ECO changed no base cell of the top (`[frozen]`: 281 cells added, 0
+  removed, resized or moved; ports, pins, pin order, outline, placement,
+  clock tree and TopMetal1 and TopMetal2 unchanged); its router held all
+  46,732 other nets, and sign-off counts 517 nets rerouted.
+- The base: R3 rebuilt both 1.1 levels from committed files equal to R2's
+  (`make check-base`, 12 of 12 files), which makes R3 the uninterrupted
+  reproduction of 1.1 that R2 lacked.
+- Every target that 1.1 met: timing at both levels and flat in both modes
+  at three corners, Gray buses, clock trees, IR drop, channels, pin order,
+  and the stricter antenna deck clean on both release GDS (31 rules).
+- Antenna figures in the top's LEF from its routed layout, and the hand-off
+  views from the ECO's database: `make handoff` built all 13 files of each
+  level in R3, the top's LEF with figures on 495 signal pins, and the
+  partition's LEF, Liberty views and netlists byte-identical to R2's
+  hand-off (its GDS equal apart from the dates in its header).
+- The interface specification's reset sections, the integration notes, the
+  constraints' reason for the reset crossing and the review table, brought
+  up to 1.2.
 
 Closed, in R2 (release 1.1):
 
@@ -247,8 +308,8 @@ Closed, in R2 (release 1.1):
 
 Open:
 
-- The 130,000-cell target of release 1.1: R2 places 132,960 (in
-  `signoff/pending`). Three attempts stand behind it: the recovery of ties,
+- The 130,000-cell target of release 1.1: R3 places 133,246 with the
+  ECO's 286 cells (R2: 132,960; in `signoff/pending`). Three attempts stand behind it: the recovery of ties,
   dummy loads, hold cells and diodes; the removal and downsizing of repair
   buffers at the top's placement (none net in the partition, run P15); and
   fanout trees rebuilt as full clusters of 8 (-0.31 ns of setup in the
@@ -257,45 +318,32 @@ Open:
   limit of 8, and 1,059 hold cells at the top. The electrical repair trace
   of R2 finds 1,003 of the top's 6,989 repair buffers, and 135 of the
   partition's 2,267, under no electrical limit; they were not recovered.
-- R2 is not one uninterrupted `make signoff`: the top was rebuilt from its
-  new final repair stage at 56ad45f in the same build (see How R2 ran). B1,
-  one uninterrupted `make signoff` of commit 99c3081 on an empty build,
-  reproduces R2's layouts file for file; its own sign-off runs were not
-  made.
+- The ECO adds 286 cells, over the plan's estimate of 150 to 200: 53 are
+  the buffers that the electrical limits ask for on the cones' port inputs
+  and on the clear net, 22 tie cells and 5 antenna diodes (Runs, Release
+  1.2).
+- Sign-off's DRC with the kit's extra rules on R3's top GDS, in a run of
+  its own (`--only drc`, 2 threads, from 13:29): the well, front-end and
+  back-end decks finished by 14:12 with no marker in their 9, 41 and 540
+  rules; the maximal deck, which holds the extra rules, had run for
+  1 h 27 min without finishing when these figures were written (on R2's
+  GDS it was stopped after 2 h 24 min). The kit's extra rules are open on
+  the top (Runs, Release 1.2, Extra DRC rules).
+- R3 is one `make signoff` without a stop, but one input of the ECO's
+  sign-off, `build/eco/design.json`, was built during the run by its
+  committed make rule, since the signoff target of f0501bb, where the run
+  started, did not name it; commit da1dc86 adds it (Runs, Release 1.2,
+  Release run R3).
 - The top has no clock gate. Its 92 ungated registers of 16 bits and more
   (7,069 bits) take 66.6 mW of clock power in R2, their flops' internal
   power with their share of the clock cells (66.1 mW in R1, 53.7 mW of it
   in 83 registers that barely load; Runs, Power by group and clock
   gating). No gating was built.
-- Release 1.2 is not signed off. Its ECO (review case DR-24) ran as trials
-  on R2's routed top; its release run, one uninterrupted `make signoff` on
-  an empty build at the release commit followed by `make handoff` and
-  `--release` at both levels, has not been made. Until then release 1.1's
-  top stands,
-  in which the assertion of `cfg_rst_n` reaches the core's START capture
-  without a synchronizer, and the integration notes ask the host of a 1.1
-  part not to assert `cfg_rst_n` during a START write.
-- The stricter antenna deck found one gate of the ECO's copied logic at a
-  cumulative ratio of 200.1 against 200 in trial E4 (OpenROAD's check read
-  199.58). The ECO's antenna step now keeps a 10% margin, and on E5 the deck
-  is clean; E5 has no sign-off run. Every other post-layout check passes on
-  E4.
-- The ECO adds 285 cells in E3, over the plan's estimate of 150 to 200: 53
-  of them are the buffers that the electrical limits ask for on the cones'
-  port inputs and on the clear net (Runs, Release 1.2).
-- `make handoff` has run on trial E4 only, not on a release build: it
-  takes the top's views and its LEF with antenna figures from the ECO's
-  database, and the partition's views there are byte-identical to R2's
-  hand-off.
 - One top mutant and four partition mutants survive (29 of 30 and 26 of
   30, above the limits); the review table gives each one's reason.
-- The top's bench runs take 49.8 s in R2, over sign-off's 40 s guide (the
-  partition's 32.8 s); with release 1.2's reset sweeps 47 to 49 s in the
-  trials' sign-off runs.
-- The top's DRC runs the kit's main rules only (`[decks] extra_rules =
-  false`): the extra rules had not finished after 180 minutes in T5, and
-  their maximal deck had not finished after 2 h 24 min on R2's GDS (Runs,
-  Release 1.2). They have not been run on a 1.2 GDS.
+- The top's bench runs take 60.2 s in R3's `--release` run with release
+  1.2's reset sweeps (49.8 s in R2), over sign-off's 40 s guide; the
+  partition's take 42.3 s.
 - A region guide for the AXI4 write master made global placement diverge,
   so the floorplan stands as in T12. In R2 the worst setup paths before the
   final repair were the AXI4 write master's `m_axi_awready` input and the
@@ -314,26 +362,25 @@ floorplan checks, `signoff run --early` on both levels, with the top's views
 of the partition written from its placed database, and the checks on the
 bad inputs in `tests/cases/`.
 
-`make signoff` builds both levels from the sources to GDS (in R2, 40
-minutes for the partition and its views and about 155 for the top on 8
-threads, the ECO, closure, sizing, final repair and shift-hold stages
-included). From release 1.2 it then takes the top's final 1.1 database
-through the functional ECO (`make vre_top-functional-eco`: in trial E3 on
-4 threads, about 15 minutes for the cones, placement and routing, 7 for
-the repair on the routes and 11 for the final report and GDS). It signs
+`make signoff` builds both levels from the sources to GDS (in R3 on 8
+threads, 43 minutes for the partition and its views and 3 h 7 min for the
+top, with the partition's sign-off runs beside it; the ECO, closure,
+sizing, final repair and shift-hold stages included). It then takes the
+top's final 1.1 database through the functional ECO (`make
+vre_top-functional-eco`, 15 minutes in R3 for the patched RTL's synthesis,
+the cones, placement, routing, repair, final report and GDS). It signs
 off the partition beside the top's flow and the 1.1 base beside the ECO,
 the base without `--record` so that its record check holds it to R2's
-figures, and then the ECO's top with `--record` (about 30 minutes each in
-R2 and the trials). The post-layout checks follow (`make checks`, about
-18 minutes in R2 besides the stricter antenna deck, which took 12 minutes
-on the partition and 43 on the top): flat timing, Gray buses, clock trees,
-utilization and channels, scan shift, four-state reset, pin order,
-antennas, the DR-24 check and the base check. `make reports` adds the cell
-classes, power by group, clock gating, the electrical repair trace, the
-GDS summary and the ECO's layer XOR. `make handoff` then collects GDS,
-LEF, Liberty, netlists, SPEF, SDC and the pin table of both levels into
-`build/handoff`, the top's from the ECO's database (Integration notes,
-section Views). The 1.2 sequence has not yet run as one `make signoff`.
+figures, and then the ECO's top with `--record` (23, 31 and 29 minutes in
+R3). The post-layout checks follow (`make checks`, three at a time, 36
+minutes in R3, the stricter antenna deck on the top the longest): flat
+timing, Gray buses, clock trees, utilization and channels, scan shift,
+four-state reset, pin order, antennas, the DR-24 check and the base check.
+`make reports` adds the cell classes, power by group, clock gating, the
+electrical repair trace, the GDS summary and the ECO's layer XOR. `make
+handoff` then collects GDS, LEF, Liberty, netlists, SPEF, SDC and the pin
+table of both levels into `build/handoff`, the top's from the ECO's
+database (Integration notes, section Views).
 Other targets are described in the Implementation flow.
 
 Tools it needs, all installed on the build machine: `signoff` (the project's
