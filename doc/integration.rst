@@ -78,12 +78,12 @@ lacks its VDD or VSS pin on the level's top supply layer, or when a view comes
 out empty. In R3 ``make handoff`` ran after sign-off, took about 3 minutes
 on 4 threads and wrote all 13 files of each level (R2: about 5 minutes).
 
-``make vre_top-gds-summary`` reads the top's GDS with KLayout. In R2 the
+``make vre_top-gds-summary`` reads the top's GDS with KLayout. In R3, as in R2, the
 cell ``vre_channel`` holds 322,918 instances and 203,581 shapes of its own
 and is placed four times, as are the directory SRAMs (25 instances and
 2,570 shapes of their own). The kit's SRAM layouts are merged as well, and
 the only empty cells are eight edge and corner cells of the SRAMs'
-bit-cell kit. R2's LVS found no macro that differs from its own GDS.
+bit-cell kit. R3's LVS found no macro that differs from its own GDS.
 
 Note that the SDC files take their port budgets from the mean clock arrival
 through ``at_mean_arrival``, a procedure of the sign-off command that names

@@ -52,8 +52,13 @@ How R3 ran:
 3. Inside ``make signoff``: ``signoff run --record`` on the partition
    (beside the top's flow, 09:59 to 10:23), on the base top without
    ``--record`` (13:07 to 13:38) and on the ECO's top with ``--record``
-   (13:38 to 14:07), then ``make -k -j 3 checks test-own-checks`` and
-   ``make reports``.
+   (13:38 to 14:07), then ``make -k -j 3 checks test-own-checks`` (passed)
+   and ``make reports``, which failed on the top's power groups (see the
+   cell classes below), so that ``make signoff`` ended at 14:56 with exit
+   status 1. Commit d9f3b7a mends the class script; the checkout was moved
+   to it and ``make -k reports`` passed from 14:58 to 15:08. It changes
+   only the two report scripts, which no layout, sign-off run or check
+   reads.
 4. Beside it: the partition's ``signoff run --release`` once its
    ``--record`` run had ended (10:23 to 10:38), the ECO top's ``--release``
    run once its ``--record`` run had passed (from 14:07), and sign-off's DRC
@@ -151,9 +156,14 @@ check (12 of 12) and the stricter antenna deck on both GDS (no marker in
 31 rules). Every own check failed on its bad input.
 
 Placed cells of the top by class (``make vre_top-cell-classes`` on the
-final databases; the class script has no class for the ECO's gates, and
-lists the 229 clear gates, cone gates and cone port buffers as
-unclassified):
+final databases). Inside ``make signoff`` the class script had no class
+for the ECO's gates and listed its 229 clear gates, cone gates and cone
+port buffers as unclassified, on which ``make vre_top-power-groups``
+failed and with it ``make reports`` and the exit status of ``make
+signoff``. Commit d9f3b7a adds the class ``functional ECO logic`` to
+``scripts/cell_classes.tcl`` and a group for it to
+``scripts/power_report.py``; ``make -k reports`` then passed on R3's
+results (14:58 to 15:08), with the table below:
 
 ============================  ==========  ==========
 class                         R2 (1.1)    R3 (1.2)
@@ -161,7 +171,7 @@ class                         R2 (1.1)    R3 (1.2)
 logic from synthesis          26,155      26,155
 scan flops                    7,689       7,689
 other flops                   8           10
-ECO gates (unclassified)      0           229
+functional ECO logic          0           229
 tie cells                     1,822       1,844
 electrical repair             6,989       7,017
 clock tree                    1,680       1,680
@@ -174,7 +184,12 @@ cell area (um2)               902,731     905,291
 ============================  ==========  ==========
 
 The whole block places 133,246 cells (the partition's 21,463 four times),
-3,246 over release 1.1's target of 130,000 (``signoff/pending``).
+3,246 over release 1.1's target of 130,000 (``signoff/pending``). In the
+power groups (``make vre_top-power-groups``) the ECO's logic takes
+0.003 mW of the top's 253.117 mW, and the ten other flops, the two clear
+synchronizer flops among them, 0.053 mW. The electrical repair trace reads the
+base's database (6,989 buffers traced, 1,003 under no limit, as in R2), so
+the 28 buffers that the ECO's repair put on new nets are not traced.
 
 Hand-off of R3
 ~~~~~~~~~~~~~~

@@ -15,10 +15,11 @@ four copies of the hardened channel partition `vre_channel` and the top
 with 29 checks and the ECO's top (`signoff/vre_top_eco.toml`) with 31,
 `frozen` and `equiv` among them. R3 is one `make signoff` on an empty
 build in a clean clone, followed by the `--release` runs and `make
-handoff`; one input of the ECO's sign-off, its design description, was
-built by its committed make rule during the run, since the signoff target
-of the run's first commit left it out (Runs, Release 1.2, Release run
-R3). Release 1.1's own target of
+handoff`. Two mends were needed during the run: one input of the ECO's
+sign-off, its design description, was built by its committed make rule,
+since the signoff target of the run's first commit left it out, and the
+cell class script got a class for the ECO's gates, without which the last
+step, `make reports`, failed (Runs, Release 1.2, Release run R3). Release 1.1's own target of
 at most 130,000 placed cells is still missed (133,246 with the ECO) and
 stands in `signoff/pending`; everything 1.1 met stays met. Figures below
 come from R3 unless named otherwise; R3 rebuilt 1.1's partition and base
@@ -60,7 +61,7 @@ da1dc86):
 | sign-off with `--release`, partition / top | SIGNOFF PASS, 29 / 30 checks | SIGNOFF PASS, 29 / 31 checks (`frozen` added) |
 | placed cells, top / whole block | 47,108 / 132,960 | 47,394 / 133,246 (286 added to the top) |
 | top by class (`make vre_top-cell-classes`): logic from synthesis / scan flops / other flops | 26,155 / 7,689 / 8 | 26,155 / 7,689 / 10 (the clear synchronizer) |
-| top by class: ECO gates (clear ANDs, cone gates, cone port buffers; unclassified by the script) | 0 | 229 (138 / 66 / 25) |
+| top by class: functional ECO logic (clear gates / cone gates / cone port buffers) | 0 | 229 (138 / 66 / 25), 0.003 mW (`make vre_top-power-groups`) |
 | top by class: tie cells / electrical repair / antenna diodes | 1,822 / 6,989 / 1,247 | 1,844 / 7,017 / 1,252 |
 | top by class: clock tree / hold / port buffers / setup repair | 1,680 / 1,059 / 379 / 80 | 1,680 / 1,059 / 379 / 80 (unchanged) |
 | frozen: cells added / removed / resized / moved | | 281 / 0 / 0 / 0 (sign-off counts no diode) |
@@ -329,11 +330,19 @@ Open:
   1 h 27 min without finishing when these figures were written (on R2's
   GDS it was stopped after 2 h 24 min). The kit's extra rules are open on
   the top (Runs, Release 1.2, Extra DRC rules).
-- R3 is one `make signoff` without a stop, but one input of the ECO's
-  sign-off, `build/eco/design.json`, was built during the run by its
-  committed make rule, since the signoff target of f0501bb, where the run
-  started, did not name it; commit da1dc86 adds it (Runs, Release 1.2,
-  Release run R3).
+- R3 is one `make signoff` without a stop, but not one at a single
+  commit without a hand: one input of the ECO's sign-off,
+  `build/eco/design.json`, was built during the run by its committed make
+  rule, since the signoff target of f0501bb, where the run started, did
+  not name it (commit da1dc86 adds it); and its last step, `make reports`,
+  failed on the top's power groups, since the cell classes had no class
+  for the ECO's 229 gates (commit d9f3b7a adds one; `make reports` then
+  passed on R3's results). No layout, sign-off or check input differs
+  between the commits. A `make signoff` at the last of them on an empty
+  build has not been run (Runs, Release 1.2, Release run R3).
+- The electrical repair trace (`make vre_top-electrical-trace`) reads the
+  1.1 base's database, so the ECO's 28 buffers on new nets are not traced;
+  sign-off's `electrical` check passes them.
 - The top has no clock gate. Its 92 ungated registers of 16 bits and more
   (7,069 bits) take 66.6 mW of clock power in R2, their flops' internal
   power with their share of the clock cells (66.1 mW in R1, 53.7 mW of it
