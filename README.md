@@ -326,10 +326,11 @@ Open:
 - Sign-off's DRC with the kit's extra rules on R3's top GDS, in a run of
   its own (`--only drc`, 2 threads, from 13:29): the well, front-end and
   back-end decks finished by 14:12 with no marker in their 9, 41 and 540
-  rules; the maximal deck, which holds the extra rules, had run for
-  1 h 27 min without finishing when these figures were written (on R2's
-  GDS it was stopped after 2 h 24 min). The kit's extra rules are open on
-  the top (Runs, Release 1.2, Extra DRC rules).
+  rules; the maximal deck, which holds the extra rules, ran from 13:36
+  and had not finished when it was stopped at 16:40, after 3 h 4 min at
+  9.3 GB, to end the session's runs (on R2's GDS it was stopped after
+  2 h 24 min). The kit's extra rules stay open on the top (Runs, Release
+  1.2, Extra DRC rules).
 - R3 is one `make signoff` without a stop, but not one at a single
   commit without a hand: one input of the ECO's sign-off,
   `build/eco/design.json`, was built during the run by its committed make
