@@ -493,6 +493,6 @@ from 13:36 and finished at 13:53, 14:04 and 14:12 with no marker in their
 9, 41 and 540 rules. The maximal deck, started at 13:36, had not
 finished at 16:40, after 3 h 4 min at 9.3 GB (its log prints no
 progress), and was stopped then, before the session's end; it reported
-nothing. The run's main deck, which would have followed, did not start;
-the ECO's sign-off runs ran that deck's 590 rules with no marker. The
+nothing. The run's main-rules deck had written no log by then; the ECO's
+sign-off runs ran those 590 rules with no marker. The
 kit's extra rules remain unrun to the end on the top.
