@@ -334,7 +334,7 @@ The plan was then fixed as the table says.
        as zero. Recovery and removal checks do not cover assertion, and the
        RTL bench cannot show it.
      - medium
-     - Closed in release 1.2 (release run R3). Release 1.1 left it open
+     - Closed in release 1.2 (release run R4, as first in R3). Release 1.1 left it open
        with the RTL unchanged: its interface
        specification gave the outcome on either side of that edge, and its
        integration notes asked the host not to assert ``cfg_rst_n`` while a
@@ -348,10 +348,10 @@ The plan was then fixed as the table says.
      - In release 1.1, ``+test=resets`` checked both outcomes at five points
        after the handshake on the RTL, and not the window itself. Closed by
        the structural check of R1.2-4 (``make vre_top-check-cfg-clear``) on
-       R3's netlist: 0 of the 138 registers that ``core_clk`` flops read has
+       R4's netlist: 0 of the 138 registers that ``core_clk`` flops read has
        a clear or preset that can assert in functional mode, against 138
        on 1.1's netlist, where ``make test-own-checks`` sees the check fail;
-       and by R3's sign-off timing of the new data paths at three corners
+       and by R4's sign-off timing of the new data paths at three corners
        in both modes (SIGNOFF PASS with ``--release``). The bench's reset
        sweeps over each offset of a START write and a window read pass on
        the RTL and the gate-level netlist (``bench``, ``gatesim``)
@@ -430,9 +430,10 @@ Release 1.2 plan review
 -----------------------
 
 Release 1.2 fixes DR-24 as a functional ECO on the routed 1.1 top. Its
-plan was reviewed in the same way, and four cases were kept. Release run R3
-(commit da1dc86; Runs, Release 1.2) covers each of them; the ECO trials E1
-to E5 on R2's top ran the same checks before it.
+plan was reviewed in the same way, and four cases were kept. Release run R4
+(commit 8bb4bf9; Runs, Release 1.2) covers each of them, with every figure
+equal to those of run R3 before it; the ECO trials E1 to E5 on R2's top ran
+the same checks before them.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +458,7 @@ to E5 on R2's top ran the same checks before it.
        and the other wires are held. Where other wires moved, the repair
        runs over the whole top. Sign-off's frozen check and a GDS XOR
        report what changed.
-     - R3: sign-off's ``[frozen]`` (0 cells moved, resized or removed; 517
+     - R4: sign-off's ``[frozen]`` (0 cells moved, resized or removed; 517
        nets rerouted), the ECO's route (499 nets routed, 0 of 46,732 held
        nets changed) and the XOR (Metal2 to Metal5 changed; Metal1,
        TopMetal1 and TopMetal2 unchanged)
@@ -473,7 +474,7 @@ to E5 on R2's top ran the same checks before it.
      - The registers that core flops read lose their asynchronous clear and
        are cleared through D by a second, synchronously asserted reset, so
        their launches are ordinary timed D paths.
-     - R3: sign-off's timing at three corners in both modes (setup +0.043
+     - R4: sign-off's timing at three corners in both modes (setup +0.043
        ns, hold +0.065 ns; flat +0.043 and +0.051 ns) and the structural
        check of R1.2-4
    * - R1.2-3
@@ -489,7 +490,7 @@ to E5 on R2's top ran the same checks before it.
        asynchronous assertion. Only the registers that core flops read move
        to the synchronous clear, and the slave takes no access until that
        clear has released.
-     - R3: the bench's reset tests at each offset of a START write and a
+     - R4: the bench's reset tests at each offset of a START write and a
        window read, judged at the ports (``bench`` and ``gatesim`` pass;
        mutants 29 of 30 and 19 of 20, as in 1.1)
    * - R1.2-4
@@ -503,8 +504,8 @@ to E5 on R2's top ran the same checks before it.
        structural check (no register that a core flop reads has an
        asynchronous clear or set in functional mode), seen to fail on the
        1.1 netlist, and sign-off's timing of the new D paths.
-     - R3: ``scripts/check_cfg_clear.tcl`` passes on the 1.2 netlist (0
-       live clear pins) and fails on the 1.1 netlist that R3 rebuilt equal
+     - R4: ``scripts/check_cfg_clear.tcl`` passes on the 1.2 netlist (0
+       live clear pins) and fails on the 1.1 netlist that R4 rebuilt equal
        to R2's (138 live clear pins, one on each of the 138 registers)
 
 Mutation survivors

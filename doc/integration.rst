@@ -10,11 +10,13 @@ VDD and VSS, and runs ``core_clk`` at 140 MHz at the slow corner (1.08 V,
 specification.
 
 Every figure below names the run it comes from. The release is 1.2, run
-R3 at commit da1dc86: both levels SIGNOFF PASS with ``signoff run
---release``. Release 1.2 changes the top's cfg reset by a functional ECO on
-the routed 1.1 top; the partition and every base cell of the top are 1.1's
-(run R2 at commit 56ad45f), and R3 rebuilt them equal to R2's files, so a
-figure of R2 that the ECO does not touch stands for 1.2. Figures of release 1.0 (run R1 at commit 77a6d27, with the
+R4 at commit 8bb4bf9: both levels SIGNOFF PASS with ``signoff run
+--release``. R4 repeats run R3, which first made release 1.2, with every
+database, view and sign-off figure equal to R3's. Release 1.2 changes the
+top's cfg reset by a functional ECO on the routed 1.1 top; the partition
+and every base cell of the top are 1.1's (run R2 at commit 56ad45f), and
+R4 rebuilt them equal to R2's files, so a figure of R2 that the ECO does
+not touch stands for 1.2. Figures of release 1.0 (run R1 at commit 77a6d27, with the
 partition's layout P12 and the top's layout T14) are marked as such where
 they were not measured again.
 
@@ -75,15 +77,15 @@ ECO's top of release 1.2) and ``build/signoff/vre_channel``
 input is missing or empty, when a sign-off folder was not run on the level's
 final database (the two databases are compared byte for byte), when a LEF
 lacks its VDD or VSS pin on the level's top supply layer, or when a view comes
-out empty. In R3 ``make handoff`` ran after sign-off, took about 3 minutes
+out empty. In R4 ``make handoff`` ran after sign-off, took about 2 minutes
 on 4 threads and wrote all 13 files of each level (R2: about 5 minutes).
 
-``make vre_top-gds-summary`` reads the top's GDS with KLayout. In R3, as in R2, the
+``make vre_top-gds-summary`` reads the top's GDS with KLayout. In R4, as in R2, the
 cell ``vre_channel`` holds 322,918 instances and 203,581 shapes of its own
 and is placed four times, as are the directory SRAMs (25 instances and
 2,570 shapes of their own). The kit's SRAM layouts are merged as well, and
 the only empty cells are eight edge and corner cells of the SRAMs'
-bit-cell kit. R3's LVS found no macro that differs from its own GDS.
+bit-cell kit. R4's LVS found no macro that differs from its own GDS.
 
 Note that the SDC files take their port budgets from the mean clock arrival
 through ``at_mean_arrival``, a procedure of the sign-off command that names
@@ -94,7 +96,7 @@ Pins
 ----
 
 Every wide interface is on the south edge, and the rest on the west edge. The
-pin check (``scripts/pin_order.py``) read the ECO's final DEF of R3 and found
+pin check (``scripts/pin_order.py``) read the ECO's final DEF of R4 and found
 every port in one interface, on its edge, and the south edge in the order of
 the interface specification.
 
@@ -143,7 +145,7 @@ Insertion delay
 
 The insertion delay is measured from the clock pin to every register and
 SRAM clock pin, the partitions' included, as the latency midway between
-early and late. The flat timing check of R3 (``make
+early and late. The flat timing check of R4 (``make
 vre_top-check-flat-timing``) prints it in each ``func`` session: sign-off's
 netlists of both levels read flat in OpenSTA with sign-off's extraction of
 each corner, one corner for each session, with propagated clocks and the
@@ -163,7 +165,7 @@ ch_rclkN     typ     284     0.810     0.912   0.975
 ch_rclkN     fast    284     0.541     0.611   0.671
 ===========  ======  ======  ========  ======  ======
 
-Figures are in ns, from R3 (R2: ``core_clk`` 0.001 to 0.002 ns earlier at each
+Figures are in ns, from R4 (R2: ``core_clk`` 0.001 to 0.002 ns earlier at each
 point; ``cfg_clk`` with 199 sinks before the ECO's two synchronizer flops,
 mean 3.686, 2.323 and 1.596 ns). The four ``ch_rclkN`` trees agree within
 0.001 ns.
@@ -175,7 +177,7 @@ of each corner without the constraints' driving cell (``make handoff``,
 ``scripts/top_views.tcl``). Both pins must be driven aligned, and a chip
 tree must balance them as one. The views give no figure for ``ch_rclkN``,
 with a note that its data are timed at the pin, so its insertion is not for
-balancing. In R3 the figure is 3.458, 2.238 and 1.569 ns rising at the
+balancing. In R4 the figure is 3.458, 2.238 and 1.569 ns rising at the
 slow, typical and fast corners (R2: 3.457, 2.238 and 1.568 ns; Runs, Clock
 insertion in the top's views).
 The table above, with the driving cell and the partitions' sinks included,
@@ -200,7 +202,7 @@ balanced to the mean of the ``core_clk`` sinks. An offset between the two
 pins moves every path between them. A later ``cfg_clk`` takes the offset
 off the hold of ``core_clk`` to ``cfg_clk`` paths and off the setup of
 ``cfg_clk`` to ``core_clk`` paths, an earlier one off the other two. The
-flat check prints the room in each functional session. In R3 the fast
+flat check prints the room in each functional session. In R4 the fast
 corner sets it (R2: 0.194 and 0.303 ns; R1: 0.183 and 0.286 ns):
 
 ===========================  =========  ===============================================
@@ -211,7 +213,7 @@ earlier than ``core_clk``    0.302 ns   hold, ``cfg_clk`` to ``core_clk``, fast 
 ===========================  =========  ===============================================
 
 At the typical corner the room is 0.333 and 0.541 ns, at the slow corner
-0.530 and 1.002 ns (R3).
+0.530 and 1.002 ns (R4).
 
 Shift clock
 ~~~~~~~~~~~
@@ -224,7 +226,7 @@ side. One clock then shifts every flop, and ``ch_rclkN`` must be held low.
 Each mux is a plain ``sg13g2_mux2_2``, not a glitch-free mux, so
 ``scan_mode`` must only change while both of its clocks are stopped.
 Sign-off's mean arrival of ``scan_clk`` at the top's registers is 3.977,
-2.573 and 1.805 ns at the slow, typical and fast corners (R3).
+2.573 and 1.805 ns at the slow, typical and fast corners (R4).
 
 Resets
 ------
@@ -348,7 +350,7 @@ drives 15 fF.
      - 28.8
 
 The mean arrival is that of the clock over the top's own registers, as the
-latency of the register nearest it, which sign-off measured in R3:
+latency of the register nearest it, which sign-off measured in R4:
 
 =============  ======  =======  ======
 clock          slow    typical  fast
@@ -359,7 +361,7 @@ clock          slow    typical  fast
 =============  ======  =======  ======
 
 In release 1.0 (T14) the port registers lay within 0.076 ns of that mean
-at the slow corner; the spread of R2 and R3 was not measured. The
+at the slow corner; the spread of R2, R3 and R4 was not measured. The
 chip's registers on the other side of these interfaces must therefore be
 clocked at the same arrival, or the difference comes off their budget.
 
@@ -438,8 +440,8 @@ of the workload run, with each level's supply pins held ideal:
 ==========  ======  ==================  =================  =================
 level       share   run                 VDD                VSS
 ==========  ======  ==================  =================  =================
-top         2.0%    R3                  0.099% (1.18 mV)   0.802% (9.62 mV)
-partition   1.0%    R3                  0.108% (1.30 mV)   0.082% (0.98 mV)
+top         2.0%    R4                  0.099% (1.18 mV)   0.802% (9.62 mV)
+partition   1.0%    R4                  0.108% (1.30 mV)   0.082% (0.98 mV)
 ==========  ======  ==================  =================  =================
 
 The shares split the 3% of each rail that the block may drop. Note that the
@@ -450,7 +452,7 @@ below, which gives about 8 mV (0.67%) in its middle under an even load. This
 is an estimate of release 1.0 and was not run.
 
 Sign-off estimates 253.1 mW for the top at the typical corner on the workload
-run (R3: 253.12 mW, against 253.09 mW of 1.1 in R2), each partition counted
+run (R4: 253.12 mW, against 253.09 mW of 1.1 in R2), each partition counted
 at the 39.2 mW of its own run (release 1.0: 262.4 and 41.1 mW). That is about 211 mA at 1.20 V. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -473,7 +475,7 @@ chain      where            clock in func    flops
 
 The lengths are those stitched in R2, 22,993 flops in all, as in R1; the
 ECO's two clear synchronizer flops of release 1.2 are on no chain. The scan
-shift check of R3 traced all 12 chains from ``scan_in[N]`` to
+shift check of R4 traced all 12 chains from ``scan_in[N]`` to
 ``scan_out[N]`` and shifted a pattern through each in simulation, which came
 out after exactly the traced length. A load of the longest chain takes
 3,557 cycles, 142.3 us at 25 MHz.
@@ -512,24 +514,24 @@ What sign-off has judged
    * - view
      - judged
    * - top GDS
-     - yes, on R3, by DRC on the kit's main rules, LVS and the comparison of
+     - yes, on R4, by DRC on the kit's main rules, LVS and the comparison of
        the GDS with the database; ``[frozen]`` held it to the 1.1 base
    * - top netlists and SPEF
      - yes, written and extracted by sign-off from the database that it
-       judged in R3, and used by its timing checks
+       judged in R4, and used by its timing checks
    * - SDC files of both levels
      - yes, by the ``sdc``, ``constrained`` and ``exceptions`` checks of each
        level's run
    * - top LEF, top timing views, pin tables
      - no. ``make handoff`` writes them after sign-off
    * - partition LEF and timing views
-     - in part, at the top (R3). The LEF is the one the top was made with,
+     - in part, at the top (R4). The LEF is the one the top was made with,
        and the pins of the timing views and model match it. Sign-off does
        not judge the timing values of the views against the partition's
        layout
    * - partition GDS, netlists and SPEF
-     - yes, by the partition's own run in R3, SIGNOFF PASS with
-       ``--release``. The top's LVS in R3 found each copy equal to its GDS
+     - yes, by the partition's own run in R4, SIGNOFF PASS with
+       ``--release``. The top's LVS in R4 found each copy equal to its GDS
 
 Known limits
 ------------
@@ -557,8 +559,8 @@ Known limits
 * The top's DRC ran the kit's 590 main rules only (``[decks] extra_rules =
   false`` in ``signoff/vre_top.toml`` and ``signoff/vre_top_eco.toml``).
   The extra rules (latch-up LU.c and LU.c1 and the extra front-end deck)
-  had not finished after 180 minutes on T5's layout; for their run on R3's
-  top GDS see Runs, Release 1.2. The partition's ``--record`` run in R3
+  had not finished after 180 minutes on T5's layout; for their runs on the
+  release 1.2 top GDS see Runs, Release 1.2, Extra DRC rules. The partition's ``--record`` run in R4
   ran 862 rules, the extra ones included.
 * In release 1.0 neither LEF carries antenna figures. From release 1.1 the
   partition's abstract gives each input its gate area and the partition's
@@ -567,7 +569,7 @@ Known limits
   areas but not the metal. Release 1.1's top LEF carries none. From release
   1.2 the top's LEF gives the same figures from its routed layout, and an
   input that reaches a partition pin adds that pin's figures from the
-  partition's LEF. On R3's top 495 signal pins have figures, 172 inputs
+  partition's LEF. On R4's top 495 signal pins have figures, 172 inputs
   with gate area and 323 with diffusion; nine inputs that join nothing
   have none. On R2's top (the hand-off target run on its results, with
   the same counts) 46 inputs, 37 of them without diffusion, have metal
@@ -584,7 +586,7 @@ Known limits
 * Sign-off's antenna check does not see gates that a diode joins only
   through a higher metal. A stricter copy of the kit's antenna deck, in
   which such a diode does not count, is a check of each level (``make
-  LEVEL-check-antenna-strict``). On R3's GDS it found no marker at either
+  LEVEL-check-antenna-strict``). On R4's GDS it found no marker at either
   level (on R2's neither, in 12 minutes on the partition and 43 on the
   top). In release 1.0 (R1)
   the top had two nets over the ratio of 200, 244.6 at a gate inside the
@@ -608,8 +610,8 @@ From a clean checkout, two targets rebuild every view::
 through the functional ECO of release 1.2, runs sign-off into
 ``build/signoff/vre_channel``, ``build/signoff/vre_top`` (the 1.1 base)
 and ``build/signoff/vre_top_eco``, and then the project's own post-layout
-checks and reports. ``make handoff`` then writes ``build/handoff/``. In R3
-on 8 threads the partition took 43 minutes to GDS and its views, the
-top's base 3 h 7 min, the ECO 15 minutes, sign-off 23 to 31 minutes a
-run, and the checks 36 minutes three at a time. ``make handoff`` took
-about 3 minutes.
+checks and reports. ``make handoff`` then writes ``build/handoff/``. In R4
+on 8 threads the partition took 49 minutes to GDS and its views, the
+top's base 2 h 47 min, the ECO 15 minutes, sign-off 21 to 31 minutes a
+run, and the checks 36 minutes three at a time; ``make signoff`` took
+5 h 22 min in all and ``make handoff`` about 2 minutes.

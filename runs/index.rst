@@ -24,9 +24,9 @@ T2        vre_top      1237127  3_4 with repair     -6.275      -1,352       \- 
 Records:
 
 * P1 and T1: the first placement of both levels
-  (``vre_channel_first_placement.rst``).
+  (*First placement of vre_channel*).
 * P2 and P3: the partition's long paths after the RTL restructure
-  (``vre_channel_timing.rst``).
+  (*Partition timing after the RTL restructure*).
 * T2: the top after per-partition configuration copies, one reset
   synchronizer for each region, a rebuilt write slice and one
   ``repair_timing -setup`` pass at placement (``flow/vre_top/resize.tcl``).
@@ -75,37 +75,37 @@ T14    vre_top      77a6d27  \-          \-          0          +0.124      +0.0
 Records:
 
 * P4 to P7: the partition to GDS, scan, the staging SRAM's channels, the
-  post-route setup loss and the shift clock (``vre_channel_route.rst``).
+  post-route setup loss and the shift clock (*Partition to GDS*).
 * P8: the SRAM clock pins on the register tree and the ECO on the routed
-  database (``vre_channel_route.rst``). It fails only ``sdc``, on the locked
+  database (*Partition to GDS*). It fails only ``sdc``, on the locked
   limit for ``phy_*``.
 * T5: the top's clocks balanced on the extracted routes, and the ECO
-  (``vre_top_route.rst``).
+  (*Top to GDS*).
 * P9: the partition rebuilt from its routed database by the same ECO, whose
   procedures had moved to a file of their own. Its sign-off figures equal
   P8's (setup +0.314 ns, hold +0.042 ns, 41.1 mW).
 * T6 to T8: the top rebuilt from synthesis on P9, with the closure round
-  after the ECO (``vre_top_route.rst``). Their sign-off runs left out DRC.
+  after the ECO (*Top to GDS*). Their sign-off runs left out DRC.
   T7 and T8 share T6's ECO database; T8's closure times each corner on its
   own RC.
 * T9: T6's ECO database with the closure round and the mending round after
-  it (``vre_top_route.rst``): the first whole sign-off run of the top. Its
+  it (*Top to GDS*): the first whole sign-off run of the top. Its
   DRC ran the kit's main rules; the extra rules are left out, as at a
   release.
 * T10 to T12: the top rebuilt from its floorplan on the partition's views
   written without the constraints' input driving cells, then a last setup
-  sizing after the closure (T11, T12) (``vre_top_route.rst``). T10's
+  sizing after the closure (T11, T12) (*Top to GDS*). T10's
   sign-off run was made from a second checkout without the specification
   lock beside it, and run again with it (``lock`` passed). T11's and T12's
   flow figures at placement and after the tree were not read.
 * P10, P11 and T13: every repair after routing on the corners' RC, the
   partition's views at each corner's RC, and the closure's hold cells with
-  hold to spare taken out (``vre_top_route.rst``). P10 ran the ECO with one round of antenna repair
+  hold to spare taken out (*Top to GDS*). P10 ran the ECO with one round of antenna repair
   (uncommitted), P11 with up to three. T13's flow figures at
   placement were not read.
-* Placed cells by class of P9 and T12 (``cell_classes.rst``).
+* Placed cells by class of P9 and T12 (*Cell classes of the final layouts*).
 * T3 and T4: the top to GDS on the routed partition's views
-  (``vre_top_route.rst``). T3 ran on the views of P5 and had no GDS merge
+  (*Top to GDS*). T3 ran on the views of P5 and had no GDS merge
   of the partition, so its sign-off run left out DRC, LVS, the bench and
   power. T4's LVS passed; its DRC was still running when these notes
   were written.
@@ -209,39 +209,48 @@ Release 1.1 trials and release run R2
 -------------------------------------
 
 Runs P13 to P15 and T15 tried the recovery of release 1.1 on the partition
-and the top (``release_1_1.rst``). P14, with shared ties, no dummy clock
+and the top (*Release 1.1 runs*). P14, with shared ties, no dummy clock
 loads and the two-mode hold strip, is SIGNOFF PASS with 21,415 placed cells
 (24,383 in P12) at +0.202 ns of setup and 39.18 mW. P15 added 40% margins
 and the recovery at placement and failed on two SRAM inputs' slew and one
 clock trunk net. T15 built the top on P14 to GDS.
 
 The records of release 1.0's repair buffers, power and top views, on which
-release 1.1 is planned: ``electrical_repair.rst``, ``power.rst`` and
-``top_views.rst``.
+release 1.1 is planned: *Electrical repair in R1*, *Power by group and clock gating* and
+*Clock insertion in the top's views*.
 
-Release run R2 (commit 56ad45f, ``release_1_1.rst``, section Release run
+Release run R2 (commit 56ad45f, *Release 1.1 runs*, section Release run
 R2) is release 1.1: both levels SIGNOFF PASS with ``--release`` (29 and 30
 checks), 21,463 and 47,108 placed cells, 444,702 and 902,731 um2, 39.20 and
 253.09 mW, setup +0.204 and +0.042 ns, hold +0.049 and +0.065 ns. T16 ran
 T15's top again from its ECO with the diode rule for partition outputs.
 
-Release 1.2 trials and release run R3
--------------------------------------
+Release 1.2 trials and release runs R3 and R4
+---------------------------------------------
 
 Trials E1 to E5 ran the functional ECO of the cfg reset on copies of R2's
 routed top, and B1 rebuilt the 1.1 base with one ``make signoff`` on an
-empty build (``release_1_2.rst``). E3 adds 285 cells to R2's top, routes
+empty build (*Release 1.2 runs*). E3 adds 285 cells to R2's top, routes
 499 touched nets with no other net changed, and ends at +0.043 ns of setup
 and +0.065 ns of hold; the DR-24 check fails on R2's netlist (138 clear
 pins) and passes on E1's and E3's. E5 takes the ECO's antenna step with a
 10% margin, after which the stricter deck is clean on the top.
 
-Release run R3 (release commit da1dc86, ``release_1_2.rst``, section
-Release run R3) is release 1.2: one ``make signoff`` on an empty build,
-then ``make handoff`` and ``--release`` at both levels. Both levels are
+Release run R3 (*Release 1.2 runs*, section Release run R3) first made
+release 1.2: one ``make signoff`` on an empty build, started at f0501bb and
+mended during the run (da1dc86, d9f3b7a), then ``make handoff`` and
+``--release`` at both levels. Both levels are
 SIGNOFF PASS with ``--release`` (29 and 31 checks); the partition and the
 base top equal R2's files (12 of 12), and the ECO's final database equals
 E5's. The top places 47,394 cells (1.1's 47,108 and 286 of the ECO) in
 905,291 um2, at +0.043 ns of setup, +0.065 ns of hold, 253.12 mW and
 0.802% of IR drop; sign-off's ``[frozen]`` counts 281 cells added, none
 removed, resized or moved, and 517 nets rerouted.
+
+Release run R4 (release commit 8bb4bf9, *Release 1.2 runs*, section
+Release run R4) is release 1.2: the same ``make signoff`` at the commit
+that carries R3's mends, on an empty build in a clean clone, with no stop
+and no hand (17:10 to 22:32), then ``make handoff`` and ``--release`` at
+both levels, SIGNOFF PASS with 29 and 31 checks. Every database, netlist,
+check report and sign-off figure equals R3's (GDS apart from header
+dates, SPEF apart from ``*DATE``), so R3's figures above are R4's.

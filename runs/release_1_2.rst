@@ -7,8 +7,9 @@ registers that ``core_clk`` flops read lose their asynchronous clear and
 are cleared through their data inputs by a second reset that a two-flop
 ``cfg_clk`` synchronizer asserts and releases; the partition, the
 floorplan and every base cell of the top stay as they are (Implementation
-flow, Functional ECO at the top). E1 to E5 and B1 are trials; R3 is the
-release run (next section).
+flow, Functional ECO at the top). E1 to E5 and B1 are trials; R3 made
+release 1.2 with two mends during its run, and R4, at the commit that
+carries them, is the release run (next section).
 
 =====  =======================================================  ==========================================
 run    what                                                     result
@@ -26,9 +27,74 @@ E5     E4's routed database through the repair stage of         stricter antenna
        commit 1bad7f0 (10% antenna margin), final report, GDS   (31 rules); not signed off
 B1     ``make signoff NUM_CORES=8`` of commit 99c3081 on an     see Base
        empty build: the 1.1 base from committed files
-R3     release run: ``make signoff NUM_CORES=8`` on an empty    SIGNOFF PASS with ``--release`` at both
-       build in a clean clone, release commit da1dc86           levels (29 and 30 checks)
+R3     ``make signoff NUM_CORES=8`` on an empty build in a      SIGNOFF PASS with ``--release`` at both
+       clean clone, started at f0501bb, mended during the run   levels (29 and 31 checks)
+       (da1dc86, d9f3b7a)
+R4     release run: ``make signoff NUM_CORES=8`` on an empty    SIGNOFF PASS with ``--release`` at both
+       build in a clean clone, release commit 8bb4bf9, with     levels (29 and 31 checks); every
+       no stop and no hand                                      database equal to R3's
 =====  =======================================================  ==========================================
+
+Release run R4
+--------------
+
+R4 is the release run of release 1.2: R3 again at commit 8bb4bf9, which
+carries R3's two mends (da1dc86 and d9f3b7a) and only records after them,
+so that one ``make signoff`` at one commit, on an empty build and with no
+hand, stands behind the release.
+
+How R4 ran:
+
+1. ``make signoff NUM_CORES=8`` started at 17:10 in a clean clone of
+   commit 8bb4bf9 on an empty build and ran to its end with no stop and no
+   change to the checkout (it ended at 22:32, 5 h 22 min from the start, with no error). The partition's GDS
+   and views were done at 17:59, the base top's GDS at 20:47 (3 h 37 min
+   from the start, with the partition's sign-off runs beside the top's
+   flow) and the ECO's GDS at 21:02; ``build/eco/design.json`` was built
+   by the signoff target at 21:02.
+2. Inside ``make signoff``: ``signoff run --record`` on the partition
+   (17:59 to 18:20, SIGNOFF PASS, 28 checks), the base top without
+   ``--record`` (20:47 to 21:18, SIGNOFF PASS, 30 checks, with R2's
+   figures), the ECO's top with ``--record`` (21:18 to 21:46, SIGNOFF
+   PASS, 30 checks), then ``make -k -j 3 checks test-own-checks`` (21:46 to 22:22, passed; every own check failed on its bad input)
+   and ``make reports`` (22:22 to 22:32, passed).
+3. Beside it: the partition's ``signoff run --release`` once its
+   ``--record`` run had ended (18:20 to 18:33, SIGNOFF PASS, 29 checks),
+   the ECO top's ``--release`` run once its ``--record`` run had passed
+   (21:46 to 22:15, SIGNOFF PASS, 31 checks, ``frozen`` 11 of 11 and ``equiv`` 6 of 6 among them; the bench runs took 47 s), and ``make handoff`` after ``make signoff`` (22:32 to 22:34, all 13 files of each level).
+   Sign-off's DRC with the extra rules ran on R3's ECO GDS, equal to R4's
+   apart from dates, from 17:11 (Extra DRC rules, below). A run of the
+   test command (``.ci/run``, in a clean clone of 8bb4bf9 with an empty
+   ``HOME``) passed from 17:10 to 17:43, at a lower priority.
+
+R4 against R3, file by file (MD5; GDS by ``scripts/base_check.py``'s
+digest, which leaves out the dates in its header; SPEF without its
+``*DATE`` line):
+
+- every stage database, netlist, DEF and SDC of both levels, from
+  synthesis of the partition to the ECO's final database, and the ECO's
+  change lists and frozen exceptions: 163 files byte-identical; the ECO's
+  ``6_final.odb`` is MD5 4c08fb25..., that of R3 and trial E5;
+- the GDS of both levels (base and ECO, merged and final) equal apart
+  from the dates, and their SPEF apart from ``*DATE``;
+- the hand-off: each level's 13 files equal to R3's, GDS and SPEF as
+  above; the partition's hand-off GDS byte-identical to its base GDS, and
+  its LEF, Liberty views and netlists byte-identical to R2's hand-off;
+- the post-layout check reports and logs (flat timing, Gray buses, clock
+  trees, pins, scan, reset, DR-24, base, stricter antenna deck) and the
+  reports (cell classes, power groups, GDS summary, layer XOR): equal,
+  except the electrical repair trace's line of its own run time and the
+  power group test's table, which has the class that d9f3b7a added;
+- the sign-off figures of every run (``--record`` and ``--release``, both
+  levels, and the base top) equal line for line; the checks and their
+  item counts the same.
+
+So every figure of R3 in this record, its tables and the README is R4's
+too: the ``--record`` runs' figures are equal line for line (top: 905,291
+um2 of cell area, setup +0.043 ns, hold +0.065 ns, 253.12 mW), and the
+base top's run repeats R2's (902,731 um2, +0.042 / +0.065 ns, 253.09 mW).
+``make check-base`` found 12 of 12 files equal to R2's, and the DR-24
+check 0 of 138 clear pins on the ECO's netlist.
 
 Release run R3
 --------------
@@ -494,5 +560,18 @@ from 13:36 and finished at 13:53, 14:04 and 14:12 with no marker in their
 finished at 16:40, after 3 h 4 min at 9.3 GB (its log prints no
 progress), and was stopped then, before the session's end; it reported
 nothing. The run's main-rules deck had written no log by then; the ECO's
-sign-off runs ran those 590 rules with no marker. The
+sign-off runs ran those 590 rules with no marker. 
+
+Beside R4 the same configuration ran again from 17:11, on R3's ECO GDS
+(R4's is equal to it apart from the dates in its header, so the layout
+checked is R4's), with 2 threads, so that the maximal deck had the whole
+of R4's run to finish in. The well, front-end and back-end decks ran from
+17:17 and finished at 17:34, 17:45 and 17:54, again with no marker in
+their 9, 41 and 540 rules. The maximal deck, started at 17:17 on one
+thread, had not finished when it was stopped at 22:40, after 5 h 23 min
+at 9.3 GB (its log prints no progress). On the partition sign-off splits
+the maximal deck into one piece for each thread it is given (six in
+R4's partition runs, at most 10 minutes each), and with 2 threads it ran
+the top's as one piece; so it was stopped for a run with 6 threads on
+R4's own ECO GDS, from 22:40. The
 kit's extra rules remain unrun to the end on the top.

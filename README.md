@@ -8,22 +8,22 @@ four copies of the hardened channel partition `vre_channel` and the top
 `vre_top`, with 12 SRAMs, for a 140 MHz core clock at the slow corner
 (1.08 V, 125 C).
 
-![vre_top of release 1.2 routed (R3): four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_eco_routed.png)
+![vre_top of release 1.2 routed (R3, whose layout R4 repeats): four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_eco_routed.png)
 
 **Status: signed off, release 1.2.** Both levels are SIGNOFF PASS with
-`signoff run --release` in release run R3 at commit da1dc86: the partition
+`signoff run --release` in release run R4 at commit 8bb4bf9: the partition
 with 29 checks and the ECO's top (`signoff/vre_top_eco.toml`) with 31,
-`frozen` and `equiv` among them. R3 is one `make signoff` on an empty
-build in a clean clone, followed by the `--release` runs and `make
-handoff`. Two mends were needed during the run: one input of the ECO's
-sign-off, its design description, was built by its committed make rule,
-since the signoff target of the run's first commit left it out, and the
-cell class script got a class for the ECO's gates, without which the last
-step, `make reports`, failed (Runs, Release 1.2, Release run R3). Release 1.1's own target of
-at most 130,000 placed cells is still missed (133,246 with the ECO) and
-stands in `signoff/pending`; everything 1.1 met stays met. Figures below
-come from R3 unless named otherwise; R3 rebuilt 1.1's partition and base
-top equal to R2's files, so R2's figures of 1.1 stand for it.
+`frozen` and `equiv` among them. R4 is one `make signoff` on an empty
+build in a clean clone at that commit, with no stop and no hand, followed
+by the `--release` runs and `make handoff`. It repeats R3, the run that
+first made release 1.2 and needed two mends while it ran (Runs, Release
+1.2, Release run R3): every database, netlist and sign-off figure of R4
+equals R3's, so figures named R3 in the run records are R4's too (Runs,
+Release 1.2, Release run R4). Release 1.1's own target of at most 130,000
+placed cells is still missed (133,246 with the ECO) and stands in
+`signoff/pending`; everything 1.1 met stays met. Figures below come from
+R4 unless named otherwise; R4 rebuilt 1.1's partition and base top equal
+to R2's files, so R2's figures of 1.1 stand for it.
 
 ## Release 1.2
 
@@ -53,10 +53,10 @@ Its sign-off configuration is `signoff/vre_top_eco.toml`, with the locked
 limits, a `[frozen]` section whose start is the base, and `equiv` against
 the patched RTL's synthesis.
 
-Release 1.1 (run R2, commit 56ad45f) against release 1.2 (run R3, commit
-da1dc86):
+Release 1.1 (run R2, commit 56ad45f) against release 1.2 (run R4, commit
+8bb4bf9, whose figures equal R3's):
 
-| figure | 1.1, R2 | 1.2, R3 |
+| figure | 1.1, R2 | 1.2, R4 |
 |---|---|---|
 | sign-off with `--release`, partition / top | SIGNOFF PASS, 29 / 30 checks | SIGNOFF PASS, 29 / 31 checks (`frozen` added) |
 | placed cells, top / whole block | 47,108 / 132,960 | 47,394 / 133,246 (286 added to the top) |
@@ -77,7 +77,7 @@ da1dc86):
 | static IR drop, partition / top | 0.108% / 0.802% | 0.108% / 0.802% |
 | stricter antenna deck, partition / top | clean / clean (31 rules) | clean / clean (31 rules) |
 | mutants caught, top: all / control | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
-| top's bench runs (sign-off's `bench`) | 49.8 s | 60.2 s (`--release` run, with the new reset sweeps) |
+| top's bench runs (sign-off's `bench`) | 49.8 s | 47 s (`--release` run, with the new reset sweeps; 60.2 s in R3) |
 
 Release note: 1.2 changes the top's cfg reset only. A `cfg_rst_n` pulse
 at any point of a START write or a window read now ends in one of the
@@ -191,26 +191,26 @@ built from synthesis on it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.204 ns, hold +0.049 ns (shift, fast corner), worst over `func` and `scan` at slow, typical and fast | R3, da1dc86 |
-| core clock, top | 7.1428 ns, slack >= 0 | setup +0.043 ns, hold +0.065 ns (fast corner) | R3, da1dc86 |
-| flat timing, top with partitions | slack >= 0, both modes, slow, typical and fast | setup +0.043 ns and hold +0.051 ns at worst, every session passes | `make checks` in R3 |
-| sustained restore rate | >= 800 MB/s | 800.0 MB/s (`FIGURE restore_mbps`, every link streaming, no re-read); 788.7 MB/s over a window with two CRC re-reads (`restore_with_retry_mbps`) | bench `+test=workload`, R3, both levels |
-| last chunk word to directory write | <= 175 ns | 157.1 ns at the top, 159.1 ns in the partition's bench (RTL simulation) | bench `+test=resets`, R3 |
-| partition cells | about 16,000 | 16,249 logic cells at synthesis (`REORDER_DEPTH` 49), 21,463 placed | R3 (equal to R2) |
-| top cells of its own | about 15,000 (estimate); planned 33,926 | 33,852 at synthesis without buffers and ties; 47,394 placed (1.1's 47,108 and the ECO's 286) | R3 |
-| placed cells, whole block | about 79,000 (release 1.1: at most 130,000) | 133,246 (top 47,394 and 4 x 21,463) | R3 |
-| die area | partition <= 1,081,000 um2, top <= 8,993,000 um2 | 1,080,865 um2 and 8,992,956 um2 | R3 |
-| partition start utilization | 54% | 54.17% | `make vre_channel-check-utilization` in R3 |
-| routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | `make vre_top-check-channels` in R3 |
-| Gray buses, datapath and spread | <= 7.1428 ns, <= 2.0 ns | every bus of both levels passes at both corners (worst 0.517 ns and 0.142 ns) | `make LEVEL-check-gray` in R3 |
-| core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.054 ns and 0.355 ns; top 3.990 ns and 0.601 ns flat, partitions included | `make LEVEL-check-clocks` in R3 |
-| cfg_clk balanced to core_clk | within the core_clk skew | 0.601 ns over all `core_clk` and `cfg_clk` sinks | `make vre_top-check-clocks` in R3 |
-| ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.453 ns and 0.217 ns alone, 1.463 to 1.464 ns and 0.217 ns in each partition at the top | `make LEVEL-check-clocks` in R3 |
-| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.108% (VDD, 1.30 mV); top 0.802% (VSS, 9.62 mV) | R3 |
-| power on the workload run | | partition 39.2 mW; top 253.1 mW with its partitions (typical corner, estimate) | R3 |
-| DRC and LVS | clean | partition 862 rules (590 in the `--release` run, which leaves the extra rules out above 10,000 cells) and LVS 11 of 11; top 590 rules (the kit's main deck) and LVS 11 of 11 | R3 |
-| mutants | 26 of 30, 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | R3 |
-| line and branch coverage | 90% | partition 100% and 99.6%; top 99.7% and 99.0% | R3 |
+| core clock, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.204 ns, hold +0.049 ns (shift, fast corner), worst over `func` and `scan` at slow, typical and fast | R4, 8bb4bf9 |
+| core clock, top | 7.1428 ns, slack >= 0 | setup +0.043 ns, hold +0.065 ns (fast corner) | R4, 8bb4bf9 |
+| flat timing, top with partitions | slack >= 0, both modes, slow, typical and fast | setup +0.043 ns and hold +0.051 ns at worst, every session passes | `make checks` in R4 |
+| sustained restore rate | >= 800 MB/s | 800.0 MB/s (`FIGURE restore_mbps`, every link streaming, no re-read); 788.7 MB/s over a window with two CRC re-reads (`restore_with_retry_mbps`) | bench `+test=workload`, R4, both levels |
+| last chunk word to directory write | <= 175 ns | 157.1 ns at the top, 159.1 ns in the partition's bench (RTL simulation) | bench `+test=resets`, R4 |
+| partition cells | about 16,000 | 16,249 logic cells at synthesis (`REORDER_DEPTH` 49), 21,463 placed | R4 (equal to R2) |
+| top cells of its own | about 15,000 (estimate); planned 33,926 | 33,852 at synthesis without buffers and ties; 47,394 placed (1.1's 47,108 and the ECO's 286) | R4 |
+| placed cells, whole block | about 79,000 (release 1.1: at most 130,000) | 133,246 (top 47,394 and 4 x 21,463) | R4 |
+| die area | partition <= 1,081,000 um2, top <= 8,993,000 um2 | 1,080,865 um2 and 8,992,956 um2 | R4 |
+| partition start utilization | 54% | 54.17% | `make vre_channel-check-utilization` in R4 |
+| routing channels between partitions | <= 40 um | 39.84 um each, and at both ends | `make vre_top-check-channels` in R4 |
+| Gray buses, datapath and spread | <= 7.1428 ns, <= 2.0 ns | every bus of both levels passes at both corners (worst 0.517 ns and 0.142 ns) | `make LEVEL-check-gray` in R4 |
+| core_clk insertion and skew | <= 5.1 ns, <= 0.7 ns | partition 2.054 ns and 0.355 ns; top 3.990 ns and 0.601 ns flat, partitions included | `make LEVEL-check-clocks` in R4 |
+| cfg_clk balanced to core_clk | within the core_clk skew | 0.601 ns over all `core_clk` and `cfg_clk` sinks | `make vre_top-check-clocks` in R4 |
+| ch_rclk insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.453 ns and 0.217 ns alone, 1.463 to 1.464 ns and 0.217 ns in each partition at the top | `make LEVEL-check-clocks` in R4 |
+| static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | partition 0.108% (VDD, 1.30 mV); top 0.802% (VSS, 9.62 mV) | R4 |
+| power on the workload run | | partition 39.2 mW; top 253.1 mW with its partitions (typical corner, estimate) | R4 |
+| DRC and LVS | clean | partition 862 rules (590 in the `--release` run, which leaves the extra rules out above 10,000 cells) and LVS 11 of 11; top 590 rules (the kit's main deck) and LVS 11 of 11 | R4 |
+| mutants | 26 of 30, 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | R4 |
+| line and branch coverage | 90% | partition 100% and 99.6%; top 99.7% and 99.0% | R4 |
 
 Cell counts are estimates in the specification. The design is off them at
 `REORDER_DEPTH` 49 and at the top, and neither was padded nor cut. The
@@ -244,7 +244,7 @@ Derived from the frozen netlist (Implementation flow, Core size):
 
 ## What is closed and what is open
 
-Closed, in R3 (release 1.2, commit da1dc86):
+Closed, in R4 (release 1.2, commit 8bb4bf9), as first in R3:
 
 - SIGNOFF PASS with `--release` at both levels: the partition with 29
   checks and the ECO's top with 31, `frozen` (11 items) and `equiv` (6)
@@ -252,7 +252,7 @@ Closed, in R3 (release 1.2, commit da1dc86):
   signoff`, and the base top's run without `--record` (30 checks).
 - Review case DR-24: no register that a `core_clk` flop reads has a clear
   or preset that can assert in functional mode (`make
-  vre_top-check-cfg-clear`: 0 of 138 on R3's netlist, 138 on 1.1's, where
+  vre_top-check-cfg-clear`: 0 of 138 on R4's netlist, 138 on 1.1's, where
   `make test-own-checks` sees it fail); the new data paths are timed by
   sign-off at three corners in both modes. The four cases of the 1.2 plan
   review are closed in the review table.
@@ -260,15 +260,18 @@ Closed, in R3 (release 1.2, commit da1dc86):
   removed, resized or moved; ports, pins, pin order, outline, placement,
   clock tree and TopMetal1 and TopMetal2 unchanged); its router held all
   46,732 other nets, and sign-off counts 517 nets rerouted.
-- The base: R3 rebuilt both 1.1 levels from committed files equal to R2's
-  (`make check-base`, 12 of 12 files), which makes R3 the uninterrupted
-  reproduction of 1.1 that R2 lacked.
+- The base: R3 and R4 rebuilt both 1.1 levels from committed files equal
+  to R2's (`make check-base`, 12 of 12 files), which makes them the
+  uninterrupted reproduction of 1.1 that R2 lacked.
+- One `make signoff` at the release commit on an empty build with no
+  hand: R4 at 8bb4bf9, whose databases, netlists and sign-off figures all
+  equal R3's (Runs, Release 1.2, Release run R4).
 - Every target that 1.1 met: timing at both levels and flat in both modes
   at three corners, Gray buses, clock trees, IR drop, channels, pin order,
   and the stricter antenna deck clean on both release GDS (31 rules).
 - Antenna figures in the top's LEF from its routed layout, and the hand-off
   views from the ECO's database: `make handoff` built all 13 files of each
-  level in R3, the top's LEF with figures on 495 signal pins, and the
+  level in R4, the top's LEF with figures on 495 signal pins, and the
   partition's LEF, Liberty views and netlists byte-identical to R2's
   hand-off (its GDS equal apart from the dates in its header).
 - The interface specification's reset sections, the integration notes, the
@@ -309,7 +312,7 @@ Closed, in R2 (release 1.1):
 
 Open:
 
-- The 130,000-cell target of release 1.1: R3 places 133,246 with the
+- The 130,000-cell target of release 1.1: R4 places 133,246 with the
   ECO's 286 cells (R2: 132,960; in `signoff/pending`). Three attempts stand behind it: the recovery of ties,
   dummy loads, hold cells and diodes; the removal and downsizing of repair
   buffers at the top's placement (none net in the partition, run P15); and
@@ -323,24 +326,17 @@ Open:
   the buffers that the electrical limits ask for on the cones' port inputs
   and on the clear net, 22 tie cells and 5 antenna diodes (Runs, Release
   1.2).
-- Sign-off's DRC with the kit's extra rules on R3's top GDS, in a run of
-  its own (`--only drc`, 2 threads, from 13:29): the well, front-end and
-  back-end decks finished by 14:12 with no marker in their 9, 41 and 540
-  rules; the maximal deck, which holds the extra rules, ran from 13:36
-  and had not finished when it was stopped at 16:40, after 3 h 4 min at
-  9.3 GB, to end the session's runs (on R2's GDS it was stopped after
-  2 h 24 min). The kit's extra rules stay open on the top (Runs, Release
-  1.2, Extra DRC rules).
-- R3 is one `make signoff` without a stop, but not one at a single
-  commit without a hand: one input of the ECO's sign-off,
-  `build/eco/design.json`, was built during the run by its committed make
-  rule, since the signoff target of f0501bb, where the run started, did
-  not name it (commit da1dc86 adds it); and its last step, `make reports`,
-  failed on the top's power groups, since the cell classes had no class
-  for the ECO's 229 gates (commit d9f3b7a adds one; `make reports` then
-  passed on R3's results). No layout, sign-off or check input differs
-  between the commits. A `make signoff` at the last of them on an empty
-  build has not been run (Runs, Release 1.2, Release run R3).
+- Sign-off's DRC with the kit's extra rules on the top's release GDS, in
+  a run of its own (`--only drc`, 2 threads): the well, front-end and
+  back-end decks are clean (9, 41 and 540 rules; on R3's GDS, which equals
+  R4's apart from header dates, from 17:11 beside R4, as at 13:29 beside
+  R3). The maximal deck, which holds the extra rules, ran as one piece on
+  one thread and had not finished when it was stopped at 22:40, after
+  5 h 23 min at 9.3 GB (on R3 it was stopped after 3 h 4 min, on R2's GDS
+  after 2 h 24 min); a run with 6 threads, over which sign-off splits the
+  deck, started then on R4's GDS. The
+  kit's extra rules stay open on the top (Runs, Release 1.2, Extra DRC
+  rules).
 - The electrical repair trace (`make vre_top-electrical-trace`) reads the
   1.1 base's database, so the ECO's 28 buffers on new nets are not traced;
   sign-off's `electrical` check passes them.
@@ -351,9 +347,9 @@ Open:
   gating). No gating was built.
 - One top mutant and four partition mutants survive (29 of 30 and 26 of
   30, above the limits); the review table gives each one's reason.
-- The top's bench runs take 60.2 s in R3's `--release` run with release
-  1.2's reset sweeps (49.8 s in R2), over sign-off's 40 s guide; the
-  partition's take 42.3 s.
+- The top's bench runs take 47 s in R4's `--release` run with release
+  1.2's reset sweeps (60.2 s in R3, on a busier machine; 49.8 s in R2),
+  over sign-off's 40 s guide; the partition's take 42 s.
 - A region guide for the AXI4 write master made global placement diverge,
   so the floorplan stands as in T12. In R2 the worst setup paths before the
   final repair were the AXI4 write master's `m_axi_awready` input and the
@@ -372,25 +368,26 @@ floorplan checks, `signoff run --early` on both levels, with the top's views
 of the partition written from its placed database, and the checks on the
 bad inputs in `tests/cases/`.
 
-`make signoff` builds both levels from the sources to GDS (in R3 on 8
-threads, 43 minutes for the partition and its views and 3 h 7 min for the
-top, with the partition's sign-off runs beside it; the ECO, closure,
+`make signoff` builds both levels from the sources to GDS (in R4 on 8
+threads, 49 minutes for the partition and its views, with a run of the
+test command beside it, and 2 h 47 min for the top, with the partition's sign-off runs beside it; the ECO, closure,
 sizing, final repair and shift-hold stages included). It then takes the
 top's final 1.1 database through the functional ECO (`make
-vre_top-functional-eco`, 15 minutes in R3 for the patched RTL's synthesis,
+vre_top-functional-eco`, 15 minutes in R4 for the patched RTL's synthesis,
 the cones, placement, routing, repair, final report and GDS). It signs
 off the partition beside the top's flow and the 1.1 base beside the ECO,
 the base without `--record` so that its record check holds it to R2's
-figures, and then the ECO's top with `--record` (23, 31 and 29 minutes in
-R3). The post-layout checks follow (`make checks`, three at a time, 36
-minutes in R3, the stricter antenna deck on the top the longest): flat
+figures, and then the ECO's top with `--record` (21, 31 and 28 minutes in
+R4). The post-layout checks follow (`make checks`, three at a time, 36
+minutes in R4, the stricter antenna deck on the top the longest): flat
 timing, Gray buses, clock trees, utilization and channels, scan shift,
 four-state reset, pin order, antennas, the DR-24 check and the base check.
 `make reports` adds the cell classes, power by group, clock gating, the
 electrical repair trace, the GDS summary and the ECO's layer XOR. `make
 handoff` then collects GDS, LEF, Liberty, netlists, SPEF, SDC and the pin
 table of both levels into `build/handoff`, the top's from the ECO's
-database (Integration notes, section Views).
+database (Integration notes, section Views). In R4 `make signoff` took
+5 h 22 min in all and `make handoff` 2 minutes.
 Other targets are described in the Implementation flow.
 
 Tools it needs, all installed on the build machine: `signoff` (the project's
