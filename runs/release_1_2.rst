@@ -573,5 +573,13 @@ at 9.3 GB (its log prints no progress). On the partition sign-off splits
 the maximal deck into one piece for each thread it is given (six in
 R4's partition runs, at most 10 minutes each), and with 2 threads it ran
 the top's as one piece; so it was stopped for a run with 6 threads on
-R4's own ECO GDS, from 22:40. The
-kit's extra rules remain unrun to the end on the top.
+R4's own ECO GDS (MD5 315b0843...), from 22:40. That run split the
+maximal deck into six pieces and ran four processes at a time (1.9 to
+5.5 GB each): four pieces from 22:47, and the well deck in the place of
+the piece that holds latch-up rule LU.d, which finished at 23:08, after
+21 min, with no marker. The
+other five pieces (one of 179 rules and one of 88, and the latch-up rules
+LU.a, LU.d1, and LU.c with LU.c1) and the three other decks had not
+finished at 23:25, when the run was stopped to end the session's runs.
+The kit's extra rules are therefore checked on the top for LU.d alone. The
+rest of the kit's extra rules remain unrun to the end on the top.

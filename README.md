@@ -333,10 +333,12 @@ Open:
   R3). The maximal deck, which holds the extra rules, ran as one piece on
   one thread and had not finished when it was stopped at 22:40, after
   5 h 23 min at 9.3 GB (on R3 it was stopped after 3 h 4 min, on R2's GDS
-  after 2 h 24 min); a run with 6 threads, over which sign-off splits the
-  deck, started then on R4's GDS. The
-  kit's extra rules stay open on the top (Runs, Release 1.2, Extra DRC
-  rules).
+  after 2 h 24 min). A run with 6 threads on R4's GDS from 22:40 split
+  the deck into six pieces: the one with latch-up rule LU.d finished in
+  21 min with no marker; the other five (LU.a, LU.c, LU.c1 and LU.d1 among them) had
+  not finished at 23:25, when the run was stopped to end the session's runs.
+  The rest of the kit's extra rules stay open on the top (Runs, Release
+  1.2, Extra DRC rules).
 - The electrical repair trace (`make vre_top-electrical-trace`) reads the
   1.1 base's database, so the ECO's 28 buffers on new nets are not traced;
   sign-off's `electrical` check passes them.
