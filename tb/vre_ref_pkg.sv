@@ -366,6 +366,12 @@ package vre_ref_pkg;
   int core_reset_seen_edge = 3;
   int core_reset_release_edge = 5;
 
+  // CFG RESET ON THE AXI4-LITE SIDE
+  // An access offered as cfg_rst_n rises gets its ready at this rising cfg_clk edge after the
+  // rise: two edges release the reset synchronizer, and two more the clear of the registers
+  // that the core reads.
+  int cfg_reset_ready_edge = 5;
+
   // A core-side access ends with SLVERR when the slave sees the reset at an edge from its
   // acceptance to its response. The slave starts to see it at seen_ns, or as late as
   // seen_late_ns when core_rst_n falls close to an edge, so between the two either is allowed.
