@@ -10,10 +10,7 @@ vre_channel_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
   WORK_HOME=build/$(1) NUM_CORES=$(NUM_CORES) $(if $($(1)_SDC),SDC_FILE=$($(1)_SDC))
 results = build/$(1)/results/ihp-sg13g2/$(1)/base
-# The released results: the partition's base and, from release 1.2, the
-# top's functional ECO (TOP_VARIANT=base for the 1.1 top).
-TOP_VARIANT ?= eco
-final = build/$(1)/results/ihp-sg13g2/$(1)/$(if $(filter vre_top,$(1)),$(TOP_VARIANT),base)
+final = $(results)
 
 .PHONY: all ci-flow test-checks
 all: vre_top-place
@@ -258,16 +255,13 @@ include scripts/checks.mk
 include scripts/power.mk
 include scripts/antenna.mk
 include scripts/electrical.mk
-include scripts/eco.mk
+include scripts/clock_leaves.mk
 
 # SIGN-OFF
-# Both levels from their sources to GDS, the top's 1.1 base and its
-# functional ECO, then the sign-off command on the partition, the base and
-# the ECO, and the project's own post-layout checks. The partition's
-# sign-off runs beside the top's flow and the base's beside the ECO. The
-# base's run records nothing, so that its record check holds the base to
-# the 1.1 figures in runs/signoff.csv. Every step after the layouts runs
-# even if one before it failed, so that each figure is reported.
+# Both levels from their sources to GDS, then the sign-off command on each
+# level and the project's own post-layout checks. The partition's sign-off
+# runs beside the top's flow. Every step after the layouts runs even if one
+# before it failed, so that each figure is reported.
 .PHONY: signoff handoff
 # Each run writes its figures to runs/signoff.csv, whose record check fails
 # on a figure that is not there.
@@ -285,12 +279,8 @@ signoff:
 	  > $(SIGNOFF_LOGS)/vre_channel.log 2>&1 & channel=$$!; \
 	$(MAKE) vre_top-final $(vre_channel_RESULTS)/6_final_diodes.v $(vre_top_RESULTS)/6_final_diodes.v \
 	  || { wait $$channel; exit 1; }; \
-	signoff run signoff/vre_top.toml -j $(SIGNOFF_SIDE_CORES) --out build/signoff/vre_top \
-	  > $(SIGNOFF_LOGS)/vre_top.log 2>&1 & base=$$!; \
-	$(MAKE) vre_top-functional-eco $(ECO_RESULTS)/6_final_diodes.v $(ECO_DESIGN) || { wait $$channel $$base; exit 1; }; \
 	wait $$channel || status=1; tail -n 1 $(SIGNOFF_LOGS)/vre_channel.log; \
-	wait $$base || status=1; tail -n 1 $(SIGNOFF_LOGS)/vre_top.log; \
-	signoff run signoff/vre_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/vre_top_eco || status=1; \
+	signoff run signoff/vre_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/vre_top || status=1; \
 	$(MAKE) -k -j $(CHECK_JOBS) checks test-own-checks || status=1; \
 	$(MAKE) -k reports || status=1; \
 	exit $$status
@@ -303,7 +293,7 @@ HANDOFF_DIR = build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORES ?= 4
 vre_channel_SIGNOFF ?= build/signoff/vre_channel
-vre_top_SIGNOFF ?= build/signoff/$(if $(filter eco,$(TOP_VARIANT)),vre_top_eco,vre_top)
+vre_top_SIGNOFF ?= build/signoff/vre_top
 HANDOFF_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 handoff_inputs = $(addprefix $(call final,$(1))/,6_final.odb 6_final.gds 6_final.sdc) \
@@ -392,12 +382,9 @@ ci:
 	$(MAKE) --no-print-directory ci-early ABSTRACT_SOURCE=3_4_place_resized ABSTRACT_SDC=2_floorplan.sdc
 	$(MAKE) --no-print-directory test-checks
 
-# The top's function is checked on the frozen 1.1 RTL and on the ECO's.
-ci-function: eco-sources
+ci-function:
 	signoff run signoff/vre_channel.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_channel
 	signoff run signoff/vre_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_top
-	signoff run signoff/vre_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
-	  -D frozen_except=eco/no_exceptions.toml --out build/signoff/ci_vre_top_eco
 
 # CI stops the partition at placement, so the top's views come from there.
 # ABSTRACT_SOURCE is given on the command line, where it also sets the

@@ -3,12 +3,14 @@
 # tree of its own and balances it only coarsely against the register tree.
 # flow/cts_repair.tcl calls hang_srams once the tree is built: a copy of the
 # nearest register leaf buffer, fed from that leaf's input net, drives each
-# SRAM clock pin. At a top, flow/eco.tcl calls balance_top on the routed and
-# extracted database, since the placement estimate of the long clock wires
-# to the partitions is about 1 ns off the extracted delay. balance_top delays
-# the earlier partition clock pins to the latest one, then the register tree
-# and the cfg_clk tree behind its clock mux until their earliest sinks come
-# within the skew target of the partitions' latest flop.
+# SRAM clock pin. A leaf below a clock gate is never copied, since the SRAM
+# would then lose its clock whenever the gate is off. At a top, flow/eco.tcl
+# calls balance_top on the routed and extracted database, since the
+# placement estimate of the long clock wires to the partitions is about 1 ns
+# off the extracted delay. balance_top delays the earlier partition clock
+# pins to the latest one, then the register tree and the cfg_clk tree behind
+# its clock mux until their earliest sinks come within the skew target of the
+# partitions' latest flop.
 
 namespace eval clock_balance {
   variable block [ord::get_db_block]
@@ -17,6 +19,7 @@ namespace eval clock_balance {
   # Buffers of the delay strings.
   variable delay_master sg13g2_buf_8
   variable tolerance 0.03
+  variable clock_muxes {u_core_clock_mux.u_cell u_cfg_clock_mux.u_cell u_ch_clock_mux.u_cell}
 
   # Wires come from the placement estimate after the tree. On an extracted
   # database the changed nets go without parasitics instead.
@@ -109,6 +112,53 @@ namespace eval clock_balance {
       }
     }
     return "NULL"
+  }
+
+  proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $iterm
+      }
+    }
+    return "NULL"
+  }
+
+  # Buffers and inverters by their Liberty function.
+  proc repeater {inst} {
+    set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+    return [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
+  }
+
+  # Clock mux output or input port that a net comes from through buffers and
+  # inverters alone, or an empty string if any other cell comes first.
+  proc tree_root {net} {
+    variable clock_muxes
+    set passed {}
+    while {$net != "NULL"} {
+      set driver [net_driver $net]
+      if {$driver == "NULL"} {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} {
+            return [$bterm getName]
+          }
+        }
+        return ""
+      }
+      set inst [$driver getInst]
+      if {[$inst getName] in $clock_muxes} {
+        return [iterm_name $driver]
+      }
+      if {$inst in $passed || ![repeater $inst]} {
+        return ""
+      }
+      lappend passed $inst
+      set input [input_iterm $inst]
+      if {$input == "NULL"} {
+        return ""
+      }
+      set net [$input getNet]
+    }
+    return ""
   }
 
   proc sink_count {net} {
@@ -310,8 +360,10 @@ namespace eval clock_balance {
   # SRAM CLOCK PINS ON THE REGISTER TREE
   proc hang_srams {} {
     variable block
-    # Register leaves: leaf buffers whose sinks are all standard cells.
+    # Register leaves: leaf buffers whose sinks are all standard cells and
+    # whose input comes from a clock root through buffers and inverters.
     set leaves {}
+    set gated 0
     foreach inst [$block getInsts] {
       if {![string match clkbuf_leaf_* [$inst getName]]} {
         continue
@@ -324,10 +376,16 @@ namespace eval clock_balance {
           set macro 1
         }
       }
-      if {!$macro} {
-        lappend leaves $inst [clocks_at [iterm_name $output]]
+      if {$macro} {
+        continue
       }
+      if {[tree_root [[$inst findITerm A] getNet]] eq ""} {
+        incr gated
+        continue
+      }
+      lappend leaves $inst [clocks_at [iterm_name $output]]
     }
+    puts "clock_balance: $gated register leaves behind a clock gate or other cell, not used"
     if {![llength $leaves]} {
       error "clock_balance: no register leaf buffers"
     }

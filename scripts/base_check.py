@@ -1,14 +1,13 @@
-"""Holds a build's 1.1 base to release 1.1's files.
+"""Holds a build's files to the digests of a released build.
 
-Release 1.2's ECO starts from the 1.1 base that the same build makes from
-the frozen RTL. This check compares the base's synthesized netlists, the
-partition's database, views, netlist and GDS, and the top's final database,
-netlist and GDS with the digests of release run R2's files, which
-eco/base_1_1.txt holds. A GDS is digested with the dates of its library
-and structure records cleared, since the writer stamps the time there.
+Release 1.3 keeps release 1.2's partition. This check compares the
+partition's synthesized netlist, database, netlist, GDS and views with the
+digests of release run R4's files, which runs/partition_1_2.txt holds. A GDS
+is digested with the dates of its library and structure records cleared,
+since the writer stamps the time there.
 
 Usage: python3 scripts/base_check.py check DIGESTS
-       python3 scripts/base_check.py write DIGESTS FILE...   (writes the digests)
+       python3 scripts/base_check.py write DIGESTS RUN FILE...   (writes the digests of run RUN's files)
 """
 import hashlib
 import sys
@@ -52,9 +51,11 @@ def main():
         raise SystemExit(__doc__)
     command, digests_path = sys.argv[1:3]
     if command == "write":
+        if len(sys.argv) < 5:
+            raise SystemExit(__doc__)
         with open(digests_path, "w") as out:
-            out.write("# Written by scripts/base_check.py from release run R2's build\n")
-            for path in sys.argv[3:]:
+            out.write(f"# Written by scripts/base_check.py from release run {sys.argv[3]}'s build\n")
+            for path in sys.argv[4:]:
                 out.write(f"{file_digest(path)}  {path}\n")
         return 0
     failures = 0
@@ -72,14 +73,14 @@ def main():
                 failures += 1
                 continue
             if found == expected:
-                print(f"PASS {path}: equal to release 1.1")
+                print(f"PASS {path}: equal to the recorded digest")
             else:
-                print(f"FAIL {path}: differs from release 1.1")
+                print(f"FAIL {path}: differs from the recorded digest")
                 failures += 1
     if items == 0:
         print(f"FAIL {digests_path}: no digest to check")
         failures += 1
-    print(f"CHECK {'PASS' if failures == 0 else 'FAIL'}: {items - failures} of {items} files equal to release 1.1")
+    print(f"CHECK {'PASS' if failures == 0 else 'FAIL'}: {items - failures} of {items} files equal to their recorded digests")
     return 1 if failures else 0
 
 

@@ -15,12 +15,13 @@ sta_check = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 .PHONY: vre_channel-check-gray vre_top-check-gray vre_top-check-flat-timing vre_channel-check-clocks \
   vre_top-check-clocks vre_channel-check-utilization vre_top-check-channels vre_channel-check-scan \
   vre_top-check-scan vre_channel-check-reset vre_top-check-reset vre_top-check-pins vre_top-check-cfg-clear \
-  check-base checks test-own-checks
+  check-partition checks test-own-checks
 
 checks: vre_channel-check-gray vre_top-check-gray vre_top-check-flat-timing vre_channel-check-clocks \
   vre_top-check-clocks vre_channel-check-utilization vre_top-check-channels vre_channel-check-scan \
   vre_top-check-scan vre_channel-check-reset vre_top-check-reset vre_top-check-pins \
-  vre_channel-check-antenna-strict vre_top-check-antenna-strict vre_top-check-cfg-clear check-base
+  vre_channel-check-antenna-strict vre_top-check-antenna-strict vre_top-check-cfg-clear check-partition \
+  vre_top-check-clock-leaves
 
 # FLAT TIMING
 # One OpenSTA session for each mode and corner, on the parasitics that
@@ -28,7 +29,7 @@ checks: vre_channel-check-gray vre_top-check-gray vre_top-check-flat-timing vre_
 # target fails if any of them failed.
 SIGNOFF_DIR ?= build/signoff
 CHANNEL_SIGNOFF ?= $(SIGNOFF_DIR)/vre_channel
-TOP_SIGNOFF ?= $(SIGNOFF_DIR)/$(if $(filter eco,$(TOP_VARIANT)),vre_top_eco,vre_top)
+TOP_SIGNOFF ?= $(SIGNOFF_DIR)/vre_top
 FLAT_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 signoff_spefs = $(TOP_SIGNOFF)/parasitics/$(1).spef \
   $(foreach partition,$(PARTITIONS),$(partition)=$(CHANNEL_SIGNOFF)/parasitics/$(1).spef)
@@ -102,8 +103,7 @@ vre_top-check-pins:
 
 # CFG CLEAR (DR-24)
 # No register that a core_clk flop reads may have a clear or preset that
-# can assert in functional mode. The 1.1 base fails it, which the bad-input
-# tests show.
+# can assert in functional mode.
 cfg_clear = CLEAR_NETLIST=$(1) CLEAR_TOP=vre_top CLEAR_LIBS=$(channel_final)/vre_channel_slow.lib \
   CLEAR_SDC=constraints/vre_top.func.sdc CLEAR_LIST=$(2) $(sta_check) scripts/check_cfg_clear.tcl
 
@@ -113,11 +113,11 @@ vre_top-check-cfg-clear:
 	  > $(CHECKS_DIR)/vre_top/cfg_clear.log 2>&1 || { tail -n 4 $(CHECKS_DIR)/vre_top/cfg_clear.log; exit 1; }
 	tail -n 3 $(CHECKS_DIR)/vre_top/cfg_clear.log
 
-# BASE
-# The build's 1.1 base against release run R2's files (eco/base_1_1.txt).
-check-base:
+# PARTITION
+# The build's partition against release run R4's files.
+check-partition:
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/base_check.py check eco/base_1_1.txt | tee $(CHECKS_DIR)/base.log
+	python3 scripts/base_check.py check runs/partition_1_2.txt | tee $(CHECKS_DIR)/partition.log
 
 # CELL CLASSES
 # The hold estimate times each mode in a session of its own, about 11 minutes
@@ -135,7 +135,7 @@ check-base:
 # results, the others build their own input from a netlist or a floorplan.
 OWN_TESTS = $(CHECKS_DIR)/tests
 
-test-own-checks: test-antenna-strict
+test-own-checks: test-antenna-strict test-clock-leaves
 	mkdir -p $(OWN_TESTS)
 	$(call expect_failure,python3 scripts/scan_shift_check.py --top scan_case --clock core_clk --chains 3 \
 	  --work $(OWN_TESTS)/scan tests/cases/scan_broken.v,$(OWN_TESTS)/scan.log,scan_shift_check,\
@@ -177,10 +177,11 @@ test-own-checks: test-antenna-strict
 	  $(OWN_TESTS)/power_groups.log,power_groups,instances)
 	$(call expect_failure,python3 scripts/gds_summary.py $(top_final)/6_final.gds vre_top no_such_cell,\
 	  $(OWN_TESTS)/gds_summary.log,gds_summary,gds_summary)
-	$(call expect_failure,$(call cfg_clear,$(call results,vre_top)/6_final.v,$(OWN_TESTS)/cfg_clear_registers.txt),\
+	python3 tests/cases/cfg_clear_async.py $(top_final)/6_final.v $(OWN_TESTS)/cfg_clear_async.v
+	$(call expect_failure,$(call cfg_clear,$(OWN_TESTS)/cfg_clear_async.v,$(OWN_TESTS)/cfg_clear_registers.txt),\
 	  $(OWN_TESTS)/cfg_clear.log,check_cfg_clear,async_clear_free)
 	$(call expect_failure,python3 scripts/base_check.py check tests/cases/base_digest_wrong.txt,\
-	  $(OWN_TESTS)/base.log,base_check,build/vre_top/synth/synth.v)
+	  $(OWN_TESTS)/base.log,base_check,build/vre_channel/synth/synth.v)
 	echo "every own check failed on its bad input"
 
 # GDS SUMMARY
@@ -191,16 +192,9 @@ vre_top-gds-summary:
 	python3 scripts/gds_summary.py $(top_final)/6_final.gds vre_top vre_channel RM_IHPSG13_1P_256x64_c2_bm_bist \
 	  | tee $(CHECKS_DIR)/vre_top/gds_summary.txt
 
-# ECO XOR
-# The base's and the ECO's top GDS, layer by layer, for the ECO's record.
-vre_top-eco-xor:
-	mkdir -p $(CHECKS_DIR)/vre_top
-	$(PYTHON_EXE) scripts/gds_xor.py $(call results,vre_top)/6_final.gds $(ECO_RESULTS)/6_final.gds vre_top \
-	  --table $(CHECKS_DIR)/vre_top/eco_xor.txt | tail -n 1
-
 # REPORTS
 # Figures for the run records, each failing on an input that it cannot read.
 .PHONY: reports
 reports: vre_channel-cell-classes vre_top-cell-classes vre_channel-power-groups vre_top-power-groups \
   vre_channel-clock-gating vre_top-clock-gating vre_channel-electrical-trace vre_top-electrical-trace \
-  vre_top-gds-summary vre_top-eco-xor
+  vre_top-gds-summary

@@ -5,8 +5,8 @@ POWER_DIR ?= build/power
 POWER_BUILD ?= build
 SIGNOFF_DIR ?= build/signoff
 CHANNEL_SIGNOFF ?= $(SIGNOFF_DIR)/vre_channel
-TOP_SIGNOFF ?= $(SIGNOFF_DIR)/$(if $(filter eco,$(TOP_VARIANT)),vre_top_eco,vre_top)
-power_final = $(POWER_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(if $(filter vre_top,$(1)),$(TOP_VARIANT),base)
+TOP_SIGNOFF ?= $(SIGNOFF_DIR)/vre_top
+power_final = $(POWER_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 power_signoff = $(if $(filter vre_top,$(1)),$(TOP_SIGNOFF),$(CHANNEL_SIGNOFF))
 
 .PHONY: vre_channel-power-groups vre_top-power-groups vre_channel-clock-gating vre_top-clock-gating
