@@ -256,6 +256,7 @@ include scripts/power.mk
 include scripts/antenna.mk
 include scripts/electrical.mk
 include scripts/clock_leaves.mk
+include scripts/trace.mk
 
 # SIGN-OFF
 # Both levels from their sources to GDS, then the sign-off command on each
@@ -383,6 +384,7 @@ ci:
 	$(MAKE) --no-print-directory test-checks
 
 ci-function:
+	$(MAKE) --no-print-directory check-port-trace
 	signoff run signoff/vre_channel.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_channel
 	signoff run signoff/vre_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_top
 

@@ -21,7 +21,7 @@ checks: vre_channel-check-gray vre_top-check-gray vre_top-check-flat-timing vre_
   vre_top-check-clocks vre_channel-check-utilization vre_top-check-channels vre_channel-check-scan \
   vre_top-check-scan vre_channel-check-reset vre_top-check-reset vre_top-check-pins \
   vre_channel-check-antenna-strict vre_top-check-antenna-strict vre_top-check-cfg-clear check-partition \
-  vre_top-check-clock-leaves
+  vre_top-check-clock-leaves check-port-trace
 
 # FLAT TIMING
 # One OpenSTA session for each mode and corner, on the parasitics that
@@ -135,7 +135,7 @@ check-partition:
 # results, the others build their own input from a netlist or a floorplan.
 OWN_TESTS = $(CHECKS_DIR)/tests
 
-test-own-checks: test-antenna-strict test-clock-leaves
+test-own-checks: test-antenna-strict test-clock-leaves test-port-trace
 	mkdir -p $(OWN_TESTS)
 	$(call expect_failure,python3 scripts/scan_shift_check.py --top scan_case --clock core_clk --chains 3 \
 	  --work $(OWN_TESTS)/scan tests/cases/scan_broken.v,$(OWN_TESTS)/scan.log,scan_shift_check,\

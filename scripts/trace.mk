@@ -1,0 +1,27 @@
+# PORT TRACES
+# Every bench run of design.json traces the ports of vre_top at each rising
+# edge of core_clk and cfg_clk. The references in tests/cases/port_traces
+# come from the release 1.2 RTL, and the check compares every run of the
+# current RTL with them edge for edge.
+PORT_TRACE_DIR = build/trace
+PORT_TRACE_FAULT ?= tests/cases/port_trace_reload_always.patch
+PORT_TRACE_FAULT_RUNS ?= coverage
+
+.PHONY: port-traces check-port-trace test-port-trace
+port-traces:
+	python3 scripts/port_trace.py write --build $(PORT_TRACE_DIR)/write
+
+check-port-trace:
+	python3 scripts/port_trace.py compare --build $(PORT_TRACE_DIR)/compare
+
+# The fault goes into a copy of rtl/, and the check must find the ports of
+# every run in PORT_TRACE_FAULT_RUNS differing.
+test-port-trace:
+	rm -rf $(PORT_TRACE_DIR)/fault && mkdir -p $(PORT_TRACE_DIR)/fault
+	cp -r rtl $(PORT_TRACE_DIR)/fault/rtl
+	patch -s -p1 -d $(PORT_TRACE_DIR)/fault < $(PORT_TRACE_FAULT)
+	$(call expect_failure,python3 scripts/port_trace.py compare --rtl $(PORT_TRACE_DIR)/fault/rtl \
+	  --build $(PORT_TRACE_DIR)/fault,$(PORT_TRACE_DIR)/fault/compare.log,port_trace,\
+	  $(foreach run,$(PORT_TRACE_FAULT_RUNS),port_trace\ $(run):\ ports\ differ))
+	grep -E "^(PASS|FAIL)" $(PORT_TRACE_DIR)/fault/compare.log
+	echo "port_trace failed on its bad input"
