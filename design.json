@@ -7,6 +7,7 @@
     "rtl/vre_clock_gate.sv",
     "rtl/vre_sram_2p_256x32.sv",
     "rtl/vre_sram_1p_256x64.sv",
+    "rtl/vre_directory_sram.sv",
     "rtl/vre_phy_capture.sv",
     "rtl/vre_boundary_fifo.sv",
     "rtl/vre_elastic_buffer.sv",

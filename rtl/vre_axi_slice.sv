@@ -1,9 +1,11 @@
 // Two-entry register slice on one valid/ready channel.
 module vre_axi_slice #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit GATED = 1'b0             // a clock gate for each entry
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -50,11 +52,29 @@ module vre_axi_slice #(
 
   // ENTRIES
   // The data flops are reset as well, so the AXI outputs are low in reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_data_q <= '0;
-    end else if (push) begin
-      entry_data_q[write_q] <= in_data;
+  if (GATED) begin : g_gated
+    for (genvar i = 0; i < 2; i++) begin : g_entry
+      logic [WIDTH-1:0] data_q;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          data_q <= '0;
+        end else if (push && write_q == 1'(i)) begin
+begin
+          data_q <= in_data;
+        end
+    end
+  end
+
+      assign entry_data_q[i] = data_q;
+    end
+  end else begin : g_plain
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_data_q <= '0;
+      end else if (push) begin
+        entry_data_q[write_q] <= in_data;
+      end
     end
   end
 

@@ -2,6 +2,7 @@
 module vre_axi_write (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
 
   // BURST TABLE
@@ -62,12 +63,22 @@ module vre_axi_write (
   assign table_full  = (tail_q[3] != head_q[3]) && (tail_q[2:0] == head_q[2:0]);
   assign table_space = !table_full;
 
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      table_address_q[tail_q[2:0]]   <= alloc_address;
-      table_directory_q[tail_q[2:0]] <= alloc_directory;
-      table_slot_q[tail_q[2:0]]      <= alloc_slot;
+  for (genvar i = 0; i < 8; i++) begin : g_table_entry
+    logic [22:0] address_q;
+    logic        directory_q;
+    logic [11:0] slot_q;
+
+    always_ff @(posedge clk) begin
+    if (alloc_valid && tail_q[2:0] == 3'(i)) begin
+      address_q   <= alloc_address;
+      directory_q <= alloc_directory;
+      slot_q      <= alloc_slot;
     end
+  end
+
+    assign table_address_q[i]   = address_q;
+    assign table_directory_q[i] = directory_q;
+    assign table_slot_q[i]      = slot_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,10 +109,12 @@ module vre_axi_write (
   assign aw_accept = aw_pending && aw_in_ready;
 
   vre_axi_slice #(
-    .WIDTH (23)
+    .WIDTH (23),
+    .GATED (1'b1)
   ) u_aw_slice (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (aw_pending),
     .in_ready  (aw_in_ready),
     .in_data   (aw_address),
@@ -118,6 +131,7 @@ module vre_axi_write (
   ) u_w_slice (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (w_valid),
     .in_ready  (w_ready),
     .in_data   ({w_last, w_data}),
@@ -142,26 +156,44 @@ module vre_axi_write (
   assign m_axi_bready = bready_q;
 
   // ERROR RECORD
+  logic b_failed;
+
+  assign b_failed = b_valid_q && b_error_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_count     <= '0;
-      error_seen      <= 1'b0;
-      error_address_q <= '0;
-      error_slot_q    <= '0;
+      error_seen <= 1'b0;
     end else if (clear) begin
-      error_count     <= '0;
-      error_seen      <= 1'b0;
+      error_seen <= 1'b0;
+    end else if (b_failed) begin
+      error_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_count <= '0;
+    end else if (clear || (b_failed && error_count != 16'hFFFF)) begin
+if (clear) begin
+      error_count <= '0;
+    end else begin
+      error_count <= error_count + 16'd1;
+    end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       error_address_q <= '0;
       error_slot_q    <= '0;
-    end else if (b_valid_q && b_error_q) begin
-      if (error_count != 16'hFFFF) begin
-        error_count <= error_count + 16'd1;
-      end
-      if (!error_seen) begin
-        error_seen      <= 1'b1;
-        error_address_q <= table_address_q[head_q[2:0]];
-        error_slot_q    <= {table_directory_q[head_q[2:0]], table_slot_q[head_q[2:0]]};
-      end
+    end else if (clear || (b_failed && !error_seen)) begin
+if (clear) begin
+      error_address_q <= '0;
+      error_slot_q    <= '0;
+    end else begin
+      error_address_q <= table_address_q[head_q[2:0]];
+      error_slot_q    <= {table_directory_q[head_q[2:0]], table_slot_q[head_q[2:0]]};
+    end
     end
   end
 

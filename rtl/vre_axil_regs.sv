@@ -4,6 +4,7 @@ module vre_axil_regs (
   input  logic                  rst_n,
   input  logic                  core_rst_n,
   input  logic                  scan_mode,
+  input  logic                  scan_en,
 
   // AXI4-LITE SLAVE
   /* verilator lint_off UNUSEDSIGNAL */
@@ -188,27 +189,49 @@ module vre_axil_regs (
   always_ff @(posedge clk) begin
     if (!clear_n) begin
       start_request <= 1'b0;
-      vault_base    <= '0;
-      frame_base    <= '0;
-      dir_base      <= '0;
       first_slot    <= '0;
       last_slot     <= '0;
-      gen_limit     <= '0;
       timeout       <= '0;
     end else begin
       start_request <= write_fire && write_word == 14'd0 && s_axil_wdata[0] && core_active;
       if (write_fire) begin
         case (write_word)
-          14'd4:   vault_base   <= s_axil_wdata[31:9];
-          14'd5:   frame_base   <= s_axil_wdata[31:9];
-          14'd6:   dir_base     <= s_axil_wdata[31:9];
           14'd7:   first_slot   <= s_axil_wdata[11:0];
           14'd8:   last_slot    <= s_axil_wdata[11:0];
-          14'd9:   gen_limit    <= s_axil_wdata[23:0];
           14'd10:  timeout      <= s_axil_wdata[7:0];
           default: ;
         endcase
       end
+    end
+  end
+
+  // GATED PARAMETERS
+  // A gate opens for a write of its register or for the clear. The clear term
+  // comes from the settled stage of the clear synchronizer, so that no gate
+  // latch samples its first stage, and the clear reaches these registers one
+  // cycle after the others, while the slave is still held in reset.
+  logic        clear_gate;
+  logic [3:0]  parameter_write;
+
+  assign clear_gate = scan_mode ? !rst_n : !clear_sync_q[1];
+
+  assign parameter_write[0] = write_fire && write_word == 14'd4;
+  assign parameter_write[1] = write_fire && write_word == 14'd5;
+  assign parameter_write[2] = write_fire && write_word == 14'd6;
+  assign parameter_write[3] = write_fire && write_word == 14'd9;
+
+  always_ff @(posedge clk) begin
+    if (clear_gate || parameter_write[0]) begin
+      vault_base <= clear_n ? s_axil_wdata[31:9] : '0;
+    end
+    if (clear_gate || parameter_write[1]) begin
+      frame_base <= clear_n ? s_axil_wdata[31:9] : '0;
+    end
+    if (clear_gate || parameter_write[2]) begin
+      dir_base <= clear_n ? s_axil_wdata[31:9] : '0;
+    end
+    if (clear_gate || parameter_write[3]) begin
+      gen_limit <= clear_n ? s_axil_wdata[23:0] : '0;
     end
   end
 
@@ -289,7 +312,6 @@ module vre_axil_regs (
       s_axil_bresp   <= RESP_OKAY;
       s_axil_rvalid  <= 1'b0;
       s_axil_rresp   <= RESP_OKAY;
-      s_axil_rdata   <= '0;
     end else begin
       fault_q <= fault && state_q != STATE_IDLE;
       case (state_q)
@@ -338,12 +360,10 @@ module vre_axil_regs (
           end else if (address_core) begin
             state_q      <= STATE_READ_SETTLE;
             settle_q     <= READ_SETTLE;
-            s_axil_rdata <= read_data;
           end else begin
             state_q       <= STATE_READ_RESPONSE;
             s_axil_rvalid <= 1'b1;
             s_axil_rresp  <= RESP_OKAY;
-            s_axil_rdata  <= read_data;
           end
         end
         STATE_READ_WAIT: begin
@@ -351,11 +371,9 @@ module vre_axil_regs (
             state_q        <= STATE_READ_RESPONSE;
             s_axil_rvalid  <= 1'b1;
             s_axil_rresp   <= RESP_SLVERR;
-            s_axil_rdata   <= '0;
           end else if (window_done) begin
             state_q        <= STATE_READ_SETTLE;
             settle_q       <= READ_SETTLE;
-            s_axil_rdata   <= window_data;
           end
         end
         STATE_READ_SETTLE: begin
@@ -364,9 +382,6 @@ module vre_axil_regs (
             state_q       <= STATE_READ_RESPONSE;
             s_axil_rvalid <= 1'b1;
             s_axil_rresp  <= fault ? RESP_SLVERR : RESP_OKAY;
-            if (fault) begin
-              s_axil_rdata <= '0;
-            end
           end
         end
         STATE_READ_RESPONSE: begin
@@ -379,6 +394,39 @@ module vre_axil_regs (
           state_q <= STATE_IDLE;
         end
       endcase
+    end
+  end
+
+  // READ DATA
+  logic        read_load;
+  logic [31:0] read_next;
+
+  always_comb begin
+    read_load = 1'b0;
+    read_next = read_data;
+    case (state_q)
+      STATE_READ_ACCEPT: begin
+        read_load = !window_access;
+      end
+      STATE_READ_WAIT: begin
+        read_load = !core_active || window_done;
+        read_next = core_active ? window_data : '0;
+      end
+      STATE_READ_SETTLE: begin
+        read_load = settle_q == 2'd0 && fault;
+        read_next = '0;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axil_rdata <= '0;
+    end else if (read_load) begin
+begin
+      s_axil_rdata <= read_next;
+    end
     end
   end
 

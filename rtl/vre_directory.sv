@@ -2,6 +2,7 @@
 module vre_directory (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        counter_clear,
 
   // IMAGE UPDATES
@@ -137,10 +138,17 @@ module vre_directory (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flush_result) begin
-      flush_buffer_q[flush_write_q] <= flush_word;
+  for (genvar i = 0; i < FLUSH_DEPTH; i++) begin : g_flush_entry
+
+    logic [37:0] entry_q;
+
+    always_ff @(posedge clk) begin
+    if (flush_result && flush_write_q == 3'(i)) begin
+      entry_q <= flush_word;
     end
+  end
+
+    assign flush_buffer_q[i] = entry_q;
   end
 
   assign flush_pop = flush_ready && flush_count_q != 4'd0;
@@ -194,7 +202,6 @@ module vre_directory (
       window_taken_q <= 1'b0;
       window_half_q  <= 1'b0;
       window_ack     <= 1'b0;
-      window_data    <= '0;
     end else if (!window_request) begin
       window_taken_q <= 1'b0;
       window_ack     <= 1'b0;
@@ -204,9 +211,18 @@ module vre_directory (
         window_half_q  <= window_half;
       end
       if (window_result) begin
-        window_ack  <= 1'b1;
-        window_data <= window_half_q ? window_entry_data[63:32] : window_entry_data[31:0];
+        window_ack <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_data <= '0;
+    end else if (window_request && window_result) begin
+begin
+      window_data <= window_half_q ? window_entry_data[63:32] : window_entry_data[31:0];
+    end
     end
   end
 
@@ -243,6 +259,7 @@ module vre_directory (
     vre_directory_bank u_bank (
       .clk              (clk),
       .rst_n            (rst_n),
+      .scan_en          (scan_en),
       .push_valid       (push_valid[b]),
       .push_ready       (push_ready[b]),
       .push_operation   (push_operation[b]),
@@ -271,24 +288,37 @@ module vre_directory (
     return {3'd0, events[0]} + {3'd0, events[1]} + {3'd0, events[2]} + {3'd0, events[3]};
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      images_good      <= '0;
-      images_written   <= '0;
-      images_duplicate <= '0;
-      images_stale     <= '0;
-    end else if (counter_clear) begin
-      images_good      <= '0;
-      images_written   <= '0;
-      images_duplicate <= '0;
-      images_stale     <= '0;
-    end else begin
-      images_good      <= saturating_add(images_good, ones(result_written | result_duplicate | result_stale));
-      images_written   <= saturating_add(images_written, ones(result_written));
-      images_duplicate <= saturating_add(images_duplicate, ones(result_duplicate));
-      images_stale     <= saturating_add(images_stale, ones(result_stale));
+  // Each counter is clocked only for a clear or an event of its own.
+  logic [3:0][3:0]  counter_events;
+  logic [3:0][15:0] counts;
+
+  assign counter_events[0] = result_written | result_duplicate | result_stale;
+  assign counter_events[1] = result_written;
+  assign counter_events[2] = result_duplicate;
+  assign counter_events[3] = result_stale;
+
+  for (genvar k = 0; k < 4; k++) begin : g_counter
+    logic [15:0] count_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_q <= '0;
+      end else if (counter_clear || (|counter_events[k])) begin
+if (counter_clear) begin
+        count_q <= '0;
+      end else begin
+        count_q <= saturating_add(count_q, ones(counter_events[k]));
+      end
     end
   end
+
+    assign counts[k] = count_q;
+  end
+
+  assign images_good      = counts[0];
+  assign images_written   = counts[1];
+  assign images_duplicate = counts[2];
+  assign images_stale     = counts[3];
 
   assign idle = &bank_idle;
 

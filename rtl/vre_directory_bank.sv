@@ -2,6 +2,7 @@
 module vre_directory_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // QUEUE INPUT
   input  logic        push_valid,
@@ -44,13 +45,21 @@ module vre_directory_bank (
   assign push_ready = queue_count_q != 4'd8;
   assign queue_push = push_valid && push_ready;
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_q[queue_write_q] <= '{operation:  push_operation,
-                                  index:      push_index,
-                                  generation: push_generation,
-                                  slot:       push_slot};
+  // Each entry has a gate of its own, opened only by the push that writes it.
+  for (genvar i = 0; i < 8; i++) begin : g_queue_entry
+
+    request_t entry_q;
+
+    always_ff @(posedge clk) begin
+    if (queue_push && queue_write_q == 3'(i)) begin
+      entry_q <= '{operation:  push_operation,
+                   index:      push_index,
+                   generation: push_generation,
+                   slot:       push_slot};
     end
+  end
+
+    assign queue_q[i] = entry_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -115,9 +124,12 @@ module vre_directory_bank (
     end
   end
 
+  // D1 loads only the request that it takes, since its contents are read only
+  // while it is valid.
+
   always_ff @(posedge clk) begin
-    if (d1_load) begin
-      d1_q <= queue_q[queue_read_q];
+    if (queue_pop) begin
+    d1_q <= queue_q[queue_read_q];
     end
   end
 
@@ -135,17 +147,20 @@ module vre_directory_bank (
   assign sram_address = d4_write_q ? d4_index_q : d1_q.index;
   assign sram_write_data = {d4_entry_q[36], 27'd0, d4_entry_q[35:0]};
 
-  vre_sram_1p_256x64 u_sram (
-    .clk   (clk),
-    .en    (sram_enable),
-    .we    (sram_write),
-    .addr  (sram_address),
-    .wdata (sram_write_data),
-    .rdata (sram_read_data)
+  // The read data register beside the macro pins loads while D2 is valid,
+  // which covers every read that D3 merges.
+  vre_directory_sram u_sram (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .en          (sram_enable),
+    .we          (sram_write),
+    .addr        (sram_address),
+    .wdata       (sram_write_data),
+    .read_enable (d2_valid_q),
+    .rdata       (sram_read_data)
   );
 
-  // D2 READ DATA REGISTER
-  // The wrapper registers the read data beside the macro pins.
+  // D2 AND D3 STAGES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d2_valid_q <= 1'b0;
@@ -156,11 +171,19 @@ module vre_directory_bank (
     end
   end
 
+
   always_ff @(posedge clk) begin
+    if (d1_advance) begin
     d2_q       <= d1_q;
     d2_match_q <= d1_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d2_valid_q) begin
     d3_q       <= d2_q;
     d3_match_q <= d2_match_q;
+    end
   end
 
   // D3 MERGE
@@ -216,12 +239,38 @@ module vre_directory_bank (
     end
   end
 
+  // D4, E1 and E2 load only behind a valid request. D3 forwards from them
+  // only for an index match, which is found against valid stages alone.
+  logic e1_valid_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e1_valid_q <= 1'b0;
+    end else begin
+      e1_valid_q <= d4_valid_q;
+    end
+  end
+
+
+
   always_ff @(posedge clk) begin
+    if (d3_valid_q) begin
     d4_operation_q <= d3_q.operation;
     d4_index_q     <= d3_q.index;
     d4_entry_q     <= new_entry;
-    e1_entry_q     <= d4_entry_q;
-    e2_entry_q     <= e1_entry_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d4_valid_q) begin
+    e1_entry_q <= d4_entry_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e1_valid_q) begin
+    e2_entry_q <= e1_entry_q;
+    end
   end
 
   // RESULT

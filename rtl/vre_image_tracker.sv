@@ -2,6 +2,7 @@
 module vre_image_tracker (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             counter_clear,
 
   // ALLOCATION
@@ -45,13 +46,25 @@ module vre_image_tracker (
   end
 
   // Chunk c always arrives from channel c mod 4, so only c / 4 is kept.
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 4; n++) begin
-      report_tag_q[n]    <= rpt_tag[n];
-      report_stripe_q[n] <= rpt_chunk[n][6:2];
-      report_good_q[n]   <= rpt_good[n];
-      report_image_q[n]  <= {rpt_segment[n], rpt_generation[n]};
+  for (genvar n = 0; n < 4; n++) begin : g_report
+    logic [2:0]  tag_q;
+    logic [4:0]  stripe_q;
+    logic        good_q;
+    logic [33:0] image_q;
+
+    always_ff @(posedge clk) begin
+    if (rpt_valid[n]) begin
+      tag_q    <= rpt_tag[n];
+      stripe_q <= rpt_chunk[n][6:2];
+      good_q   <= rpt_good[n];
+      image_q  <= {rpt_segment[n], rpt_generation[n]};
     end
+  end
+
+    assign report_tag_q[n]    = tag_q;
+    assign report_stripe_q[n] = stripe_q;
+    assign report_good_q[n]   = good_q;
+    assign report_image_q[n]  = image_q;
   end
 
   // ARRIVAL REGISTERS
@@ -72,11 +85,25 @@ module vre_image_tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    arrival_tag_q    <= report_tag_q;
-    arrival_stripe_q <= report_stripe_q;
-    arrival_good_q   <= report_good_q;
-    arrival_image_q  <= report_image_q;
+  for (genvar n = 0; n < 4; n++) begin : g_arrival
+    logic [2:0]  tag_q;
+    logic [4:0]  stripe_q;
+    logic        good_q;
+    logic [33:0] image_q;
+
+    always_ff @(posedge clk) begin
+    if (report_valid_q[n]) begin
+      tag_q    <= report_tag_q[n];
+      stripe_q <= report_stripe_q[n];
+      good_q   <= report_good_q[n];
+      image_q  <= report_image_q[n];
+    end
+  end
+
+    assign arrival_tag_q[n]    = tag_q;
+    assign arrival_stripe_q[n] = stripe_q;
+    assign arrival_good_q[n]   = good_q;
+    assign arrival_image_q[n]  = image_q;
   end
 
   // COMMON DECODE
@@ -175,20 +202,17 @@ module vre_image_tracker (
         in_use_q   <= 1'b0;
         complete_q <= 1'b0;
         torn_q     <= 1'b0;
-        first_q       <= 1'b0;
-        mask_q        <= '0;
+        first_q    <= 1'b0;
       end else if (allocate) begin
         in_use_q   <= 1'b1;
         complete_q <= 1'b0;
         torn_q     <= 1'b0;
-        first_q       <= 1'b0;
-        mask_q        <= '0;
+        first_q    <= 1'b0;
       end else begin
         if (release_entry[e]) begin
           in_use_q <= 1'b0;
         end
         complete_q <= &mask_next;
-        mask_q        <= mask_next;
         if (tear) begin
           torn_q <= 1'b1;
         end
@@ -198,12 +222,29 @@ module vre_image_tracker (
       end
     end
 
+    // The mask changes only at allocation or with a report for this entry.
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mask_q <= '0;
+      end else if (allocate || (|hit)) begin
+if (allocate) begin
+        mask_q <= '0;
+      end else begin
+        mask_q <= mask_next;
+      end
+    end
+  end
+
+    always_ff @(posedge clk) begin
+    if (!first_q && first_found) begin
+      image_q <= first_image;
+    end
+  end
+
     always_ff @(posedge clk) begin
       if (allocate) begin
         slot_q <= alloc_slot;
-      end
-      if (!first_q && first_found) begin
-        image_q <= first_image;
       end
     end
 
@@ -246,24 +287,36 @@ module vre_image_tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      for (int e = 0; e < 6; e++) begin
-        if (chosen[e]) begin
-          {update_segment, update_generation} <= image[e];
-          update_slot <= slot[e];
-        end
+  logic [33:0] chosen_image;
+  logic [11:0] chosen_slot;
+
+  always_comb begin
+    chosen_image = '0;
+    chosen_slot  = '0;
+    for (int e = 0; e < 6; e++) begin
+      if (chosen[e]) begin
+        chosen_image = image[e];
+        chosen_slot  = slot[e];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free && (|chosen)) begin
+    {update_segment, update_generation} <= chosen_image;
+    update_slot <= chosen_slot;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       images_torn <= '0;
-    end else if (counter_clear) begin
+    end else if (counter_clear || (torn_event && images_torn != 16'hFFFF)) begin
+if (counter_clear) begin
       images_torn <= '0;
-    end else if (torn_event && images_torn != 16'hFFFF) begin
+    end else begin
       images_torn <= images_torn + 16'd1;
+    end
     end
   end
 

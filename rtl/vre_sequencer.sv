@@ -2,6 +2,7 @@
 module vre_sequencer (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // PARAMETERS FROM THE REGISTER BLOCK
   input  logic                  start_request,
@@ -303,19 +304,23 @@ module vre_sequencer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      channel_counters <= '0;
-    end else begin
-      for (int n = 0; n < 4; n++) begin
-        for (int k = 0; k < 4; k++) begin
-          if (counter_clear) begin
-            channel_counters[n][k] <= '0;
-          end else if (channel_events[n][k] && channel_counters[n][k] != 16'hFFFF) begin
-            channel_counters[n][k] <= channel_counters[n][k] + 16'd1;
-          end
+  for (genvar n = 0; n < 4; n++) begin : g_channel
+    for (genvar k = 0; k < 4; k++) begin : g_counter
+      logic [15:0] count_q;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          count_q <= '0;
+        end else if (counter_clear || (channel_events[n][k] && count_q != 16'hFFFF)) begin
+if (counter_clear) begin
+          count_q <= '0;
+        end else begin
+          count_q <= count_q + 16'd1;
         end
-      end
+    end
+  end
+
+      assign channel_counters[n][k] = count_q;
     end
   end
 

@@ -188,20 +188,34 @@ module vre_top (
   // PARTITION CONFIGURATION REGISTERS
   // One copy of the captured parameters stands beside each partition's pins.
   // The parameters are captured at START and read by the partitions only
-  // after the directory clear, so the extra cycle is not seen.
+  // after the directory clear, so the extra cycle is not seen. The sequencer
+  // changes its copies only at START, and each copy here follows one cycle
+  // later with counter_clear, which that START raises for exactly one cycle.
+  logic counter_clear;
+
   for (genvar n = 0; n < 4; n++) begin : g_partition_cfg
+    logic [31:0] vault_base_q;
+    logic [23:0] gen_limit_q;
+    logic [7:0]  timeout_q;
+
     (* keep *)
     always_ff @(posedge core_clock or negedge core_reset_n) begin
       if (!core_reset_n) begin
-        partition_vault_base[n] <= '0;
-        partition_gen_limit[n]  <= '0;
-        partition_timeout[n]    <= '0;
-      end else begin
-        partition_vault_base[n] <= cfg_vault_base;
-        partition_gen_limit[n]  <= cfg_gen_limit;
-        partition_timeout[n]    <= cfg_timeout;
+        vault_base_q <= '0;
+        gen_limit_q  <= '0;
+        timeout_q    <= '0;
+      end else if (counter_clear) begin
+begin
+        vault_base_q <= cfg_vault_base;
+        gen_limit_q  <= cfg_gen_limit;
+        timeout_q    <= cfg_timeout;
       end
     end
+  end
+
+    assign partition_vault_base[n] = vault_base_q;
+    assign partition_gen_limit[n]  = gen_limit_q;
+    assign partition_timeout[n]    = timeout_q;
   end
 
   // CHANNEL PARTITIONS
@@ -409,6 +423,7 @@ module vre_top (
     .rst_n             (cfg_reset_n),
     .core_rst_n        (core_rst_n),
     .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
@@ -457,7 +472,6 @@ module vre_top (
   // SEQUENCER
   logic [22:0] restore_frame_base;
   logic [22:0] restore_dir_base;
-  logic        counter_clear;
   logic        write_error;
   logic        clear_start;
   logic        clear_busy;
@@ -475,6 +489,7 @@ module vre_top (
   vre_sequencer u_sequencer (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .start_request      (start_request),
     .vault_base         (vault_base),
     .frame_base         (frame_base),
@@ -527,6 +542,7 @@ module vre_top (
   vre_image_tracker u_tracker (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .counter_clear     (counter_clear),
     .alloc_valid       (alloc_valid),
     .alloc_tag         (alloc_tag),
@@ -556,6 +572,7 @@ module vre_top (
   vre_directory u_directory (
     .clk               (core_clock),
     .rst_n             (directory_reset_n),
+    .scan_en           (scan_en),
     .counter_clear     (counter_clear),
     .update_valid      (update_valid),
     .update_ready      (update_ready),
@@ -625,6 +642,7 @@ module vre_top (
   vre_axi_write u_axi_write (
     .clk             (core_clock),
     .rst_n           (write_reset_n),
+    .scan_en         (scan_en),
     .clear           (counter_clear),
     .alloc_valid     (burst_valid),
     .alloc_address   (burst_address),
