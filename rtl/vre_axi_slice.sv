@@ -54,17 +54,23 @@ module vre_axi_slice #(
   // The data flops are reset as well, so the AXI outputs are low in reset.
   if (GATED) begin : g_gated
     for (genvar i = 0; i < 2; i++) begin : g_entry
+      logic             entry_clock;
       logic [WIDTH-1:0] data_q;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      vre_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push && write_q == 1'(i)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock or negedge rst_n) begin
         if (!rst_n) begin
           data_q <= '0;
-        end else if (push && write_q == 1'(i)) begin
-begin
+        end else begin
           data_q <= in_data;
         end
-    end
-  end
+      end
 
       assign entry_data_q[i] = data_q;
     end

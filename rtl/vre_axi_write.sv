@@ -64,17 +64,23 @@ module vre_axi_write (
   assign table_space = !table_full;
 
   for (genvar i = 0; i < 8; i++) begin : g_table_entry
+    logic        entry_clock;
     logic [22:0] address_q;
     logic        directory_q;
     logic [11:0] slot_q;
 
-    always_ff @(posedge clk) begin
-    if (alloc_valid && tail_q[2:0] == 3'(i)) begin
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (alloc_valid && tail_q[2:0] == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
       address_q   <= alloc_address;
       directory_q <= alloc_directory;
       slot_q      <= alloc_slot;
     end
-  end
 
     assign table_address_q[i]   = address_q;
     assign table_directory_q[i] = directory_q;
@@ -157,6 +163,8 @@ module vre_axi_write (
 
   // ERROR RECORD
   logic b_failed;
+  logic count_clock;
+  logic record_clock;
 
   assign b_failed = b_valid_q && b_error_q;
 
@@ -170,30 +178,40 @@ module vre_axi_write (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  vre_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (clear || (b_failed && error_count != 16'hFFFF)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
     if (!rst_n) begin
       error_count <= '0;
-    end else if (clear || (b_failed && error_count != 16'hFFFF)) begin
-if (clear) begin
+    end else if (clear) begin
       error_count <= '0;
     end else begin
       error_count <= error_count + 16'd1;
     end
-    end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  vre_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (clear || (b_failed && !error_seen)),
+    .test_enable (scan_en),
+    .gated_clk   (record_clock)
+  );
+
+  always_ff @(posedge record_clock or negedge rst_n) begin
     if (!rst_n) begin
       error_address_q <= '0;
       error_slot_q    <= '0;
-    end else if (clear || (b_failed && !error_seen)) begin
-if (clear) begin
+    end else if (clear) begin
       error_address_q <= '0;
       error_slot_q    <= '0;
     end else begin
       error_address_q <= table_address_q[head_q[2:0]];
       error_slot_q    <= {table_directory_q[head_q[2:0]], table_slot_q[head_q[2:0]]};
-    end
     end
   end
 

@@ -211,6 +211,7 @@ module vre_axil_regs (
   // latch samples its first stage, and the clear reaches these registers one
   // cycle after the others, while the slave is still held in reset.
   logic        clear_gate;
+  logic [3:0]  parameter_clock;
   logic [3:0]  parameter_write;
 
   assign clear_gate = scan_mode ? !rst_n : !clear_sync_q[1];
@@ -220,19 +221,29 @@ module vre_axil_regs (
   assign parameter_write[2] = write_fire && write_word == 14'd6;
   assign parameter_write[3] = write_fire && write_word == 14'd9;
 
-  always_ff @(posedge clk) begin
-    if (clear_gate || parameter_write[0]) begin
-      vault_base <= clear_n ? s_axil_wdata[31:9] : '0;
-    end
-    if (clear_gate || parameter_write[1]) begin
-      frame_base <= clear_n ? s_axil_wdata[31:9] : '0;
-    end
-    if (clear_gate || parameter_write[2]) begin
-      dir_base <= clear_n ? s_axil_wdata[31:9] : '0;
-    end
-    if (clear_gate || parameter_write[3]) begin
-      gen_limit <= clear_n ? s_axil_wdata[23:0] : '0;
-    end
+  for (genvar i = 0; i < 4; i++) begin : g_parameter
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear_gate || parameter_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (parameter_clock[i])
+    );
+  end
+
+  always_ff @(posedge parameter_clock[0]) begin
+    vault_base <= clear_n ? s_axil_wdata[31:9] : '0;
+  end
+
+  always_ff @(posedge parameter_clock[1]) begin
+    frame_base <= clear_n ? s_axil_wdata[31:9] : '0;
+  end
+
+  always_ff @(posedge parameter_clock[2]) begin
+    dir_base <= clear_n ? s_axil_wdata[31:9] : '0;
+  end
+
+  always_ff @(posedge parameter_clock[3]) begin
+    gen_limit <= clear_n ? s_axil_wdata[23:0] : '0;
   end
 
   // A cfg reset alone must not raise DONE for a restore that ended before
@@ -400,6 +411,7 @@ module vre_axil_regs (
   // READ DATA
   logic        read_load;
   logic [31:0] read_next;
+  logic        read_clock;
 
   always_comb begin
     read_load = 1'b0;
@@ -420,13 +432,18 @@ module vre_axil_regs (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  vre_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
     if (!rst_n) begin
       s_axil_rdata <= '0;
-    end else if (read_load) begin
-begin
+    end else begin
       s_axil_rdata <= read_next;
-    end
     end
   end
 

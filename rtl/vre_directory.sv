@@ -139,14 +139,20 @@ module vre_directory (
   end
 
   for (genvar i = 0; i < FLUSH_DEPTH; i++) begin : g_flush_entry
+    logic entry_clock;
+
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (flush_result && flush_write_q == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
 
     logic [37:0] entry_q;
 
-    always_ff @(posedge clk) begin
-    if (flush_result && flush_write_q == 3'(i)) begin
+    always_ff @(posedge entry_clock) begin
       entry_q <= flush_word;
     end
-  end
 
     assign flush_buffer_q[i] = entry_q;
   end
@@ -216,13 +222,20 @@ module vre_directory (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic window_clock;
+
+  vre_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_request && window_result),
+    .test_enable (scan_en),
+    .gated_clk   (window_clock)
+  );
+
+  always_ff @(posedge window_clock or negedge rst_n) begin
     if (!rst_n) begin
       window_data <= '0;
-    end else if (window_request && window_result) begin
-begin
+    end else begin
       window_data <= window_half_q ? window_entry_data[63:32] : window_entry_data[31:0];
-    end
     end
   end
 
@@ -298,19 +311,25 @@ begin
   assign counter_events[3] = result_stale;
 
   for (genvar k = 0; k < 4; k++) begin : g_counter
+    logic        counter_clock;
     logic [15:0] count_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (counter_clear || (|counter_events[k])),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clock)
+    );
+
+    always_ff @(posedge counter_clock or negedge rst_n) begin
       if (!rst_n) begin
         count_q <= '0;
-      end else if (counter_clear || (|counter_events[k])) begin
-if (counter_clear) begin
+      end else if (counter_clear) begin
         count_q <= '0;
       end else begin
         count_q <= saturating_add(count_q, ones(counter_events[k]));
       end
     end
-  end
 
     assign counts[k] = count_q;
   end

@@ -47,17 +47,23 @@ module vre_directory_bank (
 
   // Each entry has a gate of its own, opened only by the push that writes it.
   for (genvar i = 0; i < 8; i++) begin : g_queue_entry
+    logic entry_clock;
+
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_write_q == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
 
     request_t entry_q;
 
-    always_ff @(posedge clk) begin
-    if (queue_push && queue_write_q == 3'(i)) begin
+    always_ff @(posedge entry_clock) begin
       entry_q <= '{operation:  push_operation,
                    index:      push_index,
                    generation: push_generation,
                    slot:       push_slot};
     end
-  end
 
     assign queue_q[i] = entry_q;
   end
@@ -126,11 +132,17 @@ module vre_directory_bank (
 
   // D1 loads only the request that it takes, since its contents are read only
   // while it is valid.
+  logic d1_clock;
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
+  vre_clock_gate u_d1_gate (
+    .clk         (clk),
+    .enable      (queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (d1_clock)
+  );
+
+  always_ff @(posedge d1_clock) begin
     d1_q <= queue_q[queue_read_q];
-    end
   end
 
   // SRAM PORT
@@ -171,19 +183,31 @@ module vre_directory_bank (
     end
   end
 
+  logic d2_clock;
+  logic d3_clock;
 
-  always_ff @(posedge clk) begin
-    if (d1_advance) begin
+  vre_clock_gate u_d2_gate (
+    .clk         (clk),
+    .enable      (d1_advance),
+    .test_enable (scan_en),
+    .gated_clk   (d2_clock)
+  );
+
+  vre_clock_gate u_d3_gate (
+    .clk         (clk),
+    .enable      (d2_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (d3_clock)
+  );
+
+  always_ff @(posedge d2_clock) begin
     d2_q       <= d1_q;
     d2_match_q <= d1_match;
-    end
   end
 
-  always_ff @(posedge clk) begin
-    if (d2_valid_q) begin
+  always_ff @(posedge d3_clock) begin
     d3_q       <= d2_q;
     d3_match_q <= d2_match_q;
-    end
   end
 
   // D3 MERGE
@@ -242,6 +266,9 @@ module vre_directory_bank (
   // D4, E1 and E2 load only behind a valid request. D3 forwards from them
   // only for an index match, which is found against valid stages alone.
   logic e1_valid_q;
+  logic d4_clock;
+  logic e1_clock;
+  logic e2_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -251,26 +278,39 @@ module vre_directory_bank (
     end
   end
 
+  vre_clock_gate u_d4_gate (
+    .clk         (clk),
+    .enable      (d3_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (d4_clock)
+  );
 
+  vre_clock_gate u_e1_gate (
+    .clk         (clk),
+    .enable      (d4_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (e1_clock)
+  );
 
-  always_ff @(posedge clk) begin
-    if (d3_valid_q) begin
+  vre_clock_gate u_e2_gate (
+    .clk         (clk),
+    .enable      (e1_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (e2_clock)
+  );
+
+  always_ff @(posedge d4_clock) begin
     d4_operation_q <= d3_q.operation;
     d4_index_q     <= d3_q.index;
     d4_entry_q     <= new_entry;
-    end
   end
 
-  always_ff @(posedge clk) begin
-    if (d4_valid_q) begin
+  always_ff @(posedge e1_clock) begin
     e1_entry_q <= d4_entry_q;
-    end
   end
 
-  always_ff @(posedge clk) begin
-    if (e1_valid_q) begin
+  always_ff @(posedge e2_clock) begin
     e2_entry_q <= e1_entry_q;
-    end
   end
 
   // RESULT

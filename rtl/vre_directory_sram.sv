@@ -11,6 +11,7 @@ module vre_directory_sram (
 );
 
   logic [63:0] macro_read_data;
+  logic        read_clock;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -33,11 +34,15 @@ module vre_directory_sram (
   );
 
   // OUTPUT REGISTER
+  vre_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
 
-  always_ff @(posedge clk) begin
-    if (read_enable) begin
+  always_ff @(posedge read_clock) begin
     rdata <= macro_read_data;
-    end
   end
 
 endmodule

@@ -47,19 +47,25 @@ module vre_image_tracker (
 
   // Chunk c always arrives from channel c mod 4, so only c / 4 is kept.
   for (genvar n = 0; n < 4; n++) begin : g_report
+    logic        report_clock;
     logic [2:0]  tag_q;
     logic [4:0]  stripe_q;
     logic        good_q;
     logic [33:0] image_q;
 
-    always_ff @(posedge clk) begin
-    if (rpt_valid[n]) begin
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rpt_valid[n]),
+      .test_enable (scan_en),
+      .gated_clk   (report_clock)
+    );
+
+    always_ff @(posedge report_clock) begin
       tag_q    <= rpt_tag[n];
       stripe_q <= rpt_chunk[n][6:2];
       good_q   <= rpt_good[n];
       image_q  <= {rpt_segment[n], rpt_generation[n]};
     end
-  end
 
     assign report_tag_q[n]    = tag_q;
     assign report_stripe_q[n] = stripe_q;
@@ -86,19 +92,25 @@ module vre_image_tracker (
   end
 
   for (genvar n = 0; n < 4; n++) begin : g_arrival
+    logic        arrival_clock;
     logic [2:0]  tag_q;
     logic [4:0]  stripe_q;
     logic        good_q;
     logic [33:0] image_q;
 
-    always_ff @(posedge clk) begin
-    if (report_valid_q[n]) begin
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (report_valid_q[n]),
+      .test_enable (scan_en),
+      .gated_clk   (arrival_clock)
+    );
+
+    always_ff @(posedge arrival_clock) begin
       tag_q    <= report_tag_q[n];
       stripe_q <= report_stripe_q[n];
       good_q   <= report_good_q[n];
       image_q  <= report_image_q[n];
     end
-  end
 
     assign arrival_tag_q[n]    = tag_q;
     assign arrival_stripe_q[n] = stripe_q;
@@ -223,24 +235,36 @@ module vre_image_tracker (
     end
 
     // The mask changes only at allocation or with a report for this entry.
+    logic mask_clock;
+    logic image_clock;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    vre_clock_gate u_mask_gate (
+      .clk         (clk),
+      .enable      (allocate || (|hit)),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clock)
+    );
+
+    always_ff @(posedge mask_clock or negedge rst_n) begin
       if (!rst_n) begin
         mask_q <= '0;
-      end else if (allocate || (|hit)) begin
-if (allocate) begin
+      end else if (allocate) begin
         mask_q <= '0;
       end else begin
         mask_q <= mask_next;
       end
     end
-  end
 
-    always_ff @(posedge clk) begin
-    if (!first_q && first_found) begin
+    vre_clock_gate u_image_gate (
+      .clk         (clk),
+      .enable      (!first_q && first_found),
+      .test_enable (scan_en),
+      .gated_clk   (image_clock)
+    );
+
+    always_ff @(posedge image_clock) begin
       image_q <= first_image;
     end
-  end
 
     always_ff @(posedge clk) begin
       if (allocate) begin
@@ -289,6 +313,8 @@ if (allocate) begin
 
   logic [33:0] chosen_image;
   logic [11:0] chosen_slot;
+  logic        update_clock;
+  logic        torn_clock;
 
   always_comb begin
     chosen_image = '0;
@@ -301,22 +327,32 @@ if (allocate) begin
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free && (|chosen)) begin
+  vre_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (output_free && (|chosen)),
+    .test_enable (scan_en),
+    .gated_clk   (update_clock)
+  );
+
+  always_ff @(posedge update_clock) begin
     {update_segment, update_generation} <= chosen_image;
     update_slot <= chosen_slot;
-    end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  vre_clock_gate u_torn_gate (
+    .clk         (clk),
+    .enable      (counter_clear || (torn_event && images_torn != 16'hFFFF)),
+    .test_enable (scan_en),
+    .gated_clk   (torn_clock)
+  );
+
+  always_ff @(posedge torn_clock or negedge rst_n) begin
     if (!rst_n) begin
       images_torn <= '0;
-    end else if (counter_clear || (torn_event && images_torn != 16'hFFFF)) begin
-if (counter_clear) begin
+    end else if (counter_clear) begin
       images_torn <= '0;
     end else begin
       images_torn <= images_torn + 16'd1;
-    end
     end
   end
 

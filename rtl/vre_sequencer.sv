@@ -306,19 +306,25 @@ module vre_sequencer (
 
   for (genvar n = 0; n < 4; n++) begin : g_channel
     for (genvar k = 0; k < 4; k++) begin : g_counter
+      logic        counter_clock;
       logic [15:0] count_q;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      vre_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (counter_clear || (channel_events[n][k] && count_q != 16'hFFFF)),
+        .test_enable (scan_en),
+        .gated_clk   (counter_clock)
+      );
+
+      always_ff @(posedge counter_clock or negedge rst_n) begin
         if (!rst_n) begin
           count_q <= '0;
-        end else if (counter_clear || (channel_events[n][k] && count_q != 16'hFFFF)) begin
-if (counter_clear) begin
+        end else if (counter_clear) begin
           count_q <= '0;
         end else begin
           count_q <= count_q + 16'd1;
         end
-    end
-  end
+      end
 
       assign channel_counters[n][k] = count_q;
     end

@@ -194,24 +194,30 @@ module vre_top (
   logic counter_clear;
 
   for (genvar n = 0; n < 4; n++) begin : g_partition_cfg
+    logic        copy_clock;
     logic [31:0] vault_base_q;
     logic [23:0] gen_limit_q;
     logic [7:0]  timeout_q;
 
+    vre_clock_gate u_gate (
+      .clk         (core_clock),
+      .enable      (counter_clear),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clock)
+    );
+
     (* keep *)
-    always_ff @(posedge core_clock or negedge core_reset_n) begin
+    always_ff @(posedge copy_clock or negedge core_reset_n) begin
       if (!core_reset_n) begin
         vault_base_q <= '0;
         gen_limit_q  <= '0;
         timeout_q    <= '0;
-      end else if (counter_clear) begin
-begin
+      end else begin
         vault_base_q <= cfg_vault_base;
         gen_limit_q  <= cfg_gen_limit;
         timeout_q    <= cfg_timeout;
       end
     end
-  end
 
     assign partition_vault_base[n] = vault_base_q;
     assign partition_gen_limit[n]  = gen_limit_q;

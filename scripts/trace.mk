@@ -4,8 +4,8 @@
 # come from the release 1.2 RTL, and the check compares every run of the
 # current RTL with them edge for edge.
 PORT_TRACE_DIR = build/trace
-PORT_TRACE_FAULT ?= tests/cases/port_trace_reload_always.patch
-PORT_TRACE_FAULT_RUNS ?= coverage
+PORT_TRACE_FAULT ?= tests/cases/port_trace_d4_enable.patch
+PORT_TRACE_FAULT_RUNS ?= workload coverage
 
 .PHONY: port-traces check-port-trace test-port-trace
 port-traces:
