@@ -74,7 +74,7 @@ $$($(1)_RESULTS)/1_synth.odb: build/$(1)/synth/scan.v flow/$(1)/config.mk $$($(1
 	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
 
 $$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/connect_supplies.tcl \
-    flow/post_global_place.tcl flow/sram_registers.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/resize.tcl \
+    flow/post_global_place.tcl flow/gate_place.tcl flow/sram_registers.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/resize.tcl \
     flow/buffer_chains.tcl flow/recover.tcl
 	$$(call orfs,$(1)) $(PLACE_STEPS)
 

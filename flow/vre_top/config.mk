@@ -64,7 +64,7 @@ export RECOVER_AT_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = flow/gate_place.tcl
 # Tied pins share a tie cell once the chains are stitched, up to the
 # library's fanout limit within a 50 um square (derived in the flow notes).
 export TIE_DISTANCE_UM = 50
