@@ -482,11 +482,96 @@ namespace eval clock_balance {
     return $pins
   }
 
-  # PARTITIONS, REGISTER TREE AND CFG_CLK AT A TOP
-  # Every delay is taken from the arrivals before any change, since each
-  # string sits on a branch of its own.
+  # Cells on the clock path above a net, nearest first: buffers, inverters
+  # and clock gates, up to a clock mux or a port.
+  proc upstream {net} {
+    variable clock_muxes
+    set cells {}
+    while {$net != "NULL"} {
+      set driver [net_driver $net]
+      if {$driver == "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[$inst getName] in $clock_muxes || $inst in $cells} {
+        break
+      }
+      lappend cells $inst
+      set input [$inst findITerm CLK]
+      if {$input == "NULL"} {
+        set input [input_iterm $inst]
+      }
+      if {$input == "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    return $cells
+  }
+
+  # Branches of core_clk at a top, each with its sinks' arrivals: the
+  # register tree below its root, each clock gate, and each SRAM clock pin.
+  # A branch's entry names the iterm that a string would go in front of.
+  proc core_branches {root} {
+    variable block
+    set branches [dict create]
+    set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin == "NULL" || [$clock_pin getNet] == "NULL"} {
+        continue
+      }
+      set time [arrival [iterm_name $clock_pin] core_clk]
+      if {$time eq ""} {
+        continue
+      }
+      set entry ""
+      foreach above [upstream [$clock_pin getNet]] {
+        if {[$above getMaster] == $gate_master} {
+          set entry [$above findITerm CLK]
+          break
+        }
+        if {$above == $root} {
+          set entry [$root findITerm A]
+          break
+        }
+      }
+      if {$entry eq ""} {
+        dict lappend branches other $time
+      } else {
+        dict lappend branches $entry $time
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[string match *_CLK [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL"} {
+          set time [arrival [iterm_name $iterm] core_clk]
+          if {$time ne ""} {
+            dict lappend branches $iterm $time
+          }
+        }
+      }
+    }
+    return $branches
+  }
+
+  # PARTITIONS, REGISTER TREE, CLOCK GATES, SRAMS AND CFG_CLK AT A TOP
+  # The latest sink of the top or of the partitions sets the end of the
+  # window, and every branch whose earliest sink lies before its start is
+  # delayed into it: the partition pins, the register tree at its root, each
+  # clock gate at its clock pin and each SRAM clock pin. A gate or SRAM below
+  # the register root takes the root's string too. Every delay is taken from
+  # the arrivals before any change, since each string sits on a branch of
+  # its own.
   proc balance_top {skew_target} {
     variable block
+    variable tolerance
     set pins [partition_pins]
     set latest [tcl::mathfunc::max {*}[dict values $pins]]
     lassign [view_tree_path core_clk] inner_min inner_max
@@ -507,17 +592,74 @@ namespace eval clock_balance {
     if {$mux == "NULL"} {
       error "clock_balance: no cfg_clk mux"
     }
-    set core [register_sinks core_clk]
+    set branches [core_branches $root]
+    set root_entry [$root findITerm A]
+    if {![dict exists $branches $root_entry]} {
+      error "clock_balance: no register below the register tree root"
+    }
+    set core {}
+    dict for {entry times} $branches {
+      lappend core {*}$times
+    }
     set cfg [register_sinks cfg_clk]
     puts "clock_balance: core_clk registers and SRAMs [extremes $core], cfg_clk registers [extremes $cfg]"
-
-    set core_delay [expr {$partition_last - $skew_target - [tcl::mathfunc::min {*}$core]}]
-    set cfg_delay [expr {[mean $core] + $core_delay - [mean $cfg]}]
-    foreach {iterm time} $pins {
-      delay_by sink $iterm core_clk [expr {$latest - $time}]
+    if {[dict exists $branches other]} {
+      puts "clock_balance: [llength [dict get $branches other]] core_clk registers outside the register tree and the gates, left alone"
     }
-    delay_by sink [$root findITerm A] core_clk $core_delay
+
+    set end [expr {max([tcl::mathfunc::max {*}$core], $partition_last)}]
+    set start [expr {$end - $skew_target}]
+    set root_delay [expr {max(0.0, $start - [tcl::mathfunc::min {*}[dict get $branches $root_entry]])}]
+    set pin_target [expr {max($latest, $start - $inner_min)}]
+    puts [format "clock_balance: window %.3f to %.3f ns, register root delayed by %.3f ns" $start $end $root_delay]
+
+    set delays [dict create $root_entry $root_delay]
+    set inherits [dict create]
+    set moved_gates 0
+    set moved_srams 0
+    dict for {entry times} $branches {
+      if {$entry eq "other" || $entry == $root_entry} {
+        continue
+      }
+      set inherited [expr {$root in [upstream [$entry getNet]] ? $root_delay : 0.0}]
+      set delay [expr {$start - [tcl::mathfunc::min {*}$times] - $inherited}]
+      if {$delay > $tolerance} {
+        dict set delays $entry $delay
+        if {[[$entry getInst] getMaster] == [[ord::get_db] findMaster sg13g2_slgcp_1]} {
+          incr moved_gates
+        } else {
+          incr moved_srams
+        }
+      }
+      dict set inherits $entry $inherited
+    }
+
+    # The cfg_clk tree follows the mean of the core sinks as they will be.
+    set moved_core {}
+    dict for {entry times} $branches {
+      set shift 0.0
+      if {$entry ne "other"} {
+        if {[dict exists $delays $entry]} {
+          set shift [dict get $delays $entry]
+        }
+        if {$entry != $root_entry && [dict exists $inherits $entry]} {
+          set shift [expr {$shift + [dict get $inherits $entry]}]
+        }
+      }
+      foreach time $times {
+        lappend moved_core [expr {$time + $shift}]
+      }
+    }
+    set cfg_delay [expr {[mean $moved_core] - [mean $cfg]}]
+
+    foreach {iterm time} $pins {
+      delay_by sink $iterm core_clk [expr {$pin_target - $time}]
+    }
+    dict for {entry delay} $delays {
+      delay_by sink $entry core_clk $delay
+    }
     delay_by driver [output_iterm $mux] cfg_clk $cfg_delay
+    puts "clock_balance: $moved_gates clock gates and $moved_srams SRAM clock pins delayed into the window"
     update
     report_top "placed, before routing"
   }
