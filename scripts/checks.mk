@@ -21,7 +21,7 @@ checks: vre_channel-check-gray vre_top-check-gray vre_top-check-flat-timing vre_
   vre_top-check-clocks vre_channel-check-utilization vre_top-check-channels vre_channel-check-scan \
   vre_top-check-scan vre_channel-check-reset vre_top-check-reset vre_top-check-pins \
   vre_channel-check-antenna-strict vre_top-check-antenna-strict vre_top-check-cfg-clear check-partition \
-  vre_top-check-clock-leaves check-port-trace
+  vre_top-check-clock-leaves check-port-trace vre_top-start-resolution
 
 # FLAT TIMING
 # One OpenSTA session for each mode and corner, on the parasitics that
@@ -182,6 +182,13 @@ test-own-checks: test-antenna-strict test-clock-leaves test-port-trace
 	  $(OWN_TESTS)/cfg_clear.log,check_cfg_clear,async_clear_free)
 	$(call expect_failure,python3 scripts/base_check.py check tests/cases/base_digest_wrong.txt,\
 	  $(OWN_TESTS)/base.log,base_check,build/vre_channel/synth/synth.v)
+	$(call expect_failure,START_CORNER=slow START_REGISTER=start_request_reg START_SDC=tests/cases/start_late_launch.sdc \
+	  START_TOP=vre_top START_NETLIST="$(FLAT_NETLISTS)" START_SPEF="$(call signoff_spefs,slow_1p08V_125C)" \
+	  $(sta_check) scripts/start_resolution.tcl,$(OWN_TESTS)/start_resolution.log,start_resolution,resolution)
+	$(call expect_failure,python3 scripts/power_report.py gating --level vre_top --netlist $(TOP_SIGNOFF)/layout/final.v \
+	  --block $(CHANNEL_SIGNOFF)/layout/final.v --instances $(TOP_SIGNOFF)/power/instances.tsv \
+	  --activity $(TOP_SIGNOFF)/activity/activity.tcl --reasons tests/cases/ungated_reasons_short.txt,\
+	  $(OWN_TESTS)/clock_gating.log,clock_gating,reasons)
 	echo "every own check failed on its bad input"
 
 # GDS SUMMARY
@@ -198,3 +205,12 @@ vre_top-gds-summary:
 reports: vre_channel-cell-classes vre_top-cell-classes vre_channel-power-groups vre_top-power-groups \
   vre_channel-clock-gating vre_top-clock-gating vre_channel-electrical-trace vre_top-electrical-trace \
   vre_top-gds-summary
+
+# START'S RESOLUTION TIME
+vre_top-start-resolution:
+	mkdir -p $(CHECKS_DIR)/vre_top
+	START_CORNER=slow START_REGISTER=start_request_reg START_SDC=constraints/vre_top.func.sdc START_TOP=vre_top \
+	START_NETLIST="$(FLAT_NETLISTS)" START_SPEF="$(call signoff_spefs,slow_1p08V_125C)" \
+	$(sta_check) scripts/start_resolution.tcl > $(CHECKS_DIR)/vre_top/start_resolution.log 2>&1 \
+	  || { grep -E "^(PASS|FAIL|INFO|Error)" $(CHECKS_DIR)/vre_top/start_resolution.log; exit 1; }
+	grep -E "^(PASS|FAIL|INFO)" $(CHECKS_DIR)/vre_top/start_resolution.log

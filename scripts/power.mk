@@ -31,4 +31,20 @@ vre_channel-clock-gating vre_top-clock-gating: %-clock-gating:
 	python3 scripts/power_report.py gating --level $* --netlist $(call power_signoff,$*)/layout/final.v \
 	  $(if $(filter vre_top,$*),--block $(CHANNEL_SIGNOFF)/layout/final.v) \
 	  --instances $(call power_signoff,$*)/power/instances.tsv \
-	  --activity $(call power_signoff,$*)/activity/activity.tcl --table $(POWER_DIR)/$*/clock_gating.txt
+	  --activity $(call power_signoff,$*)/activity/activity.tcl --table $(POWER_DIR)/$*/clock_gating.txt \
+	  $(if $(filter vre_top,$*),--reasons scripts/vre_top_ungated.txt)
+
+# WHOLE WORKLOAD RUN
+# Sign-off's figure covers the streaming window of the workload run. The
+# same run's power from its start to its end, after the directory flush, comes
+# from a copy of the top's configuration without that window, run for power
+# alone. The copy is written here and never committed.
+WHOLE_RUN_CONFIG = $(POWER_DIR)/vre_top_whole_run.toml
+
+vre_top-power-whole-run:
+	mkdir -p $(POWER_DIR)
+	grep -c '^from_ns = \|^to_ns = ' signoff/vre_top.toml
+	grep -v '^from_ns = \|^to_ns = ' signoff/vre_top.toml > $(WHOLE_RUN_CONFIG)
+	signoff run $(WHOLE_RUN_CONFIG) --only power -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/vre_top_whole_run \
+	  > $(POWER_DIR)/vre_top_whole_run.log 2>&1 || { tail -n 5 $(POWER_DIR)/vre_top_whole_run.log; exit 1; }
+	grep -E "power|SIGNOFF" $(POWER_DIR)/vre_top_whole_run.log | tail -n 4

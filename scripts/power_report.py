@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -214,6 +215,21 @@ def rate(activity, pin):
     return activity[key]
 
 
+# Each line is a register pattern (fnmatch), then the reason after white space.
+def read_reasons(path):
+    reasons = []
+    for number, line in enumerate(need(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        parts = line.split(None, 1)
+        if len(parts) != 2:
+            raise Failure("reasons", f"{path} line {number} has no reason")
+        reasons.append((parts[0], parts[1].strip()))
+    if not reasons:
+        raise Failure("reasons", f"{path} gives no reason")
+    return reasons
+
+
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
@@ -344,9 +360,18 @@ def gating(args):
     lines += ["", f"ungated registers of {args.wide} bits and more: {len(ungated)}, "
               f"{sum(entry['bits'] for entry in ungated)} bits, clock power "
               f"{sum(entry['clock_power'] for entry in ungated):.3f} mW"]
+    missing = []
     if ungated:
         lines.append(header)
-        lines += [row(entry) for entry in ungated]
+        reasons = read_reasons(args.reasons) if args.reasons else []
+        for entry in ungated:
+            lines.append(row(entry))
+            reason = next((text for pattern, text in reasons if fnmatch.fnmatchcase(entry["name"], pattern)), None)
+            if reason:
+                lines.append(f"    not gated: {reason}")
+            elif args.reasons and entry["load"] < args.idle:
+                missing.append(entry["name"])
+                lines.append("    not gated: no reason given")
 
     if gate_cells:
         lines += ["", "clock gates", f"  {'gate':<56} {'root':<24} {'GCLK/root':>10} {'efficiency':>10} {'flops':>6}"]
@@ -373,6 +398,8 @@ def gating(args):
     print(text)
     if args.table:
         Path(args.table).write_text(text + "\n")
+    if missing:
+        raise Failure("reasons", f"{len(missing)} idle ungated registers have no reason: {first(missing)}")
     print(f"PASS clock_gating: {len(gate_cells)} gates, {len(gated)} gated and {len(ungated)} ungated registers "
           f"of {args.wide} bits and more")
 
@@ -396,6 +423,9 @@ def main():
     gating_parser.add_argument("--instances", required=True)
     gating_parser.add_argument("--activity", required=True, help="sign-off's activity/activity.tcl")
     gating_parser.add_argument("--wide", type=int, default=16)
+    gating_parser.add_argument("--reasons", help="register pattern and reason, one a line, for the ungated")
+    gating_parser.add_argument("--idle", type=float, default=0.01,
+                               help="Q/cycle below which an ungated register must have a reason")
     gating_parser.add_argument("--table")
     args = parser.parse_args()
     name = {"groups": "power_groups", "gating": "clock_gating"}[args.command]
