@@ -221,8 +221,14 @@ edge can leave ``start_request_reg`` metastable, and the setup slack of its
 paths to its 131 ``core_clk`` endpoints is the time it has to resolve before the
 core's capture. In R2 that slack is +2.532 ns at the slow corner (at
 ``restore_dir_base[19]_reg``), timed with OpenSTA on the routed top's netlist
-and sign-off's slow extraction. Release 1.2's figure comes from its release
-run.
+and sign-off's slow extraction, and +2.536 ns in release 1.2's run R4.
+
+From release 1.3 the clock gates' enable pins are endpoints too, since a gate
+latch samples its enable ahead of its flops by the gate's setup and the
+insertion below it. ``scripts/start_resolution.tcl`` (``make
+vre_top-start-resolution``) times every path from ``start_request_reg`` to
+its endpoints, flat with the partitions' netlists on sign-off's slow
+extraction, and counts the gate enable pins among them. START_FIGURE
 
 Gray buses
 ----------

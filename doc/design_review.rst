@@ -508,6 +508,91 @@ the same checks before them.
        live clear pins) and fails on the 1.1 netlist that R4 rebuilt equal
        to R2's (138 live clear pins, one on each of the 138 registers)
 
+Release 1.3 plan review
+-----------------------
+
+Release 1.3 gates the top's idle wide registers, as a new implementation of
+the top from synthesis on release 1.2's floorplan. Its plan was reviewed in
+the same way, and four cases were kept. Trial run T17 (section Routed runs
+of the run index) covers them so far; the release run has not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1.3-1
+     - SRAM clock pins hang on gated leaves. After the tree is built, the
+       flow drives each SRAM clock pin from a copy of the nearest register
+       leaf buffer and checks nothing above the leaf. The leaves nearest the
+       directory SRAMs feed the bank registers beside their pins, which are
+       gated, so a bank's ``A_CLK`` would toggle only while that register's
+       enable is high and reads and writes would be lost. The clock check,
+       which measures arrival times alone, would pass.
+     - high
+     - ``hang_srams`` takes only leaves that reach the clock mux through
+       buffers and inverters. ``scripts/check_clock_leaves.tcl`` walks every
+       SRAM and partition clock pin back to its root and fails on any cell
+       that is neither.
+     - T17: CLOCK_LEAVES_T17; the check fails on a copy of the top with
+       one SRAM clock pin moved behind a new gate (``test-clock-leaves``)
+   * - R1.3-2
+     - Registers counted as idle have no load enable. The bank entry copies,
+       ``d1_q`` to ``d3_q``, the tracker's ``mask_q``, ``report_image_q`` and
+       ``arrival_image_q`` and the partition configuration copies load in
+       every cycle in release 1.2's RTL and look idle only because their data
+       do not change. A gate on their load condition never closes.
+     - high
+     - Each gets an enable of its own from the valid bit or event of what it
+       holds (``d3_valid_q`` for ``d4_entry_q``, ``counter_clear`` for the
+       partition copies), committed and compared with the reference port
+       traces before the gates went in.
+     - the port trace comparison on the enables and on the gates (all eight
+       runs equal to release 1.2's traces); T17's clock gating report
+       (GATING_T17)
+   * - R1.3-3
+     - A gate on the START-captured parameters puts START's metastability
+       into a clock. The sequencer's copies of the vault base, generation
+       limit, timeout, frame and directory bases and last slot load on
+       ``STATE_IDLE && start_edge``. A gate would sample START at its latch,
+       earlier than any flop, and could clip their load while the ungated
+       state machine starts the restore.
+     - medium
+     - Those copies stay ungated with that reason. The partition copies,
+       which load a cycle later, take ``counter_clear`` as their enable,
+       a register's output. START's resolution time is derived again with
+       every gate enable pin among its endpoints
+       (``scripts/start_resolution.tcl``).
+     - T17: START_T17; the clock gating report lists the copies with
+       their reason
+   * - R1.3-4
+     - The trace comparison has no 1.2 RTL to run against. Once the reset
+       change is folded into ``rtl/`` and the gates go in, the 1.2 RTL exists
+       only in the history, so a comparison from a checkout cannot run.
+     - medium
+     - Before any enable or gate went in, the locked bench's eight runs on
+       the folded 1.2 RTL wrote reference traces of every top port at each
+       rising ``core_clk`` and ``cfg_clk`` edge, committed compressed under
+       ``tests/cases/port_traces`` with their generator
+       (``scripts/port_trace.py``).
+     - ``make check-port-trace`` (in CI and in ``make signoff``); it fails
+       in all eight runs on a planted D4 enable fault
+       (``test-port-trace``)
+
+The comparison starts on outputs at the second edge after every reset is
+low, 10.713 ns into each run. At the first edge the outputs behind the
+synchronized resets still hold their random start values, which differ
+with every change of the RTL's register set. Inputs are compared from the
+first edge. A planted fault on the E2 result enable (``e1_valid_q``
+replaced by ``d4_valid_q``) changes no port in any of the eight runs, since
+E2 forwards only for a request to the same index three stages behind with
+a gap between them. The bench does not reach that case, and the comparison
+cannot see that fault.
+
 Mutation survivors
 ------------------
 
@@ -632,3 +717,34 @@ logic, the partition 26 of 30 and 18 of 20. Both bench runs are over their
 ``+test=corners`` took 3.1 s and the seven earlier runs 38.0 s. The
 partition's took 45 s, of which ``+test=bursts`` took 0.4 s and the eight
 earlier runs 44.5 s.
+
+Release 1.3's gated RTL moves the top's draw. ``signoff run --only
+lock,design,bench,coverage,mutants`` on it (commit fb7840e, where its bench
+runs took 73 s in all) catches 27 of 30 over all modules
+and 19 of 20 in control logic. Top 29 and top 96 survive as above. The two
+new survivors are answered here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 34 26
+
+   * - mutant
+     - change
+     - test
+     - result
+   * - top 3 (1.3)
+     - directory copy buffer entry 5: bit 10 (generation bit 10) stuck at 0
+     - none
+     - not caught. The entry holds every eighth word of the copy, so the
+       bit shows only for an image whose generation has bit 10 set in a
+       segment that passes through entry 5. The bench's random generations
+       did not give one there (reasoned from the draw, not traced). The
+       locked bench cannot be extended
+   * - top 30 (1.3)
+     - ``u_ch0`` reorder entry 41: the retry verdict inverted in the retry
+       flag's next value
+     - none
+     - not caught at the top. The flag is read only when a chunk held in
+       entry 41 of channel 0 fails its check, and the top's CRC faults did
+       not land there (reasoned, not traced). The change is in the
+       partition's RTL, which is not edited in release 1.3

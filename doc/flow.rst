@@ -35,18 +35,11 @@ target                            result
                                   routed database (``5_6_repair.odb``)
 ``make LEVEL-final``              the final report with extraction, and GDS
                                   (``6_final.gds``)
-``make eco-sources``              the ECO's patched RTL and bench in
-                                  ``build/eco/src``
-``make vre_top-functional-eco``   the release 1.2 ECO on the top's final
-                                  database, its final report and GDS (variant
-                                  ``eco``)
 ``make vre_channel-abstract``     ``vre_channel.lef`` and the Liberty views
                                   ``vre_channel_slow.lib``, ``_fast.lib`` and
                                   ``_typ.lib`` of the final partition
-``make signoff``                  both levels to GDS, the top's base and its
-                                  ECO, then ``signoff run`` on the partition,
-                                  the base and the ECO, and the post-layout
-                                  checks below
+``make signoff``                  both levels to GDS, then ``signoff run`` on
+                                  each level and the post-layout checks below
 ``make handoff``                  GDS, LEF, Liberty, netlist, SPEF and SDC of
                                   both levels in ``build/handoff/``
 ``make LEVEL-check-floorplan``    the floorplan check of ``scripts/check_floorplan.tcl``
@@ -58,6 +51,8 @@ target                            result
                                   checks and its floorplan check
 ``make test-checks``              the placement and floorplan checks on the bad
                                   inputs in ``tests/cases``
+``make check-port-trace``         every bench run of the RTL against release
+                                  1.2's port traces
 ================================  ===============================================
 
 ``LEVEL`` is ``vre_channel`` or ``vre_top``. The top's targets build the
@@ -116,7 +111,11 @@ Placement
   takes only the port off that tie, so that any other pin on the tie's net
   keeps its driver. Design repair then runs with slew and capacitance
   margins of 40% at the top and 20% in the partition, and
-  ``flow/resize.tcl`` repairs setup once with a 0.4 ns margin.
+  ``flow/resize.tcl`` repairs setup once with a 0.4 ns margin. At the top,
+  ``flow/gate_place.tcl`` first moves each clock gate to the centroid of the
+  flops that it clocks. The placer leaves a gate beside its enable logic,
+  and on run T17's placement 122 of the 132 gates stood over 50 um from
+  their flops (up to 728 um).
 
 Margins and recovery at placement
   A repair leaves a net at most at 1 - m of its limit on the placement
@@ -190,7 +189,15 @@ Clock trees
   buffer's write port 0.6 ns before the channel side's flops). Each SRAM
   clock pin is therefore taken off the macro tree and driven by a copy of
   the nearest register leaf buffer, fed from that leaf's input net
-  (``hang_srams`` in ``flow/clock_balance.tcl``). Setup (0.4 ns margin) and
+  (``hang_srams`` in ``flow/clock_balance.tcl``). Only a leaf that reaches
+  its clock mux or port through buffers and inverters is copied, never one
+  below a clock gate, since the SRAM would then lose its clock whenever the
+  gate is off. At the top the tree builder puts the clock gates' clock pins
+  on the macro tree with the partitions and SRAMs, builds a tree below each
+  gate, and balances the latency of every sink with strings of delay
+  buffers, the partitions' flops counted through the insertion of their
+  timing views (T17: 234 delay buffers, top flops at 4.97 to 5.61 ns on the
+  placement estimate). Setup (0.4 ns margin) and
   hold (0.08 ns margin) are then repaired. After each setup repair,
   ``flow/buffer_chains.tcl`` removes the chains of small ``rebuffer`` cells
   that repair can leave on side paths.
@@ -228,9 +235,13 @@ ECO on the routed database
   long clock wires to the partitions is about 1 ns off their extracted delay
   (``balance_top`` in ``flow/clock_balance.tcl``). Strings of
   ``sg13g2_buf_8`` delay the earlier partition clock pins to the latest one,
-  the register tree behind its split from the macro tree until its earliest
-  sink is within 0.55 ns of the partitions' latest flop, and the ``cfg_clk``
-  tree behind its clock mux to the mean of the ``core_clk`` sinks. The
+  the register tree behind its split from the macro tree, each clock gate
+  at its clock pin and each SRAM clock pin until every earliest sink lies
+  within 0.55 ns of the latest sink of the top or the partitions, and the
+  ``cfg_clk`` tree behind its clock mux to the mean of the ``core_clk``
+  sinks. On T17's routed top the extracted gated flops spread from 4.34 to
+  5.21 ns against 4.79 to 5.01 ns for the ungated ones, so the gates are
+  balanced one by one. The
   partition's latest flop is the pin arrival plus the ``max_clock_tree_path``
   of its timing view. The top is then routed and extracted again. Setup is
   repaired with 0.1 ns and hold with 0.05 ns of margin. Since
@@ -367,10 +378,15 @@ Hold strip
   constraints and the shift file of its own ECO.
 
 Functional ECO at the top
-  Release 1.2 changes the cfg reset of the top (review case DR-24) as a
+  Release 1.2 changed the cfg reset of the top (review case DR-24) as a
   functional ECO on the routed 1.1 top, with the partition, the floorplan
-  and every base cell left as they are. The frozen design's RTL and bench
-  stay in ``rtl/`` and ``tb/``, so that ``make`` rebuilds the 1.1 base from
+  and every base cell left as they were. From release 1.3 that change is in
+  ``rtl/`` and the top is built from synthesis, so ``make signoff`` no
+  longer runs the ECO. Its stage scripts stay in ``flow/`` as the flow's
+  functional ECO stage. The make steps, patches and sign-off configuration
+  below are those of release 1.2's commit (8bb4bf9), at which release 1.2 is
+  built. At that commit the frozen design's RTL and bench
+  stayed in ``rtl/`` and ``tb/``, so that ``make`` rebuilt the 1.1 base from
   them. The change is a patch, ``eco/rtl.patch``, with the bench's in
   ``eco/tb.patch``, and ``make eco-sources`` applies them to copies in
   ``build/eco/src``. ``make eco-synth`` synthesizes the patched RTL as the

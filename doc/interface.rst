@@ -9,6 +9,13 @@ channel. This document gives what is seen at the ports and registers, fully
 enough to verify the block from. Sizes, clocks and floorplan are in the
 implementation plan.
 
+Release 1.3 clocks the top's idle registers through clock gates. No port and
+no register changes its behaviour: every port shows the same value at every
+rising ``core_clk`` and ``cfg_clk`` edge as in release 1.2, which the
+project's port trace comparison checks in each testbench run. The top's
+pins are those of release 1.2, and its timing views change with its new
+layout.
+
 Terms
 -----
 

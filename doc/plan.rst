@@ -236,6 +236,168 @@ Clock structure
   placed beside its entry's flops, so the enable path loses little of the
   period to the branch after the gate.
 
+Clock gating at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the top's idle wide registers are clocked through
+``vre_clock_gate`` cells (``sg13g2_slgcp_1``). A gate's enable is the
+register's whole load condition, synchronous clears included, so the hold
+multiplexer goes and the flop takes its data input directly. ``test_enable``
+is ``scan_en``, so shift sees every edge and capture uses the functional
+enable. Registers whose contents are read only while their stage is valid
+load only behind that valid bit (the bank stages, the tracker's report and
+arrival registers and masks, and the partition copies). Their contents are
+then the same as before wherever a later stage or a port reads them, which
+the port trace comparison checks in every bench run. A gate drives at least
+16 flops, and registers spread over the die get one gate per bank, entry or
+channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 34 8
+
+   * - register
+     - bits
+     - enable
+     - gates
+   * - bank queue entries (``g_queue_entry[i].entry_q``)
+     - 46 each
+     - a push that writes the entry
+     - 32
+   * - bank stage D1 (``d1_q``)
+     - 46
+     - ``queue_pop``
+     - 4
+   * - bank stages D2 and D3 with their match bits
+     - 49 each
+     - ``d1_advance``, ``d2_valid_q``
+     - 8
+   * - bank stage D4 (``d4_entry_q``, index, operation)
+     - 47
+     - ``d3_valid_q``, since D3 forwards from D4
+     - 4
+   * - bank results E1 and E2
+     - 37 each
+     - ``d4_valid_q``, ``e1_valid_q``
+     - 8
+   * - bank read data at the SRAM pins (``u_sram.rdata``)
+     - 37
+     - ``d2_valid_q``
+     - 4
+   * - directory copy buffer entries
+     - 38 each
+     - a copy result that writes the entry
+     - 8
+   * - directory window data
+     - 32
+     - a window result while the request is up
+     - 1
+   * - image counters of the directory and ``images_torn``
+     - 16 each
+     - the counter clear or an event of that counter
+     - 5
+   * - tracker report and arrival registers, per channel
+     - 43 each
+     - ``rpt_valid``, ``report_valid_q``
+     - 8
+   * - tracker entry masks (``mask_q``)
+     - 128 each
+     - allocation or a report for the entry
+     - 6
+   * - tracker entry images (``image_q``)
+     - 34 each
+     - the entry's first good report
+     - 6
+   * - tracker directory update (segment, generation, slot)
+     - 46
+     - a finished image taken while the output is free
+     - 1
+   * - burst table entries (address, slot, directory bit)
+     - 36 each
+     - an allocation that writes the entry
+     - 8
+   * - AW slice entries
+     - 23 each
+     - a push that writes the entry
+     - 2
+   * - AXI error count and error record
+     - 16, 36
+     - the clear or a failed response (and the first one for the record)
+     - 2
+   * - channel counters (``g_channel[n].g_counter[k].count_q``)
+     - 16 each
+     - the counter clear or an event below saturation
+     - 16
+   * - partition configuration copies (``g_partition_cfg[n]``)
+     - 55 each
+     - ``counter_clear``, which follows START by one cycle
+     - 4
+   * - cfg parameters (vault, frame and directory bases, generation limit)
+     - 23 or 24
+     - a write of the register or the clear
+     - 4
+   * - AXI4-Lite read data (``s_axil_rdata``)
+     - 32
+     - a read response load
+     - 1
+
+In all 132 gates clock 5,445 of the top's 7,703 flops.
+
+The cfg parameters keep their clear through the D input. The clear term of
+their gates' enables comes from the settled stage of the clear synchronizer
+(``clear_sync_q[1]``) and not from ``clear_n``, which also takes the first
+stage, so that no gate latch samples a stage that can be metastable. The
+clear then reaches these four registers one cfg cycle after START and the
+other cleared registers, while the slave is still held in reset and no access
+is taken.
+
+The wide registers below stay ungated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - register
+     - reason
+   * - sequencer copies of the vault base, generation limit, timeout, frame
+       and directory bases and last slot (``cfg_*``, ``restore_*``,
+       ``last_slot_q``)
+     - they load on START's edge. START can go metastable when ``cfg_rst_n``
+       falls at its launch edge, and a gate would sample it at its latch,
+       earlier than any flop by the gate's setup and insertion, so a late
+       resolution could clip the copies' load while the ungated state
+       machine starts the restore (review case R1.3-3)
+   * - arbiter channel data (``g_channel[n].in_data_q``, ``data_q``,
+       ``header_q``, ``in_header_q``)
+     - channel data that loads with every beat of its channel while a
+       restore streams
+   * - W slice entries (``u_w_slice``)
+     - loads with every write beat, in most streaming cycles
+   * - synchronizers, Gray pointers and the registers that they sample,
+       reset synchronizers and the clear synchronizer
+     - a gate would put a possibly metastable level or a reset release
+       behind a latch
+   * - registers under 16 bits (tracker slots, first and last slot, timeout,
+       partition status inputs)
+     - below the 16 flops that a gate must drive
+
+Enable timing
+  A gate's clock pin sits above its flops in the tree, so an enable path has
+  the period less the setup uncertainty, the gate's setup (0.09 to 0.26 ns
+  at the slow corner for the slews here) and the insertion between the gate
+  and its flops. ENABLE_FIGURES
+
+Clock tree through the gates
+  The tree builder takes the gates' clock pins with the partitions and
+  SRAMs, builds a tree below each gate, and balances the latency of every
+  sink, gated or not, partition flops included, with delay buffers.
+  TREE_FIGURES Each gate is moved to the centroid of its flops after global
+  placement (``flow/gate_place.tcl``) and is not cloned. The step that hangs
+  each SRAM clock pin on a copy of its nearest register leaf takes only
+  leaves that reach the clock mux through buffers and inverters, and
+  ``scripts/check_clock_leaves.tcl`` fails on any SRAM or partition clock
+  pin behind a gate.
+
 Ports of the partition
 ~~~~~~~~~~~~~~~~~~~~~~
 
