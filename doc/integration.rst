@@ -20,6 +20,13 @@ not touch stands for 1.2. Figures of release 1.0 (run R1 at commit 77a6d27, with
 partition's layout P12 and the top's layout T14) are marked as such where
 they were not measured again.
 
+Release 1.3, in progress on the main line, gates the clocks of the top's
+idle registers. It keeps release 1.2's pins, pin order, outline and
+partition, and no port behaves differently. The top's layout, and with it
+its timing views, is new. The views and figures of release 1.3 will come
+from its release run, which has not been made; until then these notes give
+release 1.2's.
+
 Views
 -----
 
@@ -71,8 +78,8 @@ its own partition view. The partition's views are written on the flow's
 final extraction with each corner's capacitance (1.12, 1.0 and 0.88 times
 nominal, as sign-off scales it).
 
-The target takes sign-off's output from ``build/signoff/vre_top_eco`` (the
-ECO's top of release 1.2) and ``build/signoff/vre_channel``
+The target takes sign-off's output from ``build/signoff/vre_top`` (in release
+1.2, ``build/signoff/vre_top_eco``, the ECO's top) and ``build/signoff/vre_channel``
 (``vre_top_SIGNOFF`` and ``vre_channel_SIGNOFF``). It builds nothing of the flow. It stops when an
 input is missing or empty, when a sign-off folder was not run on the level's
 final database (the two databases are compared byte for byte), when a LEF

@@ -363,33 +363,28 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both
-levels and on the release 1.2 ECO's configuration (`signoff/vre_top_eco.toml`,
-on the patched RTL and bench that `make eco-sources` writes), the partition through global placement with its placement and
-floorplan checks, `signoff run --early` on both levels, with the top's views
-of the partition written from its placed database, and the checks on the
-bad inputs in `tests/cases/`.
+It compares every bench run of the RTL with release 1.2's port traces
+(`make check-port-trace`), runs `signoff run --only
+lock,design,bench,coverage,mutants` on both levels, takes the partition
+through global placement with its placement and floorplan checks, runs
+`signoff run --early` on both levels, with the top's views of the partition
+written from its placed database, and runs the checks on the bad inputs in
+`tests/cases/`. A dry run in a clean clone of commit ce56ccc with an empty
+`HOME` passed in 27 minutes on 7 cores.
 
-`make signoff` builds both levels from the sources to GDS (in R4 on 8
-threads, 49 minutes for the partition and its views, with a run of the
-test command beside it, and 2 h 47 min for the top, with the partition's sign-off runs beside it; the ECO, closure,
-sizing, final repair and shift-hold stages included). It then takes the
-top's final 1.1 database through the functional ECO (`make
-vre_top-functional-eco`, 15 minutes in R4 for the patched RTL's synthesis,
-the cones, placement, routing, repair, final report and GDS). It signs
-off the partition beside the top's flow and the 1.1 base beside the ECO,
-the base without `--record` so that its record check holds it to R2's
-figures, and then the ECO's top with `--record` (21, 31 and 28 minutes in
-R4). The post-layout checks follow (`make checks`, three at a time, 36
-minutes in R4, the stricter antenna deck on the top the longest): flat
-timing, Gray buses, clock trees, utilization and channels, scan shift,
-four-state reset, pin order, antennas, the DR-24 check and the base check.
-`make reports` adds the cell classes, power by group, clock gating, the
-electrical repair trace, the GDS summary and the ECO's layer XOR. `make
-handoff` then collects GDS, LEF, Liberty, netlists, SPEF, SDC and the pin
-table of both levels into `build/handoff`, the top's from the ECO's
-database (Integration notes, section Views). In R4 `make signoff` took
-5 h 22 min in all and `make handoff` 2 minutes.
+`make signoff` builds both levels from the sources to GDS, signs off the
+partition beside the top's flow and then the top, both with `--record`, and
+runs the post-layout checks (`make checks`, three at a time): flat timing,
+Gray buses, clock trees, utilization and channels, scan shift, four-state
+reset, pin order, antennas, the DR-24 check, the partition against release
+1.2's digests, the SRAM and partition clock pins against the gates, the
+port traces and START's resolution time. `make test-own-checks` shows each
+own check failing on its bad input, and `make reports` adds the cell
+classes, power by group, clock gating, the electrical repair trace and the
+GDS summary. `make handoff` then collects GDS, LEF, Liberty, netlists,
+SPEF, SDC and the pin table of both levels into `build/handoff`
+(Integration notes, section Views). Release 1.2 is built at its release
+commit 8bb4bf9, whose `make signoff` also runs its functional ECO.
 Other targets are described in the Implementation flow.
 
 Tools it needs, all installed on the build machine: `signoff` (the project's
