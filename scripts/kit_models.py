@@ -19,13 +19,16 @@ def need(path):
     return path
 
 
-def prepare(work):
+def prepare(work, flop_delay_ns=None):
     """Write simulation copies of the kit's cell models to work and return them.
 
     Icarus rejects the edge-sensitive ifnone paths in the standard cells'
     specify blocks, so the copies drop every specify block and tie each
     delayed_ signal of a timing check straight to its pin. The SRAM models
-    are used as they are, with FUNCTIONAL defined.
+    are used as they are, with FUNCTIONAL defined. With flop_delay_ns, every
+    flop's Q output takes that delay. Without it, a flop clocked through a
+    clock gate sees its edge some delta cycles after the flop before it on
+    a chain has already changed, and takes the new value.
     """
     kit = kit_root()
     work = Path(work)
@@ -41,6 +44,16 @@ def prepare(work):
     cells = re.sub(r"^\s*wire\s+delayed_\w+(?:\s*,\s*delayed_\w+)*\s*;", tie_delayed, cells, flags=re.M)
     if "specify" in cells:
         raise SystemExit("FAIL setup: a specify block is left in the cell models")
+    if flop_delay_ns is not None:
+        def delay_flop(match):
+            body, count = re.subn(r"\bbuf \((Q|Q_N), (int_fwire_\w+)\);", rf"buf #{flop_delay_ns} (\1, \2);",
+                                  match.group(0))
+            if count == 0:
+                raise SystemExit(f"FAIL setup: no Q output found in the model of {match.group(1)}")
+            return body
+        cells, flops = re.subn(r"^module (sg13g2_s?df\w*) .*?^endmodule", delay_flop, cells, flags=re.S | re.M)
+        if flops == 0:
+            raise SystemExit("FAIL setup: no flop model found to delay")
     cell_copy = work / "sg13g2_stdcell_sim.v"
     cell_copy.write_text(cells)
     files = [cell_copy, need(kit / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v")]

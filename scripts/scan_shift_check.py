@@ -89,7 +89,7 @@ def main():
         failed += not ok
 
     # NETLIST
-    models = kit_models.prepare(work / "models")
+    models = kit_models.prepare(work / "models", flop_delay_ns=0.1)
     outputs = {}
     for model in models:
         outputs.update(netlist.cell_outputs(model))
