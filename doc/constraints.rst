@@ -228,7 +228,11 @@ latch samples its enable ahead of its flops by the gate's setup and the
 insertion below it. ``scripts/start_resolution.tcl`` (``make
 vre_top-start-resolution``) times every path from ``start_request_reg`` to
 its endpoints, flat with the partitions' netlists on sign-off's slow
-extraction, and counts the gate enable pins among them. START_FIGURE
+extraction, and counts the gate enable pins among them. On trial T17's top of release 1.3
+the slack is +1.875 ns (at ``u_sequencer.slot_q[3]_reg``) over 132
+endpoints, none of them a gate enable pin, since every gate enable comes
+from a register (the partition copies take ``counter_clear``). The release
+figure comes from its release run.
 
 Gray buses
 ----------

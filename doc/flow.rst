@@ -814,6 +814,11 @@ random pattern through every chain with ``scan_mode`` and ``scan_en`` high
 and the resets released, on ``core_clk`` in the partition and on
 ``scan_clk`` at the top. Each chain must return the pattern after exactly
 its traced length, inverted if the chain has an odd number of inverters.
+Every flop's output takes 0.1 ns in the simulation's cell models. With no
+delay, a flop behind a clock gate sees its edge some delta cycles after the
+flop before it on the chain has changed and takes the new value, and on
+T17's top chains 8 to 10 came out 51, 9 and 1 cycles short. Sign-off times
+the real hold of those paths.
 
 Four-state reset
 ~~~~~~~~~~~~~~~~

@@ -385,13 +385,22 @@ Enable timing
   A gate's clock pin sits above its flops in the tree, so an enable path has
   the period less the setup uncertainty, the gate's setup (0.09 to 0.26 ns
   at the slow corner for the slews here) and the insertion between the gate
-  and its flops. ENABLE_FIGURES
+  and its flops. Enables come from flops through little logic. On trial
+  T17's routed top every gate enable path meets setup at the slow corner,
+  the worst with +0.458 ns (``u_tracker.g_entry[2].u_image_gate``, from
+  ``arrival_tag_q[2]``). The insertion below a gate was about 0.6 ns on
+  T17's placement estimate: the gate's cell 0.19 ns, its root buffer
+  0.15 ns and one or two levels below it.
 
 Clock tree through the gates
   The tree builder takes the gates' clock pins with the partitions and
   SRAMs, builds a tree below each gate, and balances the latency of every
   sink, gated or not, partition flops included, with delay buffers.
-  TREE_FIGURES Each gate is moved to the centroid of its flops after global
+  On T17's routed top the tree builder's 234 delay buffers and the balance
+  after routing left every ``core_clk`` sink of the top between 4.649 and
+  5.198 ns on the flow's extraction, and the flat clock check read 4.905 ns
+  of insertion and 0.581 ns of skew with the partitions (R4: 3.990 and
+  0.601 ns). Each gate is moved to the centroid of its flops after global
   placement (``flow/gate_place.tcl``) and is not cloned. The step that hangs
   each SRAM clock pin on a copy of its nearest register leaf takes only
   leaves that reach the clock mux through buffers and inverters, and

@@ -70,6 +70,7 @@ P11    vre_channel  9ce77eb  \-          \-          0          +0.349      +0.0
 T13    vre_top      9ce77eb  \-          -0.019      0          +0.081      -0.189      0      FAIL (slack)
 P12    vre_channel  77a6d27  \-          \-          0          +0.349      +0.039      0      PASS (release)
 T14    vre_top      77a6d27  \-          \-          0          +0.124      +0.038      0      PASS (release)
+T17    vre_top      01f31ed  +0.071      -1.080      0          -0.417      +0.019      0      FAIL (slack, levels)
 =====  ===========  =======  ==========  ==========  =========  ==========  ==========  =====  ===============
 
 Records:
@@ -110,6 +111,12 @@ Records:
   power. T4's LVS passed; its DRC was still running when these notes
   were written.
 * P12 and T14: release run R1 (section below).
+* T17: release 1.3's gated top from synthesis of commit fb7840e, with the
+  flow of commit 01f31ed, on R4's partition (*Release 1.3 runs*). Its
+  flow figures at placement and after the tree are on the placement
+  estimate without margins; after the tree the worst paths are
+  ``cfg_clk`` registers fed from the core, before the ``cfg_clk`` tree is
+  balanced after routing. Its sign-off run recorded its figures.
 
 Release run R1
 --------------

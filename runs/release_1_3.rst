@@ -1,0 +1,177 @@
+Release 1.3 runs
+================
+
+Release 1.3 gates the clocks of the top's idle wide registers (Design
+review, Release 1.3 plan review; Implementation plan, Clock gating at the
+top). The partition is release 1.2's, and the top is built from synthesis
+of the new RTL on release 1.2's floorplan. T17 is the first trial of the
+whole top; the release run has not been made.
+
+=====  =======================================================  ==========================================
+run    what                                                     result
+=====  =======================================================  ==========================================
+T17    the top from synthesis of commit fb7840e with the flow   SIGNOFF FAIL: 28 checks pass; slack (setup -0.417 ns), levels
+       of commit 01f31ed, on a copy of R4's partition
+       (byte-identical to its digests), 8 threads
+=====  =======================================================  ==========================================
+
+Function
+--------
+
+The reference port traces were written from the folded 1.2 RTL (commit
+83efe14) with the locked bench before any enable went in. The enables
+(commit 218ee16) and then the gates (commit fb7840e) each passed ``make
+check-port-trace`` in all eight runs: every port equal at every rising
+``core_clk`` and ``cfg_clk`` edge, outputs from the second edge after the
+resets (10.713 ns). The check failed in all eight runs on the planted D4
+enable fault (``tests/cases/port_trace_d4_enable.patch``). A planted fault
+on the E2 enable changed no port in any run (Design review, Release 1.3
+plan review).
+
+``signoff run --only lock,design,bench,coverage,mutants`` on commit fb7840e
+passed: the bench's eight runs (73 s in all, over the 40 s guide), coverage
+and mutants at 27 of 30 and 19 of 20 (the review table answers the
+survivors).
+
+Trial T17
+---------
+
+T17 built the top in the main checkout's build on 8 threads, with a copy
+of R4's partition results, which ``make check-partition`` found equal to
+R4's digests (8 of 8 files). Synthesis gives 30,210 cells (1.2: 38,071),
+1,780 of them buffers, with 7,703 flops and 132 clock gates.
+
+=====================  ==============================  ==========================================
+stage                  setup / hold (ns, slow corner)  notes
+=====================  ==============================  ==========================================
+placement              +0.071 / \-                     ideal clocks, repair without margin;
+                                                       cell area 737,336 um2 (R4: 788,139)
+clock tree             -1.080 / -0.049                 ``s_axil_rdata`` from the core counters,
+                                                       with ``cfg_clk`` 3.6 ns ahead of the core
+                                                       sinks until the post-route balance
+global route           -0.826 / \-                     no overflow (17.4% of the resources);
+                                                       84 endpoints short, most of them the same
+                                                       ``cfg_clk`` paths
+ECO after routing      -0.290 / -0.218                 extracted, after balancing and repair
+closure round          -0.259 / -0.026                 after its mending round
+last sizing            -0.291 (not kept)               the closure's database stands
+final repair           -0.345 / +0.049                 extracted after routing again
+shift hold             \- / +0.017                     shift mode
+=====================  ==============================  ==========================================
+
+The tree builder put the gates' clock pins on the macro tree with the
+partitions and SRAMs, built a tree below each gate and inserted 234 delay
+buffers to balance every sink, the partitions' flops counted through their
+views' insertion. On the placement estimate the ungated flops came to 5.22
+to 5.50 ns and the gated ones to 4.99 to 5.65 ns. On the routed, extracted
+top the gated flops spread from 4.34 to 5.21 ns, so ``balance_top`` now
+delays each early gate and SRAM clock pin into the window (commit 01f31ed,
+from which T17's ECO stage ran). It delayed three gates and the four SRAM
+clock pins in its first pass and two gates in its second, and the closure
+round found the top's sinks at 4.649 to 5.198 ns.
+
+The worst setup paths after the final repair end at the burst table entries
+(``u_axi_write.g_table_entry[*].address_q[19:22]``), from the arbiter's
+header pointer through the header multiplexer and the 23-bit adder of the
+frame base. The table entries are gated, and their flops are clocked
+0.42 ns before the pointer's, where in release 1.2 both stood on the
+register tree. That path was already 1.2's worst at global routing
+(-0.085 ns in R4). The next step is to place the eight table gates late in
+the skew window, or to register the frame base sum a cycle earlier, and
+to repair the routed database by a scripted ECO.
+
+Sign-off and checks of T17
+--------------------------
+
+``signoff run signoff/vre_top.toml --record`` on T17's layout, with the
+partition's sign-off folder of R4 (the partition is byte-identical),
+passed 28 checks and failed two. ``slack``: setup -0.417 ns in ``func`` at
+the slow corner, from ``u_arbiter.grant_q[3]_reg`` to
+``u_axi_write.g_table_entry[0].address_q[22]_reg``, 32 of 16,104 endpoints
+short by 8.911 ns in all; hold +0.019 ns (``scan``, fast corner), setup at
+the typical and fast corners +1.427 and +2.056 ns. ``levels``: the
+partition's folder is R4's and predates the RTL files that the design
+description lists. Among the passes are ``equiv``, ``gatesim`` (16 items),
+``rtl``, ``crossings``, ``clocks``, ``electrical``, ``drc`` (the kit's main
+rules, 2012 s), ``lvs`` and ``ir`` (0.519%, 6.23 mV). Power is 196.32 mW
+with the partitions (typical corner, workload window, estimate), 39.51 mW
+of it the top's own (R4: 253.12 and 96.31 mW). The run wrote 18 figures
+to ``runs/signoff.csv``.
+
+The project's checks on T17, 1.2's figures from R4 beside them:
+
+==========================================  =============================  =============================
+check                                       T17                            R4 (release 1.2)
+==========================================  =============================  =============================
+``core_clk`` insertion and skew, flat       4.905 ns, 0.581 ns             3.990 ns, 0.601 ns
+``cfg_clk`` balanced to ``core_clk``        0.581 ns over both clocks      0.601 ns
+``ch_rclkN`` insertion and skew             1.463 to 1.464 ns, 0.217 ns    1.463 to 1.464 ns, 0.217 ns
+SRAM and partition clock pins (leaves)      20 items pass, none behind a   (no check)
+                                            gate
+partition against R4's digests              8 of 8 files equal             (12 of 12 against R2)
+DR-24 check                                 0 of 138 clear pins live       0 of 138
+channels                                    39.84 um each, 37.80 south     39.84 um each
+scan shift, 12 chains                       every chain its traced length  every chain
+==========================================  =============================  =============================
+
+Flat timing with the partitions' netlists on sign-off's extraction
+(``make vre_top-check-flat-timing``) agrees with sign-off: in ``func``,
+setup -0.417 ns at the slow corner (TNS -8.908 ns), +1.394 ns at the
+typical and +2.028 ns at the fast corner, and hold +0.148, +0.093 and
++0.048 ns. The three ``scan`` sessions had not finished when this record
+was written. START's resolution time is +1.875 ns over its 132 endpoints,
+none of them a gate enable pin (R4: +2.536 ns). The stricter antenna deck on
+T17's GDS was still running when this record was written, as were the
+partition's unchanged checks.
+
+Power over the whole workload run, from its start to its end after the
+directory flush (0 to 394,064 ns, with the 180 us write stall and the two
+CRC re-reads of channels 1 and 2 inside it), from the same gate-level
+activity (``make vre_top-power-whole-run``): 195.54 mW with the
+partitions, 38.74 mW the top's own (R4: 251.46 and 94.66 mW). Sign-off's
+workload window (49,733 to 131,652 ns, the streaming phase) gives 196.32
+and 39.51 mW.
+
+Power by group, the top's own (``make vre_top-power-groups``; R4 in
+brackets): clock tree 25.09 mW (49.74), of which the 132 gates and the two
+clock muxes 0.29 mW; registers 12.11 mW (44.28); synthesis logic 0.58 mW
+(0.60); repair buffers 1.56 mW (1.52); SRAMs 0.18 mW (0.18). The clock
+gating report (``make vre_top-clock-gating``) finds 111 gated registers of
+16 bits and more (5,158 bits, 0.06 mW of clock power in the window) and 22
+ungated ones (1,763 bits, 15.81 mW), each with its reason from
+``scripts/vre_top_ungated.txt``: the arbiter's channel data and headers,
+the W slice, the sequencer's START copies and the partition status
+inputs. The gates block 99.92% of the clock edges on average, 108 of them
+100.00% in the window, the lowest 94.58% (``u_regs.u_read_gate``).
+
+Cells and area
+--------------
+
+``make vre_top-cell-classes`` on T17's final database (R4's in brackets):
+42,968 placed cells (47,394) and 905,885 um2 of cell area (905,291). The
+whole block places 42,968 + 4 x 21,463 = 128,820 cells, under release 1.1's
+130,000. The top's cell area is 594 um2 over release 1.2's, against the
+release's target of not above it: synthesis logic fell from 235,232 to
+191,100 um2 with the hold multiplexers gone, while the clock tree rose
+from 75,312 to 109,782 um2 (the 234 ``sg13g2_buf_16`` delay buffers of the
+tree builder's balancing and the trees below the gates) and hold cells from
+17,231 to 32,391 um2.
+
+=====================  ==============  ==============
+class                  T17             R4
+=====================  ==============  ==============
+logic (synthesis)      20,717          26,155
+scan flops             7,695           7,689
+other flops            8               10
+clock tree             2,462           1,680
+setup repair           224             80
+electrical repair      6,137           7,017
+hold cells             1,989           1,059
+port buffers           394             379
+antenna diodes         1,511           1,252
+tie cells              1,831           1,844
+functional ECO logic   0               229
+placed cells           42,968          47,394
+=====================  ==============  ==============
+
+The clock gates count with the synthesis logic.

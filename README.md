@@ -8,22 +8,78 @@ four copies of the hardened channel partition `vre_channel` and the top
 `vre_top`, with 12 SRAMs, for a 140 MHz core clock at the slow corner
 (1.08 V, 125 C).
 
-![vre_top of release 1.2 routed (R3, whose layout R4 repeats): four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_eco_routed.png)
+![vre_top of trial T17 routed, release 1.3's gated top: four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_routed.png)
 
-**Status: signed off, release 1.2.** Both levels are SIGNOFF PASS with
-`signoff run --release` in release run R4 at commit 8bb4bf9: the partition
-with 29 checks and the ECO's top (`signoff/vre_top_eco.toml`) with 31,
-`frozen` and `equiv` among them. R4 is one `make signoff` on an empty
-build in a clean clone at that commit, with no stop and no hand, followed
-by the `--release` runs and `make handoff`. It repeats R3, the run that
-first made release 1.2 and needed two mends while it ran (Runs, Release
-1.2, Release run R3): every database, netlist and sign-off figure of R4
-equals R3's, so figures named R3 in the run records are R4's too (Runs,
-Release 1.2, Release run R4). Release 1.1's own target of at most 130,000
-placed cells is still missed (133,246 with the ECO) and stands in
-`signoff/pending`; everything 1.1 met stays met. Figures below come from
-R4 unless named otherwise; R4 rebuilt 1.1's partition and base top equal
-to R2's files, so R2's figures of 1.1 stand for it.
+**Status: release 1.2 signed off; release 1.3 in progress.** Release 1.2
+is SIGNOFF PASS with `signoff run --release` at both levels in release run
+R4 at commit 8bb4bf9, and is built at that commit. The main line now
+carries release 1.3, which gates the clocks of the top's idle registers.
+Its RTL, port trace comparison, checks and flow are in place, and trial
+T17 took the top from synthesis to GDS on release 1.2's partition and
+floorplan. T17 is not signed off: sign-off fails on setup at the slow corner (-0.417 ns on 32 of 16,104 endpoints, the burst table's address adder) and on `levels`, since its partition folder is R4's, run before the RTL changed. The release run of 1.3 has
+not been made. Figures below name their run; those of T17 come from one
+trial and are not release figures.
+
+## Release 1.3 (in progress)
+
+Release 1.3 gates the clocks of the top's idle wide registers. In release
+1.2 the top's own power was 96.3 mW of 253.1 mW (typical corner, workload,
+estimate), most of it clock power in registers that change nothing. The
+registers that loaded in every cycle get an enable from the valid bit or
+event of what they hold, and 132 `vre_clock_gate` cells then clock 5,445 of
+the top's 7,703 flops on those enables, with `test_enable` on `scan_en`
+(Implementation plan, Clock gating at the top). The partition is release
+1.2's, byte for byte. The top is built from synthesis of the new RTL on
+1.2's floorplan: outline, pins and pin order, partition and SRAM places,
+channels and power grid are unchanged.
+
+- Mainline: release 1.2's cfg reset change is in `rtl/`, the bench in `tb/`
+  is the locked one, and `make signoff` and CI build the top from `rtl/`.
+  The ECO patches, configuration and make steps have left; release 1.2 is
+  built at its release commit 8bb4bf9.
+- Reference port traces of the folded 1.2 RTL for all eight bench runs,
+  written before any enable went in (`tests/cases/port_traces`, from
+  `scripts/port_trace.py`). `make check-port-trace` compares every run of the
+  current RTL with them; the enables and the gates each passed it before
+  they were committed, and it fails in every run on a planted D4 enable
+  fault.
+- SRAM clock pins hang only on ungated leaves; `scripts/check_clock_leaves.tcl`
+  fails on any SRAM or partition clock pin behind a gate, seen failing on a
+  copy with one SRAM clock pin moved behind a gate.
+- Each gate is placed at its flops' centroid, the tree is built through the
+  gates, and after routing each gate and SRAM pin whose flops come early is
+  delayed into the skew window.
+
+Release 1.2 (run R4, commit 8bb4bf9) against trial T17 of release 1.3
+(RTL of commit fb7840e, flow of commit 01f31ed; Runs, Release 1.3):
+
+| figure | 1.2, R4 | 1.3, trial T17 |
+|---|---|---|
+| sign-off | SIGNOFF PASS with `--release`, partition 29 and top 31 checks | SIGNOFF FAIL: 28 checks pass, `slack` (setup -0.417 ns) and `levels` (the partition's folder predates the RTL) fail; `--record` only |
+| setup / hold, top, worst over modes and corners | +0.043 / +0.065 ns | -0.417 / +0.019 ns (setup at the slow corner in `func`, 32 endpoints) |
+| placed cells, top / whole block | 47,394 / 133,246 | 42,968 / 128,820 (release 1.1's target of 130,000 met) |
+| top by class: logic / scan flops / clock tree / hold cells / electrical repair | 26,155 / 7,689 / 1,680 / 1,059 / 7,017 | 20,717 / 7,695 / 2,462 / 1,989 / 6,137 |
+| cell area, top (target not above 1.2's) | 905,291 um2 | 905,885 um2 (594 um2 over: missed) |
+| power, top's own (target at most 65 mW) | 96.3 mW | 39.5 mW |
+| power, top with its partitions (target at most 222 mW) | 253.12 mW | 196.32 mW |
+| power by group, top's own: clock tree / registers / logic / repair buffers | 49.74 / 44.28 / 0.60 / 1.52 mW | 25.09 / 12.11 / 0.58 / 1.56 mW (the 134 gates and muxes 0.29 mW of the clock tree) |
+| power over the whole workload run (start to directory flush, with the write stall and two CRC re-reads), top with its partitions / top's own | 251.46 / 94.66 mW | 195.54 / 38.74 mW |
+| clock gates, gated flops | none | 132 gates, 5,445 of 7,703 flops |
+| edges blocked by the gates (workload window) | | 99.92% on average; lowest 94.58% (`u_regs.u_read_gate`); 108 of 132 gates at 100.00% in the window |
+| ungated registers of 16 bits and more | 92 (7,069 bits, 66.6 mW of clock power in R2) | 22 (1,763 bits, 15.8 mW), each with its reason (`scripts/vre_top_ungated.txt`) |
+| `core_clk` insertion / skew, flat with the partitions | 3.990 / 0.601 ns | 4.905 / 0.581 ns |
+| `ch_rclkN` insertion / skew | 1.463 to 1.464 / 0.217 ns | 1.463 to 1.464 / 0.217 ns |
+| static IR drop, top | 0.802% | 0.519% (6.23 mV) |
+| START's resolution time (slow corner, sign-off's extraction) | +2.536 ns | +1.875 ns over 132 endpoints, no gate enable among them |
+| restore rate / directory latency (bench) | 800.0 MB/s / 157.1 ns | 800.0 MB/s / 157.1 ns |
+| mutants, top: all / control | 29 of 30 / 19 of 20 | 27 of 30 / 19 of 20 |
+| bench runs, top | 47 s | 73 to 91 s (over the 40 s guide) |
+
+Release note, for when 1.3 is released: the top's pins, pin order and
+outline are 1.2's and no port behaves differently (the port trace
+comparison in every bench run); the top's layout, and so its timing views,
+are new; the partition is 1.2's, byte for byte.
+
 
 ## Release 1.2
 
@@ -40,18 +96,15 @@ access until the second reset has released. The integration notes no
 longer ask the host to keep `cfg_rst_n` away from a START write
 (Interface specification, Resets; Integration notes).
 
-It is made as a functional ECO on the routed 1.1 top: the partition, the
-floorplan and every base cell of the top stay as they are. The frozen RTL
-and bench stay in `rtl/` and `tb/`; the change is `eco/rtl.patch` with the
-bench's `eco/tb.patch`, and `make vre_top-functional-eco` takes the top's
-final 1.1 database of the same build through the ECO stages (Implementation
-flow, Functional ECO at the top): synthesis of the patched RTL, the changed
-registers' cones copied into the database, placement in free sites beside
-their loads with every base cell locked, routing of the touched nets alone
-with every other net held, and repair and antenna diodes on the new nets.
-Its sign-off configuration is `signoff/vre_top_eco.toml`, with the locked
-limits, a `[frozen]` section whose start is the base, and `equiv` against
-the patched RTL's synthesis.
+It was made as a functional ECO on the routed 1.1 top: the partition, the
+floorplan and every base cell of the top stayed as they were. At its release
+commit the frozen RTL and bench stayed in `rtl/` and `tb/`, the change was
+`eco/rtl.patch` with the bench's `eco/tb.patch`, and `make
+vre_top-functional-eco` took the top's final 1.1 database through the ECO
+stages (Implementation flow, Functional ECO at the top), signed off by
+`signoff/vre_top_eco.toml` with a `[frozen]` section and `equiv` against
+the patched RTL's synthesis. From release 1.3 the change is in `rtl/`, and
+those files are no longer on the main line.
 
 Release 1.1 (run R2, commit 56ad45f) against release 1.2 (run R4, commit
 8bb4bf9, whose figures equal R3's):
@@ -189,6 +242,9 @@ built from synthesis on it.
 
 ## Targets and results
 
+The table gives release 1.2's results (R4), the signed-off release. Trial
+T17's figures for release 1.3 are in the table of its section above.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 7.1428 ns, slack >= 0 in every mode and corner | setup +0.204 ns, hold +0.049 ns (shift, fast corner), worst over `func` and `scan` at slow, typical and fast | R4, 8bb4bf9 |
@@ -243,6 +299,37 @@ Derived from the frozen netlist (Implementation flow, Core size):
 | `vre_top` | 4,230.24 x 2,105.46 | 4,240.80 x 2,120.58 (2:1) | 8.993 mm2 |
 
 ## What is closed and what is open
+
+Release 1.3, on the main line (trial T17):
+
+- Closed: the mainline fold (release 1.2's reset change in `rtl/`, the
+  locked bench in `tb/`, the ECO's patches, configuration and make steps
+  gone from `make signoff` and CI; CI passed on commit 77e4876 in a clean
+  clone). The reference port traces of the 1.2 RTL and their comparison,
+  passing on the enables and on the gates and failing on a planted enable
+  fault. The enables and 132 gates in the RTL, with the partition's
+  modules unedited. The SRAM clock leaves (flow rule and check, with its
+  bad input). The gates placed at their flops, the tree through them and
+  each gate balanced after routing. The function checks on the gated RTL
+  (bench, coverage, mutants 27 of 30 and 19 of 20). In T17: the top's
+  own power (39.5 mW against 65 mW), the 130,000 placed cells of release
+  1.1 (128,820), `core_clk` insertion and skew flat with the partitions
+  (4.905 and 0.581 ns), `cfg_clk` balance, `ch_rclkN`, channels, the DR-24
+  check, the partition byte-identical to R4's, and every idle ungated wide
+  register with a written reason in the clock gating report.
+- Open: T17 misses setup (sign-off setup -0.417 ns at the slow corner, 32 endpoints, all in the burst table entries behind the frame base adder, whose gated flops are clocked about 0.4 ns before the arbiter's header pointer; fixes named in Runs, Release 1.3). The
+  top's cell area is 594 um2 over release 1.2's (905,885 against 905,291
+  um2), from the tree builder's 234 `sg13g2_buf_16` delay buffers and the
+  hold cells. Each gate's enable has not yet been shown both high and low
+  in the bench (108 gates stay shut through the workload window). The
+  release run of 1.3 (`make signoff` at a release commit, `--release` at
+  both levels, `make handoff`), the extra DRC rules on its GDS, the
+  README's 1.3 figures from that run and the integration notes' views are
+  not done. The bench runs take 73 to 91 s, over the 40 s guide, while the
+  bench is locked. A planted fault on the E2 enable changes no port in any
+  bench run (Design review, Release 1.3 plan review).
+
+Release 1.2:
 
 Closed, in R4 (release 1.2, commit 8bb4bf9), as first in R3:
 
@@ -342,11 +429,9 @@ Open:
 - The electrical repair trace (`make vre_top-electrical-trace`) reads the
   1.1 base's database, so the ECO's 28 buffers on new nets are not traced;
   sign-off's `electrical` check passes them.
-- The top has no clock gate. Its 92 ungated registers of 16 bits and more
-  (7,069 bits) take 66.6 mW of clock power in R2, their flops' internal
-  power with their share of the clock cells (66.1 mW in R1, 53.7 mW of it
-  in 83 registers that barely load; Runs, Power by group and clock
-  gating). No gating was built.
+- Release 1.2's top has no clock gate. Its 92 ungated registers of 16 bits
+  and more (7,069 bits) take 66.6 mW of clock power in R2. Release 1.3
+  gates them (above).
 - One top mutant and four partition mutants survive (29 of 30 and 26 of
   30, above the limits); the review table gives each one's reason.
 - The top's bench runs take 47 s in R4's `--release` run with release
@@ -369,8 +454,9 @@ lock,design,bench,coverage,mutants` on both levels, takes the partition
 through global placement with its placement and floorplan checks, runs
 `signoff run --early` on both levels, with the top's views of the partition
 written from its placed database, and runs the checks on the bad inputs in
-`tests/cases/`. A dry run in a clean clone of commit ce56ccc with an empty
-`HOME` passed in 27 minutes on 7 cores.
+`tests/cases/`. Dry runs in clean clones with an empty `HOME` passed at
+commits ce56ccc (27 minutes on 7 cores) and 77e4876, the last commit
+before records and documents only.
 
 `make signoff` builds both levels from the sources to GDS, signs off the
 partition beside the top's flow and then the top, both with `--record`, and
