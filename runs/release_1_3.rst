@@ -120,9 +120,13 @@ setup -0.417 ns at the slow corner (TNS -8.908 ns), +1.394 ns at the
 typical and +2.028 ns at the fast corner, and hold +0.148, +0.093 and
 +0.048 ns. The three ``scan`` sessions had not finished when this record
 was written. START's resolution time is +1.875 ns over its 132 endpoints,
-none of them a gate enable pin (R4: +2.536 ns). The stricter antenna deck on
-T17's GDS was still running when this record was written, as were the
-partition's unchanged checks.
+none of them a gate enable pin (R4: +2.536 ns). The three ``scan``
+sessions passed at the slow corner (setup +23.865 ns, hold +0.148 ns). The
+stricter antenna deck on T17's GDS (``make vre_top-check-antenna-strict``)
+finds one net over its limit, two gate pins near (1,890, 1,725) um with a
+cumulative ratio of 201.2 against 200 on Metal4 to TopMetal2 (8 markers),
+where sign-off's own antenna check passes. The partition's unchanged checks
+were still running when this record was written.
 
 Power over the whole workload run, from its start to its end after the
 directory flush (0 to 394,064 ns, with the 180 us write stall and the two

@@ -317,7 +317,8 @@ Release 1.3, on the main line (trial T17):
   (4.905 and 0.581 ns), `cfg_clk` balance, `ch_rclkN`, channels, the DR-24
   check, the partition byte-identical to R4's, and every idle ungated wide
   register with a written reason in the clock gating report.
-- Open: T17 misses setup (sign-off setup -0.417 ns at the slow corner, 32 endpoints, all in the burst table entries behind the frame base adder, whose gated flops are clocked about 0.4 ns before the arbiter's header pointer; fixes named in Runs, Release 1.3). The
+- Open: the stricter antenna deck finds one net of T17's top at a ratio
+  of 201.2 against 200 (8 markers on two gate pins). T17 misses setup (sign-off setup -0.417 ns at the slow corner, 32 endpoints, all in the burst table entries behind the frame base adder, whose gated flops are clocked about 0.4 ns before the arbiter's header pointer; fixes named in Runs, Release 1.3). The
   top's cell area is 594 um2 over release 1.2's (905,885 against 905,291
   um2), from the tree builder's 234 `sg13g2_buf_16` delay buffers and the
   hold cells. Each gate's enable has not yet been shown both high and low
