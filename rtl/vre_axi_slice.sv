@@ -59,7 +59,7 @@ module vre_axi_slice #(
 
       vre_clock_gate u_gate (
         .clk         (clk),
-        .enable      (push && write_q == 1'(i)),
+        .enable      ((push && write_q == 1'(i)) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (entry_clock)
       );

@@ -180,7 +180,7 @@ module vre_axi_write (
 
   vre_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (clear || (b_failed && error_count != 16'hFFFF)),
+    .enable      (clear || (b_failed && error_count != 16'hFFFF) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clock)
   );
@@ -197,7 +197,7 @@ module vre_axi_write (
 
   vre_clock_gate u_record_gate (
     .clk         (clk),
-    .enable      (clear || (b_failed && !error_seen)),
+    .enable      (clear || (b_failed && !error_seen) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (record_clock)
   );

@@ -432,7 +432,7 @@ module vre_axil_regs (
 
   vre_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_load),
+    .enable      (read_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clock)
   );

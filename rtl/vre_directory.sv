@@ -226,7 +226,7 @@ module vre_directory (
 
   vre_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (window_request && window_result),
+    .enable      ((window_request && window_result) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (window_clock)
   );
@@ -316,7 +316,7 @@ module vre_directory (
 
     vre_clock_gate u_gate (
       .clk         (clk),
-      .enable      (counter_clear || (|counter_events[k])),
+      .enable      (counter_clear || (|counter_events[k]) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (counter_clock)
     );
