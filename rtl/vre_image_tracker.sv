@@ -240,7 +240,7 @@ module vre_image_tracker (
 
     vre_clock_gate u_mask_gate (
       .clk         (clk),
-      .enable      (allocate || (|hit)),
+      .enable      (allocate || (|hit) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (mask_clock)
     );
@@ -341,7 +341,7 @@ module vre_image_tracker (
 
   vre_clock_gate u_torn_gate (
     .clk         (clk),
-    .enable      (counter_clear || (torn_event && images_torn != 16'hFFFF)),
+    .enable      (counter_clear || (torn_event && images_torn != 16'hFFFF) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (torn_clock)
   );

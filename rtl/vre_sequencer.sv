@@ -311,7 +311,7 @@ module vre_sequencer (
 
       vre_clock_gate u_gate (
         .clk         (clk),
-        .enable      (counter_clear || (channel_events[n][k] && count_q != 16'hFFFF)),
+        .enable      (counter_clear || (channel_events[n][k] && count_q != 16'hFFFF) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (counter_clock)
       );

@@ -124,6 +124,12 @@ module vre_top (
   // The core reset is released by one synchronizer for each region of the
   // band, so that no release net crosses the whole die. Each register is
   // cleared by exactly one of them.
+  //
+  // Each clock gate of the top in front of registers with an asynchronous
+  // reset is also enabled while that reset is asserted. In silicon the reset
+  // pin alone holds those registers. In simulation their always block runs
+  // only on an edge of the reset, and a synchronizer whose random start value
+  // is already 0 gives none, so they take the reset at the clock edges too.
   logic directory_reset_n;
   logic arbiter_reset_n;
   logic write_reset_n;
@@ -201,7 +207,7 @@ module vre_top (
 
     vre_clock_gate u_gate (
       .clk         (core_clock),
-      .enable      (counter_clear),
+      .enable      (counter_clear || !core_reset_n),
       .test_enable (scan_en),
       .gated_clk   (copy_clock)
     );
