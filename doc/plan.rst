@@ -358,6 +358,19 @@ metastable. The clear then reaches these four registers one cfg cycle after
 START and the other cleared registers, while the slave is still held in reset
 and no access is taken.
 
+Registers behind a gate that also have an asynchronous reset (the directory
+window data and image counters, ``images_torn``, the tracker's entry masks,
+the AW slice entries, the AXI error count and record, the channel counters,
+the partition configuration copies and the AXI4-Lite read data) have their
+gate enabled as well while that reset is asserted. In silicon the reset pin
+alone holds them. In simulation their process runs only on an edge of the
+reset, and a reset synchronizer whose random start value is already 0 gives
+none, so without the extra term such a register could keep its start value
+through the power-on reset of a gate-level or RTL run. The partition's
+reorder table has gated control registers with a reset that do not take
+this term, since the partition's sources were not changed for it; no run has
+shown a miss there.
+
 The wide registers below stay ungated.
 
 .. list-table::
