@@ -449,15 +449,58 @@ random starts, on both the synthesized and the final netlist, reads
 IMAGES_WRITTEN as 0x57fa just after the power-on reset where 0 is
 expected (``MISMATCH IMAGES_WRITTEN after reset reads 000057fa``). The
 register is the top's directory counter, simulated as RTL in the
-partition's gate-level runs, so the miss lies in a start value that the
-top's reset or its gated read path leaves visible. It has not been traced
-and is open; T17's top gatesim passed from its own random starts. A likely
-cause, reasoned and not verified: the counter's clock is gated, so its
-``negedge rst_n`` process runs only on an edge of the directory's reset,
-and a reset synchronizer whose random start is already 0 gives no edge
-when the pin falls. The counter then keeps its start value in simulation,
-where a level-sensitive clear in silicon would not. The directory's reset
-synchronizer is now its own instance, with start values of its own. OpenSTA on its
+partition's gate-level runs. The same run of the RTL bench of that commit
+failed in the same way. The cause, reasoned and then borne out by its mend:
+the counter's clock is gated, so its ``negedge rst_n`` process runs only on
+an edge of the directory's reset or on a gated clock edge, and a reset
+synchronizer whose random start is already 0 gives no edge when the pin
+falls. The counter kept its start value in simulation, where the reset pin
+holds it in silicon. With its gate also enabled in reset (Mends after P14)
+the run passes. P14's layout is unchanged by that mend, and its sign-off
+with the mended top RTL is in Sign-off of the main line. OpenSTA on its
 sign-off netlist and typical extraction puts the flop that failed P13's
 check at 24.6 ps of clock slew, now on a leaf, and the slowest register
 clock pin at 48.1 ps.
+
+Mends after P14
+---------------
+
+Commits 2b30fc2 and bae3a4f enable each clock gate of the top that clocks
+registers with an asynchronous reset while that reset is asserted: the
+directory's window data and four image counters, ``images_torn``, the
+tracker's entry masks, the AW slice entries, the AXI error count and
+record, the sequencer's 16 channel counters, the partition configuration
+copies and the AXI4-Lite read data (Implementation plan, Clock gating at
+the top). Only top RTL changes; the partition's sources, and so P14's
+layout, are those of b2b7d98. Checks on bae3a4f, on the machine beside the
+runs below:
+
+- the ``resets`` run from random start seed 2, which failed before, and
+  seeds 1 and 3 to 6 pass on the RTL bench;
+- all nine bench runs from random starts 11 to 16 (54 runs) pass on the
+  RTL bench;
+- ``make check-port-trace``: every run matches its reference, and all 724
+  gate enables are seen high and low. ``make test-port-trace`` fails on
+  both bad inputs, after the tied mask gate's patch was brought in line
+  with the gate's new enable (86f3855);
+- ``signoff run signoff/vre_top.toml --only lock,design,bench,coverage,mutants``:
+  bench 17 of 17 (runs 166 s in all), coverage 3 of 3, mutants 27 of 30
+  and 18 of 20 (bars 26 and 14), one more mutant set aside by rule.
+
+The partition's reorder table has gated control registers with a reset
+(``state_q``, ``due_q`` and the entry flags behind ``u_control_gate``)
+whose gate does not take the reset term, since the mend leaves the
+partition's sources unchanged. No run has failed there. By reasoning, not
+shown in a run: in a random start that leaves the partition's reset
+synchronizer at 0, an entry that starts in a state other than free opens
+its gate through ``reset_hit`` once its group stops running and is reset,
+while a free entry keeps random flag values until its allocation. It stays
+open.
+
+The top's mutant survivors of this draw: 17 (the partition configuration
+copies' gate held open by the new reset term stuck, so the copies load in
+every cycle; by reasoning, not proved, the sequencer's copies change only
+at START, so the extra loads hold the same values and no port sees them), 20 (channel 1's
+``request_hold_q`` stuck at 0, as survivor 19 of the earlier draw), and
+30, 96 and 101 as before (Function on the mended RTL). All are open but
+17, which is a power-saving enable.
