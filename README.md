@@ -18,10 +18,13 @@ defects of the partition's return handling, the synchronizers' scan
 treatment and the merged core reset synchronizers are mended, which
 changes both levels. Trial T17 took the gated top to GDS on release 1.2's
 partition and missed setup by 0.417 ns. The mended RTL passes the bench,
-coverage, mutants and the port trace comparison, and trials P13, P14 and
-T18 lay out both levels again (Runs, Release 1.3). No layout of the main line is signed off
-yet, and the release run of 1.3 has not been made. Figures below name
-their run; those of P13, P14, T17 and T18 are trial figures.
+coverage, mutants and the port trace comparison. The mended partition,
+laid out in trials P13 and P14, is SIGNOFF PASS (`--record`, 28 checks)
+at commit bae3a4f, in a `make signoff` whose partition build is P14's and
+whose top, trial T19, is built from synthesis of that commit; T19's
+layout and sign-off are in progress (Runs, Release 1.3, Sign-off of the
+main line). The release run of 1.3 has not been made. Figures below name
+their run; those of P13, P14, T17, T18 and T19 are trial figures.
 
 ## Release 1.3 (in progress)
 
@@ -54,6 +57,12 @@ a restore's start):
   four core reset synchronizers of the top are kept apart.
 - The burst address of each channel's head chunk is registered ahead of
   the grant, to take the adder off the path that failed T17's setup.
+- Each clock gate of the top in front of registers with an asynchronous
+  reset is also enabled while that reset is asserted, so that those
+  registers take the reset in simulation from any random start (P14's
+  gate-level runs kept a counter's start value through the power-on
+  reset). The partition's reorder table keeps gated registers without
+  that term (open, below).
 
 Checks that stand behind the RTL:
 
@@ -350,26 +359,24 @@ Release 1.3, on the main line:
   mends, in all nine runs, and the gate record (all 724 enables seen high
   and low), each failing on its bad input. The eight clarifications of the
   interface specification and the models note. Function on the mended RTL:
-  bench, coverage and mutants at both levels (top 28 of 30 and 18 of 20,
-  partition 26 of 30 and 16 of 20).
-- Open: no layout of the main line is signed off. Trial P13 took the
-  mended partition to GDS and passed sign-off's timing (setup +0.262 ns,
-  hold +0.055 ns) but failed `clocks` on one flop left on a trunk net
-  (156.21 ps of slew at the typical corner against 150 ps). The flow now
-  moves such flops to leaves, and trial P14, rebuilt from its tree with
-  that rule, passed 21 of sign-off's checks, `clocks` and `slack` (setup
-  +0.241 ns, hold +0.057 ns) among them, and later `power`, `ir` and
-  `rtl`. Its `gatesim` failed 2 of 20 items: from one random start the
-  `resets` run reads the top's IMAGES_WRITTEN counter as 0x57fa just after
-  the power-on reset, which is not yet traced. `drc`, `mutants` and
-  `levels` were still running when it was recorded (Runs, Release 1.3). The same rule runs in the top's tree stage and has
-  not yet run on a top. Trial T18 of the mended top
-  was stopped in detailed routing: at its global route the burst table
-  path that failed T17's setup has +0.28 ns, which is not yet judged on a
-  routed, extracted top. The release run of 1.3 (`make signoff` at a
-  release commit, `--release` at both levels, `make handoff`), the extra
-  DRC rules on its GDS and the README's 1.3 figures from that run are not
-  done.
+  bench, coverage and mutants at both levels (on bae3a4f, top 27 of 30 and
+  18 of 20, partition 26 of 30 and 16 of 20).
+- Closed: the mended partition's layout. P13 passed sign-off's timing but
+  failed `clocks` on one flop left on a trunk net; the flow now moves such
+  flops to leaves, and P14, rebuilt from its tree with that rule, is
+  SIGNOFF PASS with `--record` (28 checks) at commit bae3a4f: setup
+  +0.241 ns, hold +0.057 ns, gate-level simulation 20 of 20, mutants 26 of
+  30 and 16 of 20, DRC and LVS clean. Its first sign-off had failed
+  `gatesim` from one random start on the top's gated IMAGES_WRITTEN
+  counter, mended in the top's RTL (Runs, Release 1.3, Mends after P14).
+- Open: the top on the main line. Trial T19 builds it from synthesis of
+  bae3a4f on P14's views in the same `make signoff`, and is not yet signed
+  off. The release run of 1.3 (`make signoff` at a release commit on an
+  empty build, `--release` at both levels, `make handoff`), the extra DRC
+  rules on its GDS and the README's 1.3 figures from that run are not
+  done. The partition's reorder table has gated control registers whose
+  gate is not enabled in reset; no run has failed there (Runs, Release
+  1.3, Mends after P14).
 - Open, from T17 and still to be judged on the new layout: the top's cell
   area over release 1.2's (905,885 against 905,291 um2 in T17, with the
   tree builder's delay buffers, 225 in T18, and the hold cells; the burst
@@ -514,7 +521,12 @@ written from its placed database, and runs the checks on the bad inputs in
 `tests/cases/`. A dry run in a clean clone with an empty `HOME` passed at
 commit 22ecff2 in 53 minutes, beside a partition layout run on 8 threads
 (earlier ones at ce56ccc and 77e4876 took 27 and 34 minutes). Later
-commits change records and documents only.
+commits change the top's RTL (the reset term of its clock gates), one bad
+input of the port trace check, records and documents. On bae3a4f the port
+trace comparison and its bad inputs passed, and so did the top's `signoff
+run --only lock,design,bench,coverage,mutants` and the partition's bench,
+coverage and mutants inside its sign-off; the whole of `make ci` has not
+been run again since 22ecff2.
 
 `make signoff` builds both levels from the sources to GDS, signs off the
 partition beside the top's flow and then the top, both with `--record`, and
