@@ -504,3 +504,28 @@ at START, so the extra loads hold the same values and no port sees them), 20 (ch
 ``request_hold_q`` stuck at 0, as survivor 19 of the earlier draw), and
 30, 96 and 101 as before (Function on the mended RTL). All are open but
 17, which is a power-saving enable.
+
+Sign-off of the main line
+-------------------------
+
+``make signoff NUM_CORES=8`` ran from 21:56 in a clean clone of commit
+bae3a4f, with the partition's build copied from P14 and dated so that make
+took it as current: the partition's sources, flow and constraints at
+bae3a4f equal those of b2b7d98, from which P14 was built (P13's stages up
+to placement come from 904393f, whose partition inputs differ only in the
+bench's run list). The partition's views were therefore not written again,
+and its sign-off ran beside the top's flow; the top, trial T19, was built
+from synthesis of bae3a4f. One bad input of the project's checks was
+brought in line with the RTL during the run (86f3855), before the checks
+stage; no input of a flow stage changed.
+
+The partition, P14's layout with the top RTL of bae3a4f in its benches:
+SIGNOFF PASS with ``--record`` (28 checks, 59 min on 6 threads; not
+applicable: lock, frozen, rebuilt, levels, faults and record, where
+``lock`` finds no lock folder beside the clone). Setup +0.241 ns and hold
++0.057 ns, worst over both modes and three corners; ``gatesim`` 20 of 20;
+``mutants`` 26 of 30 and 16 of 20 (survivors 1, 4, 23, 27, 96, 97, 98 and
+107, as in Function on the mended RTL); ``drc`` 3 of 3 (the kit's main
+rules, 15 min); ``lvs`` 11 of 11; power 38.70 mW (typical corner, workload
+window, estimate; R4: 39.20 mW); 454,442 um2 of cell area. Its figures are
+in ``runs/signoff.csv``.
