@@ -520,12 +520,12 @@ brought in line with the RTL during the run (86f3855), before the checks
 stage; no input of a flow stage changed.
 
 The partition, P14's layout with the top RTL of bae3a4f in its benches:
-SIGNOFF PASS with ``--record`` (28 checks, 59 min on 6 threads; not
+SIGNOFF PASS with ``--record`` (28 checks, 60 min on 6 threads; not
 applicable: lock, frozen, rebuilt, levels, faults and record, where
 ``lock`` finds no lock folder beside the clone). Setup +0.241 ns and hold
 +0.057 ns, worst over both modes and three corners; ``gatesim`` 20 of 20;
 ``mutants`` 26 of 30 and 16 of 20 (survivors 1, 4, 23, 27, 96, 97, 98 and
 107, as in Function on the mended RTL); ``drc`` 3 of 3 (the kit's main
-rules, 15 min); ``lvs`` 11 of 11; power 38.70 mW (typical corner, workload
+rules); ``lvs`` 11 of 11; power 38.70 mW (typical corner, workload
 window, estimate; R4: 39.20 mW); 454,442 um2 of cell area. Its figures are
 in ``runs/signoff.csv``.
