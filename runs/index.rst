@@ -73,6 +73,7 @@ T14    vre_top      77a6d27  \-          \-          0          +0.124      +0.0
 T17    vre_top      01f31ed  +0.071      -1.080      0          -0.417      +0.019      0      FAIL (slack, levels)
 P13    vre_channel  904393f  +0.070      +0.418      0          +0.262      +0.055      \-     FAIL (clocks)
 T18    vre_top      904393f  +0.085      -1.125      0          \-          \-          \-     stopped in routing
+P14    vre_channel  bae3a4f  \-          +0.413      0          +0.241      +0.057      0      PASS
 =====  ===========  =======  ==========  ==========  =========  ==========  ==========  =====  ===============
 
 Records:
@@ -123,8 +124,12 @@ Records:
   mends of the return handling and the synchronizers (*Release 1.3 runs*).
   P13's sign-off failed ``clocks`` on one flop left on a trunk net and was
   stopped after ``power``; T18 ran on P13's views and was stopped in
-  detailed routing. P14 rebuilds the partition from its tree with the
-  flops on trunk nets moved to leaves.
+  detailed routing.
+* P14: P13's partition rebuilt from its tree with the flops on trunk nets
+  moved to leaves (flow of b2b7d98), signed off inside ``make signoff`` at
+  commit bae3a4f, whose partition inputs are b2b7d98's; its first sign-off,
+  with the earlier top RTL in its benches, failed ``gatesim`` (*Release 1.3
+  runs*, Sign-off of the main line).
 
 Release run R1
 --------------
