@@ -74,6 +74,7 @@ T17    vre_top      01f31ed  +0.071      -1.080      0          -0.417      +0.0
 P13    vre_channel  904393f  +0.070      +0.418      0          +0.262      +0.055      \-     FAIL (clocks)
 T18    vre_top      904393f  +0.085      -1.125      0          \-          \-          \-     stopped in routing
 P14    vre_channel  bae3a4f  \-          +0.413      0          +0.241      +0.057      0      PASS
+T19    vre_top      bae3a4f  +0.060      -0.264      0          \-          \-          \-     stopped in closure
 =====  ===========  =======  ==========  ==========  =========  ==========  ==========  =====  ===============
 
 Records:
@@ -130,6 +131,10 @@ Records:
   commit bae3a4f, whose partition inputs are b2b7d98's; its first sign-off,
   with the earlier top RTL in its benches, failed ``gatesim`` (*Release 1.3
   runs*, Sign-off of the main line).
+* T19: the top from synthesis of bae3a4f on P14's views in the same ``make
+  signoff``; stopped in its second closure round after routing, at -0.398
+  ns of setup after the first (*Release 1.3 runs*, Sign-off of the main
+  line).
 
 Release run R1
 --------------

@@ -529,3 +529,41 @@ applicable: lock, frozen, rebuilt, levels, faults and record, where
 rules); ``lvs`` 11 of 11; power 38.70 mW (typical corner, workload
 window, estimate; R4: 39.20 mW); 454,442 um2 of cell area. Its figures are
 in ``runs/signoff.csv``.
+
+The top, trial T19, from synthesis of bae3a4f on P14's views, 8 threads.
+Synthesis gives 30,649 cells, 1,822 of them buffers, with 18 synchronizer
+stages kept plain. The flow's figures at the slow corner:
+
+=====================  ==============================  ==========================================
+stage                  setup / hold (ns)               notes
+=====================  ==============================  ==========================================
+placement              +0.060 / \-                     -0.943 ns before repair
+clock tree             -0.264 / +0.080                 206 delay buffers (T18: 225), 1,836 hold
+                                                       buffers (T18: 2,101)
+global route           -0.070 / \-                     -0.546 ns before repair; no overflow
+                                                       (17.24% of the resources)
+detailed route         \-                              no violation left, 27 min on 8 threads
+ECO after routing      -0.644 / -0.059 before,         extracted; repaired to +0.108 / +0.051 on
+                       -0.269 / -0.085 after           the old routes, then routed again
+closure round 1        +0.227 / +0.052 repaired,       one slew miss after routing (bank 0's SRAM
+                       -0.398 / +0.046 after routing   ``A_DIN[26]``, 1.03 ns against 0.6) and a
+                                                       fanout of 10 on ``eco_buffer_60``
+=====================  ==============================  ==========================================
+
+Each ECO and closure round repairs on the extraction of the old routes,
+with the nets it touched timed without wires, and then takes up all of the
+top's 42,000 wires and routes them again (20 to 25 minutes a round). The
+slack it repairs to (+0.108 and +0.227 ns) has not survived the new
+routes (-0.269 and -0.398 ns). OpenSTA on the database of closure round 1
+(slow corner, OpenRCX extraction with 1.12 times its capacitance) gives
+the worst path from the tracker's ``arrival_image_q[101]`` to
+``g_entry[3].torn_q``, -0.398 ns: the launching x1 scan flop drives 8 loads
+and 0.185 pF with 1.17 ns of slew, two more x1 cells on the path switch
+at 1.0 and 1.3 ns, and the capturing flop's clock arrives 0.30 ns before
+the launching one's. The next path, to ``g_entry[4].torn_q``, is -0.22 ns;
+all others of ``core_clk`` meet. Recovery into the partition configuration
+copies, whose gates now carry the reset term, has +0.53 ns.
+
+Closure round 2 was routing when the session's runs ended, so T19 has no
+final database, GDS or sign-off, and the top's ``make signoff`` steps after
+it (sign-off, the project's checks, the reports) did not run.
