@@ -21,9 +21,10 @@ partition and missed setup by 0.417 ns. The mended RTL passes the bench,
 coverage, mutants and the port trace comparison. The mended partition,
 laid out in trials P13 and P14, is SIGNOFF PASS (`--record`, 28 checks)
 at commit bae3a4f, in a `make signoff` whose partition build is P14's and
-whose top, trial T19, is built from synthesis of that commit; T19's
-layout and sign-off are in progress (Runs, Release 1.3, Sign-off of the
-main line). The release run of 1.3 has not been made. Figures below name
+whose top, trial T19, was built from synthesis of that commit. T19 was
+stopped in its second closure round after routing, with setup at -0.398 ns
+after its first, so no top of the main line is signed off (Runs, Release
+1.3, Sign-off of the main line). The release run of 1.3 has not been made. Figures below name
 their run; those of P13, P14, T17, T18 and T19 are trial figures.
 
 ## Release 1.3 (in progress)
@@ -369,9 +370,15 @@ Release 1.3, on the main line:
   30 and 16 of 20, DRC and LVS clean. Its first sign-off had failed
   `gatesim` from one random start on the top's gated IMAGES_WRITTEN
   counter, mended in the top's RTL (Runs, Release 1.3, Mends after P14).
-- Open: the top on the main line. Trial T19 builds it from synthesis of
-  bae3a4f on P14's views in the same `make signoff`, and is not yet signed
-  off. The release run of 1.3 (`make signoff` at a release commit on an
+- Open: the top on the main line. Trial T19 built it from synthesis of
+  bae3a4f on P14's views in the same `make signoff`: placement +0.060 ns,
+  tree -0.264 ns, global route -0.070 ns with no overflow, detailed route
+  clean. After routing, each ECO and closure round repaired setup on the
+  old routes (+0.108 and +0.227 ns) and lost it when all wires were routed
+  again (-0.269 and -0.398 ns); the worst path runs from the tracker's
+  arrival image through x1 cells at 1.0 to 1.3 ns of slew to an entry's
+  torn flag. T19 was stopped in its second closure round, without a final
+  database or sign-off. The release run of 1.3 (`make signoff` at a release commit on an
   empty build, `--release` at both levels, `make handoff`), the extra DRC
   rules on its GDS and the README's 1.3 figures from that run are not
   done. The partition's reorder table has gated control registers whose
