@@ -526,14 +526,9 @@ through global placement with its placement and floorplan checks, runs
 `signoff run --early` on both levels, with the top's views of the partition
 written from its placed database, and runs the checks on the bad inputs in
 `tests/cases/`. A dry run in a clean clone with an empty `HOME` passed at
-commit 22ecff2 in 53 minutes, beside a partition layout run on 8 threads
-(earlier ones at ce56ccc and 77e4876 took 27 and 34 minutes). Later
-commits change the top's RTL (the reset term of its clock gates), one bad
-input of the port trace check, records and documents. On bae3a4f the port
-trace comparison and its bad inputs passed, and so did the top's `signoff
-run --only lock,design,bench,coverage,mutants` and the partition's bench,
-coverage and mutants inside its sign-off; the whole of `make ci` has not
-been run again since 22ecff2.
+commit 4ece715 in 48 minutes, on an otherwise idle machine (earlier ones
+at 22ecff2, ce56ccc and 77e4876 took 53, 27 and 34 minutes). Later commits
+change this README only.
 
 `make signoff` builds both levels from the sources to GDS, signs off the
 partition beside the top's flow and then the top, both with `--record`, and
