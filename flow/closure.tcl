@@ -22,11 +22,19 @@ source flow/eco_procs.tcl
 set clock_balance::estimate 0
 set block [ord::get_db_block]
 
-# Nets that repair touches are timed without their
-# wires until they are routed and extracted again, so setup is repaired
-# with 0.2 ns in hand. A further round, where rounds allows one, follows
-# while less than 0.1 ns, or any hold or slew miss, is left.
-set setup_margin 0.2
+# Before each round's repairs the resizer takes its parasitics from the
+# global routes (estimate_parasitics -global_routing), and the extraction
+# is then read over them: unchanged nets are timed on their extracted
+# wires, and each net that a repair makes or changes on its new global
+# route. Without that source the resizer warned EST-0027 and timed every
+# new net without wires: in trial T19's round, repair_design put a
+# sg13g2_buf_1 on eight loads of a tracker net, and setup read +0.227 ns
+# before routing and -0.398 ns after it, on that buffer's 1.0 ns slew. The
+# global routes read short of the extraction (-0.086 ns against -0.398 ns
+# on the worst path of T19's round-1 database), so setup is repaired with
+# 0.35 ns in hand. A further round, where rounds allows one, follows while
+# less than 0.1 ns, or any hold or slew miss, is left.
+set setup_margin 0.35
 set setup_target 0.1
 set hold_margin 0.05
 set hold_target 0.02
@@ -72,6 +80,8 @@ if {[env_var_exists_and_non_empty CAP_MARGIN]} {
 for {set round 1} {$round <= $rounds} {incr round} {
   set before [snapshot]
   global_route -start_incremental
+  estimate_parasitics -global_routing
+  extract
   if {$round == 1} {
     strip_hold_cells $setup_margin $hold_margin $hold_spare $::env(RESULTS_DIR)/5_4_hold_shift.txt
     mend_electrical 1
