@@ -23,17 +23,17 @@ set clock_balance::estimate 0
 set block [ord::get_db_block]
 
 # Before each round's repairs the resizer takes its parasitics from the
-# global routes (estimate_parasitics -global_routing), and the extraction
-# is then read over them: unchanged nets are timed on their extracted
-# wires, and each net that a repair makes or changes on its new global
-# route. Without that source the resizer warned EST-0027 and timed every
-# new net without wires: in trial T19's round, repair_design put a
-# sg13g2_buf_1 on eight loads of a tracker net, and setup read +0.227 ns
-# before routing and -0.398 ns after it, on that buffer's 1.0 ns slew. The
-# global routes read short of the extraction (-0.086 ns against -0.398 ns
-# on the worst path of T19's round-1 database), so setup is repaired with
-# 0.35 ns in hand. A further round, where rounds allows one, follows while
-# less than 0.1 ns, or any hold or slew miss, is left.
+# placement (estimate_parasitics -placement), and the extraction is then
+# read over them: unchanged nets are timed on their extracted wires, and
+# each net that a repair makes on a Steiner tree of its pins. Without that
+# source the resizer warned EST-0027 and timed every new net without wires:
+# in trial T19's round, repair_design put a sg13g2_buf_1 on eight loads of a
+# tracker net, and setup read +0.227 ns before routing and -0.398 ns after
+# it, on that buffer's 1.0 ns slew. The estimates read short of the
+# extraction (from the global routes, -0.086 ns against -0.398 ns on the
+# worst path of T19's round-1 database), so setup is repaired with 0.35 ns
+# in hand. A further round, where rounds allows one, follows while less than
+# 0.1 ns, or any hold or slew miss, is left.
 set setup_margin 0.35
 set setup_target 0.1
 set hold_margin 0.05
@@ -53,6 +53,31 @@ set antenna_rounds 3
 # round's routing. SRAM inputs over this slew are mended as well.
 set ::macro_slew_mend 0.5
 
+# The extraction is kept on disk, so that it can be read again over the
+# global-route estimate once the round's database edits are made.
+proc extract_saved {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_5_closure_extracted.spef
+  write_spef $spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $::env(RESULTS_DIR)/5_5_closure_extracted_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $scaled}]} {
+      error "extract_saved: no capacitance unit to scale in $spef"
+    }
+    read_spef -corner $corner $scaled
+  }
+  file delete -force $spef
+  sta::find_timing_cmd 1
+}
+
+proc read_saved_extraction {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_5_closure_extracted_$corner.spef
+  }
+  sta::find_timing_cmd 1
+}
+
 proc worst {type} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $type]]
 }
@@ -64,7 +89,7 @@ proc slew_misses {} {
   return [regexp -all -line {\(VIOLATED\)$} $::closure_slew]
 }
 
-extract
+extract_saved
 clock_balance::report_top "extracted, before the closure round"
 summary "extracted, before the closure round"
 remove_fillers
@@ -80,11 +105,22 @@ if {[env_var_exists_and_non_empty CAP_MARGIN]} {
 for {set round 1} {$round <= $rounds} {incr round} {
   set before [snapshot]
   global_route -start_incremental
-  estimate_parasitics -global_routing
-  extract
   if {$round == 1} {
     strip_hold_cells $setup_margin $hold_margin $hold_spare $::env(RESULTS_DIR)/5_4_hold_shift.txt
     mend_electrical 1
+  }
+  # Nets that the edits above or the repairs make are timed on Steiner
+  # trees of their placement, and the extraction is read over all others;
+  # a net that a stripped hold cell joined keeps the extraction of its old
+  # part. The global routes served for neither in trial T19's database:
+  # with the estimate from them set before the edits, repair_design
+  # stopped with EST-0104 (inconsistent parasitics state); set after them,
+  # with EST-0005 (no global routes); and with the edits routed globally
+  # first, with RSZ-0074 (a global route that reaches one of a net's two
+  # pins).
+  estimate_parasitics -placement
+  read_saved_extraction
+  if {$round == 1} {
     repair_design {*}$margins
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -97,7 +133,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Extraction drops the router's patches from the database, so the
   # database is written ahead of it, after every round.
   orfs_write_db $::env(RESULTS_DIR)/5_5_closure.odb
-  extract
+  extract_saved
   clock_balance::report_top "closure round $round, routed again and extracted"
   summary "closure round $round, routed again and extracted"
   set setup [worst max]
@@ -132,4 +168,8 @@ if {$misses > 0} {
   summary "mending round, routed again and extracted"
   puts [format "eco: mending round: setup %.3f ns, hold %.3f ns, %d nets over a limit or into an SRAM input over %s ns" \
     [worst max] [worst min] [dict size [electrical_nets]] $::macro_slew_mend]
+}
+
+foreach corner {slow fast} {
+  file delete -force $::env(RESULTS_DIR)/5_5_closure_extracted_$corner.spef
 }

@@ -40,9 +40,9 @@ if {$setup < $setup_target || $hold < $hold_target} {
   remove_fillers
   set before [snapshot]
   global_route -start_incremental
-  # New hold cells are timed on their global routes, the rest on the
-  # extraction (flow/closure.tcl).
-  estimate_parasitics -global_routing
+  # New hold cells are timed on Steiner trees of their placement, the
+  # rest on the extraction (flow/closure.tcl).
+  estimate_parasitics -placement
   extract
   if {$setup < $setup_target} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
