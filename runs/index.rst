@@ -75,6 +75,7 @@ P13    vre_channel  904393f  +0.070      +0.418      0          +0.262      +0.0
 T18    vre_top      904393f  +0.085      -1.125      0          \-          \-          \-     stopped in routing
 P14    vre_channel  bae3a4f  \-          +0.413      0          +0.241      +0.057      0      PASS
 T19    vre_top      bae3a4f  +0.060      -0.264      0          \-          \-          \-     stopped in closure
+T20    vre_top      c4e0293  +0.060      -0.264      0          +0.060      +0.024      0      PASS
 =====  ===========  =======  ==========  ==========  =========  ==========  ==========  =====  ===============
 
 Records:
@@ -135,6 +136,9 @@ Records:
   signoff``; stopped in its second closure round after routing, at -0.398
   ns of setup after the first (*Release 1.3 runs*, Sign-off of the main
   line).
+* T20: T19 from its ECO database on, with the closure of commit c4e0293,
+  whose repairs time the nets they make on Steiner trees; SIGNOFF PASS with
+  ``--record``, 29 checks (*Release 1.3 runs*, Trial T20).
 
 Release run R1
 --------------

@@ -567,3 +567,116 @@ copies, whose gates now carry the reset term, has +0.53 ns.
 Closure round 2 was routing when the session's runs ended, so T19 has no
 final database, GDS or sign-off, and the top's ``make signoff`` steps after
 it (sign-off, the project's checks, the reports) did not run.
+
+Trial T20: the closure with parasitics for new nets
+---------------------------------------------------
+
+T19's closure repaired without an estimated parasitic source in the
+resizer (EST-0027 in its log), so every net that repair made was timed
+without wires until the next routing. In its round 1, ``repair_design``
+split the fanout of the inverter after ``arrival_image_q[101]`` with a
+``sg13g2_buf_1`` (``fanout28629``) on eight loads, which read as fast;
+routed, it drove 0.196 pF with 1.0 ns of slew, on the path that then
+failed by 0.398 ns.
+
+Commits a61a6bc and c4e0293 give the top's closure and final repair a
+source. Trials on T19's databases, in OpenROAD sessions of their own:
+
+- the global-route estimate alone (``estimate_parasitics -global_routing``
+  after ``global_route -start_incremental``) reads the worst path of the
+  round-1 database at -0.086 ns against -0.398 ns from the extraction, so
+  it is short of the extraction here;
+- the extraction read over that estimate gives back -0.398 ns, and
+  ``repair_timing`` then times resized nets without EST-0027;
+- in the closure itself the global routes served for no estimate: set
+  before the closure's own database edits (hold cell strip, electrical
+  mends), ``repair_design`` stopped with EST-0104 (inconsistent parasitics
+  state); set after them, with EST-0005 (no global routes); with the edits
+  routed globally first, ``repair_timing`` stopped with RSZ-0074 (a global
+  route that reaches one of a net's two pins).
+
+The closure now sets ``estimate_parasitics -placement`` after its edits and
+reads its saved extraction over it: unchanged nets keep their extracted
+wires, and every net that the edits or repairs make is timed on a Steiner
+tree of its pins. Since the estimates read short of the extraction, setup
+is repaired with 0.35 ns in hand (0.2 before).
+
+Trial T20 is T19 from its ECO database on (the same commit's design,
+P14's partition), with the closure of commit c4e0293, 8 threads:
+
+=====================  ==============================  ==========================================
+stage                  setup / hold (ns)               notes
+=====================  ==============================  ==========================================
+closure, before        -0.269 / -0.085                 T19's ECO database, extracted
+closure round 1        +0.335 / +0.050 repaired,       81 endpoints repaired (59 cells sized up,
+                       +0.173 / +0.027 after routing   1 buffer); 8 hold cells taken off paths
+                                                       short of setup, 398 with hold to spare
+mending round          +0.093 / +0.024 after routing   fanout of 8 over on three nets, diodes
+                                                       counted; no slew or capacitance miss
+sizing, final repair   +0.093 / +0.024                 neither stage had a miss to mend, so the
+                                                       closure's database stands
+shift hold             +0.024 (hold) before and after  setup 24.981 ns in shift
+=====================  ==============================  ==========================================
+
+The repair's +0.335 ns came out at +0.173 ns once routed, a loss of
+0.16 ns within the 0.35 ns margin (T19: +0.227 to -0.398 ns). The mending
+round, which adds buffers on nets near a limit and runs no timing repair,
+took 0.08 ns more. Each round took about 30 minutes, most of it in
+detailed routing and antenna repair.
+
+The closure's script file was replaced during the run by a copy whose
+comments were rewrapped, and the run stopped at its last statement, which
+deletes the saved extraction files once the database is written, with a
+Tcl error (``invalid command name "}"``); the file as committed is a
+complete Tcl script (``info complete``). The database had been written;
+the files were deleted by hand, and ``make`` went on from the sizing
+stage.
+
+T20's final database, GDS and diode netlists then came from ``make
+vre_top-final`` (final report and GDS, about 7 minutes). ``signoff run
+signoff/vre_top.toml -j 14 --record`` on it, with the partition's sign-off
+folder of the same clone (below), took 52 minutes:
+
+**SIGNOFF PASS vre_top: 29 passed; not applicable: lock, frozen, rebuilt,
+faults, record.** Its figures, worst over modes and corners with sign-off's
+extraction:
+
+- setup +0.060 ns (``func``, slow corner, ``u_axi_write.u_w_slice.lane_read_q[5]``
+  to ``m_axi_wdata[44]``); register to register +0.140 ns, from the
+  tracker's ``arrival_image_q[13]`` to ``g_entry[4].torn_q``, the path that
+  failed T19; +1.383 ns at the typical and +2.123 ns at the fast corner;
+- hold +0.024 ns (fast corner, both modes, directory bank 0's
+  ``d4_entry_q[30]`` into its SRAM's ``A_DIN[30]``); +0.146 ns at the slow
+  corner; recovery +0.663 ns into the partition configuration copies, whose
+  gates carry the reset term; removal +0.469 ns;
+- ``crossings`` 5 of 5, with the reset term in the gate enables;
+  ``gatesim`` 18 of 18 from seeds 1 to 3 and all ones, on the synthesized
+  and the final netlist; ``equiv`` 6 of 6; ``bench`` 17 of 17;
+  ``coverage`` lines 99.87% and branches 99.51%; ``mutants`` 27 of 30 and
+  18 of 20 (one set aside);
+- ``clocks``: clock-pin slew at most 83.9 ps at the typical corner, port
+  register skew at most 0.193 ns (``core_clk``, slow); ``electrical`` 19 of
+  19 (antenna diodes are not counted as fanout there, so the three nets of
+  the closure's last report over 8 with their diodes pass);
+- ``drc`` 3 of 3 (590 rules of the kit's main deck, 3,092 s), ``lvs`` 11
+  of 11, ``antenna`` no net over a rule, ``ir`` 0.538% (VSS, 6.45 mV);
+- power 193.53 mW with the four partitions at their own 38.70 mW each
+  (typical corner, workload window, estimate), so 38.73 mW of the top's
+  own (T17: 196.32 and 39.51 mW);
+- 30,641 cells at synthesis, 28,817 of them logic; cell area 911,881 um2,
+  over release 1.2's 905,291 um2 by 6,590 um2 (0.7%; T17: 905,885 um2).
+
+The flow's final report counts 42,855 placed cells of the top's own
+besides its 8 macros and 873,723 fill cells: 20,259 combinational,
+7,805 sequential, 2,457 inverters, 7,327 timing repair buffers, 1,128
+buffers, 2,411 clock buffers, 136 clock gates and 1,332 antenna diodes.
+With four partitions of P14's 22,097 cells the block holds 131,243 cells,
+over release 1.1's 130,000 (a trial figure; ``signoff/pending`` keeps the
+row).
+
+The partition's sign-off folder in this clone was first overwritten by an
+unintended start of the partition's sign-off (a dry run of ``make
+signoff``, whose recipe line holds ``$(MAKE)`` and so runs), which was
+stopped. ``signoff run signoff/vre_channel.toml -j 6 --record`` then ran
+again on P14 in full, beside T20's closure: SIGNOFF PASS, 28 checks, with
+the same 18 figures in ``runs/signoff.csv`` as the run at bae3a4f.

@@ -8,24 +8,24 @@ four copies of the hardened channel partition `vre_channel` and the top
 `vre_top`, with 12 SRAMs, for a 140 MHz core clock at the slow corner
 (1.08 V, 125 C).
 
-![vre_top of trial T17 routed, release 1.3's gated top: four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_routed.png)
+![vre_top of trial T20 routed, release 1.3's gated top: four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_routed.png)
 
-**Status: release 1.2 signed off; release 1.3 in progress.** Release 1.2
-is SIGNOFF PASS with `signoff run --release` at both levels in release run
-R4 at commit 8bb4bf9, and is built at that commit. The main line carries
-release 1.3: the clocks of the top's idle registers are gated, and four
-defects of the partition's return handling, the synchronizers' scan
-treatment and the merged core reset synchronizers are mended, which
-changes both levels. Trial T17 took the gated top to GDS on release 1.2's
-partition and missed setup by 0.417 ns. The mended RTL passes the bench,
-coverage, mutants and the port trace comparison. The mended partition,
-laid out in trials P13 and P14, is SIGNOFF PASS (`--record`, 28 checks)
-at commit bae3a4f, in a `make signoff` whose partition build is P14's and
-whose top, trial T19, was built from synthesis of that commit. T19 was
-stopped in its second closure round after routing, with setup at -0.398 ns
-after its first, so no top of the main line is signed off (Runs, Release
-1.3, Sign-off of the main line). The release run of 1.3 has not been made. Figures below name
-their run; those of P13, P14, T17, T18 and T19 are trial figures.
+**Status: release 1.2 signed off; release 1.3 signed off at both levels in
+trials, its release run not yet made.** Release 1.2 is SIGNOFF PASS with
+`signoff run --release` at both levels in release run R4 at commit
+8bb4bf9, and is built at that commit. The main line carries release 1.3:
+the clocks of the top's idle registers are gated, and four defects of the
+partition's return handling, the synchronizers' scan treatment and the
+merged core reset synchronizers are mended, which changes both levels. On
+the main line's design both levels are SIGNOFF PASS with `--record`: the
+partition, trial P14, with 28 checks at commit bae3a4f (run again in full
+beside T20, same figures), and the top, trial T20, with 29 checks on the
+flow of commit c4e0293 (setup +0.060 ns, hold +0.024 ns; Runs, Release
+1.3, Trial T20). T20 is trial T19's layout from its post-route ECO on,
+through the closure whose repairs now time the nets they make. The release
+run of 1.3 (an empty build, `--release` at both levels, `make handoff`)
+has not been made. Figures below name their run; those of P13, P14, T17,
+T18, T19 and T20 are trial figures.
 
 ## Release 1.3 (in progress)
 
@@ -85,30 +85,31 @@ Checks that stand behind the RTL:
   gates, and after routing each gate and SRAM pin whose flops come early is
   delayed into the skew window.
 
-Release 1.2 (run R4, commit 8bb4bf9) against trial T17 of release 1.3
-(RTL of commit fb7840e, flow of commit 01f31ed; Runs, Release 1.3):
+Release 1.2 (run R4, commit 8bb4bf9) against trials T17 (RTL of commit
+fb7840e, flow of commit 01f31ed) and T20 (RTL of commit bae3a4f, flow of
+commit c4e0293, P14's partition) of release 1.3 (Runs, Release 1.3):
 
-| figure | 1.2, R4 | 1.3, trial T17 |
-|---|---|---|
-| sign-off | SIGNOFF PASS with `--release`, partition 29 and top 31 checks | SIGNOFF FAIL: 28 checks pass, `slack` (setup -0.417 ns) and `levels` (the partition's folder predates the RTL) fail; `--record` only |
-| setup / hold, top, worst over modes and corners | +0.043 / +0.065 ns | -0.417 / +0.019 ns (setup at the slow corner in `func`, 32 endpoints) |
-| placed cells, top / whole block | 47,394 / 133,246 | 42,968 / 128,820 (release 1.1's target of 130,000 met) |
-| top by class: logic / scan flops / clock tree / hold cells / electrical repair | 26,155 / 7,689 / 1,680 / 1,059 / 7,017 | 20,717 / 7,695 / 2,462 / 1,989 / 6,137 |
-| cell area, top (target not above 1.2's) | 905,291 um2 | 905,885 um2 (594 um2 over: missed) |
-| power, top's own (target at most 65 mW) | 96.3 mW | 39.5 mW |
-| power, top with its partitions (target at most 222 mW) | 253.12 mW | 196.32 mW |
-| power by group, top's own: clock tree / registers / logic / repair buffers | 49.74 / 44.28 / 0.60 / 1.52 mW | 25.09 / 12.11 / 0.58 / 1.56 mW (the 134 gates and muxes 0.29 mW of the clock tree) |
-| power over the whole workload run (start to directory flush, with the write stall and two CRC re-reads), top with its partitions / top's own | 251.46 / 94.66 mW | 195.54 / 38.74 mW |
-| clock gates, gated flops | none | 132 gates, 5,445 of 7,703 flops |
-| edges blocked by the gates (workload window) | | 99.92% on average; lowest 94.58% (`u_regs.u_read_gate`); 108 of 132 gates at 100.00% in the window |
-| ungated registers of 16 bits and more | 92 (7,069 bits, 66.6 mW of clock power in R2) | 22 (1,763 bits, 15.8 mW), each with its reason (`scripts/vre_top_ungated.txt`) |
-| `core_clk` insertion / skew, flat with the partitions | 3.990 / 0.601 ns | 4.905 / 0.581 ns |
-| `ch_rclkN` insertion / skew | 1.463 to 1.464 / 0.217 ns | 1.463 to 1.464 / 0.217 ns |
-| static IR drop, top | 0.802% | 0.519% (6.23 mV) |
-| START's resolution time (slow corner, sign-off's extraction) | +2.536 ns | +1.875 ns over 132 endpoints, no gate enable among them |
-| restore rate / directory latency (bench) | 800.0 MB/s / 157.1 ns | 800.0 MB/s / 157.1 ns |
-| mutants, top: all / control | 29 of 30 / 19 of 20 | 27 of 30 / 19 of 20 |
-| bench runs, top | 47 s | 73 to 91 s (over the 40 s guide) |
+| figure | 1.2, R4 | 1.3, trial T17 | 1.3, trial T20 |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS with `--release`, partition 29 and top 31 checks | SIGNOFF FAIL: 28 checks pass, `slack` (setup -0.417 ns) and `levels` (the partition's folder predates the RTL) fail; `--record` only | SIGNOFF PASS with `--record`, 29 checks; the partition (P14) 28 checks |
+| setup / hold, top, worst over modes and corners | +0.043 / +0.065 ns | -0.417 / +0.019 ns (setup at the slow corner in `func`, 32 endpoints) | +0.060 / +0.024 ns (setup at an AXI4 write data output, slow corner; hold at the fast corner) |
+| placed cells, top / whole block | 47,394 / 133,246 | 42,968 / 128,820 (release 1.1's target of 130,000 met) | 42,855 / 131,243 (with P14's 22,097 a partition; over the 130,000) |
+| top by class: logic / scan flops / clock tree / hold cells / electrical repair | 26,155 / 7,689 / 1,680 / 1,059 / 7,017 | 20,717 / 7,695 / 2,462 / 1,989 / 6,137 | not counted by class on T20 (final report: 20,259 combinational, 2,457 inverters, 7,805 flops, 2,411 clock buffers, 136 gates, 7,327 timing repair and 1,128 other buffers, 1,332 diodes) |
+| cell area, top (target not above 1.2's) | 905,291 um2 | 905,885 um2 (594 um2 over: missed) | 911,881 um2 (6,590 um2 over: missed) |
+| power, top's own (target at most 65 mW) | 96.3 mW | 39.5 mW | 38.7 mW |
+| power, top with its partitions (target at most 222 mW) | 253.12 mW | 196.32 mW | 193.53 mW |
+| power by group, top's own: clock tree / registers / logic / repair buffers | 49.74 / 44.28 / 0.60 / 1.52 mW | 25.09 / 12.11 / 0.58 / 1.56 mW (the 134 gates and muxes 0.29 mW of the clock tree) | not run on T20 |
+| power over the whole workload run (start to directory flush, with the write stall and two CRC re-reads), top with its partitions / top's own | 251.46 / 94.66 mW | 195.54 / 38.74 mW | not run on T20 |
+| clock gates, gated flops | none | 132 gates, 5,445 of 7,703 flops | 136 gates, 5,537 of 7,805 flops |
+| edges blocked by the gates (workload window) | | 99.92% on average; lowest 94.58% (`u_regs.u_read_gate`); 108 of 132 gates at 100.00% in the window | not run on T20 |
+| ungated registers of 16 bits and more | 92 (7,069 bits, 66.6 mW of clock power in R2) | 22 (1,763 bits, 15.8 mW), each with its reason (`scripts/vre_top_ungated.txt`) | not run on T20 |
+| `core_clk` insertion / skew, flat with the partitions | 3.990 / 0.601 ns | 4.905 / 0.581 ns | not run on T20 |
+| `ch_rclkN` insertion / skew | 1.463 to 1.464 / 0.217 ns | 1.463 to 1.464 / 0.217 ns | not run on T20 |
+| static IR drop, top | 0.802% | 0.519% (6.23 mV) | 0.538% (VSS, 6.45 mV) |
+| START's resolution time (slow corner, sign-off's extraction) | +2.536 ns | +1.875 ns over 132 endpoints, no gate enable among them | not run on T20 |
+| restore rate / directory latency (bench) | 800.0 MB/s / 157.1 ns | 800.0 MB/s / 157.1 ns | 800.0 MB/s / 157.1 ns |
+| mutants, top: all / control | 29 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | 27 of 30 / 18 of 20 |
+| bench runs, top | 47 s | 73 to 91 s (over the 40 s guide) | not run on T20 |
 
 Release note, for when 1.3 is released: the top's pins, pin order and
 outline are 1.2's. The ports behave as release 1.2's RTL with the return
@@ -285,7 +286,7 @@ built from synthesis on it.
 ## Targets and results
 
 The table gives release 1.2's results (R4), the signed-off release. Trial
-T17's figures for release 1.3 are in the table of its section above.
+T17's and T20's figures for release 1.3 are in the table of its section above.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -370,27 +371,29 @@ Release 1.3, on the main line:
   30 and 16 of 20, DRC and LVS clean. Its first sign-off had failed
   `gatesim` from one random start on the top's gated IMAGES_WRITTEN
   counter, mended in the top's RTL (Runs, Release 1.3, Mends after P14).
-- Open: the top on the main line. Trial T19 built it from synthesis of
-  bae3a4f on P14's views in the same `make signoff`: placement +0.060 ns,
-  tree -0.264 ns, global route -0.070 ns with no overflow, detailed route
-  clean. After routing, each ECO and closure round repaired setup on the
-  old routes (+0.108 and +0.227 ns) and lost it when all wires were routed
-  again (-0.269 and -0.398 ns); the worst path runs from the tracker's
-  arrival image through x1 cells at 1.0 to 1.3 ns of slew to an entry's
-  torn flag. T19 was stopped in its second closure round, without a final
-  database or sign-off. The release run of 1.3 (`make signoff` at a release commit on an
+- Closed: the mended top's layout. Trial T19 built it from synthesis of
+  bae3a4f on P14's views (placement +0.060 ns, tree -0.264 ns, global
+  route -0.070 ns with no overflow, detailed route clean), but each
+  post-route round repaired setup with the nets it made timed without
+  wires and lost it once routed (+0.227 to -0.398 ns). The closure now
+  times those nets on Steiner trees of their placement and reads the
+  extraction over the rest (commit c4e0293), and trial T20, T19 from its
+  ECO database on, came out of it at +0.173 ns after routing. T20 is
+  SIGNOFF PASS with `--record` (29 checks): setup +0.060 ns, hold +0.024
+  ns, `crossings` with the reset term in the gate enables, gate-level
+  simulation 18 of 18, DRC and LVS clean (Runs, Release 1.3, Trial T20).
+- Open: the release run of 1.3 (`make signoff` at a release commit on an
   empty build, `--release` at both levels, `make handoff`), the extra DRC
-  rules on its GDS and the README's 1.3 figures from that run are not
-  done. The partition's reorder table has gated control registers whose
-  gate is not enabled in reset; no run has failed there (Runs, Release
-  1.3, Mends after P14).
-- Open, from T17 and still to be judged on the new layout: the top's cell
-  area over release 1.2's (905,885 against 905,291 um2 in T17, with the
-  tree builder's delay buffers, 225 in T18, and the hold cells; the burst
-  address precompute adds 96 flops), the stricter antenna deck (one T17
-  net at 201.2 against 200), and the 130,000 placed cells of release 1.1
-  (P13's partition places 22,119 cells, 656 more than R4's, so the block
-  is likely over it again).
+  rules on its GDS and the README's 1.3 figures from that run. The
+  partition's reorder table has gated control registers whose gate is not
+  enabled in reset; no run has failed there (Runs, Release 1.3, Mends
+  after P14).
+- Open, from T17 and judged again on T20: the top's cell area over
+  release 1.2's (911,881 against 905,291 um2 in T20, 905,885 in T17, with
+  the tree builder's delay buffers, 206 in T19's tree, and the hold cells;
+  the burst address precompute adds 96 flops), the 130,000 placed cells of
+  release 1.1 (T20 with P14's partitions: 131,243), and the stricter
+  antenna deck (one T17 net at 201.2 against 200; not run on T20).
 - Open, in the checks: the bench runs take over sign-off's 40 s guide
   (about 130 s at the top), the timeout window's upper bound allows for
   the port's wait and so is loose, and a planted fault on the E2 enable
