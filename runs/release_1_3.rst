@@ -680,3 +680,30 @@ signoff``, whose recipe line holds ``$(MAKE)`` and so runs), which was
 stopped. ``signoff run signoff/vre_channel.toml -j 6 --record`` then ran
 again on P14 in full, beside T20's closure: SIGNOFF PASS, 28 checks, with
 the same 18 figures in ``runs/signoff.csv`` as the run at bae3a4f.
+
+The project's post-layout checks on T20 and P14 (``make -k -j 3 checks
+test-own-checks`` in the same clone) pass but one:
+
+- ``vre_channel-check-utilization`` fails its start item: the partition's
+  cells fill 55.01% of the core at P13's floorplan (20,045 cells, 389,733
+  um2), against the plan's 54 +- 1%; after placement and repair 55.16%,
+  inside the allowed 53 to 57%. R4's partition stood at 54.17%. The
+  outline is the plan's and at its die-area limit, and P14 was not laid
+  out again for it (open);
+- flat timing with the partitions' netlists on sign-off's extraction, six
+  sessions: ``func`` setup +0.094, +1.427 and +2.162 ns and hold +0.146,
+  +0.075 and +0.024 ns at the slow, typical and fast corners; ``scan``
+  hold +0.125, +0.075 and +0.024 ns;
+- clocks, flat: ``core_clk`` insertion 4.508 ns and skew 0.540 ns over
+  22,276 sinks (limits 5.1 and 0.7 ns), ``cfg_clk`` balanced within them,
+  ``ch_rclkN`` 1.010 to 1.014 ns and 0.047 ns; the partition alone 1.957
+  ns and 0.252 ns;
+- START's resolution time +1.214 ns over 132 endpoints, none of them a gate
+  enable pin; the Gray buses of both levels, the channels (39.84 um, 37.80
+  um south), pins and pin order, the DR-24 check (0 of 138), reset
+  outputs, SRAM and partition clock leaves, and the scan chains (every
+  chain flushed at its traced length, 12 at the top) pass;
+- ``check-port-trace``: all nine runs match their references and all 724
+  gate enables are seen high and low; ``test-own-checks``: every own check
+  fails on its bad input;
+- the stricter antenna deck finds no marker on the partition's GDS.

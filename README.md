@@ -103,10 +103,10 @@ commit c4e0293, P14's partition) of release 1.3 (Runs, Release 1.3):
 | clock gates, gated flops | none | 132 gates, 5,445 of 7,703 flops | 136 gates, 5,537 of 7,805 flops |
 | edges blocked by the gates (workload window) | | 99.92% on average; lowest 94.58% (`u_regs.u_read_gate`); 108 of 132 gates at 100.00% in the window | not run on T20 |
 | ungated registers of 16 bits and more | 92 (7,069 bits, 66.6 mW of clock power in R2) | 22 (1,763 bits, 15.8 mW), each with its reason (`scripts/vre_top_ungated.txt`) | not run on T20 |
-| `core_clk` insertion / skew, flat with the partitions | 3.990 / 0.601 ns | 4.905 / 0.581 ns | not run on T20 |
-| `ch_rclkN` insertion / skew | 1.463 to 1.464 / 0.217 ns | 1.463 to 1.464 / 0.217 ns | not run on T20 |
+| `core_clk` insertion / skew, flat with the partitions | 3.990 / 0.601 ns | 4.905 / 0.581 ns | 4.508 / 0.540 ns |
+| `ch_rclkN` insertion / skew | 1.463 to 1.464 / 0.217 ns | 1.463 to 1.464 / 0.217 ns | 1.010 to 1.014 / 0.047 ns |
 | static IR drop, top | 0.802% | 0.519% (6.23 mV) | 0.538% (VSS, 6.45 mV) |
-| START's resolution time (slow corner, sign-off's extraction) | +2.536 ns | +1.875 ns over 132 endpoints, no gate enable among them | not run on T20 |
+| START's resolution time (slow corner, sign-off's extraction) | +2.536 ns | +1.875 ns over 132 endpoints, no gate enable among them | +1.214 ns over 132 endpoints, no gate enable among them |
 | restore rate / directory latency (bench) | 800.0 MB/s / 157.1 ns | 800.0 MB/s / 157.1 ns | 800.0 MB/s / 157.1 ns |
 | mutants, top: all / control | 29 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | 27 of 30 / 18 of 20 |
 | bench runs, top | 47 s | 73 to 91 s (over the 40 s guide) | not run on T20 |
@@ -382,6 +382,12 @@ Release 1.3, on the main line:
   SIGNOFF PASS with `--record` (29 checks): setup +0.060 ns, hold +0.024
   ns, `crossings` with the reset term in the gate enables, gate-level
   simulation 18 of 18, DRC and LVS clean (Runs, Release 1.3, Trial T20).
+- Open: the partition's start utilization. At P13's floorplan the mended
+  partition's cells fill 55.01% of its core (`make
+  vre_channel-check-utilization` in T20's clone), 0.01 points over the
+  plan's 54 +- 1; after placement and repair 55.16%, inside the allowed
+  53 to 57. The outline is the plan's and at the die-area limit, so only
+  fewer cells would bring it back; the layout was not changed for it.
 - Open: the release run of 1.3 (`make signoff` at a release commit on an
   empty build, `--release` at both levels, `make handoff`), the extra DRC
   rules on its GDS and the README's 1.3 figures from that run. The
