@@ -706,4 +706,8 @@ test-own-checks`` in the same clone) pass but one:
 - ``check-port-trace``: all nine runs match their references and all 724
   gate enables are seen high and low; ``test-own-checks``: every own check
   fails on its bad input;
-- the stricter antenna deck finds no marker on the partition's GDS.
+- the stricter antenna deck finds no marker on the partition's GDS. On
+  the top's GDS (38 minutes) it finds one net over its limit: two gate pins
+  near (3,058.6, 1,128) um with a cumulative ratio of 200.6 against 200, on
+  Metal4 to TopMetal2 (8 markers), where sign-off's own antenna check
+  passes (T17: 201.2 at another net). Open.

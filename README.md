@@ -399,7 +399,8 @@ Release 1.3, on the main line:
   the tree builder's delay buffers, 206 in T19's tree, and the hold cells;
   the burst address precompute adds 96 flops), the 130,000 placed cells of
   release 1.1 (T20 with P14's partitions: 131,243), and the stricter
-  antenna deck (one T17 net at 201.2 against 200; not run on T20).
+  antenna deck (one net of T20 at a cumulative ratio of 200.6 against
+  200, T17's at 201.2; sign-off's antenna check passes).
 - Open, in the checks: the bench runs take over sign-off's 40 s guide
   (about 130 s at the top), the timeout window's upper bound allows for
   the port's wait and so is loose, and a planted fault on the E2 enable
