@@ -382,6 +382,14 @@ Release 1.3, on the main line:
   SIGNOFF PASS with `--record` (29 checks): setup +0.060 ns, hold +0.024
   ns, `crossings` with the reset term in the gate enables, gate-level
   simulation 18 of 18, DRC and LVS clean (Runs, Release 1.3, Trial T20).
+- Open, known and not yet mended, in the partition's reorder table: the
+  drain at START and after a core reset ends after two quiet ticks, so a
+  read that the PHY legally holds for up to 256 ticks can pass as the next
+  restore's chunk; and the count of returns due stops at 3, so with four
+  copies due (a timeout re-issue and two channel resets) the third failure
+  gives a good chunk up. Both lose a good image on legal input. Their
+  mends change the partition, and both levels are to be laid out and
+  signed off again; T20 and P14 above are of the RTL before them.
 - Open: the partition's start utilization. At P13's floorplan the mended
   partition's cells fill 55.01% of its core (`make
   vre_channel-check-utilization` in T20's clone), 0.01 points over the
