@@ -298,10 +298,14 @@ its entry by the stamp in its header.
 * A chunk that is not returned within TIMEOUT ticks of its issue is re-issued.
   The timer starts when the engine decides the request, not when the PHY takes
   it, so time for which ``chN_req_ready`` is low counts against TIMEOUT. A
-  timeout needs more than TIMEOUT whole ticks, so the re-issue is decided
-  between TIMEOUT and TIMEOUT + 1 ticks after the issue (up to 52 cycles
-  later, while the entries are swept), and never earlier. A timeout always
-  counts, whether or not another return is due.
+  timeout needs more than TIMEOUT whole ticks, so the entry expires between
+  TIMEOUT and TIMEOUT + 1 ticks after the issue, and never earlier. The
+  re-issue is decided up to 52 cycles later while the entries are swept, plus
+  one more sweep of 49 cycles for each return header or verdict of the
+  channel that meets the entry's turn. It then waits for the port while the
+  requests ahead of it are offered, two cycles each with ``chN_req_ready``
+  high, and waiting re-issues leave in no set order. A timeout always counts,
+  whether or not another return is due.
 * A second failure or timeout gives the chunk up as bad: it is reported bad
   and counted in CHN_BAD.
 * A chunk dropped for overflow, and every chunk outstanding when a channel

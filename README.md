@@ -46,8 +46,9 @@ a restore's start):
 - A channel reset keeps each chunk's count of returns due, so a failure
   after the reset waits for the reset's own re-read. Only a request that
   the reset withdrew before the PHY took it leaves the count.
-- A chunk is re-issued only after more than TIMEOUT whole ticks, between
-  TIMEOUT and TIMEOUT + 1 ticks after its issue.
+- A chunk times out only after more than TIMEOUT whole ticks, between
+  TIMEOUT and TIMEOUT + 1 ticks after its issue, and is re-issued after
+  that as the sweep of the entries and the request port allow.
 - The request port has no skid stage, so no decided re-issue waits
   unoffered and none is offered after its entry has ended.
 - Each channel drains its PHY at every START as after a core reset, on a
