@@ -331,7 +331,12 @@ a request or re-issue is decided, falls by one at each header match and never
 goes below zero. A timeout does not clear it, and a channel reset keeps it,
 because a copy requested before the reset can still come back. Only a request
 that the reset withdraws from the port before the PHY takes it is taken off
-the count. A failure counts
+the count. Each channel reset adds its re-issue, so the count has no bound
+that legal input keeps to. It holds up to seven returns due, and a count
+that reaches seven stays at seven until the entry ends: no failure of that
+chunk counts then, and the entry ends on a good copy or at its timeouts (a
+re-issue, then the chunk given up as bad), or with TIMEOUT 0 waits for a
+good copy. A failure counts
 only when the count is zero, while a timeout always counts, so that a lost copy
 cannot hold an entry forever. An entry whose failed return waits for another
 due return keeps its timer running from its latest issue, so a chunk whose
@@ -631,6 +636,9 @@ its queue takes plus two ticks. The PHY must begin every return within two
 ticks of accepting its read or of ending the return before it, and in every
 case within 256 ticks (1.87 ms) of accepting its read. A read that it holds
 longer can come back after the drain and be taken for the next restore's.
+So can a copy that the PHY keeps through the two quiet ticks and begins
+right after a return of the next restore, which the rule allows: the drain
+does not cover that case, a known defect of this release.
 Within one restore, stamps repeat every 2048 slots of a channel, that is
 after 65,536 requests. A chunk ends with a good return of 256 beats, two
 failed returns of at least their four header beats each, or two timeouts, so

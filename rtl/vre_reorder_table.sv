@@ -61,6 +61,9 @@ module vre_reorder_table #(
   localparam logic [1:0] ENTRY_WAIT  = 2'd1;
   localparam logic [1:0] ENTRY_CHECK = 2'd2;
 
+  // Returns due at which an entry's count stops, kept until the entry ends.
+  localparam logic [2:0] DUE_FULL = 3'd7;
+
   // Lowest set bit of each group of eight, as one-hot bits.
   function automatic logic [PADDED-1:0] local_first(input logic [PADDED-1:0] vector);
     logic [PADDED-1:0] first;
@@ -563,7 +566,7 @@ module vre_reorder_table #(
   // ENTRIES
   for (genvar i = 0; i < REORDER_DEPTH; i++) begin : g_entry
     logic [1:0]  state_q;
-    logic [1:0]  due_q;
+    logic [2:0]  due_q;
     logic        offered_q;
     logic        retry_q;
     logic        reissue_q;
@@ -572,7 +575,8 @@ module vre_reorder_table #(
     logic [2:0]  tag_q;
     logic [8:0]  time_q;
     logic [1:0]  state_next;
-    logic [1:0]  due_next;
+    logic [2:0]  due_next;
+    logic        due_full;
     logic        offered_next;
     logic        retry_next;
     logic        reissue_next;
@@ -604,7 +608,8 @@ module vre_reorder_table #(
     assign reset_hit         = ~group_running[i/8] & (state_q != ENTRY_FREE);
     assign withdraw_hit      = reset_hit & offered_q & ~issue_taken;
     assign mark_hit          = overflow_mark & (state_q != ENTRY_FREE) & ~overflow_q;
-    assign verdict_counted   = verdict_hit & ~verdict_good & (due_q == 2'd0);
+    assign due_full          = due_q == DUE_FULL;
+    assign verdict_counted   = verdict_hit & ~verdict_good & (due_q == 3'd0);
     assign verdict_retry_hit = verdict_counted & ~retry_q;
     assign verdict_bad_hit   = verdict_counted & retry_q;
     assign control_enable    = alloc_hit | issue_hit | match_hit | overflow_hit | verdict_hit
@@ -636,7 +641,10 @@ module vre_reorder_table #(
     // Next state
     // The returns due are kept through a channel reset, because a copy taken by
     // the PHY before it can still come back. Only a request that the reset
-    // withdrew from the port before the PHY took it is no longer due.
+    // withdrew from the port before the PHY took it is no longer due. A count
+    // that reaches DUE_FULL stays there until the entry ends, since a return may
+    // still be due that it no longer counts: no failure of the chunk counts then,
+    // and the entry ends on a good copy or at its timeouts.
     always_comb begin
       state_next    = state_q;
       due_next      = due_q;
@@ -648,20 +656,20 @@ module vre_reorder_table #(
         state_next   = ENTRY_WAIT;
         offered_next = 1'b0;
         reissue_next = 1'b1;
-        if (withdraw_hit & (due_q != 2'd0)) begin
-          due_next = due_q - 2'd1;
+        if (withdraw_hit & (due_q != 3'd0) & ~due_full) begin
+          due_next = due_q - 3'd1;
         end
       end else if (alloc_hit) begin
         state_next    = ENTRY_WAIT;
-        due_next      = 2'd1;
+        due_next      = 3'd1;
         retry_next    = 1'b0;
         reissue_next  = 1'b0;
         overflow_next = 1'b0;
       end else begin
-        if (issue_hit & ~(match_hit | overflow_hit) & (due_q != 2'd3)) begin
-          due_next = due_q + 2'd1;
-        end else if (~issue_hit & (match_hit | overflow_hit) & (due_q != 2'd0)) begin
-          due_next = due_q - 2'd1;
+        if (issue_hit & ~(match_hit | overflow_hit) & ~due_full) begin
+          due_next = due_q + 3'd1;
+        end else if (~issue_hit & (match_hit | overflow_hit) & (due_q != 3'd0) & ~due_full) begin
+          due_next = due_q - 3'd1;
         end
         if (match_hit) begin
           state_next = ENTRY_CHECK;
@@ -682,7 +690,7 @@ module vre_reorder_table #(
     always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n) begin
         state_q    <= ENTRY_FREE;
-        due_q      <= 2'd0;
+        due_q      <= 3'd0;
         offered_q  <= 1'b0;
         retry_q    <= 1'b0;
         reissue_q  <= 1'b0;

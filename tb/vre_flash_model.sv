@@ -36,6 +36,8 @@ module vre_flash_model #(
   beat_t beats [$];
   int recorded_id = -1;
   real last_end_ns = 0.0;   // last beat of the latest return
+  real sending_accepted_ns = 0.0;    // when the PHY took the read of the return now sent
+  real last_end_accepted_ns = 0.0;   // when the PHY took the read of the latest return
   bit holding = 0;          // a held copy is pending
 
   // REQUEST SIDE
@@ -68,6 +70,10 @@ module vre_flash_model #(
     return_t entry = pending[index];
     if (entry.late)
       return 0;
+    // A late held copy may begin right after the return of a read taken after the open, since it
+    // then follows the return before it, and within 256 ticks of its own read.
+    if (entry.held && held_copies_late)
+      return held_copies_open && last_end_ns > held_open_ns && last_end_accepted_ns > held_open_ns;
     if (entry.held)
       return held_copies_open && $realtime >= latest_begin(entry) - 20.0;
     // No later read of a chunk passes its held copy.
@@ -76,6 +82,14 @@ module vre_flash_model #(
         if (pending[other].held && pending[other].id == entry.id
             && pending[other].accepted_ns < entry.accepted_ns)
           return 0;
+    if (entry.kind == FAULT_HOLD_LAST) begin
+      if (!hold_open[hold_group[entry.id]])
+        return 0;
+      foreach (pending[other])
+        if (other != index && pending[other].id == entry.id)
+          return 0;
+      return entry.ready_ns <= $realtime;
+    end
     if (entry.kind == FAULT_HOLD)
       return hold_open[hold_group[entry.id]];
     // Any other return of a chunk with a hold group also waits for that group.
@@ -231,6 +245,7 @@ module vre_flash_model #(
                      entry.id / 128, entry.id % 128, ($realtime - entry.accepted_ns) / TICK_NS));
     if (entry.held)
       held_copy_ns[entry.id] = $realtime;
+    sending_accepted_ns = entry.accepted_ns;
     if (entry.kind == FAULT_CRC_GOOD) begin
       add_chunk(entry.id, FAULT_CRC, entry.seed, entry.generation);
       add_chunk(entry.id, FAULT_NONE, entry.seed, entry.generation);
@@ -301,12 +316,21 @@ module vre_flash_model #(
       phy_start <= 0;
       phy_data <= 16'($urandom);
     end else begin
+      // A late held copy that no return has let go by its last moment is never sent.
+      if (held_copies_late)
+        for (int index = pending.size() - 1; index >= 0; index--)
+          if (pending[index].held && $realtime >= pending[index].accepted_ns + 256.0 * TICK_NS - 20.0) begin
+            held_lapsed_ns[pending[index].id] = $realtime;
+            pending.delete(index);
+          end
       if (beats.size() == 0)
         start_next();
       if (beats.size() > 0) begin
         beat = beats.pop_front();
-        if (beats.size() == 0)
+        if (beats.size() == 0) begin
           last_end_ns = $realtime;
+          last_end_accepted_ns = sending_accepted_ns;
+        end
         phy_valid <= beat.valid;
         phy_start <= beat.start;
         phy_data <= beat.data;

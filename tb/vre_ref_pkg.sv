@@ -23,7 +23,9 @@ package vre_ref_pkg;
     FAULT_STUB,        // good, right after two beats with phy_start, so one word is buffered
     FAULT_CRC_WAIT,    // payload bit flipped while another return is due, so the failure is not counted
     FAULT_CRC_GOOD,    // payload bit flipped, with a good copy right behind it
-    FAULT_DUP_HOLD     // good, second copy held until held_copies_open and then sent as late as the PHY may
+    FAULT_DUP_HOLD,    // good, second copy held until held_copies_open and then sent as late as the PHY may
+    FAULT_HOLD_LAST    // good, held until its hold group is opened and then sent after every other copy of its
+                       // chunk; the plan holds it past the chunk's timeout, which spends the retry
   } fault_t;
 
   function automatic bit fault_fails(fault_t kind);
@@ -68,6 +70,8 @@ package vre_ref_pkg;
   int ready_high_cycles = 0;     // ready_low_cycles + ready_high_cycles, when not 0
   bit kept_reads [int];          // chunk ids whose reads the PHYs keep through a channel reset
   bit held_copies_open = 0;
+  bit held_copies_late = 0;      // a held copy follows the first return that ends after the open, or is never sent
+  real held_open_ns = 0.0;       // when held_copies_open was last set
   bit hold_open [8];
   bit flash_keeps_reads = 0;     // the PHYs keep their reads through a core reset
   fault_t fault_plan [int][$];
@@ -76,6 +80,7 @@ package vre_ref_pkg;
   real request_ns [int][$];      // first cycle on the port of every request, per chunk id
   real taken_ns [int][$];        // edge at which the PHY took every request, per chunk id
   real held_copy_ns [int];       // begin of the held copy of FAULT_DUP_HOLD, per chunk id
+  real held_lapsed_ns [int];     // when a late held copy passed its last moment unsent, per chunk id
   int first_requests [4];        // first requests seen per channel
   real last_beat_ns [int];       // capturing edge of beat 255, per chunk id
   int returns_sent [4];
@@ -214,6 +219,10 @@ package vre_ref_pkg;
       kind = attempt < fault_plan[id].size() ? fault_plan[id][attempt] : FAULT_NONE;
       if (kind == FAULT_CRC_WAIT)
         continue;
+      if (kind == FAULT_HOLD_LAST) begin
+        failures++;
+        continue;
+      end
       if (kind == FAULT_CRC_GOOD) begin
         failures++;
         break;
@@ -417,6 +426,7 @@ package vre_ref_pkg;
     request_ns.delete();
     taken_ns.delete();
     held_copy_ns.delete();
+    held_lapsed_ns.delete();
     last_beat_ns.delete();
     foreach (hold_open[group])
       hold_open[group] = 0;

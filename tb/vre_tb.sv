@@ -391,7 +391,7 @@ module vre_tb;
         #(core_ns);
         core_rst_n = 1;
         core_in_reset = 0;
-      end
+          end
       begin
         #(cfg_ns);
         cfg_rst_n = 1;
@@ -2672,12 +2672,13 @@ module vre_tb;
   // first copy is lost and the timeout's copy is taken. About 50 cycles later each channel is
   // reset. The PHY keeps those two reads, so the copy taken before the reset fails and then the
   // reset's copy passes. The failure must wait for the reset's copy.
-  task automatic reset_after_copy(int channel, int id);
-    real deadline = $realtime + 100_000.0;
-    while ((!requests.exists(id) || requests[id] < 2) && $realtime < deadline)
+  task automatic reset_after_copy(int channel, int id, int copies = 2, real limit_us = 100.0);
+    real deadline = $realtime + 1000.0 * limit_us;
+    while ((!requests.exists(id) || requests[id] < copies) && $realtime < deadline)
       #20.0;
-    if (!requests.exists(id) || requests[id] < 2) begin
-      fail($sformatf("ch%0d: slot %0d chunk %0d not requested again within 100 us", channel, id / 128, id % 128));
+    if (!requests.exists(id) || requests[id] < copies) begin
+      fail($sformatf("ch%0d: slot %0d chunk %0d not requested %0d times within %0.0f us", channel, id / 128,
+                     id % 128, copies, limit_us));
       return;
     end
     repeat (50)
@@ -2709,6 +2710,46 @@ module vre_tb;
       if (taken_ns[id].size() != 3)
         fail($sformatf("copies due across a channel reset: chunk %0d taken %0d times, expected 3", id % 128,
                        taken_ns[id].size()));
+    kept_reads.delete();
+    flash_latency_min_ns = 1000.0;
+    flash_latency_max_ns = 3000.0;
+    flash_queue_limit = 12;
+  endtask
+
+  // MORE THAN THREE COPIES DUE
+  // Channel 2 keeps the first read of chunk 38 of the slot. With TIMEOUT 13 the chunk times out
+  // and its re-issue spends the retry (two copies due). Two channel resets, each 50 cycles after
+  // the PHY took the chunk's latest request, re-issue it twice more (four due). The PHY then
+  // returns the four copies back to back, the first read last: the three re-reads fail their CRC
+  // while other copies are due, and the first read is good. No failure may count, and the chunk
+  // must end on the good copy.
+  task automatic check_four_due(int slot);
+    int id = chunk_id(slot, 38);
+    real deadline;
+    clear_content();
+    flash_latency_min_ns = 1500.0;
+    flash_latency_max_ns = 1500.0;
+    flash_queue_limit = 4;
+    define_slots(slot, slot, 220);
+    fault_plan[id] = {FAULT_HOLD_LAST, FAULT_CRC_WAIT, FAULT_CRC_WAIT, FAULT_CRC_WAIT};
+    hold_group[id] = 5;
+    kept_reads[id] = 1;
+    configure(32'h1900_0000, 32'h2A00_0000, 32'h3A00_0000, slot, slot, 24'hFFFFFF, 13);
+    start_restore();
+    reset_after_copy(2, id, 2, 200.0);
+    reset_after_copy(2, id, 3);
+    deadline = $realtime + 100_000.0;
+    while ((!requests.exists(id) || requests[id] < 4) && $realtime < deadline)
+      #20.0;
+    if (!requests.exists(id) || requests[id] < 4)
+      fail("four copies due: chunk 38 not requested a fourth time within 100 us");
+    repeat (50)
+      @(posedge core_clk);
+    hold_open[5] = 1;
+    wait_done(300.0, 2000.0);
+    check_restore("four copies due");
+    if (taken_ns[id].size() != 4)
+      fail($sformatf("four copies due: chunk 38 taken %0d times, expected 4", taken_ns[id].size()));
     kept_reads.delete();
     flash_latency_min_ns = 1000.0;
     flash_latency_max_ns = 3000.0;
@@ -2934,6 +2975,115 @@ module vre_tb;
     reg_write(IRQ_ENABLE, 32'h0);
   endtask
 
+  // LATE COPY AT A RESTORE BOUNDARY
+  // Restore 1 reads the slot from vault A with generation 5, and chunk 0 comes back twice with
+  // its second copy held. At DONE the host points VAULT_BASE at vault B, where the slot has
+  // generation 6, and starts again. The PHY sends nothing until a return of channel 0 ends after
+  // that START, and sends the held copy right behind it, ahead of vault B's chunk 0; the rule
+  // allows that up to 256 ticks after it took the read, and past that the copy is never sent.
+  // Only vault B's data may be written, and its image merged.
+  task automatic check_late_copy_start(int slot);
+    int held = chunk_id(slot, 0);
+    real deadline;
+    real start_ns;
+    clear_content();
+    content_seed = seed + 4;
+    slot_segment[slot] = 78;
+    slot_generation[slot] = 5;
+    plan(slot, 0, FAULT_DUP_HOLD);
+    irq_enable_value = 1;
+    reg_write(IRQ_ENABLE, 32'h1);
+    configure(32'h1000_0000, 32'h2B00_0000, 32'h3B00_0000, slot, slot, 24'hFFFFFF, 0);
+    start_restore();
+    deadline = $realtime + 2_500_000.0;
+    while (!irq && $realtime < deadline)
+      @(posedge cfg_clk);
+    if (!irq)
+      fail("late copy at START: no DONE from vault A within 2500 us");
+    if (chunk_writes.size() != 128)
+      fail($sformatf("late copy at START: %0d chunks of vault A written, expected 128", chunk_writes.size()));
+
+    // Vault B
+    clear_content();
+    content_seed = seed + 5;
+    slot_generation[slot] = 6;
+    vault_base = 32'h2000_0000;
+    reg_write(VAULT_BASE, 32'h2000_0000);
+    held_copies_late = 1;
+    start_restore();
+    start_ns = $realtime;
+    held_open_ns = $realtime;
+    held_copies_open = 1;
+    wait_done(2500.0, 2000.0);
+    check_restore("vault B after a late copy of vault A");
+    report_late_copy(held, start_ns, "late copy at START");
+    held_copies_open = 0;
+    held_copies_late = 0;
+    content_seed = seed;
+    irq_enable_value = 0;
+    reg_write(IRQ_ENABLE, 32'h0);
+  endtask
+
+  // LATE COPY ACROSS A CORE RESET
+  // Restore 1 reads two slots of vault A, and chunk 0 of the first comes back twice with its
+  // second copy held. Once channel 0 has written its first 16 chunks of the slot, a core reset of
+  // 40 ns ends the restore, the PHYs keep their reads, and restore 2 reads the first slot of
+  // vault B at once. The PHYs return their other old reads, and the held copy goes right behind
+  // the first return of channel 0 that ends after that START, or never.
+  task automatic check_late_copy_core_reset(int slot);
+    int held = chunk_id(slot, 0);
+    real start_ns;
+    real deadline;
+    int written;
+    clear_content();
+    content_seed = seed + 6;
+    flash_keeps_reads = 1;
+    define_slots(slot, slot + 1, 330);
+    slot_generation[slot] = 5;
+    plan(slot, 0, FAULT_DUP_HOLD);
+    configure(32'h1000_0000, 32'h2C00_0000, 32'h3C00_0000, slot, slot + 1, 24'hFFFFFF, 0);
+    start_restore();
+    deadline = $realtime + 2_500_000.0;
+    do begin
+      #100.0;
+      written = 0;
+      for (int k = 0; k < 32; k++)
+        written += chunk_writes.exists(chunk_id(slot, 4 * k)) ? 1 : 0;
+    end while (written < 16 && $realtime < deadline);
+    if (written < 16)
+      fail("late copy across a core reset: channel 0 wrote fewer than 16 chunks within 2500 us");
+    core_reset(40.0);
+
+    // Vault B
+    clear_content();
+    content_seed = seed + 7;
+    slot_generation[slot] = 6;
+    configure(32'h2000_0000, 32'h2C00_0000, 32'h3C00_0000, slot, slot, 24'hFFFFFF, 0);
+    held_copies_late = 1;
+    start_restore();
+    start_ns = $realtime;
+    held_open_ns = $realtime;
+    held_copies_open = 1;
+    wait_done(2500.0, 2000.0);
+    check_restore("vault B after a core reset with a late copy of vault A");
+    report_late_copy(held, start_ns, "late copy across a core reset");
+    held_copies_open = 0;
+    held_copies_late = 0;
+    flash_keeps_reads = 0;
+    content_seed = seed;
+  endtask
+
+  task automatic report_late_copy(int held, real start_ns, string label);
+    if (held_copy_ns.exists(held))
+      $display("[%0t] %s: held copy of vault A begun %0.1f us after START", $time, label,
+               (held_copy_ns[held] - start_ns) / 1000.0);
+    else if (held_lapsed_ns.exists(held))
+      $display("[%0t] %s: held copy of vault A never sent, its last moment %0.1f us after START", $time, label,
+               (held_lapsed_ns[held] - start_ns) / 1000.0);
+    else
+      fail($sformatf("%s: the held copy of vault A was neither sent nor let lapse", label));
+  endtask
+
   // Returns due across channel resets, the entry timeout, re-issues of ended entries and the
   // boundary between two restores.
   task automatic test_returns();
@@ -2941,6 +3091,7 @@ module vre_tb;
     gen_limit = 24'hFFFFFF;
     flash_queue_limit = 12;
     check_reset_keeps_due(12'h6A0);
+    check_four_due(12'h6A2);
     $display("[%0t] copies due across a channel reset: %0d mismatches", $time, errors - seen);
     seen = errors;
     check_timeout_window(12'h6B0, 1);
@@ -2960,10 +3111,23 @@ module vre_tb;
     $display("[%0t] requests withdrawn by a channel reset: %0d mismatches", $time, errors - seen);
   endtask
 
+  // Late copies of an earlier restore's reads, held by the PHY through the drain at START and
+  // after a core reset and sent behind the first return of the next restore. This run is not
+  // among design.json's, since the drain of this RTL lets them through (make check-drain).
+  task automatic test_drain();
+    int seen = errors;
+    gen_limit = 24'hFFFFFF;
+    flash_queue_limit = 12;
+    check_late_copy_start(12'h6D2);
+    check_late_copy_core_reset(12'h6D4);
+    $display("[%0t] late copies at a restore boundary: %0d mismatches", $time, errors - seen);
+  endtask
+
   task automatic run_test(string name);
     watchdog_us = name == "resets" ? 1200.0
                 : name == "corners" ? 1400.0
-                : name == "returns" ? 2000.0
+                : name == "returns" ? 2400.0
+                : name == "drain" ? 9000.0
                 : name inside {"workload", "coverage", "review_top"} ? 700.0 : 500.0;
     if (name == "resets")
       power_on(40.0, 43.0, 40.0);
@@ -2982,6 +3146,7 @@ module vre_tb;
       "corners":  test_corners();
       "bursts":   check_start_bursts(16);
       "returns":  test_returns();
+      "drain":    test_drain();
       default:    fail({"unknown test ", name});
     endcase
     #1000.0;
