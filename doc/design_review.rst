@@ -253,7 +253,10 @@ The plan was then fixed as the table says.
        two ticks of accepting its read or of ending the return before it, and
        within 256 ticks of accepting it, so that no copy outlives the 2048
        slots after which a stamp repeats (the interface specification,
-       section Reads in flight at a restore's start).
+       section Reads in flight at a restore's start). Open: a copy kept
+       through the quiet ticks and begun right behind the next restore's
+       first return, which that rule allows, still passes (``make
+       check-drain`` fails on it).
      - ``+test=protocol``, where the flash keeps eight reads per channel
        through a core reset and the next restore reads another vault. Before
        the fix eleven chunks had the old vault's data and every channel

@@ -397,7 +397,10 @@ Framing and Reads in flight at a restore's start):
   the PHY accepting its read, or of the end of the return before it, and in
   every case within 256 ticks (1.87 ms) of accepting its read. A read held
   longer can come back after the drain that follows a core reset or a START,
-  and would then be taken for the next restore's.
+  and would then be taken for the next restore's. So would a copy kept
+  through the drain's two quiet ticks and begun right behind a return of
+  the next restore, which the rule allows; the drain does not yet cover it
+  (interface specification, section Reads in flight at a restore's start).
 * The PHY ends every chunk that it starts with its 256th beat or a later
   ``chN_phy_start``. ``chN_phy_valid`` may drop between beats.
 * ``chN_req_valid`` stays high with ``chN_req_addr`` stable until

@@ -711,3 +711,79 @@ test-own-checks`` in the same clone) pass but one:
   near (3,058.6, 1,128) um with a cumulative ratio of 200.6 against 200, on
   Metal4 to TopMetal2 (8 markers), where sign-off's own antenna check
   passes (T17: 201.2 at another net). Open.
+
+Mends after T20
+---------------
+
+Two more inputs, each legal as the interface specification stands, lose a
+good image on the RTL that P14 and T20 were built from.
+
+Count of returns due. One restore of one slot with TIMEOUT 13: channel 2
+keeps the first read of chunk 38, its timeout re-issue spends the retry
+and the PHY takes it (two due), and two 40 ns pulses of ``ch2_rst_n``, each
+50 cycles after the PHY took the chunk's latest request, re-issue it twice
+more (four due). The PHY returns the four copies back to back, the first
+read last; the three re-reads fail their CRC and the first read is good.
+``due_q`` had two bits and stopped rising at 3, so the third failing copy
+brought the count to zero and was counted: CH2_BAD 1, the good copy
+dropped as a stray (CH2_STRAYS 1), the image torn. Each channel reset adds
+its re-issue, so legal input can reach any count. The count now has three
+bits, and one that reaches seven stays there until the entry ends: no
+failure of the chunk counts then, and the entry ends on a good copy or at
+its timeouts. The case is ``check_four_due`` in the bench's ``returns``
+run.
+
+Drain. Restore 1 reads a slot of vault A (generation 5) and channel 0
+returns chunk 0 twice, keeping the second copy. At DONE the host points
+VAULT_BASE at vault B (generation 6) and starts again. The PHY sends
+nothing until a return of the next restore's reads has ended on channel
+0, and then sends the kept copy right behind it, as the PHY rule allows
+(it follows the return before it within two ticks, and begins within 256
+ticks of its read). The same follows a 40 ns core reset in the middle of a
+restore of two slots, with the PHYs keeping their reads. The drain ends
+two quiet ticks after the last return, so vault A's copy is written as
+vault B's chunk 0 in both cases (beat 0 ``a5b48000000a004e`` where vault B
+holds ``a5b48000000c004e`` at START), CH0_STRAYS counts vault B's own copy
+and the image is torn. The cases are the bench's run ``+test=drain``
+(``check_late_copy_start``, ``check_late_copy_core_reset``, with a
+``held_copies_late`` mode of the flash model that drops a kept copy which
+no return let go by its 256th tick).
+
+The runs, each ``signoff run signoff/vre_top.toml --only design,bench`` in
+a scratch clone with the bench below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL
+     - result
+   * - before the count's mend (5ebffdf)
+     - ``returns`` fails in ``check_four_due``: IMAGES_GOOD 0, IMAGES_TORN 1,
+       CH2_BAD 1, CH2_STRAYS 1, chunk 38 never written; the other eight
+       runs pass
+   * - with it
+     - 17 of 17 items; the runs took 144 s in all (was 124 s in T20's
+       sign-off); restore rate 800 MB/s and directory latency 157.1 ns as
+       before
+   * - with it, run ``+test=drain``
+     - fails in both cases as above (14 mismatches)
+   * - with a drain of more than 256 ticks (below), run ``+test=drain``
+     - passes: in both cases the kept copy reaches its 256th tick during
+       the drain (1,779.5 and 1,828.2 us after START) and is never sent;
+       vault B's image is merged. 7.75 ms simulated in 192 s; the run's
+       restore of vault A waits 1.88 ms after the power-on reset
+
+A drain that lasts more than 256 ticks after the PHY last accepted a read
+(nine-bit count of ticks, from the core reset after one, held at 0 while a
+request is on the port), with the two quiet ticks as well, was written
+and is not in the tree. The bench's restore limits and waits assume a
+drain of about three ticks, so with it every run of the bench failed on its
+limits or watchdog. An instrumented copy of the bench of commit 5ebffdf
+(not in the tree) summed at each START the time left until 257 ticks after
+the latest accepted read or core reset: 171 ms over the nine runs, 80 ms
+of it outside ``review_top``, many of whose 50 restores a core reset cuts
+before they would wait; the runs simulate about 6.4 ms in all today, at 40
+to 50 us a second. That drain is therefore held back until the bench can
+drive restore boundaries without that wait at each, or the PHY rule's
+bound is made smaller; README, Open.

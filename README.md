@@ -22,7 +22,11 @@ partition, trial P14, with 28 checks at commit bae3a4f (run again in full
 beside T20, same figures), and the top, trial T20, with 29 checks on the
 flow of commit c4e0293 (setup +0.060 ns, hold +0.024 ns; Runs, Release
 1.3, Trial T20). T20 is trial T19's layout from its post-route ECO on,
-through the closure whose repairs now time the nets they make. The release
+through the closure whose repairs now time the nets they make. After T20 the partition's reorder
+table gained one more mend, a count of returns due that holds seven
+(Runs, Release 1.3, Mends after T20), which changes the partition again:
+P14 and T20 are of the RTL before it, and neither level has been laid out
+with it. The drain at a restore's start is still open (below). The release
 run of 1.3 (an empty build, `--release` at both levels, `make handoff`)
 has not been made. Figures below name their run; those of P13, P14, T17,
 T18, T19 and T20 are trial figures.
@@ -49,6 +53,10 @@ a restore's start):
 - A chunk times out only after more than TIMEOUT whole ticks, between
   TIMEOUT and TIMEOUT + 1 ticks after its issue, and is re-issued after
   that as the sweep of the entries and the request port allow.
+- An entry's count of returns due holds up to seven. Each channel reset
+  adds its re-issue, so legal input can reach any count, and one that
+  reaches seven stays there until the entry ends: no failure of that chunk
+  counts then, and the entry ends on a good copy or at its timeouts.
 - The request port has no skid stage, so no decided re-issue waits
   unoffered and none is offered after its entry has ended.
 - Each channel drains its PHY at every START as after a core reset, on a
@@ -69,8 +77,10 @@ a restore's start):
 Checks that stand behind the RTL:
 
 - The bench has a ninth run, `+test=returns`, which fails on each of the
-  four return defects before the mends and passes after them, and the
-  corners run has six images in flight.
+  four return defects before the mends and passes after them, and on a
+  chunk with four copies due (a timeout re-issue and two channel resets),
+  which failed with the count that stopped at 3. The corners run has six
+  images in flight.
 - `make check-port-trace` compares every bench run with reference traces
   of every top port at each `core_clk` and `cfg_clk` edge. The references
   come from release 1.2's RTL, which has no gate at the top, with the
@@ -118,7 +128,8 @@ mends applied (the port trace comparison in every bench run), so they
 differ from 1.2 where the mends act: a chunk's re-issue after a timeout
 comes up to a tick later, a request is offered one cycle after it is
 decided and never after its entry has ended, a channel reset no longer
-gives up a chunk whose earlier copy was still due, and the first commands
+gives up a chunk whose earlier copy was still due (with any number of
+copies due), and the first commands
 of a restore wait for the drain when the channel saw a return in the two
 ticks before START. The PHY must begin every copy within 256 ticks of
 accepting its read. The partition gains the input `cmd_start`, and both
@@ -384,13 +395,25 @@ Release 1.3, on the main line:
   ns, `crossings` with the reset term in the gate enables, gate-level
   simulation 18 of 18, DRC and LVS clean (Runs, Release 1.3, Trial T20).
 - Open, known and not yet mended, in the partition's reorder table: the
-  drain at START and after a core reset ends after two quiet ticks, so a
-  read that the PHY legally holds for up to 256 ticks can pass as the next
-  restore's chunk; and the count of returns due stops at 3, so with four
-  copies due (a timeout re-issue and two channel resets) the third failure
-  gives a good chunk up. Both lose a good image on legal input. Their
-  mends change the partition, and both levels are to be laid out and
-  signed off again; T20 and P14 above are of the RTL before them.
+  drain at START and after a core reset ends two quiet ticks after the
+  last return. The PHY rule lets a copy begin up to 256 ticks after its
+  read as long as it follows the return before it within two ticks, so a
+  copy of an earlier read that the PHY keeps through the quiet ticks and
+  sends right behind the next restore's first return passes as that
+  restore's chunk, and a good image is lost. `make check-drain` runs the
+  bench's `+test=drain`, held out of design.json's runs, and fails on it at
+  START and across a core reset: vault A's copy is written as vault B's
+  chunk 0, CH0_STRAYS counts vault B's own copy and the image is torn
+  (Runs, Release 1.3, Mends after T20). A drain that lasts more than 256
+  ticks after the PHY's last accepted read passes that run, but it puts
+  1.88 ms of simulated time behind every core reset and every START that
+  follows reads within that time. The bench simulates 40 to 50 us a second
+  and its nine runs about 6.4 ms in all today, and they would need at
+  least 80 ms more, so the bench, gate-level and mutant runs would outgrow
+  the sign-off guide of 40 s and CI's 180 minutes many times over. The mend
+  waits for a bench that drives restore boundaries without paying that
+  wait at each, or for a smaller bound in the PHY rule; both levels are
+  then laid out and signed off again.
 - Open: the partition's start utilization. At P13's floorplan the mended
   partition's cells fill 55.01% of its core (`make
   vre_channel-check-utilization` in T20's clone), 0.01 points over the
