@@ -730,8 +730,10 @@ dropped as a stray (CH2_STRAYS 1), the image torn. Each channel reset adds
 its re-issue, so legal input can reach any count. The count now has three
 bits, and one that reaches seven stays there until the entry ends: no
 failure of the chunk counts then, and the entry ends on a good copy or at
-its timeouts. The case is ``check_four_due`` in the bench's ``returns``
-run.
+its timeouts. ``check_copies_due`` in the bench's ``returns`` run drives
+the case, and again with six channel resets (eight copies due, one more
+than the count holds), which partition mutant 104 of CI's draw (the
+saturated count let fall at a match) survived before.
 
 Drain. Restore 1 reads a slot of vault A (generation 5) and channel 0
 returns chunk 0 twice, keeping the second copy. At DONE the host points

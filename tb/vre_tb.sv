@@ -2718,38 +2718,42 @@ module vre_tb;
 
   // MORE THAN THREE COPIES DUE
   // Channel 2 keeps the first read of chunk 38 of the slot. With TIMEOUT 13 the chunk times out
-  // and its re-issue spends the retry (two copies due). Two channel resets, each 50 cycles after
-  // the PHY took the chunk's latest request, re-issue it twice more (four due). The PHY then
-  // returns the four copies back to back, the first read last: the three re-reads fail their CRC
-  // while other copies are due, and the first read is good. No failure may count, and the chunk
-  // must end on the good copy.
-  task automatic check_four_due(int slot);
+  // and its re-issue spends the retry (two copies due). Each of resets channel resets, 50 cycles
+  // after the PHY took the chunk's latest request, re-issues it once more. The PHY then returns
+  // every copy back to back, the first read last: the re-reads fail their CRC while other copies
+  // are due, and the first read is good. No failure may count, and the chunk must end on the
+  // good copy. With six resets eight copies are due, one more than the count holds.
+  task automatic check_copies_due(int slot, int resets);
     int id = chunk_id(slot, 38);
+    int copies = resets + 2;
+    string label = $sformatf("%0d copies due", copies);
     real deadline;
     clear_content();
     flash_latency_min_ns = 1500.0;
     flash_latency_max_ns = 1500.0;
-    flash_queue_limit = 4;
-    define_slots(slot, slot, 220);
-    fault_plan[id] = {FAULT_HOLD_LAST, FAULT_CRC_WAIT, FAULT_CRC_WAIT, FAULT_CRC_WAIT};
+    flash_queue_limit = copies + 2;
+    define_slots(slot, slot, 220 + slot % 8);
+    fault_plan[id] = {FAULT_HOLD_LAST};
+    repeat (copies - 1)
+      fault_plan[id].push_back(FAULT_CRC_WAIT);
     hold_group[id] = 5;
     kept_reads[id] = 1;
     configure(32'h1900_0000, 32'h2A00_0000, 32'h3A00_0000, slot, slot, 24'hFFFFFF, 13);
     start_restore();
-    reset_after_copy(2, id, 2, 200.0);
-    reset_after_copy(2, id, 3);
+    for (int reset = 0; reset < resets; reset++)
+      reset_after_copy(2, id, reset + 2, reset == 0 ? 200.0 : 100.0);
     deadline = $realtime + 100_000.0;
-    while ((!requests.exists(id) || requests[id] < 4) && $realtime < deadline)
+    while ((!requests.exists(id) || requests[id] < copies) && $realtime < deadline)
       #20.0;
-    if (!requests.exists(id) || requests[id] < 4)
-      fail("four copies due: chunk 38 not requested a fourth time within 100 us");
+    if (!requests.exists(id) || requests[id] < copies)
+      fail($sformatf("%s: chunk 38 not requested %0d times within 100 us", label, copies));
     repeat (50)
       @(posedge core_clk);
     hold_open[5] = 1;
     wait_done(300.0, 2000.0);
-    check_restore("four copies due");
-    if (taken_ns[id].size() != 4)
-      fail($sformatf("four copies due: chunk 38 taken %0d times, expected 4", taken_ns[id].size()));
+    check_restore(label);
+    if (taken_ns[id].size() != copies)
+      fail($sformatf("%s: chunk 38 taken %0d times, expected %0d", label, taken_ns[id].size(), copies));
     kept_reads.delete();
     flash_latency_min_ns = 1000.0;
     flash_latency_max_ns = 3000.0;
@@ -3091,7 +3095,8 @@ module vre_tb;
     gen_limit = 24'hFFFFFF;
     flash_queue_limit = 12;
     check_reset_keeps_due(12'h6A0);
-    check_four_due(12'h6A2);
+    check_copies_due(12'h6A2, 2);
+    check_copies_due(12'h6A4, 6);
     $display("[%0t] copies due across a channel reset: %0d mismatches", $time, errors - seen);
     seen = errors;
     check_timeout_window(12'h6B0, 1);

@@ -22,11 +22,11 @@ partition, trial P14, with 28 checks at commit bae3a4f (run again in full
 beside T20, same figures), and the top, trial T20, with 29 checks on the
 flow of commit c4e0293 (setup +0.060 ns, hold +0.024 ns; Runs, Release
 1.3, Trial T20). T20 is trial T19's layout from its post-route ECO on,
-through the closure whose repairs now time the nets they make. After T20 the partition's reorder
-table gained one more mend, a count of returns due that holds seven
-(Runs, Release 1.3, Mends after T20), which changes the partition again:
-P14 and T20 are of the RTL before it, and neither level has been laid out
-with it. The drain at a restore's start is still open (below). The release
+through the closure whose repairs now time the nets they make. After T20
+the partition's reorder table gained one more mend, a count of returns
+due that holds seven (Runs, Release 1.3, Mends after T20), which changes
+the partition again: P14 and T20 are of the RTL before it, and neither
+level has been laid out with it. The drain at a restore's start is still open (below). The release
 run of 1.3 (an empty build, `--release` at both levels, `make handoff`)
 has not been made. Figures below name their run; those of P13, P14, T17,
 T18, T19 and T20 are trial figures.
@@ -77,10 +77,10 @@ a restore's start):
 Checks that stand behind the RTL:
 
 - The bench has a ninth run, `+test=returns`, which fails on each of the
-  four return defects before the mends and passes after them, and on a
-  chunk with four copies due (a timeout re-issue and two channel resets),
-  which failed with the count that stopped at 3. The corners run has six
-  images in flight.
+  four return defects before the mends and passes after them, and on
+  chunks with four and with eight copies due (a timeout re-issue and two
+  or six channel resets), which failed with the count that stopped at 3.
+  The corners run has six images in flight.
 - `make check-port-trace` compares every bench run with reference traces
   of every top port at each `core_clk` and `cfg_clk` edge. The references
   come from release 1.2's RTL, which has no gate at the top, with the
@@ -568,9 +568,10 @@ through global placement with its placement and floorplan checks, runs
 `signoff run --early` on both levels, with the top's views of the partition
 written from its placed database, and runs the checks on the bad inputs in
 `tests/cases/`. A dry run in a clean clone with an empty `HOME` passed at
-commit 4ece715 in 48 minutes, on an otherwise idle machine (earlier ones
-at 22ecff2, ce56ccc and 77e4876 took 53, 27 and 34 minutes). Later commits
-change this README only.
+commit 2210b40 in 55 minutes, with two short bench builds beside it
+(earlier ones at 4ece715, 22ecff2, ce56ccc and 77e4876 took 48, 53, 27 and
+34 minutes). `make check-drain` runs the bench's `+test=drain` on the
+bench that this builds; it fails on the RTL (Open, below).
 
 `make signoff` builds both levels from the sources to GDS, signs off the
 partition beside the top's flow and then the top, both with `--record`, and
