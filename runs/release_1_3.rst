@@ -732,8 +732,19 @@ bits, and one that reaches seven stays there until the entry ends: no
 failure of the chunk counts then, and the entry ends on a good copy or at
 its timeouts. ``check_copies_due`` in the bench's ``returns`` run drives
 the case, and again with six channel resets (eight copies due, one more
-than the count holds), which partition mutant 104 of CI's draw (the
-saturated count let fall at a match) survived before.
+than the count holds), which partition mutant 104 of CI's draw at
+2210b40 (the saturated count let fall at a match) survived before. On a
+copy of the RTL with that mutant the ``returns`` run fails in the
+eight-copy case (IMAGES_TORN 1, CH2_BAD 1, CH2_STRAYS 1), and on the RTL
+all nine runs pass (bench 17 of 17, 206 s of runs on a shared machine).
+
+CI's draw at 2210b40, with the four-copy case only: the partition 26 of 30
+and 17 of 20 (survivors 1, 4, 23, 27, 96, 104 and 105; 96, ``due_q``
+never reset, changes nothing that an input can reach, since every
+allocation loads the count), the top 27 of 30 and 18 of 20 (survivors 20,
+30, 31, 99 and 102, two set aside). The CI dry run at 78263a3, with the
+eight-copy case, passed in 52 minutes: the partition 26 of 30 and 18 of
+20 (104 caught), the top as before.
 
 Drain. Restore 1 reads a slot of vault A (generation 5) and channel 0
 returns chunk 0 twice, keeping the second copy. At DONE the host points

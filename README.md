@@ -434,12 +434,14 @@ Release 1.3, on the main line:
   antenna deck (one net of T20 at a cumulative ratio of 200.6 against
   200, T17's at 201.2; sign-off's antenna check passes).
 - Open, in the checks: the bench runs take over sign-off's 40 s guide
-  (about 130 s at the top), the timeout window's upper bound allows for
-  the port's wait and so is loose, and a planted fault on the E2 enable
-  changes no port in any bench run (Design review, Release 1.3 plan
-  review). Six mutant survivors of this draw still want a test, among
-  them withdrawals at other reorder entries and channel 1's request hold
-  (Runs, Release 1.3, Function on the mended RTL).
+  (144 to 206 s in all at the top), the timeout window's upper bound
+  allows for the port's wait and so is loose, and a planted fault on the
+  E2 enable changes no port in any bench run (Design review, Release 1.3
+  plan review). Mutant survivors still want a test: in CI's draw at
+  78263a3 the top's 20, 30, 31, 99 and 102 (channel 1's request hold,
+  withdrawals and the count at other reorder entries, one entry's time bit)
+  and the partition's 1, 4, 23, 27 and 105, with its 96 reachable by no
+  input (Runs, Release 1.3, Mends after T20).
 
 Release 1.2:
 
@@ -568,9 +570,9 @@ through global placement with its placement and floorplan checks, runs
 `signoff run --early` on both levels, with the top's views of the partition
 written from its placed database, and runs the checks on the bad inputs in
 `tests/cases/`. A dry run in a clean clone with an empty `HOME` passed at
-commit 2210b40 in 55 minutes, with two short bench builds beside it
-(earlier ones at 4ece715, 22ecff2, ce56ccc and 77e4876 took 48, 53, 27 and
-34 minutes). `make check-drain` runs the bench's `+test=drain` on the
+commit 78263a3 in 52 minutes, on an otherwise idle machine (earlier ones
+at 2210b40, 4ece715, 22ecff2, ce56ccc and 77e4876 took 55, 48, 53, 27 and
+34 minutes). Later commits change this README and the run records only. `make check-drain` runs the bench's `+test=drain` on the
 bench that this builds; it fails on the RTL (Open, below).
 
 `make signoff` builds both levels from the sources to GDS, signs off the
