@@ -800,3 +800,38 @@ before they would wait; the runs simulate about 6.4 ms in all today, at 40
 to 50 us a second. That drain is therefore held back until the bench can
 drive restore boundaries without that wait at each, or the PHY rule's
 bound is made smaller; README, Open.
+
+Returns due at every entry
+--------------------------
+
+Top mutants 30 and 99 of CI's draw change one reorder entry of channel 1
+each (entry 12: a channel reset withdraws its request although the PHY
+took it; entry 20: a re-issue adds nothing to its count of returns due).
+The cases of the ``returns`` run each load one chunk, in one entry, so
+neither reached them. ``check_reset_keeps_due_all`` in that run loads
+every entry of every channel at once: each channel takes the first reads
+of two slots until its reorder table is full (49 chunks a channel), the
+PHYs hold them, all four channels are reset, and the PHYs take the 196
+re-issues. Then each entry's kept read fails its CRC while the reset's copy
+is still due, and the reset's copy is good. No retry, bad chunk or stray
+may count, every held chunk is taken twice and the 60 others once, and
+with TIMEOUT 80 ticks, about twice the test's length, no chunk may time
+out.
+
+Each copy below carries one of the mutants at that entry index in every
+channel, and runs the case alone on a bench built from the same sources:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL
+     - result
+   * - as committed
+     - passes (300 us simulated)
+   * - mutant 99 at entry 20 (a re-issue adds nothing)
+     - fails: CHn_RETRIES 1 and CHn_STRAYS 1 on every channel, entry 20's
+       chunk taken three times
+   * - mutant 30 at entry 12 (a reset withdraws a taken request)
+     - fails in the same way at entry 12
+

@@ -2760,6 +2760,98 @@ module vre_tb;
     flash_queue_limit = 12;
   endtask
 
+  // RETURNS DUE AT EVERY ENTRY
+  // Each channel takes the first reads of its chunks of two slots, more than its reorder table
+  // holds, and holds their returns, so that every entry waits with one read taken. Every channel
+  // is then reset, and each entry is re-issued at the end of the reset, so that two copies are
+  // due at each. Once the PHYs have taken every re-issue, they return each kept first read with a
+  // CRC error, while the reset's copy is still due, and then the reset's copies, which are good.
+  // No failure may count: each of those chunks is taken twice, with no retry, bad chunk or
+  // stray. The chunks that found no entry are read once and are good. TIMEOUT is 80 ticks, about
+  // twice what the test takes, so no chunk may time out either.
+  task automatic check_reset_keeps_due_all(int first);
+    int sent [4];
+    int held [4];
+    int unheld [$];
+    int taken;
+    int last_count;
+    real deadline;
+    clear_content();
+    flash_latency_min_ns = 1500.0;
+    flash_latency_max_ns = 1500.0;
+    flash_queue_limit = 140;
+    define_slots(first, first + 1, 240);
+    for (int slot = first; slot <= first + 1; slot++)
+      for (int chunk = 0; chunk < 128; chunk++) begin
+        fault_plan[chunk_id(slot, chunk)] = {FAULT_CRC_WAIT, FAULT_NONE};
+        hold_group[chunk_id(slot, chunk)] = 6;
+        kept_reads[chunk_id(slot, chunk)] = 1;
+      end
+    configure(32'h1B00_0000, 32'h2D00_0000, 32'h3D00_0000, first, first + 1, 24'hFFFFFF, 80);
+    start_restore();
+    sent = returns_sent;
+
+    // Every entry waits once no first request has been taken for 3 us.
+    deadline = $realtime + 200_000.0;
+    taken = 0;
+    do begin
+      last_count = taken;
+      #3000.0;
+      taken = first_requests.sum();
+    end while ((taken == 0 || taken != last_count) && $realtime < deadline);
+    foreach (kept_reads[id])
+      if (requests.exists(id))
+        held[id % 4]++;
+      else
+        unheld.push_back(id);
+    foreach (unheld[index]) begin
+      fault_plan.delete(unheld[index]);
+      hold_group.delete(unheld[index]);
+      kept_reads.delete(unheld[index]);
+    end
+    if (held.sum() == 0 || held.sum() == 256) begin
+      fail($sformatf("returns due at every entry: %0d of 256 first reads taken before the resets", held.sum()));
+      return;
+    end
+    $display("[%0t] returns due at every entry: %0d, %0d, %0d and %0d chunks held in the tables", $time,
+             held[0], held[1], held[2], held[3]);
+    fork
+      channel_reset(0, 40.0);
+      channel_reset(1, 40.0);
+      channel_reset(2, 40.0);
+      channel_reset(3, 40.0);
+    join
+    deadline = $realtime + 100_000.0;
+    do begin
+      #20.0;
+      taken = 0;
+      foreach (kept_reads[id])
+        taken += requests[id] >= 2 ? 1 : 0;
+    end while (taken < kept_reads.size() && $realtime < deadline);
+    if (taken < kept_reads.size())
+      fail($sformatf("returns due at every entry: %0d of %0d chunks taken again within 100 us of the resets",
+                     taken, kept_reads.size()));
+    repeat (20)
+      @(posedge core_clk);
+    if (returns_sent != sent)
+      fail("returns due at every entry: a return began while the reads were held");
+    hold_open[6] = 1;
+    wait_done(600.0, 2000.0);
+    check_restore("returns due at every entry");
+    for (int slot = first; slot <= first + 1; slot++)
+      for (int chunk = 0; chunk < 128; chunk++) begin
+        int id = chunk_id(slot, chunk);
+        int expected = kept_reads.exists(id) ? 2 : 1;
+        if (taken_ns[id].size() != expected)
+          fail($sformatf("returns due at every entry: slot %0d chunk %0d taken %0d times, expected %0d", slot,
+                         chunk, taken_ns[id].size(), expected));
+      end
+    kept_reads.delete();
+    flash_latency_min_ns = 1000.0;
+    flash_latency_max_ns = 3000.0;
+    flash_queue_limit = 12;
+  endtask
+
   // REQUESTS WITHDRAWN BY A CHANNEL RESET
   // Channel 3's first held requests of slots slot and slot + 1 are taken and their returns held,
   // so that they keep reorder entries 0 to held - 1. The PHY then takes no more, and the next
@@ -3097,6 +3189,7 @@ module vre_tb;
     check_reset_keeps_due(12'h6A0);
     check_copies_due(12'h6A2, 2);
     check_copies_due(12'h6A4, 6);
+    check_reset_keeps_due_all(12'h6A6);
     $display("[%0t] copies due across a channel reset: %0d mismatches", $time, errors - seen);
     seen = errors;
     check_timeout_window(12'h6B0, 1);

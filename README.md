@@ -79,8 +79,9 @@ Checks that stand behind the RTL:
 - The bench has a ninth run, `+test=returns`, which fails on each of the
   four return defects before the mends and passes after them, and on
   chunks with four and with eight copies due (a timeout re-issue and two
-  or six channel resets), which failed with the count that stopped at 3.
-  The corners run has six images in flight.
+  or six channel resets), which failed with the count that stopped at 3,
+  and with two copies due at every reorder entry of every channel at once
+  after channel resets. The corners run has six images in flight.
 - `make check-port-trace` compares every bench run with reference traces
   of every top port at each `core_clk` and `cfg_clk` edge. The references
   come from release 1.2's RTL, which has no gate at the top, with the
