@@ -439,10 +439,12 @@ Release 1.3, on the main line:
   allows for the port's wait and so is loose, and a planted fault on the
   E2 enable changes no port in any bench run (Design review, Release 1.3
   plan review). Mutant survivors still want a test: in CI's draw at
-  78263a3 the top's 20, 30, 31, 99 and 102 (channel 1's request hold,
-  withdrawals and the count at other reorder entries, one entry's time bit)
-  and the partition's 1, 4, 23, 27 and 105, with its 96 reachable by no
-  input (Runs, Release 1.3, Mends after T20).
+  49a79e7 the top's 20, 31, 99 and 102 (channel 1's request hold, one
+  entry's time bit, a re-issue in the cycle of a header match, a
+  withdrawal at another entry; 30 is caught since the returns run loads
+  every entry at once) and the partition's 1, 4, 23, 27 and 105, with its
+  96 reachable by no input (Runs, Release 1.3, Returns due at every
+  entry).
 
 Release 1.2:
 
