@@ -24,9 +24,14 @@ flow of commit c4e0293 (setup +0.060 ns, hold +0.024 ns; Runs, Release
 1.3, Trial T20). T20 is trial T19's layout from its post-route ECO on,
 through the closure whose repairs now time the nets they make. After T20
 the partition's reorder table gained one more mend, a count of returns
-due that holds seven (Runs, Release 1.3, Mends after T20), which changes
-the partition again: P14 and T20 are of the RTL before it, and neither
-level has been laid out with it. The drain at a restore's start is still open (below). The release
+due that holds seven (Runs, Release 1.3, Mends after T20), so P14 and T20
+are of the RTL before it. Both levels of the main line's RTL (commit
+58334a7) are being laid out again from synthesis by `make signoff`: the
+partition, trial P15, is SIGNOFF PASS with `--record`, 29 checks (setup
++0.156 ns, hold +0.064 ns; Runs, Release 1.3, Trials P15 and T21). The
+top on P15, trial T21, was in its post-route closure when this status
+was written, and has no sign-off yet; until it has, the signed-off top is
+T20, on P14. The drain at a restore's start is still open (below). The release
 run of 1.3 (an empty build, `--release` at both levels, `make handoff`)
 has not been made. Figures below name their run; those of P13, P14, T17,
 T18, T19 and T20 are trial figures.
@@ -384,6 +389,13 @@ Release 1.3, on the main line:
   30 and 16 of 20, DRC and LVS clean. Its first sign-off had failed
   `gatesim` from one random start on the top's gated IMAGES_WRITTEN
   counter, mended in the top's RTL (Runs, Release 1.3, Mends after P14).
+- Closed: the layout of the main line's partition, trial P15 (commit
+  58334a7, from synthesis in `make signoff`, 8 threads): SIGNOFF PASS with
+  `--record`, 29 checks, setup +0.156 ns and hold +0.064 ns, gate-level
+  simulation 20 of 20, mutants 26 of 30 and 18 of 20, DRC (862 rules)
+  and LVS clean, IR drop 0.103%, 39.24 mW (typical corner, estimate),
+  18,049 cells at synthesis and 22,782 placed (Runs, Release 1.3, Trials
+  P15 and T21).
 - Closed: the mended top's layout. Trial T19 built it from synthesis of
   bae3a4f on P14's views (placement +0.060 ns, tree -0.264 ns, global
   route -0.070 ns with no overflow, detailed route clean), but each
@@ -415,11 +427,12 @@ Release 1.3, on the main line:
   waits for a bench that drives restore boundaries without paying that
   wait at each, or for a smaller bound in the PHY rule; both levels are
   then laid out and signed off again.
-- Open: the partition's start utilization. At P13's floorplan the mended
-  partition's cells fill 55.01% of its core (`make
-  vre_channel-check-utilization` in T20's clone), 0.01 points over the
-  plan's 54 +- 1; after placement and repair 55.16%, inside the allowed
-  53 to 57. The outline is the plan's and at the die-area limit, so only
+- Open: the partition's start utilization. At P15's floorplan the
+  partition's cells fill 55.68% of its core (`make
+  vre_channel-check-utilization`; P13: 55.01%), 0.68 points over the
+  plan's 54 +- 1, the count of returns due's third bit in each of the 49
+  entries among the growth; after placement and repair 55.86%, inside the
+  allowed 53 to 57. The outline is the plan's and at the die-area limit, so only
   fewer cells would bring it back; the layout was not changed for it.
 - Open: the release run of 1.3 (`make signoff` at a release commit on an
   empty build, `--release` at both levels, `make handoff`), the extra DRC
