@@ -8,7 +8,7 @@ four copies of the hardened channel partition `vre_channel` and the top
 `vre_top`, with 12 SRAMs, for a 140 MHz core clock at the slow corner
 (1.08 V, 125 C).
 
-![vre_top of trial T20 routed, release 1.3's gated top: four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_routed.png)
+![vre_top of trial T21 routed, the main line's gated top on partition P15: four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_routed.png)
 
 **Status: release 1.2 signed off; release 1.3 signed off at both levels in
 trials, its release run not yet made.** Release 1.2 is SIGNOFF PASS with
@@ -17,24 +17,17 @@ trials, its release run not yet made.** Release 1.2 is SIGNOFF PASS with
 the clocks of the top's idle registers are gated, and four defects of the
 partition's return handling, the synchronizers' scan treatment and the
 merged core reset synchronizers are mended, which changes both levels. On
-the main line's design both levels are SIGNOFF PASS with `--record`: the
-partition, trial P14, with 28 checks at commit bae3a4f (run again in full
-beside T20, same figures), and the top, trial T20, with 29 checks on the
-flow of commit c4e0293 (setup +0.060 ns, hold +0.024 ns; Runs, Release
-1.3, Trial T20). T20 is trial T19's layout from its post-route ECO on,
-through the closure whose repairs now time the nets they make. After T20
-the partition's reorder table gained one more mend, a count of returns
-due that holds seven (Runs, Release 1.3, Mends after T20), so P14 and T20
-are of the RTL before it. Both levels of the main line's RTL (commit
-58334a7) are being laid out again from synthesis by `make signoff`: the
-partition, trial P15, is SIGNOFF PASS with `--record`, 29 checks (setup
-+0.156 ns, hold +0.064 ns; Runs, Release 1.3, Trials P15 and T21). The
-top on P15, trial T21, was in its post-route closure when this status
-was written, and has no sign-off yet; until it has, the signed-off top is
-T20, on P14. The drain at a restore's start is still open (below). The release
+the main line's design (commit 58334a7, RTL unchanged since) both levels
+were laid out from synthesis on an empty build by one `make signoff` (8
+threads) and are SIGNOFF PASS with `--record`: the partition, trial P15,
+with 29 checks (setup +0.156 ns, hold +0.064 ns), and the top on it, trial
+T21, with 30 checks (setup +0.144 ns, hold +0.049 ns, gate-level
+simulation 18 of 18 on the synthesized and final netlists; Runs, Release
+1.3, Trials P15 and T21). The earlier trials P14 and T20 are of the RTL
+before the count of returns due that holds seven. The drain at a restore's start is still open (below). The release
 run of 1.3 (an empty build, `--release` at both levels, `make handoff`)
-has not been made. Figures below name their run; those of P13, P14, T17,
-T18, T19 and T20 are trial figures.
+has not been made. Figures below name their run; those of P13, P14, P15,
+T17, T18, T19, T20 and T21 are trial figures.
 
 ## Release 1.3 (in progress)
 
@@ -103,30 +96,30 @@ Checks that stand behind the RTL:
   delayed into the skew window.
 
 Release 1.2 (run R4, commit 8bb4bf9) against trials T17 (RTL of commit
-fb7840e, flow of commit 01f31ed) and T20 (RTL of commit bae3a4f, flow of
-commit c4e0293, P14's partition) of release 1.3 (Runs, Release 1.3):
+fb7840e, flow of commit 01f31ed) and T21 (RTL of commit 58334a7, flow of
+commit c4e0293, P15's partition) of release 1.3 (Runs, Release 1.3):
 
-| figure | 1.2, R4 | 1.3, trial T17 | 1.3, trial T20 |
+| figure | 1.2, R4 | 1.3, trial T17 | 1.3, trial T21 (on P15) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS with `--release`, partition 29 and top 31 checks | SIGNOFF FAIL: 28 checks pass, `slack` (setup -0.417 ns) and `levels` (the partition's folder predates the RTL) fail; `--record` only | SIGNOFF PASS with `--record`, 29 checks; the partition (P14) 28 checks |
-| setup / hold, top, worst over modes and corners | +0.043 / +0.065 ns | -0.417 / +0.019 ns (setup at the slow corner in `func`, 32 endpoints) | +0.060 / +0.024 ns (setup at an AXI4 write data output, slow corner; hold at the fast corner) |
-| placed cells, top / whole block | 47,394 / 133,246 | 42,968 / 128,820 (release 1.1's target of 130,000 met) | 42,855 / 131,243 (with P14's 22,097 a partition; over the 130,000) |
-| top by class: logic / scan flops / clock tree / hold cells / electrical repair | 26,155 / 7,689 / 1,680 / 1,059 / 7,017 | 20,717 / 7,695 / 2,462 / 1,989 / 6,137 | not counted by class on T20 (final report: 20,259 combinational, 2,457 inverters, 7,805 flops, 2,411 clock buffers, 136 gates, 7,327 timing repair and 1,128 other buffers, 1,332 diodes) |
-| cell area, top (target not above 1.2's) | 905,291 um2 | 905,885 um2 (594 um2 over: missed) | 911,881 um2 (6,590 um2 over: missed) |
-| power, top's own (target at most 65 mW) | 96.3 mW | 39.5 mW | 38.7 mW |
-| power, top with its partitions (target at most 222 mW) | 253.12 mW | 196.32 mW | 193.53 mW |
-| power by group, top's own: clock tree / registers / logic / repair buffers | 49.74 / 44.28 / 0.60 / 1.52 mW | 25.09 / 12.11 / 0.58 / 1.56 mW (the 134 gates and muxes 0.29 mW of the clock tree) | not run on T20 |
-| power over the whole workload run (start to directory flush, with the write stall and two CRC re-reads), top with its partitions / top's own | 251.46 / 94.66 mW | 195.54 / 38.74 mW | not run on T20 |
+| sign-off | SIGNOFF PASS with `--release`, partition 29 and top 31 checks | SIGNOFF FAIL: 28 checks pass, `slack` (setup -0.417 ns) and `levels` (the partition's folder predates the RTL) fail; `--record` only | SIGNOFF PASS with `--record`, 30 checks; the partition (P15) 29 checks |
+| setup / hold, top, worst over modes and corners | +0.043 / +0.065 ns | -0.417 / +0.019 ns (setup at the slow corner in `func`, 32 endpoints) | +0.144 / +0.049 ns (setup from `u_arbiter.grant_q[2]` to the W slice, slow corner) |
+| placed cells, top / whole block | 47,394 / 133,246 | 42,968 / 128,820 (release 1.1's target of 130,000 met) | 42,698 / 133,818 (with P15's 22,780 a partition; over the 130,000) |
+| top by class: logic / scan flops / clock tree / hold cells / electrical repair | 26,155 / 7,689 / 1,680 / 1,059 / 7,017 | 20,717 / 7,695 / 2,462 / 1,989 / 6,137 | not counted by class on T21 (final report: 20,259 combinational, 2,457 inverters, 7,805 flops, 2,406 clock buffers, 136 gates, 7,223 timing repair and 1,056 other buffers, 1,356 diodes) |
+| cell area, top (target not above 1.2's) | 905,291 um2 | 905,885 um2 (594 um2 over: missed) | 908,010 um2 (2,719 um2 over: missed) |
+| power, top's own (target at most 65 mW) | 96.3 mW | 39.5 mW | 38.64 mW |
+| power, top with its partitions (target at most 222 mW) | 253.12 mW | 196.32 mW | 195.60 mW |
+| power by group, top's own: clock tree / registers / logic / repair buffers | 49.74 / 44.28 / 0.60 / 1.52 mW | 25.09 / 12.11 / 0.58 / 1.56 mW (the 134 gates and muxes 0.29 mW of the clock tree) | not run on T21 |
+| power over the whole workload run (start to directory flush, with the write stall and two CRC re-reads), top with its partitions / top's own | 251.46 / 94.66 mW | 195.54 / 38.74 mW | not run on T21 |
 | clock gates, gated flops | none | 132 gates, 5,445 of 7,703 flops | 136 gates, 5,537 of 7,805 flops |
-| edges blocked by the gates (workload window) | | 99.92% on average; lowest 94.58% (`u_regs.u_read_gate`); 108 of 132 gates at 100.00% in the window | not run on T20 |
-| ungated registers of 16 bits and more | 92 (7,069 bits, 66.6 mW of clock power in R2) | 22 (1,763 bits, 15.8 mW), each with its reason (`scripts/vre_top_ungated.txt`) | not run on T20 |
-| `core_clk` insertion / skew, flat with the partitions | 3.990 / 0.601 ns | 4.905 / 0.581 ns | 4.508 / 0.540 ns |
-| `ch_rclkN` insertion / skew | 1.463 to 1.464 / 0.217 ns | 1.463 to 1.464 / 0.217 ns | 1.010 to 1.014 / 0.047 ns |
-| static IR drop, top | 0.802% | 0.519% (6.23 mV) | 0.538% (VSS, 6.45 mV) |
-| START's resolution time (slow corner, sign-off's extraction) | +2.536 ns | +1.875 ns over 132 endpoints, no gate enable among them | +1.214 ns over 132 endpoints, no gate enable among them |
+| edges blocked by the gates (workload window) | | 99.92% on average; lowest 94.58% (`u_regs.u_read_gate`); 108 of 132 gates at 100.00% in the window | not run on T21 |
+| ungated registers of 16 bits and more | 92 (7,069 bits, 66.6 mW of clock power in R2) | 22 (1,763 bits, 15.8 mW), each with its reason (`scripts/vre_top_ungated.txt`) | not run on T21 |
+| `core_clk` insertion / skew, flat with the partitions | 3.990 / 0.601 ns | 4.905 / 0.581 ns | not run on T21 |
+| `ch_rclkN` insertion / skew | 1.463 to 1.464 / 0.217 ns | 1.463 to 1.464 / 0.217 ns | not run on T21 |
+| static IR drop, top | 0.802% | 0.519% (6.23 mV) | 0.532% (VSS, 6.38 mV) |
+| START's resolution time (slow corner, sign-off's extraction) | +2.536 ns | +1.875 ns over 132 endpoints, no gate enable among them | not run on T21 |
 | restore rate / directory latency (bench) | 800.0 MB/s / 157.1 ns | 800.0 MB/s / 157.1 ns | 800.0 MB/s / 157.1 ns |
-| mutants, top: all / control | 29 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | 27 of 30 / 18 of 20 |
-| bench runs, top | 47 s | 73 to 91 s (over the 40 s guide) | not run on T20 |
+| mutants, top: all / control | 29 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | 28 of 30 / 18 of 20 |
+| bench runs, top | 47 s | 73 to 91 s (over the 40 s guide) | 17 of 17 pass (sign-off's `bench`) |
 
 Release note, for when 1.3 is released: the top's pins, pin order and
 outline are 1.2's. The ports behave as release 1.2's RTL with the return
@@ -396,6 +389,14 @@ Release 1.3, on the main line:
   and LVS clean, IR drop 0.103%, 39.24 mW (typical corner, estimate),
   18,049 cells at synthesis and 22,782 placed (Runs, Release 1.3, Trials
   P15 and T21).
+- Closed: the layout of the main line's top on P15, trial T21 (commit
+  58334a7, from synthesis in the same `make signoff`, T20's flow and
+  closure): SIGNOFF PASS with `--record`, 30 checks, setup +0.144 ns and
+  hold +0.049 ns, gate-level simulation 18 of 18, `equiv` 7,805 of 7,805
+  registers, mutants 28 of 30 and 18 of 20, DRC (590 rules) and LVS
+  clean, IR drop 0.532%, 195.60 mW with its partitions (typical corner,
+  estimate). The closure's first round came out at setup +0.109 ns and
+  hold +0.047 ns after routing (Runs, Release 1.3, Trials P15 and T21).
 - Closed: the mended top's layout. Trial T19 built it from synthesis of
   bae3a4f on P14's views (placement +0.060 ns, tree -0.264 ns, global
   route -0.070 ns with no overflow, detailed route clean), but each
@@ -440,11 +441,12 @@ Release 1.3, on the main line:
   partition's reorder table has gated control registers whose gate is not
   enabled in reset; no run has failed there (Runs, Release 1.3, Mends
   after P14).
-- Open, from T17 and judged again on T20: the top's cell area over
-  release 1.2's (911,881 against 905,291 um2 in T20, 905,885 in T17, with
+- Open, from T17 and judged again on T20 and T21: the top's cell area
+  over release 1.2's (908,010 against 905,291 um2 in T21, 911,881 in T20,
+  905,885 in T17, with
   the tree builder's delay buffers, 206 in T19's tree, and the hold cells;
   the burst address precompute adds 96 flops), the 130,000 placed cells of
-  release 1.1 (T20 with P14's partitions: 131,243), and the stricter
+  release 1.1 (T21 with P15's partitions: 133,818; T20 with P14's: 131,243), and the stricter
   antenna deck (one net of T20 at a cumulative ratio of 200.6 against
   200, T17's at 201.2; sign-off's antenna check passes).
 - Open, in the checks: the bench runs take over sign-off's 40 s guide
