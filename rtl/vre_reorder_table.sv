@@ -163,16 +163,24 @@ module vre_reorder_table #(
   // DRAIN
   // The flash PHYs are reset with neither the core nor a restore, so a read issued
   // before a core reset or in an earlier restore can still come back with the stamp
-  // of a request of the next restore. After a core reset and at each START, commands
-  // wait until no return has been seen for two whole ticks with the channel running,
-  // and returns meanwhile are dropped without being counted. The quiet ticks count
-  // from the last return, so a START after a quiet time waits for nothing.
+  // of a request of the next restore. The PHY rule lets a kept read begin right behind
+  // any later return, up to 256 ticks after the PHY accepted it. After a core reset and
+  // at each START, commands therefore wait until more than 256 ticks have passed since
+  // a request was last on the port (or since the core reset), and until no return has
+  // been seen for two whole ticks with the channel running; returns meanwhile are dropped
+  // without being counted. sent_ticks_q is held at 0 while a request is on the port and
+  // counts tick pulses after it up to 257, so 257 pulses are more than 256 whole ticks
+  // (fewer while staging pauses the time base, which only lengthens the wait). Both
+  // counts run through a restore, so a START long after the last request and the last
+  // return waits for nothing.
   logic [1:0] quiet_ticks_q;
+  logic [8:0] sent_ticks_q;
   logic       drained_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quiet_ticks_q <= 2'd0;
+      sent_ticks_q  <= 9'd0;
       drained_q     <= 1'b0;
     end else begin
       if (!table_running || return_active) begin
@@ -180,7 +188,12 @@ module vre_reorder_table #(
       end else if (tick_q && quiet_ticks_q != 2'd3) begin
         quiet_ticks_q <= quiet_ticks_q + 2'd1;
       end
-      drained_q <= (drained_q & ~cmd_start) | (quiet_ticks_q == 2'd3);
+      if (!issue_ready) begin
+        sent_ticks_q <= 9'd0;
+      end else if (tick_q && sent_ticks_q != 9'd257) begin
+        sent_ticks_q <= sent_ticks_q + 9'd1;
+      end
+      drained_q <= (drained_q & ~cmd_start) | ((quiet_ticks_q == 2'd3) & (sent_ticks_q == 9'd257));
     end
   end
 
