@@ -107,7 +107,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 1500,
     "plusargs": [
       "+test=workload",
       "+test=errors",
@@ -117,7 +117,9 @@
       "+test=protocol",
       "+test=coverage",
       "+test=corners",
-      "+test=returns"
+      "+test=returns",
+      "+test=withdrawals",
+      "+test=drain"
     ]
   },
   "spec": "doc/interface.rst",

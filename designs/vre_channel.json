@@ -66,7 +66,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 1500,
     "instance": "dut.u_ch0",
     "plusargs": [
       "+test=workload",
@@ -78,7 +78,9 @@
       "+test=entries",
       "+test=backlog",
       "+test=bursts",
-      "+test=returns"
+      "+test=returns",
+      "+test=withdrawals",
+      "+test=drain"
     ]
   },
   "spec": "doc/interface.rst",

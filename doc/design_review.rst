@@ -247,21 +247,24 @@ The plan was then fixed as the table says.
        the real returns are dropped as strays.
      - high
      - After a core reset, and at each START, each channel takes no command
-       until it has seen no return for two whole ticks, and returns meanwhile
-       are dropped without being counted. A late copy of the previous restore
-       is kept out in the same way. The PHY must begin every return within
-       two ticks of accepting its read or of ending the return before it, and
-       within 256 ticks of accepting it, so that no copy outlives the 2048
+       until more than 256 ticks have passed since a request was last on its
+       port (or since the core reset) and it has seen no return for two
+       whole ticks, and returns meanwhile are dropped without being counted:
+       1.88 ms after a core reset, and up to 1.88 ms after a START, less the
+       time since the channel's last request. A late copy of the previous
+       restore is kept out in the same way. The PHY must begin every return
+       within two ticks of accepting its read or of ending the return before
+       it, and within 256 ticks of accepting it, so the drain outlasts every
+       read that the PHY may still return, and no copy outlives the 2048
        slots after which a stamp repeats (the interface specification,
-       section Reads in flight at a restore's start). Open: a copy kept
-       through the quiet ticks and begun right behind the next restore's
-       first return, which that rule allows, still passes (``make
-       check-drain`` fails on it).
+       section Reads in flight at a restore's start).
      - ``+test=protocol``, where the flash keeps eight reads per channel
        through a core reset and the next restore reads another vault. Before
        the fix eleven chunks had the old vault's data and every channel
-       counted eight strays. ``chunk_protocol`` model with a read of every
-       chunk outstanding from before the reset
+       counted eight strays. ``+test=drain``, where a copy of the previous
+       vault kept by the PHY is sent right behind the next restore's first
+       return of its channel, at START and after a core reset. ``chunk_protocol``
+       model with a read of every chunk outstanding from before the reset
    * - DR-20
      - Flat timing passed on an extraction that sign-off does not use. The
        check read the flow's nominal SPEF at two corners. On sign-off's

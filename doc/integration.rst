@@ -265,10 +265,11 @@ that is not yet out of its synchronizer holds its ready low. With
        it. Each ``chN_req_valid`` is low. AXI4-Lite stays up, holds
        core-side accesses with ready low and ends one caught by the reset
        with SLVERR.
-     - Each channel takes no command until its PHY has drained, that is no
-       return for two ticks (14.6 us). With no read in flight that is
-       21.9 us after the release. Each START drains the same way, counted
-       from the channel's last return.
+     - Each channel takes no command until its PHY has drained, that is
+       until more than 256 ticks have passed since its last read request
+       and no return has come for two ticks (14.6 us): 1.88 ms after the
+       release. Each START drains the same way, counted from the channel's
+       last request and last return.
    * - ``chN_rst_n``
      - 40 ns
      - Channel N's ``ch_rclk`` side is cleared. Its core side fails the chunk
@@ -395,12 +396,14 @@ Framing and Reads in flight at a restore's start):
 
 * Every return must start within two ticks (2 x 1024 core cycles, 14.6 us) of
   the PHY accepting its read, or of the end of the return before it, and in
-  every case within 256 ticks (1.87 ms) of accepting its read. A read held
-  longer can come back after the drain that follows a core reset or a START,
-  and would then be taken for the next restore's. So would a copy kept
-  through the drain's two quiet ticks and begun right behind a return of
-  the next restore, which the rule allows; the drain does not yet cover it
-  (interface specification, section Reads in flight at a restore's start).
+  every case within 256 ticks (1.87 ms) of accepting its read. The drain
+  that follows a core reset or a START lasts until more than 256 ticks after
+  the channel's last request and two ticks after its last return, so it
+  outlasts every read that the PHY may still return, a kept copy sent right
+  behind a later return included. A read held longer than the rule allows
+  can come back after the drain and would then be taken for the next
+  restore's (interface specification, section Reads in flight at a
+  restore's start).
 * The PHY ends every chunk that it starts with its 256th beat or a later
   ``chN_phy_start``. ``chN_phy_valid`` may drop between beats.
 * ``chN_req_valid`` stays high with ``chN_req_addr`` stable until

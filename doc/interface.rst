@@ -352,8 +352,9 @@ With TIMEOUT at 0 a return lost whole (for example behind a full boundary FIFO)
 is never requested again, and a return cut short holds the check until the next
 ``phy_start``, so a restore can hang. TIMEOUT 0 is meant for tests.
 
-After a core reset, and at each START, a channel takes no command until its
-earlier returns have drained (see Reads in flight at a restore's start).
+After a core reset, and at each START, a channel takes no command until more
+than 256 ticks have passed since its last request and its returns have stopped
+for two ticks (see Reads in flight at a restore's start).
 
 Images and the directory
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -622,23 +623,29 @@ equals that of the same chunk in the next restore, whatever VAULT_BASE is,
 and its data would pass every check. Each channel therefore drains its PHY
 after a core reset and at each START:
 
-* The drain ends once no return has been seen for two whole ticks (14.6 us)
-  while the channel is out of reset. It ends between two and three ticks after
-  the last such return, so 21.9 us after a core reset when no read was in
-  flight. The quiet time counts from the last return, also one of the previous
-  restore, so a START that follows two quiet ticks waits for nothing.
+* The drain ends once more than 256 ticks have passed since a read request
+  was last on the channel's port (``chN_req_valid`` high) or since the core
+  reset, and no return has been seen for two whole ticks (14.6 us) while the
+  channel is out of reset. The first wait ends 256 to 257 ticks (1.87 to
+  1.88 ms) after the last request; it is longer while staging is full,
+  since the time base stops then, and while returns go on. After a core
+  reset the drain therefore lasts 257 ticks (1.88 ms). Both waits count
+  through a restore, so a START that comes more than 257 ticks after the
+  channel's last request and three ticks after its last return waits for
+  nothing, and a START right after DONE waits up to 1.88 ms less the time
+  since the channel's last request.
 * Until then the channel takes no command (``cmd_ready`` stays low), and
   returns are dropped without being counted. A START is taken as usual and
   its slots wait.
 
-A PHY holding reads delivers them back to back, so the drain lasts as long as
-its queue takes plus two ticks. The PHY must begin every return within two
-ticks of accepting its read or of ending the return before it, and in every
-case within 256 ticks (1.87 ms) of accepting its read. A read that it holds
-longer can come back after the drain and be taken for the next restore's.
-So can a copy that the PHY keeps through the two quiet ticks and begins
-right after a return of the next restore, which the rule allows: the drain
-does not cover that case, a known defect of this release.
+The PHY must begin every return within two ticks of accepting its read or of
+ending the return before it, and in every case within 256 ticks (1.87 ms) of
+accepting its read. A read that the PHY holds may thus begin right behind any
+later return, but no later than its 256th tick, and no request of the channel
+is made after a START or a core reset until every read accepted before it is
+past that point. A copy that the PHY sends later than the rule allows can be
+taken for the next restore's.
+
 Within one restore, stamps repeat every 2048 slots of a channel, that is
 after 65,536 requests. A chunk ends with a good return of 256 beats, two
 failed returns of at least their four header beats each, or two timeouts, so

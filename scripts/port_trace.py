@@ -20,7 +20,7 @@ CELL_MODELS = Path("tests/trace/vre_cell_models.sv")
 REFERENCES = Path("tests/cases/port_traces")
 SIGNOFF_CONFIG = Path("signoff/vre_top.toml")
 GENERATOR = "# written by scripts/port_trace.py write"
-JOBS = 4
+JOBS = 8
 SHOWN = 5
 
 # Sign-off's bench options, unchanged so that every run behaves as it does there
@@ -215,8 +215,8 @@ def run_bench(bench, name, arguments, design, work, record=None):
     if record:
         record.unlink(missing_ok=True)
         command.append(f"+gate_record={record.resolve()}")
-    # The tap and four runs side by side slow every run, so each gets three
-    # times the bench's own limit.
+    # The tap and the runs side by side slow every run, so each gets three
+    # times the bench's stated time of all its runs.
     limit = 3 * design["bench"]["seconds"]
     problems = []
     with open(log, "w") as output:

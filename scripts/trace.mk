@@ -46,24 +46,3 @@ test-port-trace:
 	grep -F "never seen low ($(PORT_TRACE_GATE_TIED))" $(PORT_TRACE_DIR)/gate_fault/compare.log \
 	  || { echo "port_trace missed $(PORT_TRACE_GATE_TIED) never seen low"; exit 1; }
 	echo "port_trace gates failed on their bad input"
-
-# LATE COPIES THROUGH THE DRAIN
-# The bench's run +test=drain holds a copy of an earlier restore's read
-# through the drain at START and after a core reset, and sends it behind the
-# next restore's first return, as the PHY rule allows (Interface
-# specification, Reads in flight at a restore's start). It is not among
-# design.json's runs, since the drain of this RTL lets the copy through and
-# the run fails (README, Open). It runs on the bench that ci-function
-# builds, and passes only on a last line of the bench that reads BENCH PASS
-# with no mismatch before it.
-DRAIN_BENCH ?= build/signoff/ci_vre_top/bench/obj/bench
-DRAIN_LOG = build/tests/drain.log
-.PHONY: check-drain
-check-drain:
-	test -x $(DRAIN_BENCH) || { echo "check-drain: no bench at $(DRAIN_BENCH) (make ci-function builds it)"; exit 1; }
-	mkdir -p build/tests
-	prlimit --stack=1000000000 $(DRAIN_BENCH) +verilator+seed+1 +test=drain +period_ns=7.1428 > $(DRAIN_LOG) 2>&1 || true
-	grep -E "MISMATCH|late copies|held copy" $(DRAIN_LOG) | head -n 20
-	! grep -q -E "MISMATCH|BENCH FAIL" $(DRAIN_LOG) && grep -q -x "BENCH PASS" $(DRAIN_LOG) \
-	  || { echo "FAIL check-drain: see $(DRAIN_LOG)"; exit 1; }
-	echo "PASS check-drain"

@@ -265,6 +265,35 @@ module vre_tb;
         if (req_valid[channel])
           fail($sformatf("ch%0d_req_valid high during the core reset", channel));
 
+  // DRAIN
+  // After a core reset and at a START, a channel takes no command until more than 256 ticks have
+  // passed since a request was last on its port, or since the core reset, and its PHY has been
+  // quiet for two whole ticks (Interface specification, Reads in flight at a restore's start).
+  // Each channel's reference is the later of its last request before the START and the release
+  // of the last core reset. After a START, no request may come within 256 ticks of it.
+  localparam real DRAIN_WAIT_NS = 264.0 * TICK_NS;
+  real last_request_ns [4] = '{-1.0e9, -1.0e9, -1.0e9, -1.0e9};
+  real core_release_ns = 0.0;
+  real drain_from_ns [4] = '{-1.0e9, -1.0e9, -1.0e9, -1.0e9};
+  bit drain_watch = 0;
+  bit drain_flagged [4] = '{0, 0, 0, 0};   // one mismatch a channel and START
+  bit drain_requested = 0;
+  real watchdog_extra_ns = 0.0;
+
+  always @(posedge core_clk)
+    for (int channel = 0; channel < 4; channel++)
+      if (core_rst_n && req_valid[channel]) begin
+        real from;
+        from = drain_from_ns[channel] > core_release_ns ? drain_from_ns[channel] : core_release_ns;
+        if (drain_watch && !drain_flagged[channel] && $realtime < from + 256.0 * TICK_NS) begin
+          drain_flagged[channel] = 1;
+          fail($sformatf("ch%0d: request %0.2f ticks after the later of its last request and the core reset, within the drain",
+                         channel, ($realtime - from) / TICK_NS));
+        end
+        last_request_ns[channel] = $realtime;
+        drain_requested = 1;
+      end
+
   always @(posedge scan_clk)
     if (armed && scan_out !== 12'h000)
       fail($sformatf("scan_out %h before scan insertion", scan_out));
@@ -357,6 +386,7 @@ module vre_tb;
     #(length_ns);
     core_rst_n = 1;
     core_in_reset = 0;
+    core_release_ns = $realtime;
   endtask
 
   task automatic cfg_reset(real length_ns);
@@ -391,7 +421,8 @@ module vre_tb;
         #(core_ns);
         core_rst_n = 1;
         core_in_reset = 0;
-          end
+        core_release_ns = $realtime;
+      end
       begin
         #(cfg_ns);
         cfg_rst_n = 1;
@@ -443,7 +474,12 @@ module vre_tb;
     reg_write(TIMEOUT, 32'(timeout_ticks));
   endtask
 
-  task automatic start_restore();
+  // A restore with slots is started once every channel has drained, so that all channels take
+  // its commands at once and the limits that follow count from its START. With drained low it is
+  // started at once, and the caller may wait for the drain after it (wait_drain).
+  task automatic start_restore(bit drained = 1);
+    if (drained && first_slot <= last_slot)
+      wait_drained();
     reset_records();
     written_ns.delete();
     foreach (channel_accept_ns[channel]) begin
@@ -451,7 +487,56 @@ module vre_tb;
       channel_accept_id[channel].delete();
     end
     reg_write(IRQ_STATUS, 32'h3);
+    note_start();
     reg_write(CTRL, 32'h1);
+  endtask
+
+  // Each channel's drain reference at a START: the later of its last request and the last core
+  // reset. Called just before the START is written.
+  task automatic note_start();
+    foreach (drain_from_ns[channel])
+      drain_from_ns[channel] = last_request_ns[channel] > core_release_ns ? last_request_ns[channel]
+                                                                         : core_release_ns;
+    drain_watch = 1;
+    drain_flagged = '{0, 0, 0, 0};
+    drain_requested = 0;
+  endtask
+
+  // Waits until 256 ticks after the latest reference, when no channel may have requested yet,
+  // and then until the first request or DRAIN_WAIT_NS after it. The watchdog is moved on by
+  // the longest wait.
+  task automatic wait_drain();
+    real drain_from = core_release_ns;
+    foreach (drain_from_ns[channel])
+      if (drain_from_ns[channel] > drain_from)
+        drain_from = drain_from_ns[channel];
+    if (drain_from + DRAIN_WAIT_NS > $realtime)
+      watchdog_extra_ns += drain_from + DRAIN_WAIT_NS - $realtime;
+    if (drain_from + 256.0 * TICK_NS > $realtime)
+      #(drain_from + 256.0 * TICK_NS - $realtime);
+    while (!drain_requested && $realtime < drain_from + DRAIN_WAIT_NS)
+      @(posedge core_clk);
+  endtask
+
+  // Waits until every channel has drained: DRAIN_WAIT_NS after the later of its last request and
+  // the last core reset, and four ticks after its last return. The watchdog is moved on by the
+  // time waited.
+  task automatic wait_drained();
+    real drained_ns = core_release_ns;
+    real ends_ns [4];
+    ends_ns = '{g_flash[0].u_flash.last_end_ns, g_flash[1].u_flash.last_end_ns,
+                g_flash[2].u_flash.last_end_ns, g_flash[3].u_flash.last_end_ns};
+    foreach (last_request_ns[channel])
+      if (last_request_ns[channel] > drained_ns)
+        drained_ns = last_request_ns[channel];
+    drained_ns += DRAIN_WAIT_NS;
+    foreach (ends_ns[channel])
+      if (ends_ns[channel] + 4.0 * TICK_NS > drained_ns)
+        drained_ns = ends_ns[channel] + 4.0 * TICK_NS;
+    if (drained_ns > $realtime) begin
+      watchdog_extra_ns += drained_ns - $realtime;
+      #(drained_ns - $realtime);
+    end
   endtask
 
   task automatic wait_done(real limit_us, real poll_ns = 2000.0);
@@ -795,7 +880,7 @@ module vre_tb;
       #30.0 armed = 1;
     join
     #200.0;
-    #(DRAIN_NS);
+    wait_drained();
   endtask
 
   // Every core register that a core reset clears, the directory window aside.
@@ -1275,7 +1360,10 @@ module vre_tb;
         plan(slot, 5, FAULT_GEN_HIGH);
       end else
         configure(32'h0C00_0000, 32'h0D00_0000, 32'h0E00_0000, 1, 0, 24'hFFFFFF, 0);
+      if (walk)
+        wait_drained();
       reset_records();
+      note_start();
       fork
         u_host.write(CTRL, 32'h1, resp);
         cfg_reset_at(offset_ns);
@@ -2043,8 +2131,8 @@ module vre_tb;
   endtask
 
   // TIMEOUT TIMING
-  // After a core reset, and at a START, a channel takes its first command once its PHY has
-  // been quiet for three ticks at most.
+  // A channel's PHY is quiet for three ticks at most before it takes a command once the rest of
+  // its drain has passed (DRAIN above).
   localparam real DRAIN_NS = 3.0 * TICK_NS;
 
   // Requests of a chunk never returned: the first, then one re-issue per timeout. A timeout
@@ -3053,11 +3141,12 @@ module vre_tb;
     slot_generation[slot] = 6;
     vault_base = 32'h2000_0000;
     reg_write(VAULT_BASE, 32'h2000_0000);
-    start_restore();
+    start_restore(0);
     start_ns = $realtime;
     held_copies_open = 1;
     if ($realtime > g_flash[0].u_flash.last_end_ns + 2.0 * TICK_NS - 20.0)
       fail("restore boundary: START after the latest begin of the held copy");
+    wait_drain();
     wait_done(300.0, 2000.0);
     check_restore("vault B after vault A");
     if (!held_copy_ns.exists(held))
@@ -3075,8 +3164,9 @@ module vre_tb;
   // Restore 1 reads the slot from vault A with generation 5, and chunk 0 comes back twice with
   // its second copy held. At DONE the host points VAULT_BASE at vault B, where the slot has
   // generation 6, and starts again. The PHY sends nothing until a return of channel 0 ends after
-  // that START, and sends the held copy right behind it, ahead of vault B's chunk 0; the rule
-  // allows that up to 256 ticks after it took the read, and past that the copy is never sent.
+  // that START, and sends the held copy right behind it; the rule allows that up to 256 ticks
+  // after it took the read, and past that the copy is never sent. Vault B's read of chunk 0 is
+  // kept back until then, so that a copy let through would be taken for it.
   // Only vault B's data may be written, and its image merged.
   task automatic check_late_copy_start(int slot);
     int held = chunk_id(slot, 0);
@@ -3105,11 +3195,14 @@ module vre_tb;
     slot_generation[slot] = 6;
     vault_base = 32'h2000_0000;
     reg_write(VAULT_BASE, 32'h2000_0000);
+    hold(slot, 0, 6);
     held_copies_late = 1;
-    start_restore();
+    start_restore(0);
     start_ns = $realtime;
     held_open_ns = $realtime;
     held_copies_open = 1;
+    wait_drain();
+    release_after_copy(held, 6);
     wait_done(2500.0, 2000.0);
     check_restore("vault B after a late copy of vault A");
     report_late_copy(held, start_ns, "late copy at START");
@@ -3125,7 +3218,8 @@ module vre_tb;
   // second copy held. Once channel 0 has written its first 16 chunks of the slot, a core reset of
   // 40 ns ends the restore, the PHYs keep their reads, and restore 2 reads the first slot of
   // vault B at once. The PHYs return their other old reads, and the held copy goes right behind
-  // the first return of channel 0 that ends after that START, or never.
+  // the first return of channel 0 that ends after that START, or never. Vault B's read of chunk 0
+  // is kept back until then.
   task automatic check_late_copy_core_reset(int slot);
     int held = chunk_id(slot, 0);
     real start_ns;
@@ -3155,11 +3249,14 @@ module vre_tb;
     content_seed = seed + 7;
     slot_generation[slot] = 6;
     configure(32'h2000_0000, 32'h2C00_0000, 32'h3C00_0000, slot, slot, 24'hFFFFFF, 0);
+    hold(slot, 0, 6);
     held_copies_late = 1;
-    start_restore();
+    start_restore(0);
     start_ns = $realtime;
     held_open_ns = $realtime;
     held_copies_open = 1;
+    wait_drain();
+    release_after_copy(held, 6);
     wait_done(2500.0, 2000.0);
     check_restore("vault B after a core reset with a late copy of vault A");
     report_late_copy(held, start_ns, "late copy across a core reset");
@@ -3167,6 +3264,15 @@ module vre_tb;
     held_copies_late = 0;
     flash_keeps_reads = 0;
     content_seed = seed;
+  endtask
+
+  // Vault B's own read of the held chunk is kept back until the held copy of vault A has been
+  // sent or has passed its 256th tick, so that a copy let through meets vault B's entry.
+  task automatic release_after_copy(int held, int group);
+    real deadline = $realtime + 2_000_000.0;
+    while (!held_copy_ns.exists(held) && !held_lapsed_ns.exists(held) && $realtime < deadline)
+      #100.0;
+    hold_open[group] = 1;
   endtask
 
   task automatic report_late_copy(int held, real start_ns, string label);
@@ -3180,8 +3286,7 @@ module vre_tb;
       fail($sformatf("%s: the held copy of vault A was neither sent nor let lapse", label));
   endtask
 
-  // Returns due across channel resets, the entry timeout, re-issues of ended entries and the
-  // boundary between two restores.
+  // Returns due across channel resets, the entry timeout and re-issues of ended entries.
   task automatic test_returns();
     int seen = errors;
     gen_limit = 24'hFFFFFF;
@@ -3198,7 +3303,14 @@ module vre_tb;
     seen = errors;
     check_ended_reissue(12'h6C0);
     $display("[%0t] re-issues of ended entries: %0d mismatches", $time, errors - seen);
-    seen = errors;
+  endtask
+
+  // The boundary between two restores with a held copy, and requests that a channel reset
+  // withdraws or that the PHY takes just before it.
+  task automatic test_withdrawals();
+    int seen = errors;
+    gen_limit = 24'hFFFFFF;
+    flash_queue_limit = 12;
     check_restore_boundary(12'h6D0);
     $display("[%0t] restore boundary: %0d mismatches", $time, errors - seen);
     seen = errors;
@@ -3210,8 +3322,8 @@ module vre_tb;
   endtask
 
   // Late copies of an earlier restore's reads, held by the PHY through the drain at START and
-  // after a core reset and sent behind the first return of the next restore. This run is not
-  // among design.json's, since the drain of this RTL lets them through (make check-drain).
+  // after a core reset and sent behind the first return of the next restore if their 256 ticks
+  // allow it. The drain must outlast them, so that only the next restore's data is written.
   task automatic test_drain();
     int seen = errors;
     gen_limit = 24'hFFFFFF;
@@ -3224,7 +3336,7 @@ module vre_tb;
   task automatic run_test(string name);
     watchdog_us = name == "resets" ? 1200.0
                 : name == "corners" ? 1400.0
-                : name == "returns" ? 2400.0
+                : name inside {"returns", "withdrawals"} ? 2400.0
                 : name == "drain" ? 9000.0
                 : name inside {"workload", "coverage", "review_top"} ? 700.0 : 500.0;
     if (name == "resets")
@@ -3244,6 +3356,7 @@ module vre_tb;
       "corners":  test_corners();
       "bursts":   check_start_bursts(16);
       "returns":  test_returns();
+      "withdrawals": test_withdrawals();
       "drain":    test_drain();
       default:    fail({"unknown test ", name});
     endcase
@@ -3271,10 +3384,17 @@ module vre_tb;
     finish_run();
   end
 
+  // The watchdog is moved on by the time that restores wait for their drain.
   initial begin
     #1.0;
     #(1000.0 * watchdog_us);
-    fail($sformatf("watchdog at %0.0f us", watchdog_us));
+    while (watchdog_extra_ns > 0.0) begin
+      real extra;
+      extra = watchdog_extra_ns;
+      watchdog_extra_ns = 0.0;
+      #(extra);
+    end
+    fail($sformatf("watchdog at %0.0f us", $realtime / 1000.0));
     finish_run();
   end
 
