@@ -372,8 +372,9 @@ handoff:
 # CONTINUOUS INTEGRATION
 ci-flow: vre_channel-check-floorplan
 
-# Function of both levels, the partition through placement with its checks,
-# the early sign-off run of each level and the checks on their bad inputs.
+# Function of both levels (port traces, bench and coverage), the partition
+# through placement with its checks, the early sign-off run of each level and
+# the checks on their bad inputs.
 SIGNOFF_CORES ?= 12
 
 .PHONY: ci ci-function ci-early
@@ -383,10 +384,15 @@ ci:
 	$(MAKE) --no-print-directory ci-early ABSTRACT_SOURCE=3_4_place_resized ABSTRACT_SDC=2_floorplan.sdc
 	$(MAKE) --no-print-directory test-checks
 
+# The mutants run in each level's sign-off (make signoff) and not here: with
+# the drain of up to 1.88 ms before every restore the bench's runs take about
+# 1,460 s of processor time a level, and the mutant check runs each of them
+# twice before its 50 mutants, about an hour a level on six threads (an
+# estimate from a partial run), too long beside the rest of CI.
 ci-function:
 	$(MAKE) --no-print-directory check-port-trace
-	signoff run signoff/vre_channel.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_channel
-	signoff run signoff/vre_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_top
+	signoff run signoff/vre_channel.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_channel
+	signoff run signoff/vre_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_vre_top
 
 # CI stops the partition at placement, so the top's views come from there.
 # ABSTRACT_SOURCE is given on the command line, where it also sets the

@@ -542,8 +542,9 @@ def main():
     built = time.time()
     print(f"INFO port_trace: bench built in {built - started:.0f} s, {len(top.widths)} ports of {design['top']}")
     if args.command == "compare":
-        print("INFO port_trace: inputs are compared at every edge, outputs from the edge after the first one "
-              "at which every reset was low with core_clk and cfg_clk rising")
+        print("INFO port_trace: inputs are compared at every edge (a channel's phy_data only while its phy_valid "
+              "is high, and its req_ready only while its req_valid is high), outputs from the edge after the first "
+              "one at which every reset was low with core_clk and cfg_clk rising")
 
     # RUNS
     task = write_one if args.command == "write" else compare_one

@@ -108,6 +108,12 @@ module vre_port_trace (
     "scan_in scan_out"
   };
 
+  // Each channel's six ports are in a row: phy_data, phy_valid, phy_start, req_valid, req_ready,
+  // req_addr, from index 13 for channel 0.
+  localparam int CHANNEL_PORTS = 6;
+  localparam int DATA0 = 13;
+  localparam int READY0 = 17;
+
   // SAMPLED PORTS
   // Each port takes a 64-bit field, the first port in the top field.
   logic [64 * PORTS - 1:0] ports;
@@ -141,7 +147,10 @@ module vre_port_trace (
   // TRACE FILE
   // One line for each time step with a rising edge: time in ns, the clocks that rose, and
   // index=value in hex of every port that changed since the line before, all ports on the first.
-  // The last line gives the edges counted apart from the trace.
+  // The last line gives the edges counted apart from the trace. A channel's phy_data is traced
+  // as 0 while its phy_valid is low, and its req_ready as 0 while its req_valid is low: the bench
+  // drives both at random then, and the design reads neither, so the idle time of the drain
+  // would fill the trace with noise.
   int          file = 0;
   string       path;
   string       clocks;
@@ -169,6 +178,12 @@ module vre_port_trace (
       $fwrite(file, "%0.3f %s", $realtime, clocks);
       for (int port = 0; port < PORTS; port++) begin
         value = sample.ports[64 * (PORTS - 1 - port) +: 64];
+        if ((port - DATA0) % CHANNEL_PORTS == 0 && port >= DATA0 && port < DATA0 + 4 * CHANNEL_PORTS
+            && sample.ports[64 * (PORTS - 2 - port) +: 64] == 64'd0)
+          value = 64'd0;
+        if ((port - READY0) % CHANNEL_PORTS == 0 && port >= READY0 && port < READY0 + 4 * CHANNEL_PORTS
+            && sample.ports[64 * (PORTS - port) +: 64] == 64'd0)
+          value = 64'd0;
         if (first || value != last[port])
           $fwrite(file, " %0d=%0h", port, value);
         last[port] = value;
