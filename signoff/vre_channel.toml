@@ -1,5 +1,10 @@
 include = "signoff/vre_channel.limits.toml"
 design = "designs/vre_channel.json"
+# The drain before every restore puts up to 1.88 ms of simulated time behind
+# each START, and the longest bench runs take 250 to 280 s each on an idle
+# machine; on a loaded one (CI's dry run beside the layouts) two of them
+# passed the ten-minute limit for a run. Every tool gets twice its time-out.
+patience = 2
 
 [files]
 synth = "build/vre_channel/synth/synth.v"
