@@ -1,22 +1,22 @@
 name,figure,value
-vre_channel,bench_dir_latency_ns,157.1
-vre_channel,bench_power_from_ns,49776
-vre_channel,bench_power_to_ns,131688
+vre_channel,bench_dir_latency_ns,156.1
+vre_channel,bench_power_from_ns,1.95855e+06
+vre_channel,bench_power_to_ns,2.04047e+06
 vre_channel,bench_restore_mbps,800
-vre_channel,bench_restore_with_retry_mbps,788.5
-vre_channel,cell_area_um2,463692
+vre_channel,bench_restore_with_retry_mbps,788.7
+vre_channel,cell_area_um2,463772
 vre_channel,core_area_um2,1.05445e+06
 vre_channel,die_area_um2,1.08087e+06
 vre_channel,excepted_endpoints,259
 vre_channel,exceptions,25
-vre_channel,hold_slack_ns,0.063681
+vre_channel,hold_slack_ns,0.07224
 vre_channel,max_delays_ns,7.1428
 vre_channel,period_ns,7.1428
-vre_channel,power_mw,39.2413
-vre_channel,setup_slack_ns,0.155984
-vre_channel,synth_cells,18049
-vre_channel,timed_endpoints,17841
-vre_channel,wire_length_um,1.50044e+06
+vre_channel,power_mw,38.6923
+vre_channel,setup_slack_ns,0.28751
+vre_channel,synth_cells,18046
+vre_channel,timed_endpoints,17886
+vre_channel,wire_length_um,1.49091e+06
 vre_top,bench_dir_latency_ns,157.1
 vre_top,bench_power_from_ns,49776
 vre_top,bench_power_to_ns,131688

@@ -8,26 +8,27 @@ four copies of the hardened channel partition `vre_channel` and the top
 `vre_top`, with 12 SRAMs, for a 140 MHz core clock at the slow corner
 (1.08 V, 125 C).
 
-![vre_top of trial T21 routed, the main line's gated top on partition P15: four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_routed.png)
+![vre_top of trial T22 routed, the main line's gated top on partition P16: four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_routed.png)
 
-**Status: release 1.2 signed off; release 1.3 signed off at both levels in
-trials, its release run not yet made.** Release 1.2 is SIGNOFF PASS with
-`signoff run --release` at both levels in release run R4 at commit
-8bb4bf9, and is built at that commit. The main line carries release 1.3:
-the clocks of the top's idle registers are gated, and four defects of the
-partition's return handling, the synchronizers' scan treatment and the
-merged core reset synchronizers are mended, which changes both levels. On
-the main line's design (commit 58334a7, RTL unchanged since) both levels
-were laid out from synthesis on an empty build by one `make signoff` (8
-threads) and are SIGNOFF PASS with `--record`: the partition, trial P15,
-with 29 checks (setup +0.156 ns, hold +0.064 ns), and the top on it, trial
-T21, with 30 checks (setup +0.144 ns, hold +0.049 ns, gate-level
-simulation 18 of 18 on the synthesized and final netlists; Runs, Release
-1.3, Trials P15 and T21). The earlier trials P14 and T20 are of the RTL
-before the count of returns due that holds seven. The drain at a restore's start is still open (below). The release
-run of 1.3 (an empty build, `--release` at both levels, `make handoff`)
-has not been made. Figures below name their run; those of P13, P14, P15,
-T17, T18, T19, T20 and T21 are trial figures.
+**Status: release 1.2 signed off; release 1.3's mended partition signed
+off in trial P16 and its top laid out on it in trial T22, whose sign-off
+run had not finished at this commit; the release run not yet made.** Release 1.2 is
+SIGNOFF PASS with `signoff run --release` at both levels in release run R4
+at commit 8bb4bf9, and is built at that commit. The main line carries
+release 1.3: the clocks of the top's idle registers are gated, and the
+partition's return handling, its drain at a restore's start, the
+synchronizers' scan treatment and the merged core reset synchronizers are
+mended, which changes both levels. The main line's RTL (commit b9835d9,
+with the drain that outlasts every read the PHY may still return) was laid
+out from synthesis on an empty build (8 threads): the partition, trial
+P16, is SIGNOFF PASS with `--record` with 29 checks (setup
++0.288 ns, hold +0.072 ns), and the top on it, trial T22,
+is laid out (setup +0.153 ns and hold +0.045 ns after its final repair, on the flow's extraction); its sign-off run had not finished when this was written (Runs, Release 1.3, The drain, trials P16 and T22). The
+bench is that of commit 8b47b51. The earlier trials P15 and T21 (commit
+58334a7) are of the RTL before the drain mend. The release run of 1.3 (an
+empty build, `--release` at both levels, `make handoff`) has not been
+made. Figures below name their run; those of P13 to P16 and T17 to T22
+are trial figures.
 
 ## Release 1.3 (in progress)
 
@@ -58,8 +59,15 @@ a restore's start):
 - The request port has no skid stage, so no decided re-issue waits
   unoffered and none is offered after its entry has ended.
 - Each channel drains its PHY at every START as after a core reset, on a
-  new partition input `cmd_start`, and the PHY rule bounds every copy to
-  256 ticks after its read was accepted.
+  new partition input `cmd_start`. The drain lasts until more than 256
+  ticks (1.87 ms) have passed since a request was last on the channel's
+  port, or since the core reset, and no return has come for two ticks: 1.88
+  ms after a core reset, and up to 1.88 ms after a START, less the time
+  since the channel's last request. The PHY rule bounds every copy to 256
+  ticks after its read was accepted, so no copy of an earlier read, a kept
+  copy sent right behind a later return included, is taken for the next
+  restore's chunk (Interface specification, Reads in flight at a restore's
+  start).
 - Every stage of every synchronizer is a plain flop on no scan chain (the
   cfg clear synchronizer now has its wrapper, `vre_clear_sync`), and the
   four core reset synchronizers of the top are kept apart.
@@ -74,17 +82,31 @@ a restore's start):
 
 Checks that stand behind the RTL:
 
-- The bench has a ninth run, `+test=returns`, which fails on each of the
-  four return defects before the mends and passes after them, and on
+- The cases of the bench's runs `+test=returns` and `+test=withdrawals`
+  (one run, `returns`, until the drain made it long) failed on each of the
+  four return defects before the mends and pass after them, and on
   chunks with four and with eight copies due (a timeout re-issue and two
   or six channel resets), which failed with the count that stopped at 3,
   and with two copies due at every reorder entry of every channel at once
   after channel resets. The corners run has six images in flight.
+- The bench's `+test=drain` is among the runs of both levels: at START
+  and across a core reset the PHY keeps a copy of an earlier vault's read
+  and would send it right behind the next restore's first return of its
+  channel, as the PHY rule allows within 256 ticks of its read. Every
+  restore with slots is started once the bench sees every channel drained
+  (264 ticks after the later of its last request and the core reset, four
+  after its last return), so that its limits count from START as before;
+  the drain cases start during the drain, and in every run no channel may
+  request within 256 ticks of its last request or the core reset after a
+  START. The watchdog moves on by each wait.
 - `make check-port-trace` compares every bench run with reference traces
   of every top port at each `core_clk` and `cfg_clk` edge. The references
   come from release 1.2's RTL, which has no gate at the top, with the
-  return mends applied (`make port-traces`, `tests/trace/release_1_2_mends.patch`).
-  The gated RTL matches them in all nine runs. The check fails on a planted
+  return and drain mends applied (`make port-traces`,
+  `tests/trace/release_1_2_mends.patch`). A channel's PHY data is traced
+  only while its valid is high and its request ready only while a request
+  is offered, since the bench drives both at random otherwise. The gated
+  RTL matches them in all eleven runs (the CI dry run at a03a6e1). The check fails on a planted
   D4 enable fault, and unless every clock gate's enable is seen both high
   and low out of reset (all 724, shown failing on a copy with one enable
   held high).
@@ -96,30 +118,31 @@ Checks that stand behind the RTL:
   delayed into the skew window.
 
 Release 1.2 (run R4, commit 8bb4bf9) against trials T17 (RTL of commit
-fb7840e, flow of commit 01f31ed) and T21 (RTL of commit 58334a7, flow of
-commit c4e0293, P15's partition) of release 1.3 (Runs, Release 1.3):
+fb7840e, flow of commit 01f31ed) and T22 (RTL of commit b9835d9, bench of
+commit 8b47b51, flow of commit c4e0293, P16's partition) of release 1.3
+(Runs, Release 1.3):
 
-| figure | 1.2, R4 | 1.3, trial T17 | 1.3, trial T21 (on P15) |
+| figure | 1.2, R4 | 1.3, trial T17 | 1.3, trial T22 (on P16) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS with `--release`, partition 29 and top 31 checks | SIGNOFF FAIL: 28 checks pass, `slack` (setup -0.417 ns) and `levels` (the partition's folder predates the RTL) fail; `--record` only | SIGNOFF PASS with `--record`, 30 checks; the partition (P15) 29 checks |
-| setup / hold, top, worst over modes and corners | +0.043 / +0.065 ns | -0.417 / +0.019 ns (setup at the slow corner in `func`, 32 endpoints) | +0.144 / +0.049 ns (setup from `u_arbiter.grant_q[2]` to the W slice, slow corner) |
-| placed cells, top / whole block | 47,394 / 133,246 | 42,968 / 128,820 (release 1.1's target of 130,000 met) | 42,698 / 133,818 (with P15's 22,780 a partition; over the 130,000) |
-| top by class: logic / scan flops / clock tree / hold cells / electrical repair | 26,155 / 7,689 / 1,680 / 1,059 / 7,017 | 20,717 / 7,695 / 2,462 / 1,989 / 6,137 | not counted by class on T21 (final report: 20,259 combinational, 2,457 inverters, 7,805 flops, 2,406 clock buffers, 136 gates, 7,223 timing repair and 1,056 other buffers, 1,356 diodes) |
-| cell area, top (target not above 1.2's) | 905,291 um2 | 905,885 um2 (594 um2 over: missed) | 908,010 um2 (2,719 um2 over: missed) |
-| power, top's own (target at most 65 mW) | 96.3 mW | 39.5 mW | 38.64 mW |
-| power, top with its partitions (target at most 222 mW) | 253.12 mW | 196.32 mW | 195.60 mW |
-| power by group, top's own: clock tree / registers / logic / repair buffers | 49.74 / 44.28 / 0.60 / 1.52 mW | 25.09 / 12.11 / 0.58 / 1.56 mW (the 134 gates and muxes 0.29 mW of the clock tree) | not run on T21 |
-| power over the whole workload run (start to directory flush, with the write stall and two CRC re-reads), top with its partitions / top's own | 251.46 / 94.66 mW | 195.54 / 38.74 mW | not run on T21 |
+| sign-off | SIGNOFF PASS with `--release`, partition 29 and top 31 checks | SIGNOFF FAIL: 28 checks pass, `slack` (setup -0.417 ns) and `levels` (the partition's folder predates the RTL) fail; `--record` only | sign-off run not finished at this commit |
+| setup / hold, top, worst over modes and corners | +0.043 / +0.065 ns | -0.417 / +0.019 ns (setup at the slow corner in `func`, 32 endpoints) | +0.153 / +0.045 ns on the flow's extraction (sign-off's not yet read) |
+| placed cells, top / whole block | 47,394 / 133,246 | 42,968 / 128,820 (release 1.1's target of 130,000 met) | 42,990 / 133,726 (with P16's 22,684 a partition; over the 130,000) |
+| top by class: logic / scan flops / clock tree / hold cells / electrical repair | 26,155 / 7,689 / 1,680 / 1,059 / 7,017 | 20,717 / 7,695 / 2,462 / 1,989 / 6,137 | not counted by class on T22 (final report: 20,262 combinational, 2,457 inverters, 7,805 flops, 2,434 clock buffers, 136 gates, 7,558 timing repair and 1,052 other buffers, 1,286 diodes) |
+| cell area, top (target not above 1.2's) | 905,291 um2 | 905,885 um2 (594 um2 over: missed) | sign-off run not finished at this commit |
+| power, top's own (target at most 65 mW) | 96.3 mW | 39.5 mW | sign-off run not finished at this commit |
+| power, top with its partitions (target at most 222 mW) | 253.12 mW | 196.32 mW | sign-off run not finished at this commit |
+| power by group, top's own: clock tree / registers / logic / repair buffers | 49.74 / 44.28 / 0.60 / 1.52 mW | 25.09 / 12.11 / 0.58 / 1.56 mW (the 134 gates and muxes 0.29 mW of the clock tree) | not run on T22 |
+| power over the whole workload run (start to directory flush, with the write stall and two CRC re-reads), top with its partitions / top's own | 251.46 / 94.66 mW | 195.54 / 38.74 mW | not run on T22 |
 | clock gates, gated flops | none | 132 gates, 5,445 of 7,703 flops | 136 gates, 5,537 of 7,805 flops |
-| edges blocked by the gates (workload window) | | 99.92% on average; lowest 94.58% (`u_regs.u_read_gate`); 108 of 132 gates at 100.00% in the window | not run on T21 |
-| ungated registers of 16 bits and more | 92 (7,069 bits, 66.6 mW of clock power in R2) | 22 (1,763 bits, 15.8 mW), each with its reason (`scripts/vre_top_ungated.txt`) | not run on T21 |
-| `core_clk` insertion / skew, flat with the partitions | 3.990 / 0.601 ns | 4.905 / 0.581 ns | not run on T21 |
-| `ch_rclkN` insertion / skew | 1.463 to 1.464 / 0.217 ns | 1.463 to 1.464 / 0.217 ns | not run on T21 |
-| static IR drop, top | 0.802% | 0.519% (6.23 mV) | 0.532% (VSS, 6.38 mV) |
-| START's resolution time (slow corner, sign-off's extraction) | +2.536 ns | +1.875 ns over 132 endpoints, no gate enable among them | not run on T21 |
-| restore rate / directory latency (bench) | 800.0 MB/s / 157.1 ns | 800.0 MB/s / 157.1 ns | 800.0 MB/s / 157.1 ns |
-| mutants, top: all / control | 29 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | 28 of 30 / 18 of 20 |
-| bench runs, top | 47 s | 73 to 91 s (over the 40 s guide) | 17 of 17 pass (sign-off's `bench`) |
+| edges blocked by the gates (workload window) | | 99.92% on average; lowest 94.58% (`u_regs.u_read_gate`); 108 of 132 gates at 100.00% in the window | not run on T22 |
+| ungated registers of 16 bits and more | 92 (7,069 bits, 66.6 mW of clock power in R2) | 22 (1,763 bits, 15.8 mW), each with its reason (`scripts/vre_top_ungated.txt`) | not run on T22 |
+| `core_clk` insertion / skew, flat with the partitions | 3.990 / 0.601 ns | 4.905 / 0.581 ns | not run on T22 |
+| `ch_rclkN` insertion / skew | 1.463 to 1.464 / 0.217 ns | 1.463 to 1.464 / 0.217 ns | not run on T22 |
+| static IR drop, top | 0.802% | 0.519% (6.23 mV) | sign-off run not finished at this commit |
+| START's resolution time (slow corner, sign-off's extraction) | +2.536 ns | +1.875 ns over 132 endpoints, no gate enable among them | not run on T22 |
+| restore rate / directory latency (bench) | 800.0 MB/s / 157.1 ns | 800.0 MB/s / 157.1 ns | 800.0 MB/s / 156.1 ns |
+| mutants, top: all / control | 29 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | sign-off run not finished at this commit |
+| bench runs, top | 47 s | 73 to 91 s (over the 40 s guide) | 11 of 11 pass (runs of commit 8b47b51, 1,460 s in all) |
 
 Release note, for when 1.3 is released: the top's pins, pin order and
 outline are 1.2's. The ports behave as release 1.2's RTL with the return
@@ -129,9 +152,11 @@ comes up to a tick later, a request is offered one cycle after it is
 decided and never after its entry has ended, a channel reset no longer
 gives up a chunk whose earlier copy was still due (with any number of
 copies due), and the first commands
-of a restore wait for the drain when the channel saw a return in the two
-ticks before START. The PHY must begin every copy within 256 ticks of
-accepting its read. The partition gains the input `cmd_start`, and both
+of a restore wait for the drain: until more than 256 ticks after the
+channel's last request and two ticks after its last return, that is 1.88
+ms after a core reset and up to 1.88 ms after a START. The PHY must begin
+every copy within 256 ticks of accepting its read. The restore rate and
+the directory latency within a restore are unchanged. The partition gains the input `cmd_start`, and both
 levels' layouts and timing views are new.
 
 
@@ -369,7 +394,7 @@ Release 1.3, on the main line:
   18 stages kept at synthesis), the clear synchronizer behind its wrapper,
   the four core reset synchronizers kept, and the boundary FIFO's written
   reason. The port trace comparison against release 1.2's RTL with the
-  mends, in all nine runs, and the gate record (all 724 enables seen high
+  mends, in all eleven runs, and the gate record (all 724 enables seen high
   and low), each failing on its bad input. The eight clarifications of the
   interface specification and the models note. Function on the mended RTL:
   bench, coverage and mutants at both levels (on bae3a4f, top 27 of 30 and
@@ -382,21 +407,27 @@ Release 1.3, on the main line:
   30 and 16 of 20, DRC and LVS clean. Its first sign-off had failed
   `gatesim` from one random start on the top's gated IMAGES_WRITTEN
   counter, mended in the top's RTL (Runs, Release 1.3, Mends after P14).
-- Closed: the layout of the main line's partition, trial P15 (commit
-  58334a7, from synthesis in `make signoff`, 8 threads): SIGNOFF PASS with
-  `--record`, 29 checks, setup +0.156 ns and hold +0.064 ns, gate-level
-  simulation 20 of 20, mutants 26 of 30 and 18 of 20, DRC (862 rules)
-  and LVS clean, IR drop 0.103%, 39.24 mW (typical corner, estimate),
-  18,049 cells at synthesis and 22,782 placed (Runs, Release 1.3, Trials
-  P15 and T21).
-- Closed: the layout of the main line's top on P15, trial T21 (commit
-  58334a7, from synthesis in the same `make signoff`, T20's flow and
-  closure): SIGNOFF PASS with `--record`, 30 checks, setup +0.144 ns and
-  hold +0.049 ns, gate-level simulation 18 of 18, `equiv` 7,805 of 7,805
-  registers, mutants 28 of 30 and 18 of 20, DRC (590 rules) and LVS
-  clean, IR drop 0.532%, 195.60 mW with its partitions (typical corner,
-  estimate). The closure's first round came out at setup +0.109 ns and
-  hold +0.047 ns after routing (Runs, Release 1.3, Trials P15 and T21).
+- Closed: the drain at a restore's start (Interface specification, Reads
+  in flight at a restore's start). Each channel now waits until more than
+  256 ticks after its last request, or the core reset, and two ticks after
+  its last return, so a copy that the PHY keeps and sends right behind a
+  later return, as its rule allows, can no longer be taken for the next
+  restore's chunk. The bench's `+test=drain` fails on the RTL before the
+  mend at START and across a core reset (vault A's chunk written as vault
+  B's, the image torn, and a request 6.8 ticks after the last one) and
+  passes after it; it is among both levels' runs (Runs, Release 1.3, The
+  drain, trials P16 and T22).
+- Closed: the layout of the main line's partition, trial P16 (commit
+  b9835d9, from synthesis, 8 threads): SIGNOFF PASS with `--record`,
+  29 checks, setup +0.288 ns and hold +0.072 ns, gate-level
+  simulation 24 of 24, mutants 26 of 30 and 17 of 20, DRC (862 rules) and
+  LVS clean, IR drop 0.101%, 38.69 mW (typical corner, estimate), 18,046
+  cells at synthesis and 22,686 placed (Runs, Release 1.3, The drain,
+  trials P16 and T22).
+- Open: the sign-off run of the top on P16, trial T22, laid out from synthesis of the same commit with T21's flow (setup +0.153 ns and hold +0.045 ns after the final repair, on the flow's extraction); it had not finished when this was written (Runs, Release 1.3, The drain, trials P16 and T22).
+- Closed, on the RTL before the drain mend (commit 58334a7): trials P15
+  and T21, SIGNOFF PASS with `--record` (29 and 30 checks; Runs, Release
+  1.3, Trials P15 and T21).
 - Closed: the mended top's layout. Trial T19 built it from synthesis of
   bae3a4f on P14's views (placement +0.060 ns, tree -0.264 ns, global
   route -0.070 ns with no overflow, detailed route clean), but each
@@ -408,58 +439,38 @@ Release 1.3, on the main line:
   SIGNOFF PASS with `--record` (29 checks): setup +0.060 ns, hold +0.024
   ns, `crossings` with the reset term in the gate enables, gate-level
   simulation 18 of 18, DRC and LVS clean (Runs, Release 1.3, Trial T20).
-- Open, known and not yet mended, in the partition's reorder table: the
-  drain at START and after a core reset ends two quiet ticks after the
-  last return. The PHY rule lets a copy begin up to 256 ticks after its
-  read as long as it follows the return before it within two ticks, so a
-  copy of an earlier read that the PHY keeps through the quiet ticks and
-  sends right behind the next restore's first return passes as that
-  restore's chunk, and a good image is lost. `make check-drain` runs the
-  bench's `+test=drain`, held out of design.json's runs, and fails on it at
-  START and across a core reset: vault A's copy is written as vault B's
-  chunk 0, CH0_STRAYS counts vault B's own copy and the image is torn
-  (Runs, Release 1.3, Mends after T20). A drain that lasts more than 256
-  ticks after the PHY's last accepted read passes that run, but it puts
-  1.88 ms of simulated time behind every core reset and every START that
-  follows reads within that time. The bench simulates 40 to 50 us a second
-  and its nine runs about 6.4 ms in all today, and they would need at
-  least 80 ms more, so the bench, gate-level and mutant runs would outgrow
-  the sign-off guide of 40 s and CI's 180 minutes many times over. The mend
-  waits for a bench that drives restore boundaries without paying that
-  wait at each, or for a smaller bound in the PHY rule; both levels are
-  then laid out and signed off again.
-- Open: the partition's start utilization. At P15's floorplan the
-  partition's cells fill 55.68% of its core (`make
-  vre_channel-check-utilization`; P13: 55.01%), 0.68 points over the
-  plan's 54 +- 1, the count of returns due's third bit in each of the 49
-  entries among the growth; after placement and repair 55.86%, inside the
-  allowed 53 to 57. The outline is the plan's and at the die-area limit, so only
-  fewer cells would bring it back; the layout was not changed for it.
+- Open: the partition's start utilization. At P16's floorplan the
+  partition's cells fill 55.74% of its core (`make
+  vre_channel-check-utilization`; P15: 55.68%, P13: 55.01%), 0.74 points
+  over the plan's 54 +- 1, the count of returns due's third bit in each of
+  the 49 entries and the drain's count of ticks among the growth; after
+  placement and repair 55.89%, inside the allowed 53 to 57. The outline is
+  the plan's and at the die-area limit, so only fewer cells would bring it
+  back; the layout was not changed for it.
 - Open: the release run of 1.3 (`make signoff` at a release commit on an
   empty build, `--release` at both levels, `make handoff`), the extra DRC
   rules on its GDS and the README's 1.3 figures from that run. The
   partition's reorder table has gated control registers whose gate is not
   enabled in reset; no run has failed there (Runs, Release 1.3, Mends
   after P14).
-- Open, from T17 and judged again on T20 and T21: the top's cell area
-  over release 1.2's (908,010 against 905,291 um2 in T21, 911,881 in T20,
-  905,885 in T17, with
-  the tree builder's delay buffers, 206 in T19's tree, and the hold cells;
-  the burst address precompute adds 96 flops), the 130,000 placed cells of
-  release 1.1 (T21 with P15's partitions: 133,818; T20 with P14's: 131,243), and the stricter
-  antenna deck (one net of T20 at a cumulative ratio of 200.6 against
-  200, T17's at 201.2; sign-off's antenna check passes).
-- Open, in the checks: the bench runs take over sign-off's 40 s guide
-  (144 to 206 s in all at the top), the timeout window's upper bound
-  allows for the port's wait and so is loose, and a planted fault on the
-  E2 enable changes no port in any bench run (Design review, Release 1.3
-  plan review). Mutant survivors still want a test: in CI's draw at
-  49a79e7 the top's 20, 31, 99 and 102 (channel 1's request hold, one
-  entry's time bit, a re-issue in the cycle of a header match, a
-  withdrawal at another entry; 30 is caught since the returns run loads
-  every entry at once) and the partition's 1, 4, 23, 27 and 105, with its
-  96 reachable by no input (Runs, Release 1.3, Returns due at every
-  entry).
+- Open, from T17 and judged again on T20 to T22: the top's cell area
+  over release 1.2's (T22 not yet read by sign-off, 908,010 in T21, 911,881 in T20,
+  905,885 in T17, against 905,291 um2, with the tree builder's delay
+  buffers, 206 in T19's tree, and the hold cells; the burst address
+  precompute adds 96 flops), the 130,000 placed cells of release 1.1 (T22
+  with P16's partitions: 133,726; T21 with P15's: 133,818), and the
+  stricter antenna deck (one net of T20 at a cumulative ratio of 200.6
+  against 200, T17's at 201.2; not run on T21 and T22; sign-off's antenna
+  check passes).
+- Open, in the checks: the bench's runs take about 1,460 s of processor
+  time at the top and 1,320 s at the partition (the longest, resets and
+  returns, 250 to 280 s each), far over sign-off's 40 s guide, since every
+  restore waits for the drain; the partition's sign-off therefore has
+  patience 2, and CI leaves the mutants to the sign-off runs. The timeout
+  window's upper bound allows for the port's wait and so is loose, and a
+  planted fault on the E2 enable changes no port in any bench run (Design
+  review, Release 1.3 plan review). Mutant survivors still want a test:
+  in P16's sign-off the partition's 1, 4, 23, 27 and 105, 96 reachable by no input, and 93 (a count of returns due kept at a header match in entry 41), which P15's run caught; in CI's draw at 49a79e7 the top's 20, 31, 99 and 102 (channel 1's request hold, one entry's time bit, a re-issue in the cycle of a header match, a withdrawal at another entry).
 
 Release 1.2:
 
@@ -581,17 +592,22 @@ The test command, which `.ci/run` calls:
     make ci
 
 It compares every bench run of the RTL with the port traces of release
-1.2's RTL with the return mends, and checks that every clock gate's enable
-is seen high and low (`make check-port-trace`), runs `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, takes the partition
+1.2's RTL with the return and drain mends, and checks that every clock
+gate's enable is seen high and low (`make check-port-trace`), runs `signoff
+run --only lock,design,bench,coverage` on both levels, takes the partition
 through global placement with its placement and floorplan checks, runs
 `signoff run --early` on both levels, with the top's views of the partition
 written from its placed database, and runs the checks on the bad inputs in
-`tests/cases/`. A dry run in a clean clone with an empty `HOME` passed at
-commit 78263a3 in 52 minutes, on an otherwise idle machine (earlier ones
-at 2210b40, 4ece715, 22ecff2, ce56ccc and 77e4876 took 55, 48, 53, 27 and
-34 minutes). Later commits change this README and the run records only. `make check-drain` runs the bench's `+test=drain` on the
-bench that this builds; it fails on the RTL (Open, below).
+`tests/cases/`. CI leaves the mutants to each level's sign-off run (`make
+signoff`): with the drain before every restore the bench's runs take about
+1,460 s of processor time a level, and the mutant check runs each of them
+twice before its 50 mutants. A dry run in a clean clone with an empty `HOME` and
+`SIGNOFF_CORES=6` passed at commit 51cf835 in 52 minutes, beside the
+layout and sign-off runs of trials P16 and T22 (the port traces 22
+minutes, the partition's bench and coverage 15, the top's 13; earlier
+ones, with the mutants and the shorter runs before the drain, at 49a79e7,
+78263a3, 2210b40 and 4ece715 took 68, 52, 55 and 48 minutes). Later
+commits change this README and the run records only.
 
 `make signoff` builds both levels from the sources to GDS, signs off the
 partition beside the top's flow and then the top, both with `--record`, and
