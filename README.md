@@ -11,8 +11,8 @@ four copies of the hardened channel partition `vre_channel` and the top
 ![vre_top of trial T22 routed, the main line's gated top on partition P16: four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_routed.png)
 
 **Status: release 1.2 signed off; release 1.3's mended partition signed
-off in trial P16 and its top laid out on it in trial T22, whose sign-off
-run had not finished at this commit; the release run not yet made.** Release 1.2 is
+off in trial P16; its top, trial T22, laid out on it but SIGNOFF FAIL
+(the workload run fails on the netlists); the release run not yet made.** Release 1.2 is
 SIGNOFF PASS with `signoff run --release` at both levels in release run R4
 at commit 8bb4bf9, and is built at that commit. The main line carries
 release 1.3: the clocks of the top's idle registers are gated, and the
@@ -23,7 +23,7 @@ with the drain that outlasts every read the PHY may still return) was laid
 out from synthesis on an empty build (8 threads): the partition, trial
 P16, is SIGNOFF PASS with `--record` with 29 checks (setup
 +0.288 ns, hold +0.072 ns), and the top on it, trial T22,
-is laid out (setup +0.153 ns and hold +0.045 ns after its final repair, on the flow's extraction); its sign-off run had not finished when this was written (Runs, Release 1.3, The drain, trials P16 and T22). The
+is laid out and is SIGNOFF FAIL with `--record`: 26 checks pass (setup +0.140 ns, hold +0.045 ns, DRC, LVS, bench 11 of 11 and coverage among them), but the bench's workload run fails on the synthesized and final netlists and on the RTL as the mutant check reads it (one first request of a channel while staging is full in a write stall), so `gatesim` (20 of 22), `mutants`, `power` and `ir` fail. The last signed-off top is T21, of commit 58334a7 (RTL before the drain mend) (Runs, Release 1.3, The drain, trials P16 and T22). The
 bench is that of commit 8b47b51. The earlier trials P15 and T21 (commit
 58334a7) are of the RTL before the drain mend. The release run of 1.3 (an
 empty build, `--release` at both levels, `make handoff`) has not been
@@ -124,13 +124,13 @@ commit 8b47b51, flow of commit c4e0293, P16's partition) of release 1.3
 
 | figure | 1.2, R4 | 1.3, trial T17 | 1.3, trial T22 (on P16) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS with `--release`, partition 29 and top 31 checks | SIGNOFF FAIL: 28 checks pass, `slack` (setup -0.417 ns) and `levels` (the partition's folder predates the RTL) fail; `--record` only | sign-off run not finished at this commit |
-| setup / hold, top, worst over modes and corners | +0.043 / +0.065 ns | -0.417 / +0.019 ns (setup at the slow corner in `func`, 32 endpoints) | +0.153 / +0.045 ns on the flow's extraction (sign-off's not yet read) |
+| sign-off | SIGNOFF PASS with `--release`, partition 29 and top 31 checks | SIGNOFF FAIL: 28 checks pass, `slack` (setup -0.417 ns) and `levels` (the partition's folder predates the RTL) fail; `--record` only | SIGNOFF FAIL with `--record`: 26 checks pass; `gatesim` 20 of 22, `mutants`, `power` and `ir` fail on the workload run's one first request during a write stall |
+| setup / hold, top, worst over modes and corners | +0.043 / +0.065 ns | -0.417 / +0.019 ns (setup at the slow corner in `func`, 32 endpoints) | +0.140 / +0.045 ns (sign-off's extraction) |
 | placed cells, top / whole block | 47,394 / 133,246 | 42,968 / 128,820 (release 1.1's target of 130,000 met) | 42,990 / 133,726 (with P16's 22,684 a partition; over the 130,000) |
 | top by class: logic / scan flops / clock tree / hold cells / electrical repair | 26,155 / 7,689 / 1,680 / 1,059 / 7,017 | 20,717 / 7,695 / 2,462 / 1,989 / 6,137 | not counted by class on T22 (final report: 20,262 combinational, 2,457 inverters, 7,805 flops, 2,434 clock buffers, 136 gates, 7,558 timing repair and 1,052 other buffers, 1,286 diodes) |
-| cell area, top (target not above 1.2's) | 905,291 um2 | 905,885 um2 (594 um2 over: missed) | sign-off run not finished at this commit |
-| power, top's own (target at most 65 mW) | 96.3 mW | 39.5 mW | sign-off run not finished at this commit |
-| power, top with its partitions (target at most 222 mW) | 253.12 mW | 196.32 mW | sign-off run not finished at this commit |
+| cell area, top (target not above 1.2's) | 905,291 um2 | 905,885 um2 (594 um2 over: missed) | about 916,700 um2 (sign-off's 9.167e+05; about 11,400 um2 over: missed) |
+| power, top's own (target at most 65 mW) | 96.3 mW | 39.5 mW | not measured (the workload run fails on the netlist) |
+| power, top with its partitions (target at most 222 mW) | 253.12 mW | 196.32 mW | not measured (the workload run fails on the netlist) |
 | power by group, top's own: clock tree / registers / logic / repair buffers | 49.74 / 44.28 / 0.60 / 1.52 mW | 25.09 / 12.11 / 0.58 / 1.56 mW (the 134 gates and muxes 0.29 mW of the clock tree) | not run on T22 |
 | power over the whole workload run (start to directory flush, with the write stall and two CRC re-reads), top with its partitions / top's own | 251.46 / 94.66 mW | 195.54 / 38.74 mW | not run on T22 |
 | clock gates, gated flops | none | 132 gates, 5,445 of 7,703 flops | 136 gates, 5,537 of 7,805 flops |
@@ -138,10 +138,10 @@ commit 8b47b51, flow of commit c4e0293, P16's partition) of release 1.3
 | ungated registers of 16 bits and more | 92 (7,069 bits, 66.6 mW of clock power in R2) | 22 (1,763 bits, 15.8 mW), each with its reason (`scripts/vre_top_ungated.txt`) | not run on T22 |
 | `core_clk` insertion / skew, flat with the partitions | 3.990 / 0.601 ns | 4.905 / 0.581 ns | not run on T22 |
 | `ch_rclkN` insertion / skew | 1.463 to 1.464 / 0.217 ns | 1.463 to 1.464 / 0.217 ns | not run on T22 |
-| static IR drop, top | 0.802% | 0.519% (6.23 mV) | sign-off run not finished at this commit |
+| static IR drop, top | 0.802% | 0.519% (6.23 mV) | not measured (the workload run fails on the netlist) |
 | START's resolution time (slow corner, sign-off's extraction) | +2.536 ns | +1.875 ns over 132 endpoints, no gate enable among them | not run on T22 |
 | restore rate / directory latency (bench) | 800.0 MB/s / 157.1 ns | 800.0 MB/s / 157.1 ns | 800.0 MB/s / 156.1 ns |
-| mutants, top: all / control | 29 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | sign-off run not finished at this commit |
+| mutants, top: all / control | 29 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | not measured (the workload run fails on the netlist) |
 | bench runs, top | 47 s | 73 to 91 s (over the 40 s guide) | 11 of 11 pass (runs of commit 8b47b51, 1,460 s in all) |
 
 Release note, for when 1.3 is released: the top's pins, pin order and
@@ -200,7 +200,7 @@ Release 1.1 (run R2, commit 56ad45f) against release 1.2 (run R4, commit
 | nets rerouted (sign-off's `[frozen]`) | | 517; the ECO's router held every other net (0 of 46,732 changed) |
 | layers changed (XOR of the two GDS, `make vre_top-eco-xor`) | | Metal2 to Metal5 (2,899, 6,741, 559 and 484 um2); the other 34 of 38 layers, Metal1, TopMetal1 and TopMetal2 among them, unchanged |
 | cell area, partition / top | 444,702 / 902,731 um2 | 444,702 / 905,291 um2 |
-| setup / hold, top, worst over modes and corners | +0.042 / +0.065 ns | +0.043 / +0.065 ns |
+| setup / hold, top, worst over modes and corners | +0.042 / +0.065 ns | +0.140 / +0.045 ns (sign-off's extraction) |
 | setup / hold, partition | +0.204 / +0.049 ns | +0.204 / +0.049 ns (the same layout) |
 | flat timing, both modes, three corners | +0.042 / +0.051 ns | +0.043 / +0.051 ns (`make checks`) |
 | START's setup slack to the core (resolution time, flow's extraction) | +2.532 ns | +2.536 ns |
@@ -424,7 +424,16 @@ Release 1.3, on the main line:
   LVS clean, IR drop 0.101%, 38.69 mW (typical corner, estimate), 18,046
   cells at synthesis and 22,686 placed (Runs, Release 1.3, The drain,
   trials P16 and T22).
-- Open: the sign-off run of the top on P16, trial T22, laid out from synthesis of the same commit with T21's flow (setup +0.153 ns and hold +0.045 ns after the final repair, on the flow's extraction); it had not finished when this was written (Runs, Release 1.3, The drain, trials P16 and T22).
+- Open: the top on P16, trial T22 (commit b9835d9 from synthesis, T21's
+  flow): SIGNOFF FAIL with `--record`. Setup +0.140 ns and hold +0.045 ns,
+  DRC, LVS, `equiv`, bench 11 of 11 and coverage pass, but the workload
+  run fails on the synthesized and final netlists (from every start) and
+  on the RTL as the mutant check reads it: one channel makes a first
+  request while staging is full in a write stall. The same run passes on
+  the RTL in Verilator (bench and CI). Not yet diagnosed; `gatesim` (20 of
+  22), `mutants`, `power` and `ir` fail with it. The last signed-off top
+  is T21 at commit 58334a7, before the drain mend (Runs, Release 1.3, The
+  drain, trials P16 and T22).
 - Closed, on the RTL before the drain mend (commit 58334a7): trials P15
   and T21, SIGNOFF PASS with `--record` (29 and 30 checks; Runs, Release
   1.3, Trials P15 and T21).
@@ -454,7 +463,7 @@ Release 1.3, on the main line:
   enabled in reset; no run has failed there (Runs, Release 1.3, Mends
   after P14).
 - Open, from T17 and judged again on T20 to T22: the top's cell area
-  over release 1.2's (T22 not yet read by sign-off, 908,010 in T21, 911,881 in T20,
+  over release 1.2's (about 916,700 um2 in T22, 908,010 in T21, 911,881 in T20,
   905,885 in T17, against 905,291 um2, with the tree builder's delay
   buffers, 206 in T19's tree, and the hold cells; the burst address
   precompute adds 96 flops), the 130,000 placed cells of release 1.1 (T22
