@@ -39,6 +39,7 @@ module vre_flash_model #(
   real sending_accepted_ns = 0.0;    // when the PHY took the read of the return now sent
   real last_end_accepted_ns = 0.0;   // when the PHY took the read of the latest return
   bit holding = 0;          // a held copy is pending
+  real begun_ns [int];      // begin of the latest return of each chunk id
 
   // REQUEST SIDE
   bit waiting = 0;
@@ -117,8 +118,15 @@ module vre_flash_model #(
     requests[id] = attempt + 1;
     request_ns[id].push_back(offered_ns);
     taken_ns[id].push_back($realtime);
-    if (attempt == 0)
+    if (attempt == 0) begin
       first_requests[CHANNEL]++;
+      if (hold_watch && $realtime < stall_to_ns
+          && (offered_ns >= hold_from_ns[CHANNEL] || $realtime >= hold_settled_ns)) begin
+        if (hold_misses[CHANNEL] == 0)
+          hold_miss_ns[CHANNEL] = offered_ns;
+        hold_misses[CHANNEL]++;
+      end
+    end
     kind = fault_plan.exists(id) && attempt < fault_plan[id].size() ? fault_plan[id][attempt] : FAULT_NONE;
     if (trace_channel == CHANNEL)
       $display("[%0t] ch%0d request slot %0d chunk %0d attempt %0d %s", $time, CHANNEL, slot, chunk, attempt, kind.name());
@@ -246,6 +254,7 @@ module vre_flash_model #(
     if (entry.held)
       held_copy_ns[entry.id] = $realtime;
     sending_accepted_ns = entry.accepted_ns;
+    begun_ns[entry.id] = $realtime;
     if (entry.kind == FAULT_CRC_GOOD) begin
       add_chunk(entry.id, FAULT_CRC, entry.seed, entry.generation);
       add_chunk(entry.id, FAULT_NONE, entry.seed, entry.generation);
@@ -301,8 +310,14 @@ module vre_flash_model #(
 
   always @(posedge ch_rclk) begin
     beat_t beat;
-    if (recorded_id >= 0 && !last_beat_ns.exists(recorded_id))
+    if (recorded_id >= 0 && !last_beat_ns.exists(recorded_id)) begin
       last_beat_ns[recorded_id] = $realtime;
+      if (hold_watch && begun_ns[recorded_id] > stall_from_ns && $realtime < stall_to_ns) begin
+        hold_fills[CHANNEL]++;
+        if (hold_fills[CHANNEL] == 4)
+          hold_from_ns[CHANNEL] = $realtime + HOLD_MARGIN_NS;
+      end
+    end
     recorded_id = -1;
     if (!armed || (!core_rst_n && !flash_keeps_reads) || !ch_rst_n) begin
       if (!armed || (!core_rst_n && !flash_keeps_reads))

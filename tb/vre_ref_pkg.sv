@@ -84,6 +84,20 @@ package vre_ref_pkg;
   int first_requests [4];        // first requests seen per channel
   real last_beat_ns [int];       // capturing edge of beat 255, per chunk id
   int returns_sent [4];
+  // Request hold during a write stall (check_request_hold in the bench): while hold_watch is set,
+  // each channel counts the full returns, first good copies of their chunks, that began after
+  // the stall began and ended before it ends. Staging holds four chunks, and during the stall no
+  // place is freed, since no chunk is written out and a good chunk keeps its place; so four such
+  // returns have filled staging. From HOLD_MARGIN_NS after the fourth one ends (hold_from_ns),
+  // a first request offered before the stall ends is a miss; so is one taken from hold_settled_ns
+  // on, whenever it was offered.
+  localparam real HOLD_MARGIN_NS = 1000.0;
+  bit hold_watch = 0;
+  real hold_settled_ns = 1.0e12;
+  int hold_fills [4];
+  real hold_from_ns [4];
+  int hold_misses [4];
+  real hold_miss_ns [4];          // offer of the first miss
   int requests_taken [4];
   int take_limit [4] = '{default: 32'h7FFF_FFFF};   // the PHY takes no request past this count
   int returns_waiting [4];

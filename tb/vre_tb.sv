@@ -1006,18 +1006,39 @@ module vre_tb;
     end
   endtask
 
-  // Once a write stall has filled staging, new first requests are held; re-issues may still go.
+  // Once a write stall has filled staging, new first requests are held until the stall ends;
+  // re-issues may still go (Interface specification, Chunk requests and returns). Called within
+  // settle_ns of the stall's start, it watches until the stall's end, as the DRAM model holds
+  // both: a first request is a miss if it is offered once four full returns of its channel
+  // have begun and ended within the stall (hold_from_ns in vre_ref_pkg), or taken from settle_ns
+  // after the stall's start on. Each channel must see the four returns.
   localparam real HOLD_SETTLE_NS = 40_000.0;
 
-  task automatic check_request_hold(real length_ns);
-    int seen [4];
+  task automatic check_request_hold(real settle_ns);
+    real watch_from_ns = $realtime;
+    if (stall_from_ns < 0.0 || watch_from_ns > stall_from_ns + settle_ns
+        || stall_from_ns + settle_ns >= stall_to_ns) begin
+      fail($sformatf("request hold: watch from %0.1f ns for a stall of %0.1f to %0.1f ns, settle %0.1f ns",
+                     watch_from_ns, stall_from_ns, stall_to_ns, settle_ns));
+      return;
+    end
+    hold_settled_ns = stall_from_ns + settle_ns;
+    foreach (hold_fills[channel]) begin
+      hold_fills[channel] = 0;
+      hold_from_ns[channel] = 1.0e12;
+      hold_misses[channel] = 0;
+    end
+    hold_watch = 1;
+    #(stall_to_ns - $realtime);
+    hold_watch = 0;
+    hold_settled_ns = 1.0e12;
     for (int channel = 0; channel < 4; channel++)
-      seen[channel] = first_requests[channel];
-    #(length_ns);
-    for (int channel = 0; channel < 4; channel++)
-      if (first_requests[channel] != seen[channel])
-        fail($sformatf("ch%0d: %0d first requests while staging was full in a write stall", channel,
-                       first_requests[channel] - seen[channel]));
+      if (hold_fills[channel] < 4)
+        fail($sformatf("ch%0d: %0d full returns in the write stall from %0.1f ns, too few to fill staging",
+                       channel, hold_fills[channel], stall_from_ns));
+      else if (hold_misses[channel] != 0)
+        fail($sformatf("ch%0d: %0d first requests while staging was full in a write stall, the first offered at %0.1f ns (staging full by %0.1f ns)",
+                       channel, hold_misses[channel], hold_miss_ns[channel], hold_from_ns[channel] - HOLD_MARGIN_NS));
   endtask
 
   // Sustained four-channel restore: random write back-pressure, CRC retries, a 180 us write
@@ -1092,8 +1113,7 @@ module vre_tb;
     report_throughput(chunk_accept_ns[16], clean_to_ns, chunk_accept_ns[stall_at - 2], 800.0);
     $display("FIGURE power_from_ns %0.0f", chunk_accept_ns[32]);
     $display("FIGURE power_to_ns %0.0f", chunk_accept_ns[stall_at - 2]);
-    #(HOLD_SETTLE_NS);
-    check_request_hold(180_000.0 - HOLD_SETTLE_NS);
+    check_request_hold(HOLD_SETTLE_NS);
 
     wait_chunks(first, 127, 80.0);
     wait_chunks(first + 1, 127, 80.0);
@@ -2225,8 +2245,7 @@ module vre_tb;
     #8000.0;
     stall_from_ns = $realtime;
     stall_to_ns = $realtime + 50_000.0;
-    #(HOLD_SETTLE_NS / 2.0);
-    check_request_hold(50_000.0 - HOLD_SETTLE_NS / 2.0);
+    check_request_hold(HOLD_SETTLE_NS / 2.0);
     wait_done(200.0, 5000.0);
     check_restore("write stall", 0);
   endtask
