@@ -25,8 +25,9 @@ The plan was then fixed as the table says.
      - high
      - The boundary FIFO carries each chunk's header even when its data
        overflows. An overflow requests the chunk again at once without using
-       its retry. New first requests are held while staging is full or the
-       elastic buffer holds more than one chunk, and re-issues still go. A
+       its retry. New first requests are held behind full staging or an
+       elastic buffer holding more than one chunk (Interface specification,
+       Chunk requests and returns), and re-issues still go. A
        chunk waiting for staging while three boundary entries are pending is
        dropped for overflow too, so the entries behind it never fill the
        boundary FIFO and no return loses its stamp.

@@ -318,8 +318,10 @@ its entry by the stamp in its header.
   checked or written, and every chunk or fragment dropped for overflow counts
   once in CHN_OVERFLOWS and never in CHN_STRAYS, even when its header is
   incomplete or matches no entry.
-* New first requests are held while staging is full or the elastic buffer
-  holds more than one chunk. Re-issues are not held.
+* New first requests are held in each core cycle that follows one in which
+  staging was full or the elastic buffer held more than one chunk, so one can
+  still be decided in the cycle in which staging fills. Re-issues are not
+  held.
 * Timers stop while the channel is in reset, while the entry checks a return,
   and while staging is full. A return can wait in the elastic buffer for as
   long as the write path stalls, and it must not time out there.

@@ -716,8 +716,9 @@ every cycle and the write path loses none of the DRAM's acceptance. During one
 64-word output (457 ns) a channel delivers 46 beats, or 23 words, into its
 elastic buffer. Back-pressure longer than the 15.4 us of buffering overflows
 the elastic buffer. An overflowed chunk is re-read without using its retry,
-so back-pressure slows the restore but tears no image. New requests are held
-while staging is full or the elastic buffer holds more than one chunk.
+so back-pressure slows the restore but tears no image. New first requests are
+held behind full staging or a busy elastic buffer, one core cycle after either
+(Interface specification, Chunk requests and returns).
 
 Each entry of the reorder table covers one chunk time of flash latency
 (2.56 us at 200 MB/s). The accepted range of 48 to 96 entries covers 123 to
