@@ -11,24 +11,29 @@ four copies of the hardened channel partition `vre_channel` and the top
 ![vre_top of trial T22 routed, the main line's gated top on partition P16: four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_routed.png)
 
 **Status: release 1.2 signed off; release 1.3's mended partition signed
-off in trial P16; its top, trial T22, laid out on it but SIGNOFF FAIL
-(the workload run fails on the netlists); the release run not yet made.** Release 1.2 is
-SIGNOFF PASS with `signoff run --release` at both levels in release run R4
-at commit 8bb4bf9, and is built at that commit. The main line carries
-release 1.3: the clocks of the top's idle registers are gated, and the
-partition's return handling, its drain at a restore's start, the
-synchronizers' scan treatment and the merged core reset synchronizers are
-mended, which changes both levels. The main line's RTL (commit b9835d9,
-with the drain that outlasts every read the PHY may still return) was laid
-out from synthesis on an empty build (8 threads): the partition, trial
-P16, is SIGNOFF PASS with `--record` with 29 checks (setup
-+0.288 ns, hold +0.072 ns), and the top on it, trial T22,
-is laid out and is SIGNOFF FAIL with `--record`: 26 checks pass (setup +0.140 ns, hold +0.045 ns, DRC, LVS, bench 11 of 11 and coverage among them), but the bench's workload run fails on the synthesized and final netlists and on the RTL as the mutant check reads it (one first request of a channel while staging is full in a write stall), so `gatesim` (20 of 22), `mutants`, `power` and `ir` fail. The last signed-off top is T21, of commit 58334a7 (RTL before the drain mend) (Runs, Release 1.3, The drain, trials P16 and T22). The
-bench is that of commit 8b47b51. The earlier trials P15 and T21 (commit
-58334a7) are of the RTL before the drain mend. The release run of 1.3 (an
-empty build, `--release` at both levels, `make handoff`) has not been
-made. Figures below name their run; those of P13 to P16 and T17 to T22
-are trial figures.
+off in trial P16; its top, trial T22, laid out on it, its sign-off being
+run again after a mend of the bench; the release run not yet made.**
+Release 1.2 is SIGNOFF PASS with `signoff run --release` at both levels in
+release run R4 at commit 8bb4bf9, and is built at that commit. The main
+line carries release 1.3: the clocks of the top's idle registers are
+gated, and the partition's return handling, its drain at a restore's
+start, the synchronizers' scan treatment and the merged core reset
+synchronizers are mended, which changes both levels. The main line's RTL
+(commit b9835d9, with the drain that outlasts every read the PHY may still
+return) was laid out from synthesis on an empty build (8 threads): the
+partition, trial P16, is SIGNOFF PASS with `--record` with 29 checks
+(setup +0.288 ns, hold +0.072 ns), with the bench of commit 4e9f56a as
+with the one before. The top on it, trial T22, was SIGNOFF FAIL with
+`--record` with the bench of commit 8b47b51: that bench's request hold
+check counted a first request taken after the write stall had ended, which
+the interface specification allows. The bench of commit 4e9f56a counts
+only inside the stall and fails on a hold tied low, which the check before
+it did not; T22's sign-off is being run again with it. Until it passes,
+the last signed-off top is T21, of commit 58334a7 (RTL before the drain
+mend) (Runs, Release 1.3, The request hold check, and T22's sign-off
+again). The release run of 1.3 (an empty build, `--release` at both
+levels, `make handoff`) has not been made. Figures below name their run;
+those of P13 to P16 and T17 to T22 are trial figures.
 
 ## Release 1.3 (in progress)
 
@@ -99,6 +104,13 @@ Checks that stand behind the RTL:
   the drain cases start during the drain, and in every run no channel may
   request within 256 ticks of its last request or the core reset after a
   START. The watchdog moves on by each wait.
+- The request hold check of the workload and table runs counts, in each
+  write stall up to its end, the first requests that a channel offers once
+  four of its returns have begun and ended inside the stall (staging holds
+  four chunks and frees none then), and those taken after the settle time.
+  It fails on a copy of the RTL with the hold tied low (the workload run on
+  two channels, the table run on all four); the check before it passed
+  there, and counted a first request taken after the stall had ended.
 - `make check-port-trace` compares every bench run with reference traces
   of every top port at each `core_clk` and `cfg_clk` edge. The references
   come from release 1.2's RTL, which has no gate at the top, with the
