@@ -437,15 +437,14 @@ Release 1.3, on the main line:
   cells at synthesis and 22,686 placed (Runs, Release 1.3, The drain,
   trials P16 and T22).
 - Open: the top on P16, trial T22 (commit b9835d9 from synthesis, T21's
-  flow): SIGNOFF FAIL with `--record`. Setup +0.140 ns and hold +0.045 ns,
-  DRC, LVS, `equiv`, bench 11 of 11 and coverage pass, but the workload
-  run fails on the synthesized and final netlists (from every start) and
-  on the RTL as the mutant check reads it: one channel makes a first
-  request while staging is full in a write stall. The same run passes on
-  the RTL in Verilator (bench and CI). Not yet diagnosed; `gatesim` (20 of
-  22), `mutants`, `power` and `ir` fail with it. The last signed-off top
-  is T21 at commit 58334a7, before the drain mend (Runs, Release 1.3, The
-  drain, trials P16 and T22).
+  flow). Its sign-off with the bench of commit 8b47b51 was SIGNOFF FAIL:
+  the workload run's request hold check counted a first request taken
+  0.56 us after the write stall had ended, on the netlists and on the RTL
+  as the mutant check reads it, so `gatesim`, `mutants`, `power` and `ir`
+  failed. The check is mended in commit 4e9f56a, and T22's sign-off is
+  being run again with it. The last signed-off top is T21 at commit
+  58334a7, before the drain mend (Runs, Release 1.3, The request hold
+  check, and T22's sign-off again).
 - Closed, on the RTL before the drain mend (commit 58334a7): trials P15
   and T21, SIGNOFF PASS with `--record` (29 and 30 checks; Runs, Release
   1.3, Trials P15 and T21).
