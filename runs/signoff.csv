@@ -17,24 +17,24 @@ vre_channel,setup_slack_ns,0.28751
 vre_channel,synth_cells,18046
 vre_channel,timed_endpoints,17886
 vre_channel,wire_length_um,1.49091e+06
-vre_top,bench_dir_latency_ns,157.1
-vre_top,bench_power_from_ns,49776
-vre_top,bench_power_to_ns,131688
+vre_top,bench_dir_latency_ns,156.1
+vre_top,bench_power_from_ns,1.95855e+06
+vre_top,bench_power_to_ns,2.04047e+06
 vre_top,bench_restore_mbps,800
-vre_top,bench_restore_with_retry_mbps,788.5
-vre_top,cell_area_um2,908006
+vre_top,bench_restore_with_retry_mbps,788.7
+vre_top,cell_area_um2,916702
 vre_top,core_area_um2,8.9066e+06
 vre_top,die_area_um2,8.99296e+06
-vre_top,excepted_endpoints,65
+vre_top,excepted_endpoints,61
 vre_top,exceptions,13
-vre_top,hold_slack_ns,0.049377
+vre_top,hold_slack_ns,0.045097
 vre_top,max_delays_ns,7.1428
 vre_top,period_ns,7.1428
-vre_top,power_mw,195.596
-vre_top,setup_slack_ns,0.144349
+vre_top,power_mw,194.497
+vre_top,setup_slack_ns,0.139863
 vre_top,synth_cells,30641
-vre_top,timed_endpoints,35082
-vre_top,wire_length_um,3.81432e+06
+vre_top,timed_endpoints,35080
+vre_top,wire_length_um,3.88096e+06
 vre_top_eco,bench_dir_latency_ns,157.1
 vre_top_eco,bench_power_from_ns,49733
 vre_top_eco,bench_power_to_ns,131652

@@ -10,27 +10,20 @@ four copies of the hardened channel partition `vre_channel` and the top
 
 ![vre_top of trial T22 routed, the main line's gated top on partition P16: four partitions in the south row, the AXI4 channel between partitions 1 and 2, the directory banks along the north edge](runs/vre_top_routed.png)
 
-**Status: release 1.2 signed off; release 1.3's mended partition signed
-off in trial P16; its top, trial T22, laid out on it, its sign-off being
-run again after a mend of the bench; the release run not yet made.**
-Release 1.2 is SIGNOFF PASS with `signoff run --release` at both levels in
-release run R4 at commit 8bb4bf9, and is built at that commit. The main
-line carries release 1.3: the clocks of the top's idle registers are
-gated, and the partition's return handling, its drain at a restore's
+**Status: release 1.2 signed off; release 1.3's mended partition and top
+signed off with `--record` in trials P16 and T22; the release run not yet
+made.** Release 1.2 is SIGNOFF PASS with `signoff run --release` at both
+levels in release run R4 at commit 8bb4bf9, and is built at that commit.
+The main line carries release 1.3: the clocks of the top's idle registers
+are gated, and the partition's return handling, its drain at a restore's
 start, the synchronizers' scan treatment and the merged core reset
 synchronizers are mended, which changes both levels. The main line's RTL
 (commit b9835d9, with the drain that outlasts every read the PHY may still
-return) was laid out from synthesis on an empty build (8 threads): the
-partition, trial P16, is SIGNOFF PASS with `--record` with 29 checks
-(setup +0.288 ns, hold +0.072 ns), with the bench of commit 4e9f56a as
-with the one before. The top on it, trial T22, was SIGNOFF FAIL with
-`--record` with the bench of commit 8b47b51: that bench's request hold
-check counted a first request taken after the write stall had ended, which
-the interface specification allows. The bench of commit 4e9f56a counts
-only inside the stall and fails on a hold tied low, which the check before
-it did not; T22's sign-off is being run again with it. Until it passes,
-the last signed-off top is T21, of commit 58334a7 (RTL before the drain
-mend) (Runs, Release 1.3, The request hold check, and T22's sign-off
+return) was laid out from synthesis on an empty build (8 threads) and
+signed off with the bench of commit 4e9f56a: the partition, trial P16, is
+SIGNOFF PASS with 29 checks (setup +0.288 ns, hold +0.072 ns), and the top
+on it, trial T22, is SIGNOFF PASS with 30 checks (setup +0.140 ns, hold
++0.045 ns) (Runs, Release 1.3, The request hold check, and T22's sign-off
 again). The release run of 1.3 (an empty build, `--release` at both
 levels, `make handoff`) has not been made. Figures below name their run;
 those of P13 to P16 and T17 to T22 are trial figures.
@@ -118,7 +111,7 @@ Checks that stand behind the RTL:
   `tests/trace/release_1_2_mends.patch`). A channel's PHY data is traced
   only while its valid is high and its request ready only while a request
   is offered, since the bench drives both at random otherwise. The gated
-  RTL matches them in all eleven runs (the CI dry run at a03a6e1). The check fails on a planted
+  RTL matches them in all eleven runs (the CI dry run at 16325ed). The check fails on a planted
   D4 enable fault, and unless every clock gate's enable is seen both high
   and low out of reset (all 724, shown failing on a copy with one enable
   held high).
@@ -131,18 +124,18 @@ Checks that stand behind the RTL:
 
 Release 1.2 (run R4, commit 8bb4bf9) against trials T17 (RTL of commit
 fb7840e, flow of commit 01f31ed) and T22 (RTL of commit b9835d9, bench of
-commit 8b47b51, flow of commit c4e0293, P16's partition) of release 1.3
+commit 4e9f56a, flow of commit c4e0293, P16's partition) of release 1.3
 (Runs, Release 1.3):
 
 | figure | 1.2, R4 | 1.3, trial T17 | 1.3, trial T22 (on P16) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS with `--release`, partition 29 and top 31 checks | SIGNOFF FAIL: 28 checks pass, `slack` (setup -0.417 ns) and `levels` (the partition's folder predates the RTL) fail; `--record` only | SIGNOFF FAIL with `--record`: 26 checks pass; `gatesim` 20 of 22, `mutants`, `power` and `ir` fail on the workload run's one first request during a write stall |
+| sign-off | SIGNOFF PASS with `--release`, partition 29 and top 31 checks | SIGNOFF FAIL: 28 checks pass, `slack` (setup -0.417 ns) and `levels` (the partition's folder predates the RTL) fail; `--record` only | SIGNOFF PASS with `--record`, top 30 and partition 29 checks (bench of 4e9f56a); with the bench of 8b47b51 the top was SIGNOFF FAIL on that bench's request hold check |
 | setup / hold, top, worst over modes and corners | +0.043 / +0.065 ns | -0.417 / +0.019 ns (setup at the slow corner in `func`, 32 endpoints) | +0.140 / +0.045 ns (sign-off's extraction) |
 | placed cells, top / whole block | 47,394 / 133,246 | 42,968 / 128,820 (release 1.1's target of 130,000 met) | 42,990 / 133,726 (with P16's 22,684 a partition; over the 130,000) |
 | top by class: logic / scan flops / clock tree / hold cells / electrical repair | 26,155 / 7,689 / 1,680 / 1,059 / 7,017 | 20,717 / 7,695 / 2,462 / 1,989 / 6,137 | not counted by class on T22 (final report: 20,262 combinational, 2,457 inverters, 7,805 flops, 2,434 clock buffers, 136 gates, 7,558 timing repair and 1,052 other buffers, 1,286 diodes) |
 | cell area, top (target not above 1.2's) | 905,291 um2 | 905,885 um2 (594 um2 over: missed) | about 916,700 um2 (sign-off's 9.167e+05; about 11,400 um2 over: missed) |
-| power, top's own (target at most 65 mW) | 96.3 mW | 39.5 mW | not measured (the workload run fails on the netlist) |
-| power, top with its partitions (target at most 222 mW) | 253.12 mW | 196.32 mW | not measured (the workload run fails on the netlist) |
+| power, top's own (target at most 65 mW) | 96.3 mW | 39.5 mW | 39.74 mW (194.5 less four partitions of 38.69) |
+| power, top with its partitions (target at most 222 mW) | 253.12 mW | 196.32 mW | 194.5 mW |
 | power by group, top's own: clock tree / registers / logic / repair buffers | 49.74 / 44.28 / 0.60 / 1.52 mW | 25.09 / 12.11 / 0.58 / 1.56 mW (the 134 gates and muxes 0.29 mW of the clock tree) | not run on T22 |
 | power over the whole workload run (start to directory flush, with the write stall and two CRC re-reads), top with its partitions / top's own | 251.46 / 94.66 mW | 195.54 / 38.74 mW | not run on T22 |
 | clock gates, gated flops | none | 132 gates, 5,445 of 7,703 flops | 136 gates, 5,537 of 7,805 flops |
@@ -150,11 +143,11 @@ commit 8b47b51, flow of commit c4e0293, P16's partition) of release 1.3
 | ungated registers of 16 bits and more | 92 (7,069 bits, 66.6 mW of clock power in R2) | 22 (1,763 bits, 15.8 mW), each with its reason (`scripts/vre_top_ungated.txt`) | not run on T22 |
 | `core_clk` insertion / skew, flat with the partitions | 3.990 / 0.601 ns | 4.905 / 0.581 ns | not run on T22 |
 | `ch_rclkN` insertion / skew | 1.463 to 1.464 / 0.217 ns | 1.463 to 1.464 / 0.217 ns | not run on T22 |
-| static IR drop, top | 0.802% | 0.519% (6.23 mV) | not measured (the workload run fails on the netlist) |
+| static IR drop, top | 0.802% | 0.519% (6.23 mV) | 0.515% (VSS, 6.18 mV) |
 | START's resolution time (slow corner, sign-off's extraction) | +2.536 ns | +1.875 ns over 132 endpoints, no gate enable among them | not run on T22 |
 | restore rate / directory latency (bench) | 800.0 MB/s / 157.1 ns | 800.0 MB/s / 157.1 ns | 800.0 MB/s / 156.1 ns |
-| mutants, top: all / control | 29 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | not measured (the workload run fails on the netlist) |
-| bench runs, top | 47 s | 73 to 91 s (over the 40 s guide) | 11 of 11 pass (runs of commit 8b47b51, 1,460 s in all) |
+| mutants, top: all / control | 29 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | 28 of 30 / 18 of 20 |
+| bench runs, top | 47 s | 73 to 91 s (over the 40 s guide) | 11 of 11 pass (runs of commit 4e9f56a, 1,457 s in all, over the 40 s guide) |
 
 Release note, for when 1.3 is released: the top's pins, pin order and
 outline are 1.2's. The ports behave as release 1.2's RTL with the return
@@ -436,15 +429,15 @@ Release 1.3, on the main line:
   LVS clean, IR drop 0.101%, 38.69 mW (typical corner, estimate), 18,046
   cells at synthesis and 22,686 placed (Runs, Release 1.3, The drain,
   trials P16 and T22).
-- Open: the top on P16, trial T22 (commit b9835d9 from synthesis, T21's
-  flow). Its sign-off with the bench of commit 8b47b51 was SIGNOFF FAIL:
-  the workload run's request hold check counted a first request taken
-  0.56 us after the write stall had ended, on the netlists and on the RTL
-  as the mutant check reads it, so `gatesim`, `mutants`, `power` and `ir`
-  failed. The check is mended in commit 4e9f56a, and T22's sign-off is
-  being run again with it. The last signed-off top is T21 at commit
-  58334a7, before the drain mend (Runs, Release 1.3, The request hold
-  check, and T22's sign-off again).
+- Closed: the top on P16, trial T22 (commit b9835d9 from synthesis, T21's
+  flow), SIGNOFF PASS with `--record` with the bench of commit 4e9f56a (30
+  checks): setup +0.140 ns and hold +0.045 ns, gate-level simulation 22 of
+  22, mutants 28 of 30 and 18 of 20, DRC and LVS clean, IR drop 0.515%,
+  194.5 mW with its partitions (typical corner, estimate). With the bench
+  of commit 8b47b51 it had failed on that bench's request hold check, which
+  counted a first request taken after the write stall had ended; the check
+  now counts only inside the stall and fails on a hold tied low (Runs,
+  Release 1.3, The request hold check, and T22's sign-off again).
 - Closed, on the RTL before the drain mend (commit 58334a7): trials P15
   and T21, SIGNOFF PASS with `--record` (29 and 30 checks; Runs, Release
   1.3, Trials P15 and T21).
@@ -490,7 +483,7 @@ Release 1.3, on the main line:
   window's upper bound allows for the port's wait and so is loose, and a
   planted fault on the E2 enable changes no port in any bench run (Design
   review, Release 1.3 plan review). Mutant survivors still want a test:
-  in P16's sign-off the partition's 1, 4, 23, 27 and 105, 96 reachable by no input, and 93 (a count of returns due kept at a header match in entry 41), which P15's run caught; in CI's draw at 49a79e7 the top's 20, 31, 99 and 102 (channel 1's request hold, one entry's time bit, a re-issue in the cycle of a header match, a withdrawal at another entry).
+  in P16's sign-off the partition's 1, 4, 23, 27 and 105, 96 reachable by no input, and 93 (a count of returns due kept at a header match in entry 41), which P15's run caught; in T22's sign-off the top's 3 (a flush entry's bit stuck at 0), 17 (a partition cfg gate's reset term stuck), 99 (a count of returns due kept at a header match or overflow in channel 1's entry 20) and 102 (an offer kept after the PHY took it, channel 1's entry 28); in CI's draw at 49a79e7 also 20 and 31 (channel 1's request hold, one entry's time bit).
 
 Release 1.2:
 
@@ -621,13 +614,11 @@ written from its placed database, and runs the checks on the bad inputs in
 `tests/cases/`. CI leaves the mutants to each level's sign-off run (`make
 signoff`): with the drain before every restore the bench's runs take about
 1,460 s of processor time a level, and the mutant check runs each of them
-twice before its 50 mutants. A dry run in a clean clone with an empty `HOME` and
-`SIGNOFF_CORES=6` passed at commit 51cf835 in 52 minutes, beside the
-layout and sign-off runs of trials P16 and T22 (the port traces 22
-minutes, the partition's bench and coverage 15, the top's 13; earlier
-ones, with the mutants and the shorter runs before the drain, at 49a79e7,
-78263a3, 2210b40 and 4ece715 took 68, 52, 55 and 48 minutes). Later
-commits change this README and the run records only.
+twice before its 50 mutants. A dry run in a clean clone with an empty
+`HOME` and `SIGNOFF_CORES=4` passed at commit 16325ed in 56 minutes, beside
+trial T22's sign-off (earlier ones at 51cf835, 49a79e7, 78263a3, 2210b40
+and 4ece715 took 52, 68, 52, 55 and 48 minutes). Later commits change this
+README, the run records and the text of the pending list only.
 
 `make signoff` builds both levels from the sources to GDS, signs off the
 partition beside the top's flow and then the top, both with `--record`, and
